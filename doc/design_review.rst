@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began, by
+reviewers who had no part in it, each working concrete cases through it. A second
+review of the plan followed later. Each finding below held for the plan, and the plan
+and the specification were changed as stated. The test column names the testbench run
+(``+test=NAME``) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At a line start the window still holds the previous line's last pixels, so
+       outputs 0 and 1 mix two lines. After the line end no input arrives in the gap,
+       so the last outputs and their SAD wait for the next line and miss both the
+       16-cycle and the 40-cycle bounds.
+     - high
+     - Edge replication at the line start, two flush cycles repeating the last pixel,
+       outputs only while x is at most N - 1. Budgets recounted at 14 and 29 cycles.
+     - bench ``edges`` at steps 2.0, 1.333 and 1.0; model unit cases
+   * - R2
+     - At step 1.2 or 1.5 outputs 5 and 6 fall in one cycle, so a lane-masked
+       read-modify-write touches profile words 2 and 3 at once, which a macro with one
+       read and one write port cannot do. The same cycle put pixel 6 ahead of pixel 5
+       on the bus.
+     - high
+     - Outputs are paired into whole words before the profile bank, at most one word
+       per cycle. Output slots carry the outputs in index order.
+     - bench ``profile`` at steps 1.2 and 1.5, with the slot order checked on every
+       cycle of every run
+   * - R3
+     - At power-up the line bank holds X, so the first line's start phase and
+       ``pix_out_valid`` go X. A core reset at accumulate line 7 restarts the count
+       over a bank that already holds 7 lines, and 23 lines wrap the 16-bit sums.
+     - high
+     - A previous-line-valid bit per tap. The 32-line position restarts at the readout
+       half, which clears the bank, and that readout is discarded. SRAM data reaches
+       control only through a select.
+     - four-state simulation after reset; bench ``core_reset`` in mid-traffic
+   * - R4
+     - A 2048-pixel line at step 1.0 gives 2048 outputs. The 9-bit lane address wraps
+       at output 1024 and overwrites the line and the profile.
+     - high
+     - Outputs past column 1023 go to the bus only and set a sticky status bit.
+     - bench ``overlength``
+   * - R5
+     - A one-cycle core event between two AXI edges is never seen by the AXI register,
+       and an AXI strobe lasting two core cycles acts twice, so a write-1-to-clear can
+       erase a bit set in its first cycle. Static timing passes both.
+     - medium
+     - Core events are sticky until cleared from the AXI side. AXI commands reach the
+       core as one-cycle strobes qualified by the AXI clock's phase. Set wins over
+       clear.
+     - bench ``registers``, set and clear in one cycle at both AXI phases
+   * - R6
+     - SADs of 1000, 610, 200 give an offset of -20 pixels with the wrong sign, 1000,
+       600, 200 divide by zero, and a flat line divides 0 by 0. A pitch peak at an edge
+       bin can give a step below 1.0, which needs more than two outputs per cycle.
+     - high
+     - Divide only when S(0) is a strict minimum, otherwise half a column toward the
+       lower side, or zero. Edge-bin or zero peaks hold the step. Every step is clamped
+       to 1.0 to 2.0.
+     - bench ``tracking``; model unit cases
+   * - R7
+     - Tap 2 loses a line start, its line counter stays one line behind for good, the
+       loop sums different lines, and its profile bank meets the readout on one port.
+     - high
+     - The top keeps the line index and 32-line position and sends them with the start
+       phase. Reports carry the index. The loop updates only on four usable reports of
+       one index and otherwise holds, with a sticky error bit per tap.
+     - bench ``protocol``
+   * - R8
+     - The partition's extra reset register is a plain flop, so full scan stitches it
+       into a chain and the first 0 shifted through it clears the partition.
+     - high
+     - The partition's reset stage is a ``pmr_reset_sync`` instance with the test
+       bypass, kept out of the chains.
+     - scan shift simulation through every chain
+   * - R9
+     - Asynchronous reset assertion in one domain changes flops inside the other
+       domain's timed paths, and can land in a coefficient write's hold window.
+     - medium
+     - Both clocks run during reset, and each reset is asserted and released
+       synchronously in its own domain.
+     - bench ``core_reset`` and ``axi_reset``, each in mid-traffic, with an access in
+       the first cycle after it
+   * - R10
+     - Between the two coefficient banks 40 um halos leave 117 um of rows. Six
+       multipliers per lane with their flops need 108% of that band.
+     - high
+     - Only capture registers sit at the coefficient pins. Multipliers and adder trees
+       sit east of the banks in full-height rows, one register stage later.
+     - placed utilization by region and placed timing at the slow corner
+   * - R11
+     - With 40 um halos the planned 2,600 by 435 um partition has 441,000 um2 of free
+       rows, which puts 300,000 um2 of cells at 68%, not 52%.
+     - high
+     - The partition is budgeted with halos, at about 2,750 by 462 um in a die of about
+       3,210 by 2,010 um, to be replaced by synthesized areas at RTL freeze.
+     - utilization over free rows by the floorplan check
+   * - R12
+     - The top's column must be H/5 wide along its whole height, so its logic fills
+       only 40 to 45% of it, not 58%.
+     - medium
+     - The top's cells are fenced in a region of their area divided by 0.58. The rest of
+       the column carries the output gather and the clock trunk.
+     - utilization over the fenced region by the floorplan check
+   * - R13
+     - The planned cell counts may be low for IHP, where one design took 1.4 times its
+       sky130 count.
+     - medium
+     - None to the plan. The first synthesis counts the cells, and ``TAPS`` is set
+       within 4 to 6 to come nearest the estimate.
+     - cell count of the first synthesis run
+   * - R14
+     - The SRAM read times were quoted from the Liberty's lowest table entries, not from
+       the datasheets.
+     - medium
+     - The datasheet figures (5.22, 6.42 and 6.62 ns) are used, and noted to grow with
+       load.
+     - port table; placed timing at the slow corner
+   * - R15
+     - With 2048-pixel lines at step 1.6 each tap gives 1280 columns but keeps 1024, so
+       joining the profiles at 1024-column spacing puts a phase jump at every join.
+       Four equal segments cancel at every bin that is not a multiple of 4, and a true
+       pitch of 10 columns reads 10.039.
+     - high
+     - Each tap's columns enter the spectrum at their true column on the grid,
+       M_t + j, from the tap offsets.
+     - model unit case at step 1.6; bench ``profile``
+   * - R16
+     - The start phase has no rule for leaving its range. A drift of -0.1 pixel from
+       phase 0 loads 3.9 and samples 4 pixels away, beyond the correlator's lags.
+     - high
+     - The phase is kept between 0 and one step by adding or subtracting a step, and the
+       resulting column shift goes to the taps, which apply it to the previous-line and
+       profile addresses.
+     - bench ``tracking``, drift across the range both ways; model unit case
+   * - R17
+     - The SAD included columns that the previous line does not have, or that an older,
+       longer line left in the bank, which biases the loop on every line.
+     - high
+     - Column n enters the sums only when columns n + d - 1 to n + d + 1 exist in the
+       previous line, whose column count the tap keeps.
+     - bench ``tracking`` with lines of different lengths; model unit case
+   * - R18
+     - After a step update the SAD compares lines taken at different steps, and the loop
+       takes a false offset into its integrator.
+     - high
+     - The first line with a new step, or after the run bit rises, has compare clear.
+       Its SAD is not usable, and the loop holds without an error bit.
+     - bench ``tracking``; model unit case
+   * - R19
+     - Nothing defined when the top closes a line for which a tap sends no SAD. Waiting
+       lets a later line's SAD complete an older set, and a repeated position adds a
+       17th line to the profile.
+     - high
+     - Every tap reports every line end. The top closes a line on four reports or 8
+       cycles after the first, and always advances. A late line accumulates no profile.
+     - bench ``protocol``; model unit case

@@ -1,0 +1,467 @@
+Tomar-PMR interface
+===================
+
+This document specifies what is seen at the ports and registers of ``pmr_top``, and the
+ports of the ``pmr_tap`` partition. The function behind them is specified in the
+Tomar-PMR specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - core clock, 115 MHz (8.695 ns). 25 MHz in scan shift.
+   * - ``rst_n``
+     - in
+     - core reset, active low
+   * - ``s_axi_aclk``
+     - in
+     - AXI clock, ``clk`` divided by 2 outside the block, rising edges aligned with every
+       other rising edge of ``clk``. In scan shift it has the same waveform as ``clk``.
+   * - ``s_axi_aresetn``
+     - in
+     - AXI reset, active low
+
+Both clocks run while either reset is asserted. Each reset is synchronized in its own
+domain by two flip-flops, for assertion and release. The reset takes effect in the
+domain's logic two of its clock edges after the port falls, and the logic leaves reset
+two edges after the port rises.
+
+Reset of the core domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the four partitions, the pitch estimator, the tracking loop, the
+output merge and the ``EVENTS`` register. The AXI registers keep their values.
+
+- While the core domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` are low. An access accepted before the reset, and not yet answered,
+  completes with SLVERR and has no effect.
+- All pixel output valid, start and end bits are low during the reset. Pixels in flight
+  are lost.
+- After the reset the taps ignore their pixel inputs until the first line message, which
+  the top sends at most 64 cycles after the reset ends. A line start in the first cycle
+  after the reset is therefore ignored, together with the rest of that line, and flags
+  nothing.
+- SRAM contents are kept but not used: the previous-line-valid bit of every tap is
+  cleared, so the first line sends no usable SAD, and the 32-line position restarts at
+  16, so the profile is read out and cleared before it accumulates and that first
+  readout is discarded.
+- The step returns to the value of the ``STEP`` register, the phase and the integrator
+  to 0, and the line index to 0.
+
+Reset of the AXI domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An AXI reset returns the AXI slave and every register of the AXI domain to its reset
+value. ``EVENTS`` is held in the core domain and keeps its bits.
+
+- A transfer in flight is abandoned, as the AXI protocol allows for a reset of both
+  sides.
+- The run bit returns to 0, so every tap finishes the line in progress and then ignores
+  its inputs. A coefficient write that was already passed to the core completes in the
+  bank.
+- The step returns to 1.5 (``0x600000``), which takes effect at the next line start.
+- The first transfer after the reset is accepted normally.
+
+Test inputs
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``test_mode``
+     - in
+     - 1 bypasses every reset synchronizer and holds every clock gate open. 0 in
+       functional use.
+   * - ``scan_en``
+     - in
+     - 1 shifts the scan chains. 0 in functional use.
+   * - ``scan_in[39:0]``
+     - in
+     - chain inputs. Bits 8t to 8t+7 feed partition t, bits 32 to 39 the top.
+   * - ``scan_out[39:0]``
+     - out
+     - chain outputs, in the same order. Low in the RTL, which holds no chain.
+
+Pixel input
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``pix_in_data[95:0]``
+     - in
+     - tap t in bits 24t+23 to 24t: the even pixel of the pair in the low 12 bits, the
+       odd one in the high 12 bits
+   * - ``pix_in_valid[3:0]``
+     - in
+     - bit t: tap t carries a pixel pair this cycle
+   * - ``pix_in_sol[3:0]``
+     - in
+     - bit t: the pair is the first of a line, only with valid
+   * - ``pix_in_eol[3:0]``
+     - in
+     - bit t: the pair is the last of a line, only with valid
+
+The four taps are independent in time. A line holds 16 to 2048 pixels. The following
+are protocol errors on a running tap: a line start inside a line or within two cycles of
+a line end, a line end or a valid pair outside a line, a line of more than 2048 or fewer
+than 16 pixels, and more than 63 consecutive cycles without valid inside a line. A line
+start inside a line is ignored and the line goes on. Pairs and line ends outside a line
+are ignored. An overlong line keeps its first 2048 pixels. Each error makes the line
+unclean, or, outside a line, is reported with the next line report. Errors set the
+tap's bit in ``EVENTS``.
+
+Pixel output
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``pix_out_data[127:0]``
+     - out
+     - eight 16-bit slots. Slots 2t and 2t+1 carry tap t.
+   * - ``pix_out_valid[7:0]``
+     - out
+     - bit i: slot i carries an output pixel
+   * - ``pix_out_sol[3:0]``
+     - out
+     - bit t: slot 2t carries output 0 of a line of tap t
+   * - ``pix_out_eol[3:0]``
+     - out
+     - bit t: the last output of a line of tap t is in this cycle, in slot 2t or 2t+1
+
+Slot 2t carries the lower-indexed output of the cycle, and a single output uses slot 2t.
+Slot 2t+1 is never valid without slot 2t. A slot without its valid bit carries zero.
+There is no backpressure, and the receiver must take every valid output. The latency from
+the last input pair that an output depends on to the output is at most 16 cycles.
+
+Register port
+-------------
+
+The register port is an AXI4-Lite slave on ``s_axi_aclk``, with a 16-bit byte address,
+32-bit data and no protection signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - write address
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``
+     - in, in, in, out
+     - write data
+   * - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - write response
+   * - ``s_axi_araddr[15:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - read address
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``, ``s_axi_rready``
+     - out, out, out, in
+     - read data
+
+Transfers
+~~~~~~~~~
+
+The slave serves one transfer at a time. A write is accepted once both its address and
+its data are valid, and ``s_axi_awready`` and ``s_axi_wready`` rise together for one
+cycle. When a write and a read are both pending in the same cycle, the read is served
+first, so it returns the value from before the write. A new transfer is accepted only
+after the previous response has been taken. Register accesses answer within 4 AXI cycles
+of acceptance, and coefficient accesses within 16.
+
+A write with a ``s_axi_wstrb`` other than ``4'b1111`` is answered with SLVERR and has no
+effect. An address with bits 1 and 0 other than 0, or one outside the map, is answered
+with SLVERR, and a read of it returns zero. Writes to read-only registers have no effect
+and answer OKAY.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x504D5201``
+     - block identifier and version
+   * - ``0x0004``
+     - ``CTRL``
+     - RW
+     - ``0x0``
+     - bit 0 ``RUN``, bit 1 ``TRACK_EN``, bit 2 ``PITCH_EN``; other bits read 0
+   * - ``0x0008``
+     - ``STATUS``
+     - RO
+     - 
+     - bits 3 to 0 ``TAP_IDLE``, bit 4 ``ALL_IDLE``
+   * - ``0x000C``
+     - ``EVENTS``
+     - RW1C
+     - ``0x0``
+     - sticky events, below
+   * - ``0x0010``
+     - ``STEP``
+     - RW
+     - ``0x600000``
+     - bits 23 to 0: the step to use from the next line start, clamped to 1.0 to 2.0
+   * - ``0x0014``
+     - ``LINE_LENGTH``
+     - RW
+     - ``0x800``
+     - bits 11 to 0: pixels per tap and line, N_L, for the tap offsets
+   * - ``0x0018``
+     - ``LOOP_GAIN``
+     - RW
+     - ``0x1040``
+     - bits 7 to 0 K_p, bits 15 to 8 K_i, in 1/256
+   * - ``0x001C``
+     - ``PITCH_TARGET``
+     - RW
+     - ``0x8``
+     - bits 4 to 0: target pitch T in whole columns per array cell, 2 to 31 (0 and 1
+       are taken as 2)
+   * - ``0x0020``
+     - ``BIN_BASE``
+     - RW
+     - ``0x1FC``
+     - bits 9 to 0: the first of the eight spectral bins, b, normally round(4096/T) - 4
+   * - ``0x0024``
+     - ``STEP_ACTIVE``
+     - RO
+     - ``0x600000``
+     - bits 23 to 0: the step of the last message sent
+   * - ``0x0028``
+     - ``PHASE``
+     - RO
+     - ``0x0``
+     - bits 23 to 0: φ_0 of the last message sent
+   * - ``0x002C``
+     - ``LINE``
+     - RO
+     - ``0x100000``
+     - bits 7 to 0: line index of the last message, bits 20 to 16: its position
+   * - ``0x0030``
+     - ``SAD_MINUS``
+     - RO
+     - ``0x0``
+     - bits 25 to 0: S(-1) of the last close with four usable reports
+   * - ``0x0034``
+     - ``SAD_ZERO``
+     - RO
+     - ``0x0``
+     - S(0), likewise
+   * - ``0x0038``
+     - ``SAD_PLUS``
+     - RO
+     - ``0x0``
+     - S(+1), likewise
+   * - ``0x003C``
+     - ``OFFSET``
+     - RO
+     - ``0x0``
+     - bits 8 to 0: the last error e, signed, in 1/256 column
+   * - ``0x0040``
+     - ``PITCH``
+     - RO
+     - ``0x0``
+     - bits 17 to 0: F of the last estimate, in 1/256 bin; bit 31: that estimate held
+       the step
+   * - ``0x0050`` + 4t
+     - ``TAP_LINE[t]``
+     - RO
+     - ``0x0``
+     - tap t's last report: bits 11 to 0 pixel count, bits 27 to 16 column count
+   * - ``0x8000`` + ``0x1000`` t + ``0x800`` l + 8p
+     - ``COEF``
+     - RW
+     - undefined
+     - coefficient word of phase p, lane l, tap t: low half (bits 31 to 0)
+   * - the same + 4
+     - ``COEF``
+     - RW
+     - undefined
+     - high half (bits 63 to 32)
+   * - ``0xC000`` + ``0x800`` l + 8p (+ 4)
+     - ``COEF_ALL``
+     - RW
+     - undefined
+     - the same word in all four taps; a read returns tap 0's word
+
+The read-only registers of the core domain reset with the core, not with the AXI
+domain.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 3 to 0
+     - ``TAP_ERROR``
+     - a line close found tap t's report missing, with another index, or with the error
+       flag
+   * - 4
+     - ``PHASE_LATE``
+     - a tap started a line before its message had arrived
+   * - 5
+     - ``OVERLENGTH``
+     - a line gave outputs past column 1023
+   * - 6
+     - ``INTERP_EDGE``
+     - S(0) was not below both neighbours at an update
+   * - 7
+     - ``PITCH_HOLD``
+     - an estimate held the step (edge bin or zero peak)
+   * - 8
+     - ``STEP_CLAMPED``
+     - an estimate or a ``STEP`` write was clamped to 1.0 or 2.0
+   * - 9
+     - ``PITCH_DONE``
+     - an estimate completed, whether or not it changed the step
+   * - 10
+     - ``READOUT_LONG``
+     - the position stayed at 31 for another line
+
+Writing 1 to a bit clears it, and writing 0 leaves it. An event that is raised in the
+cycle in which its clear arrives stays set. Each event is held in the core domain until
+it is cleared from the AXI side, so none is lost between the two clocks.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+A coefficient word is 64 bits. A write to the low half is held in a staging register,
+one for the whole window, and the write to the high half stores the staging register and
+the written high half as one word. A read of either half reads the word from the bank
+and returns that half.
+
+A coefficient access is accepted only while ``RUN`` is 0 and every tap is idle
+(``ALL_IDLE``). Otherwise it answers SLVERR and has no effect, so the filters never read
+a bank while it is written. A tap is idle when it is not inside a line, its pipeline is
+empty, and its loaded message has run clear.
+
+Configuration
+~~~~~~~~~~~~~
+
+``CTRL``, ``STEP``, ``LINE_LENGTH``, ``LOOP_GAIN``, ``PITCH_TARGET`` and ``BIN_BASE`` are
+held in the AXI domain and read by the core. A change takes effect at the next line start
+in every tap together, through the next line message. Setting ``RUN`` lets each tap
+start at its next line start. Clearing it lets each tap finish the line in progress and
+then stop.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write and a read pending together, any addresses
+     - the read is served first
+   * - ``EVENTS`` bit raised in the cycle its clear arrives
+     - the bit stays set
+   * - Coefficient access while ``RUN`` is set or a tap is busy
+     - SLVERR, no effect
+   * - ``STEP`` write while pitch updates are enabled
+     - the written step is used from the next line; an estimate from a period that saw
+       the write is discarded
+   * - Configuration change during a line
+     - the line finishes with its loaded message
+   * - Line report after the line was closed
+     - ignored
+   * - Line message arriving after its line started
+     - kept for the next line start; the started line reuses the last message and is
+       late
+   * - Profile read outside a readout line
+     - refused by the tap, repeated by the top
+   * - Line bank read and write
+     - never on one address of one macro in the same cycle: the read of a word runs ahead
+       of its write
+   * - Profile bank read and write
+     - never on one address in the same cycle: a word is read, then written one or more
+       cycles later
+
+Partition ports
+---------------
+
+The ports of ``pmr_tap`` are internal to the block. Each group has a prefix, and every
+port is registered at the partition boundary unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock and the top's synchronized core reset, synchronized again inside
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     - test
+   * - ``pix_in_data[23:0]``, ``pix_in_valid``, ``pix_in_sol``, ``pix_in_eol``
+     - in
+     - the tap's pixel input
+   * - ``pix_out_data[31:0]``, ``pix_out_valid[1:0]``, ``pix_out_sol``, ``pix_out_eol``
+     - out
+     - the tap's two output slots, lower index in bits 15 to 0
+   * - ``cfg_coef_req``, ``cfg_coef_write``, ``cfg_coef_lane``, ``cfg_coef_addr[7:0]``,
+       ``cfg_coef_wdata[63:0]``, ``cfg_coef_half``
+     - in
+     - one-cycle coefficient access request; ``cfg_coef_half`` selects the read half
+   * - ``cfg_coef_rvalid``, ``cfg_coef_rdata[31:0]``
+     - out
+     - read data, a fixed number of cycles after a read request
+   * - ``cfg_idle``
+     - out
+     - the tap is idle
+   * - ``trk_msg_valid``, ``trk_msg_phase[23:0]``, ``trk_msg_step[23:0]``,
+       ``trk_msg_shift[1:0]``, ``trk_msg_frame[5:0]``, ``trk_msg_index[7:0]``,
+       ``trk_msg_position[4:0]``, ``trk_msg_compare``, ``trk_msg_run``
+     - in
+     - line message, one cycle
+   * - ``trk_rpt_valid``, ``trk_rpt_index[7:0]``, ``trk_rpt_usable``, ``trk_rpt_error``,
+       ``trk_rpt_late``, ``trk_rpt_overlength``, ``trk_rpt_sad_minus[23:0]``,
+       ``trk_rpt_sad_zero[23:0]``, ``trk_rpt_sad_plus[23:0]``, ``trk_rpt_pixels[11:0]``,
+       ``trk_rpt_columns[11:0]``
+     - out
+     - line report, one cycle
+   * - ``prof_rd_req``, ``prof_rd_addr[8:0]``
+     - in
+     - one-cycle profile word read
+   * - ``prof_rd_valid``, ``prof_rd_ok``, ``prof_rd_data[31:0]``
+     - out
+     - answer, a fixed number of cycles after the request; ``prof_rd_ok`` low means
+       refused
+
+``trk_msg_shift`` and ``trk_msg_frame`` are signed. ``trk_rpt_columns`` is the number
+of outputs of the line and ``trk_rpt_pixels`` its pixel count, both up to 2048.

@@ -1,0 +1,436 @@
+Tomar-PMR specification
+=======================
+
+Tomar-PMR is the pitch-matched resampler and aligner of a reticle inspector's image
+front end. A four-tap line sensor images a periodic reticle array at a pixel pitch that
+is unrelated to the array's, and the result aliases into moire. The block resamples
+every line so that each array cell spans a whole number of output pixels, and keeps the
+resampling grid locked to the array from one line to the next.
+
+The block runs at 115 MHz on IHP SG13G2. It takes two 12-bit pixels per cycle from each
+of the four sensor taps (8 pixels per cycle, 920 Mpixel/s) and gives up to two 16-bit
+pixels per cycle and tap. The sky130 high-density library serves as a synthesis
+reference only.
+
+The ports and registers are specified in the interface document. This document
+specifies the function, the number formats, the clocking and resets, and the
+floorplan.
+
+Structure
+---------
+
+Four identical partitions, one per sensor tap, sit under the top level. The partition
+is hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Partition
+     - ``pmr_tap``
+     - ``u_tap0`` to ``u_tap3``
+     - input window, phase accumulator, two filter lanes with their coefficient banks,
+       line banks, SAD correlator, column profile, line control
+   * - Top
+     - ``pmr_top``
+     - the block
+     - AXI4-Lite register port, configuration bus, pitch estimator, tracking loop,
+       output merge, reset synchronizers
+
+The number of filter taps per lane is the parameter ``TAPS`` of ``pmr_tap`` (4 to 6).
+Its default in the RTL is the implemented value, and the partition is instantiated
+without a parameter override. Everything below is written for general ``TAPS``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Reset
+   * - core
+     - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - ``rst_n``
+   * - AXI
+     - ``s_axi_aclk``
+     - 17.39 ns, ``clk`` divided by 2 outside the block
+     - 40 ns, the waveform of ``clk``
+     - ``s_axi_aresetn``
+
+The two clocks are synchronous. The constraints define the AXI clock as a generated clock
+of ``clk`` on its own port, so every path between the domains is timed and no data
+synchronizer is needed. Timing proves that a value is sampled but not that it is sampled
+once. Every event of the core towards the AXI domain is therefore held sticky in the core
+domain until the AXI side clears it, and every AXI command reaches the core as a one-cycle
+strobe, qualified by the phase of the AXI clock. A status bit that is raised and cleared
+in one cycle stays set.
+
+Each reset is synchronized in its own domain, for assertion and release, by a
+``pmr_reset_sync`` instance of two flip-flops, and drives the asynchronous reset pins of
+its domain's flip-flops, timed by recovery and removal. Synchronous assertion keeps a
+reset of one domain from disturbing a timed path, or an SRAM's hold window, in the other.
+Each partition registers the top's synchronized core reset in a ``pmr_reset_sync`` of its
+own. ``test_mode`` bypasses every synchronizer and holds every clock gate open, and the
+synchronizer flip-flops are kept out of the scan chains. ``scan_en`` selects shift. The
+effects of a reset of one domain alone are specified in the interface document.
+
+The slow corner is 1.08 V at 125 C with 5% on-chip variation, and hold is also signed off
+at the fast corner, 1.32 V at -40 C. The setup uncertainty is 0.26 ns and the hold
+uncertainty 50 ps in both modes.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range or note
+   * - Input pixel
+     - unsigned integer, 12 bits
+     - 0 to 4095
+   * - Output pixel
+     - unsigned 12.4, 16 bits
+     - 0 to 65535, that is 0 to 4095.9375
+   * - Coefficient
+     - signed two's complement, 10 bits, 8 fraction bits
+     - -2.0 to 1.996
+   * - Step
+     - unsigned 2.22, 24 bits
+     - input pixels per output pixel, 1.0 (``0x400000``) to 2.0 (``0x800000``)
+   * - Phase
+     - unsigned 2.22, 24 bits
+     - start phase of a line, 0 to just under one step
+   * - SAD
+     - unsigned integer, 24 bits per tap, saturating at ``0xFFFFFF``
+     - sum over one line
+   * - Profile column
+     - unsigned integer, 16 bits
+     - sum of 16 integer pixel values, at most 65520
+   * - Tracking error
+     - signed, 1/256 column
+     - -128 to +128
+   * - Loop gains
+     - unsigned 0.8, 8 bits
+     - 0 to 255/256
+
+Resampling
+----------
+
+Line input
+~~~~~~~~~~
+
+A line of one tap is a run of cycles from a cycle with ``pix_in_sol`` to a cycle with
+``pix_in_eol``. Every cycle of a line with ``pix_in_valid`` carries two pixels, pixel
+2m in the low half and pixel 2m+1 in the high half, so a line holds an even number N of
+pixels, 16 to 2048. The line start and line end are only valid together with
+``pix_in_valid``, and may fall in one cycle only for a line of two pixels, which is too
+short and is flagged. Cycles without ``pix_in_valid`` may occur inside a line, and the
+pipeline carries them as bubbles. It never stalls, and there is no backpressure.
+
+Sample positions
+~~~~~~~~~~~~~~~~
+
+Each line is resampled with the start phase φ and step s that the tap loaded at its
+line start. Output n of the line lies at the input position
+
+.. math::
+
+   x_n = φ + n s
+
+computed exactly in units of 2^-22 pixel. Output n is produced while its integer part
+i_n = ⌊x_n⌋ is at most N - 1. With s at least 1.0 the line gives at most N outputs, and
+a cycle of two input pixels gives at most two outputs.
+
+Filter
+~~~~~~
+
+The polyphase index of output n is p_n, the top 8 fraction bits of x_n (bits 21 to 14
+of its fraction). The coefficient word of phase p holds the coefficient of tap k in
+bits 10k+9 to 10k, for k from 0 to ``TAPS`` - 1. With h = ``TAPS``/2 - 1 the output is
+
+.. math::
+
+   a_n = \sum_{k=0}^{TAPS-1} c_{p_n}[k] \cdot P(i_n - h + k)
+
+where P(j) is input pixel j of the line, P(j) = P(0) for j < 0 and P(j) = P(N - 1) for
+j > N - 1. The accumulator a_n carries 8 fraction bits. The output pixel is
+
+.. math::
+
+   y_n = \min(65535, \max(0, (a_n + 8) \gg 4))
+
+with an arithmetic shift, that is rounding half up to four fraction bits followed by
+saturation. Lane 0 computes the even outputs and lane 1 the odd ones. Each lane has its
+own coefficient bank, so the two lanes may be loaded with different filters, and both
+are normally loaded alike.
+
+Line edges
+~~~~~~~~~~
+
+At a line start the older window slots are filled with P(0). After the line end the
+partition runs two flush cycles that repeat P(N - 1), so that the last outputs of the
+line and its SAD finish in the line gap and never mix with the next line. The next line
+start may come at the earliest in the third cycle after the line end. An earlier one is
+a protocol error.
+
+Columns and the 1024-column limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Output n is called column n of the line. The line banks and the profile bank hold 1024
+columns. Outputs with n of 1024 or more go to the output bus but not to the line banks,
+the SAD or the profile, and they set the line's overlength flag.
+
+Output order
+~~~~~~~~~~~~
+
+Tap t's outputs appear on slots 2t and 2t+1 of ``pix_out_data`` in index order. In a
+cycle with two outputs, slot 2t carries the lower index. A cycle with one output uses
+slot 2t. ``pix_out_sol`` marks the cycle that carries output 0 of a line, and
+``pix_out_eol`` the cycle that carries its last output. A slot without its valid bit
+carries zero.
+
+Tracking
+--------
+
+Line messages
+~~~~~~~~~~~~~
+
+The top keeps the line order. For each line it sends every tap a line message, which
+the tap keeps and loads at its next line start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - phase
+     - start phase φ_t of tap t, 0 to just under s
+   * - step
+     - step s, the same in every tap
+   * - shift
+     - column shift d_t of tap t against its previous line: -1, 0 or +1
+   * - frame
+     - profile column offset f_t of tap t in the current 32-line period, -32 to +31
+   * - index
+     - line index, counting modulo 256
+   * - position
+     - 32-line position, 0 to 31
+   * - compare
+     - the previous line was taken with the same step and may be compared
+   * - run
+     - the tap processes lines
+
+The top sends a message at most 64 cycles after a core reset ends, after each line
+closes, and within 8 cycles of a change of the configuration registers. A newer message
+replaces an unused one. A tap that starts a line with no unused message reuses the last
+one and flags the line as late. A late line writes its line banks but accumulates no
+profile. Until the first message after a core reset, and whenever the loaded message has
+run clear, a tap ignores its pixel inputs completely and flags nothing.
+
+Correlation
+~~~~~~~~~~~
+
+Let Y[n] be the integer part (the top 12 bits) of column n of the current line, C the
+current line's column count and C' the previous line's, each limited to 1024, and d the
+current line's shift. For each lag l of -1, 0 and +1 the tap sums
+
+.. math::
+
+   S_t(l) = \sum_{n \in V} |Y[n] - Y'[n + d + l]|
+
+over the columns V for which n < C and columns n + d - 1 to n + d + 1 all exist in the
+previous line (0 ≤ n + d - 1 and n + d + 1 ≤ C' - 1). Each sum saturates at
+``0xFFFFFF``.
+
+The line's SAD is usable when the previous line in the line banks was clean, its index
+is one less than the current line's, the current message is not reused and has compare
+set, and the current line is clean. A line is clean when no protocol error was seen
+during it. The previous-line-valid bit is cleared by a core reset and by an unclean line.
+
+Line reports and line close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the line's last SAD term is summed, each tap sends a line report with the line's index, the
+three sums, the usable flag, an error flag, the late and overlength flags, and the
+line's pixel and column counts. The error flag reports protocol errors seen during the
+line and those seen outside a line since the previous report.
+
+The top closes a line when all four reports have arrived, or 8 cycles after the first
+one, whichever comes first. Reports that arrive while no line is open, or that carry
+another index than the one the top sent, count as missing. The loop updates the phase
+only when all four reports are present, carry the expected index, are usable and have no
+error. Otherwise the phase and the integrator are held. A missing report or an error flag
+sets the tap's error bit. A report that is only unusable sets nothing. After every close
+the top advances the index and the position and sends the next message, whether or not
+it updated the phase.
+
+Sub-pixel offset
+~~~~~~~~~~~~~~~~
+
+The top sums the three lags over the four taps, S(l) = Σ_t S_t(l), 26 bits each. When
+S(0) is below both S(-1) and S(+1) the error is
+
+.. math::
+
+   e = \operatorname{sign}(S(-1) - S(+1)) \cdot
+       \left\lfloor \frac{256\,|S(-1) - S(+1)|}{2\,(S(-1) + S(+1) - 2S(0))} \right\rfloor
+
+in 1/256 column, which lies within half a column. Otherwise e is +128 when S(+1) is
+below S(-1), -128 when S(-1) is below S(+1), and 0 when they are equal, and the
+interpolation status bit is set. A positive e means that the current line matches the
+previous one best at a positive lag, so the array has moved toward lower columns.
+
+PI filter
+~~~~~~~~~
+
+With the gains K_p and K_i in units of 1/256 and the integrator I in units of 2^-16
+column:
+
+.. math::
+
+   I' = \operatorname{clamp}(I + K_i e,\ -32768,\ 32767) \qquad
+   u = K_p e + I' \qquad
+   Δφ = -\left((u \cdot s) \gg 16\right)
+
+with an arithmetic shift, so Δφ is in units of 2^-22 pixel and its magnitude is below s.
+When tracking is disabled, Δφ is zero and I is held.
+
+Every tap's phase moves by the same Δφ and is wrapped into the range 0 to s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - φ_t + Δφ
+     - New phase
+     - Shift d_t
+   * - below 0
+     - φ_t + Δφ + s
+     - +1
+   * - 0 to just under s
+     - φ_t + Δφ
+     - 0
+   * - s or more
+     - φ_t + Δφ - s
+     - -1
+
+A shift of +1 means that column n of the new line lies where column n + 1 of the
+previous line lay. The grid thus stays locked however far the array drifts, and a column
+index is never more than one column away from the previous line's.
+
+Tap offsets
+~~~~~~~~~~~
+
+The four taps see consecutive quarters of the sensor line, each of N_L pixels, set in
+the ``LINE_LENGTH`` register. To keep one grid across the taps, tap t's phase is
+φ_t = (φ_0 + o_t) mod s with
+
+.. math::
+
+   t N_L = q_t s + r_t, \qquad o_t = (s - r_t) \bmod s
+
+where q_t and r_t come from an exact division in units of 2^-22 pixel. Column 0 of tap t
+then lies at whole column
+
+.. math::
+
+   M_t = q_t + [r_t > 0] - [φ_0 + o_t ≥ s]
+
+of tap 0's grid in the same line. The offsets are computed again when the step or the
+line length changes. The phases are then derived afresh from φ_0, which is first reduced
+modulo the new step, and the next line's message has compare clear. A rising run bit also
+clears compare for the first line. After a core reset φ_0 is 0 and I is 0.
+
+Profile and pitch estimate
+--------------------------
+
+32-line period
+~~~~~~~~~~~~~~
+
+Lines at positions 0 to 15 accumulate the column profile. Lines at positions 16 to 31
+read it out to the top and clear it. After a core reset the position restarts at 16, so
+the bank is read and cleared before it accumulates, and the estimator discards that
+first readout. The position advances from 31 to 0 only once the readout and the estimate
+are complete; until then each further line has position 31 again.
+
+Accumulation
+~~~~~~~~~~~~
+
+In an accumulating line that is not late, column n of tap t is added to profile column
+j = n + f_t, where f_t is the message's frame offset. The top keeps f_t as the sum of the
+tap's shifts since the line at position 0, whose frame offset is 0. Columns with j
+outside 0 to 1023, and columns from 1024 on, are not accumulated. Word w of the bank
+holds column 2w in bits 15 to 0 and column 2w+1 in bits 31 to 16. Columns are paired into
+whole words before they reach the bank, so each word is read and written at most once per
+line.
+
+Readout
+~~~~~~~
+
+In a readout line the top reads the banks word by word through the profile port, tap 0
+words 0 to 511 first, then taps 1 to 3, one word every second cycle. Each read clears the
+word behind it. A tap refuses a read outside its readout lines, and the top repeats it.
+The 2048 words take 4096 cycles, so with lines of 512 pixels or more per tap the readout
+and the estimate end well inside the 16 readout lines.
+
+Spectrum
+~~~~~~~~
+
+The profile of tap t at column j is taken at whole column G = M_t + j of the grid, with
+M_t as it was at the line at position 0 of the period. With the bin base b from the
+``BIN_BASE`` register, bin k of 0 to 7 sums
+
+.. math::
+
+   X_k = \sum_t \sum_{j=0}^{1023} P_t[j] \, W\!\left(((b + k)\, G) \bmod 4096\right)
+
+where W(a) has the real part T_c(a ≫ 4) and the imaginary part -T_s(a ≫ 4), with
+T_c(i) = round(511 cos(2πi/256)) and T_s(i) = round(511 sin(2πi/256)), rounded half away
+from zero. The magnitude estimate is m_k = max(|Re X_k|, |Im X_k|) +
+⌊3 min(|Re X_k|, |Im X_k|) / 8⌋.
+
+Peak and ratio
+~~~~~~~~~~~~~~
+
+The peak k* is the first k with the largest m_k. When k* is 0 or 7, or m_{k*} is 0, the
+step is held and the hold status bit is set. Otherwise, with m_-, m_0 and m_+ the
+magnitudes at k* - 1, k* and k* + 1,
+
+.. math::
+
+   δ = \operatorname{sign}(m_+ - m_-)
+       \left\lfloor \frac{256\,|m_+ - m_-|}{2\,(2m_0 - m_- - m_+)} \right\rfloor
+
+and the peak lies at F = 256 (b + k*) + δ, in 1/256 bin. The measured pitch is 4096/F
+columns, and with the target pitch T from ``PITCH_TARGET`` the new step is
+
+.. math::
+
+   s' = \left\lfloor \frac{s \cdot 2^{20}}{F \cdot T} \right\rfloor
+
+in units of 2^-22, clamped to 1.0 to 2.0 (the clamp sets a status bit). With pitch
+updates enabled, s' takes effect at the next line at position 0. A readout whose period
+saw a step change other than its own update is discarded. The step written in the
+``STEP`` register is clamped the same way, and takes effect at the next line start.
+
+Cycle budgets
+-------------
+
+Pixel latency is counted from the cycle in which the last input pixel that an output
+depends on is at ``pix_in_data`` to the cycle in which that output is at
+``pix_out_data``. The specification's limit is 16 cycles.
+
+The line loop is counted from the cycle in which the last pixel of a line is at
+``pix_in_data`` to the cycle in which every tap holds the next line's corrected start
+phase. The specification's limit is 40 cycles, inside the sensor's 48-cycle line gap.
+

@@ -1,0 +1,1 @@
+from .pmr_model import *  # noqa: F401,F403
