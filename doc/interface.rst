@@ -250,7 +250,8 @@ Register map
      - ``BIN_BASE``
      - RW
      - ``0x1FC``
-     - bits 9 to 0: the first of the eight spectral bins, b, normally round(4096/T) - 4
+     - bits 9 to 0: the first of the eight spectral bins, b, normally round(4096/T) - 4,
+       which fits for T of 4 and more
    * - ``0x0024``
      - ``STEP_ACTIVE``
      - RO
@@ -290,8 +291,8 @@ Register map
      - ``PITCH``
      - RO
      - ``0x0``
-     - bits 17 to 0: F of the last estimate, in 1/256 bin; bit 31: that estimate held
-       the step
+     - bits 18 to 0: F of the last estimate that was not held, in 1/256 bin; bit 31: the
+       last estimate held the step
    * - ``0x0050`` + 4t
      - ``TAP_LINE[t]``
      - RO
@@ -366,7 +367,8 @@ and returns that half.
 A coefficient access is accepted only while ``RUN`` is 0 and every tap is idle
 (``ALL_IDLE``). Otherwise it answers SLVERR and has no effect, so the filters never read
 a bank while it is written. A tap is idle when it is not inside a line, its pipeline is
-empty, and its loaded message has run clear.
+empty, and its latest message, loaded or not, has run clear. Clearing ``RUN`` therefore
+makes every tap idle as soon as its line in progress has left the pipeline.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -256,7 +256,8 @@ previous line (0 ≤ n + d - 1 and n + d + 1 ≤ C' - 1). Each sum saturates at
 The line's SAD is usable when the previous line in the line banks was clean, its index
 is one less than the current line's, the current message is not reused and has compare
 set, and the current line is clean. A line is clean when no protocol error was seen
-during it. The previous-line-valid bit is cleared by a core reset and by an unclean line.
+during it. An unclean line is still written to the line banks and the profile, and an
+error seen outside a line flags the next report without making that line unclean. The previous-line-valid bit is cleared by a core reset and by an unclean line.
 
 Line reports and line close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,9 +419,12 @@ columns, and with the target pitch T from ``PITCH_TARGET`` the new step is
 
    s' = \left\lfloor \frac{s \cdot 2^{20}}{F \cdot T} \right\rfloor
 
-in units of 2^-22, clamped to 1.0 to 2.0 (the clamp sets a status bit). With pitch
-updates enabled, s' takes effect at the next line at position 0. A readout whose period
-saw a step change other than its own update is discarded. The step written in the
+in units of 2^-22, clamped to 1.0 to 2.0 (the clamp sets a status bit). The estimate
+runs and raises its events whether or not pitch updates are enabled, and with updates
+enabled s' takes effect at the next line at position 0. When that line's close also
+updates the phase, the phase moves with the old step and is then reduced modulo s'. A
+readout whose period saw a step change other than its own update is discarded, as is the
+first readout after a core reset, and a discarded readout raises no event. The step written in the
 ``STEP`` register is clamped the same way, and takes effect at the next line start.
 
 Cycle budgets

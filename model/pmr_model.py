@@ -24,8 +24,13 @@ as stated here:
 - A discarded readout (the first after a core reset, or one whose period saw a
   step change by a STEP write or an AXI reset) computes no estimate and raises no
   event.
+- A STEP write that comes after the readout of a period and before the next line
+  at position 0 counts against the next period.
+- A change of LINE_LENGTH alone does not discard a readout.
 - Every accepted STEP write loads the clamped value as the active step, and only
   a value that differs from the active step counts as a step change.
+- An estimate whose new step equals the active step is not a step change, so the
+  next message keeps compare set.
 - An AXI reset acts on the core as a write of every configuration register with
   its reset value.
 - The staging register and the coefficient banks start at zero.
@@ -38,7 +43,8 @@ as stated here:
 The model works line by line, so between two calls of Block.run_line no line is
 in progress. By default a tap is then taken as idle, so the coefficient window is
 refused only while RUN is set. With strict_idle=True a tap stays busy while its
-loaded message has run set, as the interface document describes.
+loaded message has run set, as the Tomar-PMR interface describes in its section
+on coefficient access.
 
 The readout and the estimate are taken as complete at the close of the line at
 position 31, which holds for lines of 512 pixels or more per tap. For shorter
@@ -353,6 +359,12 @@ class Block:
 
     Register accesses are taken as full-width AXI4-Lite transfers between lines.
     Block.run_line presents one line per tap and then performs the line close.
+
+    The state is kept in plain attributes: step (the active step), phase0 and
+    phases (phi_0 and phi_t of the next message), shifts, frames, integrator,
+    index, position, events, sad_minus, sad_zero, sad_plus, offset, pitch,
+    pitch_held, profiles, period_bases (M_t of the period), magnitudes (of the
+    last estimate) and last_close (a summary of the last line close).
     """
 
     def __init__(self, taps=6, strict_idle=False):
@@ -362,6 +374,7 @@ class Block:
         self.events = 0
         self._set_axi_defaults()
         self._run_seen = False
+        self.period_bases = None
         self.core_reset()
 
     # resets
@@ -408,7 +421,6 @@ class Block:
 
         self.discard_readout = True
         self.period_disturbed = False
-        self.period_bases = None
         self.magnitudes = None
         self.last_close = None
         self._reconfigure()
@@ -468,6 +480,10 @@ class Block:
     # state views
 
     @property
+    def profiles(self):
+        return [tap.profile for tap in self.tap]
+
+    @property
     def kp(self):
         return self.loop_gain & 0xFF
 
@@ -498,7 +514,7 @@ class Block:
         return None
 
     def _coefficient_open(self):
-        return not self.ctrl & CTRL_RUN and self.status & 0x10
+        return not (self.ctrl & CTRL_RUN) and bool(self.status & 0x10)
 
     def read(self, addr):
         """Return (value, resp) of a read of a byte address."""
@@ -722,7 +738,7 @@ class Block:
             profiles.append(tap.profile)
             tap.profile = [0] * COLUMNS
 
-        discard = self.discard_readout or self.period_disturbed or self.period_bases is None
+        discard = self.discard_readout or self.period_disturbed
         self.discard_readout = False
         self.period_disturbed = False
         if discard:

@@ -1,0 +1,26 @@
+include = "signoff/pmr_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top_synth/pmr_top.v"
+odb = "build/pmr_top/final.odb"
+gds = "build/pmr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pmr_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmr_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
