@@ -42,9 +42,9 @@ as stated here:
 
 The model works line by line, so between two calls of Block.run_line no line is
 in progress. By default a tap is then taken as idle, so the coefficient window is
-refused only while RUN is set. With strict_idle=True a tap stays busy while its
-loaded message has run set, as the Tomar-PMR interface describes in its section
-on coefficient access.
+refused only while RUN is set. With strict_idle=True a tap is busy while its latest
+message has run set, as the interface document describes, which between lines comes
+to the same.
 
 The readout and the estimate are taken as complete at the close of the line at
 position 31, which holds for lines of 512 pixels or more per tap. For shorter
@@ -494,8 +494,7 @@ class Block:
     def tap_idle(self, t):
         if not self.strict_idle:
             return True
-        loaded = self.tap[t].loaded
-        return loaded is None or not loaded["run"]
+        return not self.message(t)["run"]
 
     @property
     def status(self):

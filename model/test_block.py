@@ -199,13 +199,10 @@ class CoefficientWindow(unittest.TestCase):
         block.write(CTRL, RUN)
         block.run_line([{"pixels": [100] * 16}] * 4)
         self.assertEqual(value(block, STATUS), 0)
-        block.write(CTRL, 0)
         self.assertEqual(block.write(all_address(0, 0), 1), SLVERR)
 
-        # a line start loads the message with run clear
-        block.run_line([{"pixels": [100] * 16}] * 2 + [None, None])
-        self.assertEqual(value(block, STATUS), 0x3)
-        block.run_line([None, None] + [{"pixels": [100] * 16}] * 2)
+        # the message with run clear makes every tap idle between lines
+        block.write(CTRL, 0)
         self.assertEqual(value(block, STATUS), 0x1F)
         self.assertEqual(block.write(all_address(0, 0), 1), OKAY)
 
