@@ -349,8 +349,12 @@ then lies at whole column
 
 of tap 0's grid in the same line. The offsets are computed again when the step or the
 line length changes. The phases are then derived afresh from φ_0, which is first reduced
-modulo the new step, and the next line's message has compare clear. A rising run bit also
-clears compare for the first line. After a core reset φ_0 is 0 and I is 0.
+modulo the new step, and the message has compare clear. A message that the top sends
+between closes, for a changed step or line length, for a rising run bit, or as the first
+after a core reset, has compare clear, and so has the message of the next close, because
+the top cannot tell whether the line then in progress took the first message. A step
+update by an estimate comes with a close and clears compare for that message only. After
+a core reset φ_0 is 0 and I is 0.
 
 Profile and pitch estimate
 --------------------------

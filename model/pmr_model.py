@@ -34,7 +34,11 @@ as stated here:
 - An AXI reset acts on the core as a write of every configuration register with
   its reset value.
 - The staging register and the coefficient banks start at zero.
-- The first message after a core reset has compare clear.
+- A message sent outside a line close for a changed step or line length, for a
+  rising run bit, or as the first after a core reset has compare clear, and so
+  has the message of the next close, since the top cannot tell whether the line
+  then in progress took the first one. A step update by an estimate, which comes
+  with a close, clears compare for that message only.
 - The frame offset wraps in its 6-bit field.
 - With an odd TAPS the centre offset h is TAPS // 2 - 1.
 - A line start with no unused message reuses the loaded one and is late even
@@ -409,6 +413,7 @@ class Block:
         self.frames = [0, 0, 0, 0]
         self.grid_length = self.line_length
         self.compare_blocked = True
+        self.hold_compare = True
         self._run_seen = False
 
         self.sad_minus = 0
@@ -433,15 +438,18 @@ class Block:
             self.period_disturbed = True
             self._grid_change()
 
-    def _grid_change(self):
+    def _grid_change(self, hold=True):
         self.phase0 %= self.step
         self.grid_length = self.line_length
         self.compare_blocked = True
+        if hold:
+            self.hold_compare = True
 
     def _reconfigure(self):
         run = bool(self.ctrl & CTRL_RUN)
         if run and not self._run_seen:
             self.compare_blocked = True
+            self.hold_compare = True
         self._run_seen = run
         if self.line_length != self.grid_length:
             self._grid_change()
@@ -711,7 +719,8 @@ class Block:
                 close["delta_phase"] = delta
         self.shifts = shifts
         close["shifts"] = list(shifts)
-        self.compare_blocked = False
+        self.compare_blocked = self.hold_compare
+        self.hold_compare = False
 
         self.index = (self.index + 1) & 0xFF
         if self.position == 31:
@@ -756,6 +765,6 @@ class Block:
             self.pitch = frequency
         if self.ctrl & CTRL_PITCH_EN and not held and new_step != self.step:
             self.step = new_step
-            self._grid_change()
+            self._grid_change(hold=False)
         return {"profiles": profiles, "magnitudes": self.magnitudes, "frequency": frequency,
                 "step": new_step, "held": held, "clamped": clamped}

@@ -240,10 +240,13 @@ class Resets(unittest.TestCase):
         self.assertEqual(self.block.read(coef_address(1, 0, 0)), (0, SLVERR))
         self.assertEqual(self.block.tap[1].banks[0][0], BANK[0])
 
-        # the first line has no valid previous line, the second one compares
+        # the first line has no valid previous line, the second one's message came
+        # from the close after the first message, and the third one compares
         results = self.block.run_line(scene_lines(64))
         self.assertFalse(any(report["usable"] for _, report in results))
         self.assertEqual(value(self.block, EVENTS), 0)
+        results = self.block.run_line(scene_lines(64))
+        self.assertFalse(any(report["usable"] for _, report in results))
         results = self.block.run_line(scene_lines(64))
         self.assertTrue(all(report["usable"] for _, report in results))
 
@@ -304,6 +307,7 @@ class LineClose(unittest.TestCase):
 
     def test_update(self):
         self.line()
+        self.line()
         results = self.line()
         self.assertTrue(all(report["usable"] for _, report in results))
         close = self.block.last_close
@@ -319,6 +323,7 @@ class LineClose(unittest.TestCase):
 
     def test_flat_line(self):
         flat = [{"pixels": [1234] * self.LENGTH}] * 4
+        self.block.run_line(flat)
         self.block.run_line(flat)
         self.block.run_line(flat)
         close = self.block.last_close
@@ -354,6 +359,8 @@ class LineClose(unittest.TestCase):
         self.assertFalse(self.block.last_close["updated"])
         self.assertEqual((self.block.phase0, self.block.integrator), (phase, integrator))
         self.assertEqual(value(self.block, EVENTS), 0)
+        self.line()
+        self.assertFalse(self.block.last_close["updated"])
         self.line()
         self.assertTrue(self.block.last_close["updated"])
 
@@ -518,7 +525,7 @@ class Tracking(unittest.TestCase):
             drift += 0.1 if line < 60 else -0.1
             block.run_line(scene_lines(256, drift))
             close = block.last_close
-            self.assertEqual(close["updated"], line > 0)
+            self.assertEqual(close["updated"], line > 1)
 
             for t in range(4):
                 message = block.message(t)

@@ -1,0 +1,231 @@
+module tap_line (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  // resampled stream
+  input  logic [1:0]       res_valid,
+  input  logic [15:0]      res_data0,
+  input  logic [15:0]      res_data1,
+  input  logic [10:0]      res_column,
+  input  logic             res_last,
+
+  // difference stage of the SAD
+  input  logic             window_first,
+  input  logic [1:0]       window_advance,
+  input  logic [1:0]       window_shift,
+  input  logic             window_last,
+  input  logic [1:0]       window_need,
+  output logic [3:0][11:0] window_value
+);
+
+  localparam int ENTRIES = 5;
+
+  logic [11:0]      column_next;
+  logic             column_odd;
+  logic             even_write;
+  logic [8:0]       even_write_addr;
+  logic [15:0]      even_write_data;
+  logic             odd_write;
+  logic [8:0]       odd_write_addr;
+  logic [15:0]      odd_write_data;
+
+  logic             read_enable;
+  logic [8:0]       read_addr;
+  logic [9:0]       read_next;
+  logic             read_pending;
+  logic [11:0]      even_read_value;
+  logic [11:0]      odd_read_value;
+  logic [3:0]       even_read_fraction_unused;
+  logic [3:0]       odd_read_fraction_unused;
+  logic [15:0]      even_port_a_unused;
+  logic [15:0]      odd_port_a_unused;
+
+  logic             restart;
+  logic             flush;
+  logic [2:0]       credit;
+  logic [2:0]       credit_kept;
+  logic             pop;
+  logic             pop_counted;
+  logic             pop_entry;
+  logic             pop_capture;
+  logic             push;
+  logic [2:0]       entry_count;
+  logic [2:0]       entry_kept;
+  logic [1:0]       offset;
+  logic [1:0]       offset_base;
+  logic [2:0]       offset_sum;
+
+  logic             clk_window;
+  logic             capture_valid;
+  logic [23:0]      capture;
+  logic [ENTRIES-1:0][23:0] entry;
+  logic [2:0][23:0] word;
+  logic [7:0][11:0] column_value;
+  logic [2:0]       window_top;
+  logic [2:0]       window_words;
+
+  // line bank writes
+  // bank 0 holds the even columns and bank 1 the odd ones, so the two outputs of a
+  // cycle always go to different banks.
+  assign column_odd = res_column[0];
+  assign column_next = 12'(res_column) + 12'd1;
+  assign even_write = column_odd ? (res_valid[1] & (column_next < 12'd1024))
+                                 : (res_valid[0] & (res_column < 11'd1024));
+  assign even_write_addr = column_odd ? column_next[9:1] : res_column[9:1];
+  assign even_write_data = column_odd ? res_data1 : res_data0;
+  assign odd_write = column_odd ? (res_valid[0] & (res_column < 11'd1024))
+                                : (res_valid[1] & (column_next < 12'd1024));
+  assign odd_write_addr = res_column[9:1];
+  assign odd_write_data = column_odd ? res_data0 : res_data1;
+
+  pmr_mem #(.WORDS(512), .BITS(16), .TWO_PORT(1'b1)) u_bank_even (
+    .clk      (clk),
+    .a_enable (even_write),
+    .a_write  (1'b1),
+    .a_addr   (even_write_addr),
+    .a_wdata  (even_write_data),
+    .a_rdata  (even_port_a_unused),
+    .b_enable (read_enable),
+    .b_addr   (read_addr),
+    .b_rdata  ({even_read_value, even_read_fraction_unused})
+  );
+
+  pmr_mem #(.WORDS(512), .BITS(16), .TWO_PORT(1'b1)) u_bank_odd (
+    .clk      (clk),
+    .a_enable (odd_write),
+    .a_write  (1'b1),
+    .a_addr   (odd_write_addr),
+    .a_wdata  (odd_write_data),
+    .a_rdata  (odd_port_a_unused),
+    .b_enable (read_enable),
+    .b_addr   (read_addr),
+    .b_rdata  ({odd_read_value, odd_read_fraction_unused})
+  );
+
+  // read-ahead
+  // both banks read word w together. The previous line is read from word 0 again in the
+  // cycle after the last output of a line has been written, and the read pointer stays
+  // at least one word ahead of the writes, so a word is read before it is overwritten
+  // and never in the cycle of its write. Five words are kept or in flight.
+  assign offset_base = window_first ? window_shift + 2'd1 : offset;
+  assign offset_sum = 3'(offset_base) + 3'(window_advance);
+  assign pop = offset_sum[2];
+
+  // the last difference cycle of a line comes after the restart, so its drop is not counted
+  assign pop_counted = pop & !window_last;
+  assign credit_kept = credit - 3'(pop_counted);
+
+  assign read_enable = restart | (!read_next[9] & (credit_kept < 3'(ENTRIES)));
+  assign read_addr = restart ? 9'd0 : read_next[8:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+      flush <= 1'b0;
+      read_next <= '0;
+      read_pending <= 1'b0;
+      credit <= '0;
+      offset <= '0;
+    end else begin
+      restart <= res_last;
+      flush <= restart;
+      read_pending <= read_enable;
+      if (restart) begin
+        read_next <= 10'd1;
+        credit <= 3'd1;
+      end else begin
+        read_next <= read_next + 10'(read_enable);
+        credit <= credit_kept + 3'(read_enable);
+      end
+      offset <= pop ? 2'(offset_sum - 3'd2) : offset_sum[1:0];
+    end
+  end
+
+  // the window registers share one gated clock; the banks hold their read data, so an
+  // extra load of the capture register keeps its value
+  pmr_clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (read_pending | capture_valid | pop),
+    .test_enable (test_mode),
+    .clk_gated   (clk_window)
+  );
+
+  // read data captured at the bank pins
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= '0;
+    end else begin
+      capture <= {odd_read_value, even_read_value};
+    end
+  end
+
+  // window queue
+  // the queue is the kept entries followed by the capture register. With head word h and
+  // m = n + d - 1 for slot 0 of the difference stage, Y'[m] sits at position 2 + m - 2h
+  // of the three head words. The offset m - 2h starts at d - 1 with word 0 at the head,
+  // and the head is dropped when the offset reaches 2.
+  assign pop_entry = pop & (entry_count != 3'd0);
+  assign pop_capture = pop & (entry_count == 3'd0);
+  assign push = capture_valid & !pop_capture;
+  assign entry_kept = entry_count - 3'(pop_entry);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      entry_count <= '0;
+    end else begin
+      capture_valid <= read_pending;
+      if (flush) begin
+        entry_count <= '0;
+      end else begin
+        entry_count <= entry_kept + 3'(push);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (push && entry_kept == 3'(i)) begin
+          entry[i] <= capture;
+        end else if (pop_entry && i < ENTRIES - 1) begin
+          entry[i] <= entry[i + 1];
+        end
+      end
+    end
+  end
+
+  // aligned previous-line columns
+  for (genvar i = 0; i < 3; i++) begin : g_word
+    assign word[i] = (entry_count > 3'(i)) ? entry[i] : capture;
+  end
+
+  // the first two positions stand for columns before the head word and are never used
+  assign column_value[0] = word[0][11:0];
+  assign column_value[1] = word[0][23:12];
+  assign column_value[2] = word[0][11:0];
+  assign column_value[3] = word[0][23:12];
+  assign column_value[4] = word[1][11:0];
+  assign column_value[5] = word[1][23:12];
+  assign column_value[6] = word[2][11:0];
+  assign column_value[7] = word[2][23:12];
+
+  for (genvar i = 0; i < 4; i++) begin : g_value
+    assign window_value[i] = column_value[3'(offset_base) + 3'(i)];
+  end
+
+  // checks
+  assign window_top = 3'(offset_base) + (window_need[1] ? 3'd3 : 3'd2);
+  assign window_words = entry_count + 3'(capture_valid);
+
+  always @(posedge clk) begin
+    window_ready: assert (((|window_need) & (4'(window_top) > {window_words, 1'b1})) !== 1'b1);
+    even_collision: assert ((even_write & read_enable & (even_write_addr == read_addr)) !== 1'b1);
+    odd_collision: assert ((odd_write & read_enable & (odd_write_addr == read_addr)) !== 1'b1);
+    queue_bound: assert (((credit > 3'(ENTRIES)) | (entry_count > 3'(ENTRIES))) !== 1'b1);
+  end
+
+endmodule
