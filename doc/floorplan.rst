@@ -1,0 +1,306 @@
+Partition floorplan
+===================
+
+The ``pmr_tap`` partition is a strip 2,971 um wide and 462 um high. Its five SRAM banks sit
+on the north and south edges in the order in which the data meets them, so that the
+pixel stream runs from the west edge to the east edge through rows that are never
+blocked on both sides at once. The pixel inputs enter on the west edge. Every pin that
+faces the block's own logic is in the lower 90 um of the east edge.
+
+The figures below come from a placement of the RTL as it stood, and they change
+with the cell area. The flow sizes the width afresh from every synthesis.
+
+Outline
+-------
+
+The height is set by the block. Four partitions and three 40 um channels stack in the
+2,010 um of the die, which leaves 42 um for the north and south margins. The rows are
+3.78 um high. The core keeps one row free along the south edge and 2.4 um along the west
+and east edges, so that no supply shape reaches the die edge and becomes a pin there.
+That leaves 120 rows, from 3.78 um to 457.38 um.
+
+The width follows from the synthesized cell area at 52% of the free rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells after synthesis, buffers and ties apart
+     - 20,628 cells, 297,761 um2
+   * - The same with scan flops
+     - 337,373 um2
+   * - Free rows needed at 52%
+     - 648,794 um2
+   * - Macros and their 40 um halos, clipped at the core
+     - 696,564 um2
+   * - Core width, at a core height of 453.6 um
+     - 2,966.0 um
+   * - Die, with the margins, on a 4.8 um grid
+     - 2,971.2 by 462.0 um
+
+The estimate before synthesis was 2,750 um, for 300,000 um2 of cells. The difference is
+the cell area and the margins.
+
+Bands
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - North edge
+     - Rows
+     - South edge
+   * - 2.4 to 826.9
+     - coefficient bank of lane 0, R0, pins south
+     - input window and coefficient capture registers, 133.9 um of rows between the
+       halos
+     - coefficient bank of lane 1, MX, pins north
+   * - 826.9 to 1,072.8
+     -
+     - multipliers and adder trees, full height, 245.9 um wide
+     -
+   * - 1,072.8 to 1,962.8
+     - line banks 0 and 1, R0, pins south, 4.8 um apart
+     - multipliers and line bank logic, 190.6 um of rows under the banks
+     -
+   * - 1,962.8 to 2,002.9
+     -
+     - passage, full height
+     -
+   * - 2,002.9 to 2,768.4
+     -
+     - SAD, profile logic and line control, 193.8 um of rows over the bank
+     - profile bank, MX, pins north
+   * - 2,768.4 to 2,968.8
+     -
+     - boundary registers, full height, 200.4 um wide
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Lower-left corner (um)
+   * - ``u_resample/g_lane[0].u_lane/u_bank``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 2.40, 336.42
+   * - ``u_resample/g_lane[1].u_lane/u_bank``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 2.40, 3.78
+   * - ``u_line/u_bank_even``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 402.61 x 219.77
+     - 1,112.75, 234.36
+   * - ``u_line/u_bank_odd``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 402.61 x 219.77
+     - 1,520.16, 234.36
+   * - ``u_profile/u_bank``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 2,042.88, 3.78
+
+Every SRAM has its pins on the bottom edge in R0. The banks on the north edge stay in R0
+and the banks on the south edge are mirrored (MX), so that all pins face the rows between
+them. The halo is 40 um on every side, and no row is left under a macro or its halo.
+
+The line banks and the profile bank overlap by 22 um in height, so they must not overlap
+in x. Their halos are kept 40 um apart, which leaves a passage of full-height rows between
+the SAD logic under the line banks and the profile logic over the profile bank. With the
+halos touching, the two regions would meet at a corner only.
+
+The profile bank stops 240 um short of the east edge. All 391 east pins lie beside it, and
+their nets turn north past its 220 um. At the global router's capacity (35% of Metal2 and
+85% of Metal4) the 240 um carry about 590 vertical tracks, enough for the pins and for
+the boundary registers' own nets in the 200 um of rows. With 120 um, global routing of the
+placed partition overflowed by 4,670 edges in this column and over the bank. A placement
+blockage keeps cells 15 um clear of the east pins, so that each pin's wire leaves the
+edge before it meets a cell pin.
+
+The flow finds each bank by its macro name and instance path. It places the coefficient
+banks from the west edge and the line and profile banks from the east edge, so that a
+change of width moves only the multiplier band.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+     - y (um)
+   * - ``pix_in_eol``, ``pix_in_sol``, ``pix_in_valid``, ``pix_in_data[23:0]``
+     - west
+     - Metal3, every second track
+     - 219.66 to 241.50
+   * - ``prof_rd_*``
+     - east
+     - Metal3 and Metal5
+     - 4.20 to 13.02
+   * - ``pix_out_*``
+     - east
+     - Metal3 and Metal5
+     - 13.44 to 20.58
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - east
+     - Metal3 and Metal5
+     - 21.00 to 24.78
+   * - ``clk``
+     - east
+     - Metal5, a free track on both layers to each side
+     - 25.62
+   * - ``trk_rpt_*``
+     - east
+     - Metal3 and Metal5
+     - 26.46 to 49.14
+   * - ``trk_msg_*``
+     - east
+     - Metal3 and Metal5
+     - 49.56 to 64.26
+   * - ``cfg_*``
+     - east
+     - Metal3 and Metal5
+     - 64.68 to 87.36
+
+The east pins take every 0.42 um track of both horizontal layers, two pins to a track.
+The band is set by the keep-out in the block's north-east corner, which is 402 um square
+(a fifth of 2,010 um) and ends 1,608 um above the die's south edge. Partition 0 is the
+northern one, and its pins must reach the block's column below the keep-out. With a north
+margin m, its south edge lies at 1,548 um minus m, and its highest pin at 1,636 um minus m.
+The block's stack therefore needs a north margin of at least 28 um, within the 42 um that
+the stack leaves.
+
+Note that the block's column east of the partitions must be at least 402 um wide to clear
+the keep-out. At 2,971 um, the partition leaves 219 um of a 3,210 um die, so the
+die must widen to about 3,400 um.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - cell rails
+     - 0.44
+     - 3.78
+   * - TopMetal1
+     - vertical straps, the partition's VDD and VSS pins
+     - 2.2
+     - 75.6
+   * - Metal5
+     - horizontal straps over each SRAM, VDD 10 um from VSS
+     - 2.0
+     - 20.0
+
+The rails join the TopMetal1 straps through stacked vias. The SRAM supplies (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) run upright on Metal4, and the Metal5 straps cross them at a
+pitch that reaches every pin group, the 39 um of ``VDD!`` at the pin edge included. The
+block joins the TopMetal1 pins from TopMetal2.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the partition's registers. Every port
+but the pixel inputs is registered on both sides of the boundary, in the partition and in
+the block, so the period is split evenly between the two sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Functional mode (ns)
+     - Shift mode (ns)
+     - Derivation
+   * - ``pix_in_*``
+     - input 4.0
+     - input 20.0
+     - 3.5 at the block's west pins, and 0.5 for the block's input buffer strip and its
+       20 to 60 um of wire. That leaves 4.4 ns to the input register.
+   * - ``cfg_*``, ``trk_msg_*``, ``prof_rd_req``, ``prof_rd_addr``, ``test_mode``,
+       ``scan_en``, ``scan_in``
+     - input 4.35
+     - input 20.0
+     - half of 8.695 ns, and half of the 40 ns shift period
+   * - ``pix_out_*``, ``cfg_coef_rvalid``, ``cfg_coef_rdata``, ``cfg_idle``,
+       ``trk_rpt_*``, ``prof_rd_valid``, ``prof_rd_ok``, ``prof_rd_data``, ``scan_out``
+     - output 4.35
+     - output 20.0
+     - likewise
+   * - ``rst_n``
+     - input 0, bounded to 4.35 to the synchronizer, no hold check
+     - input 20.0
+     - The block's synchronized reset is synchronized again here. In shift mode
+       ``test_mode`` takes it straight to the registers.
+
+The minimum delays are zero. Every input is driven by ``sg13g2_buf_4`` and every output
+carries 10 fF. Both modes are read from ``constraints/pmr_tap.sdc`` with ``SIGNOFF_MODE``
+set to ``func`` or ``shift``.
+
+Scan
+----
+
+Every flip-flop except the two stages of the reset synchronizer (``u_reset``) is swapped
+for its scan twin before the power grid exists, with ``SCE`` on ``scan_en``. After global
+placement the 2,721 scan flops are cut into 16 lanes of equal count by height. Chain k
+runs from ``scan_in[k]`` west along lane 2k and back east along lane 2k+1 to
+``scan_out[k]``, so that both ends are near the test pins. All chains are clocked by
+``clk`` and hold 340 or 341 flops.
+
+Utilization
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells (um2)
+     - Free rows (um2)
+     - Utilization
+   * - Synthesis with scan, buffers apart
+     - 337,373
+     - 648,794 needed
+     - 52.0%
+   * - Global placement, with port buffers
+     - 347,073
+     - 640,866
+     - 54.2%
+   * - Detailed placement, with repair buffers
+     - 369,321
+     - 640,866
+     - 57.6%
+
+The free rows come out 1.2% below the need, since a row that a halo covers in part is cut
+out along with it, and the blockage at the east pins takes 1,300 um2. Port buffers, the
+fanout repair and the timing repair leave about 2,900 buffers in the placed partition,
+most of them on nets past Liberty's fanout limit of 8.
+
+Checks
+------
+
+``make tap-check`` holds the placed partition to this floorplan. It fails when the
+utilization of the free rows lies outside 50% to 58%, when a macro leaves the die, its
+edge or its orientation, or has its pins facing away from the rows, when a pixel input is
+not on the west edge or another pin is not in the lower 90 um of the east edge, when a
+signal pin or ``MAX_ROUTING_LAYER`` lies above Metal5, and when a flop outside the
+synchronizer is not a scan flop or the chains are broken, unbalanced, or clocked by
+anything but ``clk``. ``make tap-check-turned`` turns the south coefficient bank to R0 in
+a copy of the placed database and must fail on it.
+
+The flow itself stops after global and after detailed placement when, in either mode,
+``check_setup`` finds an unconstrained endpoint, a name in the SDC matches nothing, a macro
+is outside the die, off the manufacturing grid, unfixed or overlapping another, or a
+supply pin is not on its net. After detailed placement it also runs ``check_placement``
+and ``check_power_grid`` on both supplies.
