@@ -1,4 +1,4 @@
-module pmr_tap #(parameter int TAPS = 6) (
+module pmr_tap #(parameter int TAPS = 4) (
   input  logic        clk,
   input  logic        rst_n,
 
