@@ -6,7 +6,7 @@ JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci model-test cases function early check-ci signoff clean
+.PHONY: all ci model-test cases function early early-tap early-top clean
 
 all: function
 
@@ -20,8 +20,19 @@ function:
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
 include flow/flow.mk
+include flow/top.mk
 
-ci: model-test function ci-flow
+# constraints and taps before routing, on the placed partition and on the top's netlist
+early: early-tap early-top
+
+early-tap:
+	test -f build/pmr_tap/placed.odb
+	$(SIGNOFF) run signoff/pmr_tap.toml -j $(JOBS) --early build/pmr_tap/placed.odb --out build/signoff/early_pmr_tap
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --early build/top_synth/pmr_top.v --out build/signoff/early_pmr_top
+
+ci: model-test function ci-flow early sky130-synth
 	@echo "ci: all steps passed"
 
 clean:

@@ -1,0 +1,58 @@
+TOP_NAME := pmr_top
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# synthesis
+TOP_SYNTH_DIR := $(CURDIR)/build/top_synth
+TOP_RTL := $(sort $(wildcard $(CURDIR)/rtl/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/kit/ihp/*.sv))
+TOP_BLACKBOXES := pmr_tap
+TOP_BLACKBOX_PARAMETERS := TAPS
+TOP_LIBERTY := $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TOP_MACRO_LIBERTY := $(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+TOP_PERIOD_PS := 8695
+TOP_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_area.script
+TOP_ABC_DRIVER := sg13g2_buf_4
+TOP_ABC_LOAD_FF := 6.0
+TOP_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+TOP_TIEHI := sg13g2_tiehi L_HI
+TOP_TIELO := sg13g2_tielo L_LO
+TOP_MIN_BUFFER := sg13g2_buf_1 A X
+
+# kinds that the cell count keeps apart
+TOP_BUFFERS := sg13g2_buf_* sg13g2_dlygate*
+TOP_TIES := sg13g2_tiehi sg13g2_tielo
+TOP_CLOCK_GATES := sg13g2_slgcp_* sg13g2_lgcp_*
+TOP_LATCHES := sg13g2_dlh* sg13g2_dll*
+
+# partition views: the partition flow's abstract
+TAP_LEF ?= $(firstword $(wildcard $(CURDIR)/build/tap_pnr/results/ihp-sg13g2/pmr_tap/*/pmr_tap.lef))
+TAP_LIB_SLOW ?= $(firstword $(wildcard $(dir $(TAP_LEF))pmr_tap*slow*.lib) $(wildcard $(dir $(TAP_LEF))pmr_tap.lib))
+TAP_LIB_FAST ?= $(firstword $(wildcard $(dir $(TAP_LEF))pmr_tap*fast*.lib))
+
+# floorplan
+TOP_FLOORPLAN_DIR := $(CURDIR)/build/top_floorplan
+TOP_NETLIST := $(TOP_SYNTH_DIR)/$(TOP_NAME).v
+TOP_ASPECT := 1.6
+TOP_CHANNEL := 40
+TOP_INPUT_STRIP := 20
+TOP_EDGE_MARGIN := 20
+TOP_KEEPOUT_FRACTION := 0.2
+TOP_FENCE_UTILIZATION := 0.58
+TOP_TRUNK_LANE := 20
+TOP_TRUNK_BUFFER := sg13g2_buf_16
+TOP_CLOCK_PORT := clk
+TOP_GRID_WIDTH := 10.0
+TOP_GRID_PITCH := 75.6
+
+# placement
+TOP_PLACE_DIR := $(CURDIR)/build/top_place
+TOP_SDC := $(CURDIR)/constraints/pmr_top.sdc
+TOP_PORT_BUFFER := sg13g2_buf_4
+TOP_PLACE_DENSITY := 0.72
+
+# scan: the top's own chains are bits 32 to 39
+TOP_SCAN_ENABLE := scan_en
+TOP_SCAN_KEEP_OUT := u_core_reset/* u_axi_reset/*
+TOP_SCAN_BITS := 32 33 34 35 36 37 38 39
+TOP_CLOCK_PORTS := clk s_axi_aclk

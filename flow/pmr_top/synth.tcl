@@ -1,0 +1,82 @@
+yosys -import
+source [file join [file dirname [info script]] cell_count.tcl]
+
+set top $::env(TOP_NAME)
+set out_dir $::env(TOP_SYNTH_DIR)
+set liberty $::env(TOP_LIBERTY)
+
+set dont_use {}
+foreach cell $::env(TOP_DONT_USE) {
+    lappend dont_use -dont_use $cell
+}
+
+# library cells, sram views and rtl
+read_liberty -overwrite -setattr liberty_cell -lib $liberty {*}$::env(TOP_MACRO_LIBERTY)
+
+# The partition is a black box here. It is hardened on its own and placed four times.
+set blackboxes {}
+foreach module $::env(TOP_BLACKBOXES) {
+    lappend blackboxes --blackboxed-module $module
+}
+read_slang --top $top --compat=vcs --ignore-assertions --keep-hierarchy {*}$blackboxes {*}$::env(TOP_RTL)
+hierarchy -check -top $top
+
+# coarse, hierarchy kept
+synth -top $top -run :fine
+select -assert-none {t:$dlatch t:$adlatch t:$dlatchsr t:$_DLATCH*}
+
+# fine
+synth -top $top -run fine:check
+chformal -remove
+delete {t:$print}
+renames -wire
+opt -purge
+tee -o $out_dir/check_generic.rpt check -assert
+
+# flops, logic
+dfflibmap -liberty $liberty {*}$dont_use
+opt
+setundef -zero
+
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell $::env(TOP_ABC_DRIVER)"
+puts $constraints "set_load $::env(TOP_ABC_LOAD_FF)"
+close $constraints
+
+# The area script maps faster logic on this kit than the default delay script.
+abc -script $::env(TOP_ABC_SCRIPT) -liberty $liberty {*}$dont_use -D $::env(TOP_PERIOD_PS) -constr $out_dir/abc.constr
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TOP_TIEHI) -locell {*}$::env(TOP_TIELO)
+insbuf -buf {*}$::env(TOP_MIN_BUFFER)
+
+# mapped and clean
+select -assert-none {t:$*}
+tee -o $out_dir/check_mapped.rpt check -assert -mapped
+tee -o $out_dir/stat.rpt stat -liberty $liberty
+
+set kinds [dict create \
+    buffer $::env(TOP_BUFFERS) \
+    tie $::env(TOP_TIES) \
+    latch $::env(TOP_LATCHES) \
+    clock_gate $::env(TOP_CLOCK_GATES)]
+lassign [count_cells $top $kinds $out_dir/cells.rpt] counts areas
+if {[dict get $counts latch] > 0} {
+    error "[dict get $counts latch] latches outside the clock gates"
+}
+
+# The partition's default parameter is written out by the frontend. Sign-off and the
+# placer read no parameter on a black box instance.
+foreach module $::env(TOP_BLACKBOXES) {
+    foreach parameter $::env(TOP_BLACKBOX_PARAMETERS) {
+        setparam -unset $parameter t:$module
+    }
+}
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$top.v
+
+set cells [expr {[dict get $counts logic] + [dict get $counts latch] + [dict get $counts clock_gate]}]
+set area [expr {[dict get $areas logic] + [dict get $areas latch] + [dict get $areas clock_gate]}]
+puts [format "ihp %s own logic: %d cells without buffers and ties, %.0f um2; %d buffers, %d ties, %d clock gates, %d black boxes" \
+    $top $cells $area [dict get $counts buffer] [dict get $counts tie] \
+    [dict get $counts clock_gate] [dict get $counts black_box]]

@@ -1,0 +1,73 @@
+# Tomar-PMR
+
+Tomar-PMR is the pitch-matched resampler and aligner of a reticle inspector's image front
+end, on IHP SG13G2 at 115 MHz. It resamples every line of a four-tap line sensor so that
+each cell of the reticle array spans a whole number of output pixels, and keeps the
+resampling grid locked to the array from line to line. Four identical partitions
+(`pmr_tap`, one per sensor tap, each with five SRAM macros) sit under the top level
+(`pmr_top`), which holds the AXI4-Lite register port, the pitch estimator, the
+phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixel/s).
+
+![pmr_tap after detailed placement](runs/pmr_tap/placement.png)
+
+The partition after detailed placement: coefficient banks at the west end, line banks
+and profile bank to the east, cells coloured by unit.
+
+## Status
+
+The design is **not signed off**. The RTL of both levels is complete at full size and
+passes the self-checking testbench; the partition is placed, and nothing is routed yet.
+Every open item is listed in `signoff/pending` with its figure and cause.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Input throughput | 8 pixels per cycle, 920 Mpixel/s | 8.0 pixels per cycle, 920 Mpixel/s | bench `workload`, `make function` |
+| Pixel latency | at most 16 cycles | 13 cycles | bench `workload` |
+| Line loop, last pixel to the next line's phase | at most 40 cycles | 33 cycles | bench `workload` |
+| Partition cells (planned 17,000) | at most 34,000 | 17,038 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
+| Top cells of its own (planned 13,000) | at most 26,000 | see runs/pmr_top | `make top-synth` |
+| Core clock, slow corner with OCV | 8.695 ns | partition placed, WNS +0.033 ns (ideal clocks) | runs/pmr_tap/placement.rst |
+| Partition utilization | 52% of free rows at the start | 54.2% at global placement | runs/pmr_tap/placement.rst |
+| Static IR drop | 2.0% partition, 1.0% top | not yet measured | |
+| Setup and hold, every mode and corner | no negative slack | not yet measured | |
+
+## Building and testing
+
+The tools are the ones installed on the build machine: Yosys (with `read_slang`),
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scripts in
+`$FLOW_HOME`, the IHP SG13G2 and sky130 kits in `$PDK_ROOT`, Python 3, and the sign-off
+command `signoff`, which is the project's sign-off and is needed for the test command.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the model's unit cases (`make model-test`), the sign-off command's lock, design,
+bench and mutant checks on the top level (`make function`), the partition's flow through
+global placement with the flow and floorplan checks (`make ci-flow`), and the sign-off
+command's early constraint checks on both levels.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make cases` | regenerates the bench's vectors in `tests/cases/` from the model |
+| `make tap-synth`, `tap-floorplan`, `tap-place`, `tap-report` | partition flow stages, each saving its database under `build/` |
+| `make top-synth` | the top level's synthesis, partitions as black boxes |
+| `make sky130-synth` | the flat sky130 reference synthesis |
+
+`build/` holds every generated file and is never committed.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the floorplan, the design review and the port table |
+| `rtl/` | shared RTL, one module per file; kit wrappers in `rtl/kit/ihp/` and `rtl/kit/sky130/` |
+| `model/` | the bit-accurate reference model and its unit cases |
+| `tb/`, `tests/` | the self-checking testbench, and its vector generator with the generated cases |
+| `constraints/` | SDC of both levels, by mode |
+| `flow/` | the flow library of each level, driven by make |
+| `scripts/` | floorplan target checks and generators |
+| `signoff/` | sign-off configurations, limits and the pending list |
+| `runs/` | run records, layout pictures and report excerpts |
