@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is a run that decided something. Setup and hold are at the slow and fast
+corners in functional mode, with 5% derate and the specification's uncertainty, on ideal
+clocks and estimated wires until a clock tree and routing exist. Area is the standard
+cells' without macros. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - ``pmr_tap`` synthesis at ``TAPS`` 6, 5 and 4
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 297,761 / 276,569 / 251,153
+     - ``pmr_tap/synthesis.rst``
+   * - ``pmr_tap`` placement, east column 120 um (``TAPS`` 6)
+     - detailed placement
+     - -0.009
+     - -0.009
+     - not repaired
+     - 4,670
+     - -
+     - 369,321
+     - ``pmr_tap/placement.rst``
+   * - ``pmr_tap`` placement, east column 240 um (``TAPS`` 6)
+     - detailed placement
+     - +0.033
+     - 0.000
+     - not repaired
+     - 306
+     - -
+     - 369,321
+     - ``pmr_tap/placement.rst``
+   * - ``pmr_top`` synthesis and placement, partitions as abstracts
+     - detailed placement
+     - -4.881
+     - -
+     - -1.934
+     - -
+     - -
+     - 657,223
+     - ``pmr_top/placement.rst``
+   * - ``pmr_top`` on sky130, flat
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 770,590
+     - ``sky130/synthesis.rst``
+
+The function runs are not in this table: ``make function`` runs the sign-off command's
+lock, design, bench and mutant checks, and the bench's figures stand in the README.

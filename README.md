@@ -25,8 +25,10 @@ Every open item is listed in `signoff/pending` with its figure and cause.
 | Pixel latency | at most 16 cycles | 13 cycles | bench `workload` |
 | Line loop, last pixel to the next line's phase | at most 40 cycles | 33 cycles | bench `workload` |
 | Partition cells (planned 17,000) | at most 34,000 | 17,038 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
-| Top cells of its own (planned 13,000) | at most 26,000 | see runs/pmr_top | `make top-synth` |
-| Core clock, slow corner with OCV | 8.695 ns | partition placed, WNS +0.033 ns (ideal clocks) | runs/pmr_tap/placement.rst |
+| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 45,040 | `make top-synth`, runs/pmr_top/placement.rst |
+| Core clock, slow corner with OCV, partition | 8.695 ns | placed, WNS +0.033 ns on ideal clocks | runs/pmr_tap/placement.rst |
+| Core clock, slow corner with OCV, top | 8.695 ns | placed, WNS -4.881 ns on ideal clocks | runs/pmr_top/placement.rst |
+| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 66,415 cells | `make sky130-synth`, runs/sky130/synthesis.rst |
 | Partition utilization | 52% of free rows at the start | 54.2% at global placement | runs/pmr_tap/placement.rst |
 | Static IR drop | 2.0% partition, 1.0% top | not yet measured | |
 | Setup and hold, every mode and corner | no negative slack | not yet measured | |
