@@ -114,13 +114,15 @@ module pmr_tap #(parameter int TAPS = 4) (
   logic        accumulate_pending;
   logic        profile_busy;
 
-  logic        window_first;
-  logic [1:0]  window_advance;
+  logic        ahead_first;
+  logic [1:0]  ahead_advance;
   logic [1:0]  window_shift;
   logic        window_last;
   logic [1:0]  window_need;
   logic [3:0][11:0] window_value;
 
+  logic        sad_closing;
+  logic        sad_last;
   logic        sad_done;
   logic [23:0] sad_minus;
   logic [23:0] sad_zero;
@@ -272,6 +274,8 @@ module pmr_tap #(parameter int TAPS = 4) (
     .readout_line       (readout_line),
     .accumulate_pending (accumulate_pending),
     .profile_busy       (profile_busy),
+    .sad_closing        (sad_closing),
+    .sad_last           (sad_last),
     .sad_done           (sad_done),
     .sad_minus          (sad_minus),
     .sad_zero           (sad_zero),
@@ -300,8 +304,8 @@ module pmr_tap #(parameter int TAPS = 4) (
     .res_data1      (res_data1),
     .res_column     (res_column),
     .res_last       (res_last),
-    .window_first   (window_first),
-    .window_advance (window_advance),
+    .ahead_first    (ahead_first),
+    .ahead_advance  (ahead_advance),
     .window_shift   (window_shift),
     .window_last    (window_last),
     .window_need    (window_need),
@@ -321,12 +325,14 @@ module pmr_tap #(parameter int TAPS = 4) (
     .res_last         (res_last),
     .stream_shift     (stream_shift),
     .previous_columns (previous_columns),
-    .window_first     (window_first),
-    .window_advance   (window_advance),
+    .ahead_first      (ahead_first),
+    .ahead_advance    (ahead_advance),
     .window_shift     (window_shift),
     .window_last      (window_last),
     .window_need      (window_need),
     .window_value     (window_value),
+    .sad_closing      (sad_closing),
+    .sad_last         (sad_last),
     .sad_done         (sad_done),
     .sad_minus        (sad_minus),
     .sad_zero         (sad_zero),

@@ -20,7 +20,7 @@ module tap_ctrl (
   output logic [23:0] next_step,
   input  logic        line_start,
   input  logic        line_end,
-  input  logic [11:0] line_pixels,
+  input  logic [11:0] line_pixels,    // a cycle after line_end
   input  logic        line_error,
   input  logic        stray_error,
   input  logic [1:0]  res_valid,
@@ -39,7 +39,10 @@ module tap_ctrl (
   output logic        accumulate_pending,
   input  logic        profile_busy,
 
-  // sums of the line, with its last term
+  // the line's last terms in the SAD's difference and accumulation stages, and its sums a
+  // cycle later
+  input  logic        sad_closing,
+  input  logic        sad_last,
   input  logic        sad_done,
   input  logic [23:0] sad_minus,
   input  logic [23:0] sad_zero,
@@ -62,6 +65,11 @@ module tap_ctrl (
 
   localparam int RECORDS = 4;
 
+  logic        retimed_start;
+  logic        retimed_end;
+  logic        retimed_error;
+  logic        retimed_stray;
+
   logic        pending_valid;
   logic [23:0] pending_phase;
   logic [23:0] pending_step;
@@ -71,25 +79,26 @@ module tap_ctrl (
   logic        pending_readout;
   logic        pending_compare;
   logic        pending_run;
+  logic        pending_replaced;
 
-  logic [23:0] loaded_phase;
-  logic [23:0] loaded_step;
-  logic [1:0]  loaded_shift;
-  logic [5:0]  loaded_frame;
-  logic [7:0]  loaded_index;
-  logic        loaded_readout;
-  logic        loaded_compare;
-  logic        loaded_run;
+  logic        replaced_valid;
+  logic [1:0]  replaced_shift;
+  logic [5:0]  replaced_frame;
+  logic [7:0]  replaced_index;
+  logic        replaced_readout;
+  logic        replaced_compare;
+  logic        replaced_run;
 
+  logic        used_valid;
   logic [1:0]  used_shift;
   logic [5:0]  used_frame;
   logic [7:0]  used_index;
   logic        used_readout;
   logic        used_compare;
+  logic        used_run;
   logic        line_accept;
-  logic        load_pending;
+  logic        readout_held;
   logic        clk_pending;
-  logic        clk_loaded;
 
   logic [RECORDS-1:0]       record_valid;
   logic [RECORDS-1:0][7:0]  record_index;
@@ -113,23 +122,51 @@ module tap_ctrl (
 
   logic        report_usable;
   logic        report_error;
+  logic        clk_staged;
   logic        clk_report;
+  logic [7:0]  staged_index;
+  logic        staged_usable;
+  logic        staged_error;
+  logic        staged_late;
+  logic        staged_overlength;
+  logic [11:0] staged_pixels;
+  logic [11:0] staged_columns;
+
+  // line events from the west end of the strip, registered once more at this end; the
+  // datapath registers the pixel count itself
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retimed_start <= 1'b0;
+      retimed_end <= 1'b0;
+      retimed_error <= 1'b0;
+      retimed_stray <= 1'b0;
+    end else begin
+      retimed_start <= line_start;
+      retimed_end <= line_end;
+      retimed_error <= line_error;
+      retimed_stray <= stray_error;
+    end
+  end
 
   // message selection
-  // a pending message wins over the loaded one, both for what the datapath loads next
-  // and for the record of the line that loads it.
-  assign next_run = pending_valid ? pending_run : loaded_run;
-  assign next_phase = pending_valid ? pending_phase : loaded_phase;
-  assign next_step = pending_valid ? pending_step : loaded_step;
-  assign used_shift = pending_valid ? pending_shift : loaded_shift;
-  assign used_frame = pending_valid ? pending_frame : loaded_frame;
-  assign used_index = pending_valid ? pending_index : loaded_index;
-  assign used_readout = pending_valid ? pending_readout : loaded_readout;
-  assign used_compare = pending_valid ? pending_compare : loaded_compare;
+  // A line start takes the newest message, used or not, so next_* come straight from the
+  // pending registers. This block sees the line start a cycle late, and a message that
+  // arrived in between is not the one the line took, so replaced_* keep the message it
+  // displaced and its valid bit.
+  assign next_run = pending_run;
+  assign next_phase = pending_phase;
+  assign next_step = pending_step;
+
+  assign used_valid = pending_replaced ? replaced_valid : pending_valid;
+  assign used_shift = pending_replaced ? replaced_shift : pending_shift;
+  assign used_frame = pending_replaced ? replaced_frame : pending_frame;
+  assign used_index = pending_replaced ? replaced_index : pending_index;
+  assign used_readout = pending_replaced ? replaced_readout : pending_readout;
+  assign used_compare = pending_replaced ? replaced_compare : pending_compare;
+  assign used_run = pending_replaced ? replaced_run : pending_run;
 
   // the datapath also strobes line_start for a start that stops the tap
-  assign line_accept = line_start & next_run;
-  assign load_pending = line_start & pending_valid;
+  assign line_accept = retimed_start & used_run;
 
   pmr_clock_gate u_gate_pending (
     .clk         (clk),
@@ -138,14 +175,7 @@ module tap_ctrl (
     .clk_gated   (clk_pending)
   );
 
-  pmr_clock_gate u_gate_loaded (
-    .clk         (clk),
-    .enable      (load_pending),
-    .test_enable (test_mode),
-    .clk_gated   (clk_loaded)
-  );
-
-  // pending message
+  // pending message and the one it replaces
   always_ff @(posedge clk_pending or negedge rst_n) begin
     if (!rst_n) begin
       pending_phase <= '0;
@@ -156,6 +186,13 @@ module tap_ctrl (
       pending_readout <= 1'b0;
       pending_compare <= 1'b0;
       pending_run <= 1'b0;
+      replaced_valid <= 1'b0;
+      replaced_shift <= '0;
+      replaced_frame <= '0;
+      replaced_index <= '0;
+      replaced_readout <= 1'b0;
+      replaced_compare <= 1'b0;
+      replaced_run <= 1'b0;
     end else begin
       pending_phase <= message_phase;
       pending_step <= message_step;
@@ -165,46 +202,33 @@ module tap_ctrl (
       pending_readout <= message_readout;
       pending_compare <= message_compare;
       pending_run <= message_run;
+      replaced_valid <= pending_valid;
+      replaced_shift <= pending_shift;
+      replaced_frame <= pending_frame;
+      replaced_index <= pending_index;
+      replaced_readout <= pending_readout;
+      replaced_compare <= pending_compare;
+      replaced_run <= pending_run;
     end
   end
 
-  // loaded message
-  always_ff @(posedge clk_loaded or negedge rst_n) begin
-    if (!rst_n) begin
-      loaded_phase <= '0;
-      loaded_step <= '0;
-      loaded_shift <= '0;
-      loaded_frame <= '0;
-      loaded_index <= '0;
-      loaded_readout <= 1'b0;
-      loaded_compare <= 1'b0;
-      loaded_run <= 1'b0;
-    end else begin
-      loaded_phase <= pending_phase;
-      loaded_step <= pending_step;
-      loaded_shift <= pending_shift;
-      loaded_frame <= pending_frame;
-      loaded_index <= pending_index;
-      loaded_readout <= pending_readout;
-      loaded_compare <= pending_compare;
-      loaded_run <= pending_run;
-    end
-  end
+  // the readout window opens or closes in the cycle after the datapath's line start
+  assign readout_line = retimed_start ? (used_run & used_readout) : readout_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-      readout_line <= 1'b0;
+      pending_replaced <= 1'b0;
+      readout_held <= 1'b0;
     end else begin
+      pending_replaced <= message_valid;
       if (message_valid) begin
         pending_valid <= 1'b1;
-      end else if (line_start) begin
+      end else if (retimed_start && !pending_replaced) begin
         pending_valid <= 1'b0;
       end
-      if (line_accept) begin
-        readout_line <= used_readout;
-      end else if (line_start) begin
-        readout_line <= 1'b0;
+      if (retimed_start) begin
+        readout_held <= used_run & used_readout;
       end
     end
   end
@@ -212,7 +236,9 @@ module tap_ctrl (
   // line records
   // one record per accepted line, written at its start, completed by its line end and
   // its last output, and freed by its report. Four records cover a run of two-pixel
-  // lines at the shortest legal spacing.
+  // lines at the shortest legal spacing. A record counts as free a cycle before it is
+  // read out, which keeps the idle and readout status in step with the datapath's line
+  // start.
   assign newest_pointer = write_pointer - 2'd1;
   assign line_columns = 12'(res_column) + 12'(res_valid[0]) + 12'(res_valid[1]);
 
@@ -232,28 +258,30 @@ module tap_ctrl (
       stream_pointer <= '0;
       report_pointer <= '0;
     end else begin
-      if (line_error && !line_accept) begin
+      if (retimed_error && !line_accept) begin
         record_error[newest_pointer] <= 1'b1;
       end
-      if (line_end && !line_accept) begin
+      if (retimed_end && !line_accept) begin
         record_pixels[newest_pointer] <= line_pixels;
       end
 
-      if (sad_done) begin
+      if (sad_closing) begin
         record_valid[report_pointer] <= 1'b0;
+      end
+      if (sad_last) begin
         report_pointer <= report_pointer + 2'd1;
       end
 
       if (line_accept) begin
         record_valid[write_pointer] <= 1'b1;
         record_index[write_pointer] <= used_index;
-        record_accumulate[write_pointer] <= pending_valid & !used_readout;
+        record_accumulate[write_pointer] <= used_valid & !used_readout;
         record_shift[write_pointer] <= used_shift;
         record_frame[write_pointer] <= used_frame;
         record_compare[write_pointer] <= used_compare;
-        record_late[write_pointer] <= !pending_valid;
-        record_error[write_pointer] <= line_error;
-        record_pixels[write_pointer] <= line_end ? line_pixels : 12'd0;
+        record_late[write_pointer] <= !used_valid;
+        record_error[write_pointer] <= retimed_error;
+        record_pixels[write_pointer] <= retimed_end ? line_pixels : 12'd0;
         write_pointer <= write_pointer + 2'd1;
       end
 
@@ -280,13 +308,13 @@ module tap_ctrl (
       if (res_last) begin
         previous_columns <= (line_columns > 12'd1024) ? 11'd1024 : line_columns[10:0];
       end
-      if (sad_done) begin
+      if (sad_last) begin
         previous_clean <= !record_error[report_pointer];
         previous_index <= record_index[report_pointer];
       end
-      if (stray_error) begin
+      if (retimed_stray) begin
         stray_seen <= 1'b1;
-      end else if (sad_done) begin
+      end else if (sad_last) begin
         stray_seen <= 1'b0;
       end
     end
@@ -299,6 +327,34 @@ module tap_ctrl (
                        & record_compare[report_pointer]
                        & !record_error[report_pointer];
   assign report_error = record_error[report_pointer] | stray_seen;
+
+  // the record is read and freed with the last term, and its fields wait here for the sums
+  pmr_clock_gate u_gate_staged (
+    .clk         (clk),
+    .enable      (sad_last),
+    .test_enable (test_mode),
+    .clk_gated   (clk_staged)
+  );
+
+  always_ff @(posedge clk_staged or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_index <= '0;
+      staged_usable <= 1'b0;
+      staged_error <= 1'b0;
+      staged_late <= 1'b0;
+      staged_overlength <= 1'b0;
+      staged_pixels <= '0;
+      staged_columns <= '0;
+    end else begin
+      staged_index <= record_index[report_pointer];
+      staged_usable <= report_usable;
+      staged_error <= report_error;
+      staged_late <= record_late[report_pointer];
+      staged_overlength <= record_columns[report_pointer] > 12'd1024;
+      staged_pixels <= record_pixels[report_pointer];
+      staged_columns <= record_columns[report_pointer];
+    end
+  end
 
   pmr_clock_gate u_gate_report (
     .clk         (clk),
@@ -322,16 +378,16 @@ module tap_ctrl (
       trk_rpt_columns <= '0;
     end else begin
       trk_rpt_valid <= sad_done;
-      trk_rpt_index <= sad_done ? record_index[report_pointer] : 8'd0;
-      trk_rpt_usable <= sad_done & report_usable;
-      trk_rpt_error <= sad_done & report_error;
-      trk_rpt_late <= sad_done & record_late[report_pointer];
-      trk_rpt_overlength <= sad_done & (record_columns[report_pointer] > 12'd1024);
+      trk_rpt_index <= sad_done ? staged_index : 8'd0;
+      trk_rpt_usable <= sad_done & staged_usable;
+      trk_rpt_error <= sad_done & staged_error;
+      trk_rpt_late <= sad_done & staged_late;
+      trk_rpt_overlength <= sad_done & staged_overlength;
       trk_rpt_sad_minus <= sad_done ? sad_minus : 24'd0;
       trk_rpt_sad_zero <= sad_done ? sad_zero : 24'd0;
       trk_rpt_sad_plus <= sad_done ? sad_plus : 24'd0;
-      trk_rpt_pixels <= sad_done ? record_pixels[report_pointer] : 12'd0;
-      trk_rpt_columns <= sad_done ? record_columns[report_pointer] : 12'd0;
+      trk_rpt_pixels <= sad_done ? staged_pixels : 12'd0;
+      trk_rpt_columns <= sad_done ? staged_columns : 12'd0;
     end
   end
 
@@ -349,8 +405,8 @@ module tap_ctrl (
   // the reset arrives does not count as a failure.
   always @(posedge clk) begin
     record_overrun: assert ((line_accept & record_valid[write_pointer]
-                             & !(sad_done & (report_pointer == write_pointer))) !== 1'b1);
-    record_missing: assert ((sad_done & !record_valid[report_pointer]) !== 1'b1);
+                             & !(sad_closing & (report_pointer == write_pointer))) !== 1'b1);
+    record_missing: assert ((sad_closing & !record_valid[report_pointer]) !== 1'b1);
   end
 
 endmodule

@@ -40,7 +40,6 @@ module tap_input #(parameter int TAPS = 6) (
   logic [10:0]  pair_count;
   logic [10:0]  pair_count_next;
   logic [6:0]   gap_count;
-  logic [11:0]  pixels_held;
 
   logic         start_in;
   logic         end_in;
@@ -66,7 +65,9 @@ module tap_input #(parameter int TAPS = 6) (
   assign start_in = valid_in & sol_in;
   assign end_in = valid_in & eol_in;
   assign line_full = pair_count[10];
-  assign line_short = (pair_count_next < 11'(MIN_PAIRS));
+  // a line end inside a line comes with a pair, which is taken unless the line is full,
+  // so the check needs no line start term
+  assign line_short = (pair_count < 11'(MIN_PAIRS - 1));
 
   // line state and protocol checks
   always_comb begin
@@ -135,14 +136,15 @@ module tap_input #(parameter int TAPS = 6) (
   end
 
   assign pair_count_next = line_load ? 11'd1 : pair_count + 11'(pair_accept);
-  assign line_pixels = line_end ? {pair_count_next, 1'b0} : pixels_held;
+
+  // the pixel count of a line is read in the cycle after its line end
+  assign line_pixels = {pair_count, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STOPPED;
       pair_count <= '0;
       gap_count <= '0;
-      pixels_held <= '0;
     end else begin
       state <= state_next;
       pair_count <= pair_count_next;
@@ -150,9 +152,6 @@ module tap_input #(parameter int TAPS = 6) (
         gap_count <= '0;
       end else if (state == INSIDE && !gap_count[6]) begin
         gap_count <= gap_count + 7'd1;
-      end
-      if (line_end) begin
-        pixels_held <= {pair_count_next, 1'b0};
       end
     end
   end

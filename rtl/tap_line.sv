@@ -10,10 +10,12 @@ module tap_line (
   input  logic [10:0]      res_column,
   input  logic             res_last,
 
-  // difference stage of the SAD
-  input  logic             window_first,
-  input  logic [1:0]       window_advance,
+  // window control of the SAD's alignment stage, a cycle ahead of its select stage
+  input  logic             ahead_first,
+  input  logic [1:0]       ahead_advance,
   input  logic [1:0]       window_shift,
+
+  // window select stage of the SAD, and the window registered for its difference stage
   input  logic             window_last,
   input  logic [1:0]       window_need,
   output logic [3:0][11:0] window_value
@@ -21,7 +23,9 @@ module tap_line (
 
   localparam int ENTRIES = 5;
 
-  logic [11:0]      column_next;
+  logic [8:0]       word_next;
+  logic             first_kept;
+  logic             second_kept;
   logic             column_odd;
   logic             even_write;
   logic [8:0]       even_write_addr;
@@ -52,9 +56,19 @@ module tap_line (
   logic             push;
   logic [2:0]       entry_count;
   logic [2:0]       entry_kept;
+  logic [2:0]       count_next;
+  logic             pop_next;
+  logic             shift_next;
+  logic [2:0]       kept_next;
+  logic             push_next;
+  logic [ENTRIES-1:0] fill_next;
+  logic             shift;
+  logic [ENTRIES-1:0] fill;
   logic [1:0]       offset;
-  logic [1:0]       offset_base;
-  logic [2:0]       offset_sum;
+  logic [1:0]       base_next;
+  logic [2:0]       sum_next;
+  logic [1:0]       select_base;
+  logic [2:0]       select_sum;
 
   logic             clk_window;
   logic             capture_valid;
@@ -62,6 +76,7 @@ module tap_line (
   logic [ENTRIES-1:0][23:0] entry;
   logic [2:0][23:0] word;
   logic [7:0][11:0] column_value;
+  logic [3:0][11:0] window_select;
   logic [2:0]       window_top;
   logic [2:0]       window_words;
 
@@ -69,13 +84,13 @@ module tap_line (
   // bank 0 holds the even columns and bank 1 the odd ones, so the two outputs of a
   // cycle always go to different banks.
   assign column_odd = res_column[0];
-  assign column_next = 12'(res_column) + 12'd1;
-  assign even_write = column_odd ? (res_valid[1] & (column_next < 12'd1024))
-                                 : (res_valid[0] & (res_column < 11'd1024));
-  assign even_write_addr = column_odd ? column_next[9:1] : res_column[9:1];
+  assign word_next = res_column[9:1] + 9'd1;
+  assign first_kept = res_column < 11'd1024;
+  assign second_kept = res_column < 11'd1023;
+  assign even_write = column_odd ? (res_valid[1] & second_kept) : (res_valid[0] & first_kept);
+  assign even_write_addr = column_odd ? word_next : res_column[9:1];
   assign even_write_data = column_odd ? res_data1 : res_data0;
-  assign odd_write = column_odd ? (res_valid[0] & (res_column < 11'd1024))
-                                : (res_valid[1] & (column_next < 12'd1024));
+  assign odd_write = column_odd ? (res_valid[0] & first_kept) : (res_valid[1] & second_kept);
   assign odd_write_addr = res_column[9:1];
   assign odd_write_data = column_odd ? res_data0 : res_data1;
 
@@ -108,11 +123,15 @@ module tap_line (
   // cycle after the last output of a line has been written, and the read pointer stays
   // at least one word ahead of the writes, so a word is read before it is overwritten
   // and never in the cycle of its write. Five words are kept or in flight.
-  assign offset_base = window_first ? window_shift + 2'd1 : offset;
-  assign offset_sum = 3'(offset_base) + 3'(window_advance);
-  assign pop = offset_sum[2];
+  // The window offset of the select stage and its sum with the columns that the stage
+  // adds are registered a cycle ahead, from the alignment stage, to keep the queue
+  // control short.
+  assign pop = select_sum[2];
+  assign offset = pop ? 2'(select_sum - 3'd2) : select_sum[1:0];
+  assign base_next = ahead_first ? window_shift + 2'd1 : offset;
+  assign sum_next = 3'(base_next) + 3'(ahead_advance);
 
-  // the last difference cycle of a line comes after the restart, so its drop is not counted
+  // the last window select of a line comes after the restart, so its drop is not counted
   assign pop_counted = pop & !window_last;
   assign credit_kept = credit - 3'(pop_counted);
 
@@ -126,7 +145,8 @@ module tap_line (
       read_next <= '0;
       read_pending <= 1'b0;
       credit <= '0;
-      offset <= '0;
+      select_base <= '0;
+      select_sum <= '0;
     end else begin
       restart <= res_last;
       flush <= restart;
@@ -138,7 +158,8 @@ module tap_line (
         read_next <= read_next + 10'(read_enable);
         credit <= credit_kept + 3'(read_enable);
       end
-      offset <= pop ? 2'(offset_sum - 3'd2) : offset_sum[1:0];
+      select_base <= base_next;
+      select_sum <= sum_next;
     end
   end
 
@@ -146,7 +167,7 @@ module tap_line (
   // extra load of the capture register keeps its value
   pmr_clock_gate u_gate_window (
     .clk         (clk),
-    .enable      (read_pending | capture_valid | pop),
+    .enable      (read_pending | capture_valid | pop | (|window_need)),
     .test_enable (test_mode),
     .clk_gated   (clk_window)
   );
@@ -162,25 +183,37 @@ module tap_line (
 
   // window queue
   // the queue is the kept entries followed by the capture register. With head word h and
-  // m = n + d - 1 for slot 0 of the difference stage, Y'[m] sits at position 2 + m - 2h
+  // m = n + d - 1 for slot 0 of the select stage, Y'[m] sits at position 2 + m - 2h
   // of the three head words. The offset m - 2h starts at d - 1 with word 0 at the head,
   // and the head is dropped when the offset reaches 2.
   assign pop_entry = pop & (entry_count != 3'd0);
   assign pop_capture = pop & (entry_count == 3'd0);
   assign push = capture_valid & !pop_capture;
   assign entry_kept = entry_count - 3'(pop_entry);
+  assign count_next = flush ? 3'd0 : entry_kept + 3'(push);
+
+  // the entry selects of the next cycle are registered, so the wide entry muxes start
+  // from flip-flops
+  assign pop_next = sum_next[2];
+  assign shift_next = pop_next & (count_next != 3'd0);
+  assign kept_next = count_next - 3'(shift_next);
+  assign push_next = read_pending & !(pop_next & (count_next == 3'd0));
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_fill
+    assign fill_next[i] = push_next & (kept_next == 3'(i));
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
       entry_count <= '0;
+      shift <= 1'b0;
+      fill <= '0;
     end else begin
       capture_valid <= read_pending;
-      if (flush) begin
-        entry_count <= '0;
-      end else begin
-        entry_count <= entry_kept + 3'(push);
-      end
+      entry_count <= count_next;
+      shift <= shift_next;
+      fill <= fill_next;
     end
   end
 
@@ -189,9 +222,9 @@ module tap_line (
       entry <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (push && entry_kept == 3'(i)) begin
+        if (fill[i]) begin
           entry[i] <= capture;
-        end else if (pop_entry && i < ENTRIES - 1) begin
+        end else if (shift && i < ENTRIES - 1) begin
           entry[i] <= entry[i + 1];
         end
       end
@@ -214,17 +247,26 @@ module tap_line (
   assign column_value[7] = word[2][23:12];
 
   for (genvar i = 0; i < 4; i++) begin : g_value
-    assign window_value[i] = column_value[3'(offset_base) + 3'(i)];
+    assign window_select[i] = column_value[3'(select_base) + 3'(i)];
+  end
+
+  always_ff @(posedge clk_window or negedge rst_n) begin
+    if (!rst_n) begin
+      window_value <= '0;
+    end else begin
+      window_value <= window_select;
+    end
   end
 
   // checks
-  assign window_top = 3'(offset_base) + (window_need[1] ? 3'd3 : 3'd2);
+  assign window_top = 3'(select_base) + (window_need[1] ? 3'd3 : 3'd2);
   assign window_words = entry_count + 3'(capture_valid);
 
   always @(posedge clk) begin
     window_ready: assert (((|window_need) & (4'(window_top) > {window_words, 1'b1})) !== 1'b1);
     even_collision: assert ((even_write & read_enable & (even_write_addr == read_addr)) !== 1'b1);
     odd_collision: assert ((odd_write & read_enable & (odd_write_addr == read_addr)) !== 1'b1);
+    queue_select: assert (((shift != pop_entry) | (fill != (ENTRIES'(push) << entry_kept))) !== 1'b1);
     queue_bound: assert (((credit > 3'(ENTRIES)) | (entry_count > 3'(ENTRIES))) !== 1'b1);
   end
 

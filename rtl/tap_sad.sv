@@ -15,15 +15,18 @@ module tap_sad (
   input  logic [1:0]      stream_shift,
   input  logic [10:0]     previous_columns,
 
-  // previous-line window of the difference stage
-  output logic            window_first,
-  output logic [1:0]      window_advance,
+  // previous-line window, its control a cycle ahead of the select stage
+  output logic            ahead_first,
+  output logic [1:0]      ahead_advance,
   output logic [1:0]      window_shift,
   output logic            window_last,
   output logic [1:0]      window_need,
   input  logic [3:0][11:0] window_value,
 
-  // sums, valid with sad_done
+  // the line's last terms in the difference and accumulation stages, and its sums a cycle
+  // later
+  output logic            sad_closing,
+  output logic            sad_last,
   output logic            sad_done,
   output logic [23:0]     sad_minus,
   output logic [23:0]     sad_zero,
@@ -48,24 +51,28 @@ module tap_sad (
   logic [1:0]  align_need;
   logic [1:0]  align_advance;
 
+  logic        select_valid;
+  logic [1:0]  select_need;
+  logic [11:0] select_value0;
+  logic [11:0] select_value1;
+  logic        select_last;
+
   logic        difference_valid;
   logic [1:0]  difference_need;
   logic [11:0] difference_value0;
   logic [11:0] difference_value1;
-  logic [1:0]  difference_advance;
-  logic        difference_first;
   logic        difference_last;
   logic [2:0][11:0] term0;
   logic [2:0][11:0] term1;
 
   logic        sum_valid;
-  logic        sum_first;
   logic        sum_last;
   logic [2:0][11:0] sum_term0;
   logic [2:0][11:0] sum_term1;
-  logic [2:0][23:0] sum;
   logic [2:0][24:0] total;
-  logic [2:0][23:0] total_saturated;
+  logic [2:0][23:0] sum;
+  logic [2:0]       sum_overflow;
+  logic [2:0][23:0] sum_saturated;
 
   function automatic logic [11:0] distance(input logic [11:0] a, input logic [11:0] b);
     logic [12:0] forward;
@@ -79,7 +86,7 @@ module tap_sad (
 
   pmr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (stream_valid | align_valid | difference_valid | sum_valid),
+    .enable      (stream_valid | align_valid | select_valid | difference_valid | sum_valid | sad_done),
     .test_enable (test_mode),
     .clk_gated   (clk_sad)
   );
@@ -90,22 +97,24 @@ module tap_sad (
       align_valid <= 1'b0;
       align_first <= 1'b0;
       align_last <= 1'b0;
+      select_valid <= 1'b0;
+      select_last <= 1'b0;
       difference_valid <= 1'b0;
-      difference_first <= 1'b0;
       difference_last <= 1'b0;
       sum_valid <= 1'b0;
-      sum_first <= 1'b0;
       sum_last <= 1'b0;
+      sad_done <= 1'b0;
     end else begin
       align_valid <= stream_valid;
       align_first <= res_first;
       align_last <= res_last;
-      difference_valid <= align_valid;
-      difference_first <= align_first;
-      difference_last <= align_last;
+      select_valid <= align_valid;
+      select_last <= align_last;
+      difference_valid <= select_valid;
+      difference_last <= select_last;
       sum_valid <= difference_valid;
-      sum_first <= difference_first;
       sum_last <= difference_last;
+      sad_done <= sum_last;
     end
   end
 
@@ -149,26 +158,38 @@ module tap_sad (
   assign align_advance = 2'(align_slot[0] & (align_column < 11'd1024))
                        + 2'(align_slot[1] & (align_next < 12'd1024));
 
-  // difference stage
+  assign ahead_first = align_first;
+  assign ahead_advance = align_valid ? align_advance : 2'd0;
+
+  // window select stage
+  always_ff @(posedge clk_sad or negedge rst_n) begin
+    if (!rst_n) begin
+      select_need <= '0;
+      select_value0 <= '0;
+      select_value1 <= '0;
+    end else begin
+      select_need <= align_need;
+      select_value0 <= align_value0;
+      select_value1 <= align_value1;
+    end
+  end
+
+  assign window_shift = line_shift;
+  assign window_last = select_last;
+  assign window_need = select_valid ? select_need : 2'd0;
+
+  // difference stage, against the window registered in the line banks' logic
   always_ff @(posedge clk_sad or negedge rst_n) begin
     if (!rst_n) begin
       difference_need <= '0;
       difference_value0 <= '0;
       difference_value1 <= '0;
-      difference_advance <= '0;
     end else begin
-      difference_need <= align_need;
-      difference_value0 <= align_value0;
-      difference_value1 <= align_value1;
-      difference_advance <= align_advance;
+      difference_need <= window_need;
+      difference_value0 <= select_value0;
+      difference_value1 <= select_value1;
     end
   end
-
-  assign window_first = difference_first;
-  assign window_advance = difference_valid ? difference_advance : 2'd0;
-  assign window_shift = line_shift;
-  assign window_last = difference_last;
-  assign window_need = difference_valid ? difference_need : 2'd0;
 
   // slot 0 meets Y'[n+d-1..n+d+1], slot 1 the same window one column later
   for (genvar lag = 0; lag < 3; lag++) begin : g_term
@@ -187,22 +208,39 @@ module tap_sad (
     end
   end
 
+  // The sums wrap and a sticky flag saturates them on the way out, which keeps the
+  // saturation out of the accumulation loop. The terms are zero outside valid cycles, so
+  // the sums need no load enable. They are cleared once reported, before the next line's
+  // first term, which comes two cycles or more after the last one.
   for (genvar lag = 0; lag < 3; lag++) begin : g_sum
-    assign total[lag] = (sum_first ? 25'd0 : 25'(sum[lag])) + 25'(sum_term0[lag]) + 25'(sum_term1[lag]);
-    assign total_saturated[lag] = total[lag][24] ? 24'hFFFFFF : total[lag][23:0];
+    assign total[lag] = 25'(sum[lag]) + 25'(sum_term0[lag]) + 25'(sum_term1[lag]);
+    assign sum_saturated[lag] = sum_overflow[lag] ? 24'hFFFFFF : sum[lag];
   end
 
   always_ff @(posedge clk_sad or negedge rst_n) begin
     if (!rst_n) begin
       sum <= '0;
-    end else if (sum_valid) begin
-      sum <= total_saturated;
+      sum_overflow <= '0;
+    end else if (sad_done) begin
+      sum <= '0;
+      sum_overflow <= '0;
+    end else begin
+      for (int lag = 0; lag < 3; lag++) begin
+        sum[lag] <= total[lag][23:0];
+        sum_overflow[lag] <= sum_overflow[lag] | total[lag][24];
+      end
     end
   end
 
-  assign sad_done = sum_last;
-  assign sad_minus = total_saturated[0];
-  assign sad_zero = total_saturated[1];
-  assign sad_plus = total_saturated[2];
+  assign sad_closing = difference_last;
+  assign sad_last = sum_last;
+  assign sad_minus = sum_saturated[0];
+  assign sad_zero = sum_saturated[1];
+  assign sad_plus = sum_saturated[2];
+
+  always @(posedge clk) begin
+    sum_overlap: assert ((sad_done & sum_valid) !== 1'b1);
+    idle_terms: assert ((!sum_valid & ((|sum_term0) | (|sum_term1))) !== 1'b1);
+  end
 
 endmodule
