@@ -28,8 +28,9 @@ Clocks and resets
      - in
      - AXI reset, active low
 
-Both clocks run while either reset is asserted. Each reset is synchronized in its own
-domain by two flip-flops, for assertion and release. The reset takes effect in the
+Both clocks run while either reset is asserted, and each reset is held low for at least
+two cycles of its clock. Each reset is synchronized in its own domain by two flip-flops,
+for assertion and release. The reset takes effect in the
 domain's logic two of its clock edges after the port falls, and the logic leaves reset
 two edges after the port rises.
 
@@ -291,8 +292,9 @@ Register map
      - ``PITCH``
      - RO
      - ``0x0``
-     - bits 18 to 0: F of the last estimate that was not held, in 1/256 bin; bit 31: the
-       last estimate held the step
+     - bits 17 to 0: the low 18 bits of F of the last estimate, in 1/256 bin, or
+       256 (b + k*) for an estimate that held the step; bit 31: the last estimate held
+       the step
    * - ``0x0050`` + 4t
      - ``TAP_LINE[t]``
      - RO

@@ -269,7 +269,9 @@ line and those seen outside a line since the previous report.
 
 The top closes a line when all four reports have arrived, or 8 cycles after the first
 one, whichever comes first. Reports that arrive while no line is open, or that carry
-another index than the one the top sent, count as missing. The loop updates the phase
+another index than the one the top sent, count as missing, and neither open a line nor
+start its 8 cycles. A line whose four reports all carry a reused index is therefore not
+closed, and the top keeps waiting for the expected index. The loop updates the phase
 only when all four reports are present, carry the expected index, are usable and have no
 error. Otherwise the phase and the integrator are held. A missing report or an error flag
 sets the tap's error bit. A report that is only unusable sets nothing. After every close
@@ -383,10 +385,11 @@ Readout
 ~~~~~~~
 
 In a readout line the top reads the banks word by word through the profile port, tap 0
-words 0 to 511 first, then taps 1 to 3, one word every second cycle. Each read clears the
+words 0 to 511 first, then taps 1 to 3, one word every fourth cycle. Each read clears the
 word behind it. A tap refuses a read outside its readout lines, and the top repeats it.
-The 2048 words take 4096 cycles, so with lines of 512 pixels or more per tap the readout
-and the estimate end well inside the 16 readout lines.
+The 2048 words take 8192 cycles, so with readout lines of 1024 pixels or more per tap the
+readout and the estimate end inside the 16 readout lines. Shorter lines hold the
+position at 31 until they end.
 
 Spectrum
 ~~~~~~~~

@@ -20,7 +20,7 @@ as stated here:
   first and is then reduced modulo the new step.
 - An estimate runs whether or not pitch updates are enabled, and PITCH_EN only
   decides whether its step is applied.
-- A held estimate leaves PITCH bits 17 to 0 at the last computed F and sets bit 31.
+- A held estimate shows 256 (b + k*) in PITCH bits 17 to 0 and sets bit 31.
 - A discarded readout (the first after a core reset, or one whose period saw a
   step change by a STEP write or an AXI reset) computes no estimate and raises no
   event.
@@ -41,6 +41,8 @@ as stated here:
   with a close, clears compare for that message only.
 - The frame offset wraps in its 6-bit field.
 - With an odd TAPS the centre offset h is TAPS // 2 - 1.
+- Reports with another index than the expected one neither open nor close a
+  line, so a line whose reports all carry a reused index is not closed.
 - A line start with no unused message reuses the loaded one and is late even
   when the caller does not flag it.
 
@@ -51,7 +53,7 @@ message has run set, as the interface document describes, which between lines co
 to the same.
 
 The readout and the estimate are taken as complete at the close of the line at
-position 31, which holds for lines of 512 pixels or more per tap. For shorter
+position 31, which holds for readout lines of 1024 pixels or more per tap. For shorter
 lines the caller passes readout_done=False to Block.run_line for the closes at
 which the readout is still running.
 """
@@ -685,7 +687,7 @@ class Block:
         results = [([], None) if entry is None else self._process(t, entry)
                    for t, entry in enumerate(lines)]
         reports = [report for _, report in results]
-        if any(report is not None for report in reports):
+        if any(report is not None and report["index"] == self.index for report in reports):
             self._close(reports, readout_done)
         else:
             self.last_close = None
@@ -761,7 +763,9 @@ class Block:
         if clamped:
             self.events |= EVENT_STEP_CLAMPED
         self.pitch_held = held
-        if frequency is not None:
+        if held:
+            self.pitch = 256 * (self.bin_base + self.magnitudes.index(max(self.magnitudes)))
+        else:
             self.pitch = frequency
         if self.ctrl & CTRL_PITCH_EN and not held and new_step != self.step:
             self.step = new_step

@@ -424,6 +424,19 @@ class LineClose(unittest.TestCase):
         self.assertEqual(results[0][1]["index"], 3)
         self.assertFalse(results[0][1]["usable"])
 
+    def test_all_late_line_is_not_closed(self):
+        self.line()
+        self.line()
+        index = self.block.index
+        phase = self.block.phase0
+        late = {"late": True}
+        results = self.line(tap0=late, tap1=late, tap2=late, tap3=late)
+        self.assertEqual([report["index"] for _, report in results], [index - 1] * 4)
+        self.assertIsNone(self.block.last_close)
+        self.assertEqual(self.block.index, index)
+        self.assertEqual(self.block.phase0, phase)
+        self.assertEqual(value(self.block, EVENTS), PHASE_LATE)
+
     def test_late_line_skips_profile(self):
         for _ in range(20):
             self.line()
@@ -631,7 +644,7 @@ class PitchEstimate(unittest.TestCase):
         events = value(block, EVENTS)
         self.assertTrue(events & PITCH_DONE)
         self.assertTrue(events & PITCH_HOLD)
-        self.assertEqual(value(block, PITCH), 1 << 31)
+        self.assertEqual(value(block, PITCH), (1 << 31) | (256 * (403 + 7)))
         self.assertEqual(value(block, STEP_ACTIVE), self.STEP)
 
     def test_dark_profile_holds(self):
@@ -641,7 +654,8 @@ class PitchEstimate(unittest.TestCase):
         events = value(block, EVENTS)
         self.assertTrue(events & PITCH_DONE)
         self.assertTrue(events & PITCH_HOLD)
-        self.assertEqual(value(block, PITCH), 1 << 31)
+        # all magnitudes are zero, so the peak is the first bin
+        self.assertEqual(value(block, PITCH), (1 << 31) | (256 * block.bin_base))
         self.assertEqual(value(block, STEP_ACTIVE), self.STEP)
 
 

@@ -41,21 +41,28 @@ module pitch_est (
     IDLE,
     READ,
     DRAIN,
-    MAGNITUDE_SELECT,
-    MAGNITUDE_OFFSET,
-    MAGNITUDE_ABS,
-    MAGNITUDE_ORDER,
-    MAGNITUDE_SCALE,
-    MAGNITUDE_SUM,
-    MAGNITUDE_PEAK,
-    SIDE_LEFT,
-    SIDE_RIGHT,
-    OFFSET_START,
-    OFFSET_WAIT,
-    PEAK_POSITION,
-    PEAK_PRODUCT,
+    CLEAR,
+    REAL,
+    IMAGINARY,
+    ABS_REAL,
+    ABS_IMAGINARY,
+    ORDER,
+    TRIPLE,
+    MAGNITUDE,
+    PEAK,
+    LEFT,
+    DIFFERENCE,
+    DIFFERENCE_ABS,
+    DENOMINATOR,
+    DOUBLE,
+    OFFSET_DIVIDE,
+    POSITION,
+    PRODUCT,
+    MOVE,
+    RATIO_LOAD,
     RATIO_CHECK,
-    RATIO_WAIT,
+    RATIO_DIVIDE,
+    CLAMP,
     RESULT,
     FINISH
   } state_t;
@@ -128,13 +135,13 @@ module pitch_est (
     end
   end
 
-  // read requests: the first word of each tap is probed alone, the rest stream every second cycle
+  // read requests: the first word of each tap is probed alone, the rest stream every fourth cycle
   logic [1:0] request_tap;
   logic [8:0] request_word;
   logic       all_requested;
   logic       probe;
   logic       probe_sent;
-  logic       request_gap;
+  logic [2:0] request_gap;
   logic [4:0] outstanding;
   logic       dropping;
   logic       damaged;
@@ -149,7 +156,7 @@ module pitch_est (
 
   assign accept = answer_valid && answer_ok && !dropping;
   assign refuse = answer_valid && !answer_ok && !dropping;
-  assign issue = (state == READ) && !all_requested && !request_gap && !refuse
+  assign issue = (state == READ) && !all_requested && !(|request_gap) && !refuse
               && (!probe || (outstanding == '0 && !dropping && !probe_sent))
               && (request_word != '0 || (init_ready && init_tap == request_tap));
 
@@ -162,7 +169,7 @@ module pitch_est (
       all_requested <= 1'b0;
       probe <= 1'b1;
       probe_sent <= 1'b0;
-      request_gap <= 1'b0;
+      request_gap <= '0;
       outstanding <= '0;
       dropping <= 1'b0;
       damaged <= 1'b0;
@@ -171,7 +178,7 @@ module pitch_est (
       read_complete <= 1'b0;
     end else begin
       prof_rd_req <= '0;
-      request_gap <= issue;
+      request_gap <= {request_gap[1:0], issue};
       outstanding <= outstanding + 5'(issue) - 5'(answer_valid);
       if (readout_begin) begin
         request_tap <= '0;
@@ -229,23 +236,30 @@ module pitch_est (
     end
   end
 
-  // column stream, the low column of a word first
+  // column stream, the low column of a word first. Each column takes two cycles, bins
+  // 0 to 3 in the first and bins 4 to 7 in the second, and the sums follow one cycle
+  // later.
   logic        clk_datapath;
   logic        datapath_enable;
   logic        clear_sums;
-  logic        high_pending;
+  logic [3:0]  stream;
+  logic [1:0]  word_last;
   logic        column_valid;
   logic        column_last;
-  logic        word_last;
-  logic        valid_weight;
-  logic        valid_carry;
+  logic        upper_half;
+  logic        add_valid;
+  logic        add_upper;
   logic        first_column;
   logic        init_busy;
+  logic        chain_shift;
   logic [15:0] high_column;
   logic [15:0] column_value;
 
   assign first_column = accept && (expect_word == '0);
-  assign datapath_enable = clear_sums || accept || high_pending || column_valid || valid_weight || valid_carry || init_busy;
+  assign column_valid = |stream;
+  assign upper_half = stream[1] || stream[3];
+  assign chain_shift = (second && ((state == REAL) || (state == IMAGINARY))) || (state == CLEAR);
+  assign datapath_enable = clear_sums || accept || column_valid || add_valid || init_busy;
 
   pmr_clock_gate u_datapath_gate (
     .clk         (clk),
@@ -257,20 +271,18 @@ module pitch_est (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_sums <= 1'b0;
-      high_pending <= 1'b0;
-      column_valid <= 1'b0;
+      stream <= '0;
+      word_last <= '0;
       column_last <= 1'b0;
-      word_last <= 1'b0;
-      valid_weight <= 1'b0;
-      valid_carry <= 1'b0;
+      add_valid <= 1'b0;
+      add_upper <= 1'b0;
     end else begin
       clear_sums <= readout_begin;
-      high_pending <= accept;
-      word_last <= accept && (expect_word == 9'd511);
-      column_valid <= accept || high_pending;
-      column_last <= high_pending && word_last;
-      valid_weight <= column_valid;
-      valid_carry <= valid_weight;
+      stream <= {stream[2:0], accept};
+      word_last <= {word_last[0], accept && (expect_word == 9'd511)};
+      column_last <= word_last[1];
+      add_valid <= column_valid;
+      add_upper <= upper_half;
     end
   end
 
@@ -311,160 +323,348 @@ module pitch_est (
     end
   end
 
+  // every weight is T + 512, so every product is positive, and 512 times the column
+  // total is taken off at the end. The sign of Im X does not reach the magnitude.
+  logic [3:0][9:0]  cosine_weight;
+  logic [3:0][9:0]  sine_weight;
+  logic [7:0][9:0]  weight;
+  logic [15:0]      weight_column;
+  logic [17:0]      weight_triple;
+  logic [27:0]      column_total;
+  logic [7:0][37:0] front;
+  logic [7:0][37:0] back;
+
+  for (genvar k = 0; k < 4; k++) begin : g_bin
+    pitch_sine_table u_table (
+      .index         (upper_half ? angle[k+4][11:4] : angle[k][11:4]),
+      .cosine_weight (cosine_weight[k]),
+      .sine_weight   (sine_weight[k])
+    );
+  end
+
   always_ff @(posedge clk_datapath or negedge rst_n) begin
     if (!rst_n) begin
       high_column <= '0;
       column_value <= '0;
       angle <= '0;
-    end else begin
-      if (accept) begin
-        column_value <= answer_data[15:0];
-        high_column <= answer_data[31:16];
-      end else if (high_pending) begin
-        column_value <= high_column;
-      end
-      for (int k = 0; k < 8; k++) begin
-        if (init_busy && init_count >= 5'd12 && init_count[2:0] == 3'(k + 4)) begin
-          angle[k] <= init_sum;
-        end else if ((accept && !first_column) || high_pending) begin
-          angle[k] <= angle[k] + 12'({2'd0, bin_base_q} + 12'(k));
-        end
-      end
-    end
-  end
-
-  // every weight is T + 511, so every product is positive and 511 times the column total
-  // is taken off at the end. The sign of Im X does not reach the magnitude.
-  logic [15:0][8:0]  lookup_magnitude;
-  logic [15:0]       lookup_negative;
-  logic [15:0][9:0]  weight;
-  logic [15:0][9:0]  weight_next;
-  logic [15:0]          weight_column;
-  logic [17:0]          weight_triple;
-  logic [27:0]          column_total;
-  logic [15:0][37:0] sum;
-
-  // component 2 k is the real part of bin k, 2 k + 1 the imaginary part
-  for (genvar k = 0; k < 8; k++) begin : g_bin
-    pitch_sine_table u_cosine (
-      .index     (angle[k][11:4] + 8'd64),
-      .magnitude (lookup_magnitude[2*k]),
-      .negative  (lookup_negative[2*k])
-    );
-    pitch_sine_table u_sine (
-      .index     (angle[k][11:4]),
-      .magnitude (lookup_magnitude[2*k+1]),
-      .negative  (lookup_negative[2*k+1])
-    );
-  end
-
-  for (genvar i = 0; i < 16; i++) begin : g_part
-    assign weight_next[i] = lookup_negative[i] ? {1'b0, ~lookup_magnitude[i]} : {1'b0, lookup_magnitude[i]} + 10'd511;
-
-    bin_accumulator u_accumulator (
-      .clk           (clk_datapath),
-      .rst_n         (rst_n),
-      .column        (weight_column),
-      .column_triple (weight_triple),
-      .weight        (weight[i]),
-      .clear         (clear_sums),
-      .add           (valid_weight),
-      .sum           (sum[i])
-    );
-  end
-
-  always_ff @(posedge clk_datapath or negedge rst_n) begin
-    if (!rst_n) begin
       weight <= '0;
       weight_column <= '0;
       weight_triple <= '0;
       column_total <= '0;
     end else begin
-      weight <= weight_next;
+      if (accept) begin
+        column_value <= answer_data[15:0];
+        high_column <= answer_data[31:16];
+      end else if (stream[1]) begin
+        column_value <= high_column;
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (init_busy && init_count >= 5'd12 && init_count[2:0] == 3'(k + 4)) begin
+          angle[k] <= init_sum;
+        end else if ((accept && !first_column) || stream[1]) begin
+          angle[k] <= angle[k] + 12'({2'd0, bin_base_q} + 12'(k));
+        end
+      end
+      // unit 2 k takes the real part of bin k or k + 4, unit 2 k + 1 the imaginary part
+      for (int k = 0; k < 4; k++) begin
+        weight[2*k] <= cosine_weight[k];
+        weight[2*k+1] <= sine_weight[k];
+      end
       weight_column <= column_value;
       weight_triple <= {2'd0, column_value} + {1'b0, column_value, 1'b0};
       if (clear_sums) begin
         column_total <= '0;
-      end else if (valid_weight) begin
+      end else if (add_valid && !add_upper) begin
         column_total <= column_total + 28'(weight_column);
       end
     end
   end
 
-  // magnitudes, a first pass finds the peak and two more give its neighbours
-  logic [2:0]  bin;
-  logic [1:0]  pass;
-  logic [38:0] offset_real;
-  logic [38:0] offset_imag;
-  logic [38:0] work_a;
-  logic [38:0] work_b;
-  logic [37:0] peak_magnitude;
-  logic [37:0] side_left;
-  logic [2:0]  peak_bin;
-  logic        hold;
-  logic [37:0] real_sum;
-  logic [37:0] imag_sum;
+  // the sums of bins 0 to 3 rest in front and those of bins 4 to 7 in back. They form
+  // one chain that the estimate reads at its head, real part of bin 0 first. Shifting
+  // in zeros leaves every sum cleared for the next period, also when a readout is
+  // discarded.
+  logic        clk_sums;
+  logic [37:0] head;
 
-  // X = sum - 511 S, with 511 S = 512 S - S through one carry-save row
-  bin_offset u_offset_real (.sum(work_a[37:0]), .total(column_total), .value(offset_real));
-  bin_offset u_offset_imag (.sum(work_b[37:0]), .total(column_total), .value(offset_imag));
-
-  assign real_sum = sum[{bin, 1'b0}];
-  assign imag_sum = sum[{bin, 1'b1}];
-  assign hold = (peak_bin == 3'd0) || (peak_bin == 3'd7) || (peak_magnitude == '0);
-
-  // one divider for delta and for the ratio
-  logic        divide_start;
-  logic [61:0] divide_dividend;
-  logic [39:0] divide_divisor;
-  logic        divide_done;
-  logic [23:0] divide_quotient;
-  logic [37:0] side_difference;
-  logic [38:0] side_total;
-  logic        offset_negative;
-  logic [18:0] peak_position;
-  logic [23:0] peak_product;
-  logic        ratio_over;
-
-  assign side_difference = (work_a[37:0] >= work_b[37:0]) ? work_a[37:0] - work_b[37:0] : work_b[37:0] - work_a[37:0];
-  assign side_total = 39'(work_a[37:0]) + 39'(work_b[37:0]);
-  assign divide_start = (state == OFFSET_START) || (state == RATIO_CHECK && !(24'(period_step[23:4]) >= peak_product));
-  assign divide_dividend = (state == OFFSET_START) ? {side_difference, 24'd0} : {18'd0, period_step, 20'd0};
-  assign divide_divisor = (state == OFFSET_START) ? {side_total, 1'b0} : {16'd0, peak_product};
-
-  // delta = floor(2^24 |m+ - m-| / (2 (2 m0 - m- - m+))) >> 16, the same as the floor with 256
-  serial_divider #(
-    .DIVIDEND_BITS (62),
-    .DIVISOR_BITS  (40),
-    .QUOTIENT_BITS (24)
-  ) u_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (divide_start),
-    .dividend  (divide_dividend),
-    .divisor   (divide_divisor),
-    .done      (divide_done),
-    .quotient  (divide_quotient),
-    .remainder ()
+  pmr_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (add_valid || chain_shift),
+    .test_enable (test_mode),
+    .clk_gated   (clk_sums)
   );
 
+  for (genvar i = 0; i < 8; i++) begin : g_part
+    bin_accumulator u_accumulator (
+      .clk            (clk_sums),
+      .rst_n          (rst_n),
+      .column         (weight_column),
+      .column_triple  (weight_triple),
+      .weight         (weight[i]),
+      .shift          (chain_shift),
+      .shift_in_front ((i == 7) ? back[0] : front[(i + 1) % 8]),
+      .shift_in_back  ((i == 7) ? 38'd0 : back[(i + 1) % 8]),
+      .front          (front[i]),
+      .back           (back[i])
+    );
+  end
+
+  assign head = front[0];
+
+  // estimate state
+  logic        second;
+  logic [2:0]  bin;
+  logic [2:0]  peak_bin;
+  logic [4:0]  count;
+  logic [18:0] peak_position;
+
+  // one adder serves the whole estimate, one operation in two cycles: the low 21 bits
+  // in the first, the high 20 bits with the carry in the second, when the result is
+  // written. In a division step operand_x is the partial remainder shifted left by one
+  // with the next dividend bit.
+  logic [40:0] value_a;
+  logic [40:0] value_b;
+  logic [37:0] peak_magnitude;
+  logic [37:0] last_magnitude;
+  logic [37:0] left_drop;
+  logic [37:0] right_drop;
+  logic [23:0] shifter;
+  logic [40:0] operand_x;
+  logic [40:0] operand_y;
+  logic [40:0] operand_y_signed;
+  logic        subtract;
+  logic [21:0] low_sum;
+  logic [20:0] low_q;
+  logic        carry_q;
+  logic [19:0] high_sum;
+  logic [40:0] alu_result;
+  logic        negative;
+  logic [40:0] shifted_a;
+  logic        dividing;
+  logic        fits;
+  logic        target_bit;
+
+  assign dividing = (state == OFFSET_DIVIDE) || (state == RATIO_DIVIDE);
+  assign shifted_a = {value_a[39:0], dividing && shifter[23]};
+  assign target_bit = target_q[3'd4 - count[2:0]];
+
+  always_comb begin
+    case (state)
+      REAL, IMAGINARY: operand_x = {3'd0, head};
+      ORDER, MAGNITUDE, LEFT, RATIO_CHECK: operand_x = value_a;
+      TRIPLE: operand_x = value_b;
+      PEAK: operand_x = {3'd0, peak_magnitude};
+      DIFFERENCE, DENOMINATOR: operand_x = {3'd0, left_drop};
+      OFFSET_DIVIDE, RATIO_DIVIDE, PRODUCT: operand_x = shifted_a;
+      RATIO_LOAD: operand_x = {21'd0, period_step[23:4]};
+      default: operand_x = '0;
+    endcase
+    case (state)
+      REAL, IMAGINARY: operand_y = {4'd0, column_total, 9'd0};
+      ABS_REAL, DIFFERENCE_ABS, PEAK, MOVE: operand_y = value_a;
+      ABS_IMAGINARY, ORDER, OFFSET_DIVIDE, RATIO_CHECK, RATIO_DIVIDE: operand_y = value_b;
+      TRIPLE, DOUBLE: operand_y = {value_b[39:0], 1'b0};
+      MAGNITUDE: operand_y = {3'd0, value_b[40:3]};
+      LEFT: operand_y = {3'd0, last_magnitude};
+      DIFFERENCE, DENOMINATOR: operand_y = {3'd0, right_drop};
+      PRODUCT: operand_y = target_bit ? {22'd0, peak_position} : 41'd0;
+      default: operand_y = '0;
+    endcase
+    case (state)
+      TRIPLE, MAGNITUDE, DENOMINATOR, DOUBLE, POSITION, PRODUCT, MOVE, RATIO_LOAD: subtract = 1'b0;
+      default: subtract = 1'b1;
+    endcase
+  end
+
+  assign operand_y_signed = operand_y ^ {41{subtract}};
+  assign low_sum = {1'b0, operand_x[20:0]} + {1'b0, operand_y_signed[20:0]} + 22'(subtract);
+  assign high_sum = operand_x[40:21] + operand_y_signed[40:21] + 20'(carry_q);
+  assign alu_result = {high_sum, low_q};
+  assign negative = alu_result[40];
+  assign fits = !negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second <= 1'b0;
+      low_q <= '0;
+      carry_q <= 1'b0;
+    end else begin
+      second <= (state >= REAL) && (state <= RATIO_DIVIDE) && !second;
+      low_q <= low_sum[20:0];
+      carry_q <= low_sum[21];
+    end
+  end
+
+  // register writes
+  logic write_a;
+  logic write_b;
+  logic peak_new;
+  logic swap;
+  logic right_wanted;
+  logic new_peak_seen;
+  logic clk_value_a;
+  logic clk_value_b;
+  logic clk_peak;
+  logic clk_last;
+  logic clk_left;
+  logic clk_right;
+  logic clk_shifter;
+  logic offset_negative;
+  logic ratio_over;
+
+  assign swap = second && (state == ORDER) && negative;
+  assign peak_new = second && (state == PEAK) && ((bin == 3'd0) || negative);
+
+  always_comb begin
+    case (state)
+      REAL, MAGNITUDE, DIFFERENCE, OFFSET_DIVIDE, POSITION, PRODUCT, RATIO_LOAD, RATIO_DIVIDE: write_a = second;
+      ABS_REAL: write_a = second && value_a[40];
+      DIFFERENCE_ABS: write_a = second && offset_negative;
+      ORDER: write_a = swap;
+      default: write_a = 1'b0;
+    endcase
+    case (state)
+      IMAGINARY, TRIPLE, DENOMINATOR, DOUBLE, MOVE: write_b = second;
+      ABS_IMAGINARY: write_b = second && value_b[40];
+      ORDER: write_b = swap;
+      default: write_b = 1'b0;
+    endcase
+  end
+
+  pmr_clock_gate u_value_a_gate (
+    .clk         (clk),
+    .enable      (write_a),
+    .test_enable (test_mode),
+    .clk_gated   (clk_value_a)
+  );
+
+  pmr_clock_gate u_value_b_gate (
+    .clk         (clk),
+    .enable      (write_b),
+    .test_enable (test_mode),
+    .clk_gated   (clk_value_b)
+  );
+
+  pmr_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (peak_new),
+    .test_enable (test_mode),
+    .clk_gated   (clk_peak)
+  );
+
+  pmr_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (second && (state == LEFT)),
+    .test_enable (test_mode),
+    .clk_gated   (clk_last)
+  );
+
+  pmr_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (second && (state == LEFT) && new_peak_seen),
+    .test_enable (test_mode),
+    .clk_gated   (clk_left)
+  );
+
+  pmr_clock_gate u_right_gate (
+    .clk         (clk),
+    .enable      (second && (state == PEAK) && !peak_new && right_wanted),
+    .test_enable (test_mode),
+    .clk_gated   (clk_right)
+  );
+
+  pmr_clock_gate u_shifter_gate (
+    .clk         (clk),
+    .enable      (second && (dividing || (state == DOUBLE) || (state == RATIO_LOAD))),
+    .test_enable (test_mode),
+    .clk_gated   (clk_shifter)
+  );
+
+  always_ff @(posedge clk_value_a or negedge rst_n) begin
+    if (!rst_n) begin
+      value_a <= '0;
+    end else if (swap) begin
+      value_a <= value_b;
+    end else if (dividing && !fits) begin
+      value_a <= shifted_a;
+    end else begin
+      value_a <= alu_result;
+    end
+  end
+
+  always_ff @(posedge clk_value_b or negedge rst_n) begin
+    if (!rst_n) begin
+      value_b <= '0;
+    end else if (swap) begin
+      value_b <= value_a;
+    end else begin
+      value_b <= alu_result;
+    end
+  end
+
+  // m_k for the peak, m_k - m_(k-1) and m_k* - m_(k*+1) for the interpolation
+  always_ff @(posedge clk_peak or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_magnitude <= '0;
+    end else begin
+      peak_magnitude <= value_a[37:0];
+    end
+  end
+
+  always_ff @(posedge clk_last or negedge rst_n) begin
+    if (!rst_n) begin
+      last_magnitude <= '0;
+    end else begin
+      last_magnitude <= value_a[37:0];
+    end
+  end
+
+  always_ff @(posedge clk_left or negedge rst_n) begin
+    if (!rst_n) begin
+      left_drop <= '0;
+    end else begin
+      left_drop <= alu_result[37:0];
+    end
+  end
+
+  always_ff @(posedge clk_right or negedge rst_n) begin
+    if (!rst_n) begin
+      right_drop <= '0;
+    end else begin
+      right_drop <= alu_result[37:0];
+    end
+  end
+
+  // quotient bits shift in below the dividend bits
+  always_ff @(posedge clk_shifter or negedge rst_n) begin
+    if (!rst_n) begin
+      shifter <= '0;
+    end else if (state == DOUBLE) begin
+      shifter <= '0;
+    end else if (state == RATIO_LOAD) begin
+      shifter <= {period_step[3:0], 20'd0};
+    end else begin
+      shifter <= {shifter[22:0], fits};
+    end
+  end
+
   // sequence
-  logic step_clamped;
+  logic        hold;
+  logic        step_clamped;
+
+  assign hold = (peak_bin == 3'd0) || (peak_bin == 3'd7) || (peak_magnitude == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       bin <= '0;
-      pass <= '0;
-      work_a <= '0;
-      work_b <= '0;
-      peak_magnitude <= '0;
-      side_left <= '0;
+      count <= '0;
       peak_bin <= '0;
+      new_peak_seen <= 1'b0;
+      right_wanted <= 1'b0;
       offset_negative <= 1'b0;
-      peak_position <= '0;
-      peak_product <= '0;
       ratio_over <= 1'b0;
+      peak_position <= '0;
       step_clamped <= 1'b0;
       est_ready <= 1'b0;
       est_step_valid <= 1'b0;
@@ -489,124 +689,167 @@ module pitch_est (
         end
         DRAIN: begin
           bin <= '0;
-          pass <= '0;
-          if (!(high_pending || column_valid || valid_weight || valid_carry)) begin
+          count <= '0;
+          right_wanted <= 1'b0;
+          if (!(column_valid || add_valid)) begin
             if (estimate_wanted && period_clean && !damaged) begin
-              state <= MAGNITUDE_SELECT;
+              state <= REAL;
             end else begin
-              state <= FINISH;
+              state <= CLEAR;
             end
           end
         end
-        MAGNITUDE_SELECT: begin
-          work_a <= {1'b0, real_sum};
-          work_b <= {1'b0, imag_sum};
-          state <= MAGNITUDE_OFFSET;
-        end
-        MAGNITUDE_OFFSET: begin
-          work_a <= offset_real;
-          work_b <= offset_imag;
-          state <= MAGNITUDE_ABS;
-        end
-        MAGNITUDE_ABS: begin
-          work_a <= work_a[38] ? -work_a : work_a;
-          work_b <= work_b[38] ? -work_b : work_b;
-          state <= MAGNITUDE_ORDER;
-        end
-        MAGNITUDE_ORDER: begin
-          work_a <= (work_a >= work_b) ? work_a : work_b;
-          work_b <= (work_a >= work_b) ? work_b : work_a;
-          state <= MAGNITUDE_SCALE;
-        end
-        MAGNITUDE_SCALE: begin
-          work_b <= ({1'b0, work_b[37:0]} + {work_b[37:0], 1'b0}) >> 3;
-          state <= MAGNITUDE_SUM;
-        end
-        MAGNITUDE_SUM: begin
-          work_a <= work_a + work_b;
-          if (pass == 2'd1) begin
-            state <= SIDE_LEFT;
-          end else if (pass == 2'd2) begin
-            state <= SIDE_RIGHT;
-          end else begin
-            state <= MAGNITUDE_PEAK;
+        CLEAR: begin
+          count <= count + 5'd1;
+          if (count == 5'd15) begin
+            state <= FINISH;
           end
         end
-        MAGNITUDE_PEAK: begin
-          if (bin == 3'd0 || work_a[37:0] > peak_magnitude) begin
-            peak_magnitude <= work_a[37:0];
-            peak_bin <= bin;
-          end
-          bin <= bin + 3'd1;
-          if (bin != 3'd7) begin
-            state <= MAGNITUDE_SELECT;
-          end else begin
-            state <= SIDE_LEFT;
-            pass <= 2'd3;
+        REAL: begin
+          if (second) begin
+            state <= IMAGINARY;
           end
         end
-        SIDE_LEFT: begin
-          // first the hold decision, then a = m0 - m- from the pass over k* - 1
-          peak_position <= 19'({bin_base_q, 8'd0}) + 19'({peak_bin, 8'd0});
-          if (pass == 2'd3) begin
-            bin <= peak_bin - 3'd1;
-            pass <= 2'd1;
-            if (hold) begin
-              state <= RESULT;
+        IMAGINARY: begin
+          if (second) begin
+            state <= ABS_REAL;
+          end
+        end
+        ABS_REAL: begin
+          if (second) begin
+            state <= ABS_IMAGINARY;
+          end
+        end
+        ABS_IMAGINARY: begin
+          if (second) begin
+            state <= ORDER;
+          end
+        end
+        ORDER: begin
+          if (second) begin
+            state <= TRIPLE;
+          end
+        end
+        TRIPLE: begin
+          if (second) begin
+            state <= MAGNITUDE;
+          end
+        end
+        MAGNITUDE: begin
+          if (second) begin
+            state <= PEAK;
+          end
+        end
+        PEAK: begin
+          if (second) begin
+            new_peak_seen <= peak_new;
+            if (peak_new) begin
+              peak_bin <= bin;
+              right_wanted <= 1'b1;
             end else begin
-              state <= MAGNITUDE_SELECT;
+              right_wanted <= 1'b0;
             end
-          end else begin
-            side_left <= peak_magnitude - work_a[37:0];
-            bin <= peak_bin + 3'd1;
-            pass <= 2'd2;
-            state <= MAGNITUDE_SELECT;
+            state <= LEFT;
           end
         end
-        SIDE_RIGHT: begin
-          work_a <= {1'b0, side_left};
-          work_b <= {1'b0, peak_magnitude - work_a[37:0]};
-          state <= OFFSET_START;
-        end
-        OFFSET_START: begin
-          offset_negative <= work_a < work_b;
-          state <= OFFSET_WAIT;
-        end
-        OFFSET_WAIT: begin
-          if (divide_done) begin
-            state <= PEAK_POSITION;
+        LEFT: begin
+          if (second) begin
+            bin <= bin + 3'd1;
+            if (bin != 3'd7) begin
+              state <= REAL;
+            end else begin
+              peak_position <= {bin_base_q + 11'(peak_bin), 8'd0};
+              state <= hold ? RESULT : DIFFERENCE;
+            end
           end
         end
-        PEAK_POSITION: begin
-          if (offset_negative) begin
-            peak_position <= peak_position - 19'(divide_quotient[23:16]);
-          end else begin
-            peak_position <= peak_position + 19'(divide_quotient[23:16]);
+        DIFFERENCE: begin
+          if (second) begin
+            offset_negative <= negative;
+            state <= DIFFERENCE_ABS;
           end
-          state <= PEAK_PRODUCT;
         end
-        PEAK_PRODUCT: begin
-          peak_product <= 24'(peak_position * target_q);
-          state <= RATIO_CHECK;
+        DIFFERENCE_ABS: begin
+          if (second) begin
+            state <= DENOMINATOR;
+          end
+        end
+        DENOMINATOR: begin
+          if (second) begin
+            state <= DOUBLE;
+          end
+        end
+        DOUBLE: begin
+          if (second) begin
+            count <= '0;
+            state <= OFFSET_DIVIDE;
+          end
+        end
+        OFFSET_DIVIDE: begin
+          if (second) begin
+            count <= count + 5'd1;
+            if (count == 5'd7) begin
+              state <= POSITION;
+            end
+          end
+        end
+        POSITION: begin
+          if (second) begin
+            // F = 256 (b + k*) + delta
+            if (offset_negative) begin
+              peak_position <= peak_position - 19'(shifter[7:0]);
+            end else begin
+              peak_position <= peak_position + 19'(shifter[7:0]);
+            end
+            count <= '0;
+            state <= PRODUCT;
+          end
+        end
+        PRODUCT: begin
+          if (second) begin
+            count <= count + 5'd1;
+            if (count == 5'd4) begin
+              state <= MOVE;
+            end
+          end
+        end
+        MOVE: begin
+          if (second) begin
+            state <= RATIO_LOAD;
+          end
+        end
+        RATIO_LOAD: begin
+          if (second) begin
+            state <= RATIO_CHECK;
+          end
         end
         RATIO_CHECK: begin
-          ratio_over <= 24'(period_step[23:4]) >= peak_product;
-          state <= RATIO_WAIT;
-        end
-        RATIO_WAIT: begin
-          if (ratio_over || divide_done) begin
-            if (ratio_over || divide_quotient > STEP_MAX) begin
-              est_step <= STEP_MAX;
-              step_clamped <= 1'b1;
-            end else if (divide_quotient < STEP_MIN) begin
-              est_step <= STEP_MIN;
-              step_clamped <= 1'b1;
-            end else begin
-              est_step <= divide_quotient;
-              step_clamped <= 1'b0;
-            end
-            state <= RESULT;
+          if (second) begin
+            ratio_over <= fits;
+            count <= '0;
+            state <= fits ? CLAMP : RATIO_DIVIDE;
           end
+        end
+        RATIO_DIVIDE: begin
+          if (second) begin
+            count <= count + 5'd1;
+            if (count == 5'd23) begin
+              state <= CLAMP;
+            end
+          end
+        end
+        CLAMP: begin
+          if (ratio_over || shifter > STEP_MAX) begin
+            est_step <= STEP_MAX;
+            step_clamped <= 1'b1;
+          end else if (shifter < STEP_MIN) begin
+            est_step <= STEP_MIN;
+            step_clamped <= 1'b1;
+          end else begin
+            est_step <= shifter;
+            step_clamped <= 1'b0;
+          end
+          state <= RESULT;
         end
         RESULT: begin
           // a step change seen during the estimate discards it as well

@@ -471,6 +471,7 @@ module pmr_top (
   track_loop u_track_loop (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .cfg_run            (cfg_run),
     .cfg_track_en       (cfg_track_en),
     .cfg_step           (cfg_step),

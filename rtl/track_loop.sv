@@ -1,6 +1,7 @@
 module track_loop (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   // configuration
   input  logic                  cfg_run,
@@ -114,9 +115,6 @@ module track_loop (
       rpt_hit_q <= '0;
       rpt_usable_q <= '0;
       rpt_error_q <= '0;
-      rpt_minus_q <= '0;
-      rpt_zero_q <= '0;
-      rpt_plus_q <= '0;
     end else begin
       rpt_valid_q <= trk_rpt_valid;
       for (int t = 0; t < 4; t++) begin
@@ -124,10 +122,63 @@ module track_loop (
       end
       rpt_usable_q <= trk_rpt_usable;
       rpt_error_q <= trk_rpt_error;
-      rpt_minus_q <= trk_rpt_sad_minus;
-      rpt_zero_q <= trk_rpt_sad_zero;
-      rpt_plus_q <= trk_rpt_sad_plus;
     end
+  end
+
+  // a report is held until its sums are taken. A report of the same tap in the next
+  // cycle cannot match, so it is not taken while the held one waits.
+  logic [3:0] pending_next;
+
+  for (genvar t = 0; t < 4; t++) begin : g_report
+    logic        clk_report;
+    logic        clk_count;
+    logic [23:0] minus;
+    logic [23:0] zero;
+    logic [23:0] plus;
+    logic [11:0] pixels;
+    logic [11:0] columns;
+
+    pmr_clock_gate u_report_gate (
+      .clk         (clk),
+      .enable      (trk_rpt_valid[t] && !pending_next[t]),
+      .test_enable (test_mode),
+      .clk_gated   (clk_report)
+    );
+
+    always_ff @(posedge clk_report or negedge rst_n) begin
+      if (!rst_n) begin
+        minus <= '0;
+        zero <= '0;
+        plus <= '0;
+      end else begin
+        minus <= trk_rpt_sad_minus[t];
+        zero <= trk_rpt_sad_zero[t];
+        plus <= trk_rpt_sad_plus[t];
+      end
+    end
+
+    pmr_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (trk_rpt_valid[t]),
+      .test_enable (test_mode),
+      .clk_gated   (clk_count)
+    );
+
+    always_ff @(posedge clk_count or negedge rst_n) begin
+      if (!rst_n) begin
+        pixels <= '0;
+        columns <= '0;
+      end else begin
+        pixels <= trk_rpt_pixels[t];
+        columns <= trk_rpt_columns[t];
+      end
+    end
+
+    assign rpt_minus_q[t] = minus;
+    assign rpt_zero_q[t] = zero;
+    assign rpt_plus_q[t] = plus;
+    assign status_pixels[t] = pixels;
+    assign status_columns[t] = columns;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,9 +217,6 @@ module track_loop (
   logic        update_now;
   logic        advance_ok;
   logic [4:0]  position_next;
-  logic [25:0] arrive_minus;
-  logic [25:0] arrive_zero;
-  logic [25:0] arrive_plus;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -186,33 +234,8 @@ module track_loop (
   assign advance_ok = est_ready && !(est_pending && !next_ready);
   assign position_next = (trk_msg_position != 5'd31) ? trk_msg_position + 5'd1 : (advance_ok ? 5'd0 : 5'd31);
 
-  // sums of the reports that arrive in one cycle
-  logic [3:0][23:0] gated_minus;
-  logic [3:0][23:0] gated_zero;
-  logic [3:0][23:0] gated_plus;
-
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      gated_minus[t] = match[t] ? rpt_minus_q[t] : 24'd0;
-      gated_zero[t] = match[t] ? rpt_zero_q[t] : 24'd0;
-      gated_plus[t] = match[t] ? rpt_plus_q[t] : 24'd0;
-    end
-  end
-
-  lag_adder u_arrive_minus (.term(gated_minus), .sum(arrive_minus));
-  lag_adder u_arrive_zero (.term(gated_zero), .sum(arrive_zero));
-  lag_adder u_arrive_plus (.term(gated_plus), .sum(arrive_plus));
-
   logic        update_q;
   logic [4:0]  close_position;
-  logic        arrived;
-  logic        sums_fresh;
-  logic [25:0] arrived_minus;
-  logic [25:0] arrived_zero;
-  logic [25:0] arrived_plus;
-  logic [25:0] sum_minus;
-  logic [25:0] sum_zero;
-  logic [25:0] sum_plus;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,17 +246,7 @@ module track_loop (
       timer <= '0;
       update_q <= 1'b0;
       close_position <= '0;
-      arrived <= 1'b0;
-      arrived_minus <= '0;
-      arrived_zero <= '0;
-      arrived_plus <= '0;
     end else begin
-      arrived <= |match;
-      if (|match) begin
-        arrived_minus <= arrive_minus;
-        arrived_zero <= arrive_zero;
-        arrived_plus <= arrive_plus;
-      end
       for (int t = 0; t < 4; t++) begin
         if (match[t]) begin
           usable_held[t] <= rpt_usable_q[t];
@@ -258,48 +271,101 @@ module track_loop (
     end
   end
 
-  // running lag sums, restarted by the first report after a close
+  // lag sums, two reports a cycle: one of taps 0 and 1, one of taps 2 and 3. Four
+  // reports of one cycle are summed by the cycle after, as early as the close needs
+  // them. No report matches between a close and its message, so the sums stay put.
+  logic [3:0]  pending;
+  logic [3:0]  available;
+  logic [3:0]  pick;
+  logic        adding;
+  logic        sums_fresh;
+  logic [25:0] sum_minus;
+  logic [25:0] sum_zero;
+  logic [25:0] sum_plus;
+  logic [25:0] base_minus;
+  logic [25:0] base_zero;
+  logic [25:0] base_plus;
+  logic [23:0] pair_low_minus;
+  logic [23:0] pair_low_zero;
+  logic [23:0] pair_low_plus;
+  logic [23:0] pair_high_minus;
+  logic [23:0] pair_high_zero;
+  logic [23:0] pair_high_plus;
+  logic        clk_sums;
+
+  assign available = pending | match;
+  assign pick[0] = available[0];
+  assign pick[1] = available[1] && !available[0];
+  assign pick[2] = available[2];
+  assign pick[3] = available[3] && !available[2];
+  assign adding = |pick;
+  assign pending_next = available & ~pick;
+
+  assign pair_low_minus = ({24{pick[0]}} & rpt_minus_q[0]) | ({24{pick[1]}} & rpt_minus_q[1]);
+  assign pair_low_zero = ({24{pick[0]}} & rpt_zero_q[0]) | ({24{pick[1]}} & rpt_zero_q[1]);
+  assign pair_low_plus = ({24{pick[0]}} & rpt_plus_q[0]) | ({24{pick[1]}} & rpt_plus_q[1]);
+  assign pair_high_minus = ({24{pick[2]}} & rpt_minus_q[2]) | ({24{pick[3]}} & rpt_minus_q[3]);
+  assign pair_high_zero = ({24{pick[2]}} & rpt_zero_q[2]) | ({24{pick[3]}} & rpt_zero_q[3]);
+  assign pair_high_plus = ({24{pick[2]}} & rpt_plus_q[2]) | ({24{pick[3]}} & rpt_plus_q[3]);
+  assign base_minus = sums_fresh ? 26'd0 : sum_minus;
+  assign base_zero = sums_fresh ? 26'd0 : sum_zero;
+  assign base_plus = sums_fresh ? 26'd0 : sum_plus;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pending <= '0;
       sums_fresh <= 1'b1;
-      sum_minus <= '0;
-      sum_zero <= '0;
-      sum_plus <= '0;
     end else begin
+      pending <= pending_next;
       if (close_stage[1]) begin
         sums_fresh <= 1'b1;
-      end else if (arrived) begin
+      end else if (adding) begin
         sums_fresh <= 1'b0;
-      end
-      if (arrived) begin
-        sum_minus <= (sums_fresh ? 26'd0 : sum_minus) + arrived_minus;
-        sum_zero <= (sums_fresh ? 26'd0 : sum_zero) + arrived_zero;
-        sum_plus <= (sums_fresh ? 26'd0 : sum_plus) + arrived_plus;
       end
     end
   end
 
-  // minimum and interpolation operands
+  pmr_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (adding),
+    .test_enable (test_mode),
+    .clk_gated   (clk_sums)
+  );
+
+  always_ff @(posedge clk_sums or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_minus <= '0;
+      sum_zero <= '0;
+      sum_plus <= '0;
+    end else begin
+      sum_minus <= base_minus + 26'(pair_low_minus) + 26'(pair_high_minus);
+      sum_zero <= base_zero + 26'(pair_low_zero) + 26'(pair_high_zero);
+      sum_plus <= base_plus + 26'(pair_low_plus) + 26'(pair_high_plus);
+    end
+  end
+
+  // minimum and interpolation operands, each borrow is one comparison
   logic        zero_below_minus;
   logic        zero_below_plus;
   logic        plus_below_minus;
   logic        minus_below_plus;
   logic        strict_minimum;
+  logic [26:0] minus_difference;
+  logic [26:0] plus_difference;
   logic [25:0] numerator;
   logic [26:0] denominator;
   logic [26:0] twice_zero;
   logic [26:0] partial_sum;
   logic [26:0] partial_carry;
-  logic        strict_q;
-  logic        error_negative_q;
-  logic [7:0]  fallback_q;
 
   assign zero_below_minus = sum_zero < sum_minus;
   assign zero_below_plus = sum_zero < sum_plus;
-  assign plus_below_minus = sum_plus < sum_minus;
-  assign minus_below_plus = sum_minus < sum_plus;
+  assign minus_difference = {1'b0, sum_minus} - {1'b0, sum_plus};
+  assign plus_difference = {1'b0, sum_plus} - {1'b0, sum_minus};
+  assign minus_below_plus = minus_difference[26];
+  assign plus_below_minus = plus_difference[26];
   assign strict_minimum = zero_below_minus && zero_below_plus;
-  assign numerator = plus_below_minus ? sum_minus - sum_plus : sum_plus - sum_minus;
+  assign numerator = plus_below_minus ? minus_difference[25:0] : plus_difference[25:0];
 
   // S(-1) + S(+1) - 2 S(0) through one carry-save row
   assign twice_zero = ~{sum_zero, 1'b0};
@@ -307,218 +373,292 @@ module track_loop (
   assign partial_carry = {(sum_minus & sum_plus) | (sum_minus & twice_zero[25:0]) | (sum_plus & twice_zero[25:0]), 1'b1};
   assign denominator = partial_sum + partial_carry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        strict_q;
+  logic        error_negative_q;
+  logic        fallback_q;
+  logic [26:0] divisor_q;
+  logic [7:0]  kp_used;
+  logic [7:0]  ki_used;
+  logic        clk_operands;
+  logic        clk_status;
+
+  pmr_clock_gate u_operands_gate (
+    .clk         (clk),
+    .enable      (close_stage[2]),
+    .test_enable (test_mode),
+    .clk_gated   (clk_operands)
+  );
+
+  always_ff @(posedge clk_operands or negedge rst_n) begin
     if (!rst_n) begin
       strict_q <= 1'b0;
       error_negative_q <= 1'b0;
-      fallback_q <= '0;
+      fallback_q <= 1'b0;
+      divisor_q <= '0;
+      kp_used <= '0;
+      ki_used <= '0;
+    end else begin
+      strict_q <= strict_minimum;
+      error_negative_q <= minus_below_plus;
+      fallback_q <= plus_below_minus || minus_below_plus;
+      divisor_q <= denominator;
+      kp_used <= kp_q;
+      ki_used <= ki_q;
+    end
+  end
+
+  pmr_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (close_stage[2] && update_q),
+    .test_enable (test_mode),
+    .clk_gated   (clk_status)
+  );
+
+  always_ff @(posedge clk_status or negedge rst_n) begin
+    if (!rst_n) begin
       status_sad_minus <= '0;
       status_sad_zero <= '0;
       status_sad_plus <= '0;
-    end else if (close_stage[2]) begin
-      strict_q <= strict_minimum;
-      error_negative_q <= minus_below_plus;
-      fallback_q <= (plus_below_minus || minus_below_plus) ? 8'd128 : 8'd0;
-      if (update_q) begin
-        status_sad_minus <= sum_minus;
-        status_sad_zero <= sum_zero;
-        status_sad_plus <= sum_plus;
-      end
+    end else begin
+      status_sad_minus <= sum_minus;
+      status_sad_zero <= sum_zero;
+      status_sad_plus <= sum_plus;
     end
   end
 
-  // |e| = floor(128 |S(-1) - S(+1)| / (S(-1) + S(+1) - 2 S(0))), seven cycles
-  logic [6:0] divide_quotient;
+  // |e| = floor(128 |S(-1) - S(+1)| / (S(-1) + S(+1) - 2 S(0))), one restoring step in each
+  // of stages 3 to 9. Kp e and Ki e build up from the quotient bits, most significant
+  // first, so the gains of a close are taken in stage 2, when its division starts. The
+  // fallback of 128 enters as the leading bit above the seven steps.
+  logic [26:0]        partial;
+  logic [27:0]        shifted;
+  logic [27:0]        trial;
+  logic               fits;
+  logic [6:0]         quotient;
+  logic               digit;
+  logic               gain_negative;
+  logic               leading;
+  logic signed [16:0] kp_term;
+  logic signed [16:0] ki_term;
+  logic               take;
+  logic [7:0]         kp_gain;
+  logic [7:0]         ki_gain;
+  logic [16:0]        kp_addend;
+  logic [16:0]        ki_addend;
+  logic [16:0]        kp_doubled;
+  logic [16:0]        ki_doubled;
+  logic [16:0]        kp_taken;
+  logic [16:0]        ki_taken;
+  logic               clk_divide;
 
-  serial_divider #(
-    .DIVIDEND_BITS (33),
-    .DIVISOR_BITS  (27),
-    .QUOTIENT_BITS (7)
-  ) u_error_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (close_stage[2] && update_q && strict_minimum),
-    .dividend  ({numerator, 7'd0}),
-    .divisor   (denominator),
-    .done      (),
-    .quotient  (divide_quotient),
-    .remainder ()
+  assign shifted = {partial, 1'b0};
+  assign trial = shifted - {1'b0, divisor_q};
+  assign fits = !trial[27];
+  assign digit = strict_q && fits;
+  assign gain_negative = close_stage[2] ? minus_below_plus : error_negative_q;
+  assign leading = close_stage[2] && !strict_minimum && (plus_below_minus || minus_below_plus);
+  assign take = close_stage[2] ? leading : digit;
+
+  // both Horner candidates are summed beside the trial subtraction, the quotient bit only selects
+  assign kp_gain = close_stage[2] ? kp_q : kp_used;
+  assign ki_gain = close_stage[2] ? ki_q : ki_used;
+  assign kp_addend = 17'({1'b0, kp_gain}) ^ {17{gain_negative}};
+  assign ki_addend = 17'({1'b0, ki_gain}) ^ {17{gain_negative}};
+  assign kp_doubled = close_stage[2] ? 17'd0 : {kp_term[15:0], 1'b0};
+  assign ki_doubled = close_stage[2] ? 17'd0 : {ki_term[15:0], 1'b0};
+  assign kp_taken = kp_doubled + kp_addend + 17'(gain_negative);
+  assign ki_taken = ki_doubled + ki_addend + 17'(gain_negative);
+
+  pmr_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (|close_stage[9:2]),
+    .test_enable (test_mode),
+    .clk_gated   (clk_divide)
   );
 
-  // gains
-  logic [7:0]         error_magnitude;
-  logic signed [8:0]  error_value;
-  logic signed [16:0] ki_term;
-  logic signed [16:0] kp_term;
-
-  assign error_magnitude = strict_q ? {1'b0, divide_quotient} : fallback_q;
-  assign error_value = error_negative_q ? -$signed({1'b0, error_magnitude}) : $signed({1'b0, error_magnitude});
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_divide or negedge rst_n) begin
     if (!rst_n) begin
-      ki_term <= '0;
+      partial <= '0;
+      quotient <= '0;
       kp_term <= '0;
-      status_offset <= '0;
-    end else if (close_stage[10]) begin
-      ki_term <= $signed({1'b0, ki_q}) * error_value;
-      kp_term <= $signed({1'b0, kp_q}) * error_value;
-      if (update_q) begin
-        status_offset <= error_value;
+      ki_term <= '0;
+    end else begin
+      if (close_stage[2]) begin
+        partial <= {1'b0, numerator};
+        quotient <= '0;
+      end else begin
+        partial <= fits ? trial[26:0] : shifted[26:0];
+        quotient <= {quotient[5:0], fits};
       end
+      kp_term <= $signed(take ? kp_taken : kp_doubled);
+      ki_term <= $signed(take ? ki_taken : ki_doubled);
     end
   end
 
-  // PI filter, the clamp and the proportional sum run side by side
+  // PI filter in stage 10
+  logic [7:0]         error_magnitude;
+  logic signed [8:0]  error_value;
   logic signed [17:0] integral_sum;
-  logic signed [17:0] control_mid;
-  logic signed [17:0] control_top;
-  logic signed [17:0] control_bottom;
-  logic signed [17:0] control;
   logic signed [15:0] integral_next;
   logic               integral_over;
   logic               integral_under;
+  logic signed [17:0] control;
   logic signed [17:0] control_q;
   logic signed [15:0] integrator_q;
+  logic               clk_offset;
+  logic               clk_integrator;
+  logic               clk_pipe;
+
+  logic signed [17:0] control_mid;
+  logic signed [17:0] control_top;
+  logic signed [17:0] control_bottom;
   logic [17:0]        control_sum;
   logic [17:0]        control_carry;
   logic [17:0]        integrator_wide;
   logic [17:0]        ki_wide;
   logic [17:0]        kp_wide;
 
+  assign error_magnitude = strict_q ? {1'b0, quotient} : (fallback_q ? 8'd128 : 8'd0);
+  assign error_value = error_negative_q ? -$signed({1'b0, error_magnitude}) : $signed({1'b0, error_magnitude});
+  assign integral_sum = 18'(integrator_q) + 18'(ki_term);
+  assign integral_over = integral_sum > 18'sd32767;
+  assign integral_under = integral_sum < -18'sd32768;
+  assign integral_next = integral_over ? 16'sh7fff : (integral_under ? 16'sh8000 : integral_sum[15:0]);
+
+  // u = I' + Kp e, the clamp and the sum run side by side
   assign integrator_wide = 18'(integrator_q);
   assign ki_wide = 18'(ki_term);
   assign kp_wide = 18'(kp_term);
-  assign integral_sum = 18'(integrator_q) + 18'(ki_term);
   assign control_sum = integrator_wide ^ ki_wide ^ kp_wide;
   assign control_carry = {(integrator_wide[16:0] & ki_wide[16:0]) | (integrator_wide[16:0] & kp_wide[16:0]) | (ki_wide[16:0] & kp_wide[16:0]), 1'b0};
   assign control_mid = $signed(control_sum + control_carry);
   assign control_top = 18'sd32767 + 18'(kp_term);
   assign control_bottom = -18'sd32768 + 18'(kp_term);
-  assign integral_over = integral_sum > 18'sd32767;
-  assign integral_under = integral_sum < -18'sd32768;
-  assign integral_next = integral_over ? 16'sh7fff : (integral_under ? 16'sh8000 : integral_sum[15:0]);
   assign control = integral_over ? control_top : (integral_under ? control_bottom : control_mid);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      control_q <= '0;
-      integrator_q <= '0;
-    end else if (close_stage[11]) begin
-      if (update_q && track_en_q) begin
-        control_q <= control;
-        integrator_q <= integral_next;
-      end else begin
-        control_q <= '0;
-      end
-    end
-  end
-
-  // |u| s in carry-save form, 3 s is ready long before the close needs it
-  logic [25:0] step_triple;
-  logic [15:0] control_magnitude;
-  logic [41:0] product_sum;
-  logic [41:0] product_carry;
-  logic [41:0] product_sum_q;
-  logic [41:0] product_carry_q;
-  logic        control_negative;
-
-  assign control_magnitude = control_q[17] ? 16'(-control_q) : 16'(control_q);
-
-  step_multiplier u_step_multiplier (
-    .factor        (control_magnitude),
-    .step          (trk_msg_step),
-    .step_triple   (step_triple),
-    .product_sum   (product_sum),
-    .product_carry (product_carry)
+  pmr_clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (close_stage[10] && update_q),
+    .test_enable (test_mode),
+    .clk_gated   (clk_offset)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_offset or negedge rst_n) begin
     if (!rst_n) begin
-      step_triple <= '0;
-      product_sum_q <= '0;
-      product_carry_q <= '0;
-      control_negative <= 1'b0;
+      status_offset <= '0;
     end else begin
-      step_triple <= {2'd0, trk_msg_step} + {1'b0, trk_msg_step, 1'b0};
-      if (close_stage[12]) begin
-        product_sum_q <= product_sum;
-        product_carry_q <= product_carry;
-        control_negative <= control_q[17];
-      end
+      status_offset <= error_value;
     end
   end
 
-  // P = |u| s: high part, carry out of the low 16 bits and whether they are nonzero
-  logic [16:0] low_sum;
-  logic [25:0] high_sum;
-  logic [25:0] high_q;
-  logic        carry_q;
+  pmr_clock_gate u_integrator_gate (
+    .clk         (clk),
+    .enable      (close_stage[10] && update_q && track_en_q),
+    .test_enable (test_mode),
+    .clk_gated   (clk_integrator)
+  );
+
+  always_ff @(posedge clk_integrator or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator_q <= '0;
+    end else begin
+      integrator_q <= integral_next;
+    end
+  end
+
+  // stages 10 to 15 load every cycle of a close and are read in the next stage only
+  pmr_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (|close_stage[15:10]),
+    .test_enable (test_mode),
+    .clk_gated   (clk_pipe)
+  );
+
+  // H = (|u| s) >> 16 in stages 11 to 14, four bits of |u| a cycle from the least
+  // significant end, with the bits shifted out kept as a sticky bit
+  logic [15:0] control_magnitude;
+  logic [3:0]  group;
+  logic [11:0] groups_q;
+  logic [25:0] step_triple;
+  logic [25:0] row_low;
+  logic [27:0] row_high;
+  logic [23:0] product_base;
+  logic [27:0] product_next;
+  logic [23:0] product_q;
   logic        sticky_q;
   logic        negative_q;
 
-  assign low_sum = {1'b0, product_sum_q[15:0]} + {1'b0, product_carry_q[15:0]};
-  assign high_sum = product_sum_q[41:16] + product_carry_q[41:16];
+  assign control_magnitude = control_q[17] ? 16'(-control_q) : 16'(control_q);
+  assign group = close_stage[11] ? control_magnitude[3:0] : groups_q[3:0];
+  assign product_base = close_stage[11] ? 24'd0 : product_q;
 
+  always_comb begin
+    case (group[1:0])
+      2'd0: row_low = '0;
+      2'd1: row_low = 26'(trk_msg_step);
+      2'd2: row_low = 26'({trk_msg_step, 1'b0});
+      default: row_low = step_triple;
+    endcase
+    case (group[3:2])
+      2'd0: row_high = '0;
+      2'd1: row_high = 28'({trk_msg_step, 2'b0});
+      2'd2: row_high = 28'({trk_msg_step, 3'b0});
+      default: row_high = {step_triple, 2'b0};
+    endcase
+  end
+
+  assign product_next = 28'(product_base) + 28'(row_low) + row_high;
+
+  // 3 s is ready long before a close needs it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_q <= '0;
-      carry_q <= 1'b0;
+      step_triple <= '0;
+    end else begin
+      step_triple <= {2'd0, trk_msg_step} + {1'b0, trk_msg_step, 1'b0};
+    end
+  end
+
+  // dphi = -((u s) >> 16): phi_0 - H for u >= 0, phi_0 + H + sticky for u < 0, then
+  // wrapped into 0 to s. phi_0 is below s, so one correction by s is enough.
+  logic [24:0]       moved;
+  logic [24:0]       moved_wrapped;
+  logic              wrap_moved;
+  logic [23:0]       phase_moved;
+  logic signed [1:0] shift_moved;
+
+  logic [24:0]       phase_wide;
+  logic [24:0]       high_term;
+  logic [24:0]       step_term;
+  logic [24:0]       wrap_sum;
+  logic [24:0]       wrap_carry;
+
+  assign phase_wide = {1'b0, trk_msg_phase[0]};
+  assign high_term = {1'b0, product_q} ^ {25{!negative_q}};
+  assign step_term = {1'b0, trk_msg_step} ^ {25{negative_q}};
+  assign moved = phase_wide + high_term + 25'(negative_q ? sticky_q : 1'b1);
+  // phi_0 - H + s, or phi_0 + H + sticky - s, through one carry-save row
+  assign wrap_sum = phase_wide ^ high_term ^ step_term;
+  assign wrap_carry = {(phase_wide[23:0] & high_term[23:0]) | (phase_wide[23:0] & step_term[23:0]) | (high_term[23:0] & step_term[23:0]), 1'b1};
+  assign moved_wrapped = wrap_sum + wrap_carry + 25'(negative_q && sticky_q);
+  assign wrap_moved = negative_q ? !moved_wrapped[24] : moved[24];
+
+  always_ff @(posedge clk_pipe or negedge rst_n) begin
+    if (!rst_n) begin
+      control_q <= '0;
+      groups_q <= '0;
+      product_q <= '0;
       sticky_q <= 1'b0;
       negative_q <= 1'b0;
-    end else if (close_stage[13]) begin
-      high_q <= high_sum;
-      carry_q <= low_sum[16];
-      sticky_q <= low_sum[15:0] != '0;
-      negative_q <= control_negative;
-    end
-  end
-
-  // dphi = -((u s) >> 16): phi_0 - (H + c) for u >= 0, phi_0 + H + c + sticky for u < 0
-  logic [26:0]        moved_sum;
-  logic [26:0]        moved_carry;
-  logic [26:0]        phase_wide;
-  logic [26:0]        high_signed;
-  logic               carry_in;
-  logic signed [26:0] moved_q;
-
-  assign phase_wide = {3'd0, trk_msg_phase[0]};
-  assign high_signed = negative_q ? {1'b0, high_q} : ~{1'b0, high_q};
-  assign carry_in = negative_q ? carry_q : !carry_q;
-  assign moved_sum = phase_wide ^ high_signed ^ {26'd0, carry_in};
-  assign moved_carry = {(phase_wide[25:0] & high_signed[25:0]) | {25'd0, (phase_wide[0] | high_signed[0]) & carry_in}, negative_q && sticky_q};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      moved_q <= '0;
-    end else if (close_stage[14]) begin
-      moved_q <= $signed(moved_sum + moved_carry);
-    end
-  end
-
-  // wrap into 0 to s
-  logic [23:0]        moved_up;
-  logic signed [26:0] moved_down;
-  logic [23:0]        phase_moved;
-  logic signed [1:0]  shift_moved;
-
-  assign moved_up = 24'(moved_q + $signed({3'd0, trk_msg_step}));
-  assign moved_down = moved_q - $signed({3'd0, trk_msg_step});
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       phase_moved <= '0;
       shift_moved <= '0;
-    end else if (close_stage[15]) begin
-      if (moved_q < 0) begin
-        phase_moved <= moved_up;
-        shift_moved <= 2'sd1;
-      end else if (moved_down >= 0) begin
-        phase_moved <= moved_down[23:0];
-        shift_moved <= -2'sd1;
-      end else begin
-        phase_moved <= moved_q[23:0];
-        shift_moved <= 2'sd0;
-      end
+    end else begin
+      control_q <= (update_q && track_en_q) ? control : 18'sd0;
+      groups_q <= close_stage[11] ? control_magnitude[15:4] : {4'd0, groups_q[11:4]};
+      product_q <= product_next[27:4];
+      sticky_q <= (product_next[3:0] != '0) || (!close_stage[11] && sticky_q);
+      negative_q <= close_stage[11] ? control_q[17] : negative_q;
+      phase_moved <= wrap_moved ? moved_wrapped[23:0] : moved[23:0];
+      shift_moved <= wrap_moved ? (negative_q ? -2'sd1 : 2'sd1) : 2'sd0;
     end
   end
 
@@ -531,6 +671,7 @@ module track_loop (
   logic        engine_start;
   logic [23:0] engine_step;
   logic [11:0] engine_length;
+  logic        clk_used;
 
   assign step_change = cfg_loaded && (!started || step_cfg_q != step_used);
   assign offsets_change = step_change || (cfg_loaded && length_cfg_q != length_used);
@@ -543,75 +684,173 @@ module track_loop (
   assign engine_step = offsets_change ? step_clamped : est_step;
   assign engine_length = offsets_change ? length_cfg_q : length_used;
 
-  // tap offsets: N_L = q1 s + r1 by division, then 2 N_L and 3 N_L from q1 and r1
+  pmr_clock_gate u_used_gate (
+    .clk         (clk),
+    .enable      (offsets_change),
+    .test_enable (test_mode),
+    .clk_gated   (clk_used)
+  );
+
+  always_ff @(posedge clk_used or negedge rst_n) begin
+    if (!rst_n) begin
+      step_used <= '0;
+      length_used <= '0;
+    end else begin
+      step_used <= step_cfg_q;
+      length_used <= length_cfg_q;
+    end
+  end
+
+  // tap offsets: N_L = q1 s + r1 by division, then 2 N_L and 3 N_L from q1 and r1. The
+  // dividend N_L 2^22 has zeros below the quotient, and the divisor is the held next_step.
   logic        engine_done;
+  logic        engine_busy;
+  logic [3:0]  engine_count;
   logic [11:0] engine_quotient;
   logic [23:0] engine_remainder;
+  logic [24:0] engine_shifted;
+  logic [24:0] engine_trial;
   logic [2:0]  engine_stage;
-  logic [24:0] double_remainder;
   logic [24:0] double_reduced;
   logic [23:0] triple_remainder;
   logic [24:0] triple_reduced;
   logic [24:0] triple_sum;
   logic [24:0] triple_carry;
   logic        triple_wrap;
+  logic        clk_next_step;
+  logic        clk_divider;
+  logic [2:0]  clk_engine;
 
-  serial_divider #(
-    .DIVIDEND_BITS (34),
-    .DIVISOR_BITS  (24),
-    .QUOTIENT_BITS (12)
-  ) u_offset_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (engine_start),
-    .dividend  ({engine_length, 22'd0}),
-    .divisor   (engine_step),
-    .done      (engine_done),
-    .quotient  (engine_quotient),
-    .remainder (engine_remainder)
+  // the subtractor also gives 2 r1 - s in stage 0
+  assign engine_busy = (engine_count != '0);
+  assign engine_shifted = {engine_remainder, 1'b0};
+  assign engine_trial = engine_shifted - {1'b0, next_step};
+
+  pmr_clock_gate u_next_step_gate (
+    .clk         (clk),
+    .enable      (engine_start),
+    .test_enable (test_mode),
+    .clk_gated   (clk_next_step)
   );
 
-  assign double_remainder = {engine_remainder, 1'b0};
-  assign double_reduced = double_remainder - {1'b0, next_step};
-  assign triple_remainder = engine_remainder + next_remainder[2];
-  assign triple_sum = {1'b0, engine_remainder} ^ {1'b0, next_remainder[2]} ^ ~{1'b0, next_step};
-  assign triple_carry = {(engine_remainder & next_remainder[2]) | (engine_remainder & ~next_step) | (next_remainder[2] & ~next_step), 1'b1};
+  always_ff @(posedge clk_next_step or negedge rst_n) begin
+    if (!rst_n) begin
+      next_step <= '0;
+    end else begin
+      next_step <= engine_step;
+    end
+  end
+
+  pmr_clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      (engine_start || engine_busy),
+    .test_enable (test_mode),
+    .clk_gated   (clk_divider)
+  );
+
+  always_ff @(posedge clk_divider or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_remainder <= '0;
+      engine_quotient <= '0;
+      engine_count <= '0;
+    end else if (engine_start) begin
+      engine_remainder <= {2'd0, engine_length, 10'd0};
+      engine_quotient <= '0;
+      engine_count <= 4'd12;
+    end else begin
+      engine_remainder <= engine_trial[24] ? engine_shifted[23:0] : engine_trial[23:0];
+      engine_quotient <= {engine_quotient[10:0], !engine_trial[24]};
+      engine_count <= engine_count - 4'd1;
+    end
+  end
+
+  assign double_reduced = engine_trial;
+  assign triple_remainder = engine_remainder + remainder_two;
+  assign triple_sum = {1'b0, engine_remainder} ^ {1'b0, remainder_two} ^ ~{1'b0, next_step};
+  assign triple_carry = {(engine_remainder & remainder_two) | (engine_remainder & ~next_step) | (remainder_two & ~next_step), 1'b1};
   assign triple_reduced = triple_sum + triple_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      engine_done <= 1'b0;
       engine_stage <= '0;
-      triple_wrap <= 1'b0;
-      next_step <= '0;
-      next_remainder <= '0;
-      next_base <= '0;
-      next_ready <= 1'b0;
-    end else if (engine_start) begin
-      engine_stage <= '0;
-      next_step <= engine_step;
       next_ready <= 1'b0;
     end else begin
-      engine_stage <= {engine_stage[1:0], engine_done};
-      if (engine_stage[0]) begin
-        next_base[2] <= {1'b0, engine_quotient, !double_reduced[24]};
-        next_remainder[2] <= double_reduced[24] ? double_remainder[23:0] : double_reduced[23:0];
-      end
-      if (engine_stage[1]) begin
-        next_base[3] <= 14'(next_base[2]) + 14'(engine_quotient);
-        next_remainder[3] <= triple_reduced[24] ? triple_remainder : triple_reduced[23:0];
-        triple_wrap <= !triple_reduced[24];
-      end
-      if (engine_stage[2]) begin
-        next_remainder[1] <= (engine_remainder == '0) ? next_step : engine_remainder;
-        next_remainder[2] <= (next_remainder[2] == '0) ? next_step : next_remainder[2];
-        next_remainder[3] <= (next_remainder[3] == '0) ? next_step : next_remainder[3];
-        next_base[1] <= 14'(engine_quotient) + 14'(engine_remainder != '0);
-        next_base[2] <= next_base[2] + 14'(next_remainder[2] != '0);
-        next_base[3] <= next_base[3] + 14'(triple_wrap) + 14'(next_remainder[3] != '0);
-        next_ready <= 1'b1;
+      engine_done <= engine_busy && (engine_count == 4'd1) && !engine_start;
+      if (engine_start) begin
+        engine_stage <= '0;
+        next_ready <= 1'b0;
+      end else begin
+        engine_stage <= {engine_stage[1:0], engine_done};
+        if (engine_stage[2]) begin
+          next_ready <= 1'b1;
+        end
       end
     end
   end
+
+  // offsets of tap 2 after stage 0, of tap 3 after stage 1, all final after stage 2
+  logic [2:0]  engine_load;
+  logic [23:0] remainder_one;
+  logic [23:0] remainder_two;
+  logic [23:0] remainder_three;
+  logic [13:0] base_one;
+  logic [13:0] base_two;
+  logic [13:0] base_three;
+
+  assign engine_load[0] = (engine_stage[0] || engine_stage[2]) && !engine_start;
+  assign engine_load[1] = (engine_stage[1] || engine_stage[2]) && !engine_start;
+  assign engine_load[2] = engine_stage[2] && !engine_start;
+
+  for (genvar i = 0; i < 3; i++) begin : g_engine_gate
+    pmr_clock_gate u_engine_gate (
+      .clk         (clk),
+      .enable      (engine_load[i]),
+      .test_enable (test_mode),
+      .clk_gated   (clk_engine[i])
+    );
+  end
+
+  always_ff @(posedge clk_engine[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder_two <= '0;
+      base_two <= '0;
+    end else if (engine_stage[0]) begin
+      base_two <= {1'b0, engine_quotient, !double_reduced[24]};
+      remainder_two <= double_reduced[24] ? engine_shifted[23:0] : double_reduced[23:0];
+    end else begin
+      remainder_two <= (remainder_two == '0) ? next_step : remainder_two;
+      base_two <= base_two + 14'(remainder_two != '0);
+    end
+  end
+
+  always_ff @(posedge clk_engine[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder_three <= '0;
+      base_three <= '0;
+      triple_wrap <= 1'b0;
+    end else if (engine_stage[1]) begin
+      base_three <= 14'(base_two) + 14'(engine_quotient);
+      remainder_three <= triple_reduced[24] ? triple_remainder : triple_reduced[23:0];
+      triple_wrap <= !triple_reduced[24];
+    end else begin
+      remainder_three <= (remainder_three == '0) ? next_step : remainder_three;
+      base_three <= base_three + 14'(triple_wrap) + 14'(remainder_three != '0);
+    end
+  end
+
+  always_ff @(posedge clk_engine[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder_one <= '0;
+      base_one <= '0;
+    end else begin
+      remainder_one <= (engine_remainder == '0) ? next_step : engine_remainder;
+      base_one <= 14'(engine_quotient) + 14'(engine_remainder != '0);
+    end
+  end
+
+  assign next_remainder = {remainder_three, remainder_two, remainder_one};
+  assign next_base = {base_three, base_two, base_one};
 
   // message build, stage 1: phi_0 reduced modulo the step of the message
   logic              use_next_b1;
@@ -624,6 +863,7 @@ module track_loop (
   logic [23:0]       step_b1;
   logic signed [1:0] shift_b1;
   logic [4:0]        position_b1;
+  logic              clk_build;
 
   assign apply_start = (apply_config || apply_run) && (close_stage == '0) && !close_now && (apply_stage == '0);
   assign use_next_close = (close_position == 5'd0) && est_pending && next_ready;
@@ -631,7 +871,14 @@ module track_loop (
   assign build_step = (close_stage[16] ? use_next_close : apply_config) ? next_step : trk_msg_step;
   assign build_reduced = {1'b0, build_phase} - {1'b0, build_step};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pmr_clock_gate u_build_gate (
+    .clk         (clk),
+    .enable      (close_stage[16] || apply_start),
+    .test_enable (test_mode),
+    .clk_gated   (clk_build)
+  );
+
+  always_ff @(posedge clk_build or negedge rst_n) begin
     if (!rst_n) begin
       close_b1 <= 1'b0;
       use_next_b1 <= 1'b0;
@@ -640,7 +887,7 @@ module track_loop (
       step_b1 <= '0;
       shift_b1 <= '0;
       position_b1 <= '0;
-    end else if (close_stage[16] || apply_start) begin
+    end else begin
       close_b1 <= close_stage[16];
       use_next_b1 <= close_stage[16] ? use_next_close : apply_config;
       clear_b1 <= !close_stage[16] && apply_clear;
@@ -656,13 +903,11 @@ module track_loop (
   logic [3:0][23:0] tap_low;
   logic [3:0]       tap_below;
   logic [2:0]       shift_word;
-  logic [3:0][24:0] tap_high;
-  logic [3:0][24:0] tap_carry;
-  logic [3:0][24:0] tap_sum;
   logic [3:0]       tap_wrap;
   logic [3:0][1:0]  tap_shift;
   logic [3:0][5:0]  tap_frame;
   logic [3:0][5:0]  frame_base;
+  logic [3:0][23:0] message_phase;
 
   always_comb begin
     tap_remainder[0] = '0;
@@ -671,10 +916,8 @@ module track_loop (
     end
     for (int t = 0; t < 4; t++) begin
       {tap_below[t], tap_low[t]} = {1'b0, phase_b1} - {1'b0, tap_remainder[t]};
-      tap_sum[t] = {1'b0, phase_b1} ^ {1'b0, step_b1} ^ ~{1'b0, tap_remainder[t]};
-      tap_carry[t] = {(phase_b1 & step_b1) | (phase_b1 & ~tap_remainder[t]) | (step_b1 & ~tap_remainder[t]), 1'b1};
-      tap_high[t] = tap_sum[t] + tap_carry[t];
       tap_wrap[t] = (t != 0) && !tap_below[t];
+      message_phase[t] = (t != 0 && tap_below[t]) ? tap_low[t] + step_b1 : tap_low[t];
       // d_t = d_0 + w_t - w_t', w_t from the last message
       shift_word = 3'(shift_b1) + {2'd0, wrap_q[t]};
       frame_base[t] = trk_msg_frame[t] + {{3{shift_word[2]}}, shift_word};
@@ -695,59 +938,77 @@ module track_loop (
     end
   end
 
+  logic message;
   logic close_b2;
   logic use_next_b2;
-  logic [3:0][23:0] message_phase;
+  logic clk_message;
+  logic clk_offsets;
 
-  always_comb begin
-    message_phase[0] = phase_b1;
-    for (int t = 1; t < 4; t++) begin
-      message_phase[t] = tap_wrap[t] ? tap_low[t] : 24'(tap_high[t]);
+  assign message = close_stage[17] || apply_stage[0];
+
+  pmr_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (message),
+    .test_enable (test_mode),
+    .clk_gated   (clk_message)
+  );
+
+  always_ff @(posedge clk_message or negedge rst_n) begin
+    if (!rst_n) begin
+      trk_msg_phase <= '0;
+      trk_msg_step <= '0;
+      trk_msg_shift <= '0;
+      trk_msg_frame <= '0;
+      trk_msg_position <= 5'd16;
+      trk_msg_run <= 1'b0;
+      wrap_q <= '0;
+    end else begin
+      trk_msg_phase <= message_phase;
+      trk_msg_step <= step_b1;
+      trk_msg_shift <= tap_shift;
+      trk_msg_frame <= tap_frame;
+      trk_msg_position <= position_b1;
+      trk_msg_run <= run_used;
+      wrap_q <= tap_wrap;
+    end
+  end
+
+  pmr_clock_gate u_offsets_gate (
+    .clk         (clk),
+    .enable      (message && use_next_b1),
+    .test_enable (test_mode),
+    .clk_gated   (clk_offsets)
+  );
+
+  always_ff @(posedge clk_offsets or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder_q <= '0;
+      base_q <= '0;
+    end else begin
+      remainder_q <= next_remainder;
+      base_q <= next_base;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trk_msg_valid <= 1'b0;
-      trk_msg_phase <= '0;
-      trk_msg_step <= '0;
-      trk_msg_shift <= '0;
-      trk_msg_frame <= '0;
       trk_msg_index <= '0;
-      trk_msg_position <= 5'd16;
       trk_msg_compare <= 1'b0;
-      trk_msg_run <= 1'b0;
-      wrap_q <= '0;
-      remainder_q <= '0;
-      base_q <= '0;
       close_b2 <= 1'b0;
       use_next_b2 <= 1'b0;
       hold_compare <= 1'b0;
       line_open <= 1'b0;
       first_sent <= 1'b0;
     end else begin
-      trk_msg_valid <= 1'b0;
-      close_b2 <= 1'b0;
-      use_next_b2 <= 1'b0;
+      trk_msg_valid <= message;
+      close_b2 <= message && close_b1;
+      use_next_b2 <= message && use_next_b1;
       if (close_now) begin
         line_open <= 1'b0;
       end
-      if (close_stage[17] || apply_stage[0]) begin
-        trk_msg_valid <= 1'b1;
-        close_b2 <= close_b1;
-        use_next_b2 <= use_next_b1;
+      if (message) begin
         first_sent <= 1'b1;
-        trk_msg_phase <= message_phase;
-        trk_msg_step <= step_b1;
-        trk_msg_shift <= tap_shift;
-        trk_msg_frame <= tap_frame;
-        trk_msg_position <= position_b1;
-        trk_msg_run <= run_used;
-        wrap_q <= tap_wrap;
-        if (use_next_b1) begin
-          remainder_q <= next_remainder;
-          base_q <= next_base;
-        end
         if (close_b1) begin
           trk_msg_index <= trk_msg_index + 8'd1;
           trk_msg_compare <= !hold_compare && !use_next_b1;
@@ -772,8 +1033,6 @@ module track_loop (
     if (!rst_n) begin
       started <= 1'b0;
       run_used <= 1'b0;
-      step_used <= '0;
-      length_used <= '0;
       engine_for_config <= 1'b0;
       est_pending <= 1'b0;
       apply_config <= 1'b0;
@@ -781,10 +1040,6 @@ module track_loop (
       apply_clear <= 1'b0;
     end else begin
       started <= cfg_loaded;
-      if (offsets_change) begin
-        step_used <= step_cfg_q;
-        length_used <= length_cfg_q;
-      end
       if (offsets_change) begin
         engine_for_config <= 1'b1;
       end else if (engine_stage[2]) begin
@@ -846,16 +1101,8 @@ module track_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_pixels <= '0;
-      status_columns <= '0;
       loop_events <= '0;
     end else begin
-      for (int t = 0; t < 4; t++) begin
-        if (trk_rpt_valid[t]) begin
-          status_pixels[t] <= trk_rpt_pixels[t];
-          status_columns[t] <= trk_rpt_columns[t];
-        end
-      end
       loop_events <= '0;
       if (close_now) begin
         loop_events[3:0] <= ~present_now | error_now;

@@ -4,8 +4,8 @@ module pmr_tb;
 
   localparam int CMD_WORDS = 1 << 17;
   localparam int LINE_WORDS = 1 << 16;
-  localparam int PIX_WORDS = 1 << 18;
-  localparam int EXP_WORDS = 1 << 19;
+  localparam int PIX_WORDS = 1 << 19;
+  localparam int EXP_WORDS = 1 << 20;
   localparam int LINE_FIELDS = 16;
   localparam int AXI_FIELDS = 8;
   localparam int QUEUE = 16;
@@ -462,7 +462,8 @@ module pmr_tb;
 
     if (!judging)
       return;
-    if (core_low && cycle == core_fall + 3)
+    // a reset of one or two cycles has already risen again when it acts
+    if (cycle == core_fall + 3)
       flush_checker();
 
     if ($isunknown(pix_out_valid) || $isunknown(pix_out_sol) || $isunknown(pix_out_eol)) begin

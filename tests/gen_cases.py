@@ -45,16 +45,27 @@ AF_SWEEP = 1 << 4
 AF_EITHER = 1 << 5
 
 NO_PROBE = 0xFFFF
+
+# array sizes of the testbench
+CMD_WORDS = 1 << 17
+LINE_WORDS = 1 << 16
+PIX_WORDS = 1 << 19
+EXP_WORDS = 1 << 20
 LINE_GAP = 48
 CONFIG_GAP = 48
 FIRST_MESSAGE = 80
-READOUT_CYCLES = 16 * (256 + LINE_GAP)
+# the estimator reads a profile word every fourth cycle, 8192 cycles for the four banks
+READOUT_PIXELS = 1024
+READOUT_CYCLES = 16 * (READOUT_PIXELS // 2 + LINE_GAP)
 
 STEP_1_0 = 0x400000
 STEP_1_2 = 0x4CCCCD
 STEP_1_333 = 0x555555
 STEP_1_5 = 0x600000
 STEP_2_0 = 0x800000
+
+# steps whose low bits spread the sample positions over the polyphase intervals
+PHASE_BIT_STEPS = (0x400008, 0x71C3A9, 0x5B3A6F, 0x6D2E95, 0x4E1F33, 0x63A5C7)
 
 
 def default_taps():
@@ -141,6 +152,11 @@ def sensor_line(pixels_per_tap, pitch, position, rng, **options):
 
 def flat_line(pixels_per_tap, value):
     return [[value] * pixels_per_tap for _ in range(4)]
+
+
+def fitted(run, pixels_per_tap):
+    """Line length at the model's position: a readout line is long enough for the whole readout."""
+    return max(pixels_per_tap, READOUT_PIXELS) if run.model.position >= 16 else pixels_per_tap
 
 
 # runs
@@ -321,7 +337,7 @@ class Run:
         """One line on every tap with an image, closed in the model.
 
         options holds per-tap dicts: error, stray (delay, pair), long_gap
-        (pair, cycles), no_sol, no_eol, continued. A probe line or an ambiguous
+        (pair, cycles), no_sol, no_eol, continued, late. A probe line or an ambiguous
         line carries the outputs of a late start as its alternative. The seed
         of the bubble pattern is shared by the four taps, because their reports
         must reach the top within the 8-cycle close window.
@@ -340,7 +356,7 @@ class Run:
                 entries.append(None)
                 continue
             entry = {"pixels": option.get("dut_pixels", images[t])}
-            for key in ("error", "stray_error", "start_only", "continued"):
+            for key in ("error", "stray_error", "start_only", "continued", "late"):
                 if option.get(key):
                     entry[key] = True
             entries.append(entry)
@@ -363,7 +379,7 @@ class Run:
             option = options[t]
             outputs, _ = results[t]
             message = messages[t]
-            if option.get("continued"):
+            if option.get("continued") or option.get("late"):
                 message = self.model.tap[t].loaded
             flags = 0
             for key, bit in (("no_sol", LF_NO_SOL), ("no_eol", LF_NO_EOL), ("cont", LF_CONT)):
@@ -422,6 +438,12 @@ class Run:
                               (bank[phase] >> (32 * half)) & 0xFFFFFFFF, 0xF, 0, 0, 0, 0]
             commands = commands[:index] + words + commands[index:]
         header = [MAGIC, self.taps, self.watchdog, len(commands) + 4]
+        for name, used, size in (("command", len(header) + len(commands), CMD_WORDS),
+                                 ("line", 16 * len(self.descriptors), LINE_WORDS),
+                                 ("pixel", len(self.pixels), PIX_WORDS),
+                                 ("output", len(self.expected), EXP_WORDS)):
+            if used > size:
+                raise ValueError("%s: %d %s words, the testbench holds %d" % (self.name, used, name, size))
         stem = os.path.join(directory, self.name)
         write_hex(stem + "_cmd.hex", header + commands, 8)
         write_hex(stem + "_line.hex", [w for d in self.descriptors for w in d] or [0], 8)
@@ -533,7 +555,7 @@ def run_loop(taps, rng):
 
 
 def run_core_reset(taps, rng):
-    run = Run("core_reset", taps, 30000)
+    run = Run("core_reset", taps, 50000)
     bank = pmr.interpolation_bank(taps)
     pitch = 11.1
     standard_setup(run, bank)
@@ -584,6 +606,53 @@ def run_core_reset(taps, rng):
     run.drain(CONFIG_GAP)
     for addr in (pmr.REG_LINE, pmr.REG_PHASE, pmr.REG_EVENTS, pmr.REG_TAP_LINE + 8):
         run.read(addr)
+
+    # two-cycle resets swept across the report of a late line: nothing of a line in flight
+    # at a reset reaches EVENTS
+    run.section(4)
+    run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+    for delay in range(14, 64, 2):
+        for offset in (0, 1):
+            # the reset starts with the AXI clock high, so that it is released after exactly two cycles
+            run.align(1)
+            run.wait(offset)
+            first = [[rng.randrange(4096) for _ in range(16)] for _ in range(4)]
+            second = [[rng.randrange(4096) for _ in range(16)] for _ in range(4)]
+            run.lines(first)
+            run.lines(second, gap=3, ambiguous=True)
+            run.wait(delay - offset)
+            run.core_reset(2)
+            run.wait(FIRST_MESSAGE)
+            run.read(pmr.REG_EVENTS)
+
+    # coefficient accesses cut by a core reset at each step of their way to the bank
+    run.section(5)
+    run.write(pmr.REG_CTRL, 0)
+    run.wait(CONFIG_GAP)
+    for number, delay in enumerate(range(0, 24, 2)):
+        t = number & 3
+        phase = 200 + number
+        addr = pmr.COEF_BASE + 0x1000 * t + 0x800 + 8 * phase
+        run.used.add((1, phase))
+        old_word = run.model.tap[t].banks[1][phase]
+        new_word = rng.getrandbits(60)
+        run.write(addr, new_word & 0xFFFFFFFF)
+        if number & 1:
+            run.axi(AF_READ | AF_NOWAIT, raddr=addr + 4, rdata=old_word >> 32)
+        else:
+            run.axi(AF_WRITE | AF_NOWAIT, waddr=addr + 4, wdata=new_word >> 32)
+        run.wait(delay)
+        run.core_reset(6)
+        run.wait(FIRST_MESSAGE)
+        run.written.add((t, 1, phase))
+        run.axi(AF_READ | AF_EITHER, raddr=addr, rdata=old_word & 0xFFFFFFFF, other=new_word & 0xFFFFFFFF)
+        run.axi(AF_READ | AF_EITHER, raddr=addr + 4, rdata=old_word >> 32, other=new_word >> 32)
+        run.write(addr + 4, new_word >> 32)
+        run.read(addr)
+        run.read(addr + 4)
+    run.read(pmr.REG_EVENTS)
     return run
 
 
@@ -656,7 +725,7 @@ def run_axi_reset(taps, rng):
 
 
 def run_edges(taps, rng):
-    run = Run("edges", taps, 30000)
+    run = Run("edges", taps, 110000)
     bank = pmr.interpolation_bank(taps)
     standard_setup(run, bank, step=STEP_2_0, line_length=251)
     cases = ((STEP_2_0, 251, 8.7), (STEP_1_333, 333, 10.1), (STEP_1_0, 101, 7.3))
@@ -693,7 +762,123 @@ def run_edges(taps, rng):
             run.lines(image, gap=3 if k else LINE_GAP, ambiguous=k > 0)
         run.drain(CONFIG_GAP)
         run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+
+    # a written step below the phase of tap 0, with the phase near 2.0
+    run.section(7)
+    run.write(pmr.REG_CTRL, pmr.CTRL_RUN | pmr.CTRL_TRACK_EN)
+    run.write(pmr.REG_LINE_LENGTH, 251)
+    run.write(pmr.REG_LOOP_GAIN, 0x40C0)
+    position = 2.0
+    for step in (0x6A0000, STEP_1_2):
+        run.write(pmr.REG_STEP, STEP_2_0)
+        run.core_reset(6)
+        run.wait(FIRST_MESSAGE)
+        for _ in range(11):
+            run.lines(sensor_line(256, 8.7, position, rng))
+            position -= 0.3
+            if run.model.phase0 >= 0x700000:
+                break
+        else:
+            raise ValueError("edges: the phase never came near 2.0")
+        run.drain(CONFIG_GAP)
+        run.read(pmr.REG_PHASE)
+        run.write(pmr.REG_STEP, step)
+        run.wait(CONFIG_GAP)
+        for addr in (pmr.REG_PHASE, pmr.REG_STEP_ACTIVE, pmr.REG_LINE):
+            run.read(addr)
+        for _ in range(3):
+            run.lines(sensor_line(256, 8.7, position, rng))
+            position -= 0.3
+        run.drain(CONFIG_GAP)
+        run.read(pmr.REG_PHASE)
+
+    # sample positions that cross polyphase boundaries on every tap, so that the low
+    # phase bits of each message decide outputs
+    run.section(8)
+    run.used.update((lane, phase) for lane in range(2) for phase in range(256))
+    banks = (run.model.tap[0].banks[0], run.model.tap[0].banks[1])
+    cover = set()
+    cases = set()
+    run.write(pmr.REG_LINE_LENGTH, 1000)
+    run.write(pmr.REG_LOOP_GAIN, 0xC0C0)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+    sensor = [rng.randrange(4096) for _ in range(4 * 2048 + 64)]
+    for number in range(48):
+        if number % 8 == 0:
+            run.drain(CONFIG_GAP)
+            run.read(pmr.REG_PHASE)
+            run.write(pmr.REG_STEP, PHASE_BIT_STEPS[number // 8])
+            run.wait(CONFIG_GAP)
+        move = rng.randrange(3)
+        sensor = sensor[move:] + [rng.randrange(4096) for _ in range(move)]
+        image = [sensor[t * 2048:(t + 1) * 2048] for t in range(4)]
+        note_phase_bits(run, image, banks, cover, cases)
+        run.lines(image)
+        if len(cases) == 6 and not phase_bits_missing(cover, cases):
+            break
+    else:
+        raise ValueError("edges: phase bits never decided an output: %s" % sorted(phase_bits_missing(cover, cases)))
+    run.drain(CONFIG_GAP)
+    for addr in (pmr.REG_PHASE, pmr.REG_EVENTS):
+        run.read(addr)
     return run
+
+
+def phase_bits_missing(cover, cases, lowest=3):
+    """Phase bits not yet seen to decide an output, from bit 3 up.
+
+    Bits 0 to 2 move a sample by less than 2^-19 pixel, so a line rarely meets the
+    polyphase boundary closely enough, and they are covered only in part.
+    """
+    return {(t, path, bit, value) for t, path in cases for bit in range(lowest, 14) for value in range(2)} - cover
+
+
+def moves_outputs(pixels, message, delta, banks, taps):
+    """Whether a start phase moved by delta gives other outputs."""
+    phase = message["phase"]
+    step = message["step"]
+    count = pmr.output_count(len(pixels), phase, step)
+    if phase + delta < 0 or count != pmr.output_count(len(pixels), phase + delta, step):
+        return True
+    h = taps // 2 - 1
+    padded = [pixels[0]] * h + list(pixels) + [pixels[-1]] * (taps - h)
+    for n in range(count):
+        position = phase + n * step
+        if position >> 14 == (position + delta) >> 14:
+            continue
+        values = []
+        for x in (position, position + delta):
+            weights = pmr.coefficients(banks[n & 1][(x >> 14) & 0xFF], taps)
+            start = x >> pmr.PHASE_BITS
+            total = sum(c * p for c, p in zip(weights, padded[start:start + taps]))
+            values.append(min(65535, max(0, (total + 8) >> 4)))
+        if values[0] != values[1]:
+            return True
+    return False
+
+
+def note_phase_bits(run, image, banks, cover, cases):
+    """Record which low bits of taps 1 to 3's phases, at which value, decide an output.
+
+    A tap's phase is phi_0 - r_t when phi_0 is at or above r_t, and phi_0 + s - r_t
+    otherwise, and the two count as separate cases.
+    """
+    model = run.model
+    offsets = pmr.tap_offsets(model.step, model.grid_length)
+    for t in range(1, 4):
+        message = model.message(t)
+        if message is None or not message["run"]:
+            continue
+        remainder = offsets[t][2] or model.step
+        path = "subtract" if model.phase0 >= remainder else "add"
+        cases.add((t, path))
+        for bit in range(14):
+            value = (message["phase"] >> bit) & 1
+            key = (t, path, bit, value)
+            if key not in cover and moves_outputs(image[t], message, -(1 << bit) if value else 1 << bit,
+                                                  banks, run.taps):
+                cover.add(key)
 
 
 def expect_close(run, name, condition):
@@ -703,7 +888,7 @@ def expect_close(run, name, condition):
 
 def period(run, count, length, pitch, position, drift, rng, gap=LINE_GAP, options=None):
     for _ in range(count):
-        run.lines(sensor_line(length, pitch, position, rng), gap=gap, options=options)
+        run.lines(sensor_line(fitted(run, length), pitch, position, rng), gap=gap, options=options)
         position += drift
     return position
 
@@ -726,7 +911,7 @@ def run_profile(taps, rng):
         frames = set()
         position = 0.4
         for _ in range(48):
-            run.lines(sensor_line(512, pitch, position, rng))
+            run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
             position += drift
             if run.model.position < 16:
                 frames.update(run.model.frames)
@@ -746,7 +931,99 @@ def run_profile(taps, rng):
         run.drain(CONFIG_GAP)
         run.read(pmr.REG_STEP_ACTIVE)
         run.read(pmr.REG_PHASE)
+
+    # dim profiles, so that single columns and the low bits of the sums move the estimate:
+    # first line ends of every kind, then a spot at the last column of tap 3
+    run.section(3)
+    run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+    run.write(pmr.REG_STEP, STEP_1_2)
+    run.write(pmr.REG_LINE_LENGTH, 1100)
+    run.write(pmr.REG_PITCH_TARGET, 8)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+
+    # a reset in the middle of the readout, between two lines
+    for _ in range(6):
+        run.lines(sensor_line(READOUT_PIXELS, 9.96, position, rng))
+    run.wait_taps(10)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+    for _ in range(16):
+        run.lines(sensor_line(READOUT_PIXELS, 9.96, position, rng))
+    for spot in (False, True):
+        images = []
+        endings = set()
+        for k in range(16):
+            # the taps' lengths differ by 6 pixels at most, so that their reports meet in one close
+            if spot and k % 2 == 0:
+                base = 1240 + 2 * rng.randrange(12)
+            else:
+                base = 64 + 2 * rng.randrange(24)
+            image = []
+            for t in range(4):
+                message = run.model.message(t)
+                # prefer a length whose line ending this tap has not had yet
+                choices = [base + 2 * d for d in range(4)]
+                fresh = [n for n in choices if (t,) + line_ending(message, n, taps) not in endings]
+                length = rng.choice(fresh or choices)
+                pixels = [0] * (length - 6) + [rng.randrange(30, 60) for _ in range(6)]
+                if t == 3 and length > 1200:
+                    centre = (message["phase"] + 1023 * message["step"]) >> pmr.PHASE_BITS
+                    pixels[centre - 3:centre + 4] = [4000] * 7
+                    if len(pixels) != length:
+                        raise ValueError("profile: the spot runs past the line end")
+                endings.add((t,) + line_ending(message, length, taps))
+                image.append(pixels)
+            images.append(image)
+        if not spot and len([e for e in endings if e[1:] == (True, 0, True)]) < 4:
+            raise ValueError("profile: some tap never ends a line with an even column alone after a pair")
+
+        # the bin window is latched at the readout start, so it is written before the period
+        trial = copy.deepcopy(run.model)
+        for image in images:
+            trial.run_line([{"pixels": p} for p in image])
+        for bin_base in range(300, 700, 37):
+            estimate = pmr.estimate(pmr.spectrum(trial.profiles, trial.period_bases, bin_base), bin_base,
+                                    trial.step, trial.pitch_target)
+            if not estimate[2]:
+                break
+        else:
+            raise ValueError("profile: every bin window holds the step for the dim profile")
+        run.drain()
+        run.write(pmr.REG_BIN_BASE, bin_base)
+        for image in images:
+            # every tap starts together, so that the length differences do not add up
+            run.wait_taps(LINE_GAP)
+            run.lines(image)
+        if spot and run.model.profiles[3][1023] == 0:
+            raise ValueError("profile: the last column of tap 3 stayed empty")
+        for _ in range(16):
+            run.lines(sensor_line(READOUT_PIXELS, 9.96, position, rng))
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_PITCH, pmr.REG_EVENTS, pmr.REG_STEP_ACTIVE, pmr.REG_LINE):
+            run.read(addr)
+        run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+        estimate = run.model.last_close["estimate"]
+        if estimate is None or estimate["held"]:
+            raise ValueError("profile: the dim profile gave no estimate")
     return run
+
+
+def line_ending(message, pixels, taps):
+    """How the last output of a line reaches the profile pairing.
+
+    Returns whether it is alone in its cycle, the parity of its column, and whether
+    the cycle before carried two outputs. An output is issued in the cycle in which
+    its last window pixel arrives, two pixels per cycle.
+    """
+    lookahead = taps - taps // 2
+    count = pmr.output_count(pixels, message["phase"], message["step"])
+    cycle = [(((message["phase"] + n * message["step"]) >> pmr.PHASE_BITS) + lookahead) // 2
+             for n in range(count)]
+    last = count - 1
+    alone = cycle[last] != cycle[last - 1]
+    before = last - 1 if alone else last - 2
+    return alone, (last + message["frame"]) & 1, cycle[before] == cycle[before - 1]
 
 
 def run_overlength(taps, rng):
@@ -933,7 +1210,7 @@ def run_registers(taps, rng):
 
 
 def run_tracking(taps, rng):
-    run = Run("tracking", taps, 80000)
+    run = Run("tracking", taps, 100000)
     bank = pmr.interpolation_bank(taps)
     pitch = 9.3
     standard_setup(run, bank, step=STEP_1_5, line_length=512, gain=0x2060, bin_base=654,
@@ -950,19 +1227,19 @@ def run_tracking(taps, rng):
     # positions 16 to 31 after the reset: correlation cases
     run.section(1)
     position = 0.0
-    run.lines(sensor_line(512, pitch, position, rng))
+    run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
     position += 0.25
-    run.lines(sensor_line(512, pitch, position, rng))
+    run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
     position += 0.25
-    run.lines(sensor_line(512, pitch, position, rng))
+    run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
     expect_close(run, "linear", lambda c: c["updated"] and not c["edge"] and c["e"] != 0)
     check()
-    run.lines(flat_line(512, 1800))
-    run.lines(flat_line(512, 1800))
+    run.lines(flat_line(fitted(run, 512), 1800))
+    run.lines(flat_line(fitted(run, 512), 1800))
     expect_close(run, "flat", lambda c: c["updated"] and c["edge"] and c["e"] == 0)
     check()
-    run.lines([[(j * 37) % 4096 for j in range(512)] for _ in range(4)])
-    run.lines([[(j * 37 + 3 * 37) % 4096 for j in range(512)] for _ in range(4)])
+    run.lines([[(j * 37) % 4096 for j in range(fitted(run, 512))] for _ in range(4)])
+    run.lines([[(j * 37 + 3 * 37) % 4096 for j in range(fitted(run, 512))] for _ in range(4)])
     expect_close(run, "edge", lambda c: c["updated"] and c["edge"] and abs(c["e"]) == 128)
     check()
 
@@ -971,7 +1248,7 @@ def run_tracking(taps, rng):
     shifts = set()
     for drift in (0.9, 0.9, 0.9, -0.9, -0.9, -0.9):
         position += drift
-        run.lines(sensor_line(512, pitch, position, rng))
+        run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
         shifts.update(run.model.last_close["shifts"])
         check()
     if not {1, -1} <= shifts:
@@ -980,21 +1257,21 @@ def run_tracking(taps, rng):
     run.section(3)
     run.write(pmr.REG_STEP, 0x5F0000)
     run.wait(CONFIG_GAP)
-    run.lines(sensor_line(512, pitch, position, rng))
+    run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
     check()
     run.write(pmr.REG_CTRL, pmr.CTRL_TRACK_EN | pmr.CTRL_PITCH_EN)
     run.wait(CONFIG_GAP)
-    run.lines(sensor_line(512, pitch, position, rng))
+    run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
     run.drain(CONFIG_GAP)
     run.write(pmr.REG_CTRL, pmr.CTRL_RUN | pmr.CTRL_TRACK_EN | pmr.CTRL_PITCH_EN)
     run.wait(CONFIG_GAP)
-    run.lines(sensor_line(512, pitch, position, rng))
+    run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
     check()
     if run.model.position < 16 or run.model.position > 31:
         raise ValueError("tracking: cases ran past the readout half")
     while run.model.position != 0:
         position += 0.02
-        run.lines(sensor_line(512, pitch, position, rng))
+        run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
 
     # an edge-bin peak holds the step
     run.section(4)
@@ -1005,6 +1282,37 @@ def run_tracking(taps, rng):
     estimate = run.model.last_close["estimate"]
     if estimate is None or not estimate["held"]:
         raise ValueError("tracking: the edge-bin case did not hold")
+
+    # reports that reach the top in different cycles of one close
+    run.section(5)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+    for k in range(8):
+        # a line two pixels shorter sends its report a cycle earlier, and each tap is ahead
+        # by 0 to 3 cycles in turn
+        image = sensor_line(512, pitch, position, rng)
+        for t in range(4):
+            image[t] = image[t][:512 - 2 * ((t + k) % 4)]
+        run.lines(image)
+        position += 0.3
+        check()
+        if k >= 2:
+            expect_close(run, "staggered", lambda c: c["updated"] and all(c["present"]))
+
+    # a step written in the middle of a line takes effect at the next line start
+    run.section(6)
+    run.write(pmr.REG_CTRL, pmr.CTRL_RUN | pmr.CTRL_TRACK_EN)
+    run.wait(CONFIG_GAP)
+    for step in (0x5A0000, 0x4B3A6F, STEP_1_5):
+        image = sensor_line(2048, pitch, position, rng)
+        run.lines(image, before_close=lambda step=step: run.model.write(pmr.REG_STEP, step))
+        run.wait(300)
+        run.axi(AF_WRITE, waddr=pmr.REG_STEP, wdata=step)
+        position += 0.1
+        run.lines(sensor_line(2048, pitch, position, rng))
+        position += 0.1
+        check()
+        run.read(pmr.REG_STEP_ACTIVE)
     return run
 
 
@@ -1086,6 +1394,26 @@ def run_protocol(taps, rng):
     check()
     clean(3)
     check()
+
+    # a line that starts three cycles after a line end is late, while the report of the line
+    # before is still on its way, and that report stays on time and usable. The top takes
+    # the late reports, with the index of the reused message, as missing and keeps the line
+    # open, so only registers that a close without an update leaves alone are read, and
+    # each case ends with a reset.
+    run.section(6)
+    late = [{"late": True} for _ in range(4)]
+    for count in (3, 4, 5, 6):
+        run.core_reset(6)
+        run.wait(FIRST_MESSAGE)
+        clean(count)
+        expect_close(run, "on-time", lambda c: c["updated"])
+        run.lines(image(), gap=3, options=late)
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_SAD_MINUS, pmr.REG_SAD_ZERO, pmr.REG_SAD_PLUS, pmr.REG_OFFSET, pmr.REG_PHASE):
+            run.read(addr)
+        run.read(pmr.REG_EVENTS, mask=pmr.EVENT_PHASE_LATE)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
     return run
 
 
