@@ -1,14 +1,15 @@
 Partition floorplan
 ===================
 
-The ``pmr_tap`` partition is a strip 2,971 um wide and 462 um high. Its five SRAM banks sit
+The ``pmr_tap`` partition is a strip 2,765 um wide and 462 um high. Its five SRAM banks sit
 on the north and south edges in the order in which the data meets them, so that the
 pixel stream runs from the west edge to the east edge through rows that are never
 blocked on both sides at once. The pixel inputs enter on the west edge. Every pin that
 faces the block's own logic is in the lower 90 um of the east edge.
 
-The figures below come from a placement of the RTL as it stood, and they change
-with the cell area. The flow sizes the width afresh from every synthesis.
+The figures below come from ``make tap-place`` on the RTL with ``TAPS`` at 4 (recorded in
+the run records of the partition), and they change with the cell area. The flow sizes the
+width afresh from every synthesis.
 
 Outline
 -------
@@ -27,20 +28,20 @@ The width follows from the synthesized cell area at 52% of the free rows:
    * - Quantity
      - Value
    * - Cells after synthesis, buffers and ties apart
-     - 20,628 cells, 297,761 um2
+     - 16,927 cells, 252,365 um2
    * - The same with scan flops
-     - 337,373 um2
+     - 288,617 um2
    * - Free rows needed at 52%
-     - 648,794 um2
+     - 555,033 um2
    * - Macros and their 40 um halos, clipped at the core
      - 696,564 um2
    * - Core width, at a core height of 453.6 um
-     - 2,966.0 um
+     - 2,759.3 um
    * - Die, with the margins, on a 4.8 um grid
-     - 2,971.2 by 462.0 um
+     - 2,764.8 by 462.0 um
 
-The estimate before synthesis was 2,750 um, for 300,000 um2 of cells. The difference is
-the cell area and the margins.
+The estimate before synthesis was 2,750 um, for 300,000 um2 of cells. At ``TAPS`` 6 the
+cells came to 337,373 um2 with scan flops and the strip to 2,971 um.
 
 Bands
 -----
@@ -57,26 +58,30 @@ Bands
      - input window and coefficient capture registers, 133.9 um of rows between the
        halos
      - coefficient bank of lane 1, MX, pins north
-   * - 826.9 to 1,072.8
+   * - 826.9 to 866.4
      -
-     - multipliers and adder trees, full height, 245.9 um wide
+     - passage, full height, 39.5 um wide
      -
-   * - 1,072.8 to 1,962.8
+   * - 866.4 to 1,756.4
      - line banks 0 and 1, R0, pins south, 4.8 um apart
-     - multipliers and line bank logic, 190.6 um of rows under the banks
+     - multipliers, adder trees and line bank logic, 190.6 um of rows under the banks
      -
-   * - 1,962.8 to 2,002.9
+   * - 1,756.4 to 1,796.5
      -
      - passage, full height
      -
-   * - 2,002.9 to 2,768.4
+   * - 1,796.5 to 2,562.0
      -
      - SAD, profile logic and line control, 193.8 um of rows over the bank
      - profile bank, MX, pins north
-   * - 2,768.4 to 2,968.8
+   * - 2,562.0 to 2,762.4
      -
      - boundary registers, full height, 200.4 um wide
      -
+
+At ``TAPS`` 4 the multipliers and adder trees no longer need a full-height band of their
+own, and they sit in the rows under the line banks, next to the coefficient capture
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -96,15 +101,15 @@ Bands
    * - ``u_line/u_bank_even``
      - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
      - 402.61 x 219.77
-     - 1,112.75, 234.36
+     - 906.35, 234.36
    * - ``u_line/u_bank_odd``
      - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
      - 402.61 x 219.77
-     - 1,520.16, 234.36
+     - 1,313.76, 234.36
    * - ``u_profile/u_bank``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 685.49 x 219.77
-     - 2,042.88, 3.78
+     - 1,836.48, 3.78
 
 Every SRAM has its pins on the bottom edge in R0. The banks on the north edge stay in R0
 and the banks on the south edge are mirrored (MX), so that all pins face the rows between
@@ -178,9 +183,9 @@ margin m, its south edge lies at 1,548 um minus m, and its highest pin at 1,636 
 The block's stack therefore needs a north margin of at least 28 um, within the 42 um that
 the stack leaves.
 
-Note that the block's column east of the partitions must be at least 402 um wide to clear
-the keep-out. At 2,971 um, the partition leaves 219 um of a 3,210 um die, so the
-die must widen to about 3,400 um.
+Note that the block's column east of the partitions must be at least a fifth of the
+die's height wide to clear the keep-out, and wide enough for the top's fenced logic. The
+block's floorplan below derives the die from both.
 
 Power grid
 ----------
@@ -254,10 +259,10 @@ Scan
 
 Every flip-flop except the two stages of the reset synchronizer (``u_reset``) is swapped
 for its scan twin before the power grid exists, with ``SCE`` on ``scan_en``. After global
-placement the 2,721 scan flops are cut into 16 lanes of equal count by height. Chain k
+placement the 2,489 scan flops are cut into 16 lanes of equal count by height. Chain k
 runs from ``scan_in[k]`` west along lane 2k and back east along lane 2k+1 to
 ``scan_out[k]``, so that both ends are near the test pins. All chains are clocked by
-``clk`` and hold 340 or 341 flops.
+``clk`` and hold 311 or 312 flops.
 
 Utilization
 -----------
@@ -270,22 +275,18 @@ Utilization
      - Free rows (um2)
      - Utilization
    * - Synthesis with scan, buffers apart
-     - 337,373
-     - 648,794 needed
+     - 288,617
+     - 555,033 needed
      - 52.0%
-   * - Global placement, with port buffers
-     - 347,073
-     - 640,866
-     - 54.2%
-   * - Detailed placement, with repair buffers
-     - 369,321
-     - 640,866
-     - 57.6%
+   * - Detailed placement, with port and repair buffers
+     - 317,130
+     - 547,243
+     - 58.0%
 
-The free rows come out 1.2% below the need, since a row that a halo covers in part is cut
-out along with it, and the blockage at the east pins takes 1,300 um2. Port buffers, the
-fanout repair and the timing repair leave about 2,900 buffers in the placed partition,
-most of them on nets past Liberty's fanout limit of 8.
+The free rows come out 1.4% below the need, since a row that a halo covers in part is cut
+out along with it, and the blockage at the east pins takes 1,300 um2. Port buffers and the
+fanout repair, mostly on nets past Liberty's fanout limit of 8, bring the placed cells
+six points above the starting 52%.
 
 Checks
 ------

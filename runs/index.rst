@@ -54,6 +54,33 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - 657,223
      - ``pmr_top/placement.rst``
+   * - ``pmr_top`` with the reduced RTL, default adders
+     - detailed placement
+     - -6.137
+     - -927.4
+     - -1.875
+     - -
+     - -
+     - 458,417
+     - ``pmr_top/placement.rst``
+   * - ``pmr_top`` with Booth and Kogge-Stone mapping and setup repair
+     - detailed placement
+     - -0.143
+     - -2.7
+     - -1.878
+     - -
+     - -
+     - 474,117
+     - ``pmr_top/placement.rst``
+   * - ``pmr_tap`` after the path fix (``TAPS`` 4)
+     - detailed placement
+     - +0.676
+     - 0.000
+     - not repaired
+     - -
+     - -
+     - 317,130
+     - ``pmr_tap/path_fix.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

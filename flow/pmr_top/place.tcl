@@ -133,6 +133,9 @@ foreach tie [list $::env(TOP_TIELO) $::env(TOP_TIEHI)] {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation 5 $library/$cell/$port
 }
+
+# setup repair at the slow corner, while the fence is lifted
+repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 restore_fence

@@ -22,11 +22,13 @@ read_slang --top $top --compat=vcs --ignore-assertions --keep-hierarchy {*}$blac
 hierarchy -check -top $top
 
 # coarse, hierarchy kept
-synth -top $top -run :fine
+# Booth multipliers and Kogge-Stone adders. With the default ripple adders the placed
+# estimate datapath and phase wrap read -6.1 ns before repair, against -3.6 ns with these.
+synth -top $top -booth -run :fine
 select -assert-none {t:$dlatch t:$adlatch t:$dlatchsr t:$_DLATCH*}
 
 # fine
-synth -top $top -run fine:check
+synth -top $top -extra-map +/choices/kogge-stone.v -run fine:check
 chformal -remove
 delete {t:$print}
 renames -wire

@@ -23,13 +23,15 @@ Every open item is listed in `signoff/pending` with its figure and cause.
 |---|---|---|---|
 | Input throughput | 8 pixels per cycle, 920 Mpixel/s | 8.0 pixels per cycle, 920 Mpixel/s | bench `workload`, `make function` |
 | Pixel latency | at most 16 cycles | 13 cycles | bench `workload` |
-| Line loop, last pixel to the next line's phase | at most 40 cycles | 33 cycles | bench `workload` |
+| Line loop, last pixel to the next line's phase | at most 40 cycles | 35 cycles | bench `workload` |
 | Partition cells (planned 17,000) | at most 34,000 | 17,038 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
-| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 45,040 | `make top-synth`, runs/pmr_top/placement.rst |
-| Core clock, slow corner with OCV, partition | 8.695 ns | placed, WNS +0.033 ns on ideal clocks | runs/pmr_tap/placement.rst |
-| Core clock, slow corner with OCV, top | 8.695 ns | placed, WNS -4.881 ns on ideal clocks | runs/pmr_top/placement.rst |
+| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 26,789 | `make top-synth`, runs/pmr_top/placement.rst |
+| Core clock, slow corner with OCV, partition | 8.695 ns | placed, WNS +0.676 ns on ideal clocks | runs/pmr_tap/path_fix.rst |
+| Core clock, slow corner with OCV, top | 8.695 ns | placed, WNS -0.143 ns on ideal clocks | runs/pmr_top/placement.rst |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 66,415 cells | `make sky130-synth`, runs/sky130/synthesis.rst |
-| Partition utilization | 52% of free rows at the start | 54.2% at global placement | runs/pmr_tap/placement.rst |
+| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.0% placed | doc/floorplan.rst |
+| Top's fenced logic | 58% of free rows at the start | 57.9% at the floorplan | runs/pmr_top/placement.rst |
+| Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Static IR drop | 2.0% partition, 1.0% top | not yet measured | |
 | Setup and hold, every mode and corner | no negative slack | not yet measured | |
 
