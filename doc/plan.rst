@@ -434,6 +434,51 @@ readout whose period saw a step change other than its own update is discarded, a
 first readout after a core reset, and a discarded readout raises no event. The step written in the
 ``STEP`` register is clamped the same way, and takes effect at the next line start.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is high. The four partitions are
+stacked on the west side in tap order, tap 0 at the north, with 40 um plain channels
+between them and a 20 um strip along the west edge for the pixel input buffers. The
+process monitor's keep-out is a square of a fifth of the height in the north-east corner,
+and blocks placement and every layer below TopMetal1. East of the partitions, below the
+keep-out, the top's own cells are fenced in a region of their area divided by 0.58, next
+to the partitions' east pins. The rest of the column carries the output gather and the
+clock trunk. Pixel inputs enter on the west edge in tap order, the output bus leaves on
+the east edge below the keep-out, and the register port, clock, resets and test ports
+are on the south edge.
+
+The main sizes follow from the synthesized areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size
+   * - Partition
+     - cells with scan flops (288,617 um2) at 52% of the free rows, plus the five
+       macros with 40 um halos (696,564 um2), over 453.6 um of rows
+     - 2,764.8 by 462.0 um
+   * - Top's fence
+     - own cells with scan flops (441,023 um2) at 58%
+     - 760,384 um2, 466 by 1,633 um
+   * - Column east of the partitions
+     - the fence and the trunk lane, at least a fifth of the height
+     - 531.8 um
+   * - Die
+     - the input strip, a partition, the column, at 1.6 to 1
+     - 3,356.6 by 2,097.9 um
+   * - Keep-out
+     - a fifth of the height
+     - 419.6 um square
+
+The partition's bands, pins, power grid, port budgets and scan chains are specified in
+the partition floorplan document. Partitions route signals on Metal1 to Metal5 and carry
+their grid on Metal5 and TopMetal1. The top routes signals up to TopMetal1 and carries
+power on TopMetal2, joined to each partition's TopMetal1 pins. The static IR drop limit of
+3% per rail is shared as 2.0% inside a partition and 1.0% at the top.
+
 Cycle budgets
 -------------
 

@@ -45,6 +45,10 @@ to 35 cycles.
 Result
 ------
 
+.. image:: path_fix.png
+
+The placed partition after the fix, drawn by ``make tap-report``.
+
 .. list-table::
    :header-rows: 1
 

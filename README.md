@@ -8,10 +8,11 @@ resampling grid locked to the array from line to line. Four identical partitions
 (`pmr_top`), which holds the AXI4-Lite register port, the pitch estimator, the
 phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixel/s).
 
-![pmr_tap after detailed placement](runs/pmr_tap/placement.png)
+![pmr_top after detailed placement](runs/pmr_top/placed.png)
 
-The partition after detailed placement: coefficient banks at the west end, line banks
-and profile bank to the east, cells coloured by unit.
+The block after detailed placement: the four partitions stacked on the west, the top's
+fenced logic in the column east of them, and the process monitor's keep-out in the
+north-east corner. The partition itself is drawn in runs/pmr_tap/path_fix.png.
 
 ## Status
 
