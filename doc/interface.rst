@@ -41,8 +41,10 @@ A core reset clears the four partitions, the pitch estimator, the tracking loop,
 output merge and the ``EVENTS`` register. The AXI registers keep their values.
 
 - While the core domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and
-  ``s_axi_arready`` are low. An access accepted before the reset, and not yet answered,
-  completes with SLVERR and has no effect.
+  ``s_axi_arready`` are low, from the first AXI edge after the reset takes effect in the
+  core domain until four core cycles after it ends. An access accepted before that, and
+  not yet answered, completes with SLVERR. It has no effect on the registers, but a
+  coefficient write that had already been passed to the bank stays written.
 - All pixel output valid, start and end bits are low during the reset. Pixels in flight
   are lost.
 - After the reset the taps ignore their pixel inputs until the first line message, which
