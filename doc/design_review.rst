@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the statement of work before design work began, by
 reviewers who had no part in it, each working concrete cases through it. A second
-review of the plan followed later. Each finding below held for the plan, and the plan
-and the specification were changed as stated. The test column names the testbench run
+review of the plan followed later, and a third reviewed the changes that the first
+synthesis and placement brought (four taps per lane, the estimator's half-rate readout,
+the later line report, the compare rule and the larger die). Each finding below held for
+the plan, and the plan and the specification were changed as stated. The test column names the testbench run
 (``+test=NAME``) or the flow run that covers the finding.
 
 .. list-table::
@@ -165,3 +167,65 @@ and the specification were changed as stated. The test column names the testbenc
      - Every tap reports every line end. The top closes a line on four reports or 8
        cycles after the first, and always advances. A late line accumulates no profile.
      - bench ``protocol``; model unit case
+   * - R20
+     - Tap 0 leads the other taps by 6 cycles and once takes a message one line early.
+       Its report then always carries the older index, every close waits the full 8
+       cycles, the next message reaches the taps 43 cycles after the others' last pair,
+       tap 0 starts at 42 and takes the old message again, and the loop never updates
+       again.
+     - high
+     - A line closes as soon as every tap has reported since the previous close,
+       whatever the index; a report with another index still counts as missing.
+     - bench case with tap 0 leading by 6 cycles and tap 2 lagging by 6
+   * - R21
+     - A late line reports the index it reused, which the top ignores, so the late
+       flag, and the events it should raise, were lost by the wording of the rule.
+     - medium
+     - The late and overlength flags of every report raise their events whatever its
+       index.
+     - bench ``loop``, which reads ``PHASE_LATE`` after each late probe line
+   * - R22
+     - A second message sent between closes after a step change, or after an
+       estimate's step update, could carry compare set, so a line compared with one
+       taken at another step.
+     - medium
+     - Compare stays clear on every message from such a change up to and including the
+       next close's, and a message between closes carries the index of the last one.
+     - bench ``tracking`` (step and run changes); two messages before one close are not
+       yet a case of their own
+   * - R23
+     - At the half-rate readout, 16 lines of 1024 pixels give exactly the 8192 cycles of
+       the words, with nothing left for the estimate, if reads are taken only inside
+       lines.
+     - medium
+     - A tap takes reads from a readout line's start to the next line's start, gap
+       included; the bound is stated with the gap and the estimate (8,960 cycles
+       against about 8,530).
+     - bench ``profile`` and ``tracking`` with readout lines of 1024 pixels
+   * - R24
+     - The partition floorplan still derived its pin band from a 2,010 um die, while the
+       die became 2,097.9 um high and the keep-out 419.6 um.
+     - medium
+     - The specification derives the block floorplan, and the partition's pin band is
+       derived again for the die as built.
+     - ``make top-check`` (keep-out clearance, pins below the keep-out)
+   * - R25
+     - The line-close rule said that reports arriving while no line is open never open
+       one, which read literally closes no line.
+     - low
+     - The rule now says which report opens a line.
+     - specification wording
+   * - R26
+     - The placed partition fills 57.95% of its free rows against the floorplan check's
+       limit of 58%, 271 um2 short of a failure.
+     - low
+     - None yet. The check holds the start at 52%, and CI holds global placement at
+       54%; the placed limit is to be set again once the clock tree is in.
+     - ``make tap-check``
+   * - R27
+     - Four partitions of 16,927 cells and a top of 26,789 come to about 94,500 cells,
+       17% above the statement of work's 81,000, which the plan did not explain.
+     - low
+     - The specification states the totals and the cause, the top's own logic at twice
+       its estimate.
+     - synthesis run records of both levels

@@ -14,8 +14,8 @@ width afresh from every synthesis.
 Outline
 -------
 
-The height is set by the block. Four partitions and three 40 um channels stack in the
-2,010 um of the die, which leaves 42 um for the north and south margins. The rows are
+The height is set by the block. Four partitions and three 40 um channels take 1,968 um
+of the die's 2,097.90 um, which leaves 129.9 um for the north and south margins. The rows are
 3.78 um high. The core keeps one row free along the south edge and 2.4 um along the west
 and east edges, so that no supply shape reaches the die edge and becomes a pin there.
 That leaves 120 rows, from 3.78 um to 457.38 um.
@@ -176,16 +176,17 @@ Pins
      - 64.68 to 87.36
 
 The east pins take every 0.42 um track of both horizontal layers, two pins to a track.
-The band is set by the keep-out in the block's north-east corner, which is 402 um square
-(a fifth of 2,010 um) and ends 1,608 um above the die's south edge. Partition 0 is the
-northern one, and its pins must reach the block's column below the keep-out. With a north
-margin m, its south edge lies at 1,548 um minus m, and its highest pin at 1,636 um minus m.
-The block's stack therefore needs a north margin of at least 28 um, within the 42 um that
-the stack leaves.
+The band is set by the keep-out in the block's north-east corner, which is 419.58 um
+square (a fifth of the die's 2,097.90 um) and ends 1,678.32 um above the die's south
+edge. Partition 0 is the northern one, and its pins must reach the block's column below
+the keep-out. The stack starts 64.26 um above the die's south edge, so partition 0 lies
+from 1,570.26 um to 2,032.26 um, and its highest pin at 1,657.62 um, 20.7 um below the
+keep-out. The stack's north margin is 65.64 um, and any margin above 44.94 um keeps
+every pin clear.
 
-Note that the block's column east of the partitions must be at least a fifth of the
-die's height wide to clear the keep-out, and wide enough for the top's fenced logic. The
-block's floorplan below derives the die from both.
+The block's column east of the partitions must be at least a fifth of the die's height
+wide to clear the keep-out, and wide enough for the top's fenced logic. The block
+floorplan in the Tomar-PMR specification derives the die from both.
 
 Power grid
 ----------

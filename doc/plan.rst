@@ -267,11 +267,16 @@ three sums, the usable flag, an error flag, the late and overlength flags, and t
 line's pixel and column counts. The error flag reports protocol errors seen during the
 line and those seen outside a line since the previous report.
 
-The top closes a line when all four reports have arrived, or 8 cycles after the first
-one, whichever comes first. Reports that arrive while no line is open, or that carry
-another index than the one the top sent, count as missing, and neither open a line nor
-start its 8 cycles. A line whose four reports all carry a reused index is therefore not
-closed, and the top keeps waiting for the expected index. The loop updates the phase
+A report with the index of the top's last message opens the line, if it is not open
+yet, and starts its 8 cycles. The top closes the line when every tap has sent a report
+since the previous close, whatever its index, or 8 cycles after the line opened,
+whichever comes first. At the close, a report with another index, or none, counts as
+missing. A report with another index neither opens a line nor starts its 8 cycles, so a
+line whose four reports all carry a reused index is not closed, and the top keeps waiting
+for the expected index. Counting every report toward the close keeps a tap that took an
+older message one line early from falling behind for good: its line closes as soon as
+the other taps have reported, and the next message reaches it in time. The late and
+overlength flags of every report raise their events whatever its index. The loop updates the phase
 only when all four reports are present, carry the expected index, are usable and have no
 error. Otherwise the phase and the integrator are held. A missing report or an error flag
 sets the tap's error bit. A report that is only unusable sets nothing. After every close
@@ -353,9 +358,11 @@ of tap 0's grid in the same line. The offsets are computed again when the step o
 line length changes. The phases are then derived afresh from φ_0, which is first reduced
 modulo the new step, and the message has compare clear. A message that the top sends
 between closes, for a changed step or line length, for a rising run bit, or as the first
-after a core reset, has compare clear, and so has the message of the next close, because
-the top cannot tell whether the line then in progress took the first message. A step
-update by an estimate comes with a close and clears compare for that message only. After
+after a core reset, has compare clear, and so has every later message up to and
+including that of the next close, because the top cannot tell which of them the line
+then in progress took. A message sent between closes carries the index of the last
+message sent. A step update by an estimate comes with a close and clears compare for that
+message, and for any message sent before the next close. After
 a core reset φ_0 is 0 and I is 0.
 
 Profile and pitch estimate
@@ -387,9 +394,11 @@ Readout
 In a readout line the top reads the banks word by word through the profile port, tap 0
 words 0 to 511 first, then taps 1 to 3, one word every fourth cycle. Each read clears the
 word behind it. A tap refuses a read outside its readout lines, and the top repeats it.
-The 2048 words take 8192 cycles, so with readout lines of 1024 pixels or more per tap the
-readout and the estimate end inside the 16 readout lines. Shorter lines hold the
-position at 31 until they end.
+A tap accepts reads from the start of a readout line to the start of the next line, its
+gap included. The 2048 words take about 8,280 cycles and the estimate about 250 more. With
+readout lines of 1024 pixels (512 cycles) and the sensor's 48-cycle gap, 16 readout
+lines give 8,960 cycles, so the readout and the estimate end inside them. Shorter lines
+hold the position at 31 until they end.
 
 Spectrum
 ~~~~~~~~
@@ -448,7 +457,12 @@ clock trunk. Pixel inputs enter on the west edge in tap order, the output bus le
 the east edge below the keep-out, and the register port, clock, resets and test ports
 are on the south edge.
 
-The main sizes follow from the synthesized areas:
+The partition synthesizes to 16,927 cells at ``TAPS`` 4 and the top's own logic to
+26,789, buffers and ties apart, so the block holds about 94,500 cells before placement,
+against the statement of work's estimate of about 81,000. The difference is the top's own
+logic, twice its estimated 13,000 cells: the pitch estimator's eight multiply-accumulate
+units with their 38-bit sums, and the tracking loop's 24-bit phase arithmetic for four
+taps. The main sizes follow from the synthesized areas:
 
 .. list-table::
    :header-rows: 1
