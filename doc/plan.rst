@@ -413,14 +413,14 @@ M_t as it was at the line at position 0 of the period. With the bin base b from 
 
 where W(a) has the real part T_c(a ≫ 4) and the imaginary part -T_s(a ≫ 4), with
 T_c(i) = round(511 cos(2πi/256)) and T_s(i) = round(511 sin(2πi/256)), rounded half away
-from zero. The magnitude estimate is m_k = max(|Re X_k|, |Im X_k|) +
-⌊3 min(|Re X_k|, |Im X_k|) / 8⌋.
+from zero. With R_k and I_k the magnitudes of the real and imaginary parts of X_k, the
+magnitude estimate is m_k = max(R_k, I_k) + ⌊3 min(R_k, I_k) / 8⌋.
 
 Peak and ratio
 ~~~~~~~~~~~~~~
 
-The peak k* is the first k with the largest m_k. When k* is 0 or 7, or m_{k*} is 0, the
-step is held and the hold status bit is set. Otherwise, with m_-, m_0 and m_+ the
+The peak k* is the first k with the largest m_k. When k* is 0 or 7, or the largest m_k
+is 0, the step is held and the hold status bit is set. Otherwise, with m_-, m_0 and m_+ the
 magnitudes at k* - 1, k* and k* + 1,
 
 .. math::
