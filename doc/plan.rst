@@ -420,7 +420,7 @@ Peak and ratio
 ~~~~~~~~~~~~~~
 
 The peak k* is the first k with the largest m_k. When k* is 0 or 7, or the largest m_k
-is 0, the step is held and the hold status bit is set. Otherwise, with m_-, m_0 and m_+ the
+is 0, the step is held and the hold status bit is set. Otherwise, with :math:`m_-`, :math:`m_0` and :math:`m_+` the
 magnitudes at k* - 1, k* and k* + 1,
 
 .. math::
