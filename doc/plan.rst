@@ -269,8 +269,9 @@ line and those seen outside a line since the previous report.
 
 A report with the index of the top's last message opens the line, if it is not open
 yet, and starts its 8 cycles. The top closes the line when every tap has sent a report
-since the previous close, whatever its index, or 8 cycles after the line opened,
-whichever comes first. At the close, a report with another index, or none, counts as
+since the top sent its last message, whatever its index, or 8 cycles after the line
+opened, whichever comes first. Reports that arrive between a close and the next message
+count for nothing. At the close, a report with another index, or none, counts as
 missing. A report with another index neither opens a line nor starts its 8 cycles, so a
 line whose four reports all carry a reused index is not closed, and the top keeps waiting
 for the expected index. Counting every report toward the close keeps a tap that took an

@@ -206,6 +206,9 @@ module track_loop (
 
   // line close
   logic [3:0]  present_q;
+  logic [3:0]  reported_q;
+  logic [3:0]  reported_now;
+  logic        line_started;
   logic [3:0]  usable_held;
   logic [3:0]  error_held;
   logic        timer_on;
@@ -227,7 +230,14 @@ module track_loop (
   end
 
   assign present_now = present_q | match;
-  assign close_now = line_open && ((&present_now) || (timer_on && timer == 4'd8));
+
+  // Every report that arrives while a message is out counts toward the close, whatever
+  // its index, but only a matching one opens the line. A tap that took a message one line
+  // early then does not hold every close to its full window, and a lagging tap's report
+  // that comes after the close is not carried into the next line.
+  assign reported_now = reported_q | (rpt_valid_q & {4{line_open}});
+  assign line_started = timer_on || (|match);
+  assign close_now = line_open && line_started && ((&reported_now) || (timer_on && timer == 4'd8));
   assign update_now = (&present_now) && (&usable_now) && !(|error_now);
 
   // 31 to 0 only once the estimate is complete and its offsets are ready
@@ -240,6 +250,7 @@ module track_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       present_q <= '0;
+      reported_q <= '0;
       usable_held <= '0;
       error_held <= '0;
       timer_on <= 1'b0;
@@ -255,12 +266,14 @@ module track_loop (
       end
       if (close_now) begin
         present_q <= '0;
+        reported_q <= '0;
         timer_on <= 1'b0;
         timer <= '0;
         update_q <= update_now;
         close_position <= position_next;
       end else begin
         present_q <= present_now;
+        reported_q <= reported_now;
         if (|match && !timer_on) begin
           timer_on <= 1'b1;
           timer <= 4'd1;
