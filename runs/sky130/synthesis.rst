@@ -39,6 +39,10 @@ against the planned 81,000 cells and the ceiling of 162,000 in the sky130 limits
 28 macros are 16 of the 1 kbyte shape (two per coefficient bank) and 12 of the 2 kbyte
 shape, seven per partition.
 
+The same script on the RTL with four taps per lane and the reduced top, in the CI run
+of a clean checkout, gave 54,956 cells and 687,974 um2 without buffers and ties, with
+2,765 buffers, 2 ties and 82 clock gates, and passed the same checks.
+
 Checks
 ------
 
