@@ -777,6 +777,14 @@ module track_loop (
     end
   end
 
+  logic [2:0]  engine_load;
+  logic [23:0] remainder_one;
+  logic [23:0] remainder_two;
+  logic [23:0] remainder_three;
+  logic [13:0] base_one;
+  logic [13:0] base_two;
+  logic [13:0] base_three;
+
   assign double_reduced = engine_trial;
   assign triple_remainder = engine_remainder + remainder_two;
   assign triple_sum = {1'b0, engine_remainder} ^ {1'b0, remainder_two} ^ ~{1'b0, next_step};
@@ -803,13 +811,6 @@ module track_loop (
   end
 
   // offsets of tap 2 after stage 0, of tap 3 after stage 1, all final after stage 2
-  logic [2:0]  engine_load;
-  logic [23:0] remainder_one;
-  logic [23:0] remainder_two;
-  logic [23:0] remainder_three;
-  logic [13:0] base_one;
-  logic [13:0] base_two;
-  logic [13:0] base_three;
 
   assign engine_load[0] = (engine_stage[0] || engine_stage[2]) && !engine_start;
   assign engine_load[1] = (engine_stage[1] || engine_stage[2]) && !engine_start;
