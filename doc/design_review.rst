@@ -176,7 +176,8 @@ the plan, and the plan and the specification were changed as stated. The test co
      - high
      - A line closes as soon as every tap has reported since the previous close,
        whatever the index; a report with another index still counts as missing.
-     - bench case with tap 0 leading by 6 cycles and tap 2 lagging by 6
+     - bench ``tracking``, with tap 0 leading by 6 cycles and taking the run-set message
+       a line early (fails on the former rule), and tap 2 lagging by 6
    * - R21
      - A late line reports the index it reused, which the top ignores, so the late
        flag, and the events it should raise, were lost by the wording of the rule.

@@ -34,15 +34,16 @@ as stated here:
 - An AXI reset acts on the core as a write of every configuration register with
   its reset value.
 - The staging register and the coefficient banks start at zero.
-- A message sent outside a line close for a changed step or line length, for a
-  rising run bit, or as the first after a core reset has compare clear, and so
-  has the message of the next close, since the top cannot tell whether the line
-  then in progress took the first one. A step update by an estimate, which comes
-  with a close, clears compare for that message only.
+- A message sent between closes for a changed step or line length, for a rising
+  run bit, or as the first after a core reset has compare clear, and so has every
+  later message up to and including that of the next close, since the top cannot
+  tell which of them the line then in progress took. A step update by an estimate
+  comes with a close and clears compare until the next close.
 - The frame offset wraps in its 6-bit field.
 - With an odd TAPS the centre offset h is TAPS // 2 - 1.
-- Reports with another index than the expected one neither open nor close a
-  line, so a line whose reports all carry a reused index is not closed.
+- A report with another index than the expected one does not open a line, so a
+  line whose reports all carry a reused index is not closed. Being line-level, the
+  model takes every tap that ran a line as reported at its close.
 - A line start with no unused message reuses the loaded one and is late even
   when the caller does not flag it.
 
@@ -358,6 +359,7 @@ class _Tap:
         self.line_valid = False
         self.pending = None
         self.loaded = None
+        self.before_close = None
 
 
 class Block:
@@ -403,6 +405,7 @@ class Block:
         for tap in self.tap:
             tap.pending = None
             tap.loaded = None
+            tap.before_close = None
             tap.line_valid = False
 
         self.events = 0
@@ -615,10 +618,16 @@ class Block:
 
     def _process(self, t, entry):
         tap = self.tap[t]
-        late = bool(entry.get("late")) or tap.pending is None
+        early = bool(entry.get("early"))
+        unused = tap.before_close if early else tap.pending
+        late = bool(entry.get("late")) or unused is None
         if not late:
-            tap.loaded = tap.pending
-            tap.pending = None
+            tap.loaded = unused
+            if early:
+                # the message of the last close reaches the tap after this line start and stays pending
+                tap.before_close = None
+            else:
+                tap.pending = None
         message = tap.loaded
         if message is None or not message["run"]:
             return [], None
@@ -675,9 +684,11 @@ class Block:
         """Run one line in every tap and close it.
 
         lines holds one entry per tap, None or a dict with pixels and the optional
-        flags error, stray_error and late. The result holds (outputs, report) per
-        tap. With readout_done=False a close at position 31 finds the readout still
-        running, so the position stays at 31.
+        flags error, stray_error, late and early. An early tap starts its line before
+        the message of the last close reaches it, so it loads the message that was
+        unused before that close, and the new one stays pending. The result holds
+        (outputs, report) per tap. With readout_done=False a close at position 31
+        finds the readout still running, so the position stays at 31.
         """
         if len(lines) != 4:
             raise ValueError("one entry per tap")
@@ -740,6 +751,8 @@ class Block:
             self.frames = [((f + d + 32) & 63) - 32 for f, d in zip(self.frames, shifts)]
 
         self.last_close = close
+        for tap in self.tap:
+            tap.before_close = tap.pending
         self._send()
 
     def _readout(self):

@@ -2,7 +2,7 @@ import math
 import unittest
 
 from model.pmr_model import (
-    OKAY, SLVERR, Block, interpolation_bank, tap_phases,
+    OKAY, SLVERR, Block, interpolation_bank, resample_line, tap_phases,
 )
 
 ID = 0x00
@@ -423,6 +423,46 @@ class LineClose(unittest.TestCase):
         results = self.line()
         self.assertEqual(results[0][1]["index"], 3)
         self.assertFalse(results[0][1]["usable"])
+
+    def test_early_line(self):
+        self.block.write(CTRL, TRACK_EN)
+        self.block.write(CTRL, RUN | TRACK_EN)
+        first = self.block.message(0)
+        self.assertFalse(first["compare"])
+
+        # tap 0 starts its line before the run message and sends no report
+        self.line(tap0=None)
+        self.assertEqual(self.block.last_close["present"], [False, True, True, True])
+        self.assertEqual(value(self.block, EVENTS), 0x1)
+        self.block.write(EVENTS, 0x1)
+
+        # its next line starts before the message of that close and takes the unused one
+        second = self.block.message(0)
+        results = self.line(tap0={"early": True})
+        self.assertEqual(self.block.tap[0].loaded, first)
+        self.assertEqual(results[0][1]["index"], first["index"])
+        self.assertFalse(results[0][1]["late"])
+        self.assertEqual(results[0][0], resample_line(
+            scene_lines(self.LENGTH, self.drift)[0]["pixels"], first["phase"], first["step"], BANK, BANK))
+        self.assertEqual(self.block.last_close["present"], [False, True, True, True])
+        self.assertEqual(value(self.block, EVENTS), 0x1)
+        self.assertEqual(self.block.index, second["index"] + 1)
+        self.block.write(EVENTS, 0x1)
+
+        # back in step: the index gap leaves tap 0 unusable once, then the loop updates
+        results = self.line()
+        self.assertEqual(results[0][1]["index"], second["index"] + 1)
+        self.assertFalse(results[0][1]["usable"])
+        self.assertTrue(all(report["usable"] for _, report in results[1:]))
+        self.assertFalse(self.block.last_close["updated"])
+        self.line()
+        self.assertTrue(self.block.last_close["updated"])
+        self.assertEqual(value(self.block, EVENTS), 0)
+
+        # with no message left unused before the last close, an early line is late
+        results = self.line(tap1={"early": True})
+        self.assertTrue(results[1][1]["late"])
+        self.assertEqual(value(self.block, EVENTS), PHASE_LATE | 0x2)
 
     def test_all_late_line_is_not_closed(self):
         self.line()

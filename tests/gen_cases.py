@@ -175,6 +175,7 @@ class Run:
         self.used = None
         self.written = set()
         self.readout_cycles = 0
+        self.held = {}
 
     # command stream
 
@@ -220,9 +221,6 @@ class Run:
         self._note_coefficient(addr, resp, write=False)
         if value is not None:
             data = value
-        if addr == pmr.REG_PITCH and self.model.pitch_held:
-            # F is not defined for an estimate that held the step
-            mask &= 0x80000000
         self.axi(AF_READ | (AF_NOWAIT if nowait else 0) | flags, raddr=addr, rdata=data, rresp=resp,
                  mask=mask, other=other, rready_wait=rready_wait)
         return data
@@ -333,14 +331,17 @@ class Run:
         return index
 
     def lines(self, images, gap=LINE_GAP, options=None, probe=None, ambiguous=False, before_close=None,
-              seed=0, ignored=False, readout_done=True):
+              seed=0, ignored=False, readout_done=True, post=True):
         """One line on every tap with an image, closed in the model.
 
         options holds per-tap dicts: error, stray (delay, pair), long_gap
-        (pair, cycles), no_sol, no_eol, continued, late. A probe line or an ambiguous
-        line carries the outputs of a late start as its alternative. The seed
-        of the bubble pattern is shared by the four taps, because their reports
-        must reach the top within the 8-cycle close window.
+        (pair, cycles), no_sol, no_eol, continued, late, early, and skipped for a
+        tap that drives the line while its loaded message has run clear. A probe
+        line or an ambiguous line carries the outputs of a late start as its
+        alternative. The seed of the bubble pattern is shared by the four taps,
+        because their reports must reach the top within the 8-cycle close window.
+        With post=False the descriptors are left in self.held, by tap, for the
+        caller to post.
         """
         options = options or [{} for _ in range(4)]
         if ignored:
@@ -352,11 +353,11 @@ class Run:
         entries = []
         for t in range(4):
             option = options[t]
-            if images[t] is None or option.get("no_sol"):
+            if images[t] is None or option.get("no_sol") or option.get("skipped"):
                 entries.append(None)
                 continue
             entry = {"pixels": option.get("dut_pixels", images[t])}
-            for key in ("error", "stray_error", "start_only", "continued", "late"):
+            for key in ("error", "stray_error", "start_only", "continued", "late", "early"):
                 if option.get(key):
                     entry[key] = True
             entries.append(entry)
@@ -372,14 +373,14 @@ class Run:
             self._check_readout(images, gap)
         results = self.model.run_line(entries, readout_done=readout_done, before_close=before_close)
 
-        posted = []
+        posted = {}
         for t in range(4):
             if images[t] is None:
                 continue
             option = options[t]
             outputs, _ = results[t]
             message = messages[t]
-            if option.get("continued") or option.get("late"):
+            if option.get("continued") or option.get("late") or option.get("early"):
                 message = self.model.tap[t].loaded
             flags = 0
             for key, bit in (("no_sol", LF_NO_SOL), ("no_eol", LF_NO_EOL), ("cont", LF_CONT)):
@@ -405,11 +406,13 @@ class Run:
             if stray:
                 stray_word = (stray[0], stray[1] & 0xFFFFFF)
             dut = len(option.get("dut_pixels", images[t]))
-            posted.append(self.descriptor(
+            posted[t] = self.descriptor(
                 t, images[t], flags, gap, outputs, message, min(dut, pmr.MAX_PIXELS),
-                alt_outputs, alt_message, option.get("long_gap", (0, 0)), stray_word, probe_index, seed))
-        for index in posted:
-            self.op(OP_LINE, index)
+                alt_outputs, alt_message, option.get("long_gap", (0, 0)), stray_word, probe_index, seed)
+        self.held = posted
+        if post:
+            for index in posted.values():
+                self.op(OP_LINE, index)
         return results, alternative
 
     def _check_readout(self, images, gap):
@@ -1273,15 +1276,22 @@ def run_tracking(taps, rng):
         position += 0.02
         run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
 
-    # an edge-bin peak holds the step
+    # an edge-bin peak holds the step, first in the lowest bin and then in the highest
     run.section(4)
-    period(run, 32, 512, pitch, position, 0.02, rng)
-    run.drain(CONFIG_GAP)
-    for addr in (pmr.REG_PITCH, pmr.REG_STEP_ACTIVE, pmr.REG_EVENTS):
-        run.read(addr)
-    estimate = run.model.last_close["estimate"]
-    if estimate is None or not estimate["held"]:
-        raise ValueError("tracking: the edge-bin case did not hold")
+    peaks = []
+    for bin_base in (654, 880):
+        run.write(pmr.REG_BIN_BASE, bin_base)
+        position = period(run, 32, 512, pitch, position, 0.02, rng)
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_PITCH, pmr.REG_STEP_ACTIVE, pmr.REG_EVENTS):
+            run.read(addr)
+        run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+        estimate = run.model.last_close["estimate"]
+        if estimate is None or not estimate["held"]:
+            raise ValueError("tracking: the edge-bin case did not hold")
+        peaks.append(estimate["magnitudes"].index(max(estimate["magnitudes"])))
+    if peaks != [0, 7]:
+        raise ValueError("tracking: the held estimates peaked in bins %s" % peaks)
 
     # reports that reach the top in different cycles of one close
     run.section(5)
@@ -1313,7 +1323,104 @@ def run_tracking(taps, rng):
         position += 0.1
         check()
         run.read(pmr.REG_STEP_ACTIVE)
+
+    run.section(7)
+    position = tap_lead(run, pitch, position, rng)
+    run.section(8)
+    tap_lag(run, pitch, position, rng)
     return run
+
+
+# taps out of step
+
+# A lead of 6 cycles is the smallest with which tap 0's next line starts before the message
+# of a close that waited its 8 cycles, with the 35-cycle line loop. At 5 the message is in time.
+LEAD = 6
+# The run write is issued 8 cycles ahead of tap 0's line start. Its message then reaches
+# the taps between tap 0's line start and the others' for a write 5 to 10 cycles ahead.
+RUN_WRITE_AT = -8
+
+
+def post_staggered(run, starts, command=None):
+    """Post the held descriptors of idle taps so that tap t starts starts[t] cycles after the first.
+
+    command is (cycle, function) for a command group issued at that cycle.
+    """
+    events = [(starts[t], 0, lambda index=index: run.op(OP_LINE, index)) for t, index in sorted(run.held.items())]
+    if command is not None:
+        events.append((command[0], 1, command[1]))
+    events.sort(key=lambda event: event[:2])
+    run.align(1)
+    now = events[0][0]
+    for at, _, emit in events:
+        if at > now:
+            run.wait(at - now)
+            now = at
+        emit()
+
+
+def tap_lead(run, pitch, position, rng, write_at=RUN_WRITE_AT, count=9):
+    """Tap 0 leads the others, and RUN rises between its line start and theirs.
+
+    Tap 0 skips that line and sends no report, so the close waits its 8 cycles and
+    the next message comes after tap 0's next line start. That line takes the run
+    message, one line early, and its report counts toward a close that comes as
+    soon as the others have reported, in time for tap 0's following line start.
+    """
+    track = pmr.CTRL_RUN | pmr.CTRL_TRACK_EN
+    run.write(pmr.REG_CTRL, pmr.CTRL_TRACK_EN)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+    length = fitted(run, 512)
+
+    run.model.write(pmr.REG_CTRL, track)
+    run.lines(sensor_line(length, pitch, position, rng), options=[{"skipped": True}, {}, {}, {}], post=False)
+    write = (write_at, lambda: run.axi(AF_WRITE | AF_NOWAIT, waddr=pmr.REG_CTRL, wdata=track))
+    post_staggered(run, [0, LEAD, LEAD, LEAD], write)
+    closes = [run.model.last_close]
+
+    # each line's checks run in the middle of the next line, so that the gaps stay at 48 cycles
+    for k in range(1, count):
+        position += 0.1
+        run.wait_taps()
+        reads = [(addr, run.model.read(addr)[0]) for addr in (pmr.REG_EVENTS, pmr.REG_PHASE, pmr.REG_LINE)]
+        run.model.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+        run.lines(sensor_line(fitted(run, 512), pitch, position, rng), options=[{"early": k == 1}, {}, {}, {}])
+        closes.append(run.model.last_close)
+        run.wait(LINE_GAP - LEAD + length // 4)
+        for addr, value in reads:
+            run.axi(AF_READ | AF_NOWAIT, raddr=addr, rdata=value)
+        run.axi(AF_WRITE | AF_NOWAIT, waddr=pmr.REG_EVENTS, wdata=pmr.EVENT_MASK)
+    run.drain(CONFIG_GAP)
+    for addr in (pmr.REG_EVENTS, pmr.REG_PHASE, pmr.REG_LINE, pmr.REG_OFFSET, pmr.REG_SAD_ZERO):
+        run.read(addr)
+
+    present = [c["present"] for c in closes]
+    updated = [c["updated"] for c in closes]
+    if (present[:2] != [[False, True, True, True]] * 2 or not all(all(p) for p in present[2:])
+            or any(updated[:3]) or not all(updated[3:])):
+        raise ValueError("%s: the leading tap did not come back in step as planned" % run.name)
+    if not any(c["delta_phase"] for c in closes[3:]):
+        raise ValueError("%s: the leading tap's case never moved the phase" % run.name)
+    return position
+
+
+def tap_lag(run, pitch, position, rng, count=8):
+    """Tap 2 lags the others by 6 cycles, inside the 8-cycle close window."""
+    run.write(pmr.REG_CTRL, pmr.CTRL_RUN | pmr.CTRL_TRACK_EN)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+    for k in range(count):
+        position += 0.1
+        run.lines(sensor_line(fitted(run, 512), pitch, position, rng), post=k > 0)
+        if k == 0:
+            post_staggered(run, [0, 0, LEAD, 0])
+        if k >= 2:
+            expect_close(run, "lagging", lambda c: c["updated"] and all(c["present"]))
+    run.drain(CONFIG_GAP)
+    for addr in (pmr.REG_EVENTS, pmr.REG_PHASE, pmr.REG_LINE, pmr.REG_OFFSET, pmr.REG_SAD_ZERO):
+        run.read(addr)
+    return position
 
 
 def run_protocol(taps, rng):
