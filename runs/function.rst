@@ -11,7 +11,7 @@ Bench
 
 The ten runs (``workload``, ``loop``, ``core_reset``, ``axi_reset``, ``edges``,
 ``profile``, ``overlength``, ``registers``, ``tracking``, ``protocol``) pass on the RTL
-and take about 4 s of simulation together. The workload run prints:
+and take about 5 s of simulation together. The workload run prints:
 
 ::
 
