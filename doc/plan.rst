@@ -234,7 +234,8 @@ the tap keeps and loads at its next line start:
 The top sends a message at most 64 cycles after a core reset ends, after each line
 closes, and after a change of ``CTRL``, ``STEP`` or ``LINE_LENGTH`` as the core sees it:
 within 8 cycles for the run bit, and within 24 cycles for the step or the line length,
-whose tap offsets are computed again by division first. A newer message
+whose tap offsets are computed again by division first. A change that meets a close
+already under way goes out with that close's message instead. A newer message
 replaces an unused one. A tap that starts a line with no unused message reuses the last
 one and flags the line as late. A late line writes its line banks but accumulates no
 profile. Until the first message after a core reset, and whenever the loaded message has
