@@ -61,5 +61,9 @@ Not checked
 -----------
 
 No static timing was run on the sky130 netlist, and the macros' own pin limits were not
-looked at. The netlist has not yet been run through the top-level testbench, which is
-to give output cycle-identical to the RTL.
+looked at. The RTL with the sky130 wrappers and the macros' behavioural models passes all
+ten runs of the top-level testbench with the same figures as the IHP build
+(``signoff run signoff/pmr_top_sky130.toml --only lock,design,bench``: 8.0 pixels in
+per cycle, 13 cycles of latency, a 35-cycle line loop), and the synthesized netlist
+passes the sign-off command's size check. The netlist itself has not yet been run
+through the testbench, which is to give output cycle-identical to the RTL.
