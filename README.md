@@ -17,15 +17,17 @@ north-east corner. The partition itself is drawn in runs/pmr_tap/path_fix.png.
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete at full size and
-passes the self-checking testbench; the partition is placed, and nothing is routed yet.
-Every open item is listed in `signoff/pending` with its figure and cause.
+passes the self-checking testbench, and both levels are placed; clock trees, routing,
+GDS and the whole sign-off runs are still to come. Every open item is listed in
+`signoff/pending` with its figure and cause. Figures marked as placed are taken on ideal
+clocks and estimated wires, and rest on the SRAMs' Liberty views.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Input throughput | 8 pixels per cycle, 920 Mpixel/s | 8.0 pixels per cycle, 920 Mpixel/s | bench `workload`, `make function` |
 | Pixel latency | at most 16 cycles | 13 cycles | bench `workload` |
 | Line loop, last pixel to the next line's phase | at most 40 cycles | 35 cycles | bench `workload` |
-| Partition cells (planned 17,000) | at most 34,000 | 17,038 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
+| Partition cells (planned 17,000) | at most 34,000 | 16,927 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 26,789 | `make top-synth`, runs/pmr_top/placement.rst |
 | Core clock, slow corner with OCV, partition | 8.695 ns | placed, WNS +0.676 ns on ideal clocks | runs/pmr_tap/path_fix.rst |
 | Core clock, slow corner with OCV, top | 8.695 ns | placed, WNS -0.143 ns on ideal clocks | runs/pmr_top/placement.rst |
@@ -35,7 +37,8 @@ Every open item is listed in `signoff/pending` with its figure and cause.
 | Top's fenced logic | 58% of free rows at the start | 57.9% at the floorplan | runs/pmr_top/placement.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Static IR drop | 2.0% partition, 1.0% top | not yet measured | |
-| Setup and hold, every mode and corner | no negative slack | not yet measured | |
+| Setup and hold, every mode and corner | no negative slack | not yet measured; hold across the partition boundary waits for the partition's clock tree | |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% and 90% | `make function`, runs/function.rst |
 
 ## Building and testing
 
