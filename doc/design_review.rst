@@ -220,8 +220,10 @@ the plan, and the plan and the specification were changed as stated. The test co
      - The placed partition fills 57.95% of its free rows against the floorplan check's
        limit of 58%, 271 um2 short of a failure.
      - low
-     - None yet. The check holds the start at 52%, and CI holds global placement at
-       54%; the placed limit is to be set again once the clock tree is in.
+     - The partition is still sized for 52% of its free rows. The check's placed band is
+       now 50% to 60%, with the reason in the script: the rows come out 1.4% smaller
+       than the sizing assumes, and placement adds port, fanout and repair buffers
+       (58.1% placed).
      - ``make tap-check``
    * - R27
      - Four partitions of 16,927 cells and a top of 26,789 come to about 94,500 cells,

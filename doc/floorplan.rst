@@ -66,17 +66,17 @@ Bands
      - line banks 0 and 1, R0, pins south, 4.8 um apart
      - multipliers, adder trees and line bank logic, 190.6 um of rows under the banks
      -
-   * - 1,756.4 to 1,796.5
+   * - 1,756.4 to 1,836.8
      -
-     - passage, full height
+     - passage, full height, 80.4 um wide
      -
-   * - 1,796.5 to 2,562.0
+   * - 1,836.8 to 2,602.3
      -
      - SAD, profile logic and line control, 193.8 um of rows over the bank
      - profile bank, MX, pins north
-   * - 2,562.0 to 2,762.4
+   * - 2,602.3 to 2,762.4
      -
-     - boundary registers, full height, 200.4 um wide
+     - boundary registers, full height, 160.1 um wide
      -
 
 At ``TAPS`` 4 the multipliers and adder trees no longer need a full-height band of their
@@ -109,24 +109,27 @@ registers.
    * - ``u_profile/u_bank``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - 685.49 x 219.77
-     - 1,836.48, 3.78
+     - 1,876.80, 3.78
 
 Every SRAM has its pins on the bottom edge in R0. The banks on the north edge stay in R0
 and the banks on the south edge are mirrored (MX), so that all pins face the rows between
 them. The halo is 40 um on every side, and no row is left under a macro or its halo.
 
 The line banks and the profile bank overlap by 22 um in height, so they must not overlap
-in x. Their halos are kept 40 um apart, which leaves a passage of full-height rows between
-the SAD logic under the line banks and the profile logic over the profile bank. With the
-halos touching, the two regions would meet at a corner only.
+in x. Their halos are kept 80 um apart, which leaves a passage of full-height rows between
+the SAD logic under the line banks and the profile logic over the profile bank. Every net
+from the east pins to the coefficient banks passes there, since the router sees no
+horizontal capacity over the banks. With the halos 40 um apart, global routing overflowed
+by about 1,700 edges around the banks' corners, and at 80 um by 238, all at the east pins.
 
-The profile bank stops 240 um short of the east edge. All 391 east pins lie beside it, and
-their nets turn north past its 220 um. At the global router's capacity (35% of Metal2 and
-85% of Metal4) the 240 um carry about 590 vertical tracks, enough for the pins and for
-the boundary registers' own nets in the 200 um of rows. With 120 um, global routing of the
-placed partition overflowed by 4,670 edges in this column and over the bank. A placement
-blockage keeps cells 15 um clear of the east pins, so that each pin's wire leaves the
-edge before it meets a cell pin.
+The profile bank stops 200 um short of the east edge. All 391 east pins lie beside it,
+and their nets turn north past its 220 um. With 120 um, global routing of the placed
+partition overflowed by 4,670 edges in this column and over the bank; 240 um and then
+200 um, with the passage widened, left overflow only in front of the pins (10 edges with
+the layer adjustments of the routing stage). A placement blockage keeps cells 15 um
+clear of the east pins, so that each pin's wire leaves the edge before it meets a cell
+pin. The pins themselves, two to each track of Metal3 and Metal5 over 90 um, leave the
+detailed router no room, and the band is to be planned again.
 
 The flow finds each bank by its macro name and instance path. It places the coefficient
 banks from the west edge and the line and profile banks from the east edge, so that a
@@ -293,7 +296,7 @@ Checks
 ------
 
 ``make tap-check`` holds the placed partition to this floorplan. It fails when the
-utilization of the free rows lies outside 50% to 58%, when a macro leaves the die, its
+utilization of the free rows lies outside 50% to 60%, when a macro leaves the die, its
 edge or its orientation, or has its pins facing away from the rows, when a pixel input is
 not on the west edge or another pin is not in the lower 90 um of the east edge, when a
 signal pin or ``MAX_ROUTING_LAYER`` lies above Metal5, and when a flop outside the

@@ -90,3 +90,41 @@ ci-flow:
 	mkdir -p build/pmr_tap && cp $(TAP_RESULTS)/3_3_place_gp.odb build/pmr_tap/placed.odb && \
 	echo "ci-flow: pmr_tap to global placement in $$(( $$(date +%s) - start )) s"
 
+
+# Clock tree to GDS. These stages read route.mk, which adds their settings to the
+# placement's, so that a change to them leaves synthesis and placement standing.
+TAP_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/pmr_tap/route.mk WORK_HOME=$(TAP_WORK) NUM_CORES=$(FLOW_CORES)
+
+$(TAP_RESULTS)/4_cts.odb: $(TAP_RESULTS)/3_place.checked flow/pmr_tap/route.mk \
+		flow/pmr_tap/clock_branches.tcl flow/pmr_tap/clock.tcl
+	$(TAP_ROUTE_ORFS) do-4_1_cts do-4_cts
+
+$(TAP_RESULTS)/5_1_grt.odb: $(TAP_RESULTS)/4_cts.odb flow/pmr_tap/global_route.tcl flow/pmr_tap/global_route_run.tcl
+	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/global_route_run.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+$(TAP_RESULTS)/5_route.odb: $(TAP_RESULTS)/5_1_grt.odb flow/pmr_tap/detail_route.tcl flow/pmr_tap/antenna.tcl
+	$(TAP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the database and the DEF are written ahead of extraction, which drops the router's patches
+$(TAP_RESULTS)/6_final.gds: $(TAP_RESULTS)/5_route.odb
+	$(TAP_ROUTE_ORFS) do-finish
+	$(TAP_ROUTE_ORFS) do-gds
+	mkdir -p build/pmr_tap
+	cp $(TAP_RESULTS)/6_final.odb build/pmr_tap/final.odb
+	cp $(TAP_RESULTS)/6_final.gds build/pmr_tap/final.gds
+
+.PHONY: tap-cts tap-groute tap-route tap-gds tap-abstract-final
+
+tap-cts: $(TAP_RESULTS)/4_cts.odb
+
+tap-groute: $(TAP_RESULTS)/5_1_grt.odb
+
+tap-route: $(TAP_RESULTS)/5_route.odb
+
+tap-gds: $(TAP_RESULTS)/6_final.gds
+
+# the block's views of the routed partition, one corner a session
+tap-abstract-final: $(TAP_RESULTS)/6_final.gds
+	$(TAP_ROUTE_ORFS) do-generate_abstract CORNERS=fast
+	$(TAP_ROUTE_ORFS) do-generate_abstract CORNERS=slow

@@ -81,6 +81,24 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - 317,130
      - ``pmr_tap/path_fix.rst``
+   * - ``pmr_tap`` clock tree, global route (passage 80 um, east column 200 um)
+     - global route
+     - +0.767
+     - 0.000
+     - +0.016
+     - 10
+     - -
+     - -
+     - ``pmr_tap/routing.rst``
+   * - ``pmr_tap`` detailed route stopped after its third iteration, GDS, first sign-off run
+     - GDS, not clean
+     - +0.123 (sign-off)
+     - 0.000
+     - -0.069 (shift), -0.014 (func)
+     - -
+     - 637 router, 144 deck
+     - 355,606
+     - ``pmr_tap/first_signoff.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

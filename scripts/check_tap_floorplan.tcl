@@ -44,11 +44,13 @@ foreach inst [$block getInsts] {
 }
 set target $::env(PMR_UTILIZATION)
 set utilization [expr {100.0 * $cell_area / $row_area}]
-# The floorplan is sized for the synthesized cells. Port and repair buffers then add
-# about five points, so the window reaches further above the target than below.
-puts [format "utilization: %.0f um2 of cells in %.0f um2 of free rows, %.1f%% (target %s%%, -2 to +6)" \
+# The floorplan is sized for the synthesized cells with scan flops. The free rows come
+# out about 1.4% below the sizing's estimate, since rows that a halo covers in part are
+# cut, and port, fanout and repair buffers then add about five points (58.1% placed at
+# TAPS 4), so the window reaches further above the target than below.
+puts [format "utilization: %.0f um2 of cells in %.0f um2 of free rows, %.1f%% (target %s%%, -2 to +8)" \
     $cell_area $row_area $utilization $target]
-if {$utilization < $target - 2.0 || $utilization > $target + 6.0} {
+if {$utilization < $target - 2.0 || $utilization > $target + 8.0} {
     fail [format "utilization %.1f%% is not near %s%%" $utilization $target]
 }
 

@@ -29,11 +29,13 @@ proc macro_plan {core} {
     set pair_gap 4.8
 
     # The east pins' nets turn north past the profile bank. A column of 120 um overflowed
-    # the global router there, and 240 um leaves overflow only at the pins themselves.
-    set east_column 240.0
+    # the global router there, and 200 um leaves overflow only at the pins themselves.
+    set east_column 200.0
 
-    # full-height rows between the halos of the line banks and the profile bank
-    set passage 40.0
+    # Full-height rows between the halos of the line banks and the profile bank. Every
+    # net from the east pins to the coefficient banks passes here, and at 40 um the
+    # global router overflowed by 1,700 edges around the banks' corners.
+    set passage 80.0
 
     set coefficient_north [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist {g_lane\\?\[0\\?\]}]
     set coefficient_south [find_macro RM_IHPSG13_1P_256x64_c2_bm_bist {g_lane\\?\[1\\?\]}]

@@ -17,8 +17,10 @@ north-east corner. The partition itself is drawn in runs/pmr_tap/path_fix.png.
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete at full size and
-passes the self-checking testbench, and both levels are placed; clock trees, routing,
-GDS and the whole sign-off runs are still to come. Every open item is listed in
+passes the self-checking testbench, and both levels are placed. The partition has a
+clock tree, a global route and a first detailed route to GDS that is not yet clean at its
+east pins, and its first sign-off run is recorded in runs/pmr_tap/first_signoff.rst; the
+top's tree, routing and the whole sign-off runs are still to come. Every open item is listed in
 `signoff/pending` with its figure and cause. Figures marked as placed are taken on ideal
 clocks and estimated wires, and rest on the SRAMs' Liberty views.
 
@@ -36,8 +38,8 @@ clocks and estimated wires, and rest on the SRAMs' Liberty views.
 | Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.0% placed | doc/floorplan.rst |
 | Top's fenced logic | 58% of free rows at the start | 57.9% at the floorplan | runs/pmr_top/placement.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
-| Static IR drop | 2.0% partition, 1.0% top | not yet measured | |
-| Setup and hold, every mode and corner | no negative slack | not yet measured; hold across the partition boundary waits for the partition's clock tree | |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.14% on its first routed layout; top not yet measured | runs/pmr_tap/first_signoff.rst |
+| Setup and hold, every mode and corner | no negative slack | partition, extracted: setup +0.123 ns, hold -0.014 ns (func) and -0.069 ns (shift); top not yet measured | runs/pmr_tap/first_signoff.rst |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 90% and 90% | `make function`, runs/function.rst |
 
 ## Building and testing
@@ -62,6 +64,8 @@ Other targets:
 |---|---|
 | `make cases` | regenerates the bench's vectors in `tests/cases/` from the model |
 | `make tap-synth`, `tap-floorplan`, `tap-place`, `tap-report` | partition flow stages, each saving its database under `build/` |
+| `make tap-cts`, `tap-groute`, `tap-route`, `tap-gds`, `tap-abstract-final` | the partition's clock tree, routing, GDS and its timing views, one corner a session |
+| `make top-floorplan`, `top-check`, `top-place` | the top's floorplan, its check and placement with the partition's views |
 | `make top-synth` | the top level's synthesis, partitions as black boxes |
 | `make sky130-synth` | the flat sky130 reference synthesis |
 
