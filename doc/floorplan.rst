@@ -283,9 +283,9 @@ Utilization
      - 555,033 needed
      - 52.0%
    * - Detailed placement, with port and repair buffers
-     - 317,130
+     - 317,914
      - 547,243
-     - 58.0%
+     - 58.1%
 
 The free rows come out 1.4% below the need, since a row that a halo covers in part is cut
 out along with it, and the blockage at the east pins takes 1,300 um2. Port buffers and the

@@ -35,7 +35,7 @@ clocks and estimated wires, and rest on the SRAMs' Liberty views.
 | Core clock, slow corner with OCV, top | 8.695 ns | placed, WNS -0.143 ns on ideal clocks | runs/pmr_top/placement.rst |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,956 cells | `make sky130-synth`, runs/sky130/synthesis.rst |
 | sky130 RTL on the top-level bench | same output as IHP | all ten runs pass, same figures | `signoff run signoff/pmr_top_sky130.toml --only lock,design,bench` |
-| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.0% placed | doc/floorplan.rst |
+| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.1% placed | doc/floorplan.rst |
 | Top's fenced logic | 58% of free rows at the start | 57.9% at the floorplan | runs/pmr_top/placement.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.14% on its first routed layout; top not yet measured | runs/pmr_tap/first_signoff.rst |
