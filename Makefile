@@ -21,6 +21,10 @@ function:
 
 include flow/flow.mk
 include flow/top.mk
+-include flow/top_route.mk
+-include flow/handoff.mk
+-include tests/sim.mk
+-include tests/scan.mk
 
 # constraints and taps before routing, on the placed partition and on the top's netlist
 early: early-tap early-top

@@ -48,7 +48,11 @@ if {$mode eq "func"} {
 }
 
 # port electrical
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's views are written without a driving cell, which would count into every
+# arc from the clock port.
+if {![info exists ::env(PMR_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # port groups
@@ -76,8 +80,11 @@ if {$mode eq "func"} {
     # the input delay of zero counts into the bound.
     set_input_delay {*}$outside 0.0 [get_ports rst_n]
     set_max_delay 4.35 -ignore_clock_latency -from [get_ports rst_n]
-    # no hold check on the asynchronous reset, for the same reason
-    set_false_path -hold -from [get_ports rst_n]
+    # No hold check on the asynchronous reset, for the same reason. The flow keeps the
+    # check, so that its hold repair covers the shift mode, where rst_n is clocked.
+    if {![info exists ::env(PMR_SCAN_EN_FREE)]} {
+        set_false_path -hold -from [get_ports rst_n]
+    }
 } else {
     # half the shift period on every port. test_mode takes rst_n straight to the
     # registers, so the reset is timed as a clocked input here.

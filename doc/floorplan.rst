@@ -5,7 +5,7 @@ The ``pmr_tap`` partition is a strip 2,765 um wide and 462 um high. Its five SRA
 on the north and south edges in the order in which the data meets them, so that the
 pixel stream runs from the west edge to the east edge through rows that are never
 blocked on both sides at once. The pixel inputs enter on the west edge. Every pin that
-faces the block's own logic is in the lower 90 um of the east edge.
+faces the block's own logic is in the lower 170 um of the east edge.
 
 The figures below come from ``make tap-place`` on the RTL with ``TAPS`` at 4 (recorded in
 the run records of the partition), and they change with the cell area. The flow sizes the
@@ -125,11 +125,9 @@ by about 1,700 edges around the banks' corners, and at 80 um by 238, all at the 
 The profile bank stops 200 um short of the east edge. All 391 east pins lie beside it,
 and their nets turn north past its 220 um. With 120 um, global routing of the placed
 partition overflowed by 4,670 edges in this column and over the bank; 240 um and then
-200 um, with the passage widened, left overflow only in front of the pins (10 edges with
-the layer adjustments of the routing stage). A placement blockage keeps cells 15 um
-clear of the east pins, so that each pin's wire leaves the edge before it meets a cell
-pin. The pins themselves, two to each track of Metal3 and Metal5 over 90 um, leave the
-detailed router no room, and the band is to be planned again.
+200 um, with the passage widened, left overflow only in front of the pins. A placement
+blockage keeps cells 15 um clear of the east pins, so that each pin's wire leaves the
+edge before it meets a cell pin.
 
 The flow finds each bank by its macro name and instance path. It places the coefficient
 banks from the west edge and the line and profile banks from the east edge, so that a
@@ -151,41 +149,46 @@ Pins
      - 219.66 to 241.50
    * - ``prof_rd_*``
      - east
-     - Metal3 and Metal5
-     - 4.20 to 13.02
+     - Metal3 and Metal5, alternating
+     - 4.20 to 22.26
    * - ``pix_out_*``
      - east
-     - Metal3 and Metal5
-     - 13.44 to 20.58
+     - Metal3 and Metal5, alternating
+     - 22.68 to 37.38
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - east
-     - Metal3 and Metal5
-     - 21.00 to 24.78
+     - Metal3 and Metal5, alternating
+     - 37.80 to 45.36
    * - ``clk``
      - east
-     - Metal5, a free track on both layers to each side
-     - 25.62
+     - Metal5, two free tracks on both layers to each side
+     - 46.62
    * - ``trk_rpt_*``
      - east
-     - Metal3 and Metal5
-     - 26.46 to 49.14
+     - Metal3 and Metal5, alternating
+     - 47.88 to 93.24
    * - ``trk_msg_*``
      - east
-     - Metal3 and Metal5
-     - 49.56 to 64.26
+     - Metal3 and Metal5, alternating
+     - 93.66 to 123.48
    * - ``cfg_*``
      - east
-     - Metal3 and Metal5
-     - 64.68 to 87.36
+     - Metal3 and Metal5, alternating
+     - 123.90 to 169.68
 
-The east pins take every 0.42 um track of both horizontal layers, two pins to a track.
+The east pins stand one to each 0.42 um track, alternating between Metal3 and Metal5, so
+that each layer has a pin on every second track and the router can step down to the
+vertical layers between them. The first plan put two pins on each track over 90 um, and
+the detailed router stopped with 637 markers and 296 shorts in front of them (the
+partition's first sign-off record). The band now takes 166 um.
+
 The band is set by the keep-out in the block's north-east corner, which is 419.58 um
 square (a fifth of the die's 2,097.90 um) and ends 1,678.32 um above the die's south
-edge. Partition 0 is the northern one, and its pins must reach the block's column below
-the keep-out. The stack starts 64.26 um above the die's south edge, so partition 0 lies
-from 1,570.26 um to 2,032.26 um, and its highest pin at 1,657.62 um, 20.7 um below the
-keep-out. The stack's north margin is 65.64 um, and any margin above 44.94 um keeps
-every pin clear.
+edge, 112.3 um east of the partitions' east edges. The stack starts 64.26 um above the
+die's south edge, so partition 0 lies from 1,570.26 um to 2,032.26 um, and its highest
+pin stands at 1,739.94 um, 61.6 um above the keep-out's south edge but 112.3 um west of
+it. Partition 0's wires run south in that strip, which the top keeps free of cells, to
+the fenced logic below the keep-out. Partitions 1 to 3 have every pin below the keep-out.
 
 The block's column east of the partitions must be at least a fifth of the die's height
 wide to clear the keep-out, and wide enough for the top's fenced logic. The block
@@ -298,7 +301,7 @@ Checks
 ``make tap-check`` holds the placed partition to this floorplan. It fails when the
 utilization of the free rows lies outside 50% to 60%, when a macro leaves the die, its
 edge or its orientation, or has its pins facing away from the rows, when a pixel input is
-not on the west edge or another pin is not in the lower 90 um of the east edge, when a
+not on the west edge or another pin is not in the lower 180 um of the east edge, when a
 signal pin or ``MAX_ROUTING_LAYER`` lies above Metal5, and when a flop outside the
 synchronizer is not a scan flop or the chains are broken, unbalanced, or clocked by
 anything but ``clk``. ``make tap-check-turned`` turns the south coefficient bank to R0 in

@@ -144,7 +144,7 @@ foreach entry $planned {
 
 # pins: pixel inputs on the west edge, the rest on the lower part of the east edge,
 # and no signal pin above the top routing layer
-set pin_band 90.0
+set pin_band 180.0
 set max_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
 if {$::env(MAX_ROUTING_LAYER) ne "Metal5"} {
     fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), signals route up to Metal5"

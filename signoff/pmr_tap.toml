@@ -16,6 +16,14 @@ name = "shift"
 sdc = ["constraints/pmr_tap.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# The flow swaps every flop but the reset synchronizers for a scan flop and stitches the
+# chains by location, so the RTL's scan outputs are tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -47,3 +55,19 @@ output_ns = [0.0, 20.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# the message carries the whole 32-line position, and the partition reads only its
+# top bit, which selects accumulation or readout
+[[allow]]
+what = "unread_input"
+names = ["trk_msg_position[0]", "trk_msg_position[1]", "trk_msg_position[2]", "trk_msg_position[3]"]
+reason = "the partition needs only the half of the 32-line period, bit 4"
+
+# The top's synchronized reset is registered again in the partition's own two-flop
+# synchronizer. In shift mode test_mode bypasses it, and the reset is a timed input.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.stage_first"]
+modes = ["func"]
+reason = "asynchronous reset into the partition's reset synchronizer"

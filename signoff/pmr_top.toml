@@ -16,6 +16,14 @@ name = "shift"
 sdc = ["constraints/pmr_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# The flow swaps every flop but the reset synchronizers for a scan flop and stitches the
+# chains by location, so the RTL's scan outputs are tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

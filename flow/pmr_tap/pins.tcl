@@ -37,10 +37,11 @@ foreach port $west {
     set y [expr {$y + 2 * $track}]
 }
 
-# Every other pin goes to the lower part of the east edge, which the block's column
-# reaches below its keep-out. They take every Metal3 and Metal5 track, bottom up: profile
-# port, pixel output, test and reset, clock, line reports, line messages, coefficient
-# access.
+# Every other pin goes to the lower part of the east edge, bottom up: profile port, pixel
+# output, test and reset, clock, line reports, line messages, coefficient access. Pins
+# alternate between Metal3 and Metal5 on successive tracks, so that each layer has a pin
+# on every other track. With two pins to a track the router had no room to step down
+# beside them.
 set east_groups [list \
     [ports {prof_rd_req prof_rd_addr prof_rd_valid prof_rd_ok prof_rd_data}] \
     [ports {pix_out_valid pix_out_sol pix_out_eol pix_out_data}] \
@@ -54,25 +55,18 @@ set east_groups [list \
             cfg_coef_rvalid cfg_coef_rdata cfg_idle}]]
 
 set y [expr {10 * $track}]
+set layer Metal3
 foreach group $east_groups {
-    # the clock pin keeps a free track on both layers to each side
+    # the clock pin keeps two free tracks on both layers to each side
     if {$group eq "clk"} {
-        set y [expr {$y + $track}]
-        place_pin -pin_name clk -layer Metal5 -location [list $die_width $y] -pin_size [list $pin_depth $pin_width] -force_to_die_boundary
         set y [expr {$y + 2 * $track}]
+        place_pin -pin_name clk -layer Metal5 -location [list $die_width $y] -pin_size [list $pin_depth $pin_width] -force_to_die_boundary
+        set y [expr {$y + 3 * $track}]
         continue
     }
-    set layer Metal3
     foreach port $group {
         place_pin -pin_name $port -layer $layer -location [list $die_width $y] -pin_size [list $pin_depth $pin_width] -force_to_die_boundary
-        if {$layer eq "Metal3"} {
-            set layer Metal5
-        } else {
-            set layer Metal3
-            set y [expr {$y + $track}]
-        }
-    }
-    if {$layer eq "Metal5"} {
+        set layer [expr {$layer eq "Metal3" ? "Metal5" : "Metal3"}]
         set y [expr {$y + $track}]
     }
 }
