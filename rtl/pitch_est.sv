@@ -241,6 +241,7 @@ module pitch_est (
   // later.
   logic        clk_datapath;
   logic        datapath_enable;
+  logic        second;
   logic        clear_sums;
   logic [3:0]  stream;
   logic [1:0]  word_last;
@@ -333,6 +334,8 @@ module pitch_est (
   logic [27:0]      column_total;
   logic [7:0][37:0] front;
   logic [7:0][37:0] back;
+  logic [7:0][37:0] chain_front;
+  logic [7:0][37:0] chain_back;
 
   for (genvar k = 0; k < 4; k++) begin : g_bin
     pitch_sine_table u_table (
@@ -394,6 +397,10 @@ module pitch_est (
     .clk_gated   (clk_sums)
   );
 
+  // chain inputs, the back of part 0 feeds the front of part 7
+  assign chain_front = {back[0], front[7:1]};
+  assign chain_back = {38'd0, back[7:1]};
+
   for (genvar i = 0; i < 8; i++) begin : g_part
     bin_accumulator u_accumulator (
       .clk            (clk_sums),
@@ -402,8 +409,8 @@ module pitch_est (
       .column_triple  (weight_triple),
       .weight         (weight[i]),
       .shift          (chain_shift),
-      .shift_in_front ((i == 7) ? back[0] : front[(i + 1) % 8]),
-      .shift_in_back  ((i == 7) ? 38'd0 : back[(i + 1) % 8]),
+      .shift_in_front (chain_front[i]),
+      .shift_in_back  (chain_back[i]),
       .front          (front[i]),
       .back           (back[i])
     );
@@ -412,7 +419,6 @@ module pitch_est (
   assign head = front[0];
 
   // estimate state
-  logic        second;
   logic [2:0]  bin;
   logic [2:0]  peak_bin;
   logic [4:0]  count;
@@ -759,7 +765,11 @@ module pitch_est (
               state <= REAL;
             end else begin
               peak_position <= {bin_base_q + 11'(peak_bin), 8'd0};
-              state <= hold ? RESULT : DIFFERENCE;
+              if (hold) begin
+                state <= RESULT;
+              end else begin
+                state <= DIFFERENCE;
+              end
             end
           end
         end
@@ -827,7 +837,11 @@ module pitch_est (
           if (second) begin
             ratio_over <= fits;
             count <= '0;
-            state <= fits ? CLAMP : RATIO_DIVIDE;
+            if (fits) begin
+              state <= CLAMP;
+            end else begin
+              state <= RATIO_DIVIDE;
+            end
           end
         end
         RATIO_DIVIDE: begin

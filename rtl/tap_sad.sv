@@ -69,7 +69,8 @@ module tap_sad (
   logic        sum_last;
   logic [2:0][11:0] sum_term0;
   logic [2:0][11:0] sum_term1;
-  logic [2:0][24:0] total;
+  logic [2:0][23:0] total;
+  logic [2:0]       total_carry;
   logic [2:0][23:0] sum;
   logic [2:0]       sum_overflow;
   logic [2:0][23:0] sum_saturated;
@@ -213,7 +214,7 @@ module tap_sad (
   // the sums need no load enable. They are cleared once reported, before the next line's
   // first term, which comes two cycles or more after the last one.
   for (genvar lag = 0; lag < 3; lag++) begin : g_sum
-    assign total[lag] = 25'(sum[lag]) + 25'(sum_term0[lag]) + 25'(sum_term1[lag]);
+    assign {total_carry[lag], total[lag]} = 25'(sum[lag]) + 25'(sum_term0[lag]) + 25'(sum_term1[lag]);
     assign sum_saturated[lag] = sum_overflow[lag] ? 24'hFFFFFF : sum[lag];
   end
 
@@ -226,8 +227,8 @@ module tap_sad (
       sum_overflow <= '0;
     end else begin
       for (int lag = 0; lag < 3; lag++) begin
-        sum[lag] <= total[lag][23:0];
-        sum_overflow[lag] <= sum_overflow[lag] | total[lag][24];
+        sum[lag] <= total[lag];
+        sum_overflow[lag] <= sum_overflow[lag] | total_carry[lag];
       end
     end
   end

@@ -240,6 +240,9 @@ module pmr_tb;
   // figures
   real figure_pixels;
 
+  // output trace with +trace, printed since the bench writes no file
+  bit tracing;
+
   function automatic string hex32(logic [31:0] value);
     return $sformatf("%08h", value);
   endfunction
@@ -496,6 +499,16 @@ module pmr_tb;
         fail($sformatf("tap %0d: eol %b, expected %b", t, pix_out_eol[t], eol));
       check_missing(t);
     end
+  endtask
+
+  // every output port in hex, once a cycle from the first judged cycle, for a cycle
+  // compare between builds of the design. Before reset the outputs follow the random start.
+  task automatic trace_outputs();
+    if (!tracing || !judging)
+      return;
+    $display("TRACE %0d %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle, scan_out, pix_out_data, pix_out_valid,
+             pix_out_sol, pix_out_eol, s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
+             s_axi_rdata, s_axi_rresp, s_axi_rvalid);
   endtask
 
   // tap drivers
@@ -1217,6 +1230,7 @@ module pmr_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    tracing = $test$plusargs("trace");
     stem = {"tests/cases/", test_name};
     $readmemh({stem, "_cmd.hex"}, cmd_mem);
     $readmemh({stem, "_line.hex"}, line_mem);
@@ -1262,6 +1276,7 @@ module pmr_tb;
         axi_rise = cycle;
       end
 
+      trace_outputs();
       check_outputs();
       if (!s_axi_aclk)
         axi_sample();
