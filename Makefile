@@ -17,7 +17,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 function:
-	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 include flow/flow.mk
 include flow/top.mk

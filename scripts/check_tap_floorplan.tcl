@@ -50,7 +50,11 @@ set utilization [expr {100.0 * $cell_area / $row_area}]
 # TAPS 4), so the window reaches further above the target than below.
 puts [format "utilization: %.0f um2 of cells in %.0f um2 of free rows, %.1f%% (target %s%%, -2 to +8)" \
     $cell_area $row_area $utilization $target]
-if {$utilization < $target - 2.0 || $utilization > $target + 8.0} {
+# The target is the starting utilization. On a routed database the tree, hold buffers
+# and diodes have joined the cells, and the figure is reported only.
+if {[info exists ::env(CHECK_ROUTED)]} {
+    puts "utilization: routed, reported only"
+} elseif {$utilization < $target - 2.0 || $utilization > $target + 8.0} {
     fail [format "utilization %.1f%% is not near %s%%" $utilization $target]
 }
 

@@ -274,8 +274,13 @@ if {[llength $regions] == 1} {
         }
     }
     set utilization [expr {$free > 0 ? $used / $free : 0}]
-    verdict fence_utilization [expr {abs($utilization - $fence_utilization) <= $utilization_tolerance}] \
-        [format "%.1f%% of %.0f um2 of free rows, target %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $fence_utilization}]]
+    # the starting utilization; on a routed database the figure is reported only
+    set utilization_text [format "%.1f%% of %.0f um2 of free rows, target %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $fence_utilization}]]
+    if {[info exists ::env(CHECK_ROUTED)]} {
+        puts "INFO fence_utilization: routed, $utilization_text"
+    } else {
+        verdict fence_utilization [expr {abs($utilization - $fence_utilization) <= $utilization_tolerance}] $utilization_text
+    }
 
     # The fence reaches every partition's east pins that lie below the keep-out.
     set east_of_taps [lindex [lindex $tap_boxes 0] 2]

@@ -127,7 +127,20 @@ proc scan_stitch {scan_ins scan_outs} {
                 odb::dbNet_destroy $old
             }
         }
-        $port connect $previous
+        # Port buffers went in before the chains, so each chain ends on a buffer of its
+        # own, placed at the port.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+        set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $port_net
+        $port connect $port_net
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        set die [$block getDieArea]
+        set inset [ord::microns_to_dbu 20.0]
+        set x [expr {min(max([$pin_box xMin], [$die xMin] + $inset), [$die xMax] - $inset)}]
+        set y [expr {min(max([$pin_box yMin], [$die yMin] + $inset), [$die yMax] - $inset)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
         utl::info FLW 902 "scan: chain $chain from [lindex $scan_ins $chain] to [lindex $scan_outs $chain], [llength $order] flops"
     }
 }

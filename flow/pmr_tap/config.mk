@@ -45,6 +45,7 @@ export FOOTPRINT_TCL = $(PMR_FLOW)/pmr_tap/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(PMR_FLOW)/common/tracks.tcl
 export FASTROUTE_TCL = $(PMR_FLOW)/common/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(PMR_FLOW)/common/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACE_HALO = 40 40
