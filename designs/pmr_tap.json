@@ -48,7 +48,9 @@
       "+test=overlength",
       "+test=registers",
       "+test=tracking",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=readout_lead",
+      "+test=spacing"
     ]
   },
   "spec": "doc/plan.rst",

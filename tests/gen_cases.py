@@ -176,6 +176,7 @@ class Run:
         self.written = set()
         self.readout_cycles = 0
         self.held = {}
+        self.early = None
 
     # command stream
 
@@ -1359,18 +1360,26 @@ def post_staggered(run, starts, command=None):
         emit()
 
 
-def tap_lead(run, pitch, position, rng, write_at=RUN_WRITE_AT, count=9):
+def tap_lead(run, pitch, position, rng, write_at=RUN_WRITE_AT, count=9, reset=True, early_image=None):
     """Tap 0 leads the others, and RUN rises between its line start and theirs.
 
     Tap 0 skips that line and sends no report, so the close waits its 8 cycles and
     the next message comes after tap 0's next line start. That line takes the run
     message, one line early, and its report counts toward a close that comes as
     soon as the others have reported, in time for tap 0's following line start.
+    Without reset, RUN is cleared once the taps are idle and the case runs at the
+    position where the model stands. early_image(length) gives tap 0's early line,
+    whose outputs and frame are left in run.early.
     """
     track = pmr.CTRL_RUN | pmr.CTRL_TRACK_EN
+    if not reset:
+        run.wait_taps(CONFIG_GAP)
     run.write(pmr.REG_CTRL, pmr.CTRL_TRACK_EN)
-    run.core_reset(6)
-    run.wait(FIRST_MESSAGE)
+    if reset:
+        run.core_reset(6)
+        run.wait(FIRST_MESSAGE)
+    else:
+        run.wait_taps(CONFIG_GAP)
     length = fitted(run, 512)
 
     run.model.write(pmr.REG_CTRL, track)
@@ -1385,7 +1394,12 @@ def tap_lead(run, pitch, position, rng, write_at=RUN_WRITE_AT, count=9):
         run.wait_taps()
         reads = [(addr, run.model.read(addr)[0]) for addr in (pmr.REG_EVENTS, pmr.REG_PHASE, pmr.REG_LINE)]
         run.model.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
-        run.lines(sensor_line(fitted(run, 512), pitch, position, rng), options=[{"early": k == 1}, {}, {}, {}])
+        image = sensor_line(fitted(run, 512), pitch, position, rng)
+        if k == 1 and early_image is not None:
+            image[0] = early_image(len(image[0]))
+        results, _ = run.lines(image, options=[{"early": k == 1}, {}, {}, {}])
+        if k == 1:
+            run.early = (results[0][0], run.model.tap[0].loaded["frame"])
         closes.append(run.model.last_close)
         run.wait(LINE_GAP - LEAD + length // 4)
         for addr, value in reads:
@@ -1421,6 +1435,160 @@ def tap_lag(run, pitch, position, rng, count=8):
     for addr in (pmr.REG_EVENTS, pmr.REG_PHASE, pmr.REG_LINE, pmr.REG_OFFSET, pmr.REG_SAD_ZERO):
         run.read(addr)
     return position
+
+
+def run_readout_lead(taps, rng):
+    """Tap 0 leads the others in the middle of a readout, after its own words were read.
+
+    Its early line meets the close message in its first cycle and takes the older,
+    unused message, so it is a readout line and adds nothing to the profile. The
+    words it would add to are cleared already and are not read again before the
+    next period accumulates, so the next estimate tells whether it did.
+    """
+    run = Run("readout_lead", taps, 60000)
+    bank = pmr.interpolation_bank(taps)
+    pitch = 9.3
+    standard_setup(run, bank, step=STEP_1_5, line_length=512, gain=0x2060, bin_base=656)
+    position = 0.0
+
+    # the estimator reads tap 0's 512 words first, about 2,100 cycles
+    run.section(1)
+    for _ in range(5):
+        run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
+        position += 0.02
+    if run.model.position != 21:
+        raise ValueError("readout_lead: the lead does not start at position 21")
+
+    # the early line carries the array pattern half a period off, at full contrast
+    run.section(2)
+
+    def opposite(length):
+        return reticle_line(length, pitch, position + pitch / 2, rng, low=0, high=4095)
+
+    position = tap_lead(run, pitch, position, rng, reset=False, early_image=opposite)
+    if not 16 < run.model.position <= 31:
+        raise ValueError("readout_lead: the lead ran past the readout")
+
+    run.section(3)
+    while run.model.position != 0:
+        position += 0.02
+        run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
+    period(run, 32, 512, pitch, position, 0.02, rng)
+    run.drain(CONFIG_GAP)
+    for addr in (pmr.REG_PITCH, pmr.REG_EVENTS, pmr.REG_LINE, pmr.REG_STEP_ACTIVE, pmr.REG_PHASE):
+        run.read(addr)
+
+    estimate = run.model.last_close["estimate"]
+    if estimate is None or estimate["held"]:
+        raise ValueError("readout_lead: the period gave no estimate")
+    profiles = [list(profile) for profile in estimate["profiles"]]
+    outputs, frame = run.early
+    pmr.profile_accumulate(profiles[0], outputs, frame)
+    spectrum = pmr.spectrum(profiles, run.model.period_bases, run.model.bin_base)
+    if pmr.estimate(spectrum, run.model.bin_base, run.model.step, run.model.pitch_target)[0] == estimate["frequency"]:
+        raise ValueError("readout_lead: the early line would not move the estimate if it were accumulated")
+    return run
+
+
+# The message of a LINE_LENGTH write reaches the taps 26 cycles after the write is issued.
+# Issued 300 cycles after the start of a 512-pixel line, it arrives in the cycle after the
+# start of a two-pixel line that begins 70 cycles after that line's end, long after the
+# close message. A cycle earlier or later still falls between the two-pixel line's start
+# and the start of the line three cycles behind it.
+LENGTH_WRITE_AT = 300
+SHORT_GAP = 70
+
+
+def dim_line(length, lead, value, offset, spacing=12):
+    """Zeros, with the first four pixels at lead and a pair at value every spacing pixels."""
+    pixels = [0] * length
+    pixels[0:4] = [lead] * 4
+    for p in range(offset, length - 2, spacing):
+        pixels[p:p + 2] = [value, value]
+    return pixels
+
+
+def run_spacing(taps, rng):
+    """A two-pixel line and the next line three cycles later, both accumulating.
+
+    The two-pixel line takes the close message of the line before, and the next line
+    takes the message of a LINE_LENGTH write that arrives between their starts. Taps 1
+    and 2 change phase with the length, so the two-pixel line gives one column 0 alone,
+    and the next line starts with columns 0 and 1 together: profile word 0 is read
+    again in the cycle in which the two-pixel line writes it, and takes that sum. The
+    profiles are dim, so that the estimate shows a change of 16 in column 1.
+    """
+    run = Run("spacing", taps, 40000)
+    bank = pmr.interpolation_bank(taps)
+    standard_setup(run, bank, step=STEP_1_5, line_length=512, ctrl=pmr.CTRL_RUN)
+    lead = 3
+    value = 4
+    meeting = 6
+    images = [dim_line(512, lead, value, 5 + 3 * t) for t in range(4)]
+    short = [[value, value] for _ in range(4)]
+
+    run.section(1)
+    while run.model.position != 0:
+        run.lines(flat_line(READOUT_PIXELS, 0))
+
+    # the bin window is latched at the readout start, so it is chosen on a copy first
+    trial = copy.deepcopy(run.model)
+    sums = {}
+    while trial.position < 16:
+        if trial.position == meeting:
+            trial.run_line([{"pixels": p} for p in images])
+            trial.run_line([{"pixels": p} for p in short],
+                           before_close=lambda: trial.write(pmr.REG_LINE_LENGTH, 510))
+            sums = {t: trial.tap[t].profile[1] for t in (1, 2)}
+            trial.run_line([{"pixels": p, "early": True} for p in images])
+        else:
+            trial.run_line([{"pixels": p} for p in images])
+    while trial.position != 0:
+        trial.run_line([{"pixels": [0] * READOUT_PIXELS} for _ in range(4)])
+    profiles = trial.last_close["estimate"]["profiles"]
+    lost = [list(profile) for profile in profiles]
+    for t in (1, 2):
+        if sums[t] & 16:
+            lost[t][1] -= 16
+    if lost == profiles:
+        raise ValueError("spacing: column 1 of taps 1 and 2 has bit 4 clear when it is taken again")
+    best = None
+    for bin_base in range(300, 700, 7):
+        kept = pmr.estimate(pmr.spectrum(profiles, trial.period_bases, bin_base), bin_base, trial.step, 8)
+        moved = pmr.estimate(pmr.spectrum(lost, trial.period_bases, bin_base), bin_base, trial.step, 8)
+        if not kept[2] and (best is None or abs(moved[0] - kept[0]) > best[1]):
+            best = (bin_base, abs(moved[0] - kept[0]), kept[0])
+    if best is None or best[1] == 0:
+        raise ValueError("spacing: no bin window shows column 1 of taps 1 and 2")
+    run.write(pmr.REG_BIN_BASE, best[0])
+
+    run.section(2)
+    while run.model.position < 16:
+        if run.model.position != meeting:
+            run.lines(images)
+            continue
+        run.wait_taps(CONFIG_GAP)
+        run.lines(images, post=False)
+        write = (LENGTH_WRITE_AT, lambda: run.axi(AF_WRITE | AF_NOWAIT, waddr=pmr.REG_LINE_LENGTH, wdata=510))
+        post_staggered(run, [0, 0, 0, 0], write)
+        before = [run.model.message(t) for t in range(4)]
+        run.lines(short, gap=SHORT_GAP, before_close=lambda: run.model.write(pmr.REG_LINE_LENGTH, 510))
+        after = [run.model.tap[t].before_close for t in range(4)]
+        for t in (1, 2):
+            if (pmr.output_count(2, before[t]["phase"], before[t]["step"]) != 1
+                    or after[t]["phase"] + after[t]["step"] >= 2 << pmr.PHASE_BITS):
+                raise ValueError("spacing: tap %d does not start the next line with a pair" % t)
+        run.lines(images, gap=3, options=[{"early": True} for _ in range(4)])
+
+    run.section(3)
+    while run.model.position != 0:
+        run.lines(flat_line(READOUT_PIXELS, 0))
+    run.drain(CONFIG_GAP)
+    for addr in (pmr.REG_PITCH, pmr.REG_EVENTS, pmr.REG_LINE, pmr.REG_STEP_ACTIVE):
+        run.read(addr)
+    if run.model.last_close["estimate"]["frequency"] != best[2]:
+        raise ValueError("spacing: the estimate differs from the trial")
+    return run
 
 
 def run_protocol(taps, rng):
@@ -1554,6 +1722,8 @@ RUNS = {
     "registers": run_registers,
     "tracking": run_tracking,
     "protocol": run_protocol,
+    "readout_lead": run_readout_lead,
+    "spacing": run_spacing,
 }
 
 
