@@ -269,7 +269,8 @@ for its scan twin before the power grid exists, with ``SCE`` on ``scan_en``. Aft
 placement the 2,489 scan flops are cut into 16 lanes of equal count by height. Chain k
 runs from ``scan_in[k]`` west along lane 2k and back east along lane 2k+1 to
 ``scan_out[k]``, so that both ends are near the test pins. All chains are clocked by
-``clk`` and hold 311 or 312 flops.
+``clk`` and hold 311 or 312 flops. The port buffers are placed before the chains exist, so
+each chain ends on a buffer of its own, placed at its ``scan_out`` pin.
 
 Utilization
 -----------

@@ -83,6 +83,30 @@ own. ``test_mode`` bypasses every synchronizer and holds every clock gate open, 
 synchronizer flip-flops are kept out of the scan chains. ``scan_en`` selects shift. The
 effects of a reset of one domain alone are specified in the interface document.
 
+Full scan uses 40 chains, all clocked by ``clk`` and shifted at 25 MHz with
+``test_mode`` and ``scan_en`` high. Bits 8t to 8t + 7 of ``scan_in`` and ``scan_out``
+carry the eight chains of partition t, and bits 32 to 39 the top's own eight. Each chain
+ends on a buffer at its ``scan_out`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Scan flip-flops
+     - Length
+   * - 0 to 31
+     - each partition, 8 chains
+     - 2,489 a partition
+     - 311, and 312 on its eighth chain
+   * - 32 to 39
+     - top
+     - 3,565
+     - 445 or 446
+
+A full load takes 446 shift cycles, 17.8 us at 25 MHz. The lengths are those of the
+placed and routed databases, traced from the layout by ``make scan-sim``.
+
 The slow corner is 1.08 V at 125 C with 5% on-chip variation, and hold is also signed off
 at the fast corner, 1.32 V at -40 C. The setup uncertainty is 0.26 ns and the hold
 uncertainty 50 ps in both modes.

@@ -5,7 +5,7 @@ SIM_CPUS ?= 12-13
 SIM_JOBS ?= 2
 SIM_PIN = taskset -c $(SIM_CPUS)
 SIM_PERIOD_NS ?= 8.695
-SIM_RUNS ?= workload loop core_reset axi_reset edges profile overlength registers tracking protocol
+SIM_RUNS ?= workload loop core_reset axi_reset edges profile overlength registers tracking protocol readout_lead spacing
 
 SIM_IHP_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_IHP_MODELS := $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
