@@ -40,5 +40,9 @@ modes = ["func"]
 input_ns = [0.0, 4.35]
 output_ns = [0.0, 4.35]
 
+# the partition's views from its routed database, each corner written in a session of its own
 [[macro]]
 name = "pmr_tap"
+lef = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap.lef"
+gds = "build/pmr_tap/final.gds"
+lib = { slow = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_slow.lib", typical = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_typ.lib", fast = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_fast.lib" }

@@ -10,6 +10,23 @@ set ::env(SIGNOFF_MODE) func
 set ::env(PMR_SCAN_EN_FREE) 1
 read_sdc $::env(TOP_SDC)
 
+# With ideal clocks the top's registers would be clocked ahead of the partitions' by
+# the partitions' own tree, which the views carry. The tree stage aligns them, so they
+# are given that latency here.
+source $flow_dir/clock_latency.tcl
+set own_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isCore]} {
+        lappend own_clock_pins $pin
+    }
+}
+foreach pattern $::env(TOP_CLOCK_GATES) {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"] {
+        lappend own_clock_pins [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+}
+set_clock_latency [dict get [partition_latency] slow] $own_clock_pins
+
 # The trunk is placed and sized by hand, so repair leaves it alone.
 foreach net [$block getNets] {
     if {[string match clk_trunk_* [$net getName]]} {

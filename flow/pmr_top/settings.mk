@@ -56,3 +56,28 @@ TOP_SCAN_ENABLE := scan_en
 TOP_SCAN_KEEP_OUT := u_core_reset/* u_axi_reset/*
 TOP_SCAN_BITS := 32 33 34 35 36 37 38 39
 TOP_CLOCK_PORTS := clk s_axi_aclk
+
+# Repair after the tree neither rebuffers nor splits loads. Both strung chains of up to
+# forty buffers ahead of loads with slack, which later stages had to undo.
+export TOP_SETUP_MOVES := unbuffer,sizeup,swap,clone
+export TOP_SETUP_MARGIN := 0.1
+export TOP_HOLD_MARGIN := 0.05
+
+# clock tree below the trunk. Liberty's fanout limit of 8 holds on clock nets too.
+export TOP_CTS_DIR := $(CURDIR)/build/top_cts
+export TOP_CTS_CLUSTER_SIZE := 8
+export TOP_CTS_CLUSTER_DIAMETER := 60
+export TOP_CTS_BUF_DISTANCE := 150
+export TOP_CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export TOP_CLOCK_DELAY_BUFFER := sg13g2_buf_4
+
+# routing
+export TOP_ROUTE_DIR := $(CURDIR)/build/top_route
+export TOP_FINAL_DIR := $(CURDIR)/build/top_final
+export TOP_RESULT_DIR := $(CURDIR)/build/pmr_top
+export TOP_MIN_LAYER := Metal2
+export TOP_MAX_LAYER := TopMetal1
+export TOP_CLOCK_MIN_LAYER := Metal3
+export TOP_DIODE := sg13g2_antennanp
+export TOP_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export TOP_ANTENNA_ROUNDS := 3

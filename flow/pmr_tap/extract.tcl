@@ -1,7 +1,0 @@
-# Extracted wires of the routed partition, for the repair that follows. Extraction drops
-# the router's patches from the database, so it runs in a session of its own.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef

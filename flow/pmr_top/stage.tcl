@@ -1,0 +1,107 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/setup.tcl
+
+# Reads a stage's database with the functional constraints and the scan enable left
+# free. Port budgets count from the mean register arrival once the tree exists.
+proc open_stage {odb {tree_built 1}} {
+    read_db $odb
+    source $::platform/setRC.tcl
+    set ::env(SIGNOFF_MODE) func
+    set ::env(PMR_SCAN_EN_FREE) 1
+    set ::clock_tree_built $tree_built
+    read_sdc $::env(TOP_SDC)
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    set_dont_use $::env(TOP_DONT_USE)
+}
+
+# The trunk is placed and sized by hand, so repair leaves it alone.
+proc hold_trunk {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match clk_trunk_* [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+    [[[ord::get_db_block] findBTerm $::env(TOP_CLOCK_PORT)] getNet] setDoNotTouch 1
+}
+
+# The detailed placer cannot legalize a cell inside a region (DPL-0017), so the fence
+# is lifted for the stage and set again before the database is written, with every
+# cell that stands in it. The blockages keep new cells out of the lane and channels.
+proc lift_fence {} {
+    set ::fence_regions {}
+    foreach region [[ord::get_db_block] getRegions] {
+        set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        set members {}
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                lappend members [$inst getName]
+            }
+            odb::dbGroup_destroy $group
+        }
+        lappend ::fence_regions [list [$region getName] [$region getRegionType] $boxes $members]
+        odb::dbRegion_destroy $region
+    }
+}
+
+proc restore_fence {} {
+    set block [ord::get_db_block]
+    foreach entry $::fence_regions {
+        lassign $entry name type boxes members
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $type
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+        }
+        set group [odb::dbGroup_create $region $name]
+        set added 0
+        foreach inst [own_cells] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set x [expr {$x + [[$inst getMaster] getWidth] / 2}]
+            set y [expr {$y + [[$inst getMaster] getHeight] / 2}]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    $group addInst $inst
+                    incr added
+                    break
+                }
+            }
+        }
+        utl::info FLW 930 "fence: $name set again with $added cells, [llength $members] before the stage"
+    }
+}
+
+proc legalize {} {
+    detailed_placement
+    check_placement -verbose
+}
+
+# Worst slack, total negative slack and violating endpoints at each corner, as one line
+# each in the log and in the stage's report.
+proc stage_summary {stage report} {
+    set out [open $report w]
+    foreach corner {slow fast} {
+        foreach {side label} {max setup min hold} {
+            set scene [sta::find_scene $corner]
+            set line [format "%s %s %s wns %.3f tns %.3f" $stage $label $corner \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+            puts $out $line
+            utl::info FLW 931 $line
+        }
+    }
+    close $out
+    set stem [file rootname $report]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${stem}_electrical.rpt
+    report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > ${stem}_setup.rpt
+    report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -format end \
+        -digits 3 >> ${stem}_setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+        -digits 3 > ${stem}_hold.rpt
+}
