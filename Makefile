@@ -6,7 +6,7 @@ JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci model-test cases function early early-tap early-top clean
+.PHONY: all ci model-test cases function early early-tap early-top signoff clean
 
 all: function
 
@@ -38,6 +38,29 @@ early-top: top-synth
 
 ci: model-test function ci-flow early sky130-synth
 	@echo "ci: all steps passed"
+
+# Every level from the committed files to GDS, the sign-off command on each level, the
+# project's own checks and the hand-off views. It runs for hours. Every step runs, and the
+# target fails at the end if any step failed.
+SIGNOFF_STEPS := tap-gds tap-abstract-final signoff-tap top-gds signoff-top \
+	scan-sim four-state sky130-bench flat-sta targets handoff
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+.PHONY: signoff-tap signoff-top
+
+signoff-tap:
+	$(SIGNOFF) run signoff/pmr_tap.toml -j $(JOBS) --out build/signoff/pmr_tap
+
+signoff-top:
+	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --out build/signoff/pmr_top
 
 clean:
 	rm -rf build/*

@@ -11,7 +11,7 @@ TAP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 tap_run = $(3) $(TAP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 TAP_RTL := rtl/pmr_tap.sv $(wildcard rtl/tap_*.sv) rtl/pmr_reset_sync.sv $(wildcard rtl/kit/ihp/*.sv)
-TAP_SETUP := flow/pmr_tap/config.mk constraints/pmr_tap.sdc
+TAP_SETUP := flow/pmr_tap/config.mk flow/common/layer_rc.tcl constraints/pmr_tap.sdc
 TAP_FLOORPLAN_TCL := flow/common/scan.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
 	flow/pmr_tap/floorplan.tcl flow/pmr_tap/macro_plan.tcl flow/pmr_tap/pins.tcl \
 	flow/pmr_tap/macros.tcl flow/pmr_tap/rows.tcl flow/pmr_tap/pdn.tcl
@@ -106,22 +106,15 @@ $(TAP_RESULTS)/5_1_grt.odb: $(TAP_RESULTS)/4_cts.odb flow/pmr_tap/global_route.t
 $(TAP_RESULTS)/5_route.odb: $(TAP_RESULTS)/5_1_grt.odb flow/pmr_tap/detail_route.tcl flow/pmr_tap/antenna.tcl
 	$(TAP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# electrical repair on extracted wires, then a detailed route of the nets it touched
-$(TAP_RESULTS)/5_4_eco.odb: $(TAP_RESULTS)/5_route.odb flow/pmr_tap/extract.tcl flow/pmr_tap/eco.tcl
-	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
 # the database and the DEF are written ahead of extraction, which drops the router's patches
-$(TAP_RESULTS)/6_final.gds: $(TAP_RESULTS)/5_4_eco.odb
-	cp $(TAP_RESULTS)/5_4_eco.odb $(TAP_RESULTS)/6_1_fill.odb
-	cp $(TAP_RESULTS)/5_4_eco.sdc $(TAP_RESULTS)/6_1_fill.sdc
-	$(TAP_ROUTE_ORFS) do-6_final.sdc do-6_report
+$(TAP_RESULTS)/6_final.gds: $(TAP_RESULTS)/5_route.odb
+	$(TAP_ROUTE_ORFS) do-finish
 	$(TAP_ROUTE_ORFS) do-gds
 	mkdir -p build/pmr_tap
 	cp $(TAP_RESULTS)/6_final.odb build/pmr_tap/final.odb
 	cp $(TAP_RESULTS)/6_final.gds build/pmr_tap/final.gds
 
-.PHONY: tap-cts tap-groute tap-route tap-eco tap-gds tap-abstract-final
+.PHONY: tap-cts tap-groute tap-route tap-gds tap-abstract-final
 
 tap-cts: $(TAP_RESULTS)/4_cts.odb
 
@@ -129,11 +122,11 @@ tap-groute: $(TAP_RESULTS)/5_1_grt.odb
 
 tap-route: $(TAP_RESULTS)/5_route.odb
 
-tap-eco: $(TAP_RESULTS)/5_4_eco.odb
 
 tap-gds: $(TAP_RESULTS)/6_final.gds
 
 # the block's views of the routed partition, one corner a session
 tap-abstract-final: $(TAP_RESULTS)/6_final.gds flow/pmr_tap/views.tcl
 	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/views.tcl RUN_LOG_NAME_STEM=7_views_typ CORNERS=typ
 	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow

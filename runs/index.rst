@@ -99,6 +99,33 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 637 router, 144 deck
      - 355,606
      - ``pmr_tap/first_signoff.rst``
+   * - ``pmr_tap`` east pins one to a track, first whole sign-off run
+     - GDS, sign-off
+     - +0.163 (sign-off)
+     - 0.000
+     - +0.022 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 361,084
+     - ``pmr_tap/closure.rst``
+   * - ``pmr_tap`` ECO on extracted wires
+     - GDS, sign-off
+     - -
+     - -
+     - -0.009 (fast)
+     - 0
+     - 55 clock nets open
+     - -
+     - ``pmr_tap/closure.rst``
+   * - ``pmr_tap`` with wire estimates fitted to the extraction
+     - GDS, sign-off
+     - -0.093 (sign-off)
+     - -0.313
+     - -0.016 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 361,330
+     - ``pmr_tap/closure.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

@@ -28,6 +28,37 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
+# Sign-off read the coefficient banks' A_DIN up to 35 ps short of hold at the slow corner,
+# where these estimates saw more than 0.1 ns of slack. Each SRAM input pin within 0.25 ns
+# of a hold miss, and far from a setup miss, gets a delay cell of its own at the pin.
+global_route -start_incremental
+set delayed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set pin [get_pins [$iterm getName]]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold ne "INF" && $hold < 0.25 && $setup > 2.0} {
+            lassign [$iterm getAvgXY] found x y
+            # without -buffer_name and -net_name insert_buffer crashes
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name sram_hold_dly_$delayed -net_name sram_hold_dly_net_$delayed
+            incr delayed
+        }
+    }
+}
+utl::info FLW 916 "global route: $delayed SRAM inputs behind a delay cell for hold"
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_sram_hold.rpt
+estimate_parasitics -global_routing
+
 # antennas while the wires are still guides, so that the detailed router routes the
 # diodes in its first pass
 repair_antennas -iterations 5 -ratio_margin 20

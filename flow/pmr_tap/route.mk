@@ -5,7 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # clock tree
 # CTS_ARGS replaces the flow's own flags, so the cluster size and buffer distance are
 # given again here. Liberty's fanout limit of 8 holds on the tree too.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
 	-distance_between_buffers 200 -branching_point_buffers_distance 20 \
 	-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
 	-repair_clock_nets -apply_ndr none

@@ -1,0 +1,106 @@
+pmr_top clock tree and routing
+==============================
+
+The top was taken from placement to a merged GDS with ``make top-cts top-groute
+top-route top-gds`` (``flow/top_route.mk``), on 4 threads and 6 for the detailed router.
+It was placed on the partition's views from placement, with ideal partition clocks, and
+the partition was laid out again three times while the top ran, so the layout is a first
+pass that shows the problems of the top, not a candidate for sign-off. A trial sign-off
+run read it:
+
+::
+
+    signoff run signoff/pmr_top.toml --only placement,macros,grid,routing,antenna,slack,clocks,electrical -j 3
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Overflow, violations
+     - Setup WNS / TNS, slow (ns)
+     - Hold, slow / fast (ns)
+   * - ``top-cts``
+     - 4.5 min
+     - -
+     - -0.685 / -8.8
+     - +0.031 / -0.090
+   * - ``top-groute``, first route
+     - 10 min
+     - overflow 0, 147 antenna nets
+     - -1.400 / -118.5
+     - -0.225 / -0.113
+   * - ``top-groute``, after repair
+     -
+     - overflow 0, antennas 0
+     - -1.074 / -23.7
+     - -0.100 / -0.072
+   * - ``top-route``
+     - 60 min (40 in the router, two antenna rounds)
+     - 0 router violations, 0 antenna nets
+     - see sign-off
+     - see sign-off
+
+The tree is built under the trunk from clocks placed on the trunk's own branch and on the
+AXI clock port, so that the builder does not buffer the trunk again. Each clock gate's
+tree gets buffer stages at its output to meet the free registers, and delay chains line
+the top's registers up with the partitions' registers, whose latency is read from the
+views (1.947 ns at slow, 0.948 ns at fast). The AXI clock runs through 15 buffers to meet
+the core clock's latency, so that every crossing is timed against matching arrivals.
+Before global routing, 2,047 ``sg13g2_antennanp`` diodes stand beside the partitions'
+pins. Placed at the pins themselves, the legalizer moved some of them 2.7 mm into the
+input strip and global routing overflowed by 3,223 edges, so the east pins' diodes start
+at the fence's edge.
+
+Sign-off
+--------
+
+Placement, grid, routing and antennas pass. The rest fails:
+
+::
+
+    fail lef/pmr_tap: 6 differences from the LEF that the layout was made with: the obstructions on Metal1 ... Metal5 and 1 more
+    fail setup/func/slow_1p08V_125C: -2.8075 ns, u_pitch_est/bin_base_q[1] to u_pitch_est/angle[22]; 477 of 7944 endpoints miss, by 292.3 ns in all
+    fail hold/func/slow_1p08V_125C: -0.3135 ns, u_tap2/trk_rpt_columns[2] to u_track_loop/g_report[2].columns[2]; 54 miss
+    fail hold/shift/*: -0.27 / -0.21 / -0.19 ns, rst_n to u_core_reset/stage_first/D
+    fail slew/func/slow_1p08V_125C: 196 pins over, worst u_cfg_bus/cfg_coef_req[1]/D 4.58 ns (at most 2.507)
+    fail capacitance: 46 pins over, worst u_cfg_bus/cfg_coef_addr[0]/Q 869 fF (at most 600)
+    fail fanout: 9 pins over, load_slew4551/X 17, clkbuf_0_u_cfg_bus/payload_clk/X 16 (at most 8)
+    fail port_skew/func/slow/clk: 0.607 ns (at most 0.5)
+    fail slew/*/typ: 315 ps (at most 150), 65 of 3573 clock pins
+
+The setup miss is 1.7 ns worse at sign-off than at global route. Its path is a ripple
+chain of ``a21oi_1`` and ``inv_1`` cells in the pitch estimator that drive 30 to 45 fF
+once routed, and the top's stages estimate wires with the platform's figures, which put
+Metal5 at less than half of its extracted capacitance (the partition's routing closure
+record). The partition's stages now use capacitance fitted to the extraction for each
+corner, and the top's do not yet. The slew and capacitance misses lie on the
+configuration bus, whose registers at the fence drive the partitions' pins up to 1.6 mm
+away, and no repair runs after the top is routed. The hold misses at the partition
+boundary follow from the partition views, which were written from the placed partition
+with ideal clocks, and the shift mode's hold on ``rst_n`` is not repaired by the flow.
+The lef item fails because the partition was laid out again after the top's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 3,356.64 by 2,097.90 um
+   * - Placed cells, area
+     - 34,617 cells, 553,140 um2
+   * - Signal wire, vias
+     - 2,950,708 um, 283,248
+   * - Clock latency, skew, slew
+     - 3.608 ns, 1.019 ns, 315 ps at the typical corner
+   * - Port skew
+     - 0.650 ns
+
+Not run: DRC, LVS, the logic checks, power and IR drop of the top, the kit's stricter
+antenna deck, and the floorplan checks on the routed database. The next run starts from
+the floorplan on the partition's views from its routed database, with the fitted wire
+estimates and a repair of the configuration bus and of hold in both modes.

@@ -8,21 +8,23 @@ resampling grid locked to the array from line to line. Four identical partitions
 (`pmr_top`), which holds the AXI4-Lite register port, the pitch estimator, the
 phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixel/s).
 
-![pmr_top after detailed placement](runs/pmr_top/placed.png)
+![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The block after detailed placement: the four partitions stacked on the west, the top's
-fenced logic in the column east of them, and the process monitor's keep-out in the
-north-east corner. The partition itself is drawn in runs/pmr_tap/path_fix.png.
+The block after its first detailed route: the four partitions stacked on the west (drawn
+as outlines), the top's fenced logic in the column east of them, and the process
+monitor's keep-out in the north-east corner. The routed partition is drawn in
+runs/pmr_tap/routed.png.
 
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete at full size and
-passes the self-checking testbench, and both levels are placed. The partition has a
-clock tree, a global route and a first detailed route to GDS that is not yet clean at its
-east pins, and its first sign-off run is recorded in runs/pmr_tap/first_signoff.rst; the
-top's tree, routing and the whole sign-off runs are still to come. Every open item is listed in
-`signoff/pending` with its figure and cause. Figures marked as placed are taken on ideal
-clocks and estimated wires, and rest on the SRAMs' Liberty views.
+passes the self-checking testbench, its coverage and the mutant bars at both levels. The
+partition is routed with no router or deck violation and passes every sign-off class but
+slack and electrical in its last recorded run (runs/pmr_tap/closure.rst). The top is routed and has a GDS, but it was laid out on the partition's
+views from placement and misses setup by 2.8 ns at sign-off (runs/pmr_top/routing.rst).
+`make signoff` has not yet run end to end. Every open item is listed in `signoff/pending`
+with its figure and cause. The RTL is not frozen: the top's routed timing calls for a
+shorter path in the pitch estimator.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,16 +33,17 @@ clocks and estimated wires, and rest on the SRAMs' Liberty views.
 | Line loop, last pixel to the next line's phase | at most 40 cycles | 35 cycles | bench `workload` |
 | Partition cells (planned 17,000) | at most 34,000 | 16,927 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 26,789 | `make top-synth`, runs/pmr_top/placement.rst |
-| Core clock, slow corner with OCV, partition | 8.695 ns | placed, WNS +0.676 ns on ideal clocks | runs/pmr_tap/path_fix.rst |
-| Core clock, slow corner with OCV, top | 8.695 ns | placed, WNS -0.143 ns on ideal clocks | runs/pmr_top/placement.rst |
-| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,956 cells | `make sky130-synth`, runs/sky130/synthesis.rst |
-| sky130 RTL on the top-level bench | same output as IHP | all ten runs pass, same figures | `signoff run signoff/pmr_top_sky130.toml --only lock,design,bench` |
-| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.1% placed | doc/floorplan.rst |
+| Core clock, slow corner with OCV, partition | 8.695 ns | -0.093 ns at sign-off, fitted typical estimates | runs/pmr_tap/closure.rst |
+| Hold, every mode, slow and fast, partition | no negative slack | -0.016 ns at the fast corner, same run | runs/pmr_tap/closure.rst |
+| Core clock, slow corner with OCV, top | 8.695 ns | routed, -2.81 ns at sign-off (first pass, partition views from placement) | runs/pmr_top/routing.rst |
+| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,838 cells | `make sky130-synth` |
+| sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
+| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.1% placed | doc/floorplan.rst, `make tap-check` |
 | Top's fenced logic | 58% of free rows at the start | 57.9% at the floorplan | runs/pmr_top/placement.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.14% on its first routed layout; top not yet measured | runs/pmr_tap/first_signoff.rst |
-| Setup and hold, every mode and corner | no negative slack | partition, extracted: setup +0.123 ns, hold -0.014 ns (func) and -0.069 ns (shift); top not yet measured | runs/pmr_tap/first_signoff.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 90% and 90% | `make function`, runs/function.rst |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.14% on its first routed layout (runs/pmr_tap/first_signoff.rst); top not yet measured | runs/pmr_tap/closure.rst |
+| Coverage | 90% of lines and branches | 99.3% and 98.3% | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 90% | `make function`, runs/function.rst |
 
 ## Building and testing
 
@@ -54,20 +57,26 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's unit cases (`make model-test`), the sign-off command's lock, design,
-bench and mutant checks on the top level (`make function`), the partition's flow through
-global placement with the flow and floorplan checks (`make ci-flow`), and the sign-off
-command's early constraint checks on both levels.
+bench, mutant and coverage checks on the top level (`make function`), the partition's flow
+through global placement with the flow and floorplan checks (`make ci-flow`), the sign-off
+command's early constraint checks on both levels, and the sky130 synthesis.
 
-Other targets:
+`make signoff` rebuilds both levels from the committed files to GDS, runs the sign-off
+command on each level, the project's own checks and the hand-off views, and fails at the
+end if any step failed. It takes hours.
 
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates the bench's vectors in `tests/cases/` from the model |
-| `make tap-synth`, `tap-floorplan`, `tap-place`, `tap-report` | partition flow stages, each saving its database under `build/` |
+| `make tap-synth`, `tap-floorplan`, `tap-place`, `tap-check`, `tap-report` | partition flow stages and its floorplan check, each saving its database under `build/` |
 | `make tap-cts`, `tap-groute`, `tap-route`, `tap-gds`, `tap-abstract-final` | the partition's clock tree, routing, GDS and its timing views, one corner a session |
-| `make top-floorplan`, `top-check`, `top-place` | the top's floorplan, its check and placement with the partition's views |
-| `make top-synth` | the top level's synthesis, partitions as black boxes |
-| `make sky130-synth` | the flat sky130 reference synthesis |
+| `make top-synth`, `top-floorplan`, `top-check`, `top-place` | the top's synthesis (partitions as black boxes), floorplan, its check and placement |
+| `make top-cts`, `top-groute`, `top-route`, `top-gds` | the top's clock tree, routing and merged GDS |
+| `make sky130-synth`, `sky130-bench` | the flat sky130 reference synthesis, and its netlist on the bench against the IHP RTL, cycle for cycle |
+| `make four-state` | Icarus simulation of the top, four-state, with no control output unknown after reset |
+| `make scan-sim` | traces every scan chain of both levels from the layout and shifts patterns through them in the gate netlists |
+| `make flat-sta`, `clock-report`, `targets` | flat timing of the hierarchy in both modes at slow and fast, register clock arrivals per level, and the floorplan targets on the final databases |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
 
 `build/` holds every generated file and is never committed.
 
@@ -78,9 +87,9 @@ Other targets:
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the floorplan, the design review and the port table |
 | `rtl/` | shared RTL, one module per file; kit wrappers in `rtl/kit/ihp/` and `rtl/kit/sky130/` |
 | `model/` | the bit-accurate reference model and its unit cases |
-| `tb/`, `tests/` | the self-checking testbench, and its vector generator with the generated cases |
+| `tb/`, `tests/` | the self-checking testbench, the four-state and scan shift benches, and the vector generator with the generated cases |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | the flow library of each level, driven by make |
-| `scripts/` | floorplan target checks and generators |
+| `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare and generators |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `runs/` | run records, layout pictures and report excerpts |
