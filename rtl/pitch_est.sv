@@ -79,6 +79,7 @@ module pitch_est (
   logic             readout_begin;
   logic             estimate_wanted;
   logic [9:0]       bin_base_q;
+  logic [7:0][11:0] angle_step;
   logic [4:0]       target_q;
 
   assign readout_begin = trk_msg_valid && trk_msg_position[4] && !readout_started;
@@ -93,6 +94,9 @@ module pitch_est (
       readout_started <= 1'b0;
       estimate_wanted <= 1'b0;
       bin_base_q <= '0;
+      for (int k = 0; k < 8; k++) begin
+        angle_step[k] <= 12'(k);
+      end
       target_q <= '0;
     end else if (trk_msg_valid) begin
       last_position <= trk_msg_position;
@@ -112,6 +116,11 @@ module pitch_est (
         readout_started <= 1'b1;
         estimate_wanted <= period_valid;
         bin_base_q <= cfg_bin_base;
+        // each bin's angle step b + k, taken with the base, so that the angle update
+        // below is a single 12-bit add; it always equals bin_base_q + k
+        for (int k = 0; k < 8; k++) begin
+          angle_step[k] <= 12'({2'd0, cfg_bin_base} + 12'(k));
+        end
         target_q <= (cfg_pitch_target < 5'd2) ? 5'd2 : cfg_pitch_target;
       end
     end
@@ -365,7 +374,7 @@ module pitch_est (
         if (init_busy && init_count >= 5'd12 && init_count[2:0] == 3'(k + 4)) begin
           angle[k] <= init_sum;
         end else if ((accept && !first_column) || stream[1]) begin
-          angle[k] <= angle[k] + 12'({2'd0, bin_base_q} + 12'(k));
+          angle[k] <= angle[k] + angle_step[k];
         end
       end
       // unit 2 k takes the real part of bin k or k + 4, unit 2 k + 1 the imaginary part

@@ -104,3 +104,14 @@ Not run: DRC, LVS, the logic checks, power and IR drop of the top, the kit's str
 antenna deck, and the floorplan checks on the routed database. The next run starts from
 the floorplan on the partition's views from its routed database, with the fitted wire
 estimates and a repair of the configuration bus and of hold in both modes.
+
+RTL change in the pitch estimator
+---------------------------------
+
+The setup miss runs from ``bin_base_q`` through two 12-bit adds in series, the bin's
+step ``b + k`` and then the angle update. Each bin's step is now a register of its own,
+``angle_step``, loaded with the base at the readout's start and reset to ``k`` with the
+base at zero, so it equals ``bin_base_q + k`` in every cycle and the angle update is a
+single add. The change costs 96 flops before synthesis merges the copies of the base.
+``make function`` passed after it (bench 16 of 16, coverage, mutants 27 of 30 and 18 of
+20 at the top), with the same figures as before.
