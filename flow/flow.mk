@@ -114,7 +114,7 @@ $(TAP_RESULTS)/6_final.gds: $(TAP_RESULTS)/5_route.odb
 	cp $(TAP_RESULTS)/6_final.odb build/pmr_tap/final.odb
 	cp $(TAP_RESULTS)/6_final.gds build/pmr_tap/final.gds
 
-.PHONY: tap-cts tap-groute tap-route tap-gds tap-abstract-final
+.PHONY: tap-cts tap-groute tap-route tap-gds tap-abstract-final tap-picture-final
 
 tap-cts: $(TAP_RESULTS)/4_cts.odb
 
@@ -124,6 +124,11 @@ tap-route: $(TAP_RESULTS)/5_route.odb
 
 
 tap-gds: $(TAP_RESULTS)/6_final.gds
+
+# picture of the routed partition's metals
+tap-picture-final: $(TAP_RESULTS)/6_final.gds
+	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TAP_RESULTS)/6_final.gds \
+		-rd picture=$(TAP_REPORTS)/routed.png -rd width=2400
 
 # the block's views of the routed partition, one corner a session
 tap-abstract-final: $(TAP_RESULTS)/6_final.gds flow/pmr_tap/views.tcl

@@ -126,6 +126,15 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 361,330
      - ``pmr_tap/closure.rst``
+   * - ``pmr_tap`` with estimates per corner and delay cells at SRAM inputs
+     - GDS, SIGNOFF PASS
+     - +0.440 (sign-off)
+     - 0.000
+     - +0.011 (every corner and mode)
+     - 0
+     - 0 router, 0 deck
+     - 363,963
+     - ``pmr_tap/closure.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

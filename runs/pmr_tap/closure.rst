@@ -139,6 +139,44 @@ own capacitance and the LEF's cut resistance, and the partition was built again.
      - -0.016
      - 0 / 6
      - slack, electrical
+   * - Estimates per corner, delay cells at SRAM inputs
+     - 0
+     - +0.440
+     - +0.011 (worst of every corner and mode)
+     - 0 / 0
+     - none
+
+Estimates per corner
+--------------------
+
+The layer file now gives each corner its own capacitance (the typical fit times 1.12 at
+slow and 0.88 at fast) and the LEF's cut resistance, and the clock clusters were held to
+a diameter of 50 um. The global route step also puts a delay cell
+(``sg13g2_dlygate4sd3_1``) at each SRAM input pin that its estimates read within 0.25 ns
+of a hold miss and more than 2 ns from a setup miss, since sign-off had read the banks'
+``A_DIN`` short of hold where the estimates saw more than 0.1 ns of slack. Its first run
+stopped with a segmentation fault in ``insert_buffer``, which crashes without
+``-buffer_name`` and ``-net_name``. With both given:
+
+::
+
+    worst slack max -0.487   (first global route, before repair)
+    [INFO FLW-0916] global route: 118 SRAM inputs behind a delay cell for hold
+    worst slack max 0.109
+    worst slack min 0.056
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0920] antenna: 2 rounds of repair after detailed routing
+
+The whole flow from synthesis to the three timing views took 45 minutes on 8 threads,
+35 of them in the detailed router with its two antenna rounds. The sign-off run passed
+every class. Its first pass failed only on three rows of the pending list under which
+nothing failed any more (slack, electrical and record), and the run after their removal
+is the partition's record in ``runs/signoff.csv``:
+
+::
+
+    figures: ... cell_area_um2=3.6396e+05 wire_length_um=1.4886e+06 power_mw=31.638
+    period_ns=8.695 setup_slack_ns=0.43955 hold_slack_ns=0.010515 timed_endpoints=15949
 
 The partition's mutant check passed in this run at 26 of 30 and 18 of 20, with the two
 bench runs that were added for its survivors (``readout_lead`` and ``spacing``).

@@ -19,12 +19,11 @@ runs/pmr_tap/routed.png.
 
 The design is **not signed off**. The RTL of both levels is complete at full size and
 passes the self-checking testbench, its coverage and the mutant bars at both levels. The
-partition is routed with no router or deck violation and passes every sign-off class but
-slack and electrical in its last recorded run (runs/pmr_tap/closure.rst). The top is routed and has a GDS, but it was laid out on the partition's
-views from placement and misses setup by 2.8 ns at sign-off (runs/pmr_top/routing.rst).
-`make signoff` has not yet run end to end. Every open item is listed in `signoff/pending`
-with its figure and cause. The RTL is not frozen: the top's routed timing calls for a
-shorter path in the pitch estimator.
+partition `pmr_tap` is routed to GDS and gives SIGNOFF PASS in every class
+(runs/pmr_tap/closure.rst). The top is not yet signed off: its first routed layout was
+made on the partition's views from placement and missed setup by 2.8 ns at sign-off
+(runs/pmr_top/routing.rst), and it is being laid out again on the partition's final
+views. Every open item is listed in `signoff/pending` with its figure and cause.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,18 +31,18 @@ shorter path in the pitch estimator.
 | Pixel latency | at most 16 cycles | 13 cycles | bench `workload` |
 | Line loop, last pixel to the next line's phase | at most 40 cycles | 35 cycles | bench `workload` |
 | Partition cells (planned 17,000) | at most 34,000 | 16,927 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
-| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 26,789 | `make top-synth`, runs/pmr_top/placement.rst |
-| Core clock, slow corner with OCV, partition | 8.695 ns | -0.093 ns at sign-off, fitted typical estimates | runs/pmr_tap/closure.rst |
-| Hold, every mode, slow and fast, partition | no negative slack | -0.016 ns at the fast corner, same run | runs/pmr_tap/closure.rst |
+| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,021 | `make top-synth` |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.440 ns at sign-off | `signoff run signoff/pmr_tap.toml`, runs/pmr_tap/closure.rst |
+| Hold, every mode and corner, partition | no negative slack | +0.011 ns (slow, SRAM data input) | same run |
 | Core clock, slow corner with OCV, top | 8.695 ns | routed, -2.81 ns at sign-off (first pass, partition views from placement) | runs/pmr_top/routing.rst |
-| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,838 cells | `make sky130-synth` |
+| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,855 cells | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
-| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.1% placed | doc/floorplan.rst, `make tap-check` |
+| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.0% placed | doc/floorplan.rst, `make tap-check` |
 | Top's fenced logic | 58% of free rows at the start | 57.9% at the floorplan | runs/pmr_top/placement.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.14% on its first routed layout (runs/pmr_tap/first_signoff.rst); top not yet measured | runs/pmr_tap/closure.rst |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.130% (VDD), 0.101% (VSS); top not yet measured | partition sign-off run |
 | Coverage | 90% of lines and branches | 99.3% and 98.3% | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 90% | `make function`, runs/function.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 90% | `make function`, partition sign-off run, runs/function.rst |
 
 ## Building and testing
 
@@ -69,7 +68,7 @@ end if any step failed. It takes hours.
 |---|---|
 | `make cases` | regenerates the bench's vectors in `tests/cases/` from the model |
 | `make tap-synth`, `tap-floorplan`, `tap-place`, `tap-check`, `tap-report` | partition flow stages and its floorplan check, each saving its database under `build/` |
-| `make tap-cts`, `tap-groute`, `tap-route`, `tap-gds`, `tap-abstract-final` | the partition's clock tree, routing, GDS and its timing views, one corner a session |
+| `make tap-cts`, `tap-groute`, `tap-route`, `tap-gds`, `tap-abstract-final`, `tap-picture-final` | the partition's clock tree, routing, GDS, its timing views (one corner a session) and a picture of its metals |
 | `make top-synth`, `top-floorplan`, `top-check`, `top-place` | the top's synthesis (partitions as black boxes), floorplan, its check and placement |
 | `make top-cts`, `top-groute`, `top-route`, `top-gds` | the top's clock tree, routing and merged GDS |
 | `make sky130-synth`, `sky130-bench` | the flat sky130 reference synthesis, and its netlist on the bench against the IHP RTL, cycle for cycle |
