@@ -40,27 +40,39 @@ ci: model-test function ci-flow early sky130-synth
 	@echo "ci: all steps passed"
 
 # Every level from the committed files to GDS, the sign-off command on each level, the
-# project's own checks and the hand-off views. It runs for hours. Every step runs, and the
-# target fails at the end if any step failed.
-SIGNOFF_STEPS := tap-gds tap-abstract-final signoff-tap top-gds signoff-top \
-	scan-sim four-state sky130-bench flat-sta targets handoff
+# project's own checks and the hand-off views. It runs for hours. The top's run reads
+# the partition's verdict, so the layouts and the partition's run go first, and the top's
+# run then goes side by side with the own checks. Every step runs, and the target fails
+# at the end if any step failed.
+SIGNOFF_BUILD := tap-gds tap-abstract-final top-gds signoff-tap
+SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets handoff
+RECORD ?= --record
 
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_BUILD); do \
 	    echo "signoff: $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-own || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff-tap signoff-top
+.PHONY: signoff-tap signoff-top signoff-own
+
+signoff-own:
+	@failed=""; \
+	for step in $(SIGNOFF_OWN); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-tap:
-	$(SIGNOFF) run signoff/pmr_tap.toml -j $(JOBS) --out build/signoff/pmr_tap
+	$(SIGNOFF) run signoff/pmr_tap.toml -j $(JOBS) $(RECORD) --out build/signoff/pmr_tap
 
 signoff-top:
-	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --out build/signoff/pmr_top
+	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) $(RECORD) --out build/signoff/pmr_top
 
 clean:
 	rm -rf build/*

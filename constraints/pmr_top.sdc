@@ -95,12 +95,24 @@ if {$mode eq "func"} {
     # Both resets are asynchronous and enter two-flop synchronizers. Only the wire to
     # the first stage is bounded, to half the period of its clock. The input delay
     # counts into the bound, so the AXI reset has 8.7 ns outside and 8.69 ns inside.
-    set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
-    set_input_delay {*}$axi_outside 8.7 [get_ports s_axi_aresetn]
-    set_max_delay 4.35 -ignore_clock_latency -from [get_ports rst_n]
-    set_max_delay 17.39 -ignore_clock_latency -from [get_ports s_axi_aresetn]
-    # no hold check on the asynchronous resets, for the same reason
-    set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+    # rst_n's delay is taken at the clock's edge. From the mean register arrival the
+    # bound would also count the tree's latency, 3.4 ns and more at slow, against its
+    # 4.35 ns.
+    # The flow times both resets as the shift mode does instead, from the mean register
+    # arrival with no input delay, so that its hold repair covers that mode, where the
+    # resets are clocked inputs. Hold buffers only lengthen a wire that lies far inside
+    # the bounds, which sign-off checks.
+    if {![info exists ::env(PMR_SCAN_EN_FREE)]} {
+        set_input_delay -clock clk 0.0 [get_ports rst_n]
+        set_input_delay {*}$axi_outside 8.7 [get_ports s_axi_aresetn]
+        set_max_delay 4.35 -ignore_clock_latency -from [get_ports rst_n]
+        set_max_delay 17.39 -ignore_clock_latency -from [get_ports s_axi_aresetn]
+        # no hold check on the asynchronous resets, for the same reason
+        set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+    } else {
+        set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+        set_input_delay {*}$axi_outside 0.0 [get_ports s_axi_aresetn]
+    }
 } else {
     # 8 ns on every port. test_mode takes the resets straight to the registers, so they
     # are timed as clocked inputs here.

@@ -520,10 +520,10 @@ from the synthesized areas above: 3,356.64 by 2,097.90 um, or 7.042 mm2, with th
 partitions at 52% and the top's fence at 58% of their free rows. Placement, scan
 stitching and repair add about a tenth to both areas. The placed partition holds
 316,731 um2 of cells in 546,205 um2 of free rows (58.0%), and the placed top holds
-481,382 um2 in its 760,384 um2 fence (63.3%). Sized from those areas at the same
-targets, the partition would be 2,878 um long and the fence 829,969 um2, and the die at
-1.6 to 1 would be 3,492 by 2,183 um, or 7.62 mm2. The placed figures are those of the
-final layout's runs in the run records.
+493,000 um2 in its fence's 770,496 um2 of free rows (64.0%). Sized from those areas at
+the same targets, the partition would be 2,878 um long and the fence 850,000 um2, and
+the die at 1.6 to 1 would be 3,503 by 2,189 um, or 7.67 mm2. The placed figures are
+those that ``make targets`` reads from the placed databases of the final layout.
 
 The partition's bands, pins, power grid, port budgets and scan chains are specified in
 the partition floorplan document. Partitions route signals on Metal1 to Metal5 and carry

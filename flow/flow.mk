@@ -130,8 +130,12 @@ tap-picture-final: $(TAP_RESULTS)/6_final.gds
 	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TAP_RESULTS)/6_final.gds \
 		-rd picture=$(TAP_REPORTS)/routed.png -rd width=2400
 
-# the block's views of the routed partition, one corner a session
-tap-abstract-final: $(TAP_RESULTS)/6_final.gds flow/pmr_tap/views.tcl
+# The block's views of the routed partition, one corner a session. The slow view is
+# written last and stands for all three, so that the top's stages, which depend on the
+# views, are not rebuilt while the views stand.
+tap-abstract-final: $(TAP_RESULTS)/pmr_tap_slow.lib
+
+$(TAP_RESULTS)/pmr_tap_slow.lib: $(TAP_RESULTS)/6_final.gds flow/pmr_tap/views.tcl
 	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/views.tcl RUN_LOG_NAME_STEM=7_views_typ CORNERS=typ
 	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow

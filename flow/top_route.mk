@@ -3,7 +3,7 @@ TOP_ROUTE_THREADS ?= 6
 TOP_ROUTE_PIN = taskset -c $(TOP_ROUTE_CPUS)
 TOP_TAP_GDS ?= $(CURDIR)/build/pmr_tap/final.gds
 
-TOP_STAGE_TCL := flow/pmr_top/setup.tcl flow/pmr_top/stage.tcl
+TOP_STAGE_TCL := flow/pmr_top/setup.tcl flow/common/layer_rc.tcl flow/pmr_top/stage.tcl
 TOP_CLOCK_REPORT = $(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) -log $(1)/clock_report.log \
 	flow/pmr_top/clock_report.tcl
 
@@ -58,3 +58,9 @@ $(TOP_RESULT_DIR)/final.gds: $(TOP_RESULT_DIR)/final.odb flow/pmr_top/finish.tcl
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_FINAL_DIR)/gds.log
 	@! grep -q "^\[ERROR\]" $(TOP_FINAL_DIR)/gds.log
 	cp $(TOP_FINAL_DIR)/final.gds $@
+
+# picture of the routed top's metals, the partitions' included
+.PHONY: top-picture-final
+top-picture-final: $(TOP_RESULT_DIR)/final.gds
+	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_RESULT_DIR)/final.gds \
+		-rd picture=$(TOP_FINAL_DIR)/routed.png -rd width=2400

@@ -135,6 +135,24 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 363,963
      - ``pmr_tap/closure.rst``
+   * - ``pmr_top`` first pass, on the partition's views from placement
+     - GDS, trial sign-off
+     - -2.808 (sign-off)
+     - -292.3
+     - -0.314 (slow)
+     - 0
+     - 0 router, deck not run
+     - 553,140 placed
+     - ``pmr_top/routing.rst``
+   * - ``pmr_top`` second pass, on the partition's final views
+     - GDS, sign-off
+     - -0.963 (sign-off)
+     - -18.59
+     - +0.031 (every corner and mode)
+     - 0
+     - 0 router, 4 deck
+     - 571,041
+     - ``pmr_top/routing.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

@@ -33,6 +33,28 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The register port answers OKAY or SLVERR only, so bit 0 of each response is 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10); EXOKAY and DECERR are never given"
+
+# Both resets enter two-flop synchronizers. In shift mode test_mode bypasses them, and
+# the resets are timed inputs.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_first"]
+modes = ["func"]
+reason = "asynchronous core reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_axi_reset.stage_first"]
+modes = ["func"]
+reason = "asynchronous register-port reset into its reset synchronizer"
+
 # scan ports in functional mode, where the chains are held by scan_en
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

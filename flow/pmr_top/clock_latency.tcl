@@ -17,13 +17,13 @@ proc register_arrivals {clock} {
     return $arrivals
 }
 
-# {pin name} slow ns, for each register of the clock
-proc register_latencies {clock} {
+# {pin name} ns, for each register of the clock at one corner
+proc register_pins {clock corner} {
     set found {}
     set all [::clock_arrival::latencies [::clock_arrival::macros]]
     if {[dict exists $all $clock]} {
         dict for {pin corners} [dict get $all $clock] {
-            dict set found [sta::get_full_name $pin] [expr {[dict get $corners slow] * 1e9}]
+            dict set found [sta::get_full_name $pin] [expr {[dict get $corners $corner] * 1e9}]
         }
     }
     return $found

@@ -21,6 +21,29 @@ proc percentile {sorted fraction} {
     return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
+# Registers that a port's path starts or ends at, as sign-off finds them: the
+# capturing registers of paths from the inputs, other than bounded resets, and the
+# start points behind the outputs.
+proc port_registers {} {
+    set found {}
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $::env(TOP_CLOCK_PORTS)} {
+            lappend inputs $port
+        }
+    }
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        if {![$end is_path_delay] && [$end is_check]} {
+            dict set found [get_full_name [[$end target_clk_path] pin]] 1
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+        dict set found [get_full_name $pin] 1
+    }
+    return $found
+}
+set at_ports [port_registers]
+
 # one report a clock: its registers' arrivals at each corner, their spread as skew and
 # their mean as insertion delay
 foreach clock [list $::env(TOP_CLOCK_PORT) s_axi_aclk] {
@@ -34,6 +57,31 @@ foreach clock [list $::env(TOP_CLOCK_PORT) s_axi_aclk] {
             [expr {[lindex $times end] - [lindex $times 0]}] [mean $times]]
         puts $report $line
         utl::info FLW 950 $line
+
+        # port registers against the mean: sign-off allows 0.5 ns
+        set mean [mean $times]
+        set apart {}
+        dict for {pin time} [register_pins $clock $corner] {
+            if {[dict exists $at_ports $pin]} {
+                lappend apart [list [expr {$time - $mean}] $pin]
+            }
+        }
+        set apart [lsort -real -index 0 $apart]
+        set over 0
+        foreach entry $apart {
+            if {abs([lindex $entry 0]) > 0.5} {
+                incr over
+            }
+        }
+        if {[llength $apart]} {
+            set line [format "%s %s port registers %d from %+.3f to %+.3f ns of the mean, %d over 0.5" $clock $corner \
+                [llength $apart] [lindex $apart 0 0] [lindex $apart end 0] $over]
+            puts $report $line
+            utl::info FLW 952 $line
+            foreach entry [concat [lrange $apart 0 4] [lrange $apart end-4 end]] {
+                puts $report [format "    %+.3f %s" {*}$entry]
+            }
+        }
     }
     if {$clock eq $::env(TOP_CLOCK_PORT)} {
         set taps [partition_arrivals]
@@ -47,3 +95,29 @@ foreach clock [list $::env(TOP_CLOCK_PORT) s_axi_aclk] {
     }
     close $report
 }
+
+# Clock pin slew of the top's registers. Sign-off allows 150 ps at the typical corner,
+# which the slow corner's tables put at about 230 ps.
+set slews {}
+foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
+    lappend slews [list [expr {1000 * [get_property $pin slew_max]}] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set report [open $out_dir/clock_slew.rpt w]
+set over 0
+foreach entry $slews {
+    if {[lindex $entry 0] > 230.0} {
+        incr over
+    }
+}
+set line [format "clock pin slew at slow: worst %.0f ps at %s, %d of %d over 230 ps" \
+    [lindex $slews 0 0] [lindex $slews 0 1] $over [llength $slews]]
+puts $report $line
+utl::info FLW 953 $line
+foreach entry [lrange $slews 0 29] {
+    puts $report [format "    %.0f %s" {*}$entry]
+}
+close $report

@@ -3,7 +3,7 @@ source $flow_dir/clock_latency.tcl
 set out_dir $::env(TOP_CTS_DIR)
 
 read_db $::env(TOP_PLACE_DIR)/placed.odb
-source $platform/setRC.tcl
+estimate_wires
 set block [ord::get_db_block]
 set_dont_use $::env(TOP_DONT_USE)
 hold_trunk
@@ -19,15 +19,183 @@ create_clock -name tree_axi -period [expr {2 * $period}] [get_ports s_axi_aclk]
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(TOP_CTS_BUF_DISTANCE) \
+    -sink_clustering_buffer $::env(TOP_CTS_SINK_BUFFER) \
     -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_TRUNK_BUFFER) \
     -repair_clock_nets -apply_ndr none
 delete_clock [all_clocks]
+
+# The builder puts most of its buffers (1,051 of about 1,230) at the die's east edge,
+# in the blocked column beside the fence, and legalizing them into the fence's east
+# rows moved logic cells by up to 250 um. Each buffer outside the fence goes to the
+# centre of its loads inside the fence instead. A few passes let the upper levels
+# follow the leaves.
+proc centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc clock_buffer_loads {inst} {
+    set pins {}
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    if {![llength $pins]} {
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+lassign [lindex $::fence_regions 0 2 0] fence_x0 fence_y0 fence_x1 fence_y1
+set outside {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match *delaybuf* [$inst getName]] &&
+        ![string match clkload* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $fence_x0 || $x > $fence_x1 || $y < $fence_y0 || $y > $fence_y1} {
+        lappend outside $inst
+    }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $outside {
+        lassign [centre [clock_buffer_loads $inst]] x y
+        set master [$inst getMaster]
+        set x [expr {min(max($x, $fence_x0), $fence_x1 - [$master getWidth])}]
+        set y [expr {min(max($y, $fence_y0), $fence_y1 - [$master getHeight])}]
+        $inst setLocation $x $y
+    }
+}
+utl::info FLW 942 "clock: [llength $outside] tree buffers outside the fence moved to their loads"
 legalize
 
 # Clocks from the ports, edges aligned, for the latency only.
 create_clock -name $::env(TOP_CLOCK_PORT) -period $period [get_ports $::env(TOP_CLOCK_PORT)]
 create_clock -name s_axi_aclk -period [expr {2 * $period}] [get_ports s_axi_aclk]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc spread {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [to_um [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+}
+
+
+# distance in um from a point to the centre of the loads, the larger of x and y
+proc distance {iterms x y} {
+    lassign [centre $iterms] centre_x centre_y
+    return [to_um [expr {max(abs($centre_x - $x), abs($centre_y - $y))}]]
+}
+
+# Loads of a net in groups of at most limit and at most reach um across, halved along
+# their wider spread.
+proc load_groups {iterms limit reach} {
+    if {[llength $iterms] <= 1 || ([llength $iterms] <= $limit && [spread $iterms] <= $reach)} {
+        return [list $iterms]
+    }
+    set placed {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend placed [list $x $y $iterm]
+    }
+    set xs [lsort -integer [lmap entry $placed {lindex $entry 0}]]
+    set ys [lsort -integer [lmap entry $placed {lindex $entry 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index $axis $placed] {lindex $entry 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 $half-1] $limit $reach] \
+        [load_groups [lrange $sorted $half end] $limit $reach]]
+}
+
+# Liberty's fanout limit holds on the clock nets too, and the builder leaves the roots
+# of small gated trees over it (16 loads on the configuration bus's payload clock). It
+# also leaves leaf nets that run up to 740 um to their registers, whose clock pins then
+# see 240 ps of slew at the slow corner. The loads of such a net are split by place into
+# groups, each behind a buffer at its centre, until the driver meets the limit and each
+# net that reaches registers stays within reach of them. Upper nets of the tree, which
+# drive only buffers, keep their span.
+proc split_clock_nets {limit reach} {
+    set buffers 0
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] &&
+                    ![string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+                    incr sinks
+                }
+            }
+        }
+        if {$driver eq "" || ![sta::is_clock [sta::find_pin [$driver getName]]]} {
+            continue
+        }
+        set net_reach [expr {$sinks ? $reach : 1e9}]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {[llength $loads] <= $limit && [spread $loads] <= $net_reach &&
+            [distance $loads $driver_x $driver_y] <= $net_reach} {
+            continue
+        }
+        incr nets
+        set pass 0
+        while {$pass == 0 || [llength $loads] > $limit} {
+            set groups [load_groups $loads $limit $net_reach]
+            set loads {}
+            foreach group $groups {
+                if {[llength $group] == 1 && ($pass > 0 || [distance $group $driver_x $driver_y] <= $net_reach)} {
+                    lappend loads [lindex $group 0]
+                    continue
+                }
+                set pins [lmap iterm $group {sta::find_pin [$iterm getName]}]
+                # without -buffer_name and -net_name insert_buffer crashes
+                insert_buffer -buffer_cell $::env(TOP_CLOCK_SPLIT_BUFFER) -load_pins $pins \
+                    -location [lmap value [centre $group] {to_um $value}] \
+                    -buffer_name clock_split_$buffers -net_name clock_split_net_$buffers
+                set buffer [[[lindex $group 0] getNet] getFirstOutput]
+                lappend loads [[$buffer getInst] findITerm A]
+                incr buffers
+            }
+            set net_reach 1e9
+            incr pass
+        }
+    }
+    utl::info FLW 941 "clock: $buffers buffers split $nets clock nets over $limit loads or $reach um"
+}
+
+split_clock_nets $::env(TOP_CTS_CLUSTER_SIZE) $::env(TOP_CLOCK_REACH)
 estimate_parasitics -placement
 
 # Delay ahead of a tree root: buffers between the driver of the net and its loads,
@@ -102,7 +270,7 @@ proc registers_below {net} {
 # than half a stage gets stages at its output.
 proc balance_gates {clock stage_ns} {
     set block [ord::get_db_block]
-    set latencies [register_latencies $clock]
+    set latencies [register_pins $clock slow]
     set gated {}
     set gates {}
     foreach inst [$block getInsts] {
@@ -265,6 +433,7 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -seq
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
     -skip_buffer_removal
+repair_electrical
 global_connect
 legalize
 estimate_parasitics -placement

@@ -8,7 +8,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $::env(TAP_LEF)
 read_verilog $::env(TOP_NETLIST)
 link_design $::env(TOP_NAME)
-source $platform/setRC.tcl
+estimate_wires
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -61,16 +61,18 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
     -clock $::env(TOP_CLOCK_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 
+# Overflow left after the congestion iterations (2 edges on Metal4 in one run) goes on
+# to the detailed router instead of stopping the stage. The reports keep the count.
 pin_access
-global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 30 -verbose
+global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 30 -verbose -allow_congestion
 estimate_parasitics -global_routing
 stage_summary global_route_first $out_dir/first_timing.rpt
 
 # slew, capacitance and fanout on the routed wires
-repair_design
+repair_electrical
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repair_design.rpt
 
 # setup, then hold, then setup once more without undoing the hold buffers
 estimate_parasitics -global_routing
@@ -78,9 +80,10 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -seq
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
     -skip_buffer_removal
+repair_electrical
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repair_timing.rpt
 
 # antennas while the wires are still guides, so that the detailed router routes the
 # diodes in its first pass
@@ -98,6 +101,18 @@ foreach net $held {
 }
 global_connect
 check_placement -verbose
+
+# The jumpers and diodes change wires that the repairs above had settled: hold at the
+# fast corner fell from +0.025 to -0.394 ns, and one net of 0.23 pF came back with
+# 3.5 ns of slew. Slew, hold and setup are repaired once more on the new routes.
+estimate_parasitics -global_routing
+repair_electrical
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
+    -skip_buffer_removal
+global_route -start_incremental
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_antennas.rpt
 check_antennas -report_file $out_dir/antennas.rpt
 
 estimate_parasitics -global_routing

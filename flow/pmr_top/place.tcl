@@ -3,7 +3,7 @@ source $flow_dir/setup.tcl
 set out_dir $::env(TOP_PLACE_DIR)
 
 read_db $::env(TOP_FLOORPLAN_DIR)/floorplan.odb
-source $platform/setRC.tcl
+estimate_wires
 set block [ord::get_db_block]
 
 set ::env(SIGNOFF_MODE) func
@@ -37,6 +37,37 @@ set_dont_touch [get_nets -of_objects [get_pins clk_trunk_root/A]]
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell $::env(TOP_PORT_BUFFER)
+
+# partition output buffers
+# The partition's views set no slew or capacitance limit on its outputs, so repair
+# leaves the nets behind them alone. One output drove 35 gates over 0.46 pF with 2.9 ns
+# of slew at their pins. Each output that reaches the top's cells drives a buffer, and
+# repair then sees the net behind it.
+set partition_buffers 0
+foreach tap [partitions] {
+    foreach iterm [$tap getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isCore]} {
+                lappend loads [sta::find_pin [$load getName]]
+            }
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        # without -buffer_name and -net_name insert_buffer crashes
+        insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -load_pins $loads \
+            -location [list [to_um $x] [to_um $y]] \
+            -buffer_name partition_buffer_$partition_buffers -net_name partition_net_$partition_buffers
+        incr partition_buffers
+    }
+}
+utl::info FLW 920 "place: $partition_buffers partition outputs buffered"
 
 # The global placer counts every blockage outside a region as fixed area inside it
 # (GPL-0301 at 270%), and the detailed placer cannot legalize a cell inside one
@@ -139,12 +170,8 @@ proc restore_fence {} {
 }
 
 # electrical repair at the slow corner, then legal placement
-# test_mode is held constant in both modes, and repair passes over a constant net,
-# however wide.
 estimate_parasitics -placement
-unset_case_analysis [get_ports test_mode]
-repair_design -match_cell_footprint
-set_case_analysis 0 [get_ports test_mode]
+repair_electrical
 foreach tie [list $::env(TOP_TIELO) $::env(TOP_TIEHI)] {
     lassign $tie cell port
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
@@ -152,7 +179,10 @@ foreach tie [list $::env(TOP_TIELO) $::env(TOP_TIEHI)] {
 }
 
 # setup repair at the slow corner, while the fence is lifted
+# Its unbuffering undoes the fanout repair (a read-back net at 21 loads), so the
+# electrical repair runs again after it.
 repair_timing -setup -repair_tns 100 -verbose
+repair_electrical
 detailed_placement
 check_placement -verbose
 restore_fence

@@ -3,7 +3,7 @@ source $flow_dir/setup.tcl
 set out_dir $::env(TOP_REPORT_DIR)
 
 read_db $::env(TOP_REPORT_ODB)
-source $platform/setRC.tcl
+estimate_wires
 
 # functional mode as sign-off reads it, scan enable held, ideal clocks
 unset -nocomplain ::env(PMR_SCAN_EN_FREE)

@@ -57,6 +57,11 @@ TOP_SCAN_KEEP_OUT := u_core_reset/* u_axi_reset/*
 TOP_SCAN_BITS := 32 33 34 35 36 37 38 39
 TOP_CLOCK_PORTS := clk s_axi_aclk
 
+# Electrical repair keeps a fifth of each slew and capacitance limit in hand, as the
+# partition does, for the step from estimated to extracted wires.
+export TOP_SLEW_MARGIN := 20
+export TOP_CAP_MARGIN := 20
+
 # Repair after the tree neither rebuffers nor splits loads. Both strung chains of up to
 # forty buffers ahead of loads with slack, which later stages had to undo.
 export TOP_SETUP_MOVES := unbuffer,sizeup,swap,clone
@@ -68,6 +73,9 @@ export TOP_CTS_DIR := $(CURDIR)/build/top_cts
 export TOP_CTS_CLUSTER_SIZE := 8
 export TOP_CTS_CLUSTER_DIAMETER := 60
 export TOP_CTS_BUF_DISTANCE := 150
+export TOP_CTS_SINK_BUFFER := sg13g2_buf_8
+export TOP_CLOCK_SPLIT_BUFFER := sg13g2_buf_8
+export TOP_CLOCK_REACH := 120
 export TOP_CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export TOP_CLOCK_DELAY_BUFFER := sg13g2_buf_4
 

@@ -5,7 +5,7 @@ source $flow_dir/setup.tcl
 # free. Port budgets count from the mean register arrival once the tree exists.
 proc open_stage {odb {tree_built 1}} {
     read_db $odb
-    source $::platform/setRC.tcl
+    estimate_wires
     set ::env(SIGNOFF_MODE) func
     set ::env(PMR_SCAN_EN_FREE) 1
     set ::clock_tree_built $tree_built

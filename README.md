@@ -10,9 +10,9 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The block after its first detailed route: the four partitions stacked on the west (drawn
-as outlines), the top's fenced logic in the column east of them, and the process
-monitor's keep-out in the north-east corner. The routed partition is drawn in
+The routed block's metals: the four partitions stacked on the west, the top's fenced
+logic in the column east of them, and the process monitor's keep-out in the north-east
+corner, crossed only by the TopMetal2 grid. The routed partition alone is drawn in
 runs/pmr_tap/routed.png.
 
 ## Status
@@ -20,10 +20,14 @@ runs/pmr_tap/routed.png.
 The design is **not signed off**. The RTL of both levels is complete at full size and
 passes the self-checking testbench, its coverage and the mutant bars at both levels. The
 partition `pmr_tap` is routed to GDS and gives SIGNOFF PASS in every class
-(runs/pmr_tap/closure.rst). The top is not yet signed off: its first routed layout was
-made on the partition's views from placement and missed setup by 2.8 ns at sign-off
-(runs/pmr_top/routing.rst), and it is being laid out again on the partition's final
-views. Every open item is listed in `signoff/pending` with its figure and cause.
+(runs/pmr_tap/closure.rst). The top is routed to GDS on the partition's final timing
+views, and its sign-off run fails on setup in the tracking loop (-0.963 ns), nine slew
+misses, the partition's obstructions (its floorplan was made on the partition's
+abstract from placement, which leaves four DRC markers and an LVS fault at the
+partition's east edge) and the simulation of its netlists, where checks in the RTL
+fire before the first reset (runs/pmr_top/routing.rst). Every open item is listed in
+`signoff/pending` with its figure and cause. The RTL is not frozen: the tracking loop's
+sums and the simulation checks still call for RTL changes.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,16 +35,17 @@ views. Every open item is listed in `signoff/pending` with its figure and cause.
 | Pixel latency | at most 16 cycles | 13 cycles | bench `workload` |
 | Line loop, last pixel to the next line's phase | at most 40 cycles | 35 cycles | bench `workload` |
 | Partition cells (planned 17,000) | at most 34,000 | 16,927 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
-| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,021 | `make top-synth` |
+| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,021 without buffers and ties | `make top-synth` |
 | Core clock, slow corner with OCV, partition | 8.695 ns | +0.440 ns at sign-off | `signoff run signoff/pmr_tap.toml`, runs/pmr_tap/closure.rst |
 | Hold, every mode and corner, partition | no negative slack | +0.011 ns (slow, SRAM data input) | same run |
-| Core clock, slow corner with OCV, top | 8.695 ns | routed, -2.81 ns at sign-off (first pass, partition views from placement) | runs/pmr_top/routing.rst |
-| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,855 cells | `make sky130-synth` |
+| Core clock, slow corner with OCV, top | 8.695 ns | -0.963 ns at sign-off, 65 endpoints in the tracking loop | `signoff run signoff/pmr_top.toml`, runs/pmr_top/routing.rst |
+| Hold, every mode and corner, top | no negative slack | +0.031 ns | same run; flat timing +0.011 ns (`make flat-sta`) |
+| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,937 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 | Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.0% placed | doc/floorplan.rst, `make tap-check` |
-| Top's fenced logic | 58% of free rows at the start | 57.9% at the floorplan | runs/pmr_top/placement.rst |
+| Top's fenced logic | 58% of free rows at the start | 57.9% at the floorplan, 64.0% placed | runs/pmr_top/placement.rst, `make targets` |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.130% (VDD), 0.101% (VSS); top not yet measured | partition sign-off run |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.130% (VDD), 0.101% (VSS); top 0.092% (VDD), 0.190% (VSS) | each level's sign-off run |
 | Coverage | 90% of lines and branches | 99.3% and 98.3% | `make function` |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 90% | `make function`, partition sign-off run, runs/function.rst |
 
@@ -61,8 +66,13 @@ through global placement with the flow and floorplan checks (`make ci-flow`), th
 command's early constraint checks on both levels, and the sky130 synthesis.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs the sign-off
-command on each level, the project's own checks and the hand-off views, and fails at the
-end if any step failed. It takes hours.
+command on each level (writing each level's figures to `runs/signoff.csv`), the
+project's own checks and the hand-off views, and fails at the end if any step failed. It
+takes hours. The project's own checks are the scan shift simulation through every chain
+(`make scan-sim`), the four-state simulation after reset (`make four-state`), the sky130
+netlist against the IHP RTL (`make sky130-bench`), flat timing of the hierarchy
+(`make flat-sta`) and the floorplan targets that the sign-off command does not measure
+(`make targets`).
 
 | Target | What it does |
 |---|---|
