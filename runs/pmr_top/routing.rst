@@ -210,3 +210,10 @@ at slow and +0.031 ns at fast, and every path across the partition boundary met.
 scan shift simulation passes through all 40 chains (``make scan-sim``, 68,168 bits
 checked). The top's fence holds 64.0% of its free rows at placement against the 58%
 target (``make targets``). Not run on this layout: the kit's stricter antenna deck.
+
+With these misses on the pending list, a whole run ends open, with every other class
+passed:
+
+::
+
+    SIGNOFF OPEN pmr_top (not signed off): 25 passed; open: gatesim, macros, drc, lvs, slack, electrical

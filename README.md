@@ -26,7 +26,8 @@ misses, the partition's obstructions (its floorplan was made on the partition's
 abstract from placement, which leaves four DRC markers and an LVS fault at the
 partition's east edge) and the simulation of its netlists, where checks in the RTL
 fire before the first reset (runs/pmr_top/routing.rst). Every open item is listed in
-`signoff/pending` with its figure and cause. The RTL is not frozen: the tracking loop's
+`signoff/pending` with its figure and cause, and the top's whole run ends SIGNOFF OPEN
+with every other class passed. The RTL is not frozen: the tracking loop's
 sums and the simulation checks still call for RTL changes.
 
 | Target (specification) | Limit | Measured | Run |
