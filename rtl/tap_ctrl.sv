@@ -401,12 +401,22 @@ module tap_ctrl (
   end
 
   // record bookkeeping
-  // checks are written as a violation that must not be 1, so an unknown state before
-  // the reset arrives does not count as a failure.
+  // Registers start at random values in gate simulation, so the checks wait for the
+  // first reset. The flag has no load in the netlist.
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    record_overrun: assert ((line_accept & record_valid[write_pointer]
-                             & !(sad_closing & (report_pointer == write_pointer))) !== 1'b1);
-    record_missing: assert ((sad_closing & !record_valid[report_pointer]) !== 1'b1);
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on) begin
+      record_overrun: assert ((line_accept & record_valid[write_pointer]
+                               & !(sad_closing & (report_pointer == write_pointer))) !== 1'b1);
+      record_missing: assert ((sad_closing & !record_valid[report_pointer]) !== 1'b1);
+    end
   end
 
 endmodule

@@ -262,12 +262,24 @@ module tap_line (
   assign window_top = 3'(select_base) + (window_need[1] ? 3'd3 : 3'd2);
   assign window_words = entry_count + 3'(capture_valid);
 
+  // Registers start at random values in gate simulation, so the checks wait for the
+  // first reset. The flag has no load in the netlist.
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    window_ready: assert (((|window_need) & (4'(window_top) > {window_words, 1'b1})) !== 1'b1);
-    even_collision: assert ((even_write & read_enable & (even_write_addr == read_addr)) !== 1'b1);
-    odd_collision: assert ((odd_write & read_enable & (odd_write_addr == read_addr)) !== 1'b1);
-    queue_select: assert (((shift != pop_entry) | (fill != (ENTRIES'(push) << entry_kept))) !== 1'b1);
-    queue_bound: assert (((credit > 3'(ENTRIES)) | (entry_count > 3'(ENTRIES))) !== 1'b1);
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on) begin
+      window_ready: assert (((|window_need) & (4'(window_top) > {window_words, 1'b1})) !== 1'b1);
+      even_collision: assert ((even_write & read_enable & (even_write_addr == read_addr)) !== 1'b1);
+      odd_collision: assert ((odd_write & read_enable & (odd_write_addr == read_addr)) !== 1'b1);
+      queue_select: assert (((shift != pop_entry) | (fill != (ENTRIES'(push) << entry_kept))) !== 1'b1);
+      queue_bound: assert (((credit > 3'(ENTRIES)) | (entry_count > 3'(ENTRIES))) !== 1'b1);
+    end
   end
 
 endmodule

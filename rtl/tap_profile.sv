@@ -362,9 +362,21 @@ module tap_profile (
   assign profile_busy = pair_valid | half_valid | read_valid | wait_valid | add_valid;
 
   // checks
+  // Registers start at random values in gate simulation, so the checks wait for the
+  // first reset. The flag has no load in the netlist.
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    bank_collision: assert ((bank_read & bank_write & (bank_read_addr == bank_write_addr)) !== 1'b1);
-    port_sharing: assert (((answer_read & read_valid) | (clear_valid & clear_ok & add_valid)) !== 1'b1);
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on) begin
+      bank_collision: assert ((bank_read & bank_write & (bank_read_addr == bank_write_addr)) !== 1'b1);
+      port_sharing: assert (((answer_read & read_valid) | (clear_valid & clear_ok & add_valid)) !== 1'b1);
+    end
   end
 
 endmodule

@@ -239,9 +239,21 @@ module tap_sad (
   assign sad_zero = sum_saturated[1];
   assign sad_plus = sum_saturated[2];
 
+  // Registers start at random values in gate simulation, so the checks wait for the
+  // first reset. The flag has no load in the netlist.
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    sum_overlap: assert ((sad_done & sum_valid) !== 1'b1);
-    idle_terms: assert ((!sum_valid & ((|sum_term0) | (|sum_term1))) !== 1'b1);
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on) begin
+      sum_overlap: assert ((sad_done & sum_valid) !== 1'b1);
+      idle_terms: assert ((!sum_valid & ((|sum_term0) | (|sum_term1))) !== 1'b1);
+    end
   end
 
 endmodule

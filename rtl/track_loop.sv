@@ -84,7 +84,7 @@ module track_loop (
   logic [11:0] length_used;
 
   // pipeline occupancy, one bit per stage
-  logic [17:1] close_stage;
+  logic [18:1] close_stage;
   logic [1:0]  apply_stage;
   logic        close_now;
   logic        apply_start;
@@ -125,9 +125,10 @@ module track_loop (
     end
   end
 
-  // a report is held until its sums are taken. A report of the same tap in the next
-  // cycle cannot match, so it is not taken while the held one waits.
-  logic [3:0] pending_next;
+  // A report is held until its sums are taken, in the cycle after its pick. A report of
+  // the same tap in the next cycle cannot match, so it is not taken while the held one
+  // waits or is picked.
+  logic [3:0] available;
 
   for (genvar t = 0; t < 4; t++) begin : g_report
     logic        clk_report;
@@ -140,7 +141,7 @@ module track_loop (
 
     pmr_clock_gate u_report_gate (
       .clk         (clk),
-      .enable      (trk_rpt_valid[t] && !pending_next[t]),
+      .enable      (trk_rpt_valid[t] && !available[t]),
       .test_enable (test_mode),
       .clk_gated   (clk_report)
     );
@@ -202,7 +203,7 @@ module track_loop (
   end
 
   // the index is compared at the input register, against the index a close commits in the same edge
-  assign index_expected = (close_stage[17] && close_b1) ? trk_msg_index + 8'd1 : trk_msg_index;
+  assign index_expected = (close_stage[18] && close_b1) ? trk_msg_index + 8'd1 : trk_msg_index;
 
   // line close
   logic [3:0]  present_q;
@@ -284,12 +285,14 @@ module track_loop (
     end
   end
 
-  // lag sums, two reports a cycle: one of taps 0 and 1, one of taps 2 and 3. Four
-  // reports of one cycle are summed by the cycle after, as early as the close needs
-  // them. No report matches between a close and its message, so the sums stay put.
+  // lag sums, two reports a cycle: one of taps 0 and 1, one of taps 2 and 3. A pick is
+  // registered and its pair added in the next cycle, so four reports of one cycle are
+  // summed two cycles after, as early as the close needs them. No report matches between
+  // a close and its message, so the sums stay put.
   logic [3:0]  pending;
-  logic [3:0]  available;
+  logic [3:0]  pending_next;
   logic [3:0]  pick;
+  logic [3:0]  pick_q;
   logic        adding;
   logic        sums_fresh;
   logic [25:0] sum_minus;
@@ -311,15 +314,15 @@ module track_loop (
   assign pick[1] = available[1] && !available[0];
   assign pick[2] = available[2];
   assign pick[3] = available[3] && !available[2];
-  assign adding = |pick;
+  assign adding = |pick_q;
   assign pending_next = available & ~pick;
 
-  assign pair_low_minus = ({24{pick[0]}} & rpt_minus_q[0]) | ({24{pick[1]}} & rpt_minus_q[1]);
-  assign pair_low_zero = ({24{pick[0]}} & rpt_zero_q[0]) | ({24{pick[1]}} & rpt_zero_q[1]);
-  assign pair_low_plus = ({24{pick[0]}} & rpt_plus_q[0]) | ({24{pick[1]}} & rpt_plus_q[1]);
-  assign pair_high_minus = ({24{pick[2]}} & rpt_minus_q[2]) | ({24{pick[3]}} & rpt_minus_q[3]);
-  assign pair_high_zero = ({24{pick[2]}} & rpt_zero_q[2]) | ({24{pick[3]}} & rpt_zero_q[3]);
-  assign pair_high_plus = ({24{pick[2]}} & rpt_plus_q[2]) | ({24{pick[3]}} & rpt_plus_q[3]);
+  assign pair_low_minus = ({24{pick_q[0]}} & rpt_minus_q[0]) | ({24{pick_q[1]}} & rpt_minus_q[1]);
+  assign pair_low_zero = ({24{pick_q[0]}} & rpt_zero_q[0]) | ({24{pick_q[1]}} & rpt_zero_q[1]);
+  assign pair_low_plus = ({24{pick_q[0]}} & rpt_plus_q[0]) | ({24{pick_q[1]}} & rpt_plus_q[1]);
+  assign pair_high_minus = ({24{pick_q[2]}} & rpt_minus_q[2]) | ({24{pick_q[3]}} & rpt_minus_q[3]);
+  assign pair_high_zero = ({24{pick_q[2]}} & rpt_zero_q[2]) | ({24{pick_q[3]}} & rpt_zero_q[3]);
+  assign pair_high_plus = ({24{pick_q[2]}} & rpt_plus_q[2]) | ({24{pick_q[3]}} & rpt_plus_q[3]);
   assign base_minus = sums_fresh ? 26'd0 : sum_minus;
   assign base_zero = sums_fresh ? 26'd0 : sum_zero;
   assign base_plus = sums_fresh ? 26'd0 : sum_plus;
@@ -327,10 +330,12 @@ module track_loop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
+      pick_q <= '0;
       sums_fresh <= 1'b1;
     end else begin
       pending <= pending_next;
-      if (close_stage[1]) begin
+      pick_q <= pick;
+      if (close_stage[2]) begin
         sums_fresh <= 1'b1;
       end else if (adding) begin
         sums_fresh <= 1'b0;
@@ -397,7 +402,7 @@ module track_loop (
 
   pmr_clock_gate u_operands_gate (
     .clk         (clk),
-    .enable      (close_stage[2]),
+    .enable      (close_stage[3]),
     .test_enable (test_mode),
     .clk_gated   (clk_operands)
   );
@@ -422,7 +427,7 @@ module track_loop (
 
   pmr_clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (close_stage[2] && update_q),
+    .enable      (close_stage[3] && update_q),
     .test_enable (test_mode),
     .clk_gated   (clk_status)
   );
@@ -440,8 +445,8 @@ module track_loop (
   end
 
   // |e| = floor(128 |S(-1) - S(+1)| / (S(-1) + S(+1) - 2 S(0))), one restoring step in each
-  // of stages 3 to 9. Kp e and Ki e build up from the quotient bits, most significant
-  // first, so the gains of a close are taken in stage 2, when its division starts. The
+  // of stages 4 to 10. Kp e and Ki e build up from the quotient bits, most significant
+  // first, so the gains of a close are taken in stage 3, when its division starts. The
   // fallback of 128 enters as the leading bit above the seven steps.
   logic [26:0]        partial;
   logic [27:0]        shifted;
@@ -468,23 +473,23 @@ module track_loop (
   assign trial = shifted - {1'b0, divisor_q};
   assign fits = !trial[27];
   assign digit = strict_q && fits;
-  assign gain_negative = close_stage[2] ? minus_below_plus : error_negative_q;
-  assign leading = close_stage[2] && !strict_minimum && (plus_below_minus || minus_below_plus);
-  assign take = close_stage[2] ? leading : digit;
+  assign gain_negative = close_stage[3] ? minus_below_plus : error_negative_q;
+  assign leading = close_stage[3] && !strict_minimum && (plus_below_minus || minus_below_plus);
+  assign take = close_stage[3] ? leading : digit;
 
   // both Horner candidates are summed beside the trial subtraction, the quotient bit only selects
-  assign kp_gain = close_stage[2] ? kp_q : kp_used;
-  assign ki_gain = close_stage[2] ? ki_q : ki_used;
+  assign kp_gain = close_stage[3] ? kp_q : kp_used;
+  assign ki_gain = close_stage[3] ? ki_q : ki_used;
   assign kp_addend = 17'({1'b0, kp_gain}) ^ {17{gain_negative}};
   assign ki_addend = 17'({1'b0, ki_gain}) ^ {17{gain_negative}};
-  assign kp_doubled = close_stage[2] ? 17'd0 : {kp_term[15:0], 1'b0};
-  assign ki_doubled = close_stage[2] ? 17'd0 : {ki_term[15:0], 1'b0};
+  assign kp_doubled = close_stage[3] ? 17'd0 : {kp_term[15:0], 1'b0};
+  assign ki_doubled = close_stage[3] ? 17'd0 : {ki_term[15:0], 1'b0};
   assign kp_taken = kp_doubled + kp_addend + 17'(gain_negative);
   assign ki_taken = ki_doubled + ki_addend + 17'(gain_negative);
 
   pmr_clock_gate u_divide_gate (
     .clk         (clk),
-    .enable      (|close_stage[9:2]),
+    .enable      (|close_stage[10:3]),
     .test_enable (test_mode),
     .clk_gated   (clk_divide)
   );
@@ -496,7 +501,7 @@ module track_loop (
       kp_term <= '0;
       ki_term <= '0;
     end else begin
-      if (close_stage[2]) begin
+      if (close_stage[3]) begin
         partial <= {1'b0, numerator};
         quotient <= '0;
       end else begin
@@ -508,7 +513,7 @@ module track_loop (
     end
   end
 
-  // PI filter in stage 10
+  // PI filter in stage 11
   logic [7:0]         error_magnitude;
   logic signed [8:0]  error_value;
   logic signed [17:0] integral_sum;
@@ -551,7 +556,7 @@ module track_loop (
 
   pmr_clock_gate u_offset_gate (
     .clk         (clk),
-    .enable      (close_stage[10] && update_q),
+    .enable      (close_stage[11] && update_q),
     .test_enable (test_mode),
     .clk_gated   (clk_offset)
   );
@@ -566,7 +571,7 @@ module track_loop (
 
   pmr_clock_gate u_integrator_gate (
     .clk         (clk),
-    .enable      (close_stage[10] && update_q && track_en_q),
+    .enable      (close_stage[11] && update_q && track_en_q),
     .test_enable (test_mode),
     .clk_gated   (clk_integrator)
   );
@@ -579,15 +584,15 @@ module track_loop (
     end
   end
 
-  // stages 10 to 15 load every cycle of a close and are read in the next stage only
+  // stages 11 to 16 load every cycle of a close and are read in the next stage only
   pmr_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (|close_stage[15:10]),
+    .enable      (|close_stage[16:11]),
     .test_enable (test_mode),
     .clk_gated   (clk_pipe)
   );
 
-  // H = (|u| s) >> 16 in stages 11 to 14, four bits of |u| a cycle from the least
+  // H = (|u| s) >> 16 in stages 12 to 15, four bits of |u| a cycle from the least
   // significant end, with the bits shifted out kept as a sticky bit
   logic [15:0] control_magnitude;
   logic [3:0]  group;
@@ -602,8 +607,8 @@ module track_loop (
   logic        negative_q;
 
   assign control_magnitude = control_q[17] ? 16'(-control_q) : 16'(control_q);
-  assign group = close_stage[11] ? control_magnitude[3:0] : groups_q[3:0];
-  assign product_base = close_stage[11] ? 24'd0 : product_q;
+  assign group = close_stage[12] ? control_magnitude[3:0] : groups_q[3:0];
+  assign product_base = close_stage[12] ? 24'd0 : product_q;
 
   always_comb begin
     case (group[1:0])
@@ -666,10 +671,10 @@ module track_loop (
       shift_moved <= '0;
     end else begin
       control_q <= (update_q && track_en_q) ? control : 18'sd0;
-      groups_q <= close_stage[11] ? control_magnitude[15:4] : {4'd0, groups_q[11:4]};
+      groups_q <= close_stage[12] ? control_magnitude[15:4] : {4'd0, groups_q[11:4]};
       product_q <= product_next[27:4];
-      sticky_q <= (product_next[3:0] != '0) || (!close_stage[11] && sticky_q);
-      negative_q <= close_stage[11] ? control_q[17] : negative_q;
+      sticky_q <= (product_next[3:0] != '0) || (!close_stage[12] && sticky_q);
+      negative_q <= close_stage[12] ? control_q[17] : negative_q;
       phase_moved <= wrap_moved ? moved_wrapped[23:0] : moved[23:0];
       shift_moved <= wrap_moved ? (negative_q ? -2'sd1 : 2'sd1) : 2'sd0;
     end
@@ -881,13 +886,13 @@ module track_loop (
 
   assign apply_start = (apply_config || apply_run) && (close_stage == '0) && !close_now && (apply_stage == '0);
   assign use_next_close = (close_position == 5'd0) && est_pending && next_ready;
-  assign build_phase = close_stage[16] ? phase_moved : trk_msg_phase[0];
-  assign build_step = (close_stage[16] ? use_next_close : apply_config) ? next_step : trk_msg_step;
+  assign build_phase = close_stage[17] ? phase_moved : trk_msg_phase[0];
+  assign build_step = (close_stage[17] ? use_next_close : apply_config) ? next_step : trk_msg_step;
   assign build_reduced = {1'b0, build_phase} - {1'b0, build_step};
 
   pmr_clock_gate u_build_gate (
     .clk         (clk),
-    .enable      (close_stage[16] || apply_start),
+    .enable      (close_stage[17] || apply_start),
     .test_enable (test_mode),
     .clk_gated   (clk_build)
   );
@@ -902,13 +907,13 @@ module track_loop (
       shift_b1 <= '0;
       position_b1 <= '0;
     end else begin
-      close_b1 <= close_stage[16];
-      use_next_b1 <= close_stage[16] ? use_next_close : apply_config;
-      clear_b1 <= !close_stage[16] && apply_clear;
+      close_b1 <= close_stage[17];
+      use_next_b1 <= close_stage[17] ? use_next_close : apply_config;
+      clear_b1 <= !close_stage[17] && apply_clear;
       phase_b1 <= build_reduced[24] ? build_phase : build_reduced[23:0];
       step_b1 <= build_step;
-      shift_b1 <= close_stage[16] ? shift_moved : 2'sd0;
-      position_b1 <= close_stage[16] ? close_position : trk_msg_position;
+      shift_b1 <= close_stage[17] ? shift_moved : 2'sd0;
+      position_b1 <= close_stage[17] ? close_position : trk_msg_position;
     end
   end
 
@@ -958,7 +963,7 @@ module track_loop (
   logic clk_message;
   logic clk_offsets;
 
-  assign message = close_stage[17] || apply_stage[0];
+  assign message = close_stage[18] || apply_stage[0];
 
   pmr_clock_gate u_message_gate (
     .clk         (clk),
@@ -1079,7 +1084,7 @@ module track_loop (
       // a close message built after the change carries it
       if (run_change) begin
         apply_run <= 1'b1;
-      end else if (apply_start || (close_stage[17] && !apply_clear)) begin
+      end else if (apply_start || (close_stage[18] && !apply_clear)) begin
         apply_run <= 1'b0;
       end
       if (run_change) begin
@@ -1095,7 +1100,7 @@ module track_loop (
       close_stage <= '0;
       apply_stage <= '0;
     end else begin
-      close_stage <= {close_stage[16:1], close_now};
+      close_stage <= {close_stage[17:1], close_now};
       apply_stage <= {apply_stage[0], apply_start};
     end
   end
@@ -1124,7 +1129,7 @@ module track_loop (
       end
       loop_events[4] <= |(trk_rpt_valid & trk_rpt_late);
       loop_events[5] <= |(trk_rpt_valid & trk_rpt_overlength);
-      loop_events[6] <= close_stage[2] && update_q && !strict_minimum;
+      loop_events[6] <= close_stage[3] && update_q && !strict_minimum;
       loop_events[8] <= step_change && (step_cfg_q != step_clamped);
     end
   end
