@@ -125,13 +125,14 @@ clock-report: views
 	column -t -s '	' $(FLAT_DIR)/clock/summary.txt; \
 	exit $$status
 
-# Floorplan and scan targets on the final databases, and the starting utilization on
-# the placed ones. Routing fills the rows, and the checks count every core cell, so each
-# runs on a copy without fill. The partition's check reads its settings from the
+# Floorplan and scan targets on the final databases, the top's starting utilization on
+# its floorplan, and the partition's on its placed database. Routing fills the rows,
+# and the checks count every core cell, so each runs on a copy without fill. The partition's check reads its settings from the
 # flow's environment, run here in a work folder of its own.
 TARGETS_DIR := $(FLAT_DIR)/targets
 TAP_PLACED_ODB ?= $(CURDIR)/build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/3_place.odb
 TOP_PLACED_ODB ?= $(CURDIR)/build/top_place/placed.odb
+TOP_STARTING_ODB ?= $(CURDIR)/build/top_floorplan/floorplan.odb
 TAP_CHECK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/pmr_tap/route.mk WORK_HOME=$(TARGETS_DIR)/orfs NUM_CORES=$(HANDOFF_THREADS)
 
@@ -152,9 +153,12 @@ targets:
 	grep -h '^utilization\|^macro\|^pins\|^scan\|^FAIL\|^check_tap' $(TARGETS_DIR)/check_tap_floorplan.log; \
 	FILL_FROM=$(TOP_FINAL_ODB) FILL_TO=$(TARGETS_DIR)/pmr_top.odb \
 	    $(HANDOFF_OPENROAD) -log $(TARGETS_DIR)/pmr_top_fill.log scripts/remove_fill.tcl > /dev/null || status=1; \
-	CHECK_ODB=$(TOP_PLACED_ODB) $(HANDOFF_OPENROAD) scripts/check_top_floorplan.tcl \
+	CHECK_ODB=$(TOP_STARTING_ODB) $(HANDOFF_OPENROAD) scripts/check_top_floorplan.tcl \
+	    > $(TARGETS_DIR)/check_top_starting.log 2>&1 || status=1; \
+	grep -h '^PASS fence_utilization\|^FAIL' $(TARGETS_DIR)/check_top_starting.log; \
+	CHECK_PLACED=1 CHECK_ODB=$(TOP_PLACED_ODB) $(HANDOFF_OPENROAD) scripts/check_top_floorplan.tcl \
 	    > $(TARGETS_DIR)/check_top_placed.log 2>&1 || status=1; \
-	grep -h '^PASS fence_utilization\|^FAIL' $(TARGETS_DIR)/check_top_placed.log; \
+	grep -h '^INFO fence_utilization\|^FAIL' $(TARGETS_DIR)/check_top_placed.log; \
 	CHECK_ROUTED=1 CHECK_ODB=$(TARGETS_DIR)/pmr_top.odb $(HANDOFF_OPENROAD) scripts/check_top_floorplan.tcl \
 	    > $(TARGETS_DIR)/check_top_floorplan.log 2>&1 || status=1; \
 	grep -h '^PASS\|^FAIL\|^check_top' $(TARGETS_DIR)/check_top_floorplan.log; \

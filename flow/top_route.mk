@@ -1,5 +1,5 @@
-TOP_ROUTE_CPUS ?= 6-11
-TOP_ROUTE_THREADS ?= 6
+TOP_ROUTE_CPUS ?= 2-13
+TOP_ROUTE_THREADS ?= 12
 TOP_ROUTE_PIN = taskset -c $(TOP_ROUTE_CPUS)
 TOP_TAP_GDS ?= $(CURDIR)/build/pmr_tap/final.gds
 

@@ -274,10 +274,14 @@ if {[llength $regions] == 1} {
         }
     }
     set utilization [expr {$free > 0 ? $used / $free : 0}]
-    # the starting utilization; on a routed database the figure is reported only
+    # The target is the starting utilization, which the floorplan's database holds. Placed
+    # and routed databases add port buffers, repair and the tree, so there the figure is
+    # reported only.
     set utilization_text [format "%.1f%% of %.0f um2 of free rows, target %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $fence_utilization}]]
     if {[info exists ::env(CHECK_ROUTED)]} {
         puts "INFO fence_utilization: routed, $utilization_text"
+    } elseif {[info exists ::env(CHECK_PLACED)]} {
+        puts "INFO fence_utilization: placed, $utilization_text"
     } else {
         verdict fence_utilization [expr {abs($utilization - $fence_utilization) <= $utilization_tolerance}] $utilization_text
     }

@@ -14,8 +14,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# slew, capacitance and fanout on the routed wires
+# slew, capacitance and fanout on the routed wires. Sign-off read 307 fF on a coefficient
+# register that these estimates kept within a fifth of the 300 fF limit, so the margin on
+# capacitance is widened here to three tenths.
 set_dont_use $::env(DONT_USE_CELLS)
+set ::env(CAP_MARGIN) 30
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -28,9 +31,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
-# Sign-off read the coefficient banks' A_DIN up to 35 ps short of hold at the slow corner,
-# where these estimates saw more than 0.1 ns of slack. Each SRAM input pin within 0.25 ns
-# of a hold miss, and far from a setup miss, gets a delay cell of its own at the pin.
+# Sign-off read the coefficient banks' A_DIN up to 96 ps short of hold at the slow corner
+# (the SRAM's hold time there is 0.94 ns), on a pin where these estimates saw more than
+# 0.25 ns of slack. Each SRAM input pin within 0.5 ns of a hold miss, and far from a
+# setup miss, gets a delay cell of its own at the pin.
 global_route -start_incremental
 set delayed 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -44,7 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set pin [get_pins [$iterm getName]]
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
-        if {$hold ne "INF" && $hold < 0.25 && $setup > 2.0} {
+        if {$hold ne "INF" && $hold < 0.5 && $setup > 2.0} {
             lassign [$iterm getAvgXY] found x y
             # without -buffer_name and -net_name insert_buffer crashes
             insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \

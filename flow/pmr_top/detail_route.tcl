@@ -50,8 +50,6 @@ global_connect
 # the database goes out ahead of extraction, which drops the router's patches
 restore_fence
 write_db $::env(TOP_RESULT_DIR)/final.odb
-write_def $out_dir/route.def
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+read_extracted $out_dir/route.spef
 stage_summary route $out_dir/timing.rpt

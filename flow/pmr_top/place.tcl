@@ -183,6 +183,7 @@ foreach tie [list $::env(TOP_TIELO) $::env(TOP_TIEHI)] {
 # electrical repair runs again after it.
 repair_timing -setup -repair_tns 100 -verbose
 repair_electrical
+pull_strays
 detailed_placement
 check_placement -verbose
 restore_fence

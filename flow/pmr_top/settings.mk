@@ -57,10 +57,11 @@ TOP_SCAN_KEEP_OUT := u_core_reset/* u_axi_reset/*
 TOP_SCAN_BITS := 32 33 34 35 36 37 38 39
 TOP_CLOCK_PORTS := clk s_axi_aclk
 
-# Electrical repair keeps a fifth of each slew and capacitance limit in hand, as the
-# partition does, for the step from estimated to extracted wires.
-export TOP_SLEW_MARGIN := 20
-export TOP_CAP_MARGIN := 20
+# Electrical repair keeps three tenths of each slew and capacitance limit in hand for
+# the step from estimated to extracted wires. With a fifth, sign-off read 9 pins up to
+# 7% over the slew limit on long nets of the tracking loop.
+export TOP_SLEW_MARGIN := 30
+export TOP_CAP_MARGIN := 30
 
 # Repair after the tree neither rebuffers nor splits loads. Both strung chains of up to
 # forty buffers ahead of loads with slack, which later stages had to undo.

@@ -78,3 +78,57 @@ proc cell_area {insts} {
     }
     return $area
 }
+
+# Repair places a buffer for a partition pin near the partition's origin or middle, and
+# the legalizer then took it to the nearest free row, which was often the input strip
+# at the west edge, 2.8 mm from the pin (a net of trk_msg_step ran there and back,
+# 3.9 ns). A cell west of the column is set at the edge of the partitions on the side
+# of its connections before each legalization. Port buffers stay where they were put.
+proc pull_strays {} {
+    set block [ord::get_db_block]
+    set west 1e12
+    set east 0
+    foreach tap [partitions] {
+        set box [$tap getBBox]
+        set west [expr {min($west, [$box xMin])}]
+        set east [expr {max($east, [$box xMax])}]
+    }
+    set middle [expr {($west + $east) / 2}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore] || [$inst isFixed] || [regexp {^(input|output)\d+$|^port_buffer_} [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= $east} {
+            continue
+        }
+        set sum 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                lassign [$other getAvgXY] found other_x
+                if {[$other getInst] ne $inst && $found} {
+                    set sum [expr {$sum + $other_x}]
+                    incr count
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set sum [expr {$sum + [[$bterm getBBox] xMin]}]
+                incr count
+            }
+        }
+        if {$count && $sum / $count > $middle} {
+            $inst setLocation [expr {$east + [um 1]}] $y
+            incr moved
+        } elseif {$x >= $west} {
+            $inst setLocation [expr {$west - [[$inst getMaster] getWidth]}] $y
+            incr moved
+        }
+    }
+    utl::info FLW 925 "placement: $moved cells west of the column set at the partitions' edge"
+}

@@ -77,6 +77,7 @@ proc restore_fence {} {
 }
 
 proc legalize {} {
+    pull_strays
     detailed_placement
     check_placement -verbose
 }
@@ -104,4 +105,40 @@ proc stage_summary {stage report} {
         -digits 3 >> ${stem}_setup.rpt
     report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
         -digits 3 > ${stem}_hold.rpt
+}
+
+# Parasitics of the routed wires, as sign-off extracts them: every cut layer takes its
+# resistance from the technology LEF, since the flow's layer settings leave a tenth of
+# it. extract_parasitics alone annotates nothing, so the SPEF is read back for each
+# corner, its capacitance scaled as sign-off scales it (max RC at slow, min RC at fast).
+proc read_extracted {spef} {
+    set lef [open $::platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    foreach line [split [read $lef] "\n"] {
+        set line [regsub {#.*} $line ""]
+        if {[regexp {^\s*LAYER\s+(\w+)} $line -> layer]} {
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*END\s+(\w+)} $line -> ended] && $ended eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\M} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    close $lef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $spef
+    set in [open $spef]
+    set text [read $in]
+    close $in
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set corner_spef [file rootname $spef]_$corner.spef
+        set out [open $corner_spef w]
+        puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $out
+        read_spef -corner $corner $corner_spef
+    }
 }
