@@ -435,8 +435,9 @@ module pitch_est (
 
   // one adder serves the whole estimate, one operation in two cycles: the low 21 bits
   // in the first, the high 20 bits with the carry in the second, when the result is
-  // written. In a division step operand_x is the partial remainder shifted left by one
-  // with the next dividend bit.
+  // written. The high half's operands are registered with the low half's sum, since no
+  // operand changes until the result is written. In a division step operand_x is the
+  // partial remainder shifted left by one with the next dividend bit.
   logic [40:0] value_a;
   logic [40:0] value_b;
   logic [37:0] peak_magnitude;
@@ -451,6 +452,8 @@ module pitch_est (
   logic [21:0] low_sum;
   logic [20:0] low_q;
   logic        carry_q;
+  logic [19:0] high_x_q;
+  logic [19:0] high_y_q;
   logic [19:0] high_sum;
   logic [40:0] alu_result;
   logic        negative;
@@ -493,7 +496,7 @@ module pitch_est (
 
   assign operand_y_signed = operand_y ^ {41{subtract}};
   assign low_sum = {1'b0, operand_x[20:0]} + {1'b0, operand_y_signed[20:0]} + 22'(subtract);
-  assign high_sum = operand_x[40:21] + operand_y_signed[40:21] + 20'(carry_q);
+  assign high_sum = high_x_q + high_y_q + 20'(carry_q);
   assign alu_result = {high_sum, low_q};
   assign negative = alu_result[40];
   assign fits = !negative;
@@ -503,10 +506,14 @@ module pitch_est (
       second <= 1'b0;
       low_q <= '0;
       carry_q <= 1'b0;
+      high_x_q <= '0;
+      high_y_q <= '0;
     end else begin
       second <= (state >= REAL) && (state <= RATIO_DIVIDE) && !second;
       low_q <= low_sum[20:0];
       carry_q <= low_sum[21];
+      high_x_q <= operand_x[40:21];
+      high_y_q <= operand_y_signed[40:21];
     end
   end
 
