@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 6
+FLOW_CORES ?= 10
 
 TAP_WORK := $(CURDIR)/build/tap_pnr
 TAP_RESULTS := $(TAP_WORK)/results/ihp-sg13g2/pmr_tap/base

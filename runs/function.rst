@@ -1,23 +1,24 @@
 Function checks
 ===============
 
-``make function`` runs the sign-off command's lock, design, bench and mutant checks on
-``pmr_top`` (``signoff run signoff/pmr_top.toml --only lock,design,bench,mutants``). The
+``make function`` runs the sign-off command's lock, design, bench, mutant and coverage
+checks on ``pmr_top`` (``signoff run signoff/pmr_top.toml --only
+lock,design,bench,mutants,coverage``). The
 partition is tested where it stands, by the top's bench, and
 ``signoff run signoff/pmr_tap.toml --only lock,design,bench`` passes on it as well.
 
 Bench
 -----
 
-The ten runs (``workload``, ``loop``, ``core_reset``, ``axi_reset``, ``edges``,
-``profile``, ``overlength``, ``registers``, ``tracking``, ``protocol``) pass on the RTL
-and take about 5 s of simulation together. The workload run prints:
+The twelve runs (``workload``, ``loop``, ``core_reset``, ``axi_reset``, ``edges``,
+``profile``, ``overlength``, ``registers``, ``tracking``, ``protocol``, ``readout_lead``,
+``spacing``) pass on the RTL and take about 6 s of simulation together. The workload run prints:
 
 ::
 
     FIGURE pixels_in_per_cycle 8.000
     FIGURE pixel_latency_cycles 13
-    FIGURE line_loop_cycles 35
+    FIGURE line_loop_cycles 36
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,10 @@ and take about 5 s of simulation together. The workload run prints:
      - First passing RTL, ``TAPS`` 6
      - ``TAPS`` 4
      - After the partition's path fix
+     - Frozen RTL
    * - Pixels in per cycle
      - at least 8
+     - 8.0
      - 8.0
      - 8.0
      - 8.0
@@ -37,11 +40,13 @@ and take about 5 s of simulation together. The workload run prints:
      - 14
      - 13
      - 13
+     - 13
    * - Line loop (cycles)
      - at most 40
      - 34
      - 33
      - 35
+     - 36
 
 Mutants
 -------
@@ -92,4 +97,16 @@ What the bench does not show
   8-cycle close window needs the reports of one line within 8 cycles.
 - SAD saturation at ``0xFFFFFF`` cannot be reached by legal lines (1,024 columns of
   4,095 at most), so it is not exercised.
-- Coverage is not yet among the checks; it joins at RTL freeze.
+- The checks in ``tap_line``, ``tap_profile``, ``tap_sad`` and ``tap_ctrl`` wait for the
+  first reset, since gate simulation starts the registers at random values. A fault that
+  shows only before the first reset is therefore not caught by them.
+
+Frozen RTL
+----------
+
+The last changes came from the layout: the tracking loop's pick of the report pair is
+registered before the lag sums (the top's worst path), which makes the line loop one
+cycle longer, and the pitch estimator registers the high half of its adder's operands.
+``make function``, now with coverage, passes on the frozen RTL: the bench's twelve runs,
+coverage of 99.2% of lines and 98.4% of branches, and mutants at 90% in both draws, with
+the survivors above (11, 19 and 23 in the first draw, 101 and 104 in the second).
