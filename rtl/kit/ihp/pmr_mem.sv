@@ -137,10 +137,10 @@ module pmr_mem #(
     assign b_rdata = '0;
   end
 
-  // checks
+  // Port collisions are checked where the banks are used, after the first reset, since
+  // gate simulation starts the enables and addresses at random values.
   always @(posedge clk) begin
     shape_supported: assert (COEFFICIENT_SHAPE || LINE_SHAPE || PROFILE_SHAPE);
-    no_collision: assert (!(TWO_PORT && a_enable && a_write && b_enable && a_addr == b_addr));
   end
 
 endmodule
