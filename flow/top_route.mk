@@ -12,17 +12,21 @@ TOP_CLOCK_REPORT = $(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) -l
 # clock tree below the trunk, then setup and hold repair on it
 top-cts: $(TOP_CTS_DIR)/cts.odb
 
-$(TOP_CTS_DIR)/cts.odb: $(TOP_PLACE_DIR)/placed.odb $(TOP_STAGE_TCL) flow/pmr_top/cts.tcl flow/pmr_top/clock_latency.tcl \
+$(TOP_CTS_DIR)/cts.odb: $(TOP_PLACE_DIR)/placed.odb $(TOP_STAGE_TCL) flow/pmr_top/cts.tcl flow/pmr_top/clock_latency.tcl flow/pmr_top/gate_trees.tcl \
 		flow/pmr_top/clock_report.tcl flow/pmr_top/settings.mk $(TOP_SDC)
 	mkdir -p $(TOP_CTS_DIR)
 	$(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_CTS_DIR)/cts.log flow/pmr_top/cts.tcl
 	TOP_REPORT_ODB=$@ TOP_REPORT_DIR=$(TOP_CTS_DIR) $(call TOP_CLOCK_REPORT,$(TOP_CTS_DIR))
 
-# diodes at the partition pins, global route with repair, antennas
+# diodes at the partition pins, the gated trees balanced on a first global route, then
+# global route with repair and antennas
 top-groute: $(TOP_ROUTE_DIR)/global_route.odb
 
-$(TOP_ROUTE_DIR)/global_route.odb: $(TOP_CTS_DIR)/cts.odb $(TOP_STAGE_TCL) flow/pmr_top/global_route.tcl
+$(TOP_ROUTE_DIR)/global_route.odb: $(TOP_CTS_DIR)/cts.odb $(TOP_STAGE_TCL) flow/pmr_top/global_route_balance.tcl \
+		flow/pmr_top/global_route.tcl flow/pmr_top/route_layers.tcl flow/pmr_top/clock_latency.tcl flow/pmr_top/gate_trees.tcl
 	mkdir -p $(TOP_ROUTE_DIR)
+	$(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_ROUTE_DIR)/global_route_balance.log \
+	    flow/pmr_top/global_route_balance.tcl
 	$(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_ROUTE_DIR)/global_route.log flow/pmr_top/global_route.tcl
 
 # detailed route, antenna rounds and fill; the router alone may use more threads

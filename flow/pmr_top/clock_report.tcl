@@ -11,8 +11,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    read_extracted $out_dir/clock_report.spef
 } else {
     estimate_parasitics -placement
 }

@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] stage.tcl]
 source $flow_dir/clock_latency.tcl
+source $flow_dir/gate_trees.tcl
 set out_dir $::env(TOP_CTS_DIR)
 
 read_db $::env(TOP_PLACE_DIR)/placed.odb
@@ -198,27 +199,6 @@ proc split_clock_nets {limit reach} {
 split_clock_nets $::env(TOP_CTS_CLUSTER_SIZE) $::env(TOP_CLOCK_REACH)
 estimate_parasitics -placement
 
-# Delay ahead of a tree root: buffers between the driver of the net and its loads,
-# next to the driver.
-proc delay_stage {net_name index x y} {
-    set block [ord::get_db_block]
-    set net [$block findNet $net_name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_DELAY_BUFFER)] ${net_name}_delay_$index]
-    set output [odb::dbNet_create $block ${net_name}_delay_$index]
-    $output setSigType CLOCK
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $output
-        }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [um $x] [um $y]
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
 # Adds stages until the clock's mean register arrival at the slow corner is within
 # half a stage of the target. The first stage alone gives the delay of one.
 proc delay_to {clock net_name x y target} {
@@ -244,77 +224,8 @@ proc delay_to {clock net_name x y target} {
         $clock $index $before $arrival $target]
 }
 
-# Register clock pins below a net, through the tree's buffers.
-proc registers_below {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set output [$inst findITerm X]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"} {
-            if {[$output getNet] ne "NULL"} {
-                lappend found {*}[registers_below [$output getNet]]
-            }
-        } else {
-            lappend found [$inst getName]/[[$iterm getMTerm] getName]
-        }
-    }
-    return $found
-}
-
-# The builder delays the ungated registers to meet the clock gates' trees, and
-# overshoots: they came 0.25 ns after the gated ones on average, and single gated trees
-# up to 0.5 ns ahead of them. Each gate that leads the ungated registers' mean by more
-# than half a stage gets stages at its output.
-proc balance_gates {clock stage_ns} {
-    set block [ord::get_db_block]
-    set latencies [register_pins $clock slow]
-    set gated {}
-    set gates {}
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm GCLK]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        set times {}
-        foreach pin [registers_below [$output getNet]] {
-            if {[dict exists $latencies $pin]} {
-                lappend times [dict get $latencies $pin]
-                dict set gated $pin 1
-            }
-        }
-        if {[llength $times]} {
-            dict set gates [[$output getNet] getName] [list $inst [mean $times]]
-        }
-    }
-    set ungated {}
-    dict for {pin time} $latencies {
-        if {![dict exists $gated $pin]} {
-            lappend ungated $time
-        }
-    }
-    if {![dict size $gates] || ![llength $ungated]} {
-        return
-    }
-    set target [mean $ungated]
-    set stages 0
-    dict for {net_name entry} $gates {
-        lassign $entry inst time
-        set count [expr {int(round(($target - $time) / $stage_ns))}]
-        lassign [$inst getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            delay_stage $net_name $index [to_um $x] [to_um $y]
-            incr stages
-        }
-    }
-    utl::info FLW 936 [format "clock: %s, %d stages on %d gated trees to meet the ungated mean of %.3f ns" \
-        $clock $stages [dict size $gates] $target]
-}
-
-balance_gates $::env(TOP_CLOCK_PORT) 0.12
-balance_gates s_axi_aclk 0.12
+balance_gates $::env(TOP_CLOCK_PORT) 0.12 ""
+balance_gates s_axi_aclk 0.12 ""
 estimate_parasitics -placement
 
 # The top's registers that meet a partition port are clocked with the partitions'
@@ -379,55 +290,7 @@ stage_summary cts_tree $out_dir/tree_timing.rpt
 
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES)
 
-proc worst_slack_at {pin_name} {
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        return 1e9
-    }
-    set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max]
-    if {$path eq "NULL" || $path eq ""} {
-        return 1e9
-    }
-    return [sta::time_sta_ui [$path slack]]
-}
-
-# Useful skew by clock gate: a gated tree whose registers miss setup as endpoints and
-# have slack as start points is clocked later, by half the difference and at most by
-# the miss, in whole stages at the gate's output.
-proc skew_gates {stage_ns} {
-    set shifted 0
-    set stages 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set output [$inst findITerm GCLK]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        set capture 1e9
-        set launch 1e9
-        foreach pin [registers_below [$output getNet]] {
-            set register [file dirname $pin]
-            set capture [expr {min($capture, [worst_slack_at $register/D])}]
-            set launch [expr {min($launch, [worst_slack_at $register/Q])}]
-        }
-        if {$capture >= 0 || $launch <= $capture} {
-            continue
-        }
-        set count [expr {int(min(($launch - $capture) / 2, -$capture) / $stage_ns)}]
-        set net_name [[$output getNet] getName]
-        lassign [$inst getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            delay_stage $net_name skew_$index [to_um $x] [to_um $y]
-        }
-        if {$count > 0} {
-            incr shifted
-            incr stages $count
-            utl::info FLW 938 [format "clock: %s later by %d stages, setup %.3f ns as endpoints, %.3f as start points" \
-                [$inst getName] $count $capture $launch]
-        }
-    }
-    utl::info FLW 939 "clock: $stages stages on $shifted gated trees for setup"
-}
-skew_gates 0.12
+skew_gates 0.12 skew_
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
