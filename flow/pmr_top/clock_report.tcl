@@ -20,27 +20,6 @@ proc percentile {sorted fraction} {
     return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
-# Registers that a port's path starts or ends at, as sign-off finds them: the
-# capturing registers of paths from the inputs, other than bounded resets, and the
-# start points behind the outputs.
-proc port_registers {} {
-    set found {}
-    set inputs {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni $::env(TOP_CLOCK_PORTS)} {
-            lappend inputs $port
-        }
-    }
-    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-        if {![$end is_path_delay] && [$end is_check]} {
-            dict set found [get_full_name [[$end target_clk_path] pin]] 1
-        }
-    }
-    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-        dict set found [get_full_name $pin] 1
-    }
-    return $found
-}
 set at_ports [port_registers]
 
 # one report a clock: its registers' arrivals at each corner, their spread as skew and

@@ -130,10 +130,13 @@ proc worst_slack_at {pin_name} {
 # Useful skew by clock gate: a gated tree whose registers or whose gate's enable miss
 # setup as endpoints, while its registers have slack as start points, is clocked later
 # by the miss, in whole stages and at most by half the difference. The stages go ahead
-# of the gate's clock pin, so that the enable's check moves with the registers.
+# of the gate's clock pin, so that the enable's check moves with the registers. Trees
+# with port registers keep their clock, since their skew is bounded (a tree of the pitch
+# estimator skewed by 0.6 ns put one of them 0.52 ns after the mean).
 proc skew_gates {stage_ns tag} {
     set shifted 0
     set stages 0
+    set at_ports [port_registers]
     foreach inst [[ord::get_db_block] getInsts] {
         set output [$inst findITerm GCLK]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -142,7 +145,17 @@ proc skew_gates {stage_ns tag} {
         set gate_name [string map {\\ ""} [$inst getName]]
         set capture [worst_slack_at $gate_name/GATE]
         set launch 1e9
-        foreach pin [registers_below [$output getNet]] {
+        set pins [registers_below [$output getNet]]
+        set at_port 0
+        foreach pin $pins {
+            if {[dict exists $at_ports $pin]} {
+                set at_port 1
+            }
+        }
+        if {$at_port} {
+            continue
+        }
+        foreach pin $pins {
             set register [file dirname $pin]
             set capture [expr {min($capture, [worst_slack_at $register/D])}]
             set launch [expr {min($launch, [worst_slack_at $register/Q])}]

@@ -18,10 +18,15 @@ legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_repair_design.rpt
 
 # setup, then hold, then setup once more without undoing the hold buffers
+# Detailed routing and its antenna rounds took 0.30 ns of setup at slow and 0.05 ns of
+# hold at fast from this stage's figures (+0.093 to -0.207, +0.050 to -0.002), so the
+# repairs here work to wider margins than those after the tree.
+set setup_margin 0.4
+set hold_margin 0.08
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES)
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
     -skip_buffer_removal
 repair_electrical
 global_route -start_incremental
@@ -48,11 +53,12 @@ check_placement -verbose
 # The jumpers and diodes change wires that the repairs above had settled: hold at the
 # fast corner fell from +0.025 to -0.394 ns, and one net of 0.23 pF came back with
 # 3.5 ns of slew. Slew, hold and setup are repaired once more on the new routes.
+# Hold goes last, since setup repair to the wider margin undid 0.09 ns of it at fast.
 estimate_parasitics -global_routing
 repair_electrical
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
     -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_antennas.rpt
