@@ -153,6 +153,42 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 4 deck
      - 571,041
      - ``pmr_top/routing.rst``
+   * - ``pmr_tap`` on the frozen RTL, from an empty build folder
+     - GDS, SIGNOFF PASS
+     - +0.076 (sign-off)
+     - 0.000
+     - +0.074 (every corner and mode)
+     - 0
+     - 0 router, 0 deck
+     - 369,664
+     - ``pmr_top/closure.rst``
+   * - ``pmr_top`` on the frozen RTL, floorplan on the partition's final abstract
+     - GDS, sign-off
+     - -0.409 (sign-off)
+     - -1.744
+     - +0.025 (every corner and mode)
+     - 0
+     - 0 router, 0 deck
+     - 572,490
+     - ``pmr_top/closure.rst``
+   * - ``pmr_top`` with the gated trees balanced and skewed on the global route
+     - GDS, sign-off
+     - -0.338 (sign-off)
+     - -0.759
+     - -0.004 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 572,090
+     - ``pmr_top/closure.rst``
+   * - ``pmr_top`` with wider repair margins at global route
+     - GDS, sign-off
+     - -0.153 (sign-off)
+     - -0.260
+     - +0.036 (every corner and mode)
+     - 0
+     - 0 router, 0 deck
+     - 577,507
+     - ``pmr_top/closure.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -
