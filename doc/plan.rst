@@ -485,12 +485,12 @@ clock trunk. Pixel inputs enter on the west edge in tap order, the output bus le
 the east edge below the keep-out, and the register port, clock, resets and test ports
 are on the south edge.
 
-The partition synthesizes to 16,927 cells at ``TAPS`` 4 and the top's own logic to
-26,789, buffers and ties apart, so the block holds about 94,500 cells before placement,
+The partition synthesizes to 16,942 cells at ``TAPS`` 4 and the top's own logic to
+27,313, buffers and ties apart, so the block holds about 95,100 cells before placement,
 against the statement of work's estimate of about 81,000. The difference is the top's own
 logic, twice its estimated 13,000 cells: the pitch estimator's eight multiply-accumulate
 units with their 38-bit sums, and the tracking loop's 24-bit phase arithmetic for four
-taps. The main sizes follow from the synthesized areas:
+taps. The main sizes follow from the synthesized areas of the frozen RTL:
 
 .. list-table::
    :header-rows: 1
@@ -499,12 +499,12 @@ taps. The main sizes follow from the synthesized areas:
      - Derivation
      - Size
    * - Partition
-     - cells with scan flops (288,617 um2) at 52% of the free rows, plus the five
+     - cells with scan flops (288,774 um2) at 52% of the free rows, plus the five
        macros with 40 um halos (696,564 um2), over 453.6 um of rows
      - 2,764.8 by 462.0 um
    * - Top's fence
-     - own cells with scan flops (441,023 um2) at 58%
-     - 760,384 um2, 466 by 1,633 um
+     - own cells with scan flops (450,753 um2) at 58%
+     - 777,161 um2, 476 by 1,633 um
    * - Column east of the partitions
      - the fence and the trunk lane, at least a fifth of the height
      - 531.8 um
@@ -518,12 +518,12 @@ taps. The main sizes follow from the synthesized areas:
 The utilization targets hold at the start of placement, so the die-area goal follows
 from the synthesized areas above: 3,356.64 by 2,097.90 um, or 7.042 mm2, with the
 partitions at 52% and the top's fence at 58% of their free rows. Placement, scan
-stitching and repair add about a tenth to both areas. The placed partition holds
-316,731 um2 of cells in 546,205 um2 of free rows (58.0%), and the placed top holds
-493,000 um2 in its fence's 770,496 um2 of free rows (64.0%). Sized from those areas at
-the same targets, the partition would be 2,878 um long and the fence 850,000 um2, and
-the die at 1.6 to 1 would be 3,503 by 2,189 um, or 7.67 mm2. The placed figures are
-those that ``make targets`` reads from the placed databases of the final layout.
+stitching and repair add about a tenth to both areas. On the final layout, ``make
+targets`` reads 317,061 um2 of cells in the placed partition's 546,205 um2 of free rows
+(58.0%), and 63.9% of the top fence's 777,550 um2 of free rows, about 497,000 um2.
+Sized from those placed areas at the same targets, the partition would be 2,879 um long
+and the fence about 857,000 um2, which widens the column by about 4 um, and the die at
+1.6 to 1 would be about 3,509 by 2,193 um, or 7.70 mm2.
 
 The partition's bands, pins, power grid, port budgets and scan chains are specified in
 the partition floorplan document. Partitions route signals on Metal1 to Metal5 and carry

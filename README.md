@@ -17,38 +17,48 @@ runs/pmr_tap/routed.png.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full size and
-passes the self-checking testbench, its coverage and the mutant bars at both levels. The
-partition `pmr_tap` is routed to GDS and gives SIGNOFF PASS in every class
-(runs/pmr_tap/closure.rst). The top is routed to GDS on the partition's final timing
-views, and its sign-off run fails on setup in the tracking loop (-0.963 ns), nine slew
-misses, the partition's obstructions (its floorplan was made on the partition's
-abstract from placement, which leaves four DRC markers and an LVS fault at the
-partition's east edge) and the simulation of its netlists, where checks in the RTL
-fire before the first reset (runs/pmr_top/routing.rst). Every open item is listed in
-`signoff/pending` with its figure and cause, and the top's whole run ends SIGNOFF OPEN
-with every other class passed. The RTL is not frozen: the tracking loop's
-sums and the simulation checks still call for RTL changes.
+The design is **not signed off**. The RTL of both levels is complete at full size and is
+frozen at commit `a990dbb`: later changes go in as ECOs. It passes the self-checking
+testbench, its coverage and the mutant bars at both levels. Both levels are routed to
+GDS from an empty build folder. The partition `pmr_tap` gives SIGNOFF PASS in every
+class. The top's sign-off run passes 27 classes, DRC, LVS, IR drop and port skew among
+them, and fails three (runs/pmr_top/closure.rst): setup misses by 0.153 ns on three AXI
+read-data registers fed from the configuration bus over long wires, one register output
+carries 308.6 fF against the 300 fF limit, antenna diodes included, and the final
+netlist's simulation fails one of its two random starts in every test, with an AXI
+response valid just after the AXI reset is asserted. Of the project's own checks, the
+scan shift simulation, the four-state simulation, the sky130 bench and the floorplan
+targets pass. Flat timing carries the top's setup miss and a hold miss at the output
+ports, and the clock report finds the top's own registers 0.726 ns from their mean,
+against its window of 0.5 ns, where useful skew delays gated trees. Every open item is
+listed in `signoff/pending` with its figure and cause.
+
+The specification derives a die-area goal of 7.042 mm2 (3,356.64 by 2,097.90 um) from
+the synthesized areas of the frozen RTL. The locked limits do not carry it yet.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Input throughput | 8 pixels per cycle, 920 Mpixel/s | 8.0 pixels per cycle, 920 Mpixel/s | bench `workload`, `make function` |
 | Pixel latency | at most 16 cycles | 13 cycles | bench `workload` |
-| Line loop, last pixel to the next line's phase | at most 40 cycles | 35 cycles | bench `workload` |
-| Partition cells (planned 17,000) | at most 34,000 | 16,927 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
-| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,021 without buffers and ties | `make top-synth` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.440 ns at sign-off | `signoff run signoff/pmr_tap.toml`, runs/pmr_tap/closure.rst |
-| Hold, every mode and corner, partition | no negative slack | +0.011 ns (slow, SRAM data input) | same run |
-| Core clock, slow corner with OCV, top | 8.695 ns | -0.963 ns at sign-off, 65 endpoints in the tracking loop | `signoff run signoff/pmr_top.toml`, runs/pmr_top/routing.rst |
-| Hold, every mode and corner, top | no negative slack | +0.031 ns | same run; flat timing +0.011 ns (`make flat-sta`) |
-| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,937 cells without buffers and ties | `make sky130-synth` |
+| Line loop, last pixel to the next line's phase | at most 40 cycles | 36 cycles | bench `workload` |
+| Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
+| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,313 without buffers and ties | `make top-synth` |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.076 ns at sign-off | `make signoff-tap`, runs/pmr_top/closure.rst |
+| Hold, every mode and corner, partition | no negative slack | +0.074 ns (fast) | same run |
+| Core clock, slow corner with OCV, top | 8.695 ns | -0.153 ns at sign-off, 3 endpoints (AXI read data) | `make signoff-top`, runs/pmr_top/closure.rst |
+| Hold, every mode and corner, top | no negative slack | +0.036 ns (fast) | same run; flat timing -0.021 ns at the pixel output ports, with budgets from the mean of every register (`make flat-sta`) |
+| Port skew at the top | at most 0.5 ns | 0.186 ns | same run |
+| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
-| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.0% placed | doc/floorplan.rst, `make tap-check` |
-| Top's fenced logic | 58% of free rows at the start | 57.9% at the floorplan, 64.0% placed | runs/pmr_top/placement.rst, `make targets` |
+| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.0% placed | doc/floorplan.rst, `make targets` |
+| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.9% placed | `make targets` |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.130% (VDD), 0.101% (VSS); top 0.092% (VDD), 0.190% (VSS) | each level's sign-off run |
-| Coverage | 90% of lines and branches | 99.3% and 98.3% | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 90% | `make function`, partition sign-off run, runs/function.rst |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.137% (VDD), 0.101% (VSS); top 0.117% (VDD), 0.168% (VSS) | each level's sign-off run |
+| Coverage | 90% of lines and branches | 99.2% and 98.4% | `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 85% | each level's sign-off run, runs/function.rst |
+
+The figures come from the sign-off runs and own checks of the layouts that commit
+`37beacd` builds (`make signoff-tap`, `make signoff-top`, `make targets`, `make flat-sta`).
 
 ## Building and testing
 
