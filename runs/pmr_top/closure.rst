@@ -182,9 +182,9 @@ Hold is met at every corner (+0.036 ns at fast) and port skew is 0.186 ns. The t
 setup misses are the core-clock status bits into the AXI read-data registers at the
 south edge: the path crosses the column through the read multiplexer, where
 single-strength cells drive 0.14 to 0.21 pF (1.3 to 1.8 ns of slew), and global route
-had seen it with slack. The netlist simulation fails only on the final netlist's second
-random start, in every test, four cycles after the start, and passed on both starts of
-the previous layout's netlist. Its cause was not found in this run.
+had seen it with slack. The netlist simulation fails only on the final netlist started
+from random seed 2, in every test, four cycles after the start. Its other starting states
+(all ones, seeds 1 and 3) pass, as did every start of the previous layout's netlist. Its cause was not found in this run.
 
 The project's own checks on this layout: scan shift passes on 40 chains (69,083 bits),
 the four-state simulation and the sky130 bench pass, and every floorplan target passes.
