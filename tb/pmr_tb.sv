@@ -303,10 +303,11 @@ module pmr_tb;
     return core_rise >= core_fall + 2 + RESET_MARGIN && cycle <= core_rise + 1;
   endfunction
 
+  // nothing is defined before the first reset, whose fall is never at cycle 0
   function automatic bit axi_in_reset();
     if (axi_low)
       return cycle >= axi_fall + 5;
-    return axi_rise >= axi_fall && cycle <= axi_rise + 4;
+    return axi_fall > 0 && axi_rise >= axi_fall && cycle <= axi_rise + 4;
   endfunction
 
   // output checker
