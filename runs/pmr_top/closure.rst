@@ -176,15 +176,23 @@ layout's sign-off (``make signoff-top``) gave:
         u_track_loop/g_report[0].columns[0]$_DFF_PN0_/Q 308.6 fF (at most 300)
     fail final/test=workload: fails from seed2: BENCH FAIL, after: ERROR workload cycle 4:
         AXI response valid during AXI reset
-    SIGNOFF FAIL pmr_top (not signed off): 27 passed; failed: gatesim, electrical; open: slack
 
 Hold is met at every corner (+0.036 ns at fast) and port skew is 0.186 ns. The three
 setup misses are the core-clock status bits into the AXI read-data registers at the
 south edge: the path crosses the column through the read multiplexer, where
 single-strength cells drive 0.14 to 0.21 pF (1.3 to 1.8 ns of slew), and global route
-had seen it with slack. The netlist simulation fails only on the final netlist started
-from random seed 2, in every test, four cycles after the start. Its other starting states
-(all ones, seeds 1 and 3) pass, as did every start of the previous layout's netlist. Its cause was not found in this run.
+had seen it with slack. The netlist simulation failed only on the final netlist started
+from random seed 2, in every test, four cycles after the start. The testbench counted
+the cycles before the first reset as the end of an AXI reset, and checked there that no
+response was valid, while every register still held its random starting value. The
+window now opens only after a reset has fallen, and with that change the partition's run
+passed again and the top's run passed netlist simulation in every test and start. The
+whole ``make signoff`` then ran on these layouts, with every stage up to date:
+
+::
+
+    SIGNOFF PASS pmr_tap: 28 passed
+    SIGNOFF OPEN pmr_top (not signed off): 28 passed; open: slack, electrical
 
 The project's own checks on this layout: scan shift passes on 40 chains (69,083 bits),
 the four-state simulation and the sky130 bench pass, and every floorplan target passes.

@@ -21,12 +21,10 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 frozen at commit `a990dbb`: later changes go in as ECOs. It passes the self-checking
 testbench, its coverage and the mutant bars at both levels. Both levels are routed to
 GDS from an empty build folder. The partition `pmr_tap` gives SIGNOFF PASS in every
-class. The top's sign-off run passes 27 classes, DRC, LVS, IR drop and port skew among
-them, and fails three (runs/pmr_top/closure.rst): setup misses by 0.153 ns on three AXI
-read-data registers fed from the configuration bus over long wires, one register output
-carries 308.6 fF against the 300 fF limit, antenna diodes included, and the final
-netlist's simulation fails from one of its four starting states (random seed 2) in every
-test, with an AXI response valid just after the AXI reset is asserted. Of the project's own checks, the
+class. In the last `make signoff` run the top's sign-off gives SIGNOFF OPEN, passing every class but
+two (runs/pmr_top/closure.rst): setup misses by 0.153 ns on three AXI read-data registers fed
+from the configuration bus over long wires, and one register output carries 308.6 fF
+against the 300 fF limit, antenna diodes included. Of the project's own checks, the
 scan shift simulation, the four-state simulation, the sky130 bench and the floorplan
 targets pass. Flat timing carries the top's setup miss and a hold miss at the output
 ports, and the clock report finds the top's own registers 0.726 ns from their mean,
