@@ -20,6 +20,12 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# transition
+# Data nets are held to a tenth of the core period and clock nets to a twentieth, both
+# well inside the range over which the cells are characterized.
+set_max_transition 0.87 [current_design]
+set_max_transition -clock_path 0.43 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

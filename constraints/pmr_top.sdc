@@ -29,6 +29,18 @@ create_generated_clock -name s_axi_aclk -source [get_ports clk] -divide_by $axi_
 set_clock_uncertainty -setup 0.26 [get_clocks {clk s_axi_aclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk s_axi_aclk}]
 
+# The divider lies outside the block, so the edge of s_axi_aclk may stand up to 0.1 ns
+# either side of the edge of clk at the two ports. The window comes on top of the
+# uncertainty, and every path between the clocks is timed over it.
+set_clock_latency -source -early -0.1 [get_clocks s_axi_aclk]
+set_clock_latency -source -late 0.1 [get_clocks s_axi_aclk]
+
+# transition
+# Data nets are held to a tenth of the core period and clock nets to a twentieth, both
+# well inside the range over which the cells are characterized.
+set_max_transition 0.87 [current_design]
+set_max_transition -clock_path 0.43 [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -73,24 +85,31 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival s_axi_aclk]
 
+# The flow asks for hold margin at the outputs through PMR_OUTPUT_HOLD_MARGIN, which
+# sign-off never sets.
+set output_min 0.0
+if {[info exists ::env(PMR_OUTPUT_HOLD_MARGIN)]} {
+    set output_min [expr {-$::env(PMR_OUTPUT_HOLD_MARGIN)}]
+}
+
 if {$mode eq "func"} {
     # pixel interface
     set_input_delay {*}$core_outside -max 3.5 $pixel_inputs
     set_input_delay {*}$core_outside -min 0.0 $pixel_inputs
     set_output_delay {*}$core_outside -max 3.9 $pixel_outputs
-    set_output_delay {*}$core_outside -min 0.0 $pixel_outputs
+    set_output_delay {*}$core_outside -min $output_min $pixel_outputs
 
     # register port
     set_input_delay {*}$axi_outside -max 8.7 $axi_inputs
     set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
     set_output_delay {*}$axi_outside -max 8.7 $axi_outputs
-    set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
+    set_output_delay {*}$axi_outside -min $output_min $axi_outputs
 
     # test ports: half the period
     set_input_delay {*}$core_outside -max 4.35 $test_inputs
     set_input_delay {*}$core_outside -min 0.0 $test_inputs
     set_output_delay {*}$core_outside -max 4.35 $test_outputs
-    set_output_delay {*}$core_outside -min 0.0 $test_outputs
+    set_output_delay {*}$core_outside -min $output_min $test_outputs
 
     # Both resets are asynchronous and enter two-flop synchronizers. Only the wire to
     # the first stage is bounded, to half the period of its clock. The input delay
@@ -122,9 +141,9 @@ if {$mode eq "func"} {
     set_input_delay {*}$core_outside -max 8.0 $core_inputs
     set_input_delay {*}$core_outside -min 0.0 $core_inputs
     set_output_delay {*}$core_outside -max 8.0 $core_outputs
-    set_output_delay {*}$core_outside -min 0.0 $core_outputs
+    set_output_delay {*}$core_outside -min $output_min $core_outputs
     set_input_delay {*}$axi_outside -max 8.0 $axi_inputs
     set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
     set_output_delay {*}$axi_outside -max 8.0 $axi_outputs
-    set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
+    set_output_delay {*}$axi_outside -min $output_min $axi_outputs
 }

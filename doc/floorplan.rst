@@ -14,8 +14,10 @@ width afresh from every synthesis.
 Outline
 -------
 
-The height is set by the block. Four partitions and three 40 um channels take 1,968 um
-of the die's 2,097.90 um, which leaves 129.9 um for the north and south margins. The rows are
+The height is set by the block. Four partitions and three channels of 40.32 um take
+1,968.96 um of the die's 2,097.90 um, which leaves 128.9 um for the north and south
+margins. A channel is 96 routing tracks of 0.42 um, so that each partition stands on the
+top's track grid and a track crosses every partition pin on Metal3 and Metal5. The rows are
 3.78 um high. The core keeps one row free along the south edge and 2.4 um along the west
 and east edges, so that no supply shape reaches the die edge and becomes a pin there.
 That leaves 120 rows, from 3.78 um to 457.38 um.

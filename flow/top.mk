@@ -16,10 +16,10 @@ export TAP_LEF TAP_LIB_SLOW TAP_LIB_FAST TOP_FLOORPLAN_DIR TOP_NETLIST TOP_ASPEC
        TOP_TRUNK_BUFFER TOP_CLOCK_PORT TOP_GRID_WIDTH TOP_GRID_PITCH TOP_SCAN_ENABLE TOP_SCAN_KEEP_OUT
 export TOP_PLACE_DIR TOP_SDC TOP_PORT_BUFFER TOP_PLACE_DENSITY TOP_SCAN_BITS TOP_CLOCK_PORTS
 
-TOP_FLOORPLAN_TCL := flow/pmr_top/setup.tcl flow/common/layer_rc.tcl flow/pmr_top/floorplan.tcl \
+TOP_FLOORPLAN_TCL := flow/pmr_top/setup.tcl flow/pmr_top/layer_rc.tcl flow/pmr_top/floorplan.tcl \
 	flow/pmr_top/fence.tcl flow/pmr_top/pins.tcl flow/pmr_top/clock_trunk.tcl flow/pmr_top/pdn.tcl \
 	flow/common/scan.tcl flow/common/tracks.tcl
-TOP_PLACE_TCL := flow/pmr_top/setup.tcl flow/common/layer_rc.tcl flow/pmr_top/place.tcl flow/pmr_top/report.tcl \
+TOP_PLACE_TCL := flow/pmr_top/setup.tcl flow/pmr_top/layer_rc.tcl flow/pmr_top/place.tcl flow/pmr_top/report.tcl \
 	flow/common/scan.tcl
 
 .PHONY: sky130-synth top-synth top-floorplan top-place top-check top-picture

@@ -3,7 +3,7 @@ TOP_ROUTE_THREADS ?= 12
 TOP_ROUTE_PIN = taskset -c $(TOP_ROUTE_CPUS)
 TOP_TAP_GDS ?= $(CURDIR)/build/pmr_tap/final.gds
 
-TOP_STAGE_TCL := flow/pmr_top/setup.tcl flow/common/layer_rc.tcl flow/pmr_top/stage.tcl
+TOP_STAGE_TCL := flow/pmr_top/setup.tcl flow/pmr_top/layer_rc.tcl flow/pmr_top/stage.tcl
 TOP_CLOCK_REPORT = $(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) -log $(1)/clock_report.log \
 	flow/pmr_top/clock_report.tcl
 
@@ -68,3 +68,13 @@ $(TOP_RESULT_DIR)/final.gds: $(TOP_RESULT_DIR)/final.odb flow/pmr_top/finish.tcl
 top-picture-final: $(TOP_RESULT_DIR)/final.gds
 	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_RESULT_DIR)/final.gds \
 		-rd picture=$(TOP_FINAL_DIR)/routed.png -rd width=2400
+
+# setup slack at global route against sign-off's, on sign-off's worst endpoints
+TOP_SIGNOFF_FACTS ?= $(CURDIR)/build/signoff/pmr_top/timing/func/slow_1p08V_125C/sta.tsv
+.PHONY: top-correlation
+top-correlation:
+	@test -f $(TOP_SIGNOFF_FACTS) || { echo "top-correlation: no sign-off timing at $(TOP_SIGNOFF_FACTS)" >&2; exit 1; }
+	CORRELATION_ODB=$(TOP_ROUTE_DIR)/global_route.odb CORRELATION_FACTS=$(TOP_SIGNOFF_FACTS) \
+	    CORRELATION_OUT=$(TOP_ROUTE_DIR)/correlation.tsv $(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) \
+	    -log $(TOP_ROUTE_DIR)/correlation.log scripts/gr_correlation.tcl
+	@cat $(TOP_ROUTE_DIR)/correlation.tsv

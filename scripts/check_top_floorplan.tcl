@@ -3,7 +3,7 @@
 # One line a check, and exit status 1 on any miss.
 
 set aspect 1.6
-set channel 40.0
+set channel 40.32
 set input_strip 20.0
 set keepout_fraction 0.2
 set fence_utilization 0.58

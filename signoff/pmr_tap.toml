@@ -1,6 +1,10 @@
 include = "signoff/pmr_tap.limits.toml"
 design = "designs/pmr_tap.json"
 
+# the specification's transition limit on data nets, which the SDC sets
+[timing]
+max_slew_ns = 0.87
+
 [files]
 synth = "build/pmr_tap/synth.v"
 odb = "build/pmr_tap/final.odb"

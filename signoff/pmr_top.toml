@@ -1,6 +1,10 @@
 include = "signoff/pmr_top.limits.toml"
 design = "design.json"
 
+# the specification's transition limit on data nets, which the SDC sets
+[timing]
+max_slew_ns = 0.87
+
 [files]
 synth = "build/top_synth/pmr_top.v"
 odb = "build/pmr_top/final.odb"

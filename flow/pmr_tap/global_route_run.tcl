@@ -19,7 +19,13 @@ report_tns -digits 3
 # capacitance is widened here to three tenths.
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(CAP_MARGIN) 30
+
+# test_mode is held constant in both modes, and repair passes over a constant net,
+# however wide, so the case is lifted while it runs. Left constant, the net to the
+# clock gates' test enables reached 1.6 ns of slew at sign-off.
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt

@@ -77,7 +77,12 @@ set trunk_x [expr {floor(($column_x + ($lane - [to_um [$trunk_master getWidth]])
 set root_y [expr {([tcl::mathop::+ {*}$pin_ys]) / [llength $pin_ys]}]
 set half [expr {[llength $clock_pins] / 2}]
 
-set root_net [trunk_buffer clk_trunk_root $trunk_x $root_y $clock_net]
+# The port lies on the south edge, a millimetre below the root. A buffer at the foot of
+# the lane drives that wire, so the port's own net stays short whatever drives it from
+# outside: from the port straight to the root it carried 0.31 pF and 0.50 ns of slew.
+set port_y [expr {ceil($::env(TOP_EDGE_MARGIN) / 3.78) * 3.78}]
+set port_net [trunk_buffer clk_trunk_port $trunk_x $port_y $clock_net]
+set root_net [trunk_buffer clk_trunk_root $trunk_x $root_y $port_net]
 foreach side {north south} first [list 0 $half] {
     set pair [lrange $clock_pins $first [expr {$first + $half - 1}]]
     set pair_ys [lrange $pin_ys $first [expr {$first + $half - 1}]]
@@ -92,7 +97,7 @@ foreach side {north south} first [list 0 $half] {
 # the top's own registers move to their branch
 set own_net [trunk_buffer clk_trunk_own $trunk_x [expr {$root_y + 3.78}] $root_net]
 foreach iterm [$clock_net getITerms] {
-    if {[[$iterm getInst] getName] ne "clk_trunk_root"} {
+    if {[[$iterm getInst] getName] ne "clk_trunk_port"} {
         $iterm disconnect
         $iterm connect $own_net
     }

@@ -282,6 +282,7 @@ utl::info FLW 937 "repair: [llength $chained] chained buffers from placement rem
 # timing repair on the tree
 set ::env(SIGNOFF_MODE) func
 set ::env(PMR_SCAN_EN_FREE) 1
+set ::env(PMR_OUTPUT_HOLD_MARGIN) $::env(TOP_OUTPUT_HOLD_MARGIN)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 
 set ::env(SIGNOFF_MODE) func
 set ::env(PMR_SCAN_EN_FREE) 1
+set ::env(PMR_OUTPUT_HOLD_MARGIN) $::env(TOP_OUTPUT_HOLD_MARGIN)
 read_sdc $::env(TOP_SDC)
 
 # With ideal clocks the top's registers would be clocked ahead of the partitions' by
@@ -33,7 +34,7 @@ foreach net [$block getNets] {
         set_dont_touch [get_nets [$net getName]]
     }
 }
-set_dont_touch [get_nets -of_objects [get_pins clk_trunk_root/A]]
+set_dont_touch [get_nets -of_objects [get_pins clk_trunk_port/A]]
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell $::env(TOP_PORT_BUFFER)

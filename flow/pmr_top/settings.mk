@@ -34,7 +34,10 @@ TAP_LIB_FAST ?= $(firstword $(wildcard $(dir $(TAP_LEF))pmr_tap*fast*.lib))
 TOP_FLOORPLAN_DIR := $(CURDIR)/build/top_floorplan
 TOP_NETLIST := $(TOP_SYNTH_DIR)/$(TOP_NAME).v
 TOP_ASPECT := 1.6
-TOP_CHANNEL := 40
+# 96 tracks of 0.42 um, so that every partition pin on Metal3 and Metal5 meets a track
+# of the top. With 40 um the second partition from the south sat 0.1 um off the tracks
+# and the two above it 0.2 and 0.3 um, where no track crossed their pins.
+TOP_CHANNEL := 40.32
 TOP_INPUT_STRIP := 20
 TOP_EDGE_MARGIN := 20
 TOP_KEEPOUT_FRACTION := 0.2
@@ -63,10 +66,23 @@ TOP_CLOCK_PORTS := clk s_axi_aclk
 export TOP_SLEW_MARGIN := 30
 export TOP_CAP_MARGIN := 30
 
+# Wires longer than this get repeaters whatever their slack. Status and read-back nets
+# crossing the column ran over 0.8 mm from a single-strength driver and came to 1.8 ns
+# of slew on the routed wires, while the estimate at global route still had slack. The
+# repair tool puts the spacing of least delay for its strongest buffer at 1,625 um.
+export TOP_MAX_WIRE_LENGTH := 1000
+
+# Hold repair keeps this margin at every output port on top of the hold margin of its
+# stage, so that hold at the ports does not hinge on the reference of the port budgets.
+export TOP_OUTPUT_HOLD_MARGIN := 0.1
+
 # Repair after the tree neither rebuffers nor splits loads. Both strung chains of up to
 # forty buffers ahead of loads with slack, which later stages had to undo.
 export TOP_SETUP_MOVES := unbuffer,sizeup,swap,clone
 export TOP_SETUP_MARGIN := 0.1
+
+# largest offset of a gated tree by useful skew, at any corner
+export TOP_SKEW_LIMIT := 1.0
 export TOP_HOLD_MARGIN := 0.05
 
 # clock tree below the trunk. Liberty's fanout limit of 8 holds on clock nets too.

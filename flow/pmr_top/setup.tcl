@@ -1,5 +1,5 @@
 set platform $::env(TOP_PLATFORM)
-set common_dir [file normalize [file join [file dirname [info script]] .. common]]
+set top_dir [file normalize [file dirname [info script]]]
 
 # timing views
 define_corners slow fast
@@ -14,27 +14,27 @@ foreach corner {slow fast} {
     }
 }
 
-# Wire estimates as the partition makes them. The platform's figures put Metal5 at less
-# than half of its extracted capacitance, so Metal1 to Metal5 and the cuts take the values
-# fitted to the extraction for each corner. The platform's script gives the TopMetal
-# layers nothing, which the estimate reads as wires without resistance or capacitance,
-# so they take the technology LEF's sheet resistance and area and edge capacitance.
+# Wire estimates. The platform's figures put Metal5 at less than half of its extracted
+# capacitance, so Metal1 to TopMetal1 and the cuts take the values fitted to the top's
+# own extraction for each corner. The partition's fit read Metal4 a fifth low and the
+# technology LEF's area and edge capacitance TopMetal1 a third low on the top's long
+# wires. The platform's script gives TopMetal2 nothing, which the estimate reads as a
+# wire without resistance or capacitance, so it takes the technology LEF's values.
 proc estimate_wires {} {
     source $::platform/setRC.tcl
-    foreach name {TopMetal1 TopMetal2} {
-        set layer [[ord::get_db_tech] findLayer $name]
-        set width [to_um [$layer getWidth]]
-        set_layer_rc -layer $name -resistance [expr {[$layer getResistance] / $width / 1000.0}] \
-            -capacitance [expr {[$layer getCapacitance] * $width + 2 * [$layer getEdgeCapacitance]}]
-    }
-    source $::common_dir/layer_rc.tcl
+    set layer [[ord::get_db_tech] findLayer TopMetal2]
+    set width [to_um [$layer getWidth]]
+    set_layer_rc -layer TopMetal2 -resistance [expr {[$layer getResistance] / $width / 1000.0}] \
+        -capacitance [expr {[$layer getCapacitance] * $width + 2 * [$layer getEdgeCapacitance]}]
+    source $::top_dir/layer_rc.tcl
 }
 
 # Slew, capacitance and fanout. test_mode is held constant in both modes, and repair
 # passes over a constant net, however wide, so the case is lifted while it runs.
 proc repair_electrical {} {
     unset_case_analysis [get_ports test_mode]
-    repair_design -match_cell_footprint -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+    repair_design -match_cell_footprint -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) \
+        -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
     set_case_analysis 0 [get_ports test_mode]
 }
 

@@ -8,6 +8,7 @@ proc open_stage {odb {tree_built 1}} {
     estimate_wires
     set ::env(SIGNOFF_MODE) func
     set ::env(PMR_SCAN_EN_FREE) 1
+    set ::env(PMR_OUTPUT_HOLD_MARGIN) $::env(TOP_OUTPUT_HOLD_MARGIN)
     set ::clock_tree_built $tree_built
     read_sdc $::env(TOP_SDC)
     if {$tree_built} {
