@@ -14,6 +14,7 @@ TAP_FINAL_GDS ?= $(TAP_RESULTS)/6_final.gds
 TAP_FINAL_LEF ?= $(TAP_RESULTS)/pmr_tap.lef
 TAP_FINAL_LIB_SLOW ?= $(TAP_RESULTS)/pmr_tap_slow.lib
 TAP_FINAL_LIB_FAST ?= $(TAP_RESULTS)/pmr_tap_fast.lib
+TAP_FINAL_LIB_TYP ?= $(TAP_RESULTS)/pmr_tap_typ.lib
 TOP_FINAL_ODB ?= $(CURDIR)/build/pmr_top/final.odb
 TOP_FINAL_GDS ?= $(CURDIR)/build/pmr_top/final.gds
 
@@ -31,26 +32,33 @@ VIEWS_TECH_LEF ?= $(TOP_PLATFORM)/lef/sg13g2_tech.lef
 # corners
 SLOW_CORNER := slow_1p08V_125C
 FAST_CORNER := fast_1p32V_m40C
+TYP_CORNER := typ_1p20V_25C
 FLAT_LIBERTY_slow := $(TOP_PLATFORM)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib \
 	$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_$(SLOW_CORNER).lib)
 FLAT_LIBERTY_fast := $(TOP_PLATFORM)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
 	$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+FLAT_LIBERTY_typ := $(TOP_PLATFORM)/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
+	$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_$(TYP_CORNER).lib)
 
 .PHONY: views flat-sta clock-report targets handoff
 
 # netlist and parasitics of a level: $(call level_views,NAME,DATABASE,SIGNOFF_OUT,PARASITICS)
-# The IHP extraction rules are nominal. The slow and fast files scale the capacitance by
-# the spread of the kit's other rule sets, 1.12 and 0.88, as the sign-off command does.
+# The IHP extraction rules are nominal, and the typical file keeps them. The slow and fast
+# files scale the capacitance by the spread of the kit's other rule sets, 1.12 and 0.88,
+# as the sign-off command does.
 define level_views
 	@test -f $(2) || { echo "views: no database $(2)" >&2; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
-	@rm -f $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1)_slow.spef $(VIEWS_DIR)/$(1)_fast.spef
+	@rm -f $(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1)_slow.spef $(VIEWS_DIR)/$(1)_typ.spef $(VIEWS_DIR)/$(1)_fast.spef
 	@if [ "$(4)" = extract ] && [ -f $(3)/layout/final.v ] && \
-	    [ $(3)/parasitics/$(SLOW_CORNER).spef -nt $(2) ] && [ $(3)/parasitics/$(FAST_CORNER).spef -nt $(2) ]; then \
+	    [ $(3)/parasitics/$(SLOW_CORNER).spef -nt $(2) ] && [ $(3)/parasitics/$(FAST_CORNER).spef -nt $(2) ] && \
+	    [ $(3)/parasitics/$(TYP_CORNER).spef -nt $(2) ]; then \
 	    cp $(3)/layout/final.v $(VIEWS_DIR)/$(1).v && \
 	    cp $(3)/parasitics/$(SLOW_CORNER).spef $(VIEWS_DIR)/$(1)_slow.spef && \
+	    cp $(3)/parasitics/$(TYP_CORNER).spef $(VIEWS_DIR)/$(1)_typ.spef && \
 	    cp $(3)/parasitics/$(FAST_CORNER).spef $(VIEWS_DIR)/$(1)_fast.spef && \
-	    echo "$(1): netlist and parasitics of $(3)" > $(VIEWS_DIR)/$(1).source; \
+	    echo "$(1): netlist and parasitics of the sign-off run $(3), from $$(sed -n 's/^set ::so::odb "\(.*\)"$$/\1/p' $(3)/layout/export.tcl)" \
+	        > $(VIEWS_DIR)/$(1).source; \
 	else \
 	    VIEWS_ODB=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(4) VIEWS_RULES=$(VIEWS_RULES) \
 	        VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) FLOW_HOME=$(FLOW_HOME) \
@@ -58,10 +66,13 @@ define level_views
 	    if [ "$(4)" = extract ]; then \
 	        sed -e 's/^\*DIVIDER \//*DIVIDER |/' -e 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' \
 	            $(VIEWS_DIR)/$(1).raw.spef > $(VIEWS_DIR)/$(1)_slow.spef && \
+	        sed -e 's/^\*DIVIDER \//*DIVIDER |/' \
+	            $(VIEWS_DIR)/$(1).raw.spef > $(VIEWS_DIR)/$(1)_typ.spef && \
 	        sed -e 's/^\*DIVIDER \//*DIVIDER |/' -e 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' \
 	            $(VIEWS_DIR)/$(1).raw.spef > $(VIEWS_DIR)/$(1)_fast.spef; \
 	    else \
 	        cp $(VIEWS_DIR)/$(1).raw.spef $(VIEWS_DIR)/$(1)_slow.spef && \
+	        cp $(VIEWS_DIR)/$(1).raw.spef $(VIEWS_DIR)/$(1)_typ.spef && \
 	        cp $(VIEWS_DIR)/$(1).raw.spef $(VIEWS_DIR)/$(1)_fast.spef; \
 	    fi && \
 	    rm $(VIEWS_DIR)/$(1).raw.spef && \
@@ -86,7 +97,8 @@ flat_session = FLAT_LEVEL=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(5) \
 run_corner = $(lastword $(subst _, ,$(1)))
 run_head = $(patsubst %_$(call run_corner,$(1)),%,$(1))
 
-# flat timing of the top with its four partition copies, one session a mode and corner
+# Flat timing of the top with its four partition copies, one session a mode and corner.
+# Port budgets count from the mean of the top's own registers, as in sign-off.
 FLAT_VIEWS ?= $(VIEWS_DIR)
 FLAT_SDC ?= $(CURDIR)/constraints/pmr_top.sdc
 FLAT_TAP_SDC ?= $(CURDIR)/constraints/pmr_tap.sdc
@@ -111,10 +123,14 @@ flat-sta: views
 # clock arrivals at the registers: the partition alone, then the top flat
 CLOCK_RUNS := pmr_tap_slow pmr_tap_fast pmr_top_slow pmr_top_fast
 
+# gated trees of the top delayed on purpose, as the tree and global route stages list them
+TOP_TREE_OFFSETS ?= $(TOP_CTS_DIR)/tree_offsets.tsv $(TOP_ROUTE_DIR)/tree_offsets.tsv
+
 clock_run = rm -f $(FLAT_DIR)/clock/$(1).tsv && \
-	{ $(call flat_session,scripts/clock_report.tcl,$(call run_head,$(1)),func,$(call run_corner,$(1)),$(FLAT_DIR)/clock/$(1).tsv) \
+	{ FLAT_TREE_OFFSETS="$(if $(filter pmr_top,$(call run_head,$(1))),$(TOP_TREE_OFFSETS))" \
+	    $(call flat_session,scripts/clock_report.tcl,$(call run_head,$(1)),func,$(call run_corner,$(1)),$(FLAT_DIR)/clock/$(1).tsv) \
 	    > $(FLAT_DIR)/clock/$(1).log 2>&1 || status=1; } && \
-	grep -h ': missing ' $(FLAT_DIR)/clock/$(1).log; \
+	grep -h '^$(call run_head,$(1)) func ' $(FLAT_DIR)/clock/$(1).log; \
 	test -s $(FLAT_DIR)/clock/$(1).tsv || { echo "clock-report: $(1) did not finish" >&2; status=1; };
 
 clock-report: views
@@ -169,48 +185,109 @@ targets:
 
 # Views for integration, both levels. The partition's LEF and Liberty are its flow's
 # abstract of the final database, the views that the top was built with. The top's are
-# written here, its Liberty from the flat design.
-HANDOFF_SOURCES = $(TAP_FINAL_ODB) $(TAP_FINAL_GDS) $(TAP_FINAL_LEF) $(TAP_FINAL_LIB_SLOW) $(TAP_FINAL_LIB_FAST) \
-	$(TOP_FINAL_ODB) $(TOP_FINAL_GDS)
+# written here, its Liberty from the flat design. Each Liberty view is written in a
+# session of its own, since with several corners loaded the fast view took the slow
+# corner's delays.
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+SKY130_NETLIST ?= $(SKY130_DIR)/$(SKY130_TOP).v
+HANDOFF_TAP_LIB_slow = $(TAP_FINAL_LIB_SLOW)
+HANDOFF_TAP_LIB_typ = $(TAP_FINAL_LIB_TYP)
+HANDOFF_TAP_LIB_fast = $(TAP_FINAL_LIB_FAST)
+HANDOFF_SOURCES = $(TAP_FINAL_ODB) $(TAP_FINAL_GDS) $(TAP_FINAL_LEF) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TAP_LIB_$(corner))) \
+	$(TOP_FINAL_ODB) $(TOP_FINAL_GDS) $(SKY130_NETLIST) \
+	$(foreach level,pmr_tap pmr_top,$(FLAT_VIEWS)/$(level).v $(FLAT_VIEWS)/$(level).source \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_VIEWS)/$(level)_$(corner).spef))
 
-# $(call handoff_session,TASK,LEVEL,MODE,CORNER,FILE)
-handoff_session = FLAT_TASK=$(1) $(call flat_session,scripts/timing_views.tcl,$(2),$(3),$(4),$(HANDOFF_DIR)/$(2)/$(5)) \
-	> $(HANDOFF_DIR)/logs/$(basename $(5)).log 2>&1 && \
-	echo "$(2)/$(5)	written from $(FLAT_VIEWS) by scripts/timing_views.tcl, $(3) mode, $(4) corner" >> $(HANDOFF_DIR)/sources.txt
+# $(call handoff_record,FILE,TARGET,SOURCE)
+handoff_record = printf '%s\t%s\t%s\n' "$(1)" "$(2)" "$(patsubst $(CURDIR)/%,%,$(3))" >> $(HANDOFF_DIR)/sources.txt
 
-handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && echo "$(2)	$(1)" >> $(HANDOFF_DIR)/sources.txt
+# $(call handoff_copy,FROM,FILE,TARGET)
+handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && $(call handoff_record,$(2),$(3),$(1))
+
+# a netlist or parasitics of make views, with the run and database that its record names
+# $(call handoff_view,FROM,FILE,LEVEL)
+handoff_view = cp $(1) $(HANDOFF_DIR)/$(2) && \
+	$(call handoff_record,$(2),make views,$$(sed -e 's|$(CURDIR)/||g' -e 's/^[^:]*: //' $(FLAT_VIEWS)/$(3).source))
+
+# $(call handoff_model,CORNER): the top's Liberty view from the flat design
+handoff_model = $(call flat_session,scripts/timing_views.tcl,pmr_top,func,$(1),$(HANDOFF_DIR)/pmr_top/pmr_top_$(1).lib) \
+	> $(HANDOFF_DIR)/logs/pmr_top_$(1)_lib.log 2>&1 && \
+	grep -q '^timing_views: .* written$$' $(HANDOFF_DIR)/logs/pmr_top_$(1)_lib.log && \
+	grep -q '^library' $(HANDOFF_DIR)/pmr_top/pmr_top_$(1).lib
+
+# One timer session on the level alone, the partition by its delivered Liberty view.
+# $(call handoff_sdc,TASK,LEVEL,MODE,CORNER,SDC)
+handoff_sdc = HANDOFF_TASK=$(1) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+	HANDOFF_LIBERTY="$(FLAT_LIBERTY_$(4)) $(if $(filter pmr_top,$(2)),$(HANDOFF_DIR)/pmr_tap/pmr_tap_$(4).lib)" \
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(2)/$(2).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(2)/$(2)_$(4).spef HANDOFF_SDC=$(5) \
+	HANDOFF_OUT=$(HANDOFF_DIR)/$(2)/$(2)_$(3)_$(4).sdc HANDOFF_SLACKS=$(HANDOFF_DIR)/reports/$(2)_$(3)_$(4).slacks \
+	$(HANDOFF_STA) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$(2)_$(3)_$(4)_$(1).log 2>&1
+
+# The delivered SDC holds numbers where the project's SDC asks for the mean register
+# arrival. It is read back on the delivered netlist and parasitics, and every port's
+# slacks must match those of the project's SDC. A check that does not report PASS fails.
+handoff_constraints = \
+	$(call handoff_sdc,resolve,$(1),$(2),$(3),$(CURDIR)/constraints/$(1).sdc); \
+	if grep -q '^handoff_sdc: .* resolved$$' $(HANDOFF_DIR)/logs/$(1)_$(2)_$(3)_resolve.log; then \
+	    $(call handoff_record,$(1)/$(1)_$(2)_$(3).sdc,make handoff (scripts/handoff_sdc.tcl),constraints/$(1).sdc in $(2) mode at $(3)); \
+	    $(call handoff_sdc,check,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc); \
+	fi; \
+	grep -q '^handoff_sdc: .*: PASS, ' $(HANDOFF_DIR)/logs/$(1)_$(2)_$(3)_check.log 2>/dev/null || status=1; \
+	cat $(HANDOFF_DIR)/logs/$(1)_$(2)_$(3)_resolve.log $(HANDOFF_DIR)/logs/$(1)_$(2)_$(3)_check.log 2>/dev/null | \
+	    grep '^handoff_sdc\|^Error' || echo "handoff_sdc: $(1) $(2) $(3): no result";
+
+# pins, pin groups and obstructions of a level's routed database
+handoff_pins = PINS_ODB=$(2) PINS_OUT=$(HANDOFF_DIR)/$(1)/$(1)_pins.tsv \
+	PINS_SUMMARY=$(HANDOFF_DIR)/reports/$(1)_pin_groups.tsv PINS_KEEPOUT=$(HANDOFF_DIR)/reports/$(1)_obstructions.tsv \
+	$(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/logs/$(1)_pins.log scripts/block_pins.tcl > /dev/null && \
+	grep -q '^block_pins: ' $(HANDOFF_DIR)/logs/$(1)_pins.log && \
+	$(call handoff_record,$(1)/$(1)_pins.tsv,make handoff (scripts/block_pins.tcl),$(2))
 
 handoff: views
 	@for source in $(HANDOFF_SOURCES); do \
 	    test -f $$source || { echo "handoff: no $$source" >&2; exit 1; }; \
 	done
-	@for view in $(TAP_FINAL_LEF) $(TAP_FINAL_LIB_SLOW) $(TAP_FINAL_LIB_FAST); do \
+	@for view in $(TAP_FINAL_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TAP_LIB_$(corner))); do \
 	    test $$view -nt $(TAP_FINAL_ODB) || { echo "handoff: $$view is older than $(TAP_FINAL_ODB)" >&2; exit 1; }; \
 	done
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/pmr_tap $(HANDOFF_DIR)/pmr_top $(HANDOFF_DIR)/logs
-	@$(call handoff_copy,$(TAP_FINAL_GDS),pmr_tap/pmr_tap.gds)
-	@$(call handoff_copy,$(TAP_FINAL_LEF),pmr_tap/pmr_tap.lef)
-	@$(call handoff_copy,$(TAP_FINAL_LIB_SLOW),pmr_tap/pmr_tap_slow.lib)
-	@$(call handoff_copy,$(TAP_FINAL_LIB_FAST),pmr_tap/pmr_tap_fast.lib)
-	@$(call handoff_copy,$(TOP_FINAL_GDS),pmr_top/pmr_top.gds)
-	@$(foreach level,pmr_tap pmr_top,\
-	    $(call handoff_copy,$(FLAT_VIEWS)/$(level).v,$(level)/$(level).v) && \
-	    $(call handoff_copy,$(FLAT_VIEWS)/$(level)_slow.spef,$(level)/$(level)_slow.spef) && \
-	    $(call handoff_copy,$(FLAT_VIEWS)/$(level)_fast.spef,$(level)/$(level)_fast.spef) &&) true
-	@LEF_ODB=$(TOP_FINAL_ODB) LEF_OUT=$(HANDOFF_DIR)/pmr_top/pmr_top.lef \
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/pmr_tap $(HANDOFF_DIR)/pmr_top $(HANDOFF_DIR)/sky130 \
+	    $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/reports
+	@status=0; \
+	$(call handoff_copy,$(TAP_FINAL_GDS),pmr_tap/pmr_tap.gds,make tap-gds) && \
+	$(call handoff_copy,$(TAP_FINAL_LEF),pmr_tap/pmr_tap.lef,make tap-abstract-final) && \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_copy,$(HANDOFF_TAP_LIB_$(corner)),pmr_tap/pmr_tap_$(corner).lib,make tap-abstract-final) &&) \
+	$(call handoff_copy,$(TOP_FINAL_GDS),pmr_top/pmr_top.gds,make top-gds) && \
+	$(foreach level,pmr_tap pmr_top,\
+	    $(call handoff_view,$(FLAT_VIEWS)/$(level).v,$(level)/$(level).v,$(level)) && \
+	    $(foreach corner,$(HANDOFF_CORNERS),\
+	        $(call handoff_view,$(FLAT_VIEWS)/$(level)_$(corner).spef,$(level)/$(level)_$(corner).spef,$(level)) &&)) \
+	$(call handoff_copy,$(SKY130_NETLIST),sky130/pmr_top.v,make sky130-synth) || status=1; \
+	LEF_ODB=$(TOP_FINAL_ODB) LEF_OUT=$(HANDOFF_DIR)/pmr_top/pmr_top.lef \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_DIR)/logs/pmr_top_lef.log scripts/abstract_lef.tcl > /dev/null && \
-	    echo "pmr_top/pmr_top.lef	written from $(TOP_FINAL_ODB) by scripts/abstract_lef.tcl" >> $(HANDOFF_DIR)/sources.txt
-	@$(call handoff_session,sdc,pmr_tap,func,slow,pmr_tap_func.sdc)
-	@$(call handoff_session,sdc,pmr_tap,shift,slow,pmr_tap_shift.sdc)
-	@$(call handoff_session,sdc,pmr_top,func,slow,pmr_top_func.sdc)
-	@$(call handoff_session,sdc,pmr_top,shift,slow,pmr_top_shift.sdc)
-	@$(call handoff_session,model,pmr_top,func,slow,pmr_top_slow.lib)
-	@$(call handoff_session,model,pmr_top,func,fast,pmr_top_fast.lib)
-	@{ echo "generated by make handoff (flow/handoff.mk)"; \
-	   cat $(FLAT_VIEWS)/*.source; \
-	   printf 'file\tsha256\tsource\n'; \
-	   while IFS='	' read -r file source; do \
-	       printf '%s\t%s\t%s\n' "$$file" "$$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1)" "$$source"; \
-	   done < $(HANDOFF_DIR)/sources.txt; } > $(HANDOFF_DIR)/MANIFEST.txt
-	@rm $(HANDOFF_DIR)/sources.txt
-	@cat $(HANDOFF_DIR)/MANIFEST.txt
+	    grep -q '^END LIBRARY' $(HANDOFF_DIR)/pmr_top/pmr_top.lef && \
+	    $(call handoff_record,pmr_top/pmr_top.lef,make handoff (scripts/abstract_lef.tcl),$(TOP_FINAL_ODB)) || status=1; \
+	grep -h '^abstract_lef' $(HANDOFF_DIR)/logs/pmr_top_lef.log; \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	    { $(call handoff_model,$(corner)) && \
+	      $(call handoff_record,pmr_top/pmr_top_$(corner).lib,make handoff (scripts/timing_views.tcl),flat pmr_top.v with pmr_tap.v and their $(corner) parasitics); } || status=1;) \
+	{ $(call handoff_pins,pmr_tap,$(TAP_FINAL_ODB)) && $(call handoff_pins,pmr_top,$(TOP_FINAL_ODB)); } || status=1; \
+	grep -h '^block_pins' $(HANDOFF_DIR)/logs/*_pins.log; \
+	$(foreach level,pmr_tap pmr_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_constraints,$(level),$(mode),$(corner))))) \
+	changed=$$(git --no-optional-locks status --porcelain | sed 's/^ *//' | paste -sd, - | sed 's/,/, /g'); \
+	{ printf 'commit\t%s\n' "$$(git rev-parse HEAD)"; \
+	  printf 'tree\t%s\n' "$${changed:-clean}"; \
+	  printf 'run\tmake handoff, %s\n' "$$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  sed 's/^/views\t/' $(FLAT_VIEWS)/pmr_tap.source $(FLAT_VIEWS)/pmr_top.source; \
+	  printf 'result\t%s\n' "$$(test $$status = 0 && echo 'every view written, every SDC checked' || echo 'a step failed, see logs/')"; \
+	  printf '\nfile\tsha256\ttarget\tsource\n'; \
+	  while IFS='	' read -r file target source; do \
+	      printf '%s\t%s\t%s\t%s\n' "$$file" "$$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1)" "$$target" "$$source"; \
+	  done < $(HANDOFF_DIR)/sources.txt; } > $(HANDOFF_DIR)/MANIFEST.txt; \
+	rm $(HANDOFF_DIR)/sources.txt; \
+	cat $(HANDOFF_DIR)/MANIFEST.txt; \
+	test $$status = 0 && echo "handoff: every view written and every SDC checked" || echo "handoff: a step failed" >&2; \
+	exit $$status

@@ -46,7 +46,23 @@ read_parasitics
 set ::env(SIGNOFF_MODE) $mode
 unset -nocomplain ::env(PMR_SCAN_EN_FREE)
 set ::clock_tree_built 1
+
+# Port budgets count from the mean clock arrival of the level's own registers, as in
+# sign-off, which times each partition by its Liberty. Linked flat, the partitions'
+# registers would join that mean and move every budget, so the SDC's helper sees only
+# the level's own registers while the constraints are read.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    return [lmap found [::sta::all_registers_flat {*}$args] {
+        if {[lindex [split [get_full_name $found] /] 0] in $::partitions} {
+            continue
+        }
+        set found
+    }]
+}
 read_sdc $::env(FLAT_SDC)
+rename ::sta::all_registers ""
+rename ::sta::all_registers_flat ::sta::all_registers
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

@@ -1,24 +1,20 @@
-set task $::env(FLAT_TASK)
-
 # write_timing_model counts the driving cell of a clock port into every arc of the
-# model, so for a model the SDC's drivers are kept off the clock ports.
-if {$task eq "model"} {
-    rename set_driving_cell set_driving_cell_on_ports
-    proc set_driving_cell {args} {
-        set clock_ports {}
-        foreach clock [all_clocks] {
-            foreach source [get_property $clock sources] {
-                lappend clock_ports [get_full_name $source]
-            }
+# model, so the SDC's drivers are kept off the clock ports.
+rename set_driving_cell set_driving_cell_on_ports
+proc set_driving_cell {args} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
         }
-        set ports {}
-        foreach port [get_ports [lindex $args end]] {
-            if {[get_full_name $port] ni $clock_ports} {
-                lappend ports $port
-            }
-        }
-        set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
     }
+    set ports {}
+    foreach port [get_ports [lindex $args end]] {
+        if {[get_full_name $port] ni $clock_ports} {
+            lappend ports $port
+        }
+    }
+    set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
 }
 
 source [file join [file dirname [info script]] flat_load.tcl]
@@ -27,10 +23,7 @@ if {[llength $unlinked]} {
     exit 1
 }
 
-if {$task eq "model"} {
-    # the model starts at the clock port, without the source latency
-    set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${level}_$corner -cell_name $level $::env(FLAT_OUT)
-} else {
-    write_sdc -no_timestamp -digits 4 $::env(FLAT_OUT)
-}
+# the model starts at the clock port, without the source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$corner -cell_name $level $::env(FLAT_OUT)
+puts "timing_views: $run: $::env(FLAT_OUT) written"

@@ -137,6 +137,12 @@ proc skew_gates {stage_ns tag} {
     set shifted 0
     set stages 0
     set at_ports [port_registers]
+
+    set stage_insts [lmap stage [[ord::get_db_block] getInsts] {$stage getName}]
+
+    # offsets for the clock report, beside the stage's database
+    set offsets [open $::out_dir/tree_offsets.tsv w]
+    puts $offsets "gate\tstages\tdelay_ns"
     foreach inst [[ord::get_db_block] getInsts] {
         set output [$inst findITerm GCLK]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -164,15 +170,24 @@ proc skew_gates {stage_ns tag} {
             continue
         }
         set count [expr {min(int(ceil(-$capture / $stage_ns)), int(($launch - $capture) / 2 / $stage_ns))}]
+
+        # The specification bounds a tree's offset. Stages of an earlier call count
+        # against it, and a tenth is kept in hand for the wires between the stages.
+        set earlier [llength [lsearch -all -glob $stage_insts [$inst getName]_*skew_*]]
+        set count [expr {min($count, int(0.9 * $::env(TOP_SKEW_LIMIT) / $stage_ns) - $earlier)}]
+        set stage_names {}
         for {set index 0} {$index < $count} {incr index} {
             delay_pin [$inst findITerm CLK] [$inst getName]_${tag}$index
+            lappend stage_names ${gate_name}_${tag}$index
         }
         if {$count > 0} {
             incr shifted
             incr stages $count
             utl::info FLW 938 [format "clock: %s later by %d stages, setup %.3f ns as endpoints, %.3f as start points" \
                 [$inst getName] $count $capture $launch]
+            puts $offsets [join [list $gate_name [join $stage_names " "] [format %.3f [expr {$count * $stage_ns}]]] "\t"]
         }
     }
+    close $offsets
     utl::info FLW 939 "clock: $stages stages on $shifted gated trees for setup"
 }
