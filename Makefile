@@ -23,8 +23,10 @@ include flow/flow.mk
 include flow/top.mk
 -include flow/top_route.mk
 -include flow/handoff.mk
+-include flow/antenna.mk
 -include tests/sim.mk
 -include tests/scan.mk
+-include flow/eco.mk
 
 # constraints and taps before routing, on the placed partition and on the top's netlist
 early: early-tap early-top
@@ -44,7 +46,7 @@ ci: model-test function ci-flow early sky130-synth
 # the partition's verdict, so the layouts and the partition's run go first, and the top's
 # run then goes side by side with the own checks. Every step runs, and the target fails
 # at the end if any step failed.
-SIGNOFF_BUILD := tap-gds tap-abstract-final top-gds signoff-tap
+SIGNOFF_BUILD := tap-gds tap-eco tap-eco-install tap-abstract-final top-gds top-eco top-eco-install signoff-tap
 SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets handoff
 RECORD ?= --record
 
@@ -54,11 +56,37 @@ signoff:
 	    echo "signoff: $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-own || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-own antenna-strict || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff-tap signoff-top signoff-own
+.PHONY: signoff-tap signoff-top signoff-own tap-eco-install top-eco-install
+
+# An ECO that routed takes the place of its level's routed database, which is kept
+# beside it, so that the views, sign-off and hand-off all read the repaired layout.
+tap-eco-install:
+	@if [ -f $(TAP_ECO_RESULTS)/5_route.odb ] && [ $(TAP_ECO_DIR)/final.odb -nt $(TAP_RESULTS)/6_final.odb ]; then \
+	    for kind in odb sdc spef v def gds; do \
+	        cp -p $(TAP_RESULTS)/6_final.$$kind $(TAP_RESULTS)/6_routed.$$kind && \
+	        cp $(TAP_ECO_RESULTS)/6_final.$$kind $(TAP_RESULTS)/6_final.$$kind || exit 1; \
+	    done; \
+	    cp $(TAP_RESULTS)/6_final.odb build/pmr_tap/final.odb && cp $(TAP_RESULTS)/6_final.gds build/pmr_tap/final.gds && \
+	    echo "tap-eco-install: the ECO's layout replaces the routed one, kept as 6_routed.*"; \
+	else \
+	    echo "tap-eco-install: nothing to install, the routed layout stands"; \
+	fi
+
+top-eco-install:
+	@if [ -f $(TOP_ECO_DIR)/finish/final.def ] && [ $(TOP_ECO_DIR)/final.odb -nt $(TOP_RESULT_DIR)/final.odb ]; then \
+	    cp -p $(TOP_RESULT_DIR)/final.odb $(TOP_RESULT_DIR)/routed.odb && \
+	    cp -p $(TOP_RESULT_DIR)/final.gds $(TOP_RESULT_DIR)/routed.gds && \
+	    cp $(TOP_ECO_DIR)/finish/final.def $(TOP_ECO_DIR)/finish/final.v $(TOP_FINAL_DIR)/ && \
+	    cp $(TOP_ECO_DIR)/final.odb $(TOP_RESULT_DIR)/final.odb && \
+	    cp $(TOP_ECO_DIR)/final.gds $(TOP_RESULT_DIR)/final.gds && \
+	    echo "top-eco-install: the ECO's layout replaces the routed one, kept as routed.*"; \
+	else \
+	    echo "top-eco-install: nothing to install, the routed layout stands"; \
+	fi
 
 signoff-own:
 	@failed=""; \

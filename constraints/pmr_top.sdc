@@ -112,8 +112,9 @@ if {$mode eq "func"} {
     set_output_delay {*}$core_outside -min $output_min $test_outputs
 
     # Both resets are asynchronous and enter two-flop synchronizers. Only the wire to
-    # the first stage is bounded, to half the period of its clock. The input delay
-    # counts into the bound, so the AXI reset has 8.7 ns outside and 8.69 ns inside.
+    # the first stage is bounded. The input delay counts into the bound from the mean
+    # register arrival, so at slow the AXI reset has 8.7 ns outside and about 5.2 ns
+    # inside.
     # rst_n's delay is taken at the clock's edge. From the mean register arrival the
     # bound would also count the tree's latency, 3.4 ns and more at slow, against its
     # 4.35 ns.

@@ -1,0 +1,309 @@
+source [file join [file dirname [file normalize [info script]]] stage.tcl]
+set out_dir $::env(TOP_ECO_DIR)
+set from $::env(TOP_ECO_FROM)
+set fill_cells $::env(TOP_FILL_CELLS)
+
+proc write_figures {file {drc ""}} {
+    set out [open $file w]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {side label} {max setup min hold} {
+            puts $out [format "%s_%s_wns %.3f" $label $corner [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+            puts $out [format "%s_%s_tns %.3f" $label $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    puts $out "slew [sta::max_slew_violation_count]"
+    puts $out "capacitance [sta::max_capacitance_violation_count]"
+    set cells 0
+    foreach inst [own_cells] {
+        if {[[$inst getMaster] getName] ni $::fill_cells} {
+            incr cells
+        }
+    }
+    puts $out "cells $cells"
+    if {$drc ne ""} {
+        puts $out "drc $drc"
+    }
+    close $out
+}
+
+proc violated {} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} {
+            if {[sta::worst_slack_scene $scene $side] < 0} {
+                return 1
+            }
+        }
+    }
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+}
+
+# Extraction drops the router's patches from the database, so the parasitics are
+# written in a session of their own, and the repair reads them back.
+if {$::env(TOP_ECO_STEP) eq "extract"} {
+    open_stage $from
+    read_extracted $out_dir/before.spef
+    write_figures $out_dir/before.txt
+    stage_summary eco_before $out_dir/before_timing.rpt
+    exit
+}
+
+open_stage $from
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/before_$corner.spef
+}
+stage_summary eco_start $out_dir/start_timing.rpt
+if {![violated]} {
+    utl::info FLW 980 "eco: no setup, hold, slew or capacitance violation, the database stands"
+    exit
+}
+
+# cells and connections as routed
+set block [ord::get_db_block]
+lift_fence
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc connections {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets_before [$net getName] [connections $net]
+    }
+}
+
+# Repair reads the extracted wires and estimates none of its own, since estimates over
+# the extraction stop it (EST-0104). It then sees no wire on the nets that it makes: a
+# buffer that it put on a fanout counted with antenna diodes (sg13g2_buf_1) drove 354 fF
+# of routed wire. A driver over its slew or capacitance limit therefore takes a stronger
+# cell of its footprint first, which keeps its wires, and buffering is left for what
+# that cannot mend.
+proc electrical_violators {} {
+    set report $::out_dir/violators.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set in [open $report]
+    set pins {}
+    foreach line [split [read $in] "\n"] {
+        if {[string match "*(VIOLATED)" $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    close $in
+    return [lsort -unique $pins]
+}
+
+proc find_iterm {name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set iterm [[ord::get_db_block] findITerm $candidate]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc stronger_cell {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> base size]} {
+        return NULL
+    }
+    foreach stronger {2 4 8 16} {
+        set candidate [[ord::get_db] findMaster $base$stronger]
+        if {$stronger > $size && $candidate ne "NULL" && [$candidate getName] ni $::env(TOP_DONT_USE)} {
+            return $candidate
+        }
+    }
+    return NULL
+}
+
+# Cells that drive a pin over its slew or capacitance limit. The trunk and other fixed
+# cells stay as placed.
+proc violating_drivers {} {
+    set drivers {}
+    foreach name [electrical_violators] {
+        set iterm [find_iterm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net isDoNotTouch]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && ![[$other getInst] isFixed]} {
+                dict set drivers [[$other getInst] getName] [$other getInst]
+            }
+        }
+    }
+    return [dict values $drivers]
+}
+
+proc size_drivers {} {
+    set original {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set stepped 0
+        foreach inst [violating_drivers] {
+            set stronger [stronger_cell [$inst getMaster]]
+            if {$stronger eq "NULL"} {
+                continue
+            }
+            if {![dict exists $original $inst]} {
+                dict set original $inst [$inst getMaster]
+            }
+            $inst swapMaster $stronger
+            incr stepped
+        }
+        if {!$stepped} {
+            break
+        }
+    }
+
+    # a driver that no size mends goes back to its own cell, and to buffering
+    set left [violating_drivers]
+    set mended 0
+    dict for {inst master} $original {
+        if {$inst in $left} {
+            $inst swapMaster $master
+        } else {
+            incr mended
+        }
+    }
+    utl::info FLW 984 "eco: $mended drivers a size stronger, [llength $left] left to buffering"
+}
+
+proc repair_extracted {} {
+    size_drivers
+    if {[llength [electrical_violators]]} {
+        unset_case_analysis [get_ports test_mode]
+        repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+        set_case_analysis 0 [get_ports test_mode]
+    }
+}
+
+source $flow_dir/route_layers.tcl
+global_route -start_incremental
+repair_extracted
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_extracted
+
+# only new and resized cells move
+set locked {}
+foreach inst [own_cells] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+legalize
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Every net on a new, resized or moved cell, and every net whose pins changed, is routed
+# again. A removed buffer leaves its wires on the net that absorbs its loads.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [connections $net]} {
+        dict set touched $name $net
+    }
+}
+set removed 0
+dict for {name entry} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+utl::info FLW 981 "eco: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+if {$changed == 0 && $removed == 0 && [dict size $touched] == 0} {
+    utl::info FLW 982 "eco: repair changed nothing, the database stands"
+    exit
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+
+# plain fill ahead of the router, as in the routing stage
+filler_placement $fill_cells
+check_placement -verbose
+
+proc route {} {
+    detailed_route -output_drc $::out_dir/drc.rpt -output_maze $::out_dir/maze.log -drc_report_iter_step 5 -verbose 1
+}
+route
+
+# diodes as in the routing stage, with the fill out of the way and the trunk released
+set round 0
+while {[check_antennas] && $round < $::env(TOP_ANTENNA_ROUNDS)} {
+    incr round
+    remove_fillers
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    repair_antennas $::env(TOP_DIODE)
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    route
+}
+utl::info FLW 983 "eco: $round rounds of antenna repair"
+check_antennas -report_file $out_dir/antennas.rpt
+global_connect
+restore_fence
+write_db $out_dir/final.odb
+
+set drc 0
+set report [open $out_dir/drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr drc
+    }
+}
+close $report
+read_extracted $out_dir/after.spef
+write_figures $out_dir/after.txt $drc
+stage_summary eco_after $out_dir/after_timing.rpt
