@@ -26,6 +26,7 @@ include flow/top.mk
 -include flow/antenna.mk
 -include tests/sim.mk
 -include tests/scan.mk
+-include tests/formal.mk
 -include flow/eco.mk
 
 # constraints and taps before routing, on the placed partition and on the top's netlist
@@ -38,7 +39,7 @@ early-tap:
 early-top: top-synth
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --early build/top_synth/pmr_top.v --out build/signoff/early_pmr_top
 
-ci: model-test function ci-flow early sky130-synth
+ci: model-test function formal ci-flow early sky130-synth
 	@echo "ci: all steps passed"
 
 # Every level from the committed files to GDS, the sign-off command on each level, the

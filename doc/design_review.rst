@@ -232,3 +232,17 @@ the plan, and the plan and the specification were changed as stated. The test co
      - The specification states the totals and the cause, the top's own logic at twice
        its estimate.
      - synthesis run records of both levels
+   * - R28
+     - A ``STEP`` write that the core sees 14 cycles after a line closes was said to go
+       out with the close's message. The top sends that message with the old step and
+       offsets 19 cycles after the close, and the step 14 cycles later in a message of its
+       own, so a line that starts 32 cycles after the close runs at the old step. The
+       specification gave no step, compare bit, phase update or index for the close's
+       message, nor a rule for the run bit.
+     - medium
+     - The close's message is built as if the change had not come, apart from the run
+       bit, and the change follows with compare clear and the close's index. A line
+       between the two messages takes the close's message. The interface document gives
+       the windows in cycles from the close.
+     - bench ``tracking``, ``STEP``, ``LINE_LENGTH``, ``RUN`` and AXI reset seen from 20
+       cycles before to 20 after a close (fails on the former rule); model unit cases

@@ -70,6 +70,9 @@ value. ``EVENTS`` is held in the core domain and keeps its bits.
   its inputs. A coefficient write that was already passed to the core completes in the
   bank.
 - The step returns to 1.5 (``0x600000``), which takes effect at the next line start.
+- The core sees the reset values in the core cycle after the reset takes effect in the
+  AXI domain, as it sees a write of each configuration register. A reset that meets a
+  line close follows the rules for such writes under Configuration below.
 - The first transfer after the reset is accepted normally.
 
 Test inputs
@@ -187,10 +190,14 @@ Transfers
 
 The slave serves one transfer at a time. A write is accepted once both its address and
 its data are valid, and ``s_axi_awready`` and ``s_axi_wready`` rise together for one
-cycle. When a write and a read are both pending in the same cycle, the read is served
-first, so it returns the value from before the write. A new transfer is accepted only
-after the previous response has been taken. Register accesses answer within 4 AXI cycles
-of acceptance, and coefficient accesses within 16.
+cycle. The slave picks the next transfer in the first AXI cycle in which it is idle and
+sees a request, the read when ``s_axi_arvalid`` is high and the write otherwise. A
+request that arrives later waits for the response of the picked transfer. A read that
+arrives together with a write of the same register therefore returns the value from
+before the write, and a read that arrives one AXI cycle after the write returns the
+written value. A new transfer is accepted only after the previous response has been
+taken. Register accesses answer within 4 AXI cycles of acceptance, and coefficient
+accesses within 16.
 
 A write with a ``s_axi_wstrb`` other than ``4'b1111`` is answered with SLVERR and has no
 effect. An address with bits 1 and 0 other than 0, or one outside the map, is answered
@@ -319,7 +326,10 @@ Register map
      - the same word in all four taps; a read returns tap 0's word
 
 The read-only registers of the core domain reset with the core, not with the AXI
-domain.
+domain. A register is read in one cycle, so a read that meets an update returns the
+value from before or after it, never part of each. Registers read in separate transfers
+can come from different closes (``SAD_MINUS``, ``SAD_ZERO`` and ``SAD_PLUS``, or
+``PHASE`` and ``LINE``), so a consistent set is read in the line gap after the close.
 
 Events
 ~~~~~~
@@ -372,16 +382,62 @@ A coefficient access is accepted only while ``RUN`` is 0 and every tap is idle
 (``ALL_IDLE``). Otherwise it answers SLVERR and has no effect, so the filters never read
 a bank while it is written. A tap is idle when it is not inside a line, its pipeline is
 empty, and its latest message, loaded or not, has run clear. Clearing ``RUN`` therefore
-makes every tap idle as soon as its line in progress has left the pipeline.
+makes every tap idle as soon as its line in progress has left the pipeline, and a tap
+with no line in progress becomes idle only once the message with run clear has reached
+it, a few cycles after the write. A coefficient access made at once after the write that
+clears ``RUN`` answers SLVERR, so ``STATUS`` is read until ``ALL_IDLE`` is set.
 
 Configuration
 ~~~~~~~~~~~~~
 
 ``CTRL``, ``STEP``, ``LINE_LENGTH``, ``LOOP_GAIN``, ``PITCH_TARGET`` and ``BIN_BASE`` are
-held in the AXI domain and read by the core. A change takes effect at the next line start
-in every tap together, through the next line message. Setting ``RUN`` lets each tap
-start at its next line start. Clearing it lets each tap finish the line in progress and
-then stop.
+held in the AXI domain and read by the core, which sees a write in the core cycle after
+``s_axi_bvalid`` rises. A change of ``RUN``, ``STEP`` or ``LINE_LENGTH`` takes effect at
+the next line start in every tap together, through the next line message. Setting
+``RUN`` lets each tap start at its next line start. Clearing it lets each tap finish the
+line in progress and then stop.
+
+A change of ``RUN``, ``STEP`` or ``LINE_LENGTH`` that meets a line close does not enter
+that close's message, apart from the run bit, and follows in a message of its own, as
+the specification states under line messages. The close's message keeps the former step
+and tap offsets and its phase update, and a line that starts between the two messages
+is taken with it, so the change acts from the line after. When the taps' lines end
+together, the line closes 16 cycles after the last input pair. The close's message is
+sent 19 cycles after the close, and a line that starts in any later cycle takes it. The
+outcome depends on when the core sees the change, counted from the cycle in which the
+line closes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Seen
+     - Outcome
+   * - ``STEP`` or ``LINE_LENGTH``
+     - 18 or more cycles before
+     - its own message comes before the close, and the close's message carries the
+       change with compare clear
+   * - ``STEP`` or ``LINE_LENGTH``
+     - 17 before to 18 after
+     - sent after the close's message, at the earliest 2 cycles after it, with compare
+       clear and the close's index
+   * - ``RUN``
+     - 2 or more cycles before
+     - its own message comes before the close, and the close's message carries the
+       change, with compare clear for a rising bit
+   * - ``RUN``
+     - 1 before to 17 after
+     - carried by the close's message, whose compare bit is kept, and a rising bit is
+       sent again 2 cycles later with compare clear
+   * - ``RUN``
+     - 18 after
+     - sent 2 cycles after the close's message
+
+``TRACK_EN`` and the gains act on every close that updates the phase. A close takes
+``TRACK_EN`` as the core sees it 11 cycles after the line closes, and ``LOOP_GAIN`` as
+it sees it 3 cycles after, so a later change acts from the next close. ``BIN_BASE`` and
+``PITCH_TARGET`` are taken when a readout starts, at the first message of position 16,
+and ``PITCH_EN`` when the estimate ends.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -391,17 +447,31 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - A write and a read pending together, any addresses
-     - the read is served first
+   * - A write and a read, any addresses
+     - the first seen by the idle slave is served first, the read when both come in one
+       cycle, and the other waits for its response
+   * - A register read in the cycle in which the core updates the register
+     - the value from before or after the update, never a mix
    * - ``EVENTS`` bit raised in the cycle its clear arrives
      - the bit stays set
    * - Coefficient access while ``RUN`` is set or a tap is busy
      - SLVERR, no effect
+   * - Coefficient access at once after the write that clears ``RUN``
+     - SLVERR until ``ALL_IDLE`` is set
    * - ``STEP`` write while pitch updates are enabled
      - the written step is used from the next line; an estimate from a period that saw
        the write is discarded
+   * - ``STEP`` or ``LINE_LENGTH`` write after an estimate has ended and before the line
+       at position 0 closes
+     - the estimated step is dropped, while ``PITCH`` and the estimate's events stay
    * - Configuration change during a line
      - the line finishes with its loaded message
+   * - ``RUN``, ``STEP`` or ``LINE_LENGTH`` change, or AXI reset, that meets a line close
+     - the close's message keeps the former step and offsets and takes only the run bit,
+       and the change follows in a message of its own (Configuration)
+   * - ``TRACK_EN`` or ``LOOP_GAIN`` change that meets a line close
+     - acts on that close when the core sees it up to 11 or 3 cycles after the close,
+       otherwise from the next close
    * - Line report after the line was closed
      - ignored
    * - Line message arriving after its line started

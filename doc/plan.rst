@@ -101,15 +101,47 @@ ends on a buffer at its ``scan_out`` pin.
      - 311, and 312 on its eighth chain
    * - 32 to 39
      - top
-     - 3,565
-     - 445 or 446
+     - 3,681
+     - 460, and 461 on chain 39
 
-A full load takes 446 shift cycles, 17.8 us at 25 MHz. The lengths are those of the
+A full load takes 461 shift cycles, 18.4 us at 25 MHz. The lengths are those of the
 placed and routed databases, traced from the layout by ``make scan-sim``.
 
 The slow corner is 1.08 V at 125 C with 5% on-chip variation, and hold is also signed off
 at the fast corner, 1.32 V at -40 C. The setup uncertainty is 0.26 ns and the hold
 uncertainty 50 ps in both modes.
+
+The divider that makes ``s_axi_aclk`` lies outside the block. The timing assumes that
+each rising edge of ``s_axi_aclk`` at its port lies within 0.1 ns either side of the
+matching rising edge of ``clk`` at its port, at every corner. The window takes no part of
+the uncertainty, which covers each clock's own jitter and the margin of the timing model.
+The constraints therefore give ``s_axi_aclk`` a source latency of -0.1 ns early and
++0.1 ns late in both modes, and every path between the two clocks is timed over the whole
+window.
+
+Every data net is held to a transition of at most 0.87 ns, a tenth of the core period,
+and every clock net to 0.43 ns, a twentieth. The cells are characterized for input
+transitions from 0.019 to 2.51 ns, and the tables' last step spans 1.26 to 2.51 ns, so
+both limits lie well inside the characterized range. A slower edge turns into delay and
+setup time that the period cannot absorb. The layout flow repairs to these limits with
+margin, and also puts repeaters on every top-level wire longer than 1 mm, whatever its
+slack. Hold repair in the layout flow keeps 0.1 ns at every output port beyond the hold
+margin of its stage, so that hold at the ports does not hinge on the reference of the
+port budgets.
+
+Every port budget of a level counts from the mean clock arrival of the level's own
+registers at each corner. At the top these are the top's registers alone, because each
+partition is timed there by its Liberty model. Flat timing of the whole block takes the
+same reference, so the partitions' registers never move the top's budgets.
+
+Useful skew may delay a gated tree whose registers miss setup, by delay stages ahead of
+its clock gate, so that the check on the gate's enable moves with the registers. A tree
+is delayed by at most 1.0 ns at any corner. At that offset the 5% on-chip variation of the
+stages alone is 50 ps, as much as the hold uncertainty, on every path between the tree
+and the registers clocked at the mean. Trees with registers on port paths are never
+delayed, because sign-off holds those registers to 0.5 ns of the mean. The clock report
+takes each delayed tree's offset, as laid out at the corner, out of its registers'
+arrivals, and holds the rest to the same window as every other register.
 
 Number formats
 --------------
@@ -258,12 +290,30 @@ the tap keeps and loads at its next line start:
 The top sends a message at most 64 cycles after a core reset ends, after each line
 closes, and after a change of ``CTRL``, ``STEP`` or ``LINE_LENGTH`` as the core sees it:
 within 8 cycles for the run bit, and within 24 cycles for the step or the line length,
-whose tap offsets are computed again by division first. A change that meets a close
-already under way goes out with that close's message instead. A newer message
-replaces an unused one. A tap that starts a line with no unused message reuses the last
+whose tap offsets are computed again by division first. A newer message replaces an
+unused one. A tap that starts a line with no unused message reuses the last
 one and flags the line as late. A late line writes its line banks but accumulates no
 profile. Until the first message after a core reset, and whenever the loaded message has
 run clear, a tap ignores its pixel inputs completely and flags nothing.
+
+The top builds the message of a close in the 19 cycles after the line closes. A change
+meets the close when the core sees it in those cycles, or sees it earlier and its own
+message has not been started when the line closes. A change's own message starts 17
+cycles after the core sees a step or line length, once the offsets are divided, and 1
+cycle after it sees the run bit. A change that meets a close does not enter the close's
+message, apart from the run bit. The close's message keeps the step and tap offsets of
+the message before it, its phase is moved by the loop with that step, and its compare
+bit and index are those it would have had without the change. The change follows in a
+message of its own, as soon as its offsets are ready and at the earliest 2 cycles after
+the close's message. It is a message sent between closes, so it has compare clear and
+the close's index, and the next close's message has compare clear too. A line that
+starts between the two messages is taken with the close's message, and the change acts
+from the line after. A run bit that the core sees up to 2 cycles before the close's
+message goes out with that message, with the compare bit it had, and a rising one is
+sent again after it in a message of its own. When the close applies an estimated step, a
+step or line length change that meets it drops the estimated step, unless the core sees
+the change in the last 2 cycles before the close's message, which then carries the
+estimated step.
 
 Correlation
 ~~~~~~~~~~~
@@ -475,8 +525,8 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.6 times as wide as it is high. The four partitions are
-stacked on the west side in tap order, tap 0 at the north, with 40 um plain channels
-between them and a 20 um strip along the west edge for the pixel input buffers. The
+stacked on the west side in tap order, tap 0 at the north, with plain channels of 40.32 um
+(96 routing tracks) between them and a 20 um strip along the west edge for the pixel input buffers. The
 process monitor's keep-out is a square of a fifth of the height in the north-east corner,
 and blocks placement and every layer below TopMetal1. East of the partitions, below the
 keep-out, the top's own cells are fenced in a region of their area divided by 0.58, next

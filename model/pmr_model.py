@@ -46,6 +46,14 @@ as stated here:
   model takes every tap that ran a line as reported at its close.
 - A line start with no unused message reuses the loaded one and is late even
   when the caller does not flag it.
+- A change of CTRL, STEP or LINE_LENGTH that meets a close already under way is
+  taken as a write just after that close (Block.meet_close). The close's message
+  keeps the step, the tap offsets, the phase update and the compare bit it had,
+  and takes only the run bit. The change follows in a message of its own with
+  compare clear and the close's index. A line that starts between the two
+  messages takes the close's message, and the caller flags it ahead. An AXI reset
+  meets a close in the same way, and a run bit that comes too late for the close's
+  message is an ordinary write after the close.
 
 The model works line by line, so between two calls of Block.run_line no line is
 in progress. By default a tap is then taken as idle, so the coefficient window is
@@ -360,6 +368,7 @@ class _Tap:
         self.pending = None
         self.loaded = None
         self.before_close = None
+        self.ahead = None
 
 
 class Block:
@@ -406,6 +415,7 @@ class Block:
             tap.pending = None
             tap.loaded = None
             tap.before_close = None
+            tap.ahead = None
             tap.line_valid = False
 
         self.events = 0
@@ -614,20 +624,46 @@ class Block:
             return SLVERR
         return OKAY
 
+    def meet_close(self, change):
+        """Make change(), register writes or an AXI reset, meet the last close while it is under way.
+
+        The close's message stays as it was built, apart from the run bit, and is kept
+        for a line that starts before the change's own message arrives (flag ahead).
+        A step or line length change at a close that applies an estimated step is
+        not covered, since the estimate is dropped in that case.
+        """
+        close = self.last_close
+        if close is None:
+            raise ValueError("no close under way")
+        closing = [tap.pending for tap in self.tap]
+        grid = (self.step, self.grid_length)
+        change()
+        estimate = close["estimate"]
+        if estimate is not None and estimate["applied"] and (self.step, self.grid_length) != grid:
+            raise ValueError("a step or line length change at a close with a step update")
+        run = bool(self.ctrl & CTRL_RUN)
+        for tap, message in zip(self.tap, closing):
+            tap.ahead = None if message is None else dict(message, run=run)
+
     # lines
 
     def _process(self, t, entry):
         tap = self.tap[t]
         early = bool(entry.get("early"))
-        unused = tap.before_close if early else tap.pending
+        ahead = bool(entry.get("ahead"))
+        if ahead and tap.ahead is None:
+            raise ValueError("an ahead line needs a change that met the last close")
+        unused = tap.before_close if early else tap.ahead if ahead else tap.pending
         late = bool(entry.get("late")) or unused is None
         if not late:
             tap.loaded = unused
             if early:
                 # the message of the last close reaches the tap after this line start and stays pending
                 tap.before_close = None
-            else:
+            elif not ahead:
                 tap.pending = None
+        # the close's message of a met change serves this line start only
+        tap.ahead = None
         message = tap.loaded
         if message is None or not message["run"]:
             return [], None
@@ -684,9 +720,11 @@ class Block:
         """Run one line in every tap and close it.
 
         lines holds one entry per tap, None or a dict with pixels and the optional
-        flags error, stray_error, late and early. An early tap starts its line before
-        the message of the last close reaches it, so it loads the message that was
-        unused before that close, and the new one stays pending. The result holds
+        flags error, stray_error, late, early and ahead. An early tap starts its line
+        before the message of the last close reaches it, so it loads the message that
+        was unused before that close, and the new one stays pending. An ahead tap
+        starts its line after the last close's message and before the message of a
+        change that met that close (meet_close), which stays pending. The result holds
         (outputs, report) per tap. With readout_done=False a close at position 31
         finds the readout still running, so the position stays at 31.
         """
@@ -753,6 +791,7 @@ class Block:
         self.last_close = close
         for tap in self.tap:
             tap.before_close = tap.pending
+            tap.ahead = None
         self._send()
 
     def _readout(self):
@@ -780,8 +819,9 @@ class Block:
             self.pitch = 256 * (self.bin_base + self.magnitudes.index(max(self.magnitudes)))
         else:
             self.pitch = frequency
-        if self.ctrl & CTRL_PITCH_EN and not held and new_step != self.step:
+        applied = bool(self.ctrl & CTRL_PITCH_EN) and not held and new_step != self.step
+        if applied:
             self.step = new_step
             self._grid_change(hold=False)
         return {"profiles": profiles, "magnitudes": self.magnitudes, "frequency": frequency,
-                "step": new_step, "held": held, "clamped": clamped}
+                "step": new_step, "held": held, "clamped": clamped, "applied": applied}

@@ -70,19 +70,156 @@ reset swept across the report of a late line, reports staggered by a few cycles 
 one close, a step written in the middle of a line, dim profiles whose estimate is not
 held, and line starts three cycles after a line end in each record slot.
 
-These survivors change nothing that the ports can show under legal inputs, by the
-following reasoning, and are left as they are:
+Survivors of the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``credit`` and ``read_pending`` in ``tap_line`` without reset: both are set again at
-  every line end, and only the first line after a core reset sees them, whose SAD is
-  never usable since the reset clears the previous-line-valid bit.
-- ``cfg_coef_req`` in ``pmr_cfg_bus`` without reset: for one more cycle the partitions
-  see a read of word 0, and they enter their own reset two cycles later.
-- ``run_q`` in ``track_loop`` without reset: it differs only in the two cycles after a
-  reset, before the first message is built.
-- the term ``!(pair_valid & line_accumulate)`` in the profile's readout enable:
-  ``accumulate_pending`` already blocks the readout until three or more cycles after the
-  last output has left the pairing stage.
+The mutant check was run again on both configurations, on the top and on the partition
+(tested through the top's bench as ``pmr_tb.dut.u_tap0``). The top's draw keeps its five
+survivors, and the partition's draw left seven. They are answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Edit
+     - Answer
+     - Result
+   * - partition, control 91
+     - ``replaced_readout`` in ``tap_ctrl`` stuck at 0
+     - ``readout_lead`` sections 4 to 6, the leading tap 5 cycles ahead, so that its
+       early line starts in the cycle of the close message's arrival and takes the
+       displaced, unused message of a readout line
+     - caught, ``PITCH`` reads ``0x294B4`` against ``0x294B6``
+   * - partition, control 111
+     - ``!profile_busy`` stuck at 1 in ``cfg_idle`` of ``tap_ctrl``
+     - ``spacing`` sections 4 and 5, ``STATUS`` read cycle by cycle across the end of an
+       accumulating line with ``RUN`` cleared, at both AXI phases
+     - caught, ``ALL_IDLE`` 2 cycles early
+   * - partition, all 23
+     - ``clear_zero`` in ``tap_profile`` stuck at 0
+     - proof ``profile_clear_zero``
+     - equal at the ports of ``tap_profile``, logic with no function in the block
+   * - partition, all 28
+     - bit 7 of ``add_addr`` stuck at 1 in the compare that drops a profile bank read
+       (``read_addr == add_addr`` in ``bank_read``)
+     - proof ``profile_forward_compare``
+     - equal at the ports of ``tap_profile``, see below
+   * - partition, all 7
+     - ``sum`` in ``tap_sad`` without reset
+     - none
+     - miss
+   * - partition, all 18
+     - bit 0 of ``entry_count`` stuck at 0 in the ``pop_entry`` term of ``tap_line``
+     - none
+     - miss
+   * - partition, control 100
+     - ``flush_second`` of ``tap_input`` stuck at 0
+     - proof attempted, undecided
+     - miss
+   * - top, all 11
+     - ``credit`` in ``tap_line`` of ``u_tap1`` without reset
+     - none
+     - miss
+   * - top, all 19
+     - ``cfg_coef_req`` in ``pmr_cfg_bus`` without reset
+     - none
+     - miss
+   * - top, all 23
+     - ``run_q`` in ``track_loop`` without reset
+     - none
+     - miss
+   * - top, control 101
+     - ``read_pending`` in ``tap_line`` of ``u_tap0`` without reset
+     - none
+     - miss
+   * - top, control 104
+     - ``!(pair_valid & line_accumulate)`` stuck at 1 in the profile's readout enable
+     - proof ``profile_readout_term``
+     - equal at the ports of ``tap_profile``, logic with no function in the block
+
+With the two cases the partition's draws stand at 26 of 30 (86.7%) and 19 of 20 (95%),
+against 26 of 30 and 17 of 20 before. The top's draws stand at 27 of 30 (90%) and 18 of
+20 (90%), as before. The mutant check does not know of the proofs, so it still counts the
+partition's 23 and 28 and the top's 104 as survivors.
+
+The ``spacing`` check pins the frozen RTL's idle edge. A ``STATUS`` read issued 10 cycles
+after the pixel drivers go idle (11 when the line starts with the AXI clock high) is the
+first to find every tap idle, and the reads before it must find none. The mutant reports
+idle 2 cycles early, while the profile still writes the line's last word.
+
+Proofs
+~~~~~~
+
+``make formal`` proves each edit against the original module with Yosys and SymbiYosys
+(PDR). The two designs run side by side on shared inputs from their reset. Clock gates
+become flip-flop enables. Each SRAM macro is cut out and its read data become a shared
+input, loaded into a register of each design on that design's own read, and the proof
+requires equal writes, and one address whenever both designs read. A read of one design
+alone therefore returns an arbitrary value. The assumptions come from the RTL around the
+module:
+
+- The tap never sees profile requests in two consecutive cycles. The estimator issues one
+  at most every fourth cycle, which ``estimator_requests`` proves on ``pitch_est``, and
+  the partition registers it once.
+- The resampled stream is in index order. A line starts at column 0 with ``res_first``,
+  every valid cycle continues at the column after the last one until ``res_last``, and
+  slot 1 is never valid alone, as ``tap_order`` emits it.
+- An accumulating output in the profile's pairing stage always finds
+  ``accumulate_pending`` set, since the line's record is freed three cycles after the
+  line's last output. ``tap_records`` proves this on the whole partition in functional
+  mode (``test_mode`` and ``scan_en`` low), whatever its other inputs. With ``test_mode``
+  free the property fails, in a trace that switches ``test_mode`` between two-pixel lines.
+
+A copy of the first two assumptions as assertions was run through the twelve bench runs on
+the RTL and never fired, and fired at once with the column rule off by one. Each proof
+stands beside edits that it must reject under the same assumptions (requests allowed in
+consecutive cycles, a refused read answered as taken, no forwarding between lines, the
+readout term removed without the records' assumption, an estimator that may request in
+every cycle, and an ``accumulate_pending`` held low), and the target fails unless each is
+rejected with a trace. Entered as a proof that must hold, the refused-read edit fails.
+
+Partition mutant 23 answers zero to a request that meets the clear of its word, which the
+estimator never makes. The term of the top's mutant 104 repeats what
+``accumulate_pending`` already holds. The compare of partition mutant 28 drops a bank read
+of the word that the add stage writes in the same cycle, whose data the forwarded sum
+replaces. With bit 7 forced the bank reads that word in the cycle of its write, and the
+proof shows that the read's data are never used. The compare therefore serves the macros'
+rule against a read and a write of one word in one cycle, which the ``bank_collision``
+assertion checks, and no function at the ports.
+
+The misses, with the reason each is held unobservable:
+
+- Partition mutant 7: the stale sums reach only the first report after a core reset, which
+  is never usable since the reset clears the previous-line-valid bit, and the top takes
+  sums only from closes with four usable reports. The partition's own report still
+  differs, so a proof at ``tap_sad`` cannot hold, and one through the top was not
+  attempted.
+- Partition mutant 18: over the four taps, the bench's runs pop a window word with one
+  word kept 43 times in ``edges``, 4 times in ``overlength`` and once in ``tracking``,
+  always in a cycle that needs no window and with no bank read in flight. It is held
+  unobservable on the argument that this happens only past the previous line's last
+  column, where no later column of the line needs a window, and that the flush at the line
+  end clears the count. Neither part was proven.
+- Partition mutant 100: with ``TAPS`` 4 the second flush cycle issues no output, and the
+  phase and window registers that it moves are loaded again at the next line start. It
+  also clears ``line_active`` a cycle early, a term of the lanes' clock enable and of the
+  busy status, in the cycle in which the lanes hold the line's last output. That the
+  lanes' own active term covers this cycle was not traced. A proof on ``tap_resample`` was
+  still open after 20 minutes of PDR.
+- Mutant 11 of the top: ``credit`` is set again at every line end, and only the first line
+  after a core reset sees the stale value, whose SAD is never usable.
+- Mutant 101 of the top: ``read_pending`` of ``tap_line`` takes the read enable in every
+  cycle, so without reset it differs only in the first cycle after a core reset. The
+  window queue that it feeds is cleared at the end of the first line after the reset,
+  whose SAD is never usable. This was not proven.
+- Mutant 23 of the top: the earlier reasoning held that ``run_q`` differs only in the two
+  cycles after a core reset, before the first message is built. A proof at the ports of
+  ``track_loop`` fails instead. With ``RUN`` set through the core reset and cleared in the
+  first cycle after it, the run field of the message output takes the stale 1 and keeps it
+  while no message is valid. Whether a message with that run bit can reach a partition and
+  show at the block's ports was not settled, so this miss may be a gap in the bench.
+- Mutant 19 of the top: for one more cycle the partitions see a read of word 0, and they
+  enter their own reset two cycles later.
 
 What the bench does not show
 ----------------------------
@@ -110,3 +247,91 @@ cycle longer, and the pitch estimator registers the high half of its adder's ope
 ``make function``, now with coverage, passes on the frozen RTL: the bench's twelve runs,
 coverage of 99.2% of lines and 98.4% of branches, and mutants at 90% in both draws, with
 the survivors above (11, 19 and 23 in the first draw, 101 and 104 in the second).
+
+Interface cases
+---------------
+
+Each case below was worked through the interface document against the RTL, cycle by
+cycle. Where the document was silent, wrong or ambiguous it was changed, and a bench
+section now pins the outcome. Sections are those of the run's ``section`` lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Stated in
+     - Bench
+   * - Write and read of one register in one AXI cycle
+     - the read is served first and returns the old value
+     - interface, Transfers
+     - ``registers`` 2
+   * - Read one AXI cycle after a write of that register
+     - the write is served first and the read returns the written value (the document
+       said "pending in the same cycle", and the bench's order check failed this legal
+       order)
+     - interface, Transfers
+     - ``registers`` 7
+   * - Write one AXI cycle after a read of that register
+     - the read returns the old value
+     - interface, Transfers
+     - ``registers`` 7
+   * - Register read in the cycle of a close's message
+     - ``LINE`` before or after the message, never a mix (11 and 9 of 20 reads)
+     - interface, Register map
+     - ``registers`` 9
+   * - ``EVENTS`` bit raised in the cycle of its clear
+     - the bit stays set
+     - interface, Events
+     - ``registers`` 5, see above
+   * - Coefficient access while ``RUN`` is set or a tap is in a line
+     - SLVERR, no effect
+     - interface, Coefficient access
+     - ``registers`` 4
+   * - Coefficient access at once after the write that clears ``RUN``, between lines
+     - SLVERR, since a tap is idle only once the message with run clear has reached it
+     - interface, Coefficient access
+     - ``registers`` 8
+   * - Coefficient write cut by a core or an AXI reset
+     - written whole or not at all
+     - interface, resets
+     - ``core_reset`` 5, ``axi_reset`` 3
+   * - Core reset with an AXI access in flight
+     - SLVERR, no effect on the registers
+     - interface, Reset of the core domain alone
+     - ``core_reset`` 2
+   * - ``RUN``, ``STEP`` or ``LINE_LENGTH`` change that meets a line close
+     - the close's message keeps the old step, offsets and phase update and takes only
+       the run bit, and the change follows with compare clear and the close's index
+     - specification, Line messages; interface, Configuration
+     - ``tracking`` 9 to 12
+   * - AXI reset that meets a line close
+     - as a write of each configuration register, the run bit carried when seen up to
+       17 cycles after the close
+     - interface, Reset of the AXI domain alone
+     - ``tracking`` 13
+   * - ``TRACK_EN`` or ``LOOP_GAIN`` change that meets a line close
+     - acts on that close when seen up to 11 or 3 cycles after it (the document said
+       every change acts through the next line message)
+     - interface, Configuration
+     - ``tracking`` 14 and 15
+   * - ``LINE_LENGTH`` write after an estimate has ended, before its step is applied
+     - the estimated step is dropped, ``PITCH`` and ``PITCH_DONE`` stay
+     - interface, Requests that meet
+     - ``profile`` 4
+   * - Profile readout against accumulation
+     - a read outside a readout line is refused and repeated, and the bank never reads
+       and writes one word in one cycle
+     - interface, Requests that meet
+     - ``readout_lead``, ``spacing``, and the memory assertions
+   * - Line message after its line started, report after its close
+     - kept for the next line start, and ignored
+     - specification, Line messages; interface, Requests that meet
+     - ``loop``, ``protocol``, ``tracking`` 7
+
+The bench's AXI commands start on AXI cycles, so changes are seen at even offsets from
+the close only. The windows' odd edges (a step seen 17 cycles before the close, a run bit
+seen 17 after) follow from the RTL and are not run. Neither is a step or line length
+change in the last 2 cycles before a close that applies an estimated step, nor the
+dropped estimate for a ``STEP`` write, which the line-level model reads as a discarded
+readout.

@@ -233,6 +233,8 @@ module pmr_tb;
   int axi_bready_wait;
   int axi_rready_wait;
   int axi_w_wait;
+  int axi_ar_wait;
+  logic axi_arvalid_before;
   logic [31:0] axi_rdata_seen;
   logic [1:0] axi_rresp_seen;
   logic [1:0] axi_bresp_seen;
@@ -683,6 +685,7 @@ module pmr_tb;
     axi_bready_wait = int'(cmd_field(base + 3) >> 16) & 8'hFF;
     axi_rready_wait = int'(cmd_field(base + 3) >> 24) & 8'hFF;
     axi_w_wait = int'(cmd_field(base + 7)) & 8'hFF;
+    axi_ar_wait = int'(cmd_field(base + 7) >> 8) & 8'hFF;
     axi_start_cycle = cycle;
   endtask
 
@@ -803,7 +806,8 @@ module pmr_tb;
         fail("write address accepted without its data");
       if (!axi_r_done && axi_ar_done)
         fail("write accepted before the read response was taken");
-      if (s_axi_arvalid && !axi_ar_done)
+      // the slave picks a transfer at the edge before the handshake, so only a read valid there goes first
+      if (axi_arvalid_before && !axi_ar_done)
         fail("write served ahead of a pending read");
       axi_aw_done = 1'b1;
       axi_accept_w = cycle + 1;
@@ -856,7 +860,7 @@ module pmr_tb;
       s_axi_wstrb = cmd_field(axi_cmd + 3)[3:0];
       s_axi_awvalid = axi_do_write;
       s_axi_wvalid = axi_do_write && axi_w_wait == 0;
-      s_axi_arvalid = axi_do_read;
+      s_axi_arvalid = axi_do_read && axi_ar_wait == 0;
     end else begin
       if (axi_aw_done) begin
         s_axi_awvalid = 1'b0;
@@ -865,8 +869,12 @@ module pmr_tb;
         axi_w_wait--;
         s_axi_wvalid = axi_w_wait == 0;
       end
-      if (axi_ar_done)
+      if (axi_ar_done) begin
         s_axi_arvalid = 1'b0;
+      end else if (axi_ar_wait > 0) begin
+        axi_ar_wait--;
+        s_axi_arvalid = axi_ar_wait == 0;
+      end
     end
     if (axi_bready_wait > 0) begin
       s_axi_bready = 1'b0;
@@ -1199,6 +1207,8 @@ module pmr_tb;
     axi_bready_wait = 0;
     axi_rready_wait = 0;
     axi_w_wait = 0;
+    axi_ar_wait = 0;
+    axi_arvalid_before = 1'b0;
     axi_rdata_seen = '0;
     axi_rresp_seen = '0;
     axi_bresp_seen = '0;
@@ -1279,8 +1289,10 @@ module pmr_tb;
 
       trace_outputs();
       check_outputs();
-      if (!s_axi_aclk)
+      if (!s_axi_aclk) begin
         axi_sample();
+        axi_arvalid_before = s_axi_arvalid;
+      end
       release_resets();
       if (powered)
         sequencer();

@@ -199,7 +199,7 @@ class Run:
         self.op(OP_SECTION, number)
 
     def axi(self, flags, waddr=0, wdata=0, strobe=0xF, bresp=0, raddr=0, rdata=0, rresp=0,
-            mask=0xFFFFFFFF, other=0, bready_wait=0, rready_wait=0, w_wait=0):
+            mask=0xFFFFFFFF, other=0, bready_wait=0, rready_wait=0, w_wait=0, ar_wait=0):
         self.commands.append((OP_AXI << 24) | flags)
         self.commands.append((waddr & 0xFFFF) | ((raddr & 0xFFFF) << 16))
         self.commands.append(wdata & 0xFFFFFFFF)
@@ -208,7 +208,7 @@ class Run:
         self.commands.append(rdata & 0xFFFFFFFF)
         self.commands.append(mask & 0xFFFFFFFF)
         self.commands.append(other & 0xFFFFFFFF)
-        self.commands.append(w_wait & 0xFF)
+        self.commands.append((w_wait & 0xFF) | ((ar_wait & 0xFF) << 8))
 
     def write(self, addr, value, strobe=0xF, nowait=False, bready_wait=0, w_wait=0, flags=0):
         resp = self.model.write(addr, value, strobe)
@@ -336,7 +336,7 @@ class Run:
         """One line on every tap with an image, closed in the model.
 
         options holds per-tap dicts: error, stray (delay, pair), long_gap
-        (pair, cycles), no_sol, no_eol, continued, late, early, and skipped for a
+        (pair, cycles), no_sol, no_eol, continued, late, early, ahead, and skipped for a
         tap that drives the line while its loaded message has run clear. A probe
         line or an ambiguous line carries the outputs of a late start as its
         alternative. The seed of the bubble pattern is shared by the four taps,
@@ -358,7 +358,7 @@ class Run:
                 entries.append(None)
                 continue
             entry = {"pixels": option.get("dut_pixels", images[t])}
-            for key in ("error", "stray_error", "start_only", "continued", "late", "early"):
+            for key in ("error", "stray_error", "start_only", "continued", "late", "early", "ahead"):
                 if option.get(key):
                     entry[key] = True
             entries.append(entry)
@@ -381,7 +381,7 @@ class Run:
             option = options[t]
             outputs, _ = results[t]
             message = messages[t]
-            if option.get("continued") or option.get("late") or option.get("early"):
+            if option.get("continued") or option.get("late") or option.get("early") or option.get("ahead"):
                 message = self.model.tap[t].loaded
             flags = 0
             for key, bit in (("no_sol", LF_NO_SOL), ("no_eol", LF_NO_EOL), ("cont", LF_CONT)):
@@ -898,7 +898,7 @@ def period(run, count, length, pitch, position, drift, rng, gap=LINE_GAP, option
 
 
 def run_profile(taps, rng):
-    run = Run("profile", taps, 130000)
+    run = Run("profile", taps, 180000)
     bank = pmr.interpolation_bank(taps)
     cases = ((STEP_1_2, 9.96, 490, 0.02), (STEP_1_5, 12.45, 490, 0.21))
     for number, (step, pitch, bin_base, drift) in enumerate(cases):
@@ -1010,6 +1010,7 @@ def run_profile(taps, rng):
         estimate = run.model.last_close["estimate"]
         if estimate is None or estimate["held"]:
             raise ValueError("profile: the dim profile gave no estimate")
+    dropped_estimate(run, rng, 4)
     return run
 
 
@@ -1210,11 +1211,12 @@ def run_registers(taps, rng):
     run.core_reset(6)
     run.wait(FIRST_MESSAGE)
     run.read(pmr.REG_LINE)
+    meeting_requests(run, rng, 7)
     return run
 
 
 def run_tracking(taps, rng):
-    run = Run("tracking", taps, 100000)
+    run = Run("tracking", taps, 250000)
     bank = pmr.interpolation_bank(taps)
     pitch = 9.3
     standard_setup(run, bank, step=STEP_1_5, line_length=512, gain=0x2060, bin_base=654,
@@ -1329,13 +1331,15 @@ def run_tracking(taps, rng):
     position = tap_lead(run, pitch, position, rng)
     run.section(8)
     tap_lag(run, pitch, position, rng)
+    close_change(run, rng, 9)
     return run
 
 
 # taps out of step
 
 # A lead of 6 cycles is the smallest with which tap 0's next line starts before the message
-# of a close that waited its 8 cycles, with the 35-cycle line loop. At 5 the message is in time.
+# of a close that waited its 8 cycles, with the 35-cycle line loop. At 5 the line starts in the
+# cycle in which the message arrives, and still takes the older message.
 LEAD = 6
 # The run write is issued 8 cycles ahead of tap 0's line start. Its message then reaches
 # the taps between tap 0's line start and the others' for a write 5 to 10 cycles ahead.
@@ -1360,7 +1364,7 @@ def post_staggered(run, starts, command=None):
         emit()
 
 
-def tap_lead(run, pitch, position, rng, write_at=RUN_WRITE_AT, count=9, reset=True, early_image=None):
+def tap_lead(run, pitch, position, rng, write_at=RUN_WRITE_AT, count=9, reset=True, early_image=None, lead=LEAD):
     """Tap 0 leads the others, and RUN rises between its line start and theirs.
 
     Tap 0 skips that line and sends no report, so the close waits its 8 cycles and
@@ -1385,7 +1389,7 @@ def tap_lead(run, pitch, position, rng, write_at=RUN_WRITE_AT, count=9, reset=Tr
     run.model.write(pmr.REG_CTRL, track)
     run.lines(sensor_line(length, pitch, position, rng), options=[{"skipped": True}, {}, {}, {}], post=False)
     write = (write_at, lambda: run.axi(AF_WRITE | AF_NOWAIT, waddr=pmr.REG_CTRL, wdata=track))
-    post_staggered(run, [0, LEAD, LEAD, LEAD], write)
+    post_staggered(run, [0, lead, lead, lead], write)
     closes = [run.model.last_close]
 
     # each line's checks run in the middle of the next line, so that the gaps stay at 48 cycles
@@ -1401,7 +1405,7 @@ def tap_lead(run, pitch, position, rng, write_at=RUN_WRITE_AT, count=9, reset=Tr
         if k == 1:
             run.early = (results[0][0], run.model.tap[0].loaded["frame"])
         closes.append(run.model.last_close)
-        run.wait(LINE_GAP - LEAD + length // 4)
+        run.wait(LINE_GAP - lead + length // 4)
         for addr, value in reads:
             run.axi(AF_READ | AF_NOWAIT, raddr=addr, rdata=value)
         run.axi(AF_WRITE | AF_NOWAIT, waddr=pmr.REG_EVENTS, wdata=pmr.EVENT_MASK)
@@ -1444,15 +1448,28 @@ def run_readout_lead(taps, rng):
     unused message, so it is a readout line and adds nothing to the profile. The
     words it would add to are cleared already and are not read again before the
     next period accumulates, so the next estimate tells whether it did.
+
+    The case runs with a lead of 6 cycles, where the line starts before the message
+    arrives, and again after a core reset with a lead of 5, where it starts in the very
+    cycle of the arrival and the line control takes the message that the new one
+    displaced.
     """
-    run = Run("readout_lead", taps, 60000)
+    run = Run("readout_lead", taps, 80000)
     bank = pmr.interpolation_bank(taps)
     pitch = 9.3
     standard_setup(run, bank, step=STEP_1_5, line_length=512, gain=0x2060, bin_base=656)
     position = 0.0
+    for number, lead in enumerate((LEAD, LEAD - 1)):
+        if number:
+            run.core_reset(6)
+            run.wait(FIRST_MESSAGE)
+        position = readout_lead_case(run, pitch, position, rng, lead, 3 * number + 1)
+    return run
 
+
+def readout_lead_case(run, pitch, position, rng, lead, section):
     # the estimator reads tap 0's 512 words first, about 2,100 cycles
-    run.section(1)
+    run.section(section)
     for _ in range(5):
         run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
         position += 0.02
@@ -1460,16 +1477,16 @@ def run_readout_lead(taps, rng):
         raise ValueError("readout_lead: the lead does not start at position 21")
 
     # the early line carries the array pattern half a period off, at full contrast
-    run.section(2)
+    run.section(section + 1)
 
     def opposite(length):
         return reticle_line(length, pitch, position + pitch / 2, rng, low=0, high=4095)
 
-    position = tap_lead(run, pitch, position, rng, reset=False, early_image=opposite)
+    position = tap_lead(run, pitch, position, rng, reset=False, early_image=opposite, lead=lead)
     if not 16 < run.model.position <= 31:
         raise ValueError("readout_lead: the lead ran past the readout")
 
-    run.section(3)
+    run.section(section + 2)
     while run.model.position != 0:
         position += 0.02
         run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
@@ -1487,7 +1504,7 @@ def run_readout_lead(taps, rng):
     spectrum = pmr.spectrum(profiles, run.model.period_bases, run.model.bin_base)
     if pmr.estimate(spectrum, run.model.bin_base, run.model.step, run.model.pitch_target)[0] == estimate["frequency"]:
         raise ValueError("readout_lead: the early line would not move the estimate if it were accumulated")
-    return run
+    return position
 
 
 # The message of a LINE_LENGTH write reaches the taps 26 cycles after the write is issued.
@@ -1516,7 +1533,8 @@ def run_spacing(taps, rng):
     and 2 change phase with the length, so the two-pixel line gives one column 0 alone,
     and the next line starts with columns 0 and 1 together: profile word 0 is read
     again in the cycle in which the two-pixel line writes it, and takes that sum. The
-    profiles are dim, so that the estimate shows a change of 16 in column 1.
+    profiles are dim, so that the estimate shows a change of 16 in column 1. The run ends
+    with the idle edge of accumulating lines.
     """
     run = Run("spacing", taps, 40000)
     bank = pmr.interpolation_bank(taps)
@@ -1588,7 +1606,33 @@ def run_spacing(taps, rng):
         run.read(addr)
     if run.model.last_close["estimate"]["frequency"] != best[2]:
         raise ValueError("spacing: the estimate differs from the trial")
+    idle_edge(run, rng, 4)
     return run
+
+
+# A read of STATUS issued x cycles after the pixel drivers go idle, at the end of an
+# accumulating line with RUN cleared, first finds every tap idle at x = 10 for a line that
+# starts with the AXI clock low and at x = 11 with the clock high. These are the frozen
+# RTL's cycles. The profile writes the line's last word two cycles after the line's
+# record is freed, so an idle status that overlooked the profile would come 2 cycles early.
+IDLE_EDGE = (10, 11)
+
+
+def idle_edge(run, rng, section):
+    """STATUS read cycle by cycle across the end of an accumulating line, at both AXI phases."""
+    for phase in (0, 1):
+        run.section(section + phase)
+        for x in range(IDLE_EDGE[phase] - 4, IDLE_EDGE[phase] + 2):
+            if run.model.position >= 16:
+                raise ValueError("%s: the idle edge ran into the readout" % run.name)
+            run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+            run.wait(CONFIG_GAP)
+            run.align(phase)
+            run.lines([[rng.randrange(4096) for _ in range(64)] for _ in range(4)], gap=0)
+            run.write(pmr.REG_CTRL, 0)
+            run.wait_taps(x)
+            run.read(pmr.REG_STATUS, mask=0x1F, value=0x1F if x >= IDLE_EDGE[phase] else 0)
+            run.drain(CONFIG_GAP)
 
 
 def run_protocol(taps, rng):
@@ -1709,6 +1753,293 @@ def fix_merged_descriptor(run):
     for field in (4, 5, 6, 7, 8):
         first[field] = second[field]
         second[field] = 0
+
+
+# The core sees a write k cycles after the close of a 1024-pixel line when the bench
+# issues it CLOSE_WRITE_AT + k cycles after that line's start, and an AXI reset when the
+# bench issues it AXI_RESET_AT + k cycles after. The close's message comes 19 cycles after
+# the close, and the next line starts 16 cycles before the line gap ends, counted from the
+# close. A change's own message starts 17 cycles after the core sees a step or line length
+# and 1 cycle after it sees the run bit, and comes 2 cycles later, but not before 21 cycles
+# after a close that it meets. A run bit seen 18 cycles after the close misses the close's
+# message. A close takes TRACK_EN as the core sees it 11 cycles after the close, and the
+# gains 3 cycles after.
+CLOSE_WRITE_AT = 520
+AXI_RESET_AT = 522
+CLOSE_MESSAGE = 19
+CLOSE_START = 16
+FOLLOW_EARLIEST = 21
+OFFSETS_START = 17
+RUN_START = 1
+RUN_LAST = 17
+TRACK_LAST = 11
+GAIN_LAST = 3
+
+
+def meeting_kind(run_bit, seen, gap):
+    """How a change that the core sees seen cycles after a close reaches the next line."""
+    arrival = seen + (RUN_START if run_bit else OFFSETS_START) + 2
+    if arrival <= 1:
+        return "before"
+    late = max(arrival, FOLLOW_EARLIEST) >= gap - CLOSE_START
+    if seen <= (RUN_LAST if run_bit else CLOSE_MESSAGE - 1):
+        return "ahead" if late else "meets"
+    if not late:
+        raise ValueError("a change %d cycles after the close is not a case of the run" % seen)
+    return "during"
+
+
+def meeting_case(run, image, change, issue, run_bit, seen, gap=LINE_GAP, inside=None, tracking=True):
+    """A line whose close meets a change, and the line after it.
+
+    image(length, gap) gives a line, change(model) makes the change in a model, issue
+    is (cycle, function) for its commands from the line start, and inside(model) makes
+    the part of them that lands inside the line.
+    """
+    kind = meeting_kind(run_bit, seen, gap)
+    run.wait_taps(CONFIG_GAP)
+
+    def before_close():
+        if inside is not None:
+            inside(run.model)
+        if kind == "before":
+            change(run.model)
+
+    run.lines(image(1024), post=False, before_close=before_close)
+    post_staggered(run, [0, 0, 0, 0], issue)
+    closing = run.model.last_close
+    if not closing["updated"] or (tracking and not closing["delta_phase"]):
+        raise ValueError("%s: the close at %d did not update" % (run.name, seen))
+
+    # the line ahead must tell the close's message from the one that the rule does not give
+    trial = copy.deepcopy(run.model)
+    if kind in ("meets", "ahead"):
+        run.model.meet_close(lambda: change(run.model))
+    ahead = [{"ahead": True} for _ in range(4)] if kind == "ahead" else None
+    following = image(512, gap)
+    results, _ = run.lines(following, gap=gap, options=ahead,
+                           before_close=(lambda: change(run.model)) if kind == "during" else None)
+    if kind == "ahead":
+        if not run_bit:
+            change(trial)
+        other = trial.run_line([{"pixels": p} for p in following],
+                               before_close=(lambda: change(trial)) if run_bit else None)
+        if all(results[t][0] == other[t][0] for t in range(4)):
+            raise ValueError("%s: the line ahead at %d looks the same either way" % (run.name, seen))
+    return kind
+
+
+def close_change(run, rng, first_section):
+    """STEP, LINE_LENGTH, CTRL and LOOP_GAIN changes that the core sees around a line close."""
+    pitch = 9.3
+    track = pmr.CTRL_RUN | pmr.CTRL_TRACK_EN
+    run.wait_taps(CONFIG_GAP)
+    run.configure(step=STEP_1_5, line_length=512, gain=0x2060, ctrl=track)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+    position = 0.0
+
+    # a readout line and its gap take at least the cycles of the standard ones
+    def image(length=512, gap=LINE_GAP):
+        nonlocal position
+        position += 0.1
+        if run.model.position >= 16:
+            length = max(length, READOUT_PIXELS + 2 * (LINE_GAP - gap))
+        return sensor_line(length, pitch, position, rng)
+
+    # the estimate ends earlier in the cycles than the line-level model places it, so only
+    # the events of the line closes are read
+    def check():
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_PHASE, pmr.REG_LINE, pmr.REG_STEP_ACTIVE):
+            run.read(addr)
+        run.read(pmr.REG_EVENTS, mask=pmr.EVENT_TAP_ERROR | pmr.EVENT_PHASE_LATE | pmr.EVENT_INTERP_EDGE)
+        run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+
+    def writing(addr, value, seen):
+        return (lambda model: model.write(addr, value),
+                (CLOSE_WRITE_AT + seen, lambda: run.axi(AF_WRITE | AF_NOWAIT, waddr=addr, wdata=value)))
+
+    for _ in range(3):
+        run.lines(image())
+
+    # the next line starts 32 cycles after the close and takes the change's own message
+    # when the core sees the change up to 12 cycles after the close
+    kinds = set()
+    steps = (pmr.REG_STEP, (0x5A0000, STEP_1_5), (-20, -18, -16, 0, 10, 12, 14, 16, 18, 20))
+    lengths = (pmr.REG_LINE_LENGTH, (511, 512), (-18, -16, 0, 12, 14, 18, 20))
+    for number, (addr, values, offsets) in enumerate((steps, lengths)):
+        run.section(first_section + number)
+        for k, seen in enumerate(offsets):
+            kinds.add(meeting_case(run, image, *writing(addr, values[k & 1], seen), False, seen))
+            run.lines(image())
+            check()
+
+    # the next line starts 20 cycles after the close, just after the close's message
+    run_offsets = (-4, -2, 0, 8, 16, 18, 20)
+    run.section(first_section + 2)
+    for seen in run_offsets:
+        kinds.add(meeting_case(run, image, *writing(pmr.REG_CTRL, pmr.CTRL_TRACK_EN, seen), True, seen, gap=36))
+        run.wait_taps(CONFIG_GAP)
+        run.write(pmr.REG_CTRL, track)
+        run.wait(CONFIG_GAP)
+        run.lines(image())
+        run.lines(image())
+        check()
+
+    # RUN cleared inside the line and set again around its close
+    run.section(first_section + 3)
+    for seen in run_offsets:
+        change, (at, write) = writing(pmr.REG_CTRL, track, seen)
+
+        def issue(write=write, at=at):
+            run.axi(AF_WRITE | AF_NOWAIT, waddr=pmr.REG_CTRL, wdata=pmr.CTRL_TRACK_EN)
+            run.wait(at - 300)
+            write()
+
+        kinds.add(meeting_case(run, image, change, (300, issue), True, seen, gap=36,
+                               inside=lambda model: model.write(pmr.REG_CTRL, pmr.CTRL_TRACK_EN)))
+        run.lines(image())
+        run.lines(image())
+        check()
+    if kinds != {"before", "meets", "ahead", "during"}:
+        raise ValueError("%s: the changes missed part of the close (%s)" % (run.name, sorted(kinds)))
+
+    # an AXI reset clears RUN and changes the line length, while the step, the gains and
+    # TRACK_EN are at their reset values already
+    run.section(first_section + 4)
+    run.configure(step=STEP_1_5, line_length=512, gain=0x1040, ctrl=pmr.CTRL_RUN)
+    run.wait(CONFIG_GAP)
+    for _ in range(2):
+        run.lines(image())
+    for seen in (-2, 0, 8, 16, 18, 20):
+        issue = (AXI_RESET_AT + seen, lambda: run.axi_reset(8, model=False))
+        meeting_case(run, image, lambda model: model.axi_reset(), issue, True, seen, gap=36,
+                     tracking=False)
+        run.drain(CONFIG_GAP)
+        run.configure(step=STEP_1_5, line_length=512, gain=0x1040, ctrl=pmr.CTRL_RUN)
+        run.wait(CONFIG_GAP)
+        run.lines(image())
+        run.lines(image())
+        check()
+
+    # TRACK_EN and the gains act on the close when the core sees them in time, else from the next
+    run.configure(step=STEP_1_5, line_length=512, gain=0x2060, ctrl=track)
+    run.wait(CONFIG_GAP)
+    run.lines(image())
+    controls = (pmr.REG_CTRL, (pmr.CTRL_RUN, track), TRACK_LAST, (-4, 0, 10, 12, 14, 20))
+    gains = (pmr.REG_LOOP_GAIN, (0x40C0, 0x2060), GAIN_LAST, (-4, 0, 2, 4, 6, 12))
+    for number, (addr, (value, restore), last, offsets) in enumerate((controls, gains)):
+        run.section(first_section + 5 + number)
+        for seen in offsets:
+            run.wait_taps(CONFIG_GAP)
+            first = image(1024)
+            trial = copy.deepcopy(run.model)
+            in_time = seen <= last
+            run.lines(first, post=False, before_close=(lambda: run.model.write(addr, value)) if in_time else None)
+            post_staggered(run, [0, 0, 0, 0], writing(addr, value, seen)[1])
+            trial.run_line([{"pixels": p} for p in first],
+                           before_close=None if in_time else (lambda: trial.write(addr, value)))
+            run.model.write(addr, value)
+            if trial.phase0 == run.model.phase0:
+                raise ValueError("%s: the close at %d moves the phase alike either way" % (run.name, seen))
+            run.lines(image())
+            run.drain(CONFIG_GAP)
+            run.write(addr, restore)
+            run.lines(image())
+            check()
+
+
+def meeting_requests(run, rng, first_section):
+    """Requests that meet on one register or resource, with the outcome the interface gives."""
+    # a read that arrives one AXI cycle after a write waits for it and returns the new value
+    run.section(first_section)
+    for addr, first, second in ((pmr.REG_LOOP_GAIN, 0x2244, 0x6688), (pmr.REG_BIN_BASE, 0x0AA, 0x155)):
+        run.write(addr, first)
+        bresp = run.model.write(addr, second)
+        data, rresp = run.model.read(addr)
+        run.axi(AF_WRITE | AF_READ, waddr=addr, wdata=second, bresp=bresp, raddr=addr, rdata=data,
+                rresp=rresp, ar_wait=1)
+        data, rresp = run.model.read(addr)
+        bresp = run.model.write(addr, first)
+        run.axi(AF_WRITE | AF_READ, waddr=addr, wdata=first, bresp=bresp, raddr=addr, rdata=data,
+                rresp=rresp, w_wait=1)
+        run.read(addr)
+
+    # a coefficient access right after the write that clears RUN, before the taps are idle
+    run.section(first_section + 1)
+    addr = pmr.COEF_BASE + 0x3000 + 0x800 + 8 * 250
+    word = rng.getrandbits(60)
+    run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+    run.wait(CONFIG_GAP)
+    run.write(pmr.REG_CTRL, 0)
+    run.axi(AF_WRITE, waddr=addr, wdata=word & 0xFFFFFFFF, bresp=pmr.SLVERR)
+    run.read(pmr.REG_STATUS)
+    run.write(addr, word & 0xFFFFFFFF)
+    run.write(addr + 4, word >> 32)
+    run.read(addr)
+    run.read(addr + 4)
+
+    # LINE read across the close's message gives the old or the new value, never a mix
+    run.section(first_section + 2)
+    run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+    for delay in range(CLOSE_WRITE_AT, CLOSE_WRITE_AT + 40, 2):
+        run.wait_taps(CONFIG_GAP)
+        before, _ = run.model.read(pmr.REG_LINE)
+        run.lines(sensor_line(READOUT_PIXELS, 9.1, 0.0, rng), post=False)
+        after, _ = run.model.read(pmr.REG_LINE)
+        read = (delay, lambda before=before, after=after: run.axi(
+            AF_READ | AF_NOWAIT | AF_SWEEP, raddr=pmr.REG_LINE, rdata=before, other=after))
+        post_staggered(run, [0, 0, 0, 0], read)
+        run.drain()
+    run.op(OP_SWEEP)
+
+
+def dropped_estimate(run, rng, section):
+    """A LINE_LENGTH write after an estimate has ended and before the close that applies its step.
+
+    The estimated step is dropped, while PITCH and the estimate's events stay. The
+    line-level model cannot tell that the estimate ended before the write, so it is
+    shown by holding pitch updates for that close.
+    """
+    run.section(section)
+    pitch = 9.96
+    run.wait_taps(CONFIG_GAP)
+    run.configure(step=STEP_1_2, line_length=512, bin_base=490,
+                  ctrl=pmr.CTRL_RUN | pmr.CTRL_TRACK_EN | pmr.CTRL_PITCH_EN)
+    run.core_reset(6)
+    run.wait(FIRST_MESSAGE)
+    position = 0.4
+    for _ in range(47):
+        run.lines(sensor_line(fitted(run, 512), pitch, position, rng))
+        position += 0.02
+    run.drain(READOUT_CYCLES // 8)
+    run.write(pmr.REG_LINE_LENGTH, 520)
+    run.wait(CONFIG_GAP)
+
+    image = sensor_line(READOUT_PIXELS, pitch, position, rng)
+    trial = copy.deepcopy(run.model)
+    trial.run_line([{"pixels": p} for p in image])
+
+    def hold():
+        run.model.ctrl &= ~pmr.CTRL_PITCH_EN
+
+    run.lines(image, before_close=hold)
+    run.model.ctrl |= pmr.CTRL_PITCH_EN
+    estimate = run.model.last_close["estimate"]
+    if estimate is None or estimate["held"] or trial.step == run.model.step:
+        raise ValueError("%s: the dropped estimate would not have changed the step" % run.name)
+    run.drain(CONFIG_GAP)
+    for addr in (pmr.REG_PITCH, pmr.REG_STEP_ACTIVE, pmr.REG_EVENTS, pmr.REG_LINE):
+        run.read(addr)
+    for _ in range(3):
+        position += 0.02
+        run.lines(sensor_line(512, pitch, position, rng))
+    run.drain(CONFIG_GAP)
+    for addr in (pmr.REG_STEP_ACTIVE, pmr.REG_PHASE, pmr.REG_EVENTS):
+        run.read(addr)
 
 
 RUNS = {
