@@ -26,9 +26,17 @@ TOP_CLOCK_GATES := sg13g2_slgcp_* sg13g2_lgcp_*
 TOP_LATCHES := sg13g2_dlh* sg13g2_dll*
 
 # partition views: the partition flow's abstract
-TAP_LEF ?= $(firstword $(wildcard $(CURDIR)/build/tap_pnr/results/ihp-sg13g2/pmr_tap/*/pmr_tap.lef))
-TAP_LIB_SLOW ?= $(firstword $(wildcard $(dir $(TAP_LEF))pmr_tap*slow*.lib) $(wildcard $(dir $(TAP_LEF))pmr_tap.lib))
-TAP_LIB_FAST ?= $(firstword $(wildcard $(dir $(TAP_LEF))pmr_tap*fast*.lib))
+# These are exported, so a step started by make signoff inherits the values that the
+# outer make found before the partition existed. An empty value is looked up again.
+ifeq ($(strip $(TAP_LEF)),)
+TAP_LEF := $(firstword $(wildcard $(CURDIR)/build/tap_pnr/results/ihp-sg13g2/pmr_tap/*/pmr_tap.lef))
+endif
+ifeq ($(strip $(TAP_LIB_SLOW)),)
+TAP_LIB_SLOW := $(firstword $(wildcard $(dir $(TAP_LEF))pmr_tap*slow*.lib) $(wildcard $(dir $(TAP_LEF))pmr_tap.lib))
+endif
+ifeq ($(strip $(TAP_LIB_FAST)),)
+TAP_LIB_FAST := $(firstword $(wildcard $(dir $(TAP_LEF))pmr_tap*fast*.lib))
+endif
 
 # floorplan
 TOP_FLOORPLAN_DIR := $(CURDIR)/build/top_floorplan
