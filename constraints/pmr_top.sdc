@@ -30,10 +30,13 @@ set_clock_uncertainty -setup 0.26 [get_clocks {clk s_axi_aclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk s_axi_aclk}]
 
 # The divider lies outside the block, so the edge of s_axi_aclk may stand up to 0.1 ns
-# either side of the edge of clk at the two ports. The window comes on top of the
-# uncertainty, and every path between the clocks is timed over it.
-set_clock_latency -source -early -0.1 [get_clocks s_axi_aclk]
-set_clock_latency -source -late 0.1 [get_clocks s_axi_aclk]
+# either side of the edge of clk at the two ports. Every path between the two clocks
+# takes that window on top of the uncertainty, for setup and for hold. A source latency
+# on the generated clock would replace the one that the timer measures.
+set_clock_uncertainty -setup 0.36 -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_clock_uncertainty -setup 0.36 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
 
 # transition
 # Data nets are held to a tenth of the core period and clock nets to a twentieth, both

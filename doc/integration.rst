@@ -31,7 +31,7 @@ Clocks
 The two clocks are synchronous, and every path between them is timed. The timing assumes
 that each rising edge of ``s_axi_aclk`` at its port lies within 0.1 ns either side of the
 matching rising edge of ``clk`` at its port, at every corner. The SDC gives ``s_axi_aclk``
-a source latency of -0.1 ns early and +0.1 ns late in both modes to cover that window, and
+0.1 ns more setup and hold uncertainty on every path between the two clocks to cover that window, and
 the delivered SDC keeps it. The chip's divider and clock distribution must hold the two
 ports to the window. The setup uncertainty of 0.26 ns and the hold uncertainty of 50 ps
 cover each clock's own jitter and are not part of the window.

@@ -115,9 +115,9 @@ The divider that makes ``s_axi_aclk`` lies outside the block. The timing assumes
 each rising edge of ``s_axi_aclk`` at its port lies within 0.1 ns either side of the
 matching rising edge of ``clk`` at its port, at every corner. The window takes no part of
 the uncertainty, which covers each clock's own jitter and the margin of the timing model.
-The constraints therefore give ``s_axi_aclk`` a source latency of -0.1 ns early and
-+0.1 ns late in both modes, and every path between the two clocks is timed over the whole
-window.
+The constraints therefore add 0.1 ns to the setup and to the hold uncertainty of every
+path between the two clocks, in both modes (0.36 ns and 0.15 ns), so that each such path
+is timed over the whole window.
 
 Every data net is held to a transition of at most 0.87 ns, a tenth of the core period,
 and every clock net to 0.43 ns, a twentieth. The cells are characterized for input
