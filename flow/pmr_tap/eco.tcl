@@ -296,6 +296,14 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+# The clock nets above the leaves carry a non-default rule. Left routed, the router
+# rerouted some of them anyway and left 42 open (clk among them) with minimum-area
+# markers, while it reported no violation, so their wires go too and they route afresh.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
 set removed 0
 dict for {name entry} $cells_before {
     if {[$block findInst $name] eq "NULL"} {

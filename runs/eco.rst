@@ -1,0 +1,102 @@
+ECO stage on the routed databases
+=================================
+
+``make tap-eco`` and ``make top-eco`` (flow/eco.mk, flow/pmr_tap/eco.tcl,
+flow/pmr_top/eco.tcl) repair a routed level in place. Each extracts the layout as sign-off
+does (the kit's rules, cut resistance from the technology LEF, capacitance times 1.12
+at slow and 0.88 at fast) in a session of its own, reads the SPEF of each corner, and
+stops with the database copied unchanged when no corner misses setup or hold and no pin
+breaks a slew or capacitance limit. Otherwise it steps violating drivers up one size,
+runs electrical repair on what is left and then setup and hold repair, places the new
+and resized cells with every other cell locked, destroys the wires of the touched nets,
+routes them again incrementally, repeats the antenna rounds, fills and streams the GDS.
+``make tap-eco-install`` and ``top-eco-install`` put a routed ECO in the place of its
+level's database and keep the routed one beside it.
+
+Off-grid partition pins
+-----------------------
+
+The first attempt stopped on ``DRT-1010 Unsupported non-orthogonal wire`` and then
+reported 131,385 violations. Every signal pin of ``u_tap0`` and ``u_tap1`` (836 pins)
+lay off the top's tracks, and none of ``u_tap2``, ``u_tap3`` or the top's 1,620 ports.
+The partition pins are 0.21 um high and centred on the partition's 0.42 um grid, the
+top's tracks have a pitch of 0.42 um in y, and the partitions stood 462 + 40 = 502 um
+apart, 0.10 um off that pitch for each step: 0, 0.1, 0.2 and 0.3 um off from south to
+north. At 0.2 and 0.3 um no track crosses a pin, and the router reached those pins with
+short jogs from the pin centre to a track (net3667 of the routed top: ``Metal3 ( 2785440
+1695840 ) ( * 1695960 )``). The channels are now 40.32 um, 96 tracks, so that every
+partition stands on the top's grid. With that floorplan no pin of any partition is off
+the tracks, and the die is unchanged (3,356.64 by 2,097.90 um).
+
+The slant itself did not return on the routed top of ``00b1425``: the router read the
+database back cleanly, two ECOs with antenna rounds gave no DRT-1010, and a probe that
+freed and routed again 40 nets on those pins gave none. Its source was not shown.
+
+Results on the layouts of ``00b1425``
+-------------------------------------
+
+With the constraints of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``top-eco``
+     - Before
+     - After
+   * - setup, slow: WNS, TNS (ns)
+     - -0.153, -0.260
+     - +0.101, 0
+   * - hold, slow and fast (ns)
+     - +0.107, +0.039
+     - +0.105, +0.050
+   * - slew and capacitance violations
+     - 0, 1
+     - 0, 0
+   * - router DRC violations
+     - 0
+     - 0
+   * - cells added
+     -
+     - 17 (14 hold buffers, 3 diodes)
+
+The register on the 308.6 fF pin went up one size and three gates were sized up for
+setup. Sign-off on that output passed setup (+0.101 ns), hold (+0.036 ns), placement,
+macros, grid, routing and DRC. The partition, with nothing to repair, was copied byte
+for byte in about 2.5 minutes; with its clock tightened to 8.55 ns as a bad input, the
+stage repaired setup from -0.069 to +0.087 ns with 3 cells and routed clean.
+
+Closing run
+-----------
+
+In the closing run (runs/release.rst) the partition came out of routing with setup
++0.172 ns, hold +0.049 ns and 10 pins over the 0.87 ns transition limit. ``tap-eco``
+mended three of them and left seven:
+
+::
+
+    setup WNS slow (ns)             0.172      0.133
+    hold WNS fast (ns)              0.049      0.062
+    slew violations                    10          7
+    router DRC violations               0          0
+    cells added                                    7
+
+Sign-off then found 44 clock nets open and 79 minimum-area markers on Metal3 to Metal5,
+which the router had not reported:
+
+::
+
+    fail opens: 44 of 23056 signal nets open: clknet_2_3_0_clk (u_ctrl/u_gate_pending/u_gate/CLK
+        on Metal1 at 2562.698 368.440 um does not reach clkload1/A), delaynet_29_clk ...
+    fail rule/M3.d: 32 of 'Min. Metal3 area (um2) = 0.144' ...
+
+Every open net carries the clock tree's double-width rule. The same failure had ended an
+earlier round on a partition with 707 slew misses, where a second round then stopped the
+router with a segmentation fault after "pin not visited" on 22 clock nets. The partition
+was put back to its routed database, kept by the install step, and its views were
+written again from it. Both ECO stages are left out of ``make signoff`` until the
+partition's stage routes clock nets with their rule intact. A change that destroys and
+routes again every net with a non-default rule is in the script and has not been run.
+
+Not checked: ``top-eco`` under the current constraints (a stress run with 1,299 cells
+and 2,667 nets on the old top was stopped while routing), and power, IR drop and LVS on
+any ECO output.
