@@ -25,6 +25,12 @@ set ::env(CAP_MARGIN) 30
 # clock gates' test enables reached 1.6 ns of slew at sign-off.
 unset_case_analysis [get_ports test_mode]
 repair_design_helper
+
+# The output ports' buffers stand beside their drivers, up to 2 mm from the pins, and
+# repair leaves a net to a port alone unless it is too long: the coefficient read-back
+# outputs reached 1.07 ns of slew at sign-off. Wires over 1 mm get repeaters.
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint \
+    -max_wire_length 1000
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement

@@ -1,0 +1,44 @@
+Strict antenna deck
+===================
+
+Sign-off reads antennas from the router's own check, and the kit's antenna deck counts a
+gate as protected when a diode joins its net on any metal. A partition's abstract
+carries no antenna values, so a top-level net into a partition input can break the rule
+in the GDS while both checks pass. ``make antenna-strict`` (flow/antenna.mk) runs a copy
+of the kit's deck in which every gate counts as unprotected and a net's ratio counts as
+zero only where a diode of over 0.16 um2 joins it, on each level's GDS alone.
+scripts/antenna_report.py reads the reports: an item of a metal or via rule is held to
+that rule's limit times 1.1, and an item of any other rule fails outright. Items between
+the limit and 1.1 times it are listed and stand; the kit's own deck passes them. The
+script was seen to fail on the partition's report with the allowance set to 1.0.
+
+Layouts of ``00b1425``
+----------------------
+
+The partition took 23 minutes on one core, the top 24.
+
+::
+
+    build/pmr_tap.lyrdb: 6 items
+      stands Ant.b_Metal5       ratio    203.1 limit 200.0 at (2692.94,174.685)
+      ...
+    antenna-strict: PASS, no item over 1.10 times its limit
+
+    pmr_top: 232 items over 1.10 times their limit
+      FAIL   Ant.b_TopMetal2    ratio   1076.1 limit 200.0 at (2708.62,219.83)
+      FAIL   Ant.b_TopMetal2    ratio    639.9 limit 200.0 at (2761.42,148.225)
+      stands Ant.b_TopMetal2    ratio    214.3 limit 200.0 at (2752.78,712.67)
+    antenna-strict: FAIL, 232 items over 1.10 times their limit
+
+The partition's six items are two gates of one net at 203.1, which stand. The top's items
+lie at x from 2,708 to 2,880 um, inside the partitions near their east pins and in the
+column beside them, with cumulative ratios up to 1,076. Three of them were traced to
+their gates: the partitions' hold buffers (``sg13g2_dlygate4sd3_1``) behind the inputs
+``cfg_coef_lane`` and ``cfg_coef_wdata[2]`` of ``u_tap3`` and ``cfg_coef_addr[6]`` of
+``u_tap1``. Each of those nets is the configuration bus's broadcast to all four
+partitions, and each carries four of the top's diodes (``partition_diode_*``, one at every
+partition). Why the deck does not count them was not settled: either its diode region
+does not take in the diode cells of the top, or the protection is not carried across the
+partition's boundary. The other items were not traced.
+
+The closing run's figures are in runs/release.rst.
