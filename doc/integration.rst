@@ -7,7 +7,10 @@ Tomar-PMR interface, and the function in the Tomar-PMR specification.
 
 Unless a table says otherwise, the figures come from ``make handoff`` at commit
 ``2b3956a``, whose manifest names every view with the run and database that it was
-written from.
+written from. Those views are of the last routed block, the layouts of commit
+``00b1425``, which were laid out before the transition limits and the clock window of
+the current constraints and do not meet them (run record "Closing run"). The figures
+will change with the next routed block.
 
 Clocks
 ------

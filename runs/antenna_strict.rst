@@ -41,4 +41,4 @@ partition). Why the deck does not count them was not settled: either its diode r
 does not take in the diode cells of the top, or the protection is not carried across the
 partition's boundary. The other items were not traced.
 
-The closing run's figures are in runs/release.rst.
+The closing run's figures are in runs/closing_run.rst.

@@ -68,7 +68,7 @@ stage repaired setup from -0.069 to +0.087 ns with 3 cells and routed clean.
 Closing run
 -----------
 
-In the closing run (runs/release.rst) the partition came out of routing with setup
+In the closing run (runs/closing_run.rst) the partition came out of routing with setup
 +0.172 ns, hold +0.049 ns and 10 pins over the 0.87 ns transition limit. ``tap-eco``
 mended three of them and left seven:
 

@@ -189,6 +189,42 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 577,507
      - ``pmr_top/closure.rst``
+   * - ``pmr_top`` trial: transition limits, top's own wire model, clock-port buffer
+     - global route
+     - -0.354
+     - -9.2
+     - +0.007
+     - -
+     - -
+     - 534,040
+     - ``pmr_top/transition.rst``
+   * - ``pmr_tap`` closing run, routed
+     - GDS, sign-off
+     - +0.172 (sign-off)
+     - 0.000
+     - +0.049 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 379,783
+     - ``closing_run.rst``
+   * - ``pmr_tap`` closing run after ``tap-eco``
+     - GDS, sign-off
+     - +0.133 (ECO's extraction)
+     - 0.000
+     - +0.062 (fast)
+     - 0
+     - 0 router; 44 open clock nets and 79 minimum-area markers at sign-off
+     - -
+     - ``eco.rst``
+   * - ``pmr_top`` closing run
+     - global route (stopped, GRT-0232)
+     - -0.634
+     - -10.9
+     - -
+     - congestion after repair
+     - -
+     - 533,862
+     - ``closing_run.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

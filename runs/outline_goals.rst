@@ -33,5 +33,5 @@ Both goals pass, the top's by 105 um2. The partition's run otherwise repeated it
 earlier figures (setup +0.076 ns, hold +0.074 ns). The top's run was made while new bench
 cases were being written in the working tree, so its bench, coverage, mutant and
 netlist simulation classes read an unfinished bench and failed. Those classes are
-judged again in the closing run (runs/release.rst). Its layout classes repeated the
+judged again in the closing run (runs/closing_run.rst). Its layout classes repeated the
 earlier figures: setup -0.153 ns, hold +0.036 ns, DRC and LVS clean.

@@ -79,7 +79,7 @@ the registers outside the partitions, and the reference pins then match sign-off
 Hold into the partitions at fast fell from 0.155 to 0.053 ns with the new reference and
 stays met. The layout flow now keeps 0.1 ns of hold at every output port beyond its
 stage's margin (runs/pmr_top/transition.rst), so that the outcome no longer rests on the
-reference. The closing run's figures are in runs/release.rst.
+reference. The closing run's figures are in runs/closing_run.rst.
 
 Not checked: in the flat timer the SRAMs' clock pins count among the partition's
 registers in the partition rows of the clock report (8 a partition), which sign-off

@@ -1,0 +1,150 @@
+Closing run
+===========
+
+``make signoff`` was started at 05:32 UTC on 2026-12-23 in a clean clone at commit
+``05e743e``, beside the limits' lock so that the lock check compared it, with an empty
+build folder. It did not reach a signed-off design: the partition gives SIGNOFF FAIL on
+one class, and the top stopped at global route. This record gives each step in order,
+with what was changed on the way.
+
+Checkout
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (UTC)
+     - Commit
+     - What changed
+   * - 05:32
+     - ``05e743e``
+     - start, empty build folder
+   * - 06:09
+     - ``41d4072``
+     - bench, model, documents and the ``ci`` target only, during the partition's
+       detailed route; no input of a layout step
+   * - 06:40
+     - ``861f37d``
+     - the top's floorplan had stopped on ``no pmr_tap abstract under build/``: the outer
+       make had exported the partition's views empty before the partition existed, and
+       every later step inherited that. The views are now looked up again in each step.
+   * - 06:47
+     - ``56327ac``
+     - the clock window as inter-clock uncertainty (below); the top restarted from its
+       placement
+
+Partition
+---------
+
+Synthesis to GDS took 46 minutes at 10 threads. The routed partition read setup
++0.172 ns and hold +0.049 ns, with 10 pins over the 0.87 ns transition limit.
+``tap-eco`` routed a repair and left 7 of them, and sign-off then found 44 clock nets
+open and 79 minimum-area markers (runs/eco.rst). The routed database, kept by the
+install step, was put back and the partition's views were written again from it before
+the top started. Its sign-off:
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 10 pins over; worst cfg_coef_rdata[0] 1.07 ns (at most 0.87),
+            cfg_coef_rdata[10] 1.059 ns (at most 0.87)
+    PASS  slack        42 of 42 items passed
+    PASS  routing, lvs, drc, ir, macros, gatesim, mutants, goals
+    SIGNOFF FAIL pmr_tap (not signed off): 28 passed; failed: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closing run
+     - Layouts of ``00b1425``
+   * - setup, slow (ns)
+     - +0.172
+     - +0.076
+   * - hold, fast (ns)
+     - +0.049
+     - +0.074
+   * - cell area (um2)
+     - 379,783
+     - 369,664
+   * - transition over 0.87 ns
+     - 10 output pins, up to 1.070 ns
+     - not limited below the library's 2.51 ns
+
+The ten pins are the coefficient read-back outputs. Their buffers stand beside the
+registers at x of about 716 um and drive 2 mm of wire (0.55 pF) to the east pins, and the
+repair at global route leaves a net to a port alone unless it is too long. With
+repeaters on every wire over 1 mm at global route (commit ``9595cbc``), the same tree
+gave no output over the limit at global route, setup +0.047 ns and hold +0.070 ns.
+That partition was routed and signed off on its own after the closing run (below).
+
+Top
+---
+
+A source latency on ``s_axi_aclk`` for the clock window was refused by sign-off's
+constraint check (``s_axi_aclk: a source latency on a generated clock replaces the
+measured one``), so the window became 0.1 ns more setup and hold uncertainty between the
+two clocks. The top then ran from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Note
+   * - placement
+     - -0.288 (36 endpoints)
+     - -
+     - 34,092 own cells, 533,862 um2, 68.7% of the fence
+   * - clock tree, repaired
+     - -0.043
+     - +0.007
+     -
+   * - first global route
+     - -1.341
+     - +0.010
+     -
+   * - gated trees balanced and skewed
+     - -1.222
+     - -0.132
+     - 13 stages on 5 trees for setup
+   * - setup repair at global route
+     - -0.634 (85 endpoints)
+     - -
+     - worst ``u_track_loop/sum_zero[24]``
+   * - antenna repair
+     - -
+     - -
+     - ``GRT-0232 Routing congestion too high``
+
+The stage stopped there. The repairs had left congestion that the incremental route
+after setup repair reported (``GRT-0115``), and the antenna repair's own incremental route
+refused it. With setup 0.63 ns short the run would not have gone on to detailed routing
+in any case. The worst path runs from the pick register through a 1 mm operand wire with
+four repeaters (0.7 ns) into the 26-bit three-operand sum:
+
+::
+
+    u_track_loop/pick_q[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)        3.696
+    u_track_loop/wire2589/X (sg13g2_buf_2)                       5.526
+    u_track_loop/wire2586/X (sg13g2_buf_8)                       6.051
+    u_track_loop/sum_zero[24]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    11.029
+    -1.048   slack (VIOLATED), before repair
+
+The wire model fitted to the top's own extraction (runs/pmr_top/transition.rst) reads
+such wires longer than the earlier model did, which had read the layouts of ``00b1425``
+0.39 ns optimistic on average over sign-off's 20 worst endpoints. The limits on
+transition and wire length add repeaters on those wires. The top's own logic, and the
+tracking loop most, are short of the period on this floorplan by about 0.6 ns under
+these constraints.
+
+Not run
+-------
+
+With no routed top from this run, the top's sign-off, ``top-eco``, the scan shift and
+four-state simulations on the new layouts, flat timing, the floorplan targets and clock
+report, the strict antenna deck and the hand-off views were not run on it. Their last
+figures are those of the layouts of ``00b1425`` (runs/outline_goals.rst,
+runs/pmr_top/clock_report.rst, runs/antenna_strict.rst). ``make function`` and ``make
+formal`` passed at ``41d4072``.

@@ -10,53 +10,60 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The routed block's metals: the four partitions stacked on the west, the top's fenced
-logic in the column east of them, and the process monitor's keep-out in the north-east
-corner, crossed only by the TopMetal2 grid. The routed partition alone is drawn in
-runs/pmr_tap/routed.png.
+The last routed block, the layouts of commit `00b1425`: the four partitions stacked on
+the west, the top's fenced logic in the column east of them, and the process monitor's
+keep-out in the north-east corner, crossed only by the top's TopMetal1 and TopMetal2
+supply straps. The routed partition alone is drawn in runs/pmr_tap/routed.png.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full size and is
-frozen at commit `a990dbb`: later changes go in as ECOs. It passes the self-checking
-testbench, its coverage and the mutant bars at both levels. Both levels are routed to
-GDS from an empty build folder. The partition `pmr_tap` gives SIGNOFF PASS in every
-class. In the last `make signoff` run the top's sign-off gives SIGNOFF OPEN, passing every class but
-two (runs/pmr_top/closure.rst): setup misses by 0.153 ns on three AXI read-data registers fed
-from the configuration bus over long wires, and one register output carries 308.6 fF
-against the 300 fF limit, antenna diodes included. Of the project's own checks, the
-scan shift simulation, the four-state simulation, the sky130 bench and the floorplan
-targets pass. Flat timing carries the top's setup miss and a hold miss at the output
-ports, and the clock report finds the top's own registers 0.726 ns from their mean,
-against its window of 0.5 ns, where useful skew delays gated trees. Every open item is
-listed in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and no layout meets the current constraints at both
+levels. The RTL of both levels is complete at full size and frozen at commit `a990dbb`:
+later changes go in as ECOs. It passes the self-checking testbench, its coverage, the
+mutant bars and the project's proofs of three surviving mutants (`make function`, `make
+formal`).
 
-The specification derives a die-area goal of 7.042 mm2 (3,356.64 by 2,097.90 um) from
-the synthesized areas of the frozen RTL. The locked limits do not carry it yet.
+Since the layouts of `00b1425` the constraints hold every data net to 0.87 ns of
+transition and clock nets to 0.43 ns, time every path between the two clocks over a
+0.1 ns window at the ports, and keep 0.1 ns of hold at the outputs. The top's wire model
+is fitted to its own extraction, the partitions stand on the top's track grid, and the
+clock port drives the trunk through a buffer of its own. The closing run of
+`make signoff` (runs/closing_run.rst) on those constraints gave:
+
+* `pmr_tap`: SIGNOFF FAIL on one class, electrical: 10 coefficient read-back outputs at
+  up to 1.070 ns against 0.87. Setup (+0.172 ns), hold (+0.049 ns), DRC, LVS, IR drop
+  and every other class pass. With repeaters on long wires at global route (`9595cbc`)
+  a partition built on the same clock tree passes every class on its own.
+* `pmr_top`: stopped at global route, 0.634 ns short of setup in the tracking loop and
+  congested after repair (`GRT-0232` in antenna repair). No top is routed under the
+  current constraints.
+
+The ECO stages (`make tap-eco`, `make top-eco`) work on the routed databases and repaired
+the top of `00b1425` from -0.153 to +0.101 ns, but the partition's stage left 44 clock
+nets open in the closing run, so both stand outside `make signoff` (runs/eco.rst). Every
+open item is listed in `signoff/pending` with its figure and cause.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Input throughput | 8 pixels per cycle, 920 Mpixel/s | 8.0 pixels per cycle, 920 Mpixel/s | bench `workload`, `make function` |
-| Pixel latency | at most 16 cycles | 13 cycles | bench `workload` |
-| Line loop, last pixel to the next line's phase | at most 40 cycles | 36 cycles | bench `workload` |
+| Input throughput | 8 pixels per cycle, 920 Mpixel/s | 8.0 pixels per cycle, 920 Mpixel/s | bench `workload`, `make function` at `41d4072` |
+| Pixel latency | at most 16 cycles | 13 cycles | same |
+| Line loop, last pixel to the next line's phase | at most 40 cycles | 36 cycles | same |
+| Coverage | 90% of lines and branches | 99.2% and 98.4% | same |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; three more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,313 without buffers and ties | `make top-synth` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.076 ns at sign-off | `make signoff-tap`, runs/pmr_top/closure.rst |
-| Hold, every mode and corner, partition | no negative slack | +0.074 ns (fast) | same run |
-| Core clock, slow corner with OCV, top | 8.695 ns | -0.153 ns at sign-off, 3 endpoints (AXI read data) | `make signoff-top`, runs/pmr_top/closure.rst |
-| Hold, every mode and corner, top | no negative slack | +0.036 ns (fast) | same run; flat timing -0.021 ns at the pixel output ports, with budgets from the mean of every register (`make flat-sta`) |
-| Port skew at the top | at most 0.5 ns | 0.186 ns | same run |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.172 ns | closing run at `56327ac`, `make signoff-tap` |
+| Hold, every mode and corner, partition | no negative slack | +0.049 ns (fast) | same |
+| Transition, partition | 0.87 ns data, 0.43 ns clock | 10 outputs at up to 1.070 ns | same; every pin within the limit with the fix of `9595cbc` |
+| Core clock, slow corner with OCV, top | 8.695 ns | -0.634 ns at global route; no routed top | closing run at `56327ac`, runs/closing_run.rst |
+| Port skew at the top | at most 0.5 ns | 0.186 ns | layouts of `00b1425`, earlier constraints |
+| Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
+| Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
+| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan | doc/floorplan.rst, `make targets` |
+| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 68.7% placed | closing run |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.135% (closing run); top 0.117% (VDD), 0.168% (VSS) on the layouts of `00b1425` | each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
-| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan, 58.0% placed | doc/floorplan.rst, `make targets` |
-| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.9% placed | `make targets` |
-| Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.137% (VDD), 0.101% (VSS); top 0.117% (VDD), 0.168% (VSS) | each level's sign-off run |
-| Coverage | 90% of lines and branches | 99.2% and 98.4% | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 85% | each level's sign-off run, runs/function.rst |
-
-The figures come from the sign-off runs and own checks of the layouts that commit
-`37beacd` builds (`make signoff-tap`, `make signoff-top`, `make targets`, `make flat-sta`).
 
 ## Building and testing
 
@@ -70,9 +77,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's unit cases (`make model-test`), the sign-off command's lock, design,
-bench, mutant and coverage checks on the top level (`make function`), the partition's flow
-through global placement with the flow and floorplan checks (`make ci-flow`), the sign-off
-command's early constraint checks on both levels, and the sky130 synthesis.
+bench, mutant and coverage checks on the top level (`make function`), the proofs of the
+surviving mutants (`make formal`), the partition's flow through global placement with the
+flow and floorplan checks (`make ci-flow`), the sign-off command's early constraint checks
+on both levels, and the sky130 synthesis.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs the sign-off
 command on each level (writing each level's figures to `runs/signoff.csv`), the
@@ -80,8 +88,9 @@ project's own checks and the hand-off views, and fails at the end if any step fa
 takes hours. The project's own checks are the scan shift simulation through every chain
 (`make scan-sim`), the four-state simulation after reset (`make four-state`), the sky130
 netlist against the IHP RTL (`make sky130-bench`), flat timing of the hierarchy
-(`make flat-sta`) and the floorplan targets that the sign-off command does not measure
-(`make targets`).
+(`make flat-sta`), the floorplan targets and clock report that the sign-off command does
+not measure (`make targets`), and the kit's antenna deck with every gate counted
+unprotected (`make antenna-strict`).
 
 | Target | What it does |
 |---|---|
@@ -94,7 +103,11 @@ netlist against the IHP RTL (`make sky130-bench`), flat timing of the hierarchy
 | `make four-state` | Icarus simulation of the top, four-state, with no control output unknown after reset |
 | `make scan-sim` | traces every scan chain of both levels from the layout and shifts patterns through them in the gate netlists |
 | `make flat-sta`, `clock-report`, `targets` | flat timing of the hierarchy in both modes at slow and fast, register clock arrivals per level, and the floorplan targets on the final databases |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with a manifest, in `build/handoff/` |
+| `make tap-eco`, `top-eco`, `tap-eco-install`, `top-eco-install` | repair of a routed level on its own extraction, and its install in place of the routed database (outside `make signoff`, runs/eco.rst) |
+| `make top-correlation` | setup at global route against sign-off's on sign-off's 20 worst endpoints |
+| `make antenna-strict` | the kit's antenna deck with every gate counted unprotected, on both levels' GDS |
+| `make formal` | proofs that three surviving mutants change no port of their module, beside six edits that the proofs must reject |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, stand-alone SDC per mode and corner (checked against the project's SDC), pin tables and the sky130 netlist, with a manifest, in `build/handoff/` |
 
 `build/` holds every generated file and is never committed.
 
@@ -102,10 +115,10 @@ netlist against the IHP RTL (`make sky130-bench`), flat timing of the hierarchy
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the floorplan, the design review and the port table |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the floorplan, the design review and the port table |
 | `rtl/` | shared RTL, one module per file; kit wrappers in `rtl/kit/ihp/` and `rtl/kit/sky130/` |
 | `model/` | the bit-accurate reference model and its unit cases |
-| `tb/`, `tests/` | the self-checking testbench, the four-state and scan shift benches, and the vector generator with the generated cases |
+| `tb/`, `tests/` | the self-checking testbench, the four-state and scan shift benches, the vector generator with the generated cases, and the mutant proofs (`tests/formal/`) |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | the flow library of each level, driven by make |
 | `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare and generators |
