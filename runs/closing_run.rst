@@ -139,6 +139,43 @@ transition and wire length add repeaters on those wires. The top's own logic, an
 tracking loop most, are short of the period on this floorplan by about 0.6 ns under
 these constraints.
 
+Partition with repeaters on long wires
+--------------------------------------
+
+After the closing run the partition was taken on from the same clock tree, with the
+global route of commit ``9595cbc`` (repeaters on every wire over 1 mm), through detailed
+routing, GDS and its views, and signed off on its own:
+
+::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  routing, lvs, drc, ir, macros, gatesim, mutants, goals
+    FAIL  record       17 of 18 items passed
+            fail cell_area_um2: 3.8235e+05, recorded as 3.6966e+05 (within 7.39e+03)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition of ``9595cbc``
+   * - setup, slow (ns)
+     - +0.138
+   * - hold, fast (ns)
+     - +0.051
+   * - cell area (um2)
+     - 382,354
+   * - IR drop
+     - 0.141%
+   * - transition over 0.87 ns
+     - none
+
+The one failing class compares the run's figures with ``runs/signoff.csv``, which holds
+the earlier partition's; that run was made without recording. Every design class
+passes. Its stages up to the clock tree were built in a trial folder from inputs equal
+to those of ``9595cbc``, at the same thread count, so it is not yet the product of one
+``make signoff``, and no top has been built on it.
+
 Not run
 -------
 

@@ -225,6 +225,15 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - 533,862
      - ``closing_run.rst``
+   * - ``pmr_tap`` with repeaters on wires over 1 mm at global route, on the closing run's tree
+     - GDS, sign-off
+     - +0.138 (sign-off)
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 382,354
+     - ``closing_run.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

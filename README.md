@@ -33,7 +33,8 @@ clock port drives the trunk through a buffer of its own. The closing run of
 * `pmr_tap`: SIGNOFF FAIL on one class, electrical: 10 coefficient read-back outputs at
   up to 1.070 ns against 0.87. Setup (+0.172 ns), hold (+0.049 ns), DRC, LVS, IR drop
   and every other class pass. With repeaters on long wires at global route (`9595cbc`)
-  a partition built on the same clock tree passes every class on its own.
+  a partition built on the same clock tree passes every design class on its own (setup
+  +0.138 ns, hold +0.051 ns), though not yet from one `make signoff`.
 * `pmr_top`: stopped at global route, 0.634 ns short of setup in the tracking loop and
   congested after repair (`GRT-0232` in antenna repair). No top is routed under the
   current constraints.
