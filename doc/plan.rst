@@ -568,9 +568,11 @@ taps. The main sizes follow from the synthesized areas of the frozen RTL:
 The utilization targets hold at the start of placement, so the die-area goal follows
 from the synthesized areas above: 3,356.64 by 2,097.90 um, or 7.042 mm2, with the
 partitions at 52% and the top's fence at 58% of their free rows. Placement, scan
-stitching and repair add about a tenth to both areas. On the final layout, ``make
-targets`` reads 317,061 um2 of cells in the placed partition's 546,205 um2 of free rows
-(58.0%), and 63.9% of the top fence's 777,550 um2 of free rows, about 497,000 um2.
+stitching and repair add about a tenth to both areas. On the layouts of commit
+``00b1425``, ``make targets`` reads 317,061 um2 of cells in the placed partition's
+546,205 um2 of free rows (58.0%), and 63.9% of the top fence's 777,550 um2 of free rows,
+about 497,000 um2. The transition limits and the repeaters on long wires raise the
+placed fence to 68.7% (533,862 um2).
 Sized from those placed areas at the same targets, the partition would be 2,879 um long
 and the fence about 857,000 um2, which widens the column by about 4 um, and the die at
 1.6 to 1 would be about 3,509 by 2,193 um, or 7.70 mm2.
