@@ -176,6 +176,20 @@ passes. Its stages up to the clock tree were built in a trial folder from inputs
 to those of ``9595cbc``, at the same thread count, so it is not yet the product of one
 ``make signoff``, and no top has been built on it.
 
+Repeater spacing at the top
+---------------------------
+
+Repeaters every 1 mm cost delay where the repair tool puts the spacing of least delay at
+1.6 mm. On the closing run's balanced database, global route with ``TOP_MAX_WIRE_LENGTH``
+at 1,600 um repaired setup to -0.589 ns (84 endpoints, the same ``sum_zero[24]``) against
+-0.634 ns at 1,000 um, and placement at 1,600 um, on the partition of ``9595cbc``, read
+-0.242 ns against -0.288 ns. The spacing moves the top by a few hundredths of a
+nanosecond; the tracking loop's shortfall lies elsewhere. Past the operand wire, the
+path to ``sum_zero[24]`` is a chain of about thirty two-input NAND and OAI stages
+(4.7 ns) through the 26-bit sum of three operands (``base_zero + pair_low_zero +
+pair_high_zero`` in rtl/track_loop.sv), where the synthesis script maps two-operand
+adders to Kogge-Stone. Whether the three-operand sum reaches that map was not checked.
+
 Not run
 -------
 
