@@ -188,7 +188,41 @@ nanosecond; the tracking loop's shortfall lies elsewhere. Past the operand wire,
 path to ``sum_zero[24]`` is a chain of about thirty two-input NAND and OAI stages
 (4.7 ns) through the 26-bit sum of three operands (``base_zero + pair_low_zero +
 pair_high_zero`` in rtl/track_loop.sv), where the synthesis script maps two-operand
-adders to Kogge-Stone. Whether the three-operand sum reaches that map was not checked.
+adders to Kogge-Stone.
+
+Three-operand sums
+------------------
+
+The synthesis log shows why: ``alumacc`` merges each sum of three operands into a
+``$macc_v2`` cell, four of them in the tracking loop (``sum_zero``, ``sum_minus``,
+``sum_plus`` and the phase's ``product_base + row_high + row_low``), and those never
+become the ``$alu`` cells that the Kogge-Stone map replaces. Mapping them with
+``maccmap`` right after the coarse synthesis gives each a carry-save row and one
+two-operand adder, which the map then takes (commit ``3de6c8f`` and later). Unmapping them
+into two chained adds (``maccmap -unmap``) was tried first and put the phase's sum at
+-3.669 ns. Judged at placement, on the partition of ``9595cbc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Closing run
+     - Three-operand sums mapped
+   * - own cells, area (um2)
+     - 34,092, 533,862
+     - 33,866, 532,182
+   * - setup, slow: WNS (ns), TNS (ns), endpoints
+     - -0.288, -3.9, 36
+     - -0.942, -1.7, 20
+   * - worst endpoint but the first
+     - -0.280 (``sum_zero[24]``)
+     - -0.141 (``trk_msg_phase[43]``)
+
+The one endpoint at -0.942 ns (``phase_b1[10]``) is reached through a chain of 27
+``rebuffer`` cells that repair strung at placement, the kind that the tree stage removes
+before it repairs again. The sums no longer lead the list (``sum_plus[24]`` at -0.063
+ns). The change has not been taken past placement, and sign-off's equivalence check has
+not run on the new netlist.
 
 Not run
 -------

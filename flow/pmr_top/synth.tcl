@@ -25,6 +25,12 @@ hierarchy -check -top $top
 # Booth multipliers and Kogge-Stone adders. With the default ripple adders the placed
 # estimate datapath and phase wrap read -6.1 ns before repair, against -3.6 ns with these.
 synth -top $top -booth -run :fine
+
+# The tracking loop's sums of three operands become $macc cells, which the generic
+# mapping turns into ripple adders outside the Kogge-Stone map: its 26-bit sums ran
+# through about thirty gate stages. Mapped here, each becomes a carry-save row and one
+# adder that the map takes.
+maccmap {track_loop*/t:$macc*}
 select -assert-none {t:$dlatch t:$adlatch t:$dlatchsr t:$_DLATCH*}
 
 # fine
