@@ -198,7 +198,7 @@ The synthesis log shows why: ``alumacc`` merges each sum of three operands into 
 ``sum_plus`` and the phase's ``product_base + row_high + row_low``), and those never
 become the ``$alu`` cells that the Kogge-Stone map replaces. Mapping them with
 ``maccmap`` right after the coarse synthesis gives each a carry-save row and one
-two-operand adder, which the map then takes (commit ``3de6c8f`` and later). Unmapping them
+two-operand adder, which the map then takes (commit ``d85ab4a``). Unmapping them
 into two chained adds (``maccmap -unmap``) was tried first and put the phase's sum at
 -3.669 ns. Judged at placement, on the partition of ``9595cbc``:
 

@@ -37,7 +37,10 @@ clock port drives the trunk through a buffer of its own. The closing run of
   +0.138 ns, hold +0.051 ns), though not yet from one `make signoff`.
 * `pmr_top`: stopped at global route, 0.634 ns short of setup in the tracking loop and
   congested after repair (`GRT-0232` in antenna repair). No top is routed under the
-  current constraints.
+  current constraints. The worst paths ran through three-operand sums that synthesis
+  had left as ripple adders; mapped as carry-save rows with a Kogge-Stone adder
+  (`d85ab4a`), placement read half the negative slack, with the worst endpoint but one
+  at -0.141 ns instead of -0.280 ns.
 
 The ECO stages (`make tap-eco`, `make top-eco`) work on the routed databases and repaired
 the top of `00b1425` from -0.153 to +0.101 ns, but the partition's stage left 44 clock
@@ -52,7 +55,7 @@ open item is listed in `signoff/pending` with its figure and cause.
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | same |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; three more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
-| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,313 without buffers and ties | `make top-synth` |
+| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,233 without buffers and ties (27,313 in the closing run) | `make top-synth` |
 | Core clock, slow corner with OCV, partition | 8.695 ns | +0.172 ns | closing run at `56327ac`, `make signoff-tap` |
 | Hold, every mode and corner, partition | no negative slack | +0.049 ns (fast) | same |
 | Transition, partition | 0.87 ns data, 0.43 ns clock | 10 outputs at up to 1.070 ns | same; every pin within the limit with the fix of `9595cbc` |
