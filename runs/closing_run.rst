@@ -221,8 +221,27 @@ into two chained adds (``maccmap -unmap``) was tried first and put the phase's s
 The one endpoint at -0.942 ns (``phase_b1[10]``) is reached through a chain of 27
 ``rebuffer`` cells that repair strung at placement, the kind that the tree stage removes
 before it repairs again. The sums no longer lead the list (``sum_plus[24]`` at -0.063
-ns). The change has not been taken past placement, and sign-off's equivalence check has
-not run on the new netlist.
+ns). Taken on through the tree and global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, setup at slow (ns)
+     - Closing run
+     - Three-operand sums mapped
+   * - clock tree, repaired
+     - -0.043
+     - -0.109
+   * - first global route
+     - -1.341 (TNS -167.7)
+     - -1.028 (TNS -117.3)
+   * - setup repair at global route
+     - -0.634 (85 endpoints)
+     - -0.524 (74 endpoints), worst ``u_track_loop/phase_b1[18]``
+
+The mapping gains about a tenth of a nanosecond where it counts, and the tracking loop
+is still half a nanosecond short at global route. Neither detailed routing nor
+sign-off's equivalence check has run on the new netlist.
 
 Not run
 -------

@@ -39,8 +39,8 @@ clock port drives the trunk through a buffer of its own. The closing run of
   congested after repair (`GRT-0232` in antenna repair). No top is routed under the
   current constraints. The worst paths ran through three-operand sums that synthesis
   had left as ripple adders; mapped as carry-save rows with a Kogge-Stone adder
-  (`d85ab4a`), placement read half the negative slack, with the worst endpoint but one
-  at -0.141 ns instead of -0.280 ns.
+  (`d85ab4a`), placement read half the negative slack, and global route -0.524 ns
+  instead of -0.634 ns, still short.
 
 The ECO stages (`make tap-eco`, `make top-eco`) work on the routed databases and repaired
 the top of `00b1425` from -0.153 to +0.101 ns, but the partition's stage left 44 clock
