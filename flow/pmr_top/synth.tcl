@@ -34,10 +34,7 @@ maccmap {track_loop*/t:$macc*}
 select -assert-none {t:$dlatch t:$adlatch t:$dlatchsr t:$_DLATCH*}
 
 # fine
-# The generic ABC pass of the fine step flattens the Kogge-Stone adders back into
-# carry chains that the library mapping cannot undo: a 25-bit sum came to 25 gate
-# stages and 2.59 ns at slow, against 13 stages and 1.80 ns with the pass skipped.
-synth -top $top -extra-map +/choices/kogge-stone.v -noabc -run fine:check
+synth -top $top -extra-map +/choices/kogge-stone.v -run fine:check
 chformal -remove
 delete {t:$print}
 renames -wire
