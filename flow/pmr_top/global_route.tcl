@@ -62,6 +62,17 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_antennas.rpt
+
+# The hold buffers' new routes are timed only here. In one run a net rerouted round a
+# congested patch came back at 0.10 pF and 1.34 ns of slew on a single-strength gate,
+# and took setup from +0.08 to -1.67 ns.
+estimate_parasitics -global_routing
+repair_electrical
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
+    -skip_buffer_removal
+global_route -start_incremental
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_final.rpt
 check_antennas -report_file $out_dir/antennas.rpt
 
 estimate_parasitics -global_routing
