@@ -5,6 +5,34 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source [file dirname [info script]]/global_route.tcl
 
+# A diode inside the partition at each input port. The top's nets reach a port on
+# Metal3 and run on to the other partitions on Metal2 to Metal4, and the diodes and
+# drivers on the top's side joined them only on Metal5, so at the lower layers the
+# gates behind the port saw up to 1.25 mm of the top's wire with no diffusion. Joined
+# beside the pin, the diode is there at every layer that reaches the port.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(PMR_PORT_DIODE)]
+set core [$block getCoreArea]
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+    set diode [odb::dbInst_create $block $diode_master port_diode_$port_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr port_diodes
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::info FLW 935 "antenna: $port_diodes diodes at the input ports"
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 30 -verbose -allow_congestion
 

@@ -20,6 +20,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # global route: flow/pmr_tap/global_route_run.tcl stands in for the flow's own step
+export PMR_PORT_DIODE = sg13g2_antennanp
 
 # detailed route: plain fill goes in ahead of the router, and the antenna repair after
 # it makes room for its diodes first
