@@ -47,10 +47,11 @@ ci: model-test function formal ci-flow early sky130-synth
 # the partition's verdict, so the layouts and the partition's run go first, and the top's
 # run then goes side by side with the own checks. Every step runs, and the target fails
 # at the end if any step failed.
-# The ECO stages (tap-eco, top-eco and their installs) stand apart: in the closing run
-# the partition's ECO left 44 clock nets with a non-default rule open, which sign-off's
-# routing and LVS checks found and the router had not reported.
-SIGNOFF_BUILD := tap-gds tap-abstract-final top-gds signoff-tap
+# Each level's ECO stage runs on its routed database and leaves it unchanged when the
+# flow's own extraction finds no violation. In an earlier run a partition ECO that did
+# repair left 44 clock nets with a non-default rule open, which sign-off's routing and
+# LVS checks found and the router had not reported.
+SIGNOFF_BUILD := tap-gds tap-eco tap-eco-install tap-abstract-final top-gds top-eco top-eco-install signoff-tap
 SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets handoff
 RECORD ?= --record
 
