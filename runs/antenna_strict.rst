@@ -42,3 +42,42 @@ does not take in the diode cells of the top, or the protection is not carried ac
 partition's boundary. The other items were not traced.
 
 The closing run's figures are in runs/closing_run.rst.
+
+Cause
+-----
+
+The net into ``u_tap3``'s ``cfg_coef_lane`` (``net3654`` in the top's database of
+``00b1425``) was traced wire by wire. It joins all four partitions' pins, which are
+Metal3 shapes on their east edges, four top diodes on the fence 17 to 110 um from the
+pins, and the driver ``wire3655`` (``sg13g2_buf_8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - Routed length (um)
+     - 302.8
+     - 200.5
+     - 1,250.8
+     - 266.1
+
+The pins are joined by a Metal4 trunk that runs north past all four partitions. The
+diode nearest ``u_tap3`` rises on its own stack to Metal4 and reaches the pin's net only
+on Metal5, and so does the driver. The deck connects the layers one at a time from
+Metal1 upward, so at Metal2 to Metal4 the gates behind the four pins are joined to the
+whole trunk with no diffusion at all, and those layers' ratios stay in the cumulative
+sum that ``Ant.b_TopMetal2`` reports. The gate area and the ratio of each gate were not
+measured, and the other nets were not traced. Their positions fit the same cause.
+
+Fix
+---
+
+The partition flow places a diode beside every input port before global route
+(``342b3df``, ``flow/pmr_tap/global_route_run.tcl``), 196 in all, legalized within
+84 um of their pins. Joined to the pin's net inside the partition, the diode is part of
+the gate's net at every layer that reaches the pin, whatever the top routes. The
+result on both levels' GDS is in the release run's record.

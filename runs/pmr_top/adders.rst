@@ -1,0 +1,97 @@
+Top adders and the die-area goal
+================================
+
+The top's worst paths after the closing run ran through the tracking loop's wide sums
+and compare-and-select stages (``phase_moved``, ``phase_b1``, ``sum_minus``). The
+placed path from ``trk_msg_step[1]`` to ``phase_moved[22]`` still read as a carry chain
+of about 25 alternating ``nand2`` and ``nand3`` gates after the three-operand sums had
+been mapped as carry-save rows (``d85ab4a``)::
+
+    u_track_loop/_15446_/Y (sg13g2_nor2_1)     6.902
+    u_track_loop/_15449_/Y (sg13g2_o21ai_1)    7.193
+    ...                                        (24 stages)
+    u_track_loop/_15773_/Y (sg13g2_nand2_2)   12.791
+    slack (VIOLATED)                          -1.170
+
+Cause
+-----
+
+Synthesis maps every adder to a Kogge-Stone prefix tree (``-extra-map
++/choices/kogge-stone.v``). The fine step of Yosys's ``synth`` then runs its own
+generic ABC pass, which rebuilds the adders from scratch, and the library mapping that
+follows cannot recover the prefix tree. A 25-bit registered sum of two operands and a
+carry, synthesized alone with the top's script and timed at slow without wires, shows
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mapping
+     - Cells
+     - Gate stages
+     - Delay (ns)
+   * - Brent-Kung (the default), generic ABC pass
+     - 210
+     - 32
+     - 4.13
+   * - Kogge-Stone, generic ABC pass (the flow)
+     - 303
+     - 25
+     - 2.59
+   * - Kogge-Stone, generic ABC pass skipped
+     - 397
+     - 13
+     - 1.80
+
+Attempts
+--------
+
+Each attempt was taken from synthesis to global route on the partition of ``9595cbc``,
+with the flow of its commit. Slack is at slow in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Own logic (um2)
+     - Die (um2)
+     - Placed WNS (ns)
+     - After the tree (ns)
+     - Global route, first (ns)
+   * - carry-save rows, generic ABC pass (``d85ab4a``)
+     - 395,564
+     - 7,041,895
+     - -0.942 (20 endpoints)
+     - -0.109
+     - -1.028, -0.524 after repair
+   * - generic ABC pass skipped in every module
+     - 455,964
+     - 7,297,943
+     - +0.272
+     - +0.110
+     - -0.585, +0.082 after repair
+   * - generic ABC pass skipped in the tracking loop only
+     - 417,253
+     - 7,169,348
+     - not placed
+     - -
+     - -
+
+Skipping the pass met setup at global route, but it grew the tracking loop from
+156,625 to 180,239 um2 and the pitch estimator's accumulators from 114,593 to
+154,860 um2. The floorplan sizes the top's fence at 58% starting utilization, so the die
+grew with it and broke the die-area goal of 7,042,000 um2. Skipped in the tracking loop
+alone, the pass still added 21,700 um2, and the die of 7,169,348 um2 breaks the goal
+too. The die-area goal is the specification's own derivation at 58%, so the top's own
+logic cannot grow, and the flow keeps the generic pass (``3920549``).
+
+In the second attempt the last incremental global route, after the antenna rounds and
+the hold buffers, took setup from +0.082 to -1.665 ns: a ``nor2_1`` came back driving
+0.104 pF at 1.34 ns of slew, routed round 61 overflowing edges over a 130 by 150 um
+patch of the tracking loop. A rerun with routability-driven placement and one more
+round of slew and setup repair after those routes read -1.958 ns at the same place (an
+``xor2_1`` at 0.206 pF, 29 overflowing edges). The flow keeps both changes
+(``b621510``), and the congestion in the tracking loop is not resolved.
+
+Not run: the last two attempts were not routed, and sign-off's equivalence check did
+not run on their netlists.
