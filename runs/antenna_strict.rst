@@ -48,8 +48,8 @@ Cause
 
 The net into ``u_tap3``'s ``cfg_coef_lane`` (``net3654`` in the top's database of
 ``00b1425``) was traced wire by wire. It joins all four partitions' pins, which are
-Metal3 shapes on their east edges, four top diodes on the fence 17 to 110 um from the
-pins, and the driver ``wire3655`` (``sg13g2_buf_8``).
+Metal3 shapes on their east edges, four top diodes on the fence (the nearest about 62 um
+from its pin), and the driver ``wire3655`` (``sg13g2_buf_8``).
 
 .. list-table::
    :header-rows: 1
