@@ -85,11 +85,7 @@ foreach inst [$group getInsts] {
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
-# The tracking loop packs to the density limit and left 61 overflowing edges over a
-# 130 by 150 um patch of it after repair at global route, while the whole top used a
-# quarter of its routing resources. The placer spreads such patches from its own
-# congestion estimate.
-global_placement -density $::env(TOP_PLACE_DENSITY) -routability_driven
+global_placement -density $::env(TOP_PLACE_DENSITY)
 
 # the top's own chains, stitched by place
 source [file join $flow_dir .. common scan.tcl]
