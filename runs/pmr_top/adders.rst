@@ -90,8 +90,12 @@ the hold buffers, took setup from +0.082 to -1.665 ns: a ``nor2_1`` came back dr
 0.104 pF at 1.34 ns of slew, routed round 61 overflowing edges over a 130 by 150 um
 patch of the tracking loop. A rerun with routability-driven placement and one more
 round of slew and setup repair after those routes read -1.958 ns at the same place (an
-``xor2_1`` at 0.206 pF, 29 overflowing edges). The flow keeps both changes
-(``b621510``), and the congestion in the tracking loop is not resolved.
+``xor2_1`` at 0.206 pF, 29 overflowing edges). On the netlist that the flow keeps,
+routability-driven placement read worse at every stage than timing-driven placement
+(placed TNS -8.6 against -1.7 ns, after the tree -0.258 against -0.109 ns, first global
+route -1.585 against -1.028 ns), so it was taken out again (``d4f52b6``). The added
+round of repair stays (``b621510``). The congestion in the tracking loop is not
+resolved.
 
 Not run: the last two attempts were not routed, and sign-off's equivalence check did
 not run on their netlists.
