@@ -93,9 +93,14 @@ Every open net carries the clock tree's double-width rule. The same failure had 
 earlier round on a partition with 707 slew misses, where a second round then stopped the
 router with a segmentation fault after "pin not visited" on 22 clock nets. The partition
 was put back to its routed database, kept by the install step, and its views were
-written again from it. Both ECO stages are left out of ``make signoff`` until the
-partition's stage routes clock nets with their rule intact. A change that destroys and
-routes again every net with a non-default rule is in the script and has not been run.
+written again from it. A change that destroys and routes again every net with a
+non-default rule is in the script and has not been run.
+
+Both ECO stages are now part of ``make signoff`` (``bc406b3``). Each reads its level on
+its own extraction first and leaves the database and GDS unchanged when nothing
+violates. On the partitions of ``9595cbc`` and of the release run the partition's stage
+found nothing to repair (runs/release_run.rst), so the clock nets are not touched. A
+partition that does violate would still meet the open fault above.
 
 Not checked: ``top-eco`` under the current constraints (a stress run with 1,299 cells
 and 2,667 nets on the old top was stopped while routing), and power, IR drop and LVS on

@@ -234,6 +234,51 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 382,354
      - ``closing_run.rst``
+   * - ``pmr_top``, Kogge-Stone adders kept (generic ABC pass skipped)
+     - global route
+     - +0.082 after repair, -1.665 after the last incremental route
+     - -13.1
+     - +0.078 (fast)
+     - 61 edges after repair
+     - -
+     - 595,609 placed; die 7,297,943 over the goal
+     - ``pmr_top/adders.rst``
+   * - ``pmr_top``, the same with routability-driven placement
+     - global route
+     - -1.958
+     - -39.2
+     - +0.028 (fast)
+     - 29 edges after repair
+     - -
+     - 596,147 placed
+     - ``pmr_top/adders.rst``
+   * - ``pmr_top``, carry-save rows, routability-driven placement
+     - global route (first pass)
+     - -1.585
+     - -128.9
+     - -0.064 (fast)
+     - -
+     - -
+     - -
+     - ``pmr_top/adders.rst``
+   * - ``pmr_tap`` release run at ``d4f52b6``
+     - GDS, ECO (no change), sign-off
+     - +0.089 (sign-off)
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 382,844
+     - ``release_run.rst``
+   * - ``pmr_top`` release run at ``d4f52b6``
+     - global route (running at the time of writing)
+     - -0.395 after setup repair
+     - -18.5
+     - -
+     - congestion after repair
+     - -
+     - -
+     - ``release_run.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

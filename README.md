@@ -13,39 +13,36 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 The last routed block, the layouts of commit `00b1425`: the four partitions stacked on
 the west, the top's fenced logic in the column east of them, and the process monitor's
 keep-out in the north-east corner, crossed only by the top's TopMetal1 and TopMetal2
-supply straps. The routed partition alone is drawn in runs/pmr_tap/routed.png.
+supply straps. The partition of the release run (`d4f52b6`) is drawn alone in
+runs/pmr_tap/routed.png.
 
 ## Status
 
-The design is **not signed off**, and no layout meets the current constraints at both
-levels. The RTL of both levels is complete at full size and frozen at commit `a990dbb`:
-later changes go in as ECOs. It passes the self-checking testbench, its coverage, the
-mutant bars and the project's proofs of three surviving mutants (`make function`, `make
-formal`).
+The design is **not signed off**, and release 1.0 is not made. The RTL of both levels
+is complete at full size and frozen at commit `a990dbb`. It passes the self-checking
+testbench, its coverage, the mutant bars and the project's proofs of three surviving
+mutants (`make function`, `make formal`).
 
-Since the layouts of `00b1425` the constraints hold every data net to 0.87 ns of
-transition and clock nets to 0.43 ns, time every path between the two clocks over a
-0.1 ns window at the ports, and keep 0.1 ns of hold at the outputs. The top's wire model
-is fitted to its own extraction, the partitions stand on the top's track grid, and the
-clock port drives the trunk through a buffer of its own. The closing run of
-`make signoff` (runs/closing_run.rst) on those constraints gave:
+The release run of `make signoff` (runs/release_run.rst) started from an empty build
+folder at `d4f52b6`:
 
-* `pmr_tap`: SIGNOFF FAIL on one class, electrical: 10 coefficient read-back outputs at
-  up to 1.070 ns against 0.87. Setup (+0.172 ns), hold (+0.049 ns), DRC, LVS, IR drop
-  and every other class pass. With repeaters on long wires at global route (`9595cbc`)
-  a partition built on the same clock tree passes every design class on its own (setup
-  +0.138 ns, hold +0.051 ns), though not yet from one `make signoff`.
-* `pmr_top`: stopped at global route, 0.634 ns short of setup in the tracking loop and
-  congested after repair (`GRT-0232` in antenna repair). No top is routed under the
-  current constraints. The worst paths ran through three-operand sums that synthesis
-  had left as ripple adders; mapped as carry-save rows with a Kogge-Stone adder
-  (`d85ab4a`), placement read half the negative slack, and global route -0.524 ns
-  instead of -0.634 ns, still short.
+* `pmr_tap` is closed. Built in that run, it passes every class of the sign-off command
+  with setup +0.089 ns, hold +0.053 ns and no pin over a limit. With its figures
+  recorded, the partition's run with `--release` gives the verdict in the release
+  record. Each partition input now carries an antenna diode beside its pin, which
+  protects the gates behind it from the top's long configuration nets.
+* `pmr_top` is open. The tracking loop misses setup: -0.395 ns after repair at global
+  route in the release run, congested after repair, with the rest of that run still
+  going at the time of writing. Three mappings of the loop's adders were tried
+  (runs/pmr_top/adders.rst). The one that meets setup at global route keeps the
+  Kogge-Stone adders that the generic ABC pass flattens, but it adds 60,000 um2, and
+  the die then breaks the die-area goal (7,297,943 against 7,042,000 um2); kept in the
+  tracking loop alone it still gives 7,169,348 um2. No top is routed under the current
+  constraints.
 
-The ECO stages (`make tap-eco`, `make top-eco`) work on the routed databases and repaired
-the top of `00b1425` from -0.153 to +0.101 ns, but the partition's stage left 44 clock
-nets open in the closing run, so both stand outside `make signoff` (runs/eco.rst). Every
-open item is listed in `signoff/pending` with its figure and cause.
+Both ECO stages are part of `make signoff` and leave a level unchanged when its own
+extraction finds no violation (runs/eco.rst). Every open item is listed in
+`signoff/pending` with its figure and cause.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,16 +53,16 @@ open item is listed in `signoff/pending` with its figure and cause.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; three more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,233 without buffers and ties (27,313 in the closing run) | `make top-synth` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.172 ns | closing run at `56327ac`, `make signoff-tap` |
-| Hold, every mode and corner, partition | no negative slack | +0.049 ns (fast) | same |
-| Transition, partition | 0.87 ns data, 0.43 ns clock | 10 outputs at up to 1.070 ns | same; every pin within the limit with the fix of `9595cbc` |
-| Core clock, slow corner with OCV, top | 8.695 ns | -0.634 ns at global route; no routed top | closing run at `56327ac`, runs/closing_run.rst |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run at `d4f52b6`, partition sign-off |
+| Hold, every mode and corner, partition | no negative slack | +0.053 ns (fast) | same |
+| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.859 ns | same |
+| Core clock, slow corner with OCV, top | 8.695 ns | -0.395 ns after repair at global route; no routed top | release run at `d4f52b6`, runs/release_run.rst |
 | Port skew at the top | at most 0.5 ns | 0.186 ns | layouts of `00b1425`, earlier constraints |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start | 52.0% at the floorplan | doc/floorplan.rst, `make targets` |
 | Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 68.7% placed | closing run |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.135% (closing run); top 0.117% (VDD), 0.168% (VSS) on the layouts of `00b1425` | each level's sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.157% (release run); top 0.117% (VDD), 0.168% (VSS) on the layouts of `00b1425` | each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
@@ -107,7 +104,7 @@ unprotected (`make antenna-strict`).
 | `make four-state` | Icarus simulation of the top, four-state, with no control output unknown after reset |
 | `make scan-sim` | traces every scan chain of both levels from the layout and shifts patterns through them in the gate netlists |
 | `make flat-sta`, `clock-report`, `targets` | flat timing of the hierarchy in both modes at slow and fast, register clock arrivals per level, and the floorplan targets on the final databases |
-| `make tap-eco`, `top-eco`, `tap-eco-install`, `top-eco-install` | repair of a routed level on its own extraction, and its install in place of the routed database (outside `make signoff`, runs/eco.rst) |
+| `make tap-eco`, `top-eco`, `tap-eco-install`, `top-eco-install` | repair of a routed level on its own extraction, and its install in place of the routed database (part of `make signoff`, runs/eco.rst) |
 | `make top-correlation` | setup at global route against sign-off's on sign-off's 20 worst endpoints |
 | `make antenna-strict` | the kit's antenna deck with every gate counted unprotected, on both levels' GDS |
 | `make formal` | proofs that three surviving mutants change no port of their module, beside six edits that the proofs must reject |
