@@ -79,5 +79,12 @@ Fix
 The partition flow places a diode beside every input port before global route
 (``342b3df``, ``flow/pmr_tap/global_route_run.tcl``), 196 in all, legalized within
 84 um of their pins. Joined to the pin's net inside the partition, the diode is part of
-the gate's net at every layer that reaches the pin, whatever the top routes. The
-result on both levels' GDS is in the release run's record.
+the gate's net at every layer that reaches the pin, whatever the top routes.
+
+The partition's GDS of the release run (``d4f52b6``) passes with no item at all, where
+the partition of ``00b1425`` had six items at 203.1 (4 minutes on one core)::
+
+    pmr_tap.lyrdb: 0 items
+    antenna-strict: PASS, no item over 1.10 times its limit
+
+No top built on this partition has been routed, so the top's check has not run again.
