@@ -2,19 +2,19 @@ name,figure,value
 pmr_tap,bench_line_loop_cycles,36
 pmr_tap,bench_pixel_latency_cycles,13
 pmr_tap,bench_pixels_in_per_cycle,8
-pmr_tap,cell_area_um2,369664
+pmr_tap,cell_area_um2,382844
 pmr_tap,core_area_um2,1.25194e+06
 pmr_tap,die_area_um2,1.27734e+06
-pmr_tap,excepted_endpoints,4
+pmr_tap,excepted_endpoints,6
 pmr_tap,exceptions,6
-pmr_tap,hold_slack_ns,0.074087
+pmr_tap,hold_slack_ns,0.052768
 pmr_tap,max_delays_ns,4.35
 pmr_tap,period_ns,8.695
-pmr_tap,power_mw,32.1666
-pmr_tap,setup_slack_ns,0.075838
+pmr_tap,power_mw,32.1758
+pmr_tap,setup_slack_ns,0.088723
 pmr_tap,synth_cells,17919
-pmr_tap,timed_endpoints,15949
-pmr_tap,wire_length_um,1.50782e+06
+pmr_tap,timed_endpoints,15950
+pmr_tap,wire_length_um,1.54734e+06
 pmr_top,bench_line_loop_cycles,36
 pmr_top,bench_pixel_latency_cycles,13
 pmr_top,bench_pixels_in_per_cycle,8
