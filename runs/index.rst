@@ -271,9 +271,9 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 382,844
      - ``release_run.rst``
    * - ``pmr_top`` release run at ``d4f52b6``
-     - global route (running at the time of writing)
-     - -0.395 after setup repair
-     - -18.5
+     - global route (not finished when recorded)
+     - -0.288 after the second setup repair
+     - -13.5
      - -
      - congestion after repair
      - -

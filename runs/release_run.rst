@@ -51,7 +51,16 @@ written:
 
 The verdict without the record was SIGNOFF FAIL on ``record`` alone, against the
 figures of the earlier partition in ``runs/signoff.csv`` (cell area 369,664 um2,
-excepted endpoints 4, wire length 1,507,800 um).
+excepted endpoints 4, wire length 1,507,800 um). A run with ``--record`` then wrote the
+partition's figures (SIGNOFF PASS, 29 classes), and the release run on the same layout,
+``signoff run signoff/pmr_tap.toml --release``, finished at 14:37::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pmr_tap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The kit's extra DRC rules were not run by the release run ("this is a release of over
+10,000 cells"), and density was not checked. The strict antenna deck passes on the same
+GDS with no item (runs/antenna_strict.rst).
 
 Top
 ---
@@ -85,6 +94,8 @@ Top
      - -
 
 The top's own logic and die are those of the closing run (die 3,356.64 by 2,097.90 um,
-fence 776,504 um2). The global route stage ran for over 80 minutes at 4 threads, and
-its incremental routes after repair reported congestion (``GRT-0115``). The record of
-the rest of the run is below.
+fence 776,504 um2). A second setup repair after the hold buffers reached -0.288 ns
+(``u_track_loop/phase_b1[18]``). The global route stage had run for about two hours at
+4 threads when this record was written, and its incremental routes after repair
+reported congestion (``GRT-0115``). The run was still in that stage, so the top was not
+routed, signed off or released in it.

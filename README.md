@@ -26,14 +26,13 @@ mutants (`make function`, `make formal`).
 The release run of `make signoff` (runs/release_run.rst) started from an empty build
 folder at `d4f52b6`:
 
-* `pmr_tap` is closed. Built in that run, it passes every class of the sign-off command
-  with setup +0.089 ns, hold +0.053 ns and no pin over a limit. With its figures
-  recorded, the partition's run with `--release` gives the verdict in the release
-  record. Each partition input now carries an antenna diode beside its pin, which
-  protects the gates behind it from the top's long configuration nets.
-* `pmr_top` is open. The tracking loop misses setup: -0.395 ns after repair at global
-  route in the release run, congested after repair, with the rest of that run still
-  going at the time of writing. Three mappings of the loop's adders were tried
+* `pmr_tap` is closed. Built in that run, it gives SIGNOFF PASS in the sign-off
+  command's release run (`--release`, 30 classes) with setup +0.089 ns, hold +0.053 ns
+  and no pin over a limit. Each partition input now carries an antenna diode beside its
+  pin, which protects the gates behind it from the top's long configuration nets.
+* `pmr_top` is open. The tracking loop misses setup: -0.288 ns after repair at global
+  route in the release run, congested after repair. That run had not left global
+  route when this was written, so no top of it is routed. Three mappings of the loop's adders were tried
   (runs/pmr_top/adders.rst). The one that meets setup at global route keeps the
   Kogge-Stone adders that the generic ABC pass flattens, but it adds 60,000 um2, and
   the die then breaks the die-area goal (7,297,943 against 7,042,000 um2); kept in the
@@ -56,7 +55,7 @@ extraction finds no violation (runs/eco.rst). Every open item is listed in
 | Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run at `d4f52b6`, partition sign-off |
 | Hold, every mode and corner, partition | no negative slack | +0.053 ns (fast) | same |
 | Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.859 ns | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | -0.395 ns after repair at global route; no routed top | release run at `d4f52b6`, runs/release_run.rst |
+| Core clock, slow corner with OCV, top | 8.695 ns | -0.288 ns after repair at global route; no routed top | release run at `d4f52b6`, runs/release_run.rst |
 | Port skew at the top | at most 0.5 ns | 0.186 ns | layouts of `00b1425`, earlier constraints |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
