@@ -33,8 +33,32 @@ synth -top $top -booth -run :fine
 maccmap {track_loop*/t:$macc*}
 select -assert-none {t:$dlatch t:$adlatch t:$dlatchsr t:$_DLATCH*}
 
-# fine
-synth -top $top -extra-map +/choices/kogge-stone.v -run fine:check
+# The generic ABC pass of the fine step rebuilds the Kogge-Stone adders as carry chains,
+# which the library mapping cannot undo. The tracking loop's three-operand sums and the
+# adders of its message build, its slowest paths, are moved into a module of their own
+# that the pass skips, and are flattened back afterwards. Kept out of the pass in every
+# module, the adders grew the top beyond the die-area goal.
+set adders [list {track_loop*/t:$fa} {track_loop*/n:*maccmap*} %u]
+foreach signal {moved moved_wrapped build_reduced tap_low tap_below} {
+    lappend adders "track_loop*/w:$signal" %ci1 {t:$alu} %i %u
+}
+lappend adders {track_loop*/w:message_phase} %ci3 {t:$alu} %i %u
+setattr -set submod {"track_adders"} {*}$adders
+submod track_loop*
+setattr -mod -set keep_hierarchy 1 {*}
+
+# fine, with the generic pass outside the adders' module
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+abc {*} {*_track_adders} %d
+opt -fast
+synth -top $top -run check:
+setattr -mod -unset keep_hierarchy {*_track_adders}
+flatten
+setattr -mod -unset keep_hierarchy {*}
 chformal -remove
 delete {t:$print}
 renames -wire
