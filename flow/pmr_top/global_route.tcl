@@ -50,6 +50,14 @@ foreach net $held {
 global_connect
 check_placement -verbose
 
+# In the release run the router's own reroute inside the antenna repair met the
+# congested patch of the tracking loop and left no routes, so the estimate below stopped
+# with EST-0005. The nets are then routed again in full, diodes in place.
+if {![grt::have_routes]} {
+    utl::warn FLW 944 "global route: no routes after the antenna repair, routed again"
+    global_route -allow_congestion -congestion_report_file $out_dir/congestion_antennas_reroute.rpt
+}
+
 # The jumpers and diodes change wires that the repairs above had settled: hold at the
 # fast corner fell from +0.025 to -0.394 ns, and one net of 0.23 pF came back with
 # 3.5 ns of slew. Slew, hold and setup are repaired once more on the new routes.
