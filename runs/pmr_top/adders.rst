@@ -97,5 +97,42 @@ route -1.585 against -1.028 ns), so it was taken out again (``d4f52b6``). The ad
 round of repair stays (``b621510``). The congestion in the tracking loop is not
 resolved.
 
-Not run: the last two attempts were not routed, and sign-off's equivalence check did
+Adders alone out of the pass
+----------------------------
+
+The die is sized in steps of 18.9 um of height, and the floorplan of the closing run
+stood 14,600 um2 of own logic (after the scan swap) below the next step. The pass is
+therefore skipped only for the tracking loop's three-operand sums with their carry-save
+rows and for the adders of its message build (``moved``, ``moved_wrapped``,
+``build_reduced``, ``tap_low`` and the taps' ``message_phase``). Synthesis moves them
+into a module of their own that the generic pass leaves out, and flattens them back
+(``f338235``). Timed at slow without wires, the worst slack at the loop's registers
+moved as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Generic pass on every adder (ns)
+     - Loop adders out of the pass (ns)
+   * - ``sum_zero``, ``sum_minus``, ``sum_plus``
+     - +4.052
+     - +4.646
+   * - ``phase_moved``
+     - +3.854
+     - +4.671
+   * - ``phase_b1``
+     - +4.060
+     - +4.727
+   * - ``trk_msg_phase``
+     - +4.050
+     - +4.507
+
+Own logic grew from 396,860 to 401,854 um2 and the fence from 776,504 to 785,116 um2
+in the same die of 3,356.64 by 2,097.90 um. The release run (runs/release_run.rst)
+carries it. Its placed setup read -0.173 ns (25 endpoints, all in the pitch
+estimator's accumulators), against -0.960 ns (15 endpoints, the tracking loop) on the
+earlier netlist, and -0.007 ns after the tree, against -0.122 ns.
+
+Not run: the second and third attempts were not routed, and sign-off's equivalence check did
 not run on their netlists.
