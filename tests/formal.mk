@@ -5,9 +5,10 @@ FORMAL_DIR ?= build/formal
 FORMAL_CPUS ?= 13
 FORMAL_PIN = taskset -c $(FORMAL_CPUS)
 FORMAL_SECONDS ?= 900
-FORMAL_PROOFS := profile_clear_zero profile_forward_compare profile_readout_term estimator_requests tap_records
+FORMAL_PROOFS := profile_clear_zero profile_forward_compare profile_readout_term estimator_requests tap_records \
+                 loop_run_reset
 FORMAL_REJECTED := profile_clear_zero_free profile_clear_ok profile_forward_dropped profile_readout_term_free \
-                   estimator_requests_every_cycle tap_records_unheld
+                   estimator_requests_every_cycle tap_records_unheld loop_run_reset_free
 
 .PHONY: formal
 

@@ -121,6 +121,52 @@ def cut_macros(module):
     return macros
 
 
+def start_at_reset(module):
+    """Give each flip-flop with an asynchronous reset its reset value as its start value.
+
+    reset_start holds the reset in the first cycle, and the reset reaches the output at
+    once, so the start value of such a flip-flop never shows. The plain flip-flops of a
+    reset synchronizer (a pmr_reset_sync, named stage_first and stage_second) start low,
+    as after a reset held for its two cycles, so a partition starts in its own reset. Two
+    designs cut alike then start in one state.
+    """
+    start = {}
+    for cell in module.cells.values():
+        if cell["type"] in ("$adff", "$adffe"):
+            bits = cell["connections"]["Q"]
+            value = cell["parameters"]["ARST_VALUE"].rjust(len(bits), "0")[-len(bits):]
+            values = [value[len(bits) - 1 - position] for position in range(len(bits))]
+        elif cell["type"] in ("$aldff", "$aldffe"):
+            # an asynchronous load of constants is a reset
+            bits = cell["connections"]["Q"]
+            values = cell["connections"]["AD"]
+            if not all(value in ("0", "1") for value in values):
+                continue
+        elif cell["type"] == "$dff" and any(
+                re.search(r"(^|\.)stage_(first|second)$", name) and net["bits"] == cell["connections"]["Q"]
+                for name, net in module.module["netnames"].items()):
+            bits = cell["connections"]["Q"]
+            values = ["0"] * len(bits)
+        else:
+            continue
+        for bit, value in zip(bits, values):
+            if isinstance(bit, int):
+                start[bit] = value
+    count = 0
+    for net in module.module["netnames"].values():
+        bits = net["bits"]
+        if not any(bit in start for bit in bits):
+            continue
+        old = net.get("attributes", {}).get("init")
+        values = list(old.rjust(len(bits), "x")[-len(bits):]) if isinstance(old, str) else ["x"] * len(bits)
+        for position, bit in enumerate(bits):
+            if bit in start:
+                values[len(bits) - 1 - position] = start[bit]
+        net.setdefault("attributes", {})["init"] = "".join(values)
+        count += 1
+    return len(start)
+
+
 def main():
     source, target = sys.argv[1:3]
     with open(source) as handle:
@@ -132,10 +178,12 @@ def main():
     module = Module(design["modules"][tops[0]])
     flops = cut_gates(module)
     macros = cut_macros(module)
+    started = start_at_reset(module) if "--start-at-reset" in sys.argv[3:] else 0
     design["modules"] = {tops[0]: module.module}
     with open(target, "w") as handle:
         json.dump(design, handle)
-    print("cut: %s, %d gated flip-flops, %d macros" % (tops[0], flops, macros))
+    print("cut: %s, %d gated flip-flops, %d macros, %d bits started at their reset value"
+          % (tops[0], flops, macros, started))
 
 
 if __name__ == "__main__":

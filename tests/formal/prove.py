@@ -5,6 +5,7 @@ a property of one module."""
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -18,7 +19,36 @@ TAP = ["rtl/pmr_tap.sv", "rtl/tap_ctrl.sv", "rtl/tap_input.sv", "rtl/tap_lane.sv
        "rtl/tap_sad.sv", "rtl/pmr_reset_sync.sv"] + KIT
 ESTIMATOR = ["rtl/pitch_est.sv", "rtl/pitch_sine_table.sv", "rtl/bin_accumulator.sv"] + KIT
 
+LOOP = ["rtl/track_loop.sv"] + KIT
+
 CLEAR_ZERO = ("rtl/tap_profile.sv", "clear_zero <= read_request & !answer_read;", "clear_zero <= 1'b0;")
+
+# Register correspondence of the loop with run_q without reset: every register equal,
+# except run_q before the first cycle out of reset (cfg_loaded low) and run_used before
+# the second (started low). The invariants of the original say that nothing that reads
+# them acts that early: a message, the first one sent, and every request that leads to
+# one come after started.
+LOOP_REGISTERS = {
+    "conditions": {"run_q": "cfg_loaded", "run_used": "started"},
+    "invariants": ["!{started} || {cfg_loaded}", "!{first_sent} || {started}", "!{line_open} || {first_sent}",
+                   "!{close_b1} || {first_sent}", "{close_stage} == 0 || {first_sent}",
+                   "!{apply_run} || {first_sent}", "!{apply_clear} || {first_sent}",
+                   "{apply_stage} == 0 || {started}", "!{apply_config} || {started}",
+                   "!{engine_for_config} || {cfg_loaded}", "!{engine_done} || {started}",
+                   "{engine_stage} == 0 || {started}",
+                   "{engine_count} == 0 || {engine_count} == 12 || {started}"],
+}
+
+# partition mutant 100: the second flush cycle's decode of tap_input stuck at 0
+FLUSH_SECOND = ("rtl/tap_input.sv", "assign flush_second = (state == FLUSH_SECOND);", "assign flush_second = 1'b0;")
+
+# top mutant 23: run_q of the tracking loop without reset, a flip-flop that loads cfg_run
+# in every cycle, in reset too
+RUN_NO_RESET = [("rtl/track_loop.sv", "      run_q <= 1'b0;\n", ""),
+                ("rtl/track_loop.sv", "      run_q <= cfg_run;\n", ""),
+                ("rtl/track_loop.sv", "  // the index is compared at the input register",
+                 "  always_ff @(posedge clk) begin\n    run_q <= cfg_run;\n  end\n\n"
+                 "  // the index is compared at the input register")]
 
 # An equivalence case names the module, its files, the edit (file, original text, edited
 # text) and the assumptions on its inputs. A property case names the checker instead.
@@ -44,12 +74,32 @@ CASES = {
         "top": "pmr_tap", "files": TAP, "environment": ["functional_mode.sv"], "check": ["tap_records.sv"],
         "holds": True,
     },
+    "loop_run_reset": {
+        "top": "track_loop", "files": LOOP, "edit": RUN_NO_RESET, "environment": ["loop_functional.sv"],
+        "start_at_reset": True, "registers": LOOP_REGISTERS, "engine": "smtbmc yices", "depth": 3, "holds": True,
+    },
+    "tap_flush_second": {
+        "top": "pmr_tap", "files": TAP, "edit": FLUSH_SECOND, "environment": ["functional_mode.sv"],
+        "start_at_reset": True, "holds": True,
+    },
     "estimator_requests": {
         "top": "pitch_est", "files": ESTIMATOR, "check": ["estimator_requests.sv"], "holds": True,
     },
     # with requests in consecutive cycles allowed, the zero answer shows
     "profile_clear_zero_free": {
         "top": "tap_profile", "files": PROFILE, "edit": CLEAR_ZERO, "environment": [], "holds": False,
+    },
+    # at the ports alone, with test_mode free: the message registers' clock gate opens in
+    # the second cycle after the reset, and the message output takes the stale run bit
+    # (RUN set through the reset and cleared in the first cycle after it)
+    "loop_run_reset_free": {
+        "top": "track_loop", "files": LOOP, "edit": RUN_NO_RESET, "environment": [], "holds": False,
+    },
+    # the first flush cycle, which issues the line's last output with TAPS 4
+    "tap_flush_first": {
+        "top": "pmr_tap", "files": TAP,
+        "edit": ("rtl/tap_input.sv", "assign flush_first = (state == FLUSH_FIRST);", "assign flush_first = 1'b0;"),
+        "environment": ["functional_mode.sv"], "start_at_reset": True, "holds": False,
     },
     # requests in every cycle
     "estimator_requests_every_cycle": {
@@ -96,7 +146,7 @@ def run(command, log, cwd=ROOT):
         sys.exit("prove: %s failed, see %s" % (command[0], log))
 
 
-def read_design(top, files, out, name):
+def read_design(top, files, out, name, start_at_reset=False):
     """Elaborate, flatten and cut one design. Assertions of the RTL are dropped, those of
     the checkers under tests/formal are kept."""
     script = ("read_verilog -sv -lib {boxes}; "
@@ -107,37 +157,66 @@ def read_design(top, files, out, name):
                                                     sources=" ".join(files), out=out, name=name)
     run(["yosys", "-q", "-p", script], os.path.join(out, name + ".log"))
     run([sys.executable, os.path.join(HERE, "cut.py"), os.path.join(out, name + ".json"),
-         os.path.join(out, name + "_cut.json")], os.path.join(out, name + "_cut.log"))
+         os.path.join(out, name + "_cut.json")] + (["--start-at-reset"] if start_at_reset else []),
+        os.path.join(out, name + "_cut.log"))
 
 
-def write_miter(out, top):
+def identifier(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def port(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
+
+
+def write_miter(out, top, case):
     """Both designs on shared inputs: outputs equal in every cycle, writes equal, and
-    one word whenever both read."""
-    with open(os.path.join(ROOT, out, "gold_cut.json")) as handle:
-        ports = json.load(handle)["modules"][top]["ports"]
-    inputs = sorted(name for name, port in ports.items() if port["direction"] == "input")
-    outputs = sorted(name for name, port in ports.items() if port["direction"] == "output")
-    size = {name: len(port["bits"]) for name, port in ports.items()}
+    one word whenever both read.
+
+    A case with registers compares every register too (exposed as outputs of both
+    designs), each named one only under its condition, and asserts the case's invariants
+    of the original, so that the whole set is inductive and k-induction proves it."""
+    registers = case.get("registers")
+    source = "exposed.json" if registers is not None else "gold_cut.json"
+    with open(os.path.join(ROOT, out, source)) as handle:
+        modules = json.load(handle)["modules"]
+    if registers is not None:
+        ports, gate_ports = modules["gold"]["ports"], modules["gate"]["ports"]
+    else:
+        ports = gate_ports = modules[top]["ports"]
+    inputs = sorted(name for name, item in ports.items() if item["direction"] == "input")
+    outputs = sorted(name for name, item in ports.items() if item["direction"] == "output" and name in gate_ports)
+    gold_only = sorted(name for name, item in ports.items() if item["direction"] == "output" and name not in gate_ports)
+    size = {name: len(item["bits"]) for name, item in ports.items()}
     macro = [name[:-len("_write")] for name in outputs if name.startswith("macro_") and name.endswith("_write")]
     lines = ["module miter ("]
-    lines.append(",\n".join("  input [%d:0] %s" % (size[name] - 1, name) for name in inputs))
+    lines.append(",\n".join("  input [%d:0] %s" % (size[name] - 1, identifier(name)) for name in inputs))
     lines.append(");")
     for copy in ("gold", "gate"):
-        for name in outputs:
-            lines.append("  wire [%d:0] %s_%s;" % (size[name] - 1, copy, name))
+        for name in outputs + (gold_only if copy == "gold" else []):
+            lines.append("  wire [%d:0] %s_%s;" % (size[name] - 1, copy, identifier(name)))
     for copy in ("gold", "gate"):
-        connections = ["." + name + "(" + name + ")" for name in inputs]
-        connections += [".%s(%s_%s)" % (name, copy, name) for name in outputs]
+        connections = [".%s(%s)" % (port(name), identifier(name)) for name in inputs]
+        connections += [".%s(%s_%s)" % (port(name), copy, identifier(name))
+                        for name in outputs + (gold_only if copy == "gold" else [])]
         lines.append("  %s u_%s (%s);" % (copy, copy, ", ".join(connections)))
     lines.append("  always @* begin")
+    conditions = (registers or {}).get("conditions", {})
     for name in outputs:
-        if not name.startswith("macro_"):
-            lines.append("    assert (gold_%s == gate_%s);" % (name, name))
-    for port in macro:
-        lines.append("    assert (gold_%s_write == gate_%s_write);" % (port, port))
+        if name.startswith("macro_"):
+            continue
+        if name in conditions:
+            lines.append("    if (gold_%s) assert (gold_%s == gate_%s);"
+                         % (identifier(conditions[name]), identifier(name), identifier(name)))
+        else:
+            lines.append("    assert (gold_%s == gate_%s);" % (identifier(name), identifier(name)))
+    for invariant in (registers or {}).get("invariants", []):
+        lines.append("    assert (%s);" % re.sub(r"\{(\w+)\}", r"gold_\1", invariant))
+    for name in macro:
+        lines.append("    assert (gold_%s_write == gate_%s_write);" % (name, name))
         lines.append("    if (gold_%s_write) assert ({gold_%s_ADDR, gold_%s_DIN, gold_%s_BM} == "
-                     "{gate_%s_ADDR, gate_%s_DIN, gate_%s_BM});" % ((port,) * 7))
-        lines.append("    if (gold_%s_read && gate_%s_read) assert (gold_%s_ADDR == gate_%s_ADDR);" % ((port,) * 4))
+                     "{gate_%s_ADDR, gate_%s_DIN, gate_%s_BM});" % ((name,) * 7))
+        lines.append("    if (gold_%s_read && gate_%s_read) assert (gold_%s_ADDR == gate_%s_ADDR);" % ((name,) * 4))
     lines.append("  end")
     lines.append("endmodule")
     with open(os.path.join(ROOT, out, "miter.sv"), "w") as handle:
@@ -145,15 +224,23 @@ def write_miter(out, top):
 
 
 def edit_copy(case, out):
-    path, original, edited = case["edit"]
-    with open(os.path.join(ROOT, path)) as handle:
-        text = handle.read()
-    if text.count(original) != 1:
-        sys.exit("prove: %s holds the text to edit %d times" % (path, text.count(original)))
-    copy = os.path.join(out, os.path.basename(path))
-    with open(os.path.join(ROOT, copy), "w") as handle:
-        handle.write(text.replace(original, edited))
-    return [copy if name == path else name for name in case["files"]]
+    """Apply the case's edit, one (file, original, edited) or a list of them, to copies."""
+    edits = case["edit"] if isinstance(case["edit"], list) else [case["edit"]]
+    texts = {}
+    for path, original, edited in edits:
+        if path not in texts:
+            with open(os.path.join(ROOT, path)) as handle:
+                texts[path] = handle.read()
+        if texts[path].count(original) != 1:
+            sys.exit("prove: %s holds the text to edit %d times" % (path, texts[path].count(original)))
+        texts[path] = texts[path].replace(original, edited)
+    copies = {}
+    for path, text in texts.items():
+        copy = os.path.join(out, os.path.basename(path))
+        with open(os.path.join(ROOT, copy), "w") as handle:
+            handle.write(text)
+        copies[path] = copy
+    return [copies.get(name, name) for name in case["files"]]
 
 
 def main():
@@ -177,12 +264,21 @@ def main():
                 ["reset_start.sv"] + case.get("environment", []) + case.get("check", [])] + [start]
 
     if "check" not in case:
-        read_design(top, case["files"] + checkers, out, "gold")
-        read_design(top, edit_copy(case, os.path.join(out, "edited")), out, "gate")
-        write_miter(out, top)
-        script = ("read_json {out}/gold_cut.json; rename {top} gold; read_json {out}/gate_cut.json; "
-                  "rename {top} gate; read_verilog -sv -formal {out}/miter.sv; hierarchy -top miter; "
-                  "flatten; opt_clean; write_rtlil {out}/model.il").format(out=out, top=top)
+        start_at_reset = case.get("start_at_reset", False)
+        read_design(top, case["files"] + checkers, out, "gold", start_at_reset)
+        read_design(top, edit_copy(case, os.path.join(out, "edited")), out, "gate", start_at_reset)
+        if case.get("registers") is not None:
+            # every register becomes an output of both designs, for the correspondence
+            run(["yosys", "-q", "-p", "read_json {out}/gold_cut.json; rename {top} gold; read_json {out}/gate_cut.json; "
+                 "rename {top} gate; expose -dff gold gate; write_json {out}/exposed.json".format(out=out, top=top)],
+                os.path.join(out, "exposed.log"))
+            designs = "read_json {out}/exposed.json".format(out=out)
+        else:
+            designs = ("read_json {out}/gold_cut.json; rename {top} gold; read_json {out}/gate_cut.json; "
+                       "rename {top} gate").format(out=out, top=top)
+        write_miter(out, top, case)
+        script = ("{designs}; read_verilog -sv -formal {out}/miter.sv; hierarchy -top miter; "
+                  "flatten; opt_clean; write_rtlil {out}/model.il").format(designs=designs, out=out)
         model = "miter"
     else:
         files = edit_copy(case, os.path.join(out, "edited")) if "edit" in case else case["files"]
@@ -192,8 +288,9 @@ def main():
     run(["yosys", "-q", "-p", script], os.path.join(out, "model.log"))
 
     with open(os.path.join(ROOT, out, "proof.sby"), "w") as handle:
-        handle.write("[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread_rtlil model.il\n"
-                     "prep -top %s\n\n[files]\nmodel.il\n" % model)
+        depth = "depth %d\n" % case["depth"] if "depth" in case else ""
+        handle.write("[options]\nmode prove\n%s\n[engines]\n%s\n\n[script]\nread_rtlil model.il\n"
+                     "prep -top %s\n\n[files]\nmodel.il\n" % (depth, case.get("engine", "abc pdr"), model))
     with open(os.path.join(ROOT, out, "sby.log"), "w") as handle:
         subprocess.run(["timeout", str(args.seconds), "sby", "-f", "proof.sby"], cwd=os.path.join(ROOT, out),
                        stdout=handle, stderr=subprocess.STDOUT)
