@@ -29,7 +29,7 @@ CLEAR_ZERO = ("rtl/tap_profile.sv", "clear_zero <= read_request & !answer_read;"
 # them acts that early: a message, the first one sent, and every request that leads to
 # one come after started.
 LOOP_REGISTERS = {
-    "conditions": {"run_q": "cfg_loaded", "run_used": "started"},
+    "conditions": {"run_q": "{cfg_loaded}", "run_used": "{started}"},
     "invariants": ["!{started} || {cfg_loaded}", "!{first_sent} || {started}", "!{line_open} || {first_sent}",
                    "!{close_b1} || {first_sent}", "{close_stage} == 0 || {first_sent}",
                    "!{apply_run} || {first_sent}", "!{apply_clear} || {first_sent}",
@@ -41,6 +41,58 @@ LOOP_REGISTERS = {
 
 # partition mutant 100: the second flush cycle's decode of tap_input stuck at 0
 FLUSH_SECOND = ("rtl/tap_input.sv", "assign flush_second = (state == FLUSH_SECOND);", "assign flush_second = 1'b0;")
+
+# Open, outside make formal: the base case holds to depth 3, and induction at depth 1 (after
+# the invariants of an illegal line state and of the forward flags) and at depth 3 found
+# no answer in 10 and 20 minutes. Register correspondence of the partition with
+# flush_second stuck at 0. The phase loop
+# and the pixel window agree inside a line (they load at every line start), the lane
+# position a cycle later, and a lane stage whenever its ghost taint is clear. Every
+# stage that carries a valid output is clear of taint, and so are the lane selects of
+# valid stages. The SAD, profile and output stages take data only with their valid
+# bits. With TAPS 4 the first flush cycle always issues an output, so the lanes' own
+# active term covers the second one, where line_active differs.
+RESAMPLE = "u_resample."
+LANES = [RESAMPLE + "g_lane[%d].u_lane." % lane for lane in range(2)]
+GHOST = RESAMPLE + "u_ghost."
+FLUSH_REGISTERS = {
+    "conditions": dict(
+        # position_second shows as wrapped and second_wraps, the window as the resampler's
+        [(RESAMPLE + name, "{%su_input.state} == 3'd2 || {%su_input.state} == 3'd3 || "
+          "{%su_input.state} == 3'd4" % (RESAMPLE, RESAMPLE, RESAMPLE))
+         for name in ("u_phase.position_first", "u_phase.wrapped", "u_phase.second_wraps", "u_phase.parity",
+                      "window")]
+        + [
+           (RESAMPLE + "u_phase.lane_position", "{%sprev_line}" % GHOST),
+           (RESAMPLE + "u_phase.slot_lane", "{%su_phase.slot_valid} != 0" % RESAMPLE),
+           (RESAMPLE + "u_order.lane_stage", "1'b0")]
+        + [(lane + stage, "!{%staint_%s}" % (GHOST, taint)) for lane in LANES
+           for stage, taint in (("operand_select", "select"), ("operand", "operand"), ("product", "product"),
+                                ("partial", "partial"), ("sum", "sum"))]
+        # the lanes' pixel registers show as the ordering stage's lane_pixel
+        + [(RESAMPLE + "u_order.lane_pixel", "!{%staint_pixel}" % GHOST)]
+        + [("u_sad.align_value%d" % slot, "{u_sad.align_slot}[%d]" % slot) for slot in range(2)]
+        + [("u_sad.select_value%d" % slot, "{u_sad.select_need}[%d]" % slot) for slot in range(2)]
+        + [("u_sad.difference_value%d" % slot, "{u_sad.difference_need}[%d]" % slot) for slot in range(2)]
+        + [("u_profile.pair_value%d" % slot, "{u_profile.pair_slot}[%d]" % slot) for slot in range(2)]
+        + [("u_profile.half_value", "{u_profile.half_valid}")]
+        # the profile's read-add-write stages carry data only with their valid bits
+        + [("u_profile.%s_%s" % (stage, half), "{u_profile.%s_valid}" % stage)
+           for stage in ("read", "wait", "add") for half in ("low", "high")]
+        + [("u_profile.wait_forward_data", "{u_profile.wait_forward}"),
+           ("u_profile.add_forward_data", "{u_profile.add_forward}")]),
+    "invariants": [
+        "{%su_phase.slot_valid} == 0 || ({%su_input.state} >= 3'd2 && {%sprev_line})" % (RESAMPLE, RESAMPLE, GHOST),
+        "{%su_input.state} != 3'd4 || {%su_phase.slot_valid}[0]" % (RESAMPLE, RESAMPLE),
+        "!{%su_phase.skip_pair}" % RESAMPLE,
+        "{%su_input.state} <= 3'd4" % RESAMPLE,
+        "!{u_profile.wait_forward} || {u_profile.wait_valid}",
+        "!{u_profile.add_forward} || {u_profile.add_valid}",
+    ] + ["{%su_order.valid_stage}[%d:%d] == 0 || !{%staint_%s}" % (RESAMPLE, 2 * k + 1, 2 * k, GHOST, taint)
+         for k, taint in enumerate(("select", "operand", "product", "partial", "sum", "pixel"))]
+      + ["{%su_order.valid_stage}[%d:%d] == 0 || {%su_order.lane_stage}[%d] == {gate:%su_order.lane_stage}[%d]"
+         % (RESAMPLE, 2 * k + 1, 2 * k, RESAMPLE, k, RESAMPLE, k) for k in range(6)],
+}
 
 # top mutant 23: run_q of the tracking loop without reset, a flip-flop that loads cfg_run
 # in every cycle, in reset too
@@ -80,7 +132,8 @@ CASES = {
     },
     "tap_flush_second": {
         "top": "pmr_tap", "files": TAP, "edit": FLUSH_SECOND, "environment": ["functional_mode.sv"],
-        "start_at_reset": True, "holds": True,
+        "ghosts": ["resample_ghost.sv"], "start_at_reset": True, "registers": FLUSH_REGISTERS,
+        "engine": "smtbmc yices", "depth": 1, "holds": True,
     },
     "estimator_requests": {
         "top": "pitch_est", "files": ESTIMATOR, "check": ["estimator_requests.sv"], "holds": True,
@@ -169,6 +222,12 @@ def port(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
 
 
+def expression(text):
+    """A condition or invariant: {name} is the original's register, {gate:name} the edited one's."""
+    text = re.sub(r"\{gate:([^}]+)\}", lambda match: "gate_" + identifier(match.group(1)), text)
+    return re.sub(r"\{([^}]+)\}", lambda match: "gold_" + identifier(match.group(1)), text)
+
+
 def write_miter(out, top, case):
     """Both designs on shared inputs: outputs equal in every cycle, writes equal, and
     one word whenever both read.
@@ -202,16 +261,19 @@ def write_miter(out, top, case):
         lines.append("  %s u_%s (%s);" % (copy, copy, ", ".join(connections)))
     lines.append("  always @* begin")
     conditions = (registers or {}).get("conditions", {})
+    missing = [name for name in conditions if name not in outputs]
+    if missing:
+        sys.exit("prove: no register %s to compare" % ", ".join(missing))
     for name in outputs:
         if name.startswith("macro_"):
             continue
         if name in conditions:
-            lines.append("    if (gold_%s) assert (gold_%s == gate_%s);"
-                         % (identifier(conditions[name]), identifier(name), identifier(name)))
+            lines.append("    if (%s) assert (gold_%s == gate_%s);"
+                         % (expression(conditions[name]), identifier(name), identifier(name)))
         else:
             lines.append("    assert (gold_%s == gate_%s);" % (identifier(name), identifier(name)))
     for invariant in (registers or {}).get("invariants", []):
-        lines.append("    assert (%s);" % re.sub(r"\{(\w+)\}", r"gold_\1", invariant))
+        lines.append("    assert (%s);" % expression(invariant))
     for name in macro:
         lines.append("    assert (gold_%s_write == gate_%s_write);" % (name, name))
         lines.append("    if (gold_%s_write) assert ({gold_%s_ADDR, gold_%s_DIN, gold_%s_BM} == "
@@ -261,7 +323,7 @@ def main():
     with open(os.path.join(ROOT, start), "w") as handle:
         handle.write("bind %s reset_start u_reset_start (.*);\n" % top)
     checkers = [os.path.join(HERE, name) for name in
-                ["reset_start.sv"] + case.get("environment", []) + case.get("check", [])] + [start]
+                ["reset_start.sv"] + case.get("environment", []) + case.get("ghosts", []) + case.get("check", [])] + [start]
 
     if "check" not in case:
         start_at_reset = case.get("start_at_reset", False)
