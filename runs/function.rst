@@ -106,32 +106,35 @@ survivors, and the partition's draw left seven. They are answered as follows.
      - equal at the ports of ``tap_profile``, see below
    * - partition, all 7
      - ``sum`` in ``tap_sad`` without reset
-     - none
-     - miss
+     - none: only the first report after a core reset differs, which is never usable
+     - miss, see below
    * - partition, all 18
      - bit 0 of ``entry_count`` stuck at 0 in the ``pop_entry`` term of ``tap_line``
      - none
-     - miss
+     - miss, see below
    * - partition, control 100
      - ``flush_second`` of ``tap_input`` stuck at 0
-     - proof attempted, undecided
-     - miss
+     - proof ``tap_flush_second`` at the partition's ports, undecided (PDR 25 minutes,
+       then k-induction over a register correspondence); the cycle that was left open is
+       now traced
+     - miss, see below
    * - top, all 11
      - ``credit`` in ``tap_line`` of ``u_tap1`` without reset
-     - none
-     - miss
+     - none: only the first line after a core reset differs, whose SAD is never usable
+     - miss, see below
    * - top, all 19
      - ``cfg_coef_req`` in ``pmr_cfg_bus`` without reset
-     - none
-     - miss
+     - none: a read of coefficient word 0 in the cycle before the partitions' reset
+     - miss, see below
    * - top, all 23
      - ``run_q`` in ``track_loop`` without reset
-     - none
-     - miss
+     - proof ``loop_run_reset``
+     - equal at the ports of ``track_loop`` in functional mode, logic with no function there;
+       the stale run bit shows only with ``test_mode`` raised
    * - top, control 101
      - ``read_pending`` in ``tap_line`` of ``u_tap0`` without reset
-     - none
-     - miss
+     - none: only the first line after a core reset differs, whose SAD is never usable
+     - miss, see below
    * - top, control 104
      - ``!(pair_valid & line_accumulate)`` stuck at 1 in the profile's readout enable
      - proof ``profile_readout_term``
@@ -140,7 +143,7 @@ survivors, and the partition's draw left seven. They are answered as follows.
 With the two cases the partition's draws stand at 26 of 30 (86.7%) and 19 of 20 (95%),
 against 26 of 30 and 17 of 20 before. The top's draws stand at 27 of 30 (90%) and 18 of
 20 (90%), as before. The mutant check does not know of the proofs, so it still counts the
-partition's 23 and 28 and the top's 104 as survivors.
+partition's 23 and 28 and the top's 23 and 104 as survivors.
 
 The ``spacing`` check pins the frozen RTL's idle edge. A ``STATUS`` read issued 10 cycles
 after the pixel drivers go idle (11 when the line starts with the AXI clock high) is the
@@ -178,6 +181,21 @@ readout term removed without the records' assumption, an estimator that may requ
 every cycle, and an ``accumulate_pending`` held low), and the target fails unless each is
 rejected with a trace. Entered as a proof that must hold, the refused-read edit fails.
 
+``loop_run_reset`` works otherwise. A port miter of ``track_loop`` was still open after
+20 minutes of PDR, since PDR must find for itself that the two loops agree in every other
+register. The proof therefore states that agreement: every register of both loops is
+made an output (``expose -dff``), and the miter asserts each pair equal, ``run_q`` only
+once ``cfg_loaded`` is set and ``run_used`` only once ``started`` is set, together with
+thirteen invariants of the original that keep everything which reads them after
+``started`` (a message, ``first_sent``, the pending requests and the offset engine's
+stages). The whole set is inductive, and k-induction of depth 3 (SymbiYosys with Yices)
+proves it in about 2 minutes. Its only assumption is functional mode, ``test_mode`` low,
+as in ``tap_records``, which the bench holds throughout. Both designs start from their
+reset: reset registers start at their reset value, which ``reset_start`` makes invisible
+anyway, and the register without reset starts free. The edit that it stands beside is
+the same mutant with ``test_mode`` free, at the ports alone, which fails with the trace
+described below.
+
 Partition mutant 23 answers zero to a request that meets the clear of its word, which the
 estimator never makes. The term of the top's mutant 104 repeats what
 ``accumulate_pending`` already holds. The compare of partition mutant 28 drops a bank read
@@ -187,39 +205,120 @@ proof shows that the read's data are never used. The compare therefore serves th
 rule against a read and a write of one word in one cycle, which the ``bank_collision``
 assertion checks, and no function at the ports.
 
+Top mutant 23 was held the most likely gap in the bench. It is not one: the loop's ports
+never show it in functional mode. Without reset, ``run_q`` loads ``cfg_run`` in the cycles
+of the reset too, so it differs only before the first cycle out of reset (``cfg_loaded``
+low), and ``run_used``, which takes ``run_q`` while ``started`` is low, differs only
+before the second. Nothing reads them that early: the run bit enters a message only
+through the message registers, whose clock gate opens for a message, and ``run_change``
+needs ``first_sent``, and the first message comes many cycles later. With ``RUN`` set
+through the core reset and cleared in the first cycle after it, the stale run bit does
+reach the message output, but only when ``test_mode`` opens that clock gate in the second
+cycle after the reset. That is the trace that the earlier proof at the loop's ports found
+(``loop_run_reset_free`` keeps it as the edit that the same ports must show). The reset of
+``run_q`` therefore serves no function in functional mode; it matters only for the scan
+modes, which the bench does not run.
+
 The misses, with the reason each is held unobservable:
 
 - Partition mutant 7: the stale sums reach only the first report after a core reset, which
-  is never usable since the reset clears the previous-line-valid bit, and the top takes
-  sums only from closes with four usable reports. The partition's own report still
-  differs, so a proof at ``tap_sad`` cannot hold, and one through the top was not
-  attempted.
+  is never usable since the reset clears the previous-line-valid bit (``previous_clean``),
+  and the sums are cleared with that report (``sad_done``). The top takes sums only from
+  closes with four usable reports. The partition's own report still differs, so a proof at
+  ``tap_sad`` or ``pmr_tap`` cannot hold, and one through the top, with four partitions,
+  was not attempted.
 - Partition mutant 18: over the four taps, the bench's runs pop a window word with one
   word kept 43 times in ``edges``, 4 times in ``overlength`` and once in ``tracking``,
-  always in a cycle that needs no window and with no bank read in flight. It is held
-  unobservable on the argument that this happens only past the previous line's last
-  column, where no later column of the line needs a window, and that the flush at the line
-  end clears the count. Neither part was proven.
-- Partition mutant 100: with ``TAPS`` 4 the second flush cycle issues no output, and the
-  phase and window registers that it moves are loaded again at the next line start. It
-  also clears ``line_active`` a cycle early, a term of the lanes' clock enable and of the
-  busy status, in the cycle in which the lanes hold the line's last output. That the
-  lanes' own active term covers this cycle was not traced. A proof on ``tap_resample`` was
-  still open after 20 minutes of PDR.
-- Mutant 11 of the top: ``credit`` is set again at every line end, and only the first line
-  after a core reset sees the stale value, whose SAD is never usable.
+  always in a cycle that needs no window and with no bank read in flight. The argument
+  that this holds for every input, not proven: the read-ahead reads a word in every cycle
+  in which fewer than five words are kept or in flight, and the select stage drops at most
+  one word a cycle, so one word kept at a drop needs the reads to have stopped, which they
+  do only at word 512. The last window that a line needs ends at column C' - 1 of the
+  previous line, at most 1023 (word 511), and the drop to word 511 comes only with a
+  window that starts at column 1022, which no column needs; the flush at the line end
+  clears the count. Mutant 18 keeps the dropped word only in that case.
+- Partition mutant 100: with ``TAPS`` 4 (a lookahead of 2) the second flush cycle issues no
+  output (``produce_first`` and ``produce_second`` are 0 there), so the mutant changes only
+  registers that no output reads before the next line start: the phase loop's position and
+  parity and the pixel window, all loaded again at that start, and the lane position of
+  the cycle after it, which meets no valid slot. It also clears ``line_active`` a cycle
+  early, a term of the lanes' clock enable and of ``busy``. That cycle is now traced: the
+  first flush cycle always issues the line's last output with ``TAPS`` 4 (``skip_pair`` is
+  0 for an even lookahead), so in the second one the slot register holds it and
+  ``lane_active``, which is in both terms, is set. The lanes' registers then still differ
+  between lines, where they carry no valid output, and the partition's output registers
+  and the SAD, profile and line stages take data only with their valid bits. A proof at
+  ``pmr_tap`` in functional mode (``tap_flush_second``) stays undecided. As a port miter
+  PDR proved 15 of its 46 assertions in 25 minutes. It was then written as a register
+  correspondence like ``loop_run_reset``, with the argument above as its conditions: the
+  phase loop and window compared inside a line, the lane position a cycle later, each lane
+  stage while a ghost taint bit (``resample_ghost.sv``, state of the original alone, no
+  assumption) is clear, the SAD's and profile's data registers with their valid bits, and
+  invariants that tie every valid stage to a clear taint. Its base case holds to depth 3.
+  Induction at depth 1 gave counterexamples from unreachable states, each closed by an
+  invariant (an illegal line state, a forward flag without its valid stage), and then ran
+  past 10 minutes without an answer, as depth 3 did past 20. The case is kept in
+  ``tests/formal/prove.py``, outside ``make formal``, beside ``tap_flush_first``
+  (``flush_first`` stuck at 0, which carries the line's last output), which the same port
+  miter rejects with a trace of 8 cycles. At ``tap_resample`` the equality
+  cannot hold, since its data outputs carry the lanes' values without valid.
+- Mutant 11 of the top: during a core reset the read-ahead runs (the read pointer and
+  credit are at 0), so without reset ``credit`` is found at up to 5 after it with no word
+  kept, and the first line after the reset gets wrong windows. ``credit`` is set again at
+  every line end, and the flush clears the queue, so only that first line's SAD differs,
+  and it is never usable.
 - Mutant 101 of the top: ``read_pending`` of ``tap_line`` takes the read enable in every
-  cycle, so without reset it differs only in the first cycle after a core reset. The
-  window queue that it feeds is cleared at the end of the first line after the reset,
-  whose SAD is never usable. This was not proven.
-- Mutant 23 of the top: the earlier reasoning held that ``run_q`` differs only in the two
-  cycles after a core reset, before the first message is built. A proof at the ports of
-  ``track_loop`` fails instead. With ``RUN`` set through the core reset and cleared in the
-  first cycle after it, the run field of the message output takes the stale 1 and keeps it
-  while no message is valid. Whether a message with that run bit can reach a partition and
-  show at the block's ports was not settled, so this miss may be a gap in the bench.
-- Mutant 19 of the top: for one more cycle the partitions see a read of word 0, and they
-  enter their own reset two cycles later.
+  cycle, and the read enable is high during the reset, so without reset the queue of the
+  first line after a core reset takes one word 0 too many. The queue is flushed at the end
+  of that line, whose SAD is never usable. This was not proven.
+- Mutant 19 of the top: the core reset reaches the configuration bus two cycles before the
+  partitions' own synchronizer, and without reset ``cfg_coef_req`` holds a request issued
+  in the cycle of that reset for one more cycle. The payload registers are already reset,
+  so the partitions see a read of word 0 of lane 0 in the cycle before they enter their own
+  reset. Its only trace is the coefficient bank's read data, which every later use reads
+  again before taking it. The mutant check sets such mutants aside when its analysis of
+  the macros' pins finishes, which it does not on the top. A proof needs the top with its
+  partitions and was not attempted.
+
+Round of the survivors' answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven misses of the frozen RTL above (partition 7, 18 and 100, top 11, 19, 23 and
+101) were taken up again at ``616211c``. Each mutant was run through the bench's twelve
+runs by the sign-off command, and its edit was read from the report
+(``build/signoff/*/report.json`` and ``mutants/mutants.csv``):
+
+- ``signoff run signoff/pmr_top.toml --only bench,mutants -j 3`` at ``616211c``: bench 16
+  of 16 items, mutants 27 of 30 (90%, 4 others proved equivalent, 2 set aside) and 18 of
+  20 (90%), survivors 11, 19, 23, 101 and 104, in 488 s.
+- ``signoff run signoff/pmr_tap.toml --only bench,mutants -j 3`` at ``616211c``: bench 15
+  of 15 items, mutants 26 of 30 (86.7%, 2 set aside) and 19 of 20 (95%, 1 proved
+  equivalent, 1 set aside), survivors 7, 18, 23, 28 and 100, in 285 s.
+
+No bench case was added: none of the seven was found to show at the ports that the bench
+sees, so there was no case for a mutant to fail. Top mutant 23 is answered by the proof
+``loop_run_reset`` (under Proofs above); the other six stay misses for the reasons above.
+For mutant 18 the window queue was probed in a scratch copy of the RTL through all twelve
+runs: every pop with one word kept (43 in ``edges``, 4 in ``overlength``, 1 in
+``tracking``) comes after the read pointer has reached word 512, with no window needed,
+and the only pops with two words kept while reads go on (128, all in ``overlength``) fall
+in the select stage's last cycle of a line, two cycles after its last output, whose queue
+the flush clears.
+
+With the proof in, at ``2df4800`` (bench, cases and RTL as at ``616211c``):
+
+- ``signoff run signoff/pmr_top.toml --only lock,design,bench,mutants,coverage -j 3``:
+  lock pass (against the shared lock), design 14 of 14, bench 16 of 16 items, coverage 3
+  of 3, mutants 27 of 30 (90%) and 18 of 20 (90%) with the same survivors (11, 19, 23, 101,
+  104), 766 s for the mutants.
+- ``signoff run signoff/pmr_tap.toml --only bench,mutants -j 3``: bench 15 of 15 items,
+  mutants 26 of 30 (86.7%) and 19 of 20 (95%) with the same survivors (7, 18, 23, 28,
+  100).
+- ``make formal``: PASS in 7 min 40 s, six proofs and seven rejected edits; again PASS
+  (4 min 46 s) with the open partition case of the next commit in ``prove.py``.
+
+The mutant check does not read the proofs, so top mutant 23 still counts as a survivor
+there, as partition 23 and 28 and top 104 do.
 
 What the bench does not show
 ----------------------------

@@ -20,7 +20,7 @@ runs/pmr_tap/routed.png.
 
 The design is **not signed off**, and release 1.0 is not made. The RTL of both levels
 is complete at full size and frozen at commit `a990dbb`. It passes the self-checking
-testbench, its coverage, the mutant bars and the project's proofs of three surviving
+testbench, its coverage, the mutant bars and the project's proofs of four surviving
 mutants (`make function`, `make formal`).
 
 The release run of `make signoff` (runs/release_run.rst) started from an empty build
@@ -49,7 +49,7 @@ extraction finds no violation (runs/eco.rst). Every open item is listed in
 | Pixel latency | at most 16 cycles | 13 cycles | same |
 | Line loop, last pixel to the next line's phase | at most 40 cycles | 36 cycles | same |
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | same |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; three more proved equal (`make formal`) |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; four more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,233 without buffers and ties (27,313 in the closing run) | `make top-synth` |
 | Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run at `d4f52b6`, partition sign-off |
@@ -106,7 +106,7 @@ unprotected (`make antenna-strict`).
 | `make tap-eco`, `top-eco`, `tap-eco-install`, `top-eco-install` | repair of a routed level on its own extraction, and its install in place of the routed database (part of `make signoff`, runs/eco.rst) |
 | `make top-correlation` | setup at global route against sign-off's on sign-off's 20 worst endpoints |
 | `make antenna-strict` | the kit's antenna deck with every gate counted unprotected, on both levels' GDS |
-| `make formal` | proofs that three surviving mutants change no port of their module, beside six edits that the proofs must reject |
+| `make formal` | proofs that four surviving mutants change no port of their module, beside seven edits that the proofs must reject |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, stand-alone SDC per mode and corner (checked against the project's SDC), pin tables and the sky130 netlist, with a manifest, in `build/handoff/` |
 
 `build/` holds every generated file and is never committed.
