@@ -134,5 +134,47 @@ carries it. Its placed setup read -0.173 ns (25 endpoints, all in the pitch
 estimator's accumulators), against -0.960 ns (15 endpoints, the tracking loop) on the
 earlier netlist, and -0.007 ns after the tree, against -0.122 ns.
 
+Two placement changes were judged on the same netlist and partition, at 4 threads
+beside the release run, and neither was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Placed WNS (ns)
+     - After the tree (ns)
+     - First global route (ns)
+     - Balanced (ns)
+     - After setup repair (ns)
+   * - none (release run, 8 threads)
+     - -0.173
+     - -0.007
+     - -1.371
+     - -0.921
+     - -0.164 (35 endpoints)
+   * - tracking loop's cells padded by one site each side
+     - -0.833
+     - -0.065
+     - not read
+     - -1.010
+     - stopped
+   * - partition pins of 262 broadcast nets behind a buffer at the driver
+     - -0.176
+     - +0.009
+     - -0.937
+     - -0.798
+     - -0.421 (67 endpoints)
+
+Padding spread the loop's 10,710 cells and lengthened its paths. Splitting the
+broadcast nets took 0.43 ns off the first global route, where ``trk_msg_step[0]``
+drove 0.24 pF and reached its adder through three buffers and 2.4 ns. After setup
+repair the worst paths of both runs were the pitch estimator's accumulators
+(``weight_column`` to ``back[37]``), a six-operand sum that the generic pass also
+rebuilds as a carry chain of about 40 gates, and there the split run read worse.
+Keeping that sum's final adder out of the pass as well added 33,700 um2 with a
+Kogge-Stone tree and 17,900 um2 with a Brent-Kung tree at synthesis, against about
+9,600 um2 of own area (after the scan swap) left
+below the die's next step, so it was not placed.
+
 Not run: the second and third attempts were not routed, and sign-off's equivalence check did
 not run on their netlists.
