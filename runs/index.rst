@@ -269,7 +269,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0
      - 0 router, 0 deck
      - 382,844
-     - ``release_run.rst``
+     - ``release_run_d4f52b6.rst``
    * - ``pmr_top`` release run at ``d4f52b6``
      - global route (not finished when recorded)
      - -0.288 after the second setup repair
@@ -278,7 +278,52 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - congestion after repair
      - -
      - -
+     - ``release_run_d4f52b6.rst``
+   * - ``pmr_tap`` release run at ``616211c``
+     - GDS, ECO (no change), sign-off, ``--release``
+     - +0.089 (sign-off)
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 382,844
      - ``release_run.rst``
+   * - ``pmr_top`` release run, loop adders out of the generic pass (``f338235``)
+     - placement, clock tree
+     - -0.173 placed, -0.007 after the tree
+     - -1.6, -0.007
+     - +0.041 (fast, after the tree)
+     - -
+     - -
+     - -
+     - ``release_run.rst``, ``pmr_top/adders.rst``
+   * - ``pmr_top`` release run, global route (``fa4ea6c``)
+     - global route
+     - -0.164 after the first repair, -1.646 at the end
+     - -12.4, -35.4
+     - -0.429 (fast)
+     - 56 entries first, 7,992 after the antenna reroute
+     - -
+     - -
+     - ``release_run.rst``
+   * - ``pmr_top``, tracking loop padded by one site
+     - global route (balanced)
+     - -0.833 placed, -1.010 balanced
+     - -8.1, -63.5
+     - -0.513 (fast, balanced)
+     - -
+     - -
+     - -
+     - ``pmr_top/adders.rst``
+   * - ``pmr_top``, 262 broadcast nets split at their drivers
+     - global route (after the first repair)
+     - -0.798 balanced, -0.421 after repair
+     - -58.8, -25.6
+     - -0.365 (fast, balanced)
+     - -
+     - -
+     - -
+     - ``pmr_top/adders.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

@@ -1,66 +1,48 @@
 Release run
 ===========
 
-``make signoff`` was started at 12:07 UTC on 2026-12-23 in a clean clone at commit
-``d4f52b6``, beside the limits' lock, with an empty build folder. A first start at
-``bc406b3`` (11:36) was stopped during the partition's routing, when routability-driven
-placement had read worse at every stage of the top (runs/pmr_top/adders.rst) and was
-taken out.
+``make signoff`` was started at 15:13 UTC on 2026-12-23 in a clean clone at commit
+``616211c``, beside the limits' lock, with an empty build folder on a newly installed
+machine. The partition steps ran at 10 threads and the top's at 8.
 
-At 13:47 the clone was moved to ``cdf83a2``, which removes the partition's electrical
-row from the pending list after sign-off had reported that nothing failed under it. No
-input of a layout step changed.
+At 15:56, during the top's placement, the run was stopped and the clone was moved to
+``f338235``, whose only change is the top's synthesis script (the tracking loop's adders
+kept out of the generic ABC pass, runs/pmr_top/adders.rst). ``make signoff`` was started
+again in the same folder. Every partition step was up to date, and the top was built
+again from synthesis.
+
+At 17:26 the top's global route stopped with ``EST-0005``, and every later step of the
+run failed for want of its database (see below). The flow was fixed in ``35f544a``, the
+clone was moved to ``fa4ea6c`` (that fix and a run record), and the top was started
+again from its global route with ``make signoff SIGNOFF_BUILD="top-gds top-eco
+top-eco-install"``, while the partition's sign-off (``make signoff-tap``) ran beside it
+on four other cores. The steps of the run are therefore the ones that ``make signoff``
+names, but they were not made by one invocation.
 
 Partition
 ---------
 
-Synthesis to the timing views took 39 minutes at 10 threads. The port diodes went in
-before global route (``antenna: 196 diodes at the input ports``), and two rounds of
-antenna repair followed detailed routing. The ECO stage found nothing to repair on its
-own extraction and left the database unchanged::
+Synthesis to the GDS took 46 minutes. The port diodes went in before global route, and
+the ECO stage found nothing to repair on its own extraction and left the database
+unchanged, with the figures of the previous release run::
 
+    [INFO FLW-0980] eco: no setup, hold, slew or capacitance violation, the database stands
+                                   before      after
     setup WNS slow (ns)             0.089      0.089
     hold WNS fast (ns)              0.053      0.053
     slew violations                     0          0
-    no change: the routed database and GDS are copied unchanged
 
-Sign-off of that partition, run on its own with ``--record`` once the views were
-written:
+``make signoff-tap`` (with ``--record``) gave SIGNOFF PASS with 29 classes, and the
+release run on the same layout, ``signoff run signoff/pmr_tap.toml --release``, finished
+at 18:46::
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Setup, slow, functional
-     - +0.089 ns (``u_resample/rdata_lane`` to ``cfg_coef_rdata[19]``)
-   * - Hold, fast, functional
-     - +0.053 ns
-   * - Worst data transition, slow
-     - 0.859 ns against 0.87 (``u_sad/sum_term1[5]``)
-   * - Cell area, utilization
-     - 382,844 um2, 71.6%
-   * - Wire length, vias
-     - 1,547,343 um, 158,142
-   * - Static IR drop
-     - 0.157% VDD, 0.109% VSS
-   * - Router DRC, deck DRC, LVS, antennas
-     - 0, 0, clean, 0 nets
-   * - Power at the workload
-     - 32.2 mW
-
-The verdict without the record was SIGNOFF FAIL on ``record`` alone, against the
-figures of the earlier partition in ``runs/signoff.csv`` (cell area 369,664 um2,
-excepted endpoints 4, wire length 1,507,800 um). A run with ``--record`` then wrote the
-partition's figures (SIGNOFF PASS, 29 classes), and the release run on the same layout,
-``signoff run signoff/pmr_tap.toml --release``, finished at 14:37::
-
-    PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS pmr_tap: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The kit's extra DRC rules were not run by the release run ("this is a release of over
-10,000 cells"), and density was not checked. The strict antenna deck passes on the same
-GDS with no item (runs/antenna_strict.rst).
+The partition's figures equal those of the release run at ``d4f52b6``: setup +0.089 ns
+at slow, hold +0.053 ns at fast, 382,844 um2 of cells, 1,547,343 um of wire and 32.2 mW
+at the workload. A first release run on this layout reported the lock as not
+applicable, because the clone had been made where the limits' lock was not beside it,
+and was made again with the lock in place.
 
 Top
 ---
@@ -72,30 +54,55 @@ Top
      - Setup WNS, slow (ns)
      - TNS (ns)
      - Hold WNS, fast (ns)
-   * - placement (15 endpoints)
-     - -0.960
-     - -1.5
+   * - placement (25 endpoints)
+     - -0.173
+     - -1.6
      - not repaired
    * - clock tree and repair
-     - -0.122
-     - -0.4
-     - +0.020
+     - -0.007
+     - -0.007
+     - +0.041
    * - first global route
-     - -1.646
-     - -143.3
-     - -0.154
+     - -1.371
+     - -89.6
+     - -0.122
    * - global route, gated trees balanced
-     - -0.971
-     - -96.8
-     - -0.234
-   * - global route, after setup repair (83 endpoints)
-     - -0.395
-     - -18.5
+     - -0.921
+     - -47.6
+     - -0.450
+   * - after slew, setup and hold repair (35 endpoints)
+     - -0.164
+     - -12.4
      - -
+   * - after the antenna repair's full reroute and repair (51 endpoints)
+     - -0.309
+     - -19.9
+     - -
+   * - end of global route (70 endpoints)
+     - -1.646
+     - -35.4
+     - -0.429
 
-The top's own logic and die are those of the closing run (die 3,356.64 by 2,097.90 um,
-fence 776,504 um2). A second setup repair after the hold buffers reached -0.288 ns
-(``u_track_loop/phase_b1[18]``). The global route stage had run for about two hours at
-4 threads when this record was written, and its incremental routes after repair
-reported congestion (``GRT-0115``). The run was still in that stage, so the top was not
-routed, signed off or released in it.
+The tracking loop no longer limits the top before global route. The worst placed paths
+are the pitch estimator's accumulators (``weight_column`` to ``back[37]``), and they
+stay the worst after each setup repair.
+
+The antenna repair at global route put 64 jumpers and 40 diodes into the routes of a
+congested design, and the router's own reroute inside it left no routes, so the
+estimate that follows stopped::
+
+    [INFO GRT-0302] Inserted 62 jumpers for 56 nets.
+    [INFO GRT-0015] Inserted 38 diodes.
+    ...
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The stage now routes every net again when no routes are left (``35f544a``), which the
+second start met (``FLW-0944``). That full reroute overflowed over much of the die
+(7,992 entries in its congestion report, against 56 for the first global route), and
+each later incremental route reported congestion (``GRT-0115``). The last incremental
+route follows the last repair, and the nets that it took round the congestion came
+back unrepaired: a partition configuration input (``u_tap2/cfg_coef_wdata[28]``) at
+4.50 ns of slew, and setup at -1.646 ns from ``pick_q[3]`` to ``sum_minus[21]`` in the
+tracking loop.
+
+Detailed routing started at 18:40 on that database.

@@ -13,7 +13,7 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 The last routed block, the layouts of commit `00b1425`: the four partitions stacked on
 the west, the top's fenced logic in the column east of them, and the process monitor's
 keep-out in the north-east corner, crossed only by the top's TopMetal1 and TopMetal2
-supply straps. The partition of the release run (`d4f52b6`) is drawn alone in
+supply straps. The partition of the release runs (`d4f52b6`, `616211c`: the same layout) is drawn alone in
 runs/pmr_tap/routed.png.
 
 ## Status
@@ -24,20 +24,19 @@ testbench, its coverage, the mutant bars and the project's proofs of four surviv
 mutants (`make function`, `make formal`).
 
 The release run of `make signoff` (runs/release_run.rst) started from an empty build
-folder at `d4f52b6`:
+folder at `616211c` and took the top from `f338235` and `fa4ea6c`:
 
 * `pmr_tap` is closed. Built in that run, it gives SIGNOFF PASS in the sign-off
   command's release run (`--release`, 30 classes) with setup +0.089 ns, hold +0.053 ns
-  and no pin over a limit. Each partition input now carries an antenna diode beside its
+  and no pin over a limit. Each partition input carries an antenna diode beside its
   pin, which protects the gates behind it from the top's long configuration nets.
-* `pmr_top` is open. The tracking loop misses setup: -0.288 ns after repair at global
-  route in the release run, congested after repair. That run had not left global
-  route when this was written, so no top of it is routed. Three mappings of the loop's adders were tried
-  (runs/pmr_top/adders.rst). The one that meets setup at global route keeps the
-  Kogge-Stone adders that the generic ABC pass flattens, but it adds 60,000 um2, and
-  the die then breaks the die-area goal (7,297,943 against 7,042,000 um2); kept in the
-  tracking loop alone it still gives 7,169,348 um2. No top is routed under the current
-  constraints.
+* `pmr_top` is open. With the tracking loop's adders kept out of the generic ABC pass
+  (runs/pmr_top/adders.rst), the top met setup within 0.007 ns after the clock tree and
+  read -0.164 ns after the first repair at global route, where the pitch estimator's
+  accumulators now limit it. The antenna repair then left no routes in the congested
+  design, the full reroute that follows overflowed widely, and global route ended at
+  -1.646 ns with nets at up to 4.50 ns of slew. Five attempts at the top's setup are
+  recorded, and none gives a signed-off top within the die-area goal.
 
 Both ECO stages are part of `make signoff` and leave a level unchanged when its own
 extraction finds no violation (runs/eco.rst). Every open item is listed in
@@ -51,17 +50,17 @@ extraction finds no violation (runs/eco.rst). Every open item is listed in
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | same |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; four more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
-| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,233 without buffers and ties (27,313 in the closing run) | `make top-synth` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run at `d4f52b6`, partition sign-off |
+| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,822 without buffers and ties (27,233 before the adders left the generic pass) | `make top-synth` at `f338235` |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run at `616211c`, partition sign-off |
 | Hold, every mode and corner, partition | no negative slack | +0.053 ns (fast) | same |
 | Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.859 ns | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | -0.288 ns after repair at global route; no routed top | release run at `d4f52b6`, runs/release_run.rst |
+| Core clock, slow corner with OCV, top | 8.695 ns | -0.007 ns after the clock tree, -0.164 ns after the first repair at global route, -1.646 ns at its end; no signed-off top | release run at `fa4ea6c`, runs/release_run.rst |
 | Port skew at the top | at most 0.5 ns | 0.186 ns | layouts of `00b1425`, earlier constraints |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start | 52.0% at the floorplan | doc/floorplan.rst, `make targets` |
 | Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 68.7% placed | closing run |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.157% (release run); top 0.117% (VDD), 0.168% (VSS) on the layouts of `00b1425` | each level's sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.157% (release runs); top 0.117% (VDD), 0.168% (VSS) on the layouts of `00b1425` | each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
