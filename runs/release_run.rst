@@ -105,4 +105,19 @@ back unrepaired: a partition configuration input (``u_tap2/cfg_coef_wdata[28]``)
 4.50 ns of slew, and setup at -1.646 ns from ``pick_q[3]`` to ``sum_minus[21]`` in the
 tracking loop.
 
-Detailed routing started at 18:40 on that database.
+Detailed routing started at 18:40 on that database and was stopped at 18:54, still in
+its first pass (30% of it done with 11,471 violations), since it could not finish within
+the session and the database it routed missed setup by 1.6 ns. The top of this run is
+therefore not routed, and its ECO, sign-off, own checks and hand-off views were not run.
+
+Cause and fix
+-------------
+
+``repair_antennas`` reroutes the nets that it changes, and it takes the
+``-allow_congestion`` flag of ``global_route``. The stage called it without the flag, so
+in the congested design its reroute failed and dropped every route. The full reroute
+that ``35f544a`` put in its place overflowed far more widely than the first global
+route of the same stage, which suggests that the failed reroute had left usage behind.
+The repair now allows congestion, and the full reroute stays only as a fallback. The
+fix was judged at global route on this run's tree database, at 12 threads beside the
+stopped run (below).

@@ -43,16 +43,18 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
-repair_antennas $::env(TOP_DIODE) -iterations 5 -ratio_margin 20
+# The repair reroutes the nets that it changes, and without -allow_congestion a reroute
+# that meets the congested patch leaves the design with no routes at all.
+repair_antennas $::env(TOP_DIODE) -iterations 5 -ratio_margin 20 -allow_congestion
 foreach net $held {
     $net setDoNotTouch 1
 }
 global_connect
 check_placement -verbose
 
-# In the release run the router's own reroute inside the antenna repair met the
-# congested patch of the tracking loop and left no routes, so the estimate below stopped
-# with EST-0005. The nets are then routed again in full, diodes in place.
+# In the release run, before the repair allowed congestion, its reroute left no routes
+# and the estimate below stopped with EST-0005. Should that recur, every net is routed
+# again, diodes in place.
 if {![grt::have_routes]} {
     utl::warn FLW 944 "global route: no routes after the antenna repair, routed again"
     global_route -allow_congestion -congestion_report_file $out_dir/congestion_antennas_reroute.rpt
