@@ -121,3 +121,45 @@ route of the same stage, which suggests that the failed reroute had left usage b
 The repair now allows congestion, and the full reroute stays only as a fallback. The
 fix was judged at global route on this run's tree database, at 12 threads beside the
 stopped run (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of global route
+     - Full reroute (``35f544a``, release run)
+     - Repair allowed congestion (``c86e265``)
+   * - antenna repair
+     - 64 jumpers, 40 diodes, then no routes (``FLW-0944``)
+     - 64 jumpers, 45 diodes, routes kept
+   * - setup repair after it (ns)
+     - -0.309 (51 endpoints)
+     - -0.226 (40 endpoints)
+   * - last setup repair (ns)
+     - -0.476 (63 endpoints)
+     - -0.234 (53 endpoints)
+   * - end of global route, setup at slow (ns)
+     - -1.646
+     - -2.051 (``scan_in[13]`` to ``u_tap1``)
+   * - end of global route, hold at fast (ns)
+     - -0.429
+     - -0.270
+   * - congestion entries
+     - 56 at the first route, 7,992 at the full reroute, none written for the last
+     - 6,507 at the last route
+   * - pins over the transition limit
+     - not counted
+     - 203, worst 8.99 ns at a partition diode
+
+The flag removes the lost routes, but not the collapse at the end of the stage. The last
+incremental route follows the last repair, and its report lists 6,507 overflowing
+cells of the routing grid, 756 of them vertical wires over the partitions, where the
+top has no vertical capacity (``capacity:0 usage:1``, nets such as
+``u_axi_regs/net8626``). The nets that it detours are not repaired again, so the stage
+ends with setup and transition far worse than its last repair reported. That ordering,
+and where the repair buffers that need those wires are placed, are the next work on the
+top. The first global route of the same stage had 56 entries, all east of the
+partitions.
+
+Not run: detailed routing, the ECO stage, sign-off, flat timing, targets, the hand-off
+views and the strict antenna deck on the top of either attempt.
+
