@@ -306,6 +306,15 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - -
      - ``release_run.rst``
+   * - ``pmr_top``, antenna repair allowing congestion (``c86e265``)
+     - global route
+     - -0.234 after the last repair, -2.051 at the end
+     - -14.7, -17.8
+     - -0.270 (fast)
+     - 6,507 entries at the last route
+     - -
+     - -
+     - ``release_run.rst``
    * - ``pmr_top``, tracking loop padded by one site
      - global route (balanced)
      - -0.833 placed, -1.010 balanced

@@ -34,9 +34,12 @@ folder at `616211c` and took the top from `f338235` and `fa4ea6c`:
   (runs/pmr_top/adders.rst), the top met setup within 0.007 ns after the clock tree and
   read -0.164 ns after the first repair at global route, where the pitch estimator's
   accumulators now limit it. The antenna repair then left no routes in the congested
-  design, the full reroute that follows overflowed widely, and global route ended at
-  -1.646 ns with nets at up to 4.50 ns of slew. Five attempts at the top's setup are
-  recorded, and none gives a signed-off top within the die-area goal.
+  design, and global route ended at -1.646 ns with nets at up to 4.50 ns of slew.
+  Detailed routing was stopped in its first pass, so the run has no routed top. With
+  the antenna repair allowed congestion (`c86e265`) the routes are kept, but the last
+  incremental route still detours the repaired nets over the partitions (-2.051 ns).
+  Five attempts at the top's setup are recorded, and none gives a signed-off top within
+  the die-area goal.
 
 Both ECO stages are part of `make signoff` and leave a level unchanged when its own
 extraction finds no violation (runs/eco.rst). Every open item is listed in
