@@ -315,6 +315,15 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - -
      - ``release_run.rst``
+   * - ``pmr_top``, last route of global route in full
+     - global route
+     - -0.419 at the end
+     - -7.5
+     - -0.495 (fast)
+     - 3,389 entries at the last route
+     - -
+     - -
+     - ``release_run.rst``
    * - ``pmr_top``, tracking loop padded by one site
      - global route (balanced)
      - -0.833 placed, -1.010 balanced

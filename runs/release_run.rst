@@ -160,6 +160,34 @@ and where the repair buffers that need those wires are placed, are the next work
 top. The first global route of the same stage had 56 entries, all east of the
 partitions.
 
+A third run of the stage on the same tree database made the last route in full, with
+rip-up and 30 congestion iterations, in place of the incremental one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of global route
+     - Last route incremental (``c86e265``)
+     - Last route in full
+   * - setup at slow (ns)
+     - -2.051 (49 endpoints)
+     - -0.419 (52 endpoints, ``pick_q[0]`` to ``sum_minus[24]``)
+   * - hold at fast (ns)
+     - -0.270 (TNS -0.6)
+     - -0.495 (TNS -113.6, ``u_axi_regs`` to ``u_track_loop``)
+   * - congestion entries of the last route
+     - 6,507
+     - 3,389
+   * - pins over the transition limit
+     - 203, worst 8.99 ns
+     - 130, worst 1.63 ns
+
+The full route takes setup and transition most of the way back to what the last repair
+reported, and the flow keeps it. It also reroutes the clock nets whose gated trees the
+stage had balanced on the first route, and hold at fast falls on the crossings from the
+AXI registers into the tracking loop. That hold, and the 3,389 overflowing cells, were
+not repaired in any routed layout.
+
 Not run: detailed routing, the ECO stage, sign-off, flat timing, targets, the hand-off
 views and the strict antenna deck on the top of either attempt.
 

@@ -80,9 +80,11 @@ estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
     -skip_buffer_removal
-global_route -start_incremental
+# The last route is made in full. Incremental routes keep every earlier wire, and the
+# last one detoured the repaired nets over the partitions (6,507 overflowing cells,
+# against 56 at the stage's first full route).
 legalize
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_final.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out_dir/congestion_final.rpt
 check_antennas -report_file $out_dir/antennas.rpt
 
 estimate_parasitics -global_routing
