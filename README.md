@@ -38,6 +38,8 @@ folder at `616211c` and took the top from `f338235` and `fa4ea6c`:
   Detailed routing was stopped in its first pass, so the run has no routed top. With
   the antenna repair allowed congestion (`c86e265`) the routes are kept, but the last
   incremental route still detours the repaired nets over the partitions (-2.051 ns).
+  Made in full (`3828136`), the last route ends global route at -0.419 ns with 130 pins
+  over the transition limit, and hold at fast falls to -0.495 ns.
   Five attempts at the top's setup are recorded, and none gives a signed-off top within
   the die-area goal.
 
