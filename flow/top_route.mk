@@ -19,15 +19,19 @@ $(TOP_CTS_DIR)/cts.odb: $(TOP_PLACE_DIR)/placed.odb $(TOP_STAGE_TCL) flow/pmr_to
 	TOP_REPORT_ODB=$@ TOP_REPORT_DIR=$(TOP_CTS_DIR) $(call TOP_CLOCK_REPORT,$(TOP_CTS_DIR))
 
 # diodes at the partition pins, the gated trees balanced on a first global route, then
-# global route with repair and antennas
+# global route with repair and antennas, and its last route in full with the repairs on
+# its wires
 top-groute: $(TOP_ROUTE_DIR)/global_route.odb
 
 $(TOP_ROUTE_DIR)/global_route.odb: $(TOP_CTS_DIR)/cts.odb $(TOP_STAGE_TCL) flow/pmr_top/global_route_balance.tcl \
-		flow/pmr_top/global_route.tcl flow/pmr_top/route_layers.tcl flow/pmr_top/clock_latency.tcl flow/pmr_top/gate_trees.tcl
+		flow/pmr_top/global_route.tcl flow/pmr_top/global_route_final.tcl flow/pmr_top/route_layers.tcl \
+		flow/pmr_top/clock_latency.tcl flow/pmr_top/gate_trees.tcl
 	mkdir -p $(TOP_ROUTE_DIR)
 	$(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_ROUTE_DIR)/global_route_balance.log \
 	    flow/pmr_top/global_route_balance.tcl
 	$(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_ROUTE_DIR)/global_route.log flow/pmr_top/global_route.tcl
+	$(TOP_PIN) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_ROUTE_DIR)/global_route_final.log \
+	    flow/pmr_top/global_route_final.tcl
 
 # detailed route, antenna rounds and fill; the router alone may use more threads
 top-route: $(TOP_RESULT_DIR)/final.odb

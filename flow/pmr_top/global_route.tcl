@@ -80,16 +80,8 @@ estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES) \
     -skip_buffer_removal
-# The last route is made in full. Incremental routes keep every earlier wire, and the
-# last one detoured the repaired nets over the partitions (6,507 overflowing cells,
-# against 56 at the stage's first full route).
+# The last route, made in full, and the repairs on its wires follow in a session of
+# their own (global_route_final.tcl), from this database.
 legalize
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out_dir/congestion_final.rpt
-check_antennas -report_file $out_dir/antennas.rpt
-
-estimate_parasitics -global_routing
-stage_summary global_route $out_dir/timing.rpt
-
 restore_fence
-write_guides $out_dir/route.guide
-write_db $out_dir/global_route.odb
+write_db $out_dir/repaired.odb

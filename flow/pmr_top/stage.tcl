@@ -143,3 +143,48 @@ proc read_extracted {spef} {
         read_spef -corner $corner $corner_spef
     }
 }
+
+# Clock arrival at the registers of each clock, ungated and by gated tree, at each
+# corner, as one line each in the log: where a route moved a tree against the others.
+proc clock_spread {stage} {
+    foreach clock [list $::env(TOP_CLOCK_PORT) s_axi_aclk] {
+        foreach corner {slow fast} {
+            set latencies [register_pins $clock $corner]
+            set gated {}
+            set trees {}
+            foreach inst [[ord::get_db_block] getInsts] {
+                set output [$inst findITerm GCLK]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                set times {}
+                foreach pin [registers_below [$output getNet]] {
+                    if {[dict exists $latencies $pin]} {
+                        lappend times [dict get $latencies $pin]
+                        dict set gated $pin 1
+                    }
+                }
+                if {[llength $times]} {
+                    lappend trees [mean $times]
+                }
+            }
+            set ungated {}
+            dict for {pin time} $latencies {
+                if {![dict exists $gated $pin]} {
+                    lappend ungated $time
+                }
+            }
+            if {![llength $ungated]} {
+                continue
+            }
+            set line [format "%s clock %s %s: %d ungated registers %.3f to %.3f ns, mean %.3f" \
+                $stage $clock $corner [llength $ungated] [tcl::mathfunc::min {*}$ungated] \
+                [tcl::mathfunc::max {*}$ungated] [mean $ungated]]
+            if {[llength $trees]} {
+                append line [format "; %d gated trees, means %.3f to %.3f ns" [llength $trees] \
+                    [tcl::mathfunc::min {*}$trees] [tcl::mathfunc::max {*}$trees]]
+            }
+            utl::info FLW 945 $line
+        }
+    }
+}
