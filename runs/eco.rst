@@ -99,7 +99,7 @@ non-default rule is in the script and has not been run.
 Both ECO stages are now part of ``make signoff`` (``bc406b3``). Each reads its level on
 its own extraction first and leaves the database and GDS unchanged when nothing
 violates. On the partitions of ``9595cbc`` and of the release run the partition's stage
-found nothing to repair (runs/release_run.rst), so the clock nets are not touched. A
+found nothing to repair (runs/release_run_616211c.rst), so the clock nets are not touched. A
 partition that does violate would still meet the open fault above.
 
 Not checked: ``top-eco`` under the current constraints (a stress run with 1,299 cells

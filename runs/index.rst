@@ -287,7 +287,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0
      - 0 router, 0 deck
      - 382,844
-     - ``release_run.rst``
+     - ``release_run_616211c.rst``
    * - ``pmr_top`` release run, loop adders out of the generic pass (``f338235``)
      - placement, clock tree
      - -0.173 placed, -0.007 after the tree
@@ -296,7 +296,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
-     - ``release_run.rst``, ``pmr_top/adders.rst``
+     - ``release_run_616211c.rst``, ``pmr_top/adders.rst``
    * - ``pmr_top`` release run, global route (``fa4ea6c``)
      - global route
      - -0.164 after the first repair, -1.646 at the end
@@ -305,7 +305,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 56 entries first, 7,992 after the antenna reroute
      - -
      - -
-     - ``release_run.rst``
+     - ``release_run_616211c.rst``
    * - ``pmr_top``, antenna repair allowing congestion (``c86e265``)
      - global route
      - -0.234 after the last repair, -2.051 at the end
@@ -314,7 +314,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 6,507 entries at the last route
      - -
      - -
-     - ``release_run.rst``
+     - ``release_run_616211c.rst``
    * - ``pmr_top``, last route of global route in full
      - global route
      - -0.419 at the end
@@ -323,7 +323,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 3,389 entries at the last route
      - -
      - -
-     - ``release_run.rst``
+     - ``release_run_616211c.rst``
    * - ``pmr_top``, tracking loop padded by one site
      - global route (balanced)
      - -0.833 placed, -1.010 balanced
@@ -342,6 +342,42 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - -
      - ``pmr_top/adders.rst``
+   * - ``pmr_tap`` release run (``5aa3ed6``, inputs of ``616211c``)
+     - GDS, ECO (no change), sign-off
+     - +0.089 (sign-off)
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 382,844
+     - ``release_run.rst``
+   * - ``pmr_top``, repairs on the full route's wires (``2e6e8e7``)
+     - global route
+     - -0.905 after the full route, -36.119 after the repairs
+     - -14.3, -5,991
+     - -0.594, -7.846 (fast)
+     - 3,294 entries at the full route
+     - -
+     - -
+     - ``release_run.rst``
+   * - ``pmr_top``, AXI tree delayed again after the full route, 12 stages
+     - global route
+     - -0.905
+     - -14.3
+     - -0.312 (fast), -0.897 (slow)
+     - 3,294 entries at the full route
+     - -
+     - -
+     - ``release_run.rst``
+   * - ``pmr_top`` release run, 8 stages (``44d879b``)
+     - detailed route, not finished
+     - -0.905 (end of global route)
+     - -14.3
+     - -0.312 (fast), -0.350 (slow)
+     - 3,294 entries at the full route (2,432 over the partitions)
+     - 1,388 after ten iterations
+     - 644,586 in the fence (82.1%)
+     - ``release_run.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

@@ -1,193 +1,204 @@
 Release run
 ===========
 
-``make signoff`` was started at 15:13 UTC on 2026-12-23 in a clean clone at commit
-``616211c``, beside the limits' lock, with an empty build folder on a newly installed
-machine. The partition steps ran at 10 threads and the top's at 8.
-
-At 15:56, during the top's placement, the run was stopped and the clone was moved to
-``f338235``, whose only change is the top's synthesis script (the tracking loop's adders
-kept out of the generic ABC pass, runs/pmr_top/adders.rst). ``make signoff`` was started
-again in the same folder. Every partition step was up to date, and the top was built
-again from synthesis.
-
-At 17:26 the top's global route stopped with ``EST-0005``, and every later step of the
-run failed for want of its database (see below). The flow was fixed in ``35f544a``, the
-clone was moved to ``fa4ea6c`` (that fix and a run record), and the top was started
-again from its global route with ``make signoff SIGNOFF_BUILD="top-gds top-eco
-top-eco-install"``, while the partition's sign-off (``make signoff-tap``) ran beside it
-on four other cores. The steps of the run are therefore the ones that ``make signoff``
-names, but they were not made by one invocation.
+The steps of ``make signoff`` were started at 21:07 UTC on 2026-12-23, on a newly
+installed machine with an empty build folder, in a checkout beside the limits' lock.
+The partition's steps ran at commit ``5aa3ed6``, whose partition inputs equal those of
+``616211c`` and of the earlier release runs. The top was built at ``2e6e8e7`` up to the
+database written ahead of the last route of global route (``repaired.odb``); the last
+step of global route (flow/pmr_top/global_route_final.tcl) was then changed twice and
+run again on that database, and the top went on to detailed routing at ``44d879b``.
+The only file that differs between the two commits is that script. The steps are the
+ones that ``make signoff`` names, each run by its own ``make`` target, with the
+partition at 10 threads and the top at 12.
 
 Partition
 ---------
 
-Synthesis to the GDS took 46 minutes. The port diodes went in before global route, and
-the ECO stage found nothing to repair on its own extraction and left the database
-unchanged, with the figures of the previous release run::
+Synthesis to the GDS took 48 minutes (21:07 to 21:55). The ECO stage found nothing to
+repair on its own extraction and left the database unchanged::
 
     [INFO FLW-0980] eco: no setup, hold, slew or capacitance violation, the database stands
                                    before      after
     setup WNS slow (ns)             0.089      0.089
-    hold WNS fast (ns)              0.053      0.053
-    slew violations                     0          0
+    setup TNS slow (ns)             0.000      0.000
+    setup WNS fast (ns)             2.630      2.630
 
-``make signoff-tap`` (with ``--record``) gave SIGNOFF PASS with 29 classes, and the
-release run on the same layout, ``signoff run signoff/pmr_tap.toml --release``, finished
-at 18:46::
+``make signoff-tap`` (with ``--record``, three jobs) finished at 22:23::
 
-    SIGNOFF PASS pmr_tap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pmr_tap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The partition's figures equal those of the release run at ``d4f52b6``: setup +0.089 ns
-at slow, hold +0.053 ns at fast, 382,844 um2 of cells, 1,547,343 um of wire and 32.2 mW
-at the workload. A first release run on this layout reported the lock as not
-applicable, because the clone had been made where the limits' lock was not beside it,
-and was made again with the lock in place.
+The figures equal those of the release runs at ``d4f52b6`` and ``616211c``: setup
++0.089 ns at slow, hold +0.053 ns at fast, 382,844 um2 of cells, 1,547,343 um of wire
+and 32.2 mW at the workload. The partition's own checks that need no top ran beside the
+top's routing: ``make four-state`` PASS, ``make sky130-bench`` PASS (all twelve runs
+identical), ``make scan-sim-tap`` PASS (8 chains, 8,263 bits), and the strict antenna
+deck on the partition's GDS (the GDS rule of ``make antenna-strict`` for ``pmr_tap``
+and its report script): no item over 1.1 times its limit. The top's half of that check
+did not run.
 
-Top
----
+Top to global route
+-------------------
+
+Synthesis, floorplan, placement and the clock tree repeated the earlier release run's
+figures exactly (the same inputs; that run's top ran at 8 threads): own logic 401,854 um2 at
+synthesis, placed -0.173 ns (25 endpoints), after the tree -0.007 ns and hold +0.041 ns
+at fast, first global route -1.371 ns, gated trees balanced -0.921 ns with hold -0.450
+ns at fast.
+
+The repairs of global route (flow/pmr_top/global_route.tcl) put in 309, 127, 231 and
+240 buffers in the four rounds of electrical repair, 44 and 16 hold buffers, and 64
+jumpers and 45 diodes for antennas, and wrote the database ahead of the last route.
+
+Last route of global route
+--------------------------
+
+Made in full, the last route reads as follows, on the same database each time:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Setup WNS, slow (ns)
-     - TNS (ns)
-     - Hold WNS, fast (ns)
-   * - placement (25 endpoints)
-     - -0.173
-     - -1.6
-     - not repaired
-   * - clock tree and repair
-     - -0.007
-     - -0.007
-     - +0.041
-   * - first global route
-     - -1.371
-     - -89.6
-     - -0.122
-   * - global route, gated trees balanced
-     - -0.921
-     - -47.6
-     - -0.450
-   * - after slew, setup and hold repair (35 endpoints)
-     - -0.164
-     - -12.4
-     - -
-   * - after the antenna repair's full reroute and repair (51 endpoints)
-     - -0.309
-     - -19.9
-     - -
-   * - end of global route (70 endpoints)
-     - -1.646
-     - -35.4
-     - -0.429
+   * - After
+     - Setup WNS slow (ns)
+     - Hold WNS slow (ns)
+     - Hold WNS fast (ns)
+   * - the full route
+     - -0.905 (TNS -14.3)
+     - -0.302
+     - -0.594 (TNS -135.1, 835 endpoints)
+   * - slew, hold and setup repair on its wires, then an incremental route (``2e6e8e7``)
+     - -36.119
+     - -10.854
+     - -7.846
+   * - 12 stages ahead of the AXI tree
+     - -0.905
+     - -0.897
+     - -0.312
+   * - 8 stages ahead of the AXI tree (``44d879b``, taken to detailed routing)
+     - -0.905 (TNS -14.3)
+     - -0.350 (TNS -2.8)
+     - -0.312 (TNS -26.4)
 
-The tracking loop no longer limits the top before global route. The worst placed paths
-are the pitch estimator's accumulators (``weight_column`` to ``back[37]``), and they
-stay the worst after each setup repair.
+The full route reroutes the clock nets. The trunk from the clock port to its root
+buffer, 0.204 ns at fast on the first route, took 0.60 to 0.66 ns on the last one
+(1.039 ns at slow), so every register of ``clk`` came later, and those of ``s_axi_aclk`` did not: the
+ungated core registers moved from a mean of 3.611 ns at slow to 4.504 ns, the AXI
+registers stayed at 3.53 ns. The crossings from the AXI registers into the
+configuration bus and the tracking loop then missed hold at fast by up to 0.594 ns::
 
-The antenna repair at global route put 64 jumpers and 40 diodes into the routes of a
-congested design, and the router's own reroute inside it left no routes, so the
-estimate that follows stopped::
-
-    [INFO GRT-0302] Inserted 62 jumpers for 56 nets.
-    [INFO GRT-0015] Inserted 38 diodes.
+    0.659    0.767 ^ clk_trunk_root/X (sg13g2_buf_16)        (fast, capture clock)
     ...
-    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+   -0.594   slack (VIOLATED)  u_axi_regs/transfer_data[6] to u_cfg_bus/events[6]
 
-The stage now routes every net again when no routes are left (``35f544a``), which the
-second start met (``FLW-0944``). That full reroute overflowed over much of the die
-(7,992 entries in its congestion report, against 56 for the first global route), and
-each later incremental route reported congestion (``GRT-0115``). The last incremental
-route follows the last repair, and the nets that it took round the congestion came
-back unrepaired: a partition configuration input (``u_tap2/cfg_coef_wdata[28]``) at
-4.50 ns of slew, and setup at -1.646 ns from ``pick_q[3]`` to ``sum_minus[21]`` in the
-tracking loop.
+Repairing that on the full route's wires failed: hold repair worked 25 minutes on the
+835 endpoints and put in 3 buffers, and the legalization after electrical repair (312
+buffers) moved cells by 11.6 um on average and up to 271 um, which broke the routes
+(-36 ns). The step now puts delay stages ahead of the AXI tree at its port again, as
+the clock tree stage does. A stage gives 0.059 ns at fast and 0.145 ns at slow, where
+the wire took 0.39 and 0.69 ns, so no count aligns both corners: 12 stages aligned the
+fast corner and left the AXI registers 0.65 ns late at slow, with hold -0.897 ns from
+the tracking loop into them. The step takes the count that leaves the smaller of the two
+offsets (8). What is left at fast is hold into partition ``u_tap2`` from input ports and
+from the tracking loop (-0.312 ns, TNS -26.4); its cause was not traced.
 
-Detailed routing started at 18:40 on that database and was stopped at 18:54, still in
-its first pass (30% of it done with 11,471 violations), since it could not finish within
-the session and the database it routed missed setup by 1.6 ns. The top of this run is
-therefore not routed, and its ECO, sign-off, own checks and hand-off views were not run.
+The full route left 3,294 overflowing cells, 2,432 of them over the partitions, where
+the top has no capacity on any layer: the partition's abstract blocks Metal1 to
+TopMetal1 over its whole area (``write_abstract_lef -bloat_occupied_layers``), although
+its own TopMetal1 carries only the supply straps (73,305 um2, 5.7% of its area). The
+other 862 lie in the top's column. 129 pins are over the transition limit (worst 1.59
+ns, at partition diodes), and 94 nets over the antenna ratio, since the full route
+drops the jumpers of the antenna repair.
 
-Cause and fix
--------------
+Two ways to keep the clock routes through the last route were probed and dropped: an
+incremental route after marking every signal net changed (GRT-0009, "rerouting 0 nets":
+the router had not been set up in that session), and a route of the clock nets alone
+followed by the signal nets (a crash in ``grt::GlobalRouter::addDirtyNet``).
 
-``repair_antennas`` reroutes the nets that it changes, and it takes the
-``-allow_congestion`` flag of ``global_route``. The stage called it without the flag, so
-in the congested design its reroute failed and dropped every route. The full reroute
-that ``35f544a`` put in its place overflowed far more widely than the first global
-route of the same stage, which suggests that the failed reroute had left usage behind.
-The repair now allows congestion, and the full reroute stays only as a fallback. The
-fix was judged at global route on this run's tree database, at 12 threads beside the
-stopped run (below).
+Detailed routing
+----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step of global route
-     - Full reroute (``35f544a``, release run)
-     - Repair allowed congestion (``c86e265``)
-   * - antenna repair
-     - 64 jumpers, 40 diodes, then no routes (``FLW-0944``)
-     - 64 jumpers, 45 diodes, routes kept
-   * - setup repair after it (ns)
-     - -0.309 (51 endpoints)
-     - -0.226 (40 endpoints)
-   * - last setup repair (ns)
-     - -0.476 (63 endpoints)
-     - -0.234 (53 endpoints)
-   * - end of global route, setup at slow (ns)
-     - -1.646
-     - -2.051 (``scan_in[13]`` to ``u_tap1``)
-   * - end of global route, hold at fast (ns)
-     - -0.429
-     - -0.270
-   * - congestion entries
-     - 56 at the first route, 7,992 at the full reroute, none written for the last
-     - 6,507 at the last route
-   * - pins over the transition limit
-     - not counted
-     - 203, worst 8.99 ns at a partition diode
-
-The flag removes the lost routes, but not the collapse at the end of the stage. The last
-incremental route follows the last repair, and its report lists 6,507 overflowing
-cells of the routing grid, 756 of them vertical wires over the partitions, where the
-top has no vertical capacity (``capacity:0 usage:1``, nets such as
-``u_axi_regs/net8626``). The nets that it detours are not repaired again, so the stage
-ends with setup and transition far worse than its last repair reported. That ordering,
-and where the repair buffers that need those wires are placed, are the next work on the
-top. The first global route of the same stage had 56 entries, all east of the
-partitions.
-
-A third run of the stage on the same tree database made the last route in full, with
-rip-up and 30 congestion iterations, in place of the incremental one:
+Detailed routing of that database started at 00:08 at 12 threads. After about five
+minutes of pin access and track assignment, its first pass took 14 minutes, and the
+violations fell slowly after it:
 
 .. list-table::
    :header-rows: 1
 
-   * - End of global route
-     - Last route incremental (``c86e265``)
-     - Last route in full
-   * - setup at slow (ns)
-     - -2.051 (49 endpoints)
-     - -0.419 (52 endpoints, ``pick_q[0]`` to ``sum_minus[24]``)
-   * - hold at fast (ns)
-     - -0.270 (TNS -0.6)
-     - -0.495 (TNS -113.6, ``u_axi_regs`` to ``u_track_loop``)
-   * - congestion entries of the last route
-     - 6,507
-     - 3,389
-   * - pins over the transition limit
-     - 203, worst 8.99 ns
-     - 130, worst 1.63 ns
+   * - Iteration
+     - Violations
+   * - 0
+     - 37,440
+   * - 1
+     - 11,396
+   * - 2
+     - 9,876
+   * - 3
+     - 3,245
+   * - 4
+     - 2,491
+   * - 5
+     - 2,078
+   * - 6
+     - 1,784
+   * - 7
+     - 1,615
+   * - 8
+     - 1,511
+   * - 9
+     - 1,388
 
-The full route takes setup and transition most of the way back to what the last repair
-reported, and the flow keeps it. It also reroutes the clock nets whose gated trees the
-stage had balanced on the first route, and hold at fast falls on the crossings from the
-AXI registers into the tracking loop. That hold, and the 3,389 overflowing cells, were
-not repaired in any routed layout.
+From the fourth iteration on, each took five to eight minutes and removed about a
+tenth of what was left. The run could not finish with the top's ECO, GDS, sign-off, flat
+timing, targets, hand-off views and strict antenna deck inside the session, and was
+left running when the session ended; the top of this run is therefore not routed, and
+none of those steps ran on it.
 
-Not run: detailed routing, the ECO stage, sign-off, flat timing, targets, the hand-off
-views and the strict antenna deck on the top of either attempt.
+Cause: the top's column
+-----------------------
 
+Every wire of the top's own logic runs in the column east of the partitions, since the
+partitions' abstract leaves the top no capacity over them on any layer. Opening their
+TopMetal1 alone, which carries only their supply straps, would by reasoning give
+vertical tracks that no horizontal wire of the top can reach, since the partitions use
+Metal5; it was not tried. The cells in
+the column's fence grow at each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (this run)
+     - Cells in the fence
+     - Cell area (um2)
+     - Share of the fence's rows (785,388 um2)
+   * - floorplan target (synthesized area)
+     - -
+     - 401,854 (without scan, buffers and ties)
+     - 58% by design
+   * - placement
+     - 34,589
+     - 539,309
+     - 68.7%
+   * - clock tree and repair
+     - 36,699
+     - 597,284
+     - 76.0%
+   * - gated trees balanced, partition diodes
+     - 38,286
+     - 606,167
+     - 77.2%
+   * - global route repairs
+     - 39,947
+     - 644,469
+     - 82.1%
+
+The area of the fenced logic grows by 60% from synthesis to the end of global route,
+and at 82% of its rows the column has no room left for the wires that the repairs
+add. Each full route then detours nets over the partitions, and each incremental route
+detours the changed ones; the detailed router has to take them back into the column.
+The die-area goal, derived from the synthesized areas at 58% starting utilization for
+the fence, leaves no room for that growth at this floorplan. The next changes belong to
+that cause: less growth before and at placement, where the global placer already starts
+from 514,853 um2 of cells (the 401,854 um2 of logic with its scan flops, the synthesis
+buffers, 431 port buffers and 884 partition output buffers) and electrical repair adds
+5,463 buffers, or a share of the die that gives the column more rows. The cell areas of
+the table were measured on each stage's database by a probe script outside the flow.

@@ -129,7 +129,7 @@ moved as follows:
      - +4.507
 
 Own logic grew from 396,860 to 401,854 um2 and the fence from 776,504 to 785,116 um2
-in the same die of 3,356.64 by 2,097.90 um. The release run (runs/release_run.rst)
+in the same die of 3,356.64 by 2,097.90 um. The release run (runs/release_run_616211c.rst)
 carries it. Its placed setup read -0.173 ns (25 endpoints, all in the pitch
 estimator's accumulators), against -0.960 ns (15 endpoints, the tracking loop) on the
 earlier netlist, and -0.007 ns after the tree, against -0.122 ns.

@@ -10,8 +10,8 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The last routed block, the layouts of commit `00b1425`: the four partitions stacked on
-the west, the top's fenced logic in the column east of them, and the process monitor's
+The last routed block, the layouts of commit `00b1425` (an earlier flow and earlier
+constraints): the four partitions stacked on the west, the top's fenced logic in the column east of them, and the process monitor's
 keep-out in the north-east corner, crossed only by the top's TopMetal1 and TopMetal2
 supply straps. The partition of the release runs (`d4f52b6`, `616211c`: the same layout) is drawn alone in
 runs/pmr_tap/routed.png.
@@ -23,25 +23,25 @@ is complete at full size and frozen at commit `a990dbb`. It passes the self-chec
 testbench, its coverage, the mutant bars and the project's proofs of four surviving
 mutants (`make function`, `make formal`).
 
-The release run of `make signoff` (runs/release_run.rst) started from an empty build
-folder at `616211c` and took the top from `f338235` and `fa4ea6c`:
+The latest release run (runs/release_run.rst) took the steps of `make signoff` from an
+empty build folder on a new machine, the partition at `5aa3ed6` and the top at `2e6e8e7`
+and `44d879b`; the one before it is kept as runs/release_run_616211c.rst.
 
-* `pmr_tap` is closed. Built in that run, it gives SIGNOFF PASS in the sign-off
-  command's release run (`--release`, 30 classes) with setup +0.089 ns, hold +0.053 ns
-  and no pin over a limit. Each partition input carries an antenna diode beside its
-  pin, which protects the gates behind it from the top's long configuration nets.
-* `pmr_top` is open. With the tracking loop's adders kept out of the generic ABC pass
-  (runs/pmr_top/adders.rst), the top met setup within 0.007 ns after the clock tree and
-  read -0.164 ns after the first repair at global route, where the pitch estimator's
-  accumulators now limit it. The antenna repair then left no routes in the congested
-  design, and global route ended at -1.646 ns with nets at up to 4.50 ns of slew.
-  Detailed routing was stopped in its first pass, so the run has no routed top. With
-  the antenna repair allowed congestion (`c86e265`) the routes are kept, but the last
-  incremental route still detours the repaired nets over the partitions (-2.051 ns).
-  Made in full (`3828136`), the last route ends global route at -0.419 ns with 130 pins
-  over the transition limit, and hold at fast falls to -0.495 ns.
-  Five attempts at the top's setup are recorded, and none gives a signed-off top within
-  the die-area goal.
+* `pmr_tap` is closed. Built again in that run with the same layout as the release runs
+  at `d4f52b6` and `616211c`, it gives SIGNOFF PASS (29 classes; 30 in the sign-off
+  command's release run at `616211c`) with setup +0.089 ns, hold +0.053 ns and no pin
+  over a limit, and passes the strict antenna deck. Each partition input carries an
+  antenna diode beside its pin, which protects the gates behind it from the top's long
+  configuration nets.
+* `pmr_top` is open and has no routed layout of the current flow. Its last step of
+  global route now routes in full and then clocks the AXI registers with the core's
+  again (`44d879b`): setup -0.905 ns, hold -0.350 ns at slow and -0.312 ns at fast. The
+  detailed router worked through ten iterations in 95 minutes and still had 1,388
+  violations. The cause is the top's column: its fenced logic grows from 58% of the
+  fence's rows at synthesis to 82.1% after the repairs of global route, and since the
+  partitions leave the top no capacity over them, every global route detours nets over
+  them (2,432 of 3,294 overflowing cells). Five attempts at the top's setup are recorded,
+  and none gives a signed-off top within the die-area goal.
 
 Both ECO stages are part of `make signoff` and leave a level unchanged when its own
 extraction finds no violation (runs/eco.rst). Every open item is listed in
@@ -59,12 +59,12 @@ extraction finds no violation (runs/eco.rst). Every open item is listed in
 | Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run at `616211c`, partition sign-off |
 | Hold, every mode and corner, partition | no negative slack | +0.053 ns (fast) | same |
 | Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.859 ns | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | -0.007 ns after the clock tree, -0.164 ns after the first repair at global route, -1.646 ns at its end; no signed-off top | release run at `fa4ea6c`, runs/release_run.rst |
+| Core clock, slow corner with OCV, top | 8.695 ns | -0.007 ns after the clock tree, -0.905 ns at the end of global route (hold -0.312 ns at fast); no routed top | release run at `44d879b`, runs/release_run.rst |
 | Port skew at the top | at most 0.5 ns | 0.186 ns | layouts of `00b1425`, earlier constraints |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start | 52.0% at the floorplan | doc/floorplan.rst, `make targets` |
-| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 68.7% placed | closing run |
+| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 68.7% placed, 82.1% after the repairs of global route | release run, runs/release_run.rst |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.157% (release runs); top 0.117% (VDD), 0.168% (VSS) on the layouts of `00b1425` | each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
