@@ -370,13 +370,22 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - ``release_run.rst``
    * - ``pmr_top`` release run, 8 stages (``44d879b``)
-     - detailed route, not finished
+     - detailed route, stopped
      - -0.905 (end of global route)
      - -14.3
      - -0.312 (fast), -0.350 (slow)
      - 3,294 entries at the full route (2,432 over the partitions)
-     - 1,388 after ten iterations
+     - 1,230 after fifteen iterations (1,183 over the partitions)
      - 644,586 in the fence (82.1%)
+     - ``release_run.rst``
+   * - ``pmr_top``, last route at lower layer adjustments (0.4, 0.3, 0.1)
+     - global route
+     - -0.330
+     - -6.7
+     - -0.076 (fast), -0.016 (slow)
+     - 638 entries (175 over the partitions)
+     - -
+     - -
      - ``release_run.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis

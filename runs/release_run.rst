@@ -146,12 +146,38 @@ violations fell slowly after it:
      - 1,511
    * - 9
      - 1,388
+   * - 10 to 15
+     - 1,346, 1,320, 1,270, 1,245, 1,238, 1,230
 
-From the fourth iteration on, each took five to eight minutes and removed about a
-tenth of what was left. The run could not finish with the top's ECO, GDS, sign-off, flat
-timing, targets, hand-off views and strict antenna deck inside the session, and was
-left running when the session ended; the top of this run is therefore not routed, and
-none of those steps ran on it.
+From the fourth iteration on, each removed about a tenth of what was left, and from
+the tenth on a few dozen. The router's report after the fifteenth iteration places the
+violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Violations
+     - Shorts
+     - Over the partitions (x below 2,784 um)
+     - Layers
+   * - after iteration 5
+     - 2,078
+     - 1,814
+     - 1,438; 431 in the column at x 2,800 to 3,000 um
+     - Metal5 692, TopMetal1 433, Metal2 399
+   * - after iteration 15
+     - 1,230
+     - 1,180
+     - 1,183; 36 in the channel beside them, 11 in the column
+     - Metal5 554, TopMetal1 382, Metal4 148
+
+The top's column itself was nearly clean after fifteen iterations (11 violations east of
+2,800 um). What was left lies where the global route had put wires over the partitions,
+which the detailed router follows and cannot clear, since the partitions' abstract blocks
+those layers there. The run was stopped at 01:54, after 106 minutes. The top of this run
+is therefore not routed, and its ECO, GDS, sign-off, flat timing, targets, hand-off views
+and the top's half of the strict antenna deck were not run.
 
 Cause: the top's column
 -----------------------
@@ -202,3 +228,45 @@ from 514,853 um2 of cells (the 401,854 um2 of logic with its scan flops, the syn
 buffers, 431 port buffers and 884 partition output buffers) and electrical repair adds
 5,463 buffers, or a share of the die that gives the column more rows. The cell areas of
 the table were measured on each stage's database by a probe script outside the flow.
+
+Last route at the router's capacity
+-----------------------------------
+
+The detailed router cleared the column and stuck only on the wires that the last global
+route had put over the partitions, so the global route had read less capacity in the
+column than the router found there. After the run was stopped, the last step of global
+route was run once more on the same ``repaired.odb``, with the global router's layer
+adjustments lowered for that step alone, from 0.65, 0.5 and 0.15 (Metal2, Metal3,
+Metal4 and above) to 0.4, 0.3 and 0.1, at 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of global route
+     - Adjustments 0.65, 0.5, 0.15 (``44d879b``)
+     - 0.4, 0.3, 0.1
+   * - overflowing cells (over the partitions)
+     - 3,294 (2,432)
+     - 638 (175)
+   * - setup WNS, TNS at slow (ns)
+     - -0.905, -14.3
+     - -0.330, -6.7 (``u_pitch_est`` accumulators, ``back[37]``)
+   * - hold WNS at slow, at fast (ns)
+     - -0.350, -0.312
+     - -0.016, -0.076 (TNS -0.69)
+   * - mean arrival of the ungated core registers, slow (ns)
+     - 4.504
+     - 3.462 (the trunk kept its length)
+   * - delay stages ahead of the AXI tree
+     - 8
+     - 0 (AXI registers 0.017 ns late at fast, 0.102 ns late at slow)
+   * - pins over the transition limit
+     - 129 (worst 1.59 ns)
+     - 14 (worst 1.12 ns)
+   * - nets over the antenna ratio (before the router's rounds)
+     - 94
+     - 97
+
+The flow takes these adjustments for the last route (flow/pmr_top/global_route_final.tcl).
+That database was not taken to detailed routing in this session, so the router's time
+and result on it are not known; the earlier routes of the stage keep their adjustments.

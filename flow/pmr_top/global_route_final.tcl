@@ -8,6 +8,19 @@ set block [ord::get_db_block]
 lift_fence
 source $flow_dir/route_layers.tcl
 
+# The last route works to the capacity that the detailed router finds in the column.
+# With the adjustments of the earlier routes (0.65 on Metal2, 0.5 on Metal3, 0.15
+# above), this route overflowed in 3,294 cells, 2,432 of them over the partitions,
+# where the top has no capacity on any layer; the detailed router then cleared the
+# column to 11 violations and was left with 1,183 shorts over the partitions, on the
+# wires that this route had put there. With 0.4, 0.3 and 0.1 the same route overflowed
+# in 638 cells (175 over the partitions), the clock trunk kept its length, and setup
+# read -0.330 ns against -0.905, hold at fast -0.076 against -0.594.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
 # The last route is made in full. Incremental routes keep every earlier wire, and the
 # last one detoured the repaired nets over the partitions (6,507 overflowing cells,
 # against 56 at the stage's first full route).

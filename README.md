@@ -36,11 +36,16 @@ and `44d879b`; the one before it is kept as runs/release_run_616211c.rst.
 * `pmr_top` is open and has no routed layout of the current flow. Its last step of
   global route now routes in full and then clocks the AXI registers with the core's
   again (`44d879b`): setup -0.905 ns, hold -0.350 ns at slow and -0.312 ns at fast. The
-  detailed router worked through ten iterations in 95 minutes and still had 1,388
-  violations. The cause is the top's column: its fenced logic grows from 58% of the
-  fence's rows at synthesis to 82.1% after the repairs of global route, and since the
-  partitions leave the top no capacity over them, every global route detours nets over
-  them (2,432 of 3,294 overflowing cells). Five attempts at the top's setup are recorded,
+  detailed router was stopped after fifteen iterations (106 minutes) with 1,230
+  violations, 1,183 of them shorts over the partitions, where the global route had put
+  wires that the partitions' abstract does not allow; the top's column itself was
+  nearly clean. The global route overflows there because its fenced logic grows from
+  58% of the fence's rows at synthesis to 82.1% after the repairs of global route, and
+  the partitions leave the top no capacity over them (2,432 of 3,294 overflowing cells
+  lie over them). The last route now works to the capacity that the router found in
+  the column (lower layer adjustments): on the same database it ends global route at
+  -0.330 ns with hold -0.076 ns at fast, 638 overflowing cells (175 over the
+  partitions) and 14 pins over the transition limit; it has not yet been routed. Five attempts at the top's setup are recorded,
   and none gives a signed-off top within the die-area goal.
 
 Both ECO stages are part of `make signoff` and leave a level unchanged when its own
