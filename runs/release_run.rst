@@ -267,6 +267,10 @@ Metal4 and above) to 0.4, 0.3 and 0.1, at 14 threads:
      - 94
      - 97
 
-The flow takes these adjustments for the last route (flow/pmr_top/global_route_final.tcl).
-That database was not taken to detailed routing in this session, so the router's time
-and result on it are not known; the earlier routes of the stage keep their adjustments.
+The flow takes these adjustments for the last route (flow/pmr_top/global_route_final.tcl);
+the earlier routes of the stage keep theirs. Detailed routing of that database was
+started at 02:18 at 12 threads and ran until the session ended. Its first two
+iterations left 29,096 and 16,998 violations (10.5 and 9.8 minutes), against 37,440 and
+11,396 on the database of ``44d879b``: fewer after the first pass, more after the
+second, where the column now holds the wires that had gone over the partitions. Whether
+it converges, and in what time, is not known.

@@ -45,7 +45,7 @@ and `44d879b`; the one before it is kept as runs/release_run_616211c.rst.
   lie over them). The last route now works to the capacity that the router found in
   the column (lower layer adjustments): on the same database it ends global route at
   -0.330 ns with hold -0.076 ns at fast, 638 overflowing cells (175 over the
-  partitions) and 14 pins over the transition limit; it has not yet been routed. Five attempts at the top's setup are recorded,
+  partitions) and 14 pins over the transition limit; its detailed route was started and not finished. Five attempts at the top's setup are recorded,
   and none gives a signed-off top within the die-area goal.
 
 Both ECO stages are part of `make signoff` and leave a level unchanged when its own
