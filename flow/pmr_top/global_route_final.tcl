@@ -16,6 +16,10 @@ source $flow_dir/route_layers.tcl
 # wires that this route had put there. With 0.4, 0.3 and 0.1 the same route overflowed
 # in 638 cells (175 over the partitions), the clock trunk kept its length, and setup
 # read -0.330 ns against -0.905, hold at fast -0.076 against -0.594.
+# The detailed router's third pass on that route left 7,790 shorts on Metal2 against
+# 1,756 from the earlier adjustments, but keeping 0.65 and 0.5 on Metal2 and Metal3 with
+# 0.1 above sent the route back over the partitions (1,068 cells, 530 of them there;
+# setup -0.431 ns, hold at fast -0.426 ns), so the lower figures stand.
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1

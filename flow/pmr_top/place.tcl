@@ -85,7 +85,15 @@ foreach inst [$group getInsts] {
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
-global_placement -density $::env(TOP_PLACE_DENSITY)
+set placer_options [list -density $::env(TOP_PLACE_DENSITY)]
+if {[info exists ::env(TOP_PLACE_ROUTABILITY)] && $::env(TOP_PLACE_ROUTABILITY)} {
+    source $flow_dir/route_layers.tcl
+    lappend placer_options -routability_driven
+}
+if {[info exists ::env(TOP_PLACE_TIMING)] && $::env(TOP_PLACE_TIMING)} {
+    lappend placer_options -timing_driven
+}
+global_placement {*}$placer_options
 
 # the top's own chains, stitched by place
 source [file join $flow_dir .. common scan.tcl]
