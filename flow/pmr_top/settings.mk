@@ -62,12 +62,12 @@ TOP_SDC := $(CURDIR)/constraints/pmr_top.sdc
 TOP_PORT_BUFFER := sg13g2_buf_4
 # The global placer diverges near 16% overflow whatever its target (0.72 and 0.80 both
 # revert to about iteration 400), and the detailed placer then packs the overlap into
-# full rows: after the repairs of global route 217 of the fence's 40 um bins were over
+# full rows: after the repairs of global route 204 of the fence's 480 bins of 40 um were over
 # 90% full, most of them in the band where the tracking loop, the pitch estimator and
 # the AXI registers meet, which is where global route overflowed. Routability-driven
 # placement inflates the cells in congested bins, and timing-driven placement weights
-# the critical nets, which leaves fewer repair buffers: at 0.80 with both, 20 bins over
-# 90% after placement against 77 without them, setup +0.317 ns against -0.081, and
+# the critical nets, which leaves fewer repair buffers: at 0.80 with both, 28 bins over
+# 90% after placement against 75 without them (scripts/fence_density.tcl), setup +0.317 ns against -0.081, and
 # 503,436 um2 of own cells against 538,944.
 TOP_PLACE_DENSITY := 0.80
 export TOP_PLACE_ROUTABILITY := 1
