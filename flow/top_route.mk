@@ -71,7 +71,7 @@ $(TOP_RESULT_DIR)/final.gds: $(TOP_RESULT_DIR)/final.odb flow/pmr_top/finish.tcl
 .PHONY: top-picture-final
 top-picture-final: $(TOP_RESULT_DIR)/final.gds
 	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_RESULT_DIR)/final.gds \
-		-rd picture=$(TOP_FINAL_DIR)/routed.png -rd width=2400
+		-rd picture=$(TOP_FINAL_DIR)/routed.png -rd width=1200
 
 # setup slack at global route against sign-off's, on sign-off's worst endpoints
 TOP_SIGNOFF_FACTS ?= $(CURDIR)/build/signoff/pmr_top/timing/func/slow_1p08V_125C/sta.tsv

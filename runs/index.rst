@@ -350,7 +350,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0
      - 0 router, 0 deck
      - 382,844
-     - ``release_run.rst``
+     - ``release_run_44d879b.rst``
    * - ``pmr_top``, repairs on the full route's wires (``2e6e8e7``)
      - global route
      - -0.905 after the full route, -36.119 after the repairs
@@ -359,7 +359,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 3,294 entries at the full route
      - -
      - -
-     - ``release_run.rst``
+     - ``release_run_44d879b.rst``
    * - ``pmr_top``, AXI tree delayed again after the full route, 12 stages
      - global route
      - -0.905
@@ -368,7 +368,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 3,294 entries at the full route
      - -
      - -
-     - ``release_run.rst``
+     - ``release_run_44d879b.rst``
    * - ``pmr_top`` release run, 8 stages (``44d879b``)
      - detailed route, stopped
      - -0.905 (end of global route)
@@ -377,7 +377,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 3,294 entries at the full route (2,432 over the partitions)
      - 1,230 after fifteen iterations (1,183 over the partitions)
      - 644,586 in the fence (82.1%)
-     - ``release_run.rst``
+     - ``release_run_44d879b.rst``
    * - ``pmr_top``, last route at lower layer adjustments (0.4, 0.3, 0.1)
      - global route
      - -0.330
@@ -386,7 +386,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 638 entries (175 over the partitions)
      - -
      - -
-     - ``release_run.rst``
+     - ``release_run_44d879b.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

@@ -1,5 +1,5 @@
-Release run
-===========
+Release run at 44d879b
+======================
 
 The steps of ``make signoff`` were started at 21:07 UTC on 2026-12-23, on a newly
 installed machine with an empty build folder, in a checkout beside the limits' lock.

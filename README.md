@@ -23,7 +23,7 @@ is complete at full size and frozen at commit `a990dbb`. It passes the self-chec
 testbench, its coverage, the mutant bars and the project's proofs of four surviving
 mutants (`make function`, `make formal`).
 
-The latest release run (runs/release_run.rst) took the steps of `make signoff` from an
+The latest release run (runs/release_run_44d879b.rst) took the steps of `make signoff` from an
 empty build folder on a new machine, the partition at `5aa3ed6` and the top at `2e6e8e7`
 and `44d879b`; the one before it is kept as runs/release_run_616211c.rst.
 
@@ -64,12 +64,12 @@ extraction finds no violation (runs/eco.rst). Every open item is listed in
 | Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run at `616211c`, partition sign-off |
 | Hold, every mode and corner, partition | no negative slack | +0.053 ns (fast) | same |
 | Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.859 ns | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | -0.007 ns after the clock tree, -0.905 ns at the end of global route (hold -0.312 ns at fast); no routed top | release run at `44d879b`, runs/release_run.rst |
+| Core clock, slow corner with OCV, top | 8.695 ns | -0.007 ns after the clock tree, -0.905 ns at the end of global route (hold -0.312 ns at fast); no routed top | release run at `44d879b`, runs/release_run_44d879b.rst |
 | Port skew at the top | at most 0.5 ns | 0.186 ns | layouts of `00b1425`, earlier constraints |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start | 52.0% at the floorplan | doc/floorplan.rst, `make targets` |
-| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 68.7% placed, 82.1% after the repairs of global route | release run, runs/release_run.rst |
+| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 68.7% placed, 82.1% after the repairs of global route | release run, runs/release_run_44d879b.rst |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.157% (release runs); top 0.117% (VDD), 0.168% (VSS) on the layouts of `00b1425` | each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
