@@ -180,11 +180,62 @@ proc size_drivers {} {
         }
     }
     utl::info FLW 984 "eco: $mended drivers a size stronger, [llength $left] left to buffering"
+    return [llength $left]
 }
 
+# A pin over its limit on a net that a partition drives cannot be mended at the driver.
+# The net gets a buffer at the fence's edge nearest the partition's pin, which takes
+# every load of the top, its antenna diode included (placed 214 um from the pin in one
+# run), so that the partition drives only the short stretch to the fence. The buffer
+# is of the size that placement gives the partitions' outputs.
+proc buffer_partition_outputs {} {
+    set fence [lindex [lindex $::fence_regions 0] 2 0]
+    lassign $fence fx0 fy0 fx1 fy1
+    set nets {}
+    foreach name [electrical_violators] {
+        set iterm [find_iterm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} {
+            continue
+        }
+        set net [$iterm getNet]
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
+                dict set nets [$net getName] [list $net $other]
+            }
+        }
+    }
+    set count 0
+    dict for {name entry} $nets {
+        lassign $entry net driver
+        set loads {}
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [$master isCore]} {
+                lappend loads [sta::find_pin [$load getName]]
+            }
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set x [to_um [expr {min(max($x, $fx0 + 2000), $fx1 - 2000)}]]
+        set y [to_um [expr {min(max($y, $fy0 + 4000), $fy1 - 8000)}]]
+        insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_partition_buffer_$count -net_name eco_partition_net_$count
+        incr count
+    }
+    utl::info FLW 985 "eco: $count partition outputs buffered at the fence"
+}
+
+# Buffering runs only for drivers that sizing left over. A violator whose driver is
+# fixed, such as a partition's output, gives buffering nothing to mend, and the
+# buffering pass then split the nets that the router's antenna diodes take over the
+# fanout limit (sign-off counts a diode as capacitance, not fanout) with sg13g2_buf_1
+# cells that see none of the routed wire: in one run three pins at 0.89 ns behind a
+# partition output became twenty, up to 1.15 ns, after the ECO's route.
 proc repair_extracted {} {
-    size_drivers
-    if {[llength [electrical_violators]]} {
+    buffer_partition_outputs
+    if {[size_drivers] > 0} {
         unset_case_analysis [get_ports test_mode]
         repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
         set_case_analysis 0 [get_ports test_mode]
