@@ -88,3 +88,74 @@ the partition of ``00b1425`` had six items at 203.1 (4 minutes on one core)::
     antenna-strict: PASS, no item over 1.10 times its limit
 
 No top built on this partition has been routed, so the top's check has not run again.
+
+Top built from ``72e7579``
+--------------------------
+
+The first top routed on the partition with port diodes, checked in ``make signoff`` on
+a build from ``72e7579`` (the release run's build inputs) ahead of the release run.
+The partition passes again; the top has 62 items, from 232::
+
+    build/antenna/pmr_tap.lyrdb: 0 items
+    build/antenna/pmr_top.lyrdb: 62 items
+      FAIL   Ant.b_Metal4       ratio    424.8 limit 200.0 at (2765.74,1715.665)
+      FAIL   Ant.b_Metal4       ratio    352.9 limit 200.0 at (2737.9,1725.19)
+      FAIL   Ant.b_Metal4       ratio    318.5 limit 200.0 at (2765.74,1672.27)
+      FAIL   Ant.b_Metal4       ratio    255.3 limit 200.0 at (2856.54,1639.21)
+      stands Ant.b_Metal3       ratio    212.7 limit 200.0 at (2765.74,1681.43)
+      stands Ant.b_Metal3       ratio    201.4 limit 200.0 at (2765.74,1179.11)
+      stands Ant.b_Metal4       ratio    200.4 limit 200.0 at (2925.07,182.03)
+    antenna-strict: FAIL, 32 items over 1.10 times their limit
+
+The items are seven gates, each drawn as two fingers and reported on every layer from
+the first over the limit up to TopMetal2 with its cumulative ratio. Four gates fail. The
+gates were found by their positions in the two databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate at (um)
+     - Cell
+     - Net
+     - Worst ratio
+   * - 2765.74, 1715.67
+     - ``u_tap0`` ``hold4333`` (``sg13g2_dlygate4sd3_1``)
+     - ``cfg_coef_wdata[50]``
+     - 424.8
+   * - 2737.90, 1725.19
+     - ``u_tap0`` ``hold4260``
+     - ``cfg_coef_wdata[46]``
+     - 352.9
+   * - 2765.74, 1672.27
+     - ``u_tap0`` ``hold4218``
+     - ``cfg_coef_wdata[32]``
+     - 318.5
+   * - 2856.54, 1639.21
+     - ``place14177`` (``sg13g2_buf_1``, the top's)
+     - ``trk_rpt_sad_plus[8]``
+     - 255.3
+
+The three partition gates are hold buffers right behind configuration inputs of the
+northern partition. Their nets carry the partition's port diode, but the diodes stand
+59 to 73 um from the pins (``port_diode_56`` at 2,739.0, 209.6 um in the partition
+against its pin at 2,764.0, 149.8), and the ratios first exceed the limit on Metal4, so
+the top's wires reach the gate on Metal4 and below before the diode joins. The top's
+buffer is the load of a partition output at the fence's north edge, beside the
+keep-out. Not traced further: the wire lengths per layer of these nets, and the gates
+that stand. A diode placed at the pin in the partition, or a jumper in the top's nets
+into ``u_tap0``, would address the partition gates; neither was tried.
+
+Release run
+-----------
+
+On the release run's top (runs/release_run.rst), which was routed apart from the build
+above and repaired by the ECO of ``0492bc7``, the top's buffer no longer fails and the
+three hold buffers of ``u_tap0`` remain (lines taken from the report)::
+
+    build/antenna/pmr_tap.lyrdb: 0 items
+    build/antenna/pmr_top.lyrdb: 36 items
+      FAIL   Ant.b_Metal4       ratio    424.9 limit 200.0 at (2765.74,1717.63)
+      FAIL   Ant.b_Metal4       ratio    356.8 limit 200.0 at (2737.9,1723.225)
+      FAIL   Ant.b_Metal4       ratio    319.2 limit 200.0 at (2765.74,1670.305)
+      stands Ant.b_Metal3       ratio    212.7 limit 200.0 at (2765.74,1683.395)
+    antenna-strict: FAIL, 24 items over 1.10 times their limit

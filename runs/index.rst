@@ -387,6 +387,60 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - -
      - ``release_run_44d879b.rst``
+   * - ``pmr_top``, last route at 0.65 on Metal2 and 0.5 on Metal3, 0.1 above
+     - global route
+     - -0.431
+     - -10.3
+     - -0.426 (fast), -0.203 (slow)
+     - 1,068 entries (530 over the partitions)
+     - -
+     - -
+     - ``pmr_top/placement_density.rst``
+   * - ``pmr_top`` placement, density 0.80
+     - detailed placement
+     - -0.081
+     - -0.8
+     - not repaired
+     - -
+     - -
+     - 538,944
+     - ``pmr_top/placement_density.rst``
+   * - ``pmr_top`` placement, density 0.80, routability-driven
+     - detailed placement
+     - -0.213
+     - -2.1
+     - not repaired
+     - -
+     - -
+     - 540,002
+     - ``pmr_top/placement_density.rst``
+   * - ``pmr_top`` placement, density 0.80, routability- and timing-driven (``72e7579``)
+     - detailed placement
+     - +0.317
+     - 0.0
+     - not repaired
+     - -
+     - -
+     - 503,436
+     - ``pmr_top/placement_density.rst``
+   * - ``pmr_top`` built from ``72e7579``: global route, detailed route, ECO
+     - ECO, make signoff's checks
+     - +0.240 (global route), -0.035 (routed), +0.086 (ECO, sign-off)
+     - 0.000
+     - +0.052 (fast, sign-off)
+     - none
+     - 0 router, 0 deck
+     - 580,704
+     - ``pmr_top/placement_density.rst``, ``release_run.rst``
+   * - release run: ``make signoff`` at ``68a60cf``, top ECO and checks at ``0492bc7``
+     - GDS, ECO, sign-off (both levels PASS)
+     - +0.089 partition, +0.177 top
+     - 0.000
+     - +0.053 partition, +0.054 top (fast)
+     - none
+     - 0 router, 0 deck
+     - 382,844 / 580,871
+     - ``release_run.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

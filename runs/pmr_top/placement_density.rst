@@ -51,6 +51,13 @@ router then went round the band over the partitions, where the top has no capaci
 
 Trials
 ------
+Before the placement was looked at, the last route of global route was tried once more
+on the release run's database with the earlier adjustments on the two lowest layers
+(0.65 on Metal2, 0.5 on Metal3) and 0.1 above, since the detailed router's third pass
+on the route at lower adjustments had left 7,790 shorts on Metal2. The route went back
+over the partitions: 1,068 overflowing cells, 530 of them there, setup -0.431 ns, hold
+-0.426 ns at fast. The adjustments were left as they were (0.4, 0.3, 0.1).
+
 
 Three placements were made from the release run's floorplan, each at 4 threads, and
 judged by the placer's own lines, the setup slack at placement (report.tcl) and the

@@ -10,47 +10,46 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The last routed block, the layouts of commit `00b1425` (an earlier flow and earlier
-constraints): the four partitions stacked on the west, the top's fenced logic in the column east of them, and the process monitor's
+The routed block of the release run (routed at `68a60cf`, ECO at `0492bc7`): the four partitions stacked on the
+west, the top's fenced logic in the column east of them, and the process monitor's
 keep-out in the north-east corner, crossed only by the top's TopMetal1 and TopMetal2
-supply straps. The partition of the release runs (`d4f52b6`, `616211c`: the same layout) is drawn alone in
-runs/pmr_tap/routed.png.
+supply straps. The partition is drawn alone in runs/pmr_tap/routed.png.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. The RTL of both levels
-is complete at full size and frozen at commit `a990dbb`. It passes the self-checking
-testbench, its coverage, the mutant bars and the project's proofs of four surviving
-mutants (`make function`, `make formal`).
+**Both levels are signed off, and release 1.0 is not yet named.** In the release run
+(runs/release_run.rst) the sign-off command gave SIGNOFF PASS for `pmr_tap` and for
+`pmr_top`. That run took `make signoff` from a clean checkout of `68a60cf` with an empty
+build folder; the top then failed sign-off on transition because of its ECO stage, the
+ECO script was fixed (`0492bc7`), and the top's ECO, its sign-off and the project's own
+checks were run again on the same routed layout. Release 1.0 asks for one `make signoff`
+from an empty build folder at one commit, which is still to be run at `0492bc7` or a
+later commit with the same build inputs. The RTL of both levels is frozen at commit
+`a990dbb`. It passes the self-checking testbench, its coverage, the mutant bars and
+the project's proofs of four surviving mutants (`make function`, `make formal`).
 
-The latest release run (runs/release_run_44d879b.rst) took the steps of `make signoff` from an
-empty build folder on a new machine, the partition at `5aa3ed6` and the top at `2e6e8e7`
-and `44d879b`; the one before it is kept as runs/release_run_616211c.rst.
-
-* `pmr_tap` is closed. Built again in that run with the same layout as the release runs
-  at `d4f52b6` and `616211c`, it gives SIGNOFF PASS (29 classes; 30 in the sign-off
-  command's release run at `616211c`) with setup +0.089 ns, hold +0.053 ns and no pin
-  over a limit, and passes the strict antenna deck. Each partition input carries an
-  antenna diode beside its pin, which protects the gates behind it from the top's long
-  configuration nets.
-* `pmr_top` is open and has no routed layout of the current flow. Its last step of
-  global route now routes in full and then clocks the AXI registers with the core's
-  again (`44d879b`): setup -0.905 ns, hold -0.350 ns at slow and -0.312 ns at fast. The
-  detailed router was stopped after fifteen iterations (106 minutes) with 1,230
-  violations, 1,183 of them shorts over the partitions, where the global route had put
-  wires that the partitions' abstract does not allow; the top's column itself was
-  nearly clean. The global route overflows there because its fenced logic grows from
-  58% of the fence's rows at synthesis to 82.1% after the repairs of global route, and
-  the partitions leave the top no capacity over them (2,432 of 3,294 overflowing cells
-  lie over them). The last route now works to the capacity that the router found in
-  the column (lower layer adjustments): on the same database it ends global route at
-  -0.330 ns with hold -0.076 ns at fast, 638 overflowing cells (175 over the
-  partitions) and 14 pins over the transition limit; its detailed route was started and not finished. Five attempts at the top's setup are recorded,
-  and none gives a signed-off top within the die-area goal.
+* `pmr_tap`: SIGNOFF PASS, setup +0.089 ns at slow, hold +0.053 ns at fast, no pin over
+  a limit, the same layout as the earlier release runs. Each partition input carries an
+  antenna diode beside its pin.
+* `pmr_top`: SIGNOFF PASS (30 classes), setup +0.177 ns at slow, hold +0.054 ns at fast,
+  no router or deck DRC violation, LVS clean, no pin over a transition, capacitance or
+  fanout limit (worst transition 0.847 ns against 0.87), static IR drop 0.196% (VSS) and
+  0.105% (VDD) against 1.0%. The top routed after its placement was made routability-
+  and timing-driven (runs/pmr_top/placement_density.rst): global route ends with no
+  overflow, and the detailed router finished with no violation in 20 minutes.
+* The project's own checks pass on the release run's layouts (scan shift through all 40
+  chains, four-state, the sky130 netlist on the bench, flat timing in both modes, the
+  floorplan targets and the clock report, the hand-off views), except one: the strict
+  antenna deck, which counts every gate as unprotected, finds 24 items over 1.1 times
+  their limit on the top's GDS, at three hold buffers behind configuration inputs of
+  `u_tap0` (runs/antenna_strict.rst). The sign-off command's antenna and DRC checks
+  pass. This is the one open item in `signoff/pending`.
 
 Both ECO stages are part of `make signoff` and leave a level unchanged when its own
-extraction finds no violation (runs/eco.rst). Every open item is listed in
-`signoff/pending` with its figure and cause.
+extraction finds no violation (runs/eco.rst). In the release run the partition's made
+no change, and the top's repaired hold at fast (-0.009 to +0.051 ns on its own
+extraction) with 20 cells, one of them a buffer at the fence for a partition output
+whose pins were over the transition limit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,16 +60,17 @@ extraction finds no violation (runs/eco.rst). Every open item is listed in
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; four more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,822 without buffers and ties (27,233 before the adders left the generic pass) | `make top-synth` at `f338235` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run at `616211c`, partition sign-off |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run, partition sign-off |
 | Hold, every mode and corner, partition | no negative slack | +0.053 ns (fast) | same |
 | Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.859 ns | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | -0.007 ns after the clock tree, -0.905 ns at the end of global route (hold -0.312 ns at fast); no routed top | release run at `44d879b`, runs/release_run_44d879b.rst |
-| Port skew at the top | at most 0.5 ns | 0.186 ns | layouts of `00b1425`, earlier constraints |
+| Core clock, slow corner with OCV, top | 8.695 ns | +0.177 ns (hold +0.054 ns at fast, +0.215 ns at slow) | release run, top sign-off |
+| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.847 ns at a partition diode; clock 65 ps | same |
+| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.367 ns (own `clk` registers, slow); delayed trees 0.637 ns at most | release run, `make targets` |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start | 52.0% at the floorplan | doc/floorplan.rst, `make targets` |
-| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 68.7% placed, 82.1% after the repairs of global route | release run, runs/release_run_44d879b.rst |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.157% (release runs); top 0.117% (VDD), 0.168% (VSS) on the layouts of `00b1425` | each level's sign-off |
+| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.9% placed (`make targets`), 73.5% after the repairs of global route | release run; scripts/fence_density.tcl on a build of the same inputs, runs/pmr_top/placement_density.rst |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.157%; top 0.105% (VDD), 0.196% (VSS) | release run, each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
