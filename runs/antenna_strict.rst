@@ -145,10 +145,10 @@ keep-out. Not traced further: the wire lengths per layer of these nets, and the 
 that stand. A diode placed at the pin in the partition, or a jumper in the top's nets
 into ``u_tap0``, would address the partition gates; neither was tried.
 
-Release run
------------
+Release run at ``68a60cf``
+--------------------------
 
-On the release run's top (runs/release_run.rst), which was routed apart from the build
+On that release run's top (runs/release_run_68a60cf.rst), which was routed apart from the build
 above and repaired by the ECO of ``0492bc7``, the top's buffer no longer fails and the
 three hold buffers of ``u_tap0`` remain (lines taken from the report)::
 
@@ -159,3 +159,12 @@ three hold buffers of ``u_tap0`` remain (lines taken from the report)::
       FAIL   Ant.b_Metal4       ratio    319.2 limit 200.0 at (2765.74,1670.305)
       stands Ant.b_Metal3       ratio    212.7 limit 200.0 at (2765.74,1683.395)
     antenna-strict: FAIL, 24 items over 1.10 times their limit
+
+Release run at ``9d55478``
+--------------------------
+
+The release run (runs/release_run.rst) routed the top again from the same inputs. Its
+GDS has 64 items, 32 of them over 1.1 times their limit, at the three hold buffers of
+``u_tap0`` above (424.8, 352.9 and 360.2) and at one gate of ``u_tap1`` at
+(2765.74, 1232.0) with 221.2, near that partition's configuration pins. The partition's
+GDS has no item.

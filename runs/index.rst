@@ -431,7 +431,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none
      - 0 router, 0 deck
      - 580,704
-     - ``pmr_top/placement_density.rst``, ``release_run.rst``
+     - ``pmr_top/placement_density.rst``, ``release_run_68a60cf.rst``
    * - release run: ``make signoff`` at ``68a60cf``, top ECO and checks at ``0492bc7``
      - GDS, ECO, sign-off (both levels PASS)
      - +0.089 partition, +0.177 top
@@ -440,6 +440,16 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none
      - 0 router, 0 deck
      - 382,844 / 580,871
+     - ``release_run_68a60cf.rst``
+   * - release run (release 1.0): ``make signoff`` from empty at ``9d55478``
+     - GDS, ECO (no change at either level), sign-off (both levels PASS), ``--release``
+       (both PASS)
+     - +0.089 partition, +0.045 top
+     - 0.000
+     - +0.053 partition, +0.0076 top (fast)
+     - none
+     - 0 router, 0 deck
+     - 382,844 / 580,512
      - ``release_run.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis

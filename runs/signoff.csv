@@ -18,17 +18,17 @@ pmr_tap,wire_length_um,1.54734e+06
 pmr_top,bench_line_loop_cycles,36
 pmr_top,bench_pixel_latency_cycles,13
 pmr_top,bench_pixels_in_per_cycle,8
-pmr_top,cell_area_um2,580871
+pmr_top,cell_area_um2,580512
 pmr_top,core_area_um2,7.0419e+06
 pmr_top,die_area_um2,7.0419e+06
 pmr_top,excepted_endpoints,8
 pmr_top,exceptions,7
-pmr_top,hold_slack_ns,0.05436
+pmr_top,hold_slack_ns,0.007623
 pmr_top,max_delays_ns,21.74
 pmr_top,period_ns,8.695
-pmr_top,power_mw,147.613
-pmr_top,setup_slack_ns,0.177289
+pmr_top,power_mw,147.616
+pmr_top,setup_slack_ns,0.044946
 pmr_top,synth_cells,29540
 pmr_top,throughput_mpixel_s,920.069
 pmr_top,timed_endpoints,24142
-pmr_top,wire_length_um,2.71974e+06
+pmr_top,wire_length_um,2.71866e+06

@@ -130,4 +130,4 @@ placement exactly and took 15 minutes from placement to the end of global route.
 After the tree, setup misses on the recovery of the core reset into the tracking loop
 (-0.649 ns), and after the balancing on a ripple path of the loop's divider
 (``remainder_two`` to ``base_two``, -1.663 ns); the repairs of global route meet both.
-The detailed route of this database and its sign-off are recorded in runs/release_run.rst.
+The detailed route of this database and its sign-off are recorded in runs/release_run_68a60cf.rst.

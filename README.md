@@ -10,46 +10,41 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The routed block of the release run (routed at `68a60cf`, ECO at `0492bc7`): the four partitions stacked on the
+The routed block of release 1.0 (`9d55478`): the four partitions stacked on the
 west, the top's fenced logic in the column east of them, and the process monitor's
 keep-out in the north-east corner, crossed only by the top's TopMetal1 and TopMetal2
 supply straps. The partition is drawn alone in runs/pmr_tap/routed.png.
 
 ## Status
 
-**Both levels are signed off, and release 1.0 is not yet named.** In the release run
-(runs/release_run.rst) the sign-off command gave SIGNOFF PASS for `pmr_tap` and for
-`pmr_top`. That run took `make signoff` from a clean checkout of `68a60cf` with an empty
-build folder; the top then failed sign-off on transition because of its ECO stage, the
-ECO script was fixed (`0492bc7`), and the top's ECO, its sign-off and the project's own
-checks were run again on the same routed layout. Release 1.0 asks for one `make signoff`
-from an empty build folder at one commit, which is still to be run at `0492bc7` or a
-later commit with the same build inputs. The RTL of both levels is frozen at commit
-`a990dbb`. It passes the self-checking testbench, its coverage, the mutant bars and
-the project's proofs of four surviving mutants (`make function`, `make formal`).
+**Release 1.0 is commit `9d55478`.** In its release run (runs/release_run.rst), one
+`make signoff` from a clean checkout of that commit with an empty build folder, the
+sign-off command gave SIGNOFF PASS for `pmr_tap` and for `pmr_top`, and its release runs
+(`signoff run ... --release`) passed at both levels on the same layouts. The figures
+below come from that run. The RTL of both levels is frozen at commit `a990dbb`. It
+passes the self-checking testbench, its coverage, the mutant bars and the project's
+proofs of four surviving mutants (`make function`, `make formal`).
 
 * `pmr_tap`: SIGNOFF PASS, setup +0.089 ns at slow, hold +0.053 ns at fast, no pin over
-  a limit, the same layout as the earlier release runs. Each partition input carries an
-  antenna diode beside its pin.
-* `pmr_top`: SIGNOFF PASS (30 classes), setup +0.177 ns at slow, hold +0.054 ns at fast,
-  no router or deck DRC violation, LVS clean, no pin over a transition, capacitance or
-  fanout limit (worst transition 0.847 ns against 0.87), static IR drop 0.196% (VSS) and
-  0.105% (VDD) against 1.0%. The top routed after its placement was made routability-
-  and timing-driven (runs/pmr_top/placement_density.rst): global route ends with no
-  overflow, and the detailed router finished with no violation in 20 minutes.
+  a limit. Each partition input carries an antenna diode.
+* `pmr_top`: SIGNOFF PASS (30 classes), setup +0.045 ns at slow, hold +0.0076 ns at
+  fast, no router or deck DRC violation, LVS clean, no pin over a transition,
+  capacitance or fanout limit (worst transition 0.867 ns against 0.87), static IR drop
+  0.196% (VSS) and 0.105% (VDD) against 1.0%. Global route ends with no overflow, and
+  the detailed router finished with no violation in 15 minutes. The hold and transition
+  margins are thin: the ECO stage repairs only what its own extraction finds failing,
+  and found nothing on this layout.
 * The project's own checks pass on the release run's layouts (scan shift through all 40
   chains, four-state, the sky130 netlist on the bench, flat timing in both modes, the
   floorplan targets and the clock report, the hand-off views), except one: the strict
-  antenna deck, which counts every gate as unprotected, finds 24 items over 1.1 times
-  their limit on the top's GDS, at three hold buffers behind configuration inputs of
-  `u_tap0` (runs/antenna_strict.rst). The sign-off command's antenna and DRC checks
-  pass. This is the one open item in `signoff/pending`.
+  antenna deck, which counts every gate as unprotected, finds 32 items over 1.1 times
+  their limit on the top's GDS, at four gates behind configuration inputs of `u_tap0`
+  and `u_tap1` (runs/antenna_strict.rst). The sign-off command's antenna and DRC checks
+  pass. This is the one open item in `signoff/pending` at release 1.0.
 
 Both ECO stages are part of `make signoff` and leave a level unchanged when its own
-extraction finds no violation (runs/eco.rst). In the release run the partition's made
-no change, and the top's repaired hold at fast (-0.009 to +0.051 ns on its own
-extraction) with 20 cells, one of them a buffer at the fence for a partition output
-whose pins were over the transition limit.
+extraction finds no violation (runs/eco.rst); in the release run neither changed its
+level.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,9 +58,9 @@ whose pins were over the transition limit.
 | Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run, partition sign-off |
 | Hold, every mode and corner, partition | no negative slack | +0.053 ns (fast) | same |
 | Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.859 ns | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | +0.177 ns (hold +0.054 ns at fast, +0.215 ns at slow) | release run, top sign-off |
-| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.847 ns at a partition diode; clock 65 ps | same |
-| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.367 ns (own `clk` registers, slow); delayed trees 0.637 ns at most | release run, `make targets` |
+| Core clock, slow corner with OCV, top | 8.695 ns | +0.045 ns (hold +0.0076 ns at fast, +0.145 ns at slow) | release run, top sign-off |
+| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.867 ns at a partition diode; clock 67 ps | same |
+| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.378 ns (own `clk` registers, slow); delayed trees 0.638 ns at most | release run, `make targets` |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start | 52.0% at the floorplan | doc/floorplan.rst, `make targets` |
