@@ -168,3 +168,70 @@ GDS has 64 items, 32 of them over 1.1 times their limit, at the three hold buffe
 ``u_tap0`` above (424.8, 352.9 and 360.2) and at one gate of ``u_tap1`` at
 (2765.74, 1232.0) with 221.2, near that partition's configuration pins. The partition's
 GDS has no item.
+Port diodes beside the pins
+---------------------------
+
+The east pins of the partition have a keep-clear band of 15 um (flow/pmr_tap/pins.tcl,
+a hard placement blockage up to 172.1 um from the south edge), so that each pin's wire
+leaves the edge before it meets a cell pin. A diode placed at its pin lies in the band,
+and detailed placement moved it to the first free site west of the band, in logic at 64
+to 83% of its rows: 60 to 120 um from the pins, read from the routed partition of the
+release run at ``68a60cf``. So the partition's own route joined some diodes to the pin's
+net only above the layer on which the top's wires reach the pin.
+
+The partition flow (flow/pmr_tap/global_route_run.tcl) now lays out eight columns of
+diode sites along the band's west edge, in every row of the band and in the rows up to
+40 um above it, gives each of the 169 east input ports the free site nearest its pin,
+in order of the pins from south to north, and fixes the diodes (FIRM) before detailed
+placement legalizes the other cells around them. The farthest diode stands 32.6 um from
+its pin (``FLW-0986``). The 27 west inputs keep the diode at the pin, legalized with the
+rest. Eight columns were chosen on the partition's database after the tree, where the
+farthest diode stood 103, 67, 52 and 33 um from its pin with four, five, six and eight
+columns; legalization then moved the logic 0.2 um on average and one cell 63 um.
+
+The partition was built from the tree's database of the release inputs (``4_cts.odb``),
+at 4 threads:
+
+- global route: no overflow; on the flow's estimates setup -0.001 ns after the first
+  route and -0.065 ns at the end (against -0.001 and +0.002 ns without the change),
+  hold +0.053 and +0.080 ns;
+- detailed route: 7,171 violations after the first pass, none after the 32nd; one round
+  of antenna repair (11 pins, 17 diodes), then none.
+
+To judge the change on a top without routing one, ``scripts/swap_partition_gds.py``
+puts another partition GDS into a routed top's GDS (the partition's pins and outline do
+not change), and the strict deck ran on the result on one core, 11 to 13 minutes each:
+
+- control: the release run's top of ``68a60cf`` with its own partition put back gave
+  the same 36 items, 24 over 1.1 times their limit, as that run's check;
+- the release run's top of ``9d55478`` with the new partition: 84 items, **none over 1.1
+  times its limit** (``antenna-strict: PASS``). The largest ratio is 202.6. The items
+  are the same four gates in each partition at 200.6 and 201.0 (at x 2,705 and 2,720 um),
+  one gate at (525.7, 292.6) and the top's three items at 200.0, all between the limit
+  and 1.1 times it.
+
+A top built on the new partition follows.
+
+Top built on the new partition
+------------------------------
+
+``make signoff`` then ran in the working build folder from the partition above
+(``RECORD=`` so that runs/signoff.csv keeps the release run's figures; partition at 10
+threads, top at 12), from 14:05 to about 15:40: the partition's ECO and views, and the
+top from synthesis to the GDS with its ECO, sign-off and the own checks.
+``make antenna-strict`` on both GDS::
+
+    build/antenna/pmr_tap.lyrdb: 24 items
+    build/antenna/pmr_top.lyrdb: 72 items
+      stands Ant.b_TopMetal2    ratio    202.6 limit 200.0 at (525.74,291.65)
+    antenna-strict: PASS, no item over 1.10 times its limit
+
+No item is over 1.1 times its limit on either level; the largest ratio is 202.6. The
+partition's 24 items are three gates, each drawn as two fingers, at 200.6, 201.0 and
+202.6 on Metal4 to TopMetal2, which the partition of the release run did not have; they
+stand. The top's 72 items are the gates at 200.6 and 201.0 in each of the four partitions
+and the gate at 202.6 in one of them; the top's own three items at 200.0 of the release
+run are gone. Sign-off and timing of
+that build are in runs/eco.rst and the run table. This build did not start from an
+empty folder: the partition up to its tree is the release inputs' (the same files), so
+the next release run is what will show the change from empty.

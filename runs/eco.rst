@@ -105,3 +105,29 @@ partition that does violate would still meet the open fault above.
 Not checked: ``top-eco`` under the current constraints (a stress run with 1,299 cells
 and 2,667 nets on the old top was stopped while routing), and power, IR drop and LVS on
 any ECO output.
+
+First partition repair in ``make signoff``
+------------------------------------------
+
+The partition with its port diodes in fixed sites (runs/antenna_strict.rst, "Port
+diodes beside the pins") came out of routing with setup +0.024 ns and six pins over the
+transition limit on the ECO's extraction. In ``make signoff`` (14:05, working build
+folder) ``tap-eco`` sized two drivers and routed again 349 nets, those it touched and
+every net with a non-default rule, and the install step put its layout in place of the
+routed one::
+
+                                   before      after
+    setup WNS slow (ns)             0.024      0.321
+    hold WNS slow (ns)              0.239      0.295
+    hold WNS fast (ns)              0.045      0.085
+    slew violations                     6          0
+    router DRC violations               0          0
+    cells added                                    5
+
+The sign-off command then read the repaired partition with setup +0.321 ns, hold
++0.077 ns at fast, worst transition 0.826 ns, and its routing, LVS, DRC, IR drop and
+power classes passed, so the open clock nets of the closing run did not return. Its
+verdict was SIGNOFF FAIL on the record class alone, since that run was made without
+recording and its figures differ from runs/signoff.csv (setup 0.321 against 0.089 ns).
+The top's ECO on the top built on this partition found nothing to repair (setup
++0.574 ns, hold +0.045 ns at fast on its extraction).

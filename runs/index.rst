@@ -451,6 +451,17 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 382,844 / 580,512
      - ``release_run.rst``
+   * - partition with port diodes in fixed sites, and a top on it (working build, from the
+       partition's tree of the release inputs)
+     - GDS, ECO (partition repaired), sign-off (every design class passes), own checks
+       (all pass, strict antenna included)
+     - +0.321 partition, +0.574 top
+     - 0.000
+     - +0.077 partition, +0.045 top (fast)
+     - none
+     - 0 router, 0 deck
+     - 382,869 / 575,600
+     - ``antenna_strict.rst``, ``eco.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

@@ -10,9 +10,44 @@ source [file dirname [info script]]/global_route.tcl
 # drivers on the top's side joined them only on Metal5, so at the lower layers the
 # gates behind the port saw up to 1.25 mm of the top's wire with no diffusion. Joined
 # beside the pin, the diode is there at every layer that reaches the port.
+#
+# The east pins' keep-clear band (flow/pmr_tap/pins.tcl) holds no cell, and diodes
+# placed at the pins and legalized landed 60 to 120 um away in the crowded logic west
+# of it, where the top's wires reached three hold buffers behind the pins on Metal4
+# before the diode joined (ratios up to 425 against 200 in the kit's strict deck). The
+# east ports' diodes now take fixed sites in eight columns along the band's west edge,
+# each at the free site nearest its pin, and the cells there are legalized around them.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $::env(PMR_PORT_DIODE)]
+set diode_width [$diode_master getWidth]
 set core [$block getCoreArea]
+set band {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] >= [$core xMax]} {
+        set band $box
+    }
+}
+if {$band eq {}} {
+    error "antenna: no keep-clear band beside the east pins"
+}
+set diode_columns 8
+set slots {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] < [$band xMin] || [$box yMin] < [$band yMin] ||
+        [$box yMax] > [$band yMax] + [ord::microns_to_dbu 40.0]} {
+        continue
+    }
+    lassign [$row getOrigin] origin_x origin_y
+    set site_width [[$row getSite] getWidth]
+    set x [expr {$origin_x + (([$band xMin] - $origin_x - $diode_width) / $site_width) * $site_width}]
+    for {set column 0} {$column < $diode_columns && $x >= [$box xMin]} {incr column} {
+        lappend slots [list $x $origin_y [expr {$origin_y + [$box dy] / 2}] [$row getOrient]]
+        incr x -$diode_width
+    }
+}
+set east_ports {}
 set port_diodes 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -20,14 +55,50 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set pin [$bterm getBBox]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {$pin_x >= [$band xMin]} {
+        lappend east_ports [list $pin_y $pin_x $bterm]
+        continue
+    }
+    # the west pins: at the pin, legalized with the rest
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $diode_width)}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
     set diode [odb::dbInst_create $block $diode_master port_diode_$port_diodes]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     incr port_diodes
 }
+set farthest 0
+foreach port [lsort -integer -index 0 $east_ports] {
+    lassign $port pin_y pin_x bterm
+    set best -1
+    set index 0
+    foreach slot $slots {
+        lassign $slot x y centre_y
+        set distance [expr {abs($centre_y - $pin_y) + abs($pin_x - $x)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "antenna: no free site for the diode of [$bterm getName]"
+    }
+    lassign [lindex $slots $best] x y centre_y orient
+    set slots [lreplace $slots $best $best]
+    set diode [odb::dbInst_create $block $diode_master port_diode_$port_diodes]
+    [$diode findITerm A] connect [$bterm getNet]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus FIRM
+    set farthest [expr {max($farthest, $best_distance)}]
+    incr port_diodes
+}
+utl::info FLW 986 [format "antenna: %d east port diodes in the band's columns, the farthest %.1f um from its pin" \
+    [llength $east_ports] [ord::dbu_to_microns $farthest]]
 global_connect
 detailed_placement
 check_placement -verbose

@@ -40,11 +40,24 @@ proofs of four surviving mutants (`make function`, `make formal`).
   antenna deck, which counts every gate as unprotected, finds 32 items over 1.1 times
   their limit on the top's GDS, at four gates behind configuration inputs of `u_tap0`
   and `u_tap1` (runs/antenna_strict.rst). The sign-off command's antenna and DRC checks
-  pass. This is the one open item in `signoff/pending` at release 1.0.
+  pass. This was the one open item in `signoff/pending` at release 1.0.
 
 Both ECO stages are part of `make signoff` and leave a level unchanged when its own
 extraction finds no violation (runs/eco.rst); in the release run neither changed its
 level.
+
+**After release 1.0.** The partition flow now places each east input's antenna diode in
+a fixed site beside the pins' keep-clear band, at most 32.6 um from its pin, where it had
+been legalized 60 to 120 um away (runs/antenna_strict.rst). `make signoff` run with this
+change in the working build folder (from the partition's clock tree on, without
+recording) gave: the partition's ECO repaired six transition misses (its first repair
+inside `make signoff`), and every design class passed at both levels, partition setup
++0.321 ns and hold +0.077 ns, top setup +0.574 ns and hold +0.045 ns, no DRC, LVS clean;
+the verdicts were SIGNOFF FAIL only on the record class (figures differ from
+runs/signoff.csv, which holds the release run's) and, at the top, on the levels class
+that reads the partition's verdict. Every own check passed, the strict antenna deck
+included (no item over 1.1 times its limit, largest ratio 202.6), so `signoff/pending`
+is empty. No release run from an empty build folder has been made with this change.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -125,6 +138,6 @@ unprotected (`make antenna-strict`).
 | `tb/`, `tests/` | the self-checking testbench, the four-state and scan shift benches, the vector generator with the generated cases, and the mutant proofs (`tests/formal/`) |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | the flow library of each level, driven by make |
-| `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare and generators |
+| `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare, a partition GDS swap into a routed top for antenna trials, and generators |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `runs/` | run records, layout pictures and report excerpts |
