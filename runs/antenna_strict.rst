@@ -163,7 +163,7 @@ three hold buffers of ``u_tap0`` remain (lines taken from the report)::
 Release run at ``9d55478``
 --------------------------
 
-The release run (runs/release_run.rst) routed the top again from the same inputs. Its
+The release run of release 1.0 (runs/release_run_9d55478.rst) routed the top again from the same inputs. Its
 GDS has 64 items, 32 of them over 1.1 times their limit, at the three hold buffers of
 ``u_tap0`` above (424.8, 352.9 and 360.2) and at one gate of ``u_tap1`` at
 (2765.74, 1232.0) with 221.2, near that partition's configuration pins. The partition's
@@ -235,3 +235,21 @@ run are gone. Sign-off and timing of
 that build are in runs/eco.rst and the run table. This build did not start from an
 empty folder: the partition up to its tree is the release inputs' (the same files), so
 the next release run is what will show the change from empty.
+
+Release run at ``6f8edb4`` (release 1.1)
+----------------------------------------
+
+``make signoff`` from an empty build folder at ``6f8edb4`` (runs/release_run.rst)
+rebuilt both levels with the diodes in fixed sites. ``make antenna-strict`` on both
+GDS, after each level's ECO::
+
+    build/antenna/pmr_tap.lyrdb: 24 items
+    build/antenna/pmr_top.lyrdb: 80 items
+    antenna-strict: PASS, no item over 1.10 times its limit
+
+The partition's 24 items are those of the working build above: three gates of two
+fingers each, at 200.6, 201.0 and 202.6, each on Metal4 to TopMetal2. The top's 80 items
+are 20 fingers on the same four layers: the gates at 200.6 and 201.0 in each of the four
+partitions, the gate at 202.6 in the southern partition only (525.74, 291.65), and one
+gate of the top's own logic at 200.5 (2847.25, 1335.0). All lie between the limit and
+1.1 times it; the largest ratio is 202.6.

@@ -131,3 +131,24 @@ verdict was SIGNOFF FAIL on the record class alone, since that run was made with
 recording and its figures differ from runs/signoff.csv (setup 0.321 against 0.089 ns).
 The top's ECO on the top built on this partition found nothing to repair (setup
 +0.574 ns, hold +0.045 ns at fast on its extraction).
+
+Both stages repairing in the release run
+----------------------------------------
+
+In the release run of release 1.1 (runs/release_run.rst, ``make signoff`` from an empty
+build folder at ``6f8edb4``) both ECO stages repaired and routed:
+
+- the partition's, exactly as above (six pins over the transition limit, two drivers
+  sized, five cells added, setup +0.024 to +0.321 ns);
+- the top's, on a top routed afresh on that partition: hold misses at both corners (51
+  endpoints, worst -0.064 ns at fast, the scan input of ``u_axi_regs/transfer_addr[6]``
+  from ``u_out_merge/pix_out_data[113]``) and three pins at 0.88 ns on the net of
+  ``u_tap1``'s ``trk_rpt_columns[10]``. It buffered that partition output at the fence,
+  inserted 47 hold buffers, routed 96 nets again with one round of antenna repair, and
+  ended with hold +0.199 ns at slow and +0.059 ns at fast, no pin over a limit, no
+  router violation (49 cells added, 17 minutes).
+
+The sign-off command then read the repaired layouts with SIGNOFF PASS at both levels
+(top hold +0.060 ns at fast). The top built on the same partition in the working build
+had routed with hold +0.045 ns at fast and needed no repair: the top's detailed route is
+not repeatable from build to build, and its ECO takes up the difference.

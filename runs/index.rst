@@ -450,7 +450,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none
      - 0 router, 0 deck
      - 382,844 / 580,512
-     - ``release_run.rst``
+     - ``release_run_9d55478.rst``
    * - partition with port diodes in fixed sites, and a top on it (working build, from the
        partition's tree of the release inputs)
      - GDS, ECO (partition repaired), sign-off (every design class passes), own checks
@@ -462,6 +462,16 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 382,869 / 575,600
      - ``antenna_strict.rst``, ``eco.rst``
+   * - release run (release 1.1): ``make signoff`` from empty at ``6f8edb4``
+     - GDS, ECO (both levels repaired), sign-off (both levels PASS), own checks (all
+       pass, strict antenna included), ``--release`` (both PASS)
+     - +0.321 partition, +0.653 top
+     - 0.000
+     - +0.077 partition, +0.060 top (fast)
+     - none
+     - 0 router, 0 deck
+     - 382,869 / 578,939
+     - ``release_run.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

@@ -10,54 +10,45 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The routed block of release 1.0 (`9d55478`): the four partitions stacked on the
+The routed block of release 1.1 (`6f8edb4`): the four partitions stacked on the
 west, the top's fenced logic in the column east of them, and the process monitor's
 keep-out in the north-east corner, crossed only by the top's TopMetal1 and TopMetal2
 supply straps. The partition is drawn alone in runs/pmr_tap/routed.png.
 
 ## Status
 
-**Release 1.0 is commit `9d55478`.** In its release run (runs/release_run.rst), one
+**Release 1.1 is commit `6f8edb4`.** In its release run (runs/release_run.rst), one
 `make signoff` from a clean checkout of that commit with an empty build folder, the
-sign-off command gave SIGNOFF PASS for `pmr_tap` and for `pmr_top`, and its release runs
+sign-off command gave SIGNOFF PASS for `pmr_tap` and for `pmr_top`, every one of the
+project's own checks passed, and the sign-off command's release runs
 (`signoff run ... --release`) passed at both levels on the same layouts. The figures
 below come from that run. The RTL of both levels is frozen at commit `a990dbb`. It
 passes the self-checking testbench, its coverage, the mutant bars and the project's
 proofs of four surviving mutants (`make function`, `make formal`).
 
-* `pmr_tap`: SIGNOFF PASS, setup +0.089 ns at slow, hold +0.053 ns at fast, no pin over
-  a limit. Each partition input carries an antenna diode.
-* `pmr_top`: SIGNOFF PASS (30 classes), setup +0.045 ns at slow, hold +0.0076 ns at
+* `pmr_tap`: SIGNOFF PASS, setup +0.321 ns at slow, hold +0.077 ns at fast, no pin over
+  a limit (worst transition 0.826 ns against 0.87). Each partition input carries an
+  antenna diode; those of the east inputs stand in fixed sites at most 32.6 um from
+  their pins.
+* `pmr_top`: SIGNOFF PASS (30 classes), setup +0.653 ns at slow, hold +0.060 ns at
   fast, no router or deck DRC violation, LVS clean, no pin over a transition,
-  capacitance or fanout limit (worst transition 0.867 ns against 0.87), static IR drop
-  0.196% (VSS) and 0.105% (VDD) against 1.0%. Global route ends with no overflow, and
-  the detailed router finished with no violation in 15 minutes. The hold and transition
-  margins are thin: the ECO stage repairs only what its own extraction finds failing,
-  and found nothing on this layout.
-* The project's own checks pass on the release run's layouts (scan shift through all 40
+  capacitance or fanout limit (worst transition 0.855 ns against 0.87), static IR drop
+  0.166% (VSS) and 0.092% (VDD) against 1.0%. Global route ends with no overflow.
+* Both ECO stages repaired in this run, on their own extraction: the partition's six
+  pins over the transition limit, and the top's hold misses (down to -0.064 ns at
+  fast) and three pins at 0.88 ns (runs/release_run.rst, runs/eco.rst). A stage leaves
+  its level unchanged when it finds no violation.
+* The project's own checks pass on the release run's layouts: scan shift through all 40
   chains, four-state, the sky130 netlist on the bench, flat timing in both modes, the
-  floorplan targets and the clock report, the hand-off views), except one: the strict
-  antenna deck, which counts every gate as unprotected, finds 32 items over 1.1 times
-  their limit on the top's GDS, at four gates behind configuration inputs of `u_tap0`
-  and `u_tap1` (runs/antenna_strict.rst). The sign-off command's antenna and DRC checks
-  pass. This was the one open item in `signoff/pending` at release 1.0.
+  floorplan targets and the clock report, the hand-off views, and the strict antenna
+  deck, which counts every gate as unprotected (no item over 1.1 times its limit,
+  largest ratio 202.6; runs/antenna_strict.rst). `signoff/pending` is empty.
 
-Both ECO stages are part of `make signoff` and leave a level unchanged when its own
-extraction finds no violation (runs/eco.rst); in the release run neither changed its
-level.
-
-**After release 1.0.** The partition flow now places each east input's antenna diode in
-a fixed site beside the pins' keep-clear band, at most 32.6 um from its pin, where it had
-been legalized 60 to 120 um away (runs/antenna_strict.rst). `make signoff` run with this
-change in the working build folder (from the partition's clock tree on, without
-recording) gave: the partition's ECO repaired six transition misses (its first repair
-inside `make signoff`), and every design class passed at both levels, partition setup
-+0.321 ns and hold +0.077 ns, top setup +0.574 ns and hold +0.045 ns, no DRC, LVS clean;
-the verdicts were SIGNOFF FAIL only on the record class (figures differ from
-runs/signoff.csv, which holds the release run's) and, at the top, on the levels class
-that reads the partition's verdict. Every own check passed, the strict antenna deck
-included (no item over 1.1 times its limit, largest ratio 202.6), so `signoff/pending`
-is empty. No release run from an empty build folder has been made with this change.
+Release 1.0 (`9d55478`, runs/release_run_9d55478.rst) also gave SIGNOFF PASS at both
+levels, but the strict antenna deck found 32 items over 1.1 times their limit on its
+top, at gates behind configuration inputs of `u_tap0` and `u_tap1`, whose diodes the
+partition flow had legalized 60 to 120 um from their pins. Release 1.1 places them
+beside the pins and changes nothing else.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,17 +59,17 @@ is empty. No release run from an empty build folder has been made with this chan
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; four more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,822 without buffers and ties (27,233 before the adders left the generic pass) | `make top-synth` at `f338235` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.089 ns | release run, partition sign-off |
-| Hold, every mode and corner, partition | no negative slack | +0.053 ns (fast) | same |
-| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.859 ns | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | +0.045 ns (hold +0.0076 ns at fast, +0.145 ns at slow) | release run, top sign-off |
-| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.867 ns at a partition diode; clock 67 ps | same |
-| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.378 ns (own `clk` registers, slow); delayed trees 0.638 ns at most | release run, `make targets` |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.321 ns | release run, partition sign-off |
+| Hold, every mode and corner, partition | no negative slack | +0.077 ns (fast) | same |
+| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.826 ns | same |
+| Core clock, slow corner with OCV, top | 8.695 ns | +0.653 ns (hold +0.060 ns at fast, +0.199 ns at slow) | release run, top sign-off |
+| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.855 ns at a partition diode; clock 55 ps (typical) | same |
+| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.295 ns (own `clk` registers, slow); delayed trees 0.515 ns at most | release run, `make targets` |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start | 52.0% at the floorplan | doc/floorplan.rst, `make targets` |
-| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.9% placed (`make targets`), 73.5% after the repairs of global route | release run; scripts/fence_density.tcl on a build of the same inputs, runs/pmr_top/placement_density.rst |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.157%; top 0.105% (VDD), 0.196% (VSS) | release run, each level's sign-off |
+| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.8% placed; 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.136% (VDD), 0.109% (VSS); top 0.092% (VDD), 0.166% (VSS) | release run, each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
