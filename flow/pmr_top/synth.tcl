@@ -44,7 +44,9 @@ foreach signal {moved moved_wrapped build_reduced tap_low tap_below} {
 }
 lappend adders {track_loop*/w:message_phase} %ci3 {t:$alu} %i %u
 setattr -set submod {"track_adders"} {*}$adders
-submod track_loop*
+# Without -hidden the pass numbers the new ports in the order of wire addresses, so two
+# runs named them differently and the layouts that followed differed.
+submod -hidden track_loop*
 setattr -mod -set keep_hierarchy 1 {*}
 
 # fine, with the generic pass outside the adders' module
