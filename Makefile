@@ -6,7 +6,7 @@ JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci model-test cases function early early-tap early-top signoff clean
+.PHONY: all ci model-test cases function early early-tap early-top signoff repeat-check clean
 
 all: function
 
@@ -106,6 +106,12 @@ signoff-tap:
 
 signoff-top:
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) $(RECORD) --out build/signoff/pmr_top
+
+# two builds of one commit, stage by stage by content: REPEAT_WITH is the other build
+# folder, and REPEAT_LEVEL=pmr_top leaves out a partition that both share
+repeat-check:
+	@test -n "$(REPEAT_WITH)" || { echo "repeat-check: give REPEAT_WITH=FOLDER" >&2; exit 1; }
+	$(PYTHON) scripts/compare_builds.py build $(REPEAT_WITH) $(if $(REPEAT_LEVEL),--level $(REPEAT_LEVEL))
 
 clean:
 	rm -rf build/*

@@ -106,10 +106,12 @@ $(TAP_RESULTS)/5_1_grt.odb: $(TAP_RESULTS)/4_cts.odb flow/pmr_tap/global_route.t
 $(TAP_RESULTS)/5_route.odb: $(TAP_RESULTS)/5_1_grt.odb flow/pmr_tap/detail_route.tcl flow/pmr_tap/antenna.tcl
 	$(TAP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# the database and the DEF are written ahead of extraction, which drops the router's patches
+# the database and the DEF are written ahead of extraction, which drops the router's patches.
+# The stream's dates are set to the commit's time, so that a rebuild gives the same file.
 $(TAP_RESULTS)/6_final.gds: $(TAP_RESULTS)/5_route.odb
 	$(TAP_ROUTE_ORFS) do-finish
 	$(TAP_ROUTE_ORFS) do-gds
+	$(PYTHON) scripts/gds_stamp.py $(TAP_RESULTS)/6_final.gds
 	mkdir -p build/pmr_tap
 	cp $(TAP_RESULTS)/6_final.odb build/pmr_tap/final.odb
 	cp $(TAP_RESULTS)/6_final.gds build/pmr_tap/final.gds

@@ -44,6 +44,7 @@ $(TOP_RESULT_DIR)/final.odb: $(TOP_ROUTE_DIR)/global_route.odb $(TOP_STAGE_TCL) 
 
 # The top's GDS with the partition's and the standard cells' merged. The partition's
 # GDS carries the SRAMs already, and a second copy of them clashes in the merge. The
+# stream's dates are set to the commit's time, so that a rebuild gives the same file. The
 # technology file's LEF paths count from the DEF's folder, so both are written in the
 # same folder. A DEF streamed from elsewhere loses its vias with a warning only.
 TOP_GDS_FILES := $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds
@@ -65,6 +66,7 @@ $(TOP_RESULT_DIR)/final.gds: $(TOP_RESULT_DIR)/final.odb flow/pmr_top/finish.tcl
 	    -rd tech_file=$(TOP_FINAL_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_FINAL_DIR)/gds.log
 	@! grep -q "^\[ERROR\]" $(TOP_FINAL_DIR)/gds.log
+	python3 scripts/gds_stamp.py $(TOP_FINAL_DIR)/final.gds
 	cp $(TOP_FINAL_DIR)/final.gds $@
 
 # picture of the routed top's metals, the partitions' included
