@@ -129,6 +129,18 @@ slack. Hold repair in the layout flow keeps 0.1 ns at every output port beyond t
 margin of its stage, so that hold at the ports does not hinge on the reference of the
 port budgets.
 
+The layout flow repairs to targets inside the sign-off limits, so that a slightly
+different route does not fail sign-off. The targets are a hold slack of 0.05 ns at both
+corners, beyond the 50 ps uncertainty, and transitions of at most nine tenths of each
+limit (0.78 ns on data nets and 0.39 ns on clock nets). Three routes of the same top came
+to a worst fast-corner hold slack of 0.008 to 0.060 ns after an ECO that repaired only
+violations, and to a worst transition of 0.855 to 0.867 ns, so a repair to the limits
+alone leaves the verdict to the route. Global routing repairs hold to 0.08 ns and
+transitions to seven tenths (the top) or eight tenths (the partition) of each limit on
+estimated wires. Each level's ECO on the routed database then repairs every endpoint and
+pin that misses a target on extracted wires, and runs whenever one does, even with no
+violation of a limit. The sign-off limits themselves are those above.
+
 Every port budget of a level counts from the mean clock arrival of the level's own
 registers at each corner. At the top these are the top's registers alone, because each
 partition is timed there by its Liberty model. Flat timing of the whole block takes the

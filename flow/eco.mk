@@ -2,6 +2,11 @@ ECO_CPUS ?= 0-5
 ECO_THREADS ?= 6
 ECO_PIN = taskset -c $(ECO_CPUS)
 
+# targets inside the sign-off limits (specification, Clocks and modes): hold slack at
+# both corners in ns, and the fraction of each transition limit
+export ECO_HOLD_TARGET := 0.05
+export ECO_SLEW_TARGET := 0.9
+
 .PHONY: tap-eco top-eco
 
 # before and after table of a level's ECO: $(call eco_table,FOLDER,BEFORE,AFTER,RESULT)
@@ -9,10 +14,10 @@ define eco_table
 	@awk -v result="$(4)" ' \
 	    FNR == NR { before[$$1] = $$2; next } { after[$$1] = $$2 } \
 	    END { \
-	        split("setup_slow_wns setup_slow_tns setup_fast_wns setup_fast_tns hold_slow_wns hold_slow_tns hold_fast_wns hold_fast_tns slew capacitance drc", keys, " "); \
-	        split("setup WNS slow (ns)|setup TNS slow (ns)|setup WNS fast (ns)|setup TNS fast (ns)|hold WNS slow (ns)|hold TNS slow (ns)|hold WNS fast (ns)|hold TNS fast (ns)|slew violations|capacitance violations|router DRC violations", labels, "|"); \
+	        split("setup_slow_wns setup_slow_tns setup_fast_wns setup_fast_tns hold_slow_wns hold_slow_tns hold_fast_wns hold_fast_tns hold_target slew slew_target capacitance drc", keys, " "); \
+	        split("setup WNS slow (ns)|setup TNS slow (ns)|setup WNS fast (ns)|setup TNS fast (ns)|hold WNS slow (ns)|hold TNS slow (ns)|hold WNS fast (ns)|hold TNS fast (ns)|hold below target|slew violations|slew over target|capacitance violations|router DRC violations", labels, "|"); \
 	        printf "%-26s %10s %10s\n", "", "before", "after"; \
-	        for (i = 1; i <= 11; i++) printf "%-26s %10s %10s\n", labels[i], before[keys[i]], after[keys[i]]; \
+	        for (i = 1; i <= 13; i++) printf "%-26s %10s %10s\n", labels[i], before[keys[i]], after[keys[i]]; \
 	        printf "%-26s %10s %10d\n", "cells added", "", after["cells"] - before["cells"]; \
 	        printf "\n%s\n", result }' $(2) $(3) > $(1)/summary.txt
 	@cat $(1)/summary.txt
@@ -47,6 +52,7 @@ tap-eco:
 	TAP_ECO_STEP=repair $(TAP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/eco.tcl RUN_LOG_NAME_STEM=eco_repair
 	@if [ -f $(TAP_ECO_RESULTS)/5_route.odb ]; then \
 	    $(TAP_ECO_ORFS) do-finish && $(TAP_ECO_ORFS) do-gds && \
+	    $(PYTHON) scripts/gds_stamp.py $(TAP_ECO_RESULTS)/6_final.gds && \
 	    cp $(TAP_ECO_RESULTS)/6_final.odb $(TAP_ECO_DIR)/final.odb && \
 	    cp $(TAP_ECO_RESULTS)/6_final.gds $(TAP_ECO_DIR)/final.gds; \
 	else \
@@ -88,6 +94,7 @@ top-eco:
 	        -rd tech_file=$(TOP_ECO_DIR)/finish/klayout.lyt -rd layer_map= \
 	        -r $(FLOW_HOME)/util/def2stream.py > $(TOP_ECO_DIR)/finish/gds.log 2>&1 && \
 	    ! grep -q "^\[ERROR\]" $(TOP_ECO_DIR)/finish/gds.log && \
+	    $(PYTHON) scripts/gds_stamp.py $(TOP_ECO_DIR)/finish/final.gds && \
 	    cp $(TOP_ECO_DIR)/finish/final.gds $(TOP_ECO_DIR)/final.gds; \
 	else \
 	    cp $(TOP_ECO_FROM) $(TOP_ECO_DIR)/final.odb && cp $(TOP_ECO_GDS_FROM) $(TOP_ECO_DIR)/final.gds && \

@@ -12,8 +12,12 @@ proc write_figures {file {drc ""}} {
             puts $out [format "%s_%s_tns %.3f" $label $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
         }
     }
+    transition_limits 1.0
     puts $out "slew [sta::max_slew_violation_count]"
+    transition_limits $::env(ECO_SLEW_TARGET)
+    puts $out "slew_target [sta::max_slew_violation_count]"
     puts $out "capacitance [sta::max_capacitance_violation_count]"
+    puts $out "hold_target [hold_misses]"
     set cells 0
     foreach inst [own_cells] {
         if {[[$inst getMaster] getName] ni $::fill_cells} {
@@ -27,13 +31,38 @@ proc write_figures {file {drc ""}} {
     close $out
 }
 
+# The ECO repairs to targets inside the sign-off limits: hold slack of at least
+# ECO_HOLD_TARGET at both corners, and transitions within ECO_SLEW_TARGET of each limit
+# of the constraints, so that a slightly different route does not fail sign-off.
+proc transition_limits {fraction} {
+    set in [open $::env(TOP_SDC)]
+    set text [read $in]
+    close $in
+    if {![regexp -line {^set_max_transition ([\d.]+) \[current_design\]} $text -> data]
+            || ![regexp -line {^set_max_transition -clock_path ([\d.]+) \[all_clocks\]} $text -> clock]} {
+        error "eco: no transition limits in $::env(TOP_SDC)"
+    }
+    set_max_transition [expr {$fraction * $data}] [current_design]
+    set_max_transition -clock_path [expr {$fraction * $clock}] [all_clocks]
+}
+
+proc hold_misses {} {
+    set endpoints {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_TARGET) - 1e-6}]] {
+            dict set endpoints [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    return [dict size $endpoints]
+}
+
 proc violated {} {
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
-        foreach side {max min} {
-            if {[sta::worst_slack_scene $scene $side] < 0} {
-                return 1
-            }
+        if {[sta::worst_slack_scene $scene max] < 0
+                || [sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $::env(ECO_HOLD_TARGET)} {
+            return 1
         }
     }
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
@@ -53,9 +82,10 @@ open_stage $from
 foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/before_$corner.spef
 }
+transition_limits $::env(ECO_SLEW_TARGET)
 stage_summary eco_start $out_dir/start_timing.rpt
 if {![violated]} {
-    utl::info FLW 980 "eco: no setup, hold, slew or capacitance violation, the database stands"
+    utl::info FLW 980 "eco: setup, hold, slew and capacitance within their targets, the database stands"
     exit
 }
 
@@ -237,7 +267,7 @@ proc repair_extracted {} {
     buffer_partition_outputs
     if {[size_drivers] > 0} {
         unset_case_analysis [get_ports test_mode]
-        repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+        repair_design -match_cell_footprint -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
         set_case_analysis 0 [get_ports test_mode]
     }
 }
@@ -246,7 +276,7 @@ source $flow_dir/route_layers.tcl
 global_route -start_incremental
 repair_extracted
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET)
 repair_extracted
 
 # only new and resized cells move
