@@ -308,7 +308,7 @@ the flush clears.
 With the proof in, at ``2df4800`` (bench, cases and RTL as at ``616211c``):
 
 - ``signoff run signoff/pmr_top.toml --only lock,design,bench,mutants,coverage -j 3``:
-  lock pass (against the shared lock), design 14 of 14, bench 16 of 16 items, coverage 3
+  lock pass (against the locked limits), design 14 of 14, bench 16 of 16 items, coverage 3
   of 3, mutants 27 of 30 (90%) and 18 of 20 (90%) with the same survivors (11, 19, 23, 101,
   104), 766 s for the mutants.
 - ``signoff run signoff/pmr_tap.toml --only bench,mutants -j 3``: bench 15 of 15 items,
