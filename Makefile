@@ -51,6 +51,8 @@ ci: model-test function formal ci-flow early sky130-synth
 # flow's own extraction finds no violation. In an earlier run a partition ECO that did
 # repair left 44 clock nets with a non-default rule open, which sign-off's routing and
 # LVS checks found and the router had not reported.
+# The integration notes are checked last, since their power figures come from the top's
+# sign-off run, which runs beside the own checks.
 SIGNOFF_BUILD := tap-gds tap-eco tap-eco-install tap-abstract-final top-gds top-eco top-eco-install signoff-tap
 SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets handoff
 RECORD ?= --record
@@ -62,6 +64,8 @@ signoff:
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-own antenna-strict || failed="$$failed checks"; \
+	echo "signoff: integration-check"; \
+	$(MAKE) --no-print-directory integration-check || failed="$$failed integration-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -291,3 +291,39 @@ handoff: views
 	cat $(HANDOFF_DIR)/MANIFEST.txt; \
 	test $$status = 0 && echo "handoff: every view written and every SDC checked" || echo "handoff: a step failed" >&2; \
 	exit $$status
+
+# The integration notes carry the views' figures in generated blocks, written from
+# build/handoff/ and the sign-off runs that its manifest names.
+NOTES ?= doc/integration.rst
+NOTES_SCRIPT = $(HANDOFF_PIN) $(PYTHON) scripts/integration_notes.py
+NOTES_TRIAL := $(CURDIR)/build/integration_trial
+
+.PHONY: integration-notes integration-check integration-check-fails
+
+integration-notes:
+	$(NOTES_SCRIPT) write $(NOTES) --handoff $(HANDOFF_DIR)
+
+integration-check:
+	$(NOTES_SCRIPT) check $(NOTES) --handoff $(HANDOFF_DIR)
+
+# The check must fail on a copy of the notes with the first insertion delay raised by 1 ps,
+# and on a hand-off whose manifest has lost the line of the top's pin table.
+integration-check-fails:
+	@rm -rf $(NOTES_TRIAL) && mkdir -p $(NOTES_TRIAL)/handoff
+	@awk '/^\.\. begin generated insertion-delay,/ {inside = 1} \
+	    inside && !done && match($$0, /[0-9]+\.[0-9][0-9][0-9]$$/) { \
+	        $$0 = substr($$0, 1, RSTART - 1) sprintf("%.3f", substr($$0, RSTART) + 0.001); done = 1 } \
+	    {print}' $(NOTES) > $(NOTES_TRIAL)/figure.rst
+	@diff $(NOTES) $(NOTES_TRIAL)/figure.rst | grep '^[<>]' || { echo "integration-check-fails: no figure changed" >&2; exit 1; }
+	@for entry in $(HANDOFF_DIR)/*/; do ln -s $${entry%/} $(NOTES_TRIAL)/handoff/; done
+	@grep -v '^pmr_top/pmr_top_pins.tsv	' $(HANDOFF_DIR)/MANIFEST.txt > $(NOTES_TRIAL)/handoff/MANIFEST.txt
+	@status=0; \
+	$(NOTES_SCRIPT) check $(NOTES_TRIAL)/figure.rst --handoff $(HANDOFF_DIR) > $(NOTES_TRIAL)/figure.log && status=1; \
+	grep -qx 'integration-check: FAIL, generated blocks that differ from the views: insertion-delay' \
+	    $(NOTES_TRIAL)/figure.log || status=1; \
+	$(NOTES_SCRIPT) check $(NOTES) --handoff $(NOTES_TRIAL)/handoff > $(NOTES_TRIAL)/manifest.log && status=1; \
+	grep -qx 'integration-check: FAIL, MANIFEST.txt has no line for pmr_top/pmr_top_pins.tsv' \
+	    $(NOTES_TRIAL)/manifest.log || status=1; \
+	tail -n 1 $(NOTES_TRIAL)/figure.log $(NOTES_TRIAL)/manifest.log; \
+	test $$status = 0 && echo "integration-check-fails: the check failed on both wrong inputs" || \
+	    { echo "integration-check-fails: the check passed a wrong input or failed for another reason" >&2; exit 1; }
