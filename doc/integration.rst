@@ -1,16 +1,34 @@
 Tomar-PMR integration
 =====================
 
-``pmr_top`` is delivered as a hard block of 3,356.64 by 2,097.90 um on IHP SG13G2, with
-the four ``pmr_tap`` partitions inside it. The ports and registers are specified in the
-Tomar-PMR interface, and the function in the Tomar-PMR specification.
+.. begin generated outline, written by make integration-notes (scripts/integration_notes.py)
 
-Unless a table says otherwise, the figures come from ``make handoff`` at commit
-``2b3956a``, whose manifest names every view with the run and database that it was
-written from. Those views are of the last routed block, the layouts of commit
-``00b1425``, which were laid out before the transition limits and the clock window of
-the current constraints and do not meet them (run record "Closing run"). The figures
-will change with the next routed block.
+``pmr_top`` is delivered as a hard block of 3,356.64 by 2,097.90 um on IHP SG13G2, with
+the four ``pmr_tap`` partitions inside it.
+
+.. end generated outline
+
+The ports and registers are specified in the Tomar-PMR interface, and the function in the
+Tomar-PMR specification.
+
+.. begin generated run, written by make integration-notes (scripts/integration_notes.py)
+
+The figures read from the views in these notes are those of ``make handoff`` at commit
+``6f8edb4`` (2026-12-24 19:32 UTC), run in a working tree that differed from the commit
+only in ``runs/signoff.csv``. Its manifest names every view with the run and database that
+it was written from. The views are of the layouts of that build,
+``build/pmr_tap/final.odb`` and ``build/pmr_top/final.odb``, whose GDS files begin with
+the SHA-256 ``0a6d98577b7e`` and ``7f6c97e6b4e6``, and the power and IR drop figures come
+from the same layouts' sign-off runs.
+
+.. end generated run
+
+The views of a release come from one ``make signoff`` in an empty build folder, which lays
+out both levels and writes the views at the same commit. ``make integration-notes`` writes
+these figures into the notes from ``build/handoff/``, and ``make integration-check``, which
+``make signoff`` runs after the hand-off, fails when one of them differs from the views.
+Figures set by the specification, such as the periods and uncertainties, are not read from
+the views.
 
 Clocks
 ------
@@ -21,15 +39,19 @@ Clocks
    * - Port
      - Functional mode (``func``)
      - Scan shift (``shift``)
-     - Pin
    * - ``clk``
      - 8.695 ns (115 MHz)
      - 40 ns (25 MHz)
-     - south edge, Metal2, x = 3,047.04 um
    * - ``s_axi_aclk``
      - 17.39 ns, ``clk`` divided by 2 outside the block, rising edges aligned
      - 40 ns, the waveform of ``clk``
-     - south edge, Metal2, x = 3,049.44 um
+
+.. begin generated clock-pins, written by make integration-notes (scripts/integration_notes.py)
+
+The clock pins are on the south edge, on Metal2, with ``clk`` at x = 3,047.04 um and
+``s_axi_aclk`` at x = 3,049.92 um.
+
+.. end generated clock-pins
 
 The two clocks are synchronous, and every path between them is timed. The timing assumes
 that each rising edge of ``s_axi_aclk`` at its port lies within 0.1 ns either side of the
@@ -51,6 +73,8 @@ the top these are the top's own registers, since each partition is timed there b
 Liberty view. The figures are from the delivered netlists and parasitics at each corner,
 as read by the resolution of the delivered SDC (``make handoff``).
 
+.. begin generated insertion-delay, written by make integration-notes (scripts/integration_notes.py)
+
 .. list-table::
    :header-rows: 1
 
@@ -61,23 +85,26 @@ as read by the resolution of the delivered SDC (``make handoff``).
      - Fast (ns)
    * - ``pmr_top``
      - ``clk``
-     - 3.419
-     - 2.144
-     - 1.434
+     - 3.200
+     - 2.017
+     - 1.361
    * - ``pmr_top``
      - ``s_axi_aclk``
-     - 3.341
-     - 2.071
-     - 1.382
+     - 3.389
+     - 2.103
+     - 1.407
    * - ``pmr_tap``
      - ``clk``
-     - 2.531
-     - 1.655
-     - 1.166
+     - 2.423
+     - 1.557
+     - 1.078
 
-With the 5% on-chip variation, the early and late arrivals of a register lie about 5%
-below and above its midpoint (3.248 and 3.590 ns at the top's register nearest the mean
-of ``clk`` at the slow corner).
+At the slow corner the top's register nearest the mean of ``clk`` has its early and late
+arrivals at 3.040 and 3.360 ns, 5.0% below and above the mean of 3.200 ns.
+
+.. end generated insertion-delay
+
+The spread is the SDC's on-chip variation of 5%.
 
 The mean is the reference of every port budget. A budget gives the time outside the
 block, counted from the clock edge as it reaches the mean register, so the block's own
@@ -86,6 +113,8 @@ chip adds between its registers and the block's clock port is the chip's.
 
 Port budgets
 ~~~~~~~~~~~~
+
+.. begin generated port-budgets, written by make integration-notes (scripts/integration_notes.py)
 
 .. list-table::
    :header-rows: 1
@@ -120,10 +149,13 @@ Port budgets
      - 8.0
 
 The figures are maximum delays. Every minimum delay is zero. Every input is timed with the
-drive of ``sg13g2_buf_4`` and every output with a load of 10 fF. The SDC holds every data
-net to a transition of 0.87 ns and every clock net to 0.43 ns, the nets at the ports
-included, so a chip that drives a port more weakly than ``sg13g2_buf_4`` must check the
-port's transition against these limits.
+drive of ``sg13g2_buf_4`` and every output with a load of 10 fF.
+
+.. end generated port-budgets
+
+The SDC holds every data net to a transition of 0.87 ns and every clock net to 0.43 ns,
+the nets at the ports included, so a chip that drives a port more weakly than that buffer
+must check the port's transition against these limits.
 
 The project's SDC takes each budget from the mean register arrival through a helper of the
 sign-off tool, which a chip's tools do not have. The delivered SDC holds plain numbers
@@ -133,9 +165,15 @@ arrival. The register's late arrival goes into every ``-max`` delay and its earl
 into every ``-min`` delay, on inputs and outputs alike, as the timer takes them from the
 project's SDC. A delay in the delivered SDC therefore counts from the clock edge at the
 block's clock port, as a chip's SDC does. The head of each file names the register and
-gives its arrivals and the mean at that corner. At the slow corner in the functional mode,
-for example, ``pix_in_*`` has an input delay of 7.0898 ns (max) and 3.2479 ns (min), and
-``pix_out_*`` an output delay of 0.3102 ns (max) and -3.2479 ns (min).
+gives its arrivals and the mean at that corner.
+
+.. begin generated sdc-example, written by make integration-notes (scripts/integration_notes.py)
+
+At the slow corner in the functional mode, for example, ``pix_in_*`` has an input delay of
+6.8602 ns (max) and 3.0402 ns (min), and ``pix_out_*`` an output delay of 0.5398 ns (max)
+and -3.0402 ns (min).
+
+.. end generated sdc-example
 
 Resets
 ------
@@ -209,17 +247,19 @@ Test
      - 0
      - 1: the scan flip-flops take their chain input
    * - ``scan_in[39:0]``
-     - any value, timed at 4.35 ns
+     - any value, timed by its port budget
      - chain inputs
    * - ``scan_out[39:0]``
-     - follows the chain's last flip-flop, timed at 4.35 ns
+     - follows the chain's last flip-flop, timed by its port budget
      - chain outputs
 
 The block has 40 full-scan chains, all clocked by ``clk``, shifted at 25 MHz. Each chain
 starts at its ``scan_in`` pin and ends on a buffer at its ``scan_out`` pin, with no
 inversion along it. The synchronizer flip-flops are left out of the chains. The lengths
-are traced from the routed databases by ``make scan-sim``, which then shifts patterns
-through every chain of the gate netlists.
+below are traced in the delivered netlists. ``make scan-sim`` traces the same chains in the
+routed databases and shifts patterns through every chain of the gate netlists.
+
+.. begin generated scan-chains, written by make integration-notes (scripts/integration_notes.py)
 
 .. list-table::
    :header-rows: 1
@@ -241,18 +281,29 @@ through every chain of the gate netlists.
      - 461
 
 The partitions hold 2,489 scan flip-flops each and the top 3,681, 13,637 in all. A full
-load takes 461 shift cycles, 18.44 us at 25 MHz. Capture (``scan_en`` low with
-``test_mode`` high) is not a mode of its own in the SDC. Its paths are the functional
-ones, which the functional mode times at 115 MHz, and the resets, which the shift mode
-times at 25 MHz.
+load takes 461 shift cycles, 18.44 us at 25 MHz.
+
+.. end generated scan-chains
+
+Capture (``scan_en`` low with ``test_mode`` high) is not a mode of its own in the SDC. Its
+paths are the functional ones, which the functional mode times at 115 MHz, and the resets,
+which the shift mode times at 25 MHz.
 
 Pins
 ----
 
-Every signal pin is a rectangle of 0.3 by 1.0 um at the die edge, on Metal2 along the south
-edge and on Metal3 along the west and east edges. The table gives the pin centres along
-the edge, from the die's lower-left corner. The full list, with every pin's layer and
-position, is delivered with the views (``pmr_top_pins.tsv``).
+.. begin generated pins-intro, written by make integration-notes (scripts/integration_notes.py)
+
+Every signal pin is a rectangle of 0.3 by 1.0 um at the die edge, on Metal2 along the
+south edge and on Metal3 along the west and east edges.
+
+.. end generated pins-intro
+
+The table gives the pin centres along the edge, from the die's lower-left corner. The full
+list, with every pin's layer and position, is delivered with the views
+(``pmr_top_pins.tsv``).
+
+.. begin generated pins, written by make integration-notes (scripts/integration_notes.py)
 
 .. list-table::
    :header-rows: 1
@@ -265,18 +316,18 @@ position, is delivered with the views (``pmr_top_pins.tsv``).
    * - ``pix_in_*`` of tap 0
      - west
      - Metal3
-     - y = 1,790.04
-     - 1,811.88
+     - y = 1,790.88
+     - 1,812.72
    * - ``pix_in_*`` of tap 1
      - west
      - Metal3
-     - y = 1,287.72
-     - 1,309.56
+     - y = 1,288.56
+     - 1,310.40
    * - ``pix_in_*`` of tap 2
      - west
      - Metal3
-     - y = 785.82
-     - 807.66
+     - y = 786.24
+     - 808.08
    * - ``pix_in_*`` of tap 3
      - west
      - Metal3
@@ -310,8 +361,8 @@ position, is delivered with the views (``pmr_top_pins.tsv``).
    * - ``scan_out[39:0]``
      - south
      - Metal2
-     - x = 2,932.32
-     - 3,036.00
+     - x = 2,932.80
+     - 3,036.48
    * - ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``s_axi_aclk``, ``s_axi_aresetn``
      - south
      - Metal2
@@ -320,12 +371,12 @@ position, is delivered with the views (``pmr_top_pins.tsv``).
    * - write address and data, ``s_axi_awaddr`` to ``s_axi_wvalid``
      - south
      - Metal2
-     - x = 3,054.72
+     - x = 3,055.20
      - 3,201.12
    * - write response, ``s_axi_bready`` to ``s_axi_bvalid``
      - south
      - Metal2
-     - x = 3,203.52
+     - x = 3,204.00
      - 3,211.68
    * - read address and data, ``s_axi_araddr`` to ``s_axi_rvalid``
      - south
@@ -336,12 +387,16 @@ position, is delivered with the views (``pmr_top_pins.tsv``).
 The north edge has no pin. The pixel inputs of each tap enter at the height of its
 partition, and the output bus leaves on the east edge below the keep-out, tap 0 highest.
 Along the south edge the pins stand in the order of the table from west to east, each bus
-with bit 0 westmost, and ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``s_axi_aclk`` and
-``s_axi_aresetn`` 2.4 to 2.9 um apart in that order.
+with bit 0 westmost, and ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``s_axi_aclk``
+and ``s_axi_aresetn`` 2.40 to 2.88 um apart in that order.
+
+.. end generated pins
 
 The partition's pins, for its own views, are queried from its routed database in the same
 way (``pmr_tap_pins.tsv``). Its port budgets and pin order are given in the partition
 floorplan document.
+
+.. begin generated partition-pins, written by make integration-notes (scripts/integration_notes.py)
 
 .. list-table::
    :header-rows: 1
@@ -361,20 +416,24 @@ floorplan document.
      - Metal3 and Metal5, alternating
      - 4.20
      - 169.68
-   * - ``VSS`` and ``VDD``, 37 each
-     - vertical TopMetal1 straps, 2.2 um wide, over the whole height
-     - TopMetal1
-     - x = 16.00 (``VSS``) and 53.80 (``VDD``)
-     - every 75.60 on each net
+
+The supply pins are vertical TopMetal1 straps, 2.2 um wide and 454.04 to 454.86 um long,
+37 of ``VSS`` from x = 16.00 to 2,737.60 um and 36 of ``VDD`` from x = 53.80 to 2,699.80
+um, every 75.60 um on each net. ``VDD`` also has a shape of 2.2 by 163.39 um at x = 835.94
+um.
+
+.. end generated partition-pins
 
 Process monitor keep-out
 ------------------------
 
+.. begin generated keep-out, written by make integration-notes (scripts/integration_notes.py)
+
 The block leaves a square of 419.58 um in its north-east corner for the chip's process
 monitor, from x = 2,937.06 to 3,356.64 um and y = 1,678.32 to 2,097.90 um. It holds no
-cell, no signal wire and no pin of the block. The block carries a placement blockage and
-routing obstructions from Metal1 to Metal5 (with the vias up to TopVia1) over it, and the
-delivered abstract leaves those layers open there.
+cell, no signal wire and no signal pin of the block. The block carries a placement
+blockage and routing obstructions from Metal1 to Metal5 (with the vias up to TopVia1) over
+it, and the delivered abstract leaves those layers open there.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +451,8 @@ delivered abstract leaves those layers open there.
      - 12 horizontal supply straps, 10 um wide, which are supply pins, and the TopVia2
        cuts to the TopMetal1 straps
      - blocked
+
+.. end generated keep-out
 
 The block's supply grid crosses the keep-out on TopMetal1 and TopMetal2, so a monitor
 placed there must stay below TopMetal1. The block's own wires may run up to the keep-out's
@@ -428,6 +489,8 @@ Power
 The block has one supply, ``VDD``, at 1.20 V nominal (1.08 to 1.32 V over the corners),
 and one ground, ``VSS``. Both are brought in on TopMetal2.
 
+.. begin generated supply-pins, written by make integration-notes (scripts/integration_notes.py)
+
 .. list-table::
    :header-rows: 1
 
@@ -444,9 +507,12 @@ and one ground, ``VSS``. Both are brought in on TopMetal2.
      - 10.0
      - 51.40 to 2,092.60, every 75.60
 
-The abstract also lists the Metal1 ends of the standard-cell rails at the west and east
-edges as supply pins, 500 on each net, 0.16 by 0.44 um. They need no connection, and the
-IR drop figures below assume none.
+Every strap also carries a pin shape of 2.0 by 10.0 um at either end. The abstract further
+lists the Metal1 ends of the standard-cell rails at the west and east edges as supply
+pins, 500 on each net, 0.16 by 0.44 um. They need no connection, and the IR drop figures
+below assume none.
+
+.. end generated supply-pins
 
 The static IR drop limit of 3% per rail is shared as 2% inside a partition and 1% at the
 top, measured from the block's TopMetal2 pins. Each level's sign-off computes the drop
@@ -454,7 +520,11 @@ at the power of the functional workload (the testbench's ``workload`` run on the
 netlist, at the typical corner, 1.20 V and 25 C), with an ideal supply at every pin of the
 level's highest supply layer, which is TopMetal2 for the top and the partition's
 TopMetal1 pins for each partition. The chip's grid must therefore hold every TopMetal2
-strap at the supply, and its own drop up to the straps comes on top of the 3%.
+strap at the supply, and its own drop up to the straps comes on top of the 3%. The top's
+figures are its own drop from the TopMetal2 pins to its cells and to the partitions'
+TopMetal1 pins, with each partition drawing the power of its own sign-off run.
+
+.. begin generated ir-drop, written by make integration-notes (scripts/integration_notes.py)
 
 .. list-table::
    :header-rows: 1
@@ -468,20 +538,20 @@ strap at the supply, and its own drop up to the straps comes on top of the 3%.
    * - ``pmr_tap``
      - 32.17
      - 2.0%
-     - 0.137% (1.65 mV)
-     - 0.101% (1.21 mV)
+     - 0.136% (1.63 mV)
+     - 0.109% (1.31 mV)
      - ``make signoff-tap``
    * - ``pmr_top``
-     - 147.8, the four partitions' 128.7 included
+     - 147.3, the four partitions' 128.7 included
      - 1.0%
-     - 0.117% (1.40 mV)
-     - 0.168% (2.02 mV)
+     - 0.092% (1.10 mV)
+     - 0.166% (1.99 mV)
      - ``make signoff-top``
 
-The top's figures are its own drop from the TopMetal2 pins to its cells and to the
-partitions' TopMetal1 pins, with each partition drawing the power of its own sign-off run.
-The two levels' worst figures add up to at most 0.25% on ``VDD`` and 0.27% on ``VSS``,
+The two levels' worst figures add up to at most 0.23% on ``VDD`` and 0.28% on ``VSS``,
 against the 3%.
+
+.. end generated ir-drop
 
 Timing exceptions
 -----------------
@@ -636,6 +706,8 @@ corner), and the worst setup and hold slack of the paths from or to each port, r
 fall, must agree with those of the project's SDC within 2 ps. A difference, a missing
 result or a session that does not finish fails the target.
 
+.. begin generated sdc-check, written by make integration-notes (scripts/integration_notes.py)
+
 .. list-table::
    :header-rows: 1
 
@@ -651,6 +723,8 @@ result or a session that does not finish fails the target.
      - ``func`` and ``shift`` at slow, typical and fast
      - 450
      - 0.0001
+
+.. end generated sdc-check
 
 The clock ports are left out of the comparison. A delay changed by 10 ps in a copy of the
 top's functional slow-corner SDC (the ``-max`` output delay of ``s_axi_rdata[0]``) made the
