@@ -152,18 +152,24 @@ class Handoff:
             raise InputError(f"no hand-off report {path}")
         return path
 
+    # The views take the sign-off run's netlist and parasitics only when that run is newer
+    # than the database, so a run that finished later is looked for in its usual folder.
+    # Either way its report must name the delivered GDS.
     def signoff(self, level):
         source = self.row(f"{level}/{level}.v")["source"]
-        match = re.search(r"sign-off run (\S+), from (\S+)$", source)
-        if not match:
-            raise InputError(f"MANIFEST.txt names no sign-off run for {level}.v ({source})")
-        path = self.root / match.group(1) / "report.json"
+        if match := re.search(r"sign-off run (\S+), from (\S+)$", source):
+            folder, database = match.groups()
+        elif match := re.search(r"parasitics of (\S+)$", source):
+            folder, database = f"build/signoff/{level}", match.group(1)
+        else:
+            raise InputError(f"MANIFEST.txt names no database for {level}.v ({source})")
+        path = self.root / folder / "report.json"
         if not path.is_file():
             raise InputError(f"no sign-off report {path}")
         report = json.loads(path.read_text())
         if self.row(f"{level}/{level}.gds")["sha256"] not in report.get("inputs", {}).values():
             raise InputError(f"{path} is not of the delivered {level}.gds")
-        return report, match.group(2)
+        return report, database
 
 
 # delivered SDC
