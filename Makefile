@@ -51,7 +51,7 @@ ci: model-test function formal ci-flow early sky130-synth
 # flow's own extraction finds no violation. In an earlier run a partition ECO that did
 # repair left 44 clock nets with a non-default rule open, which sign-off's routing and
 # LVS checks found and the router had not reported.
-# The integration notes are checked last, since their power figures come from the top's
+# The integration notes are written last, since their power figures come from the top's
 # sign-off run, which runs beside the own checks.
 SIGNOFF_BUILD := tap-gds tap-eco tap-eco-install tap-abstract-final top-gds top-eco top-eco-install signoff-tap
 SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets handoff
@@ -64,8 +64,8 @@ signoff:
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-own antenna-strict || failed="$$failed checks"; \
-	echo "signoff: integration-check"; \
-	$(MAKE) --no-print-directory integration-check || failed="$$failed integration-check"; \
+	echo "signoff: handoff-notes"; \
+	$(MAKE) --no-print-directory handoff-notes || failed="$$failed handoff-notes"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -298,10 +298,17 @@ NOTES ?= doc/integration.rst
 NOTES_SCRIPT = $(HANDOFF_PIN) $(PYTHON) scripts/integration_notes.py
 NOTES_TRIAL := $(CURDIR)/build/integration_trial
 
-.PHONY: integration-notes integration-check integration-check-fails
+.PHONY: integration-notes integration-check integration-check-fails handoff-notes
 
 integration-notes:
 	$(NOTES_SCRIPT) write $(NOTES) --handoff $(HANDOFF_DIR)
+
+# the notes with this run's figures, delivered beside the views; committed as the notes
+# once the run is released
+handoff-notes:
+	cp $(NOTES) $(HANDOFF_DIR)/integration.rst
+	$(NOTES_SCRIPT) write $(HANDOFF_DIR)/integration.rst --handoff $(HANDOFF_DIR)
+	$(NOTES_SCRIPT) check $(HANDOFF_DIR)/integration.rst --handoff $(HANDOFF_DIR)
 
 integration-check:
 	$(NOTES_SCRIPT) check $(NOTES) --handoff $(HANDOFF_DIR)

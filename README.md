@@ -92,10 +92,11 @@ on both levels, and the sky130 synthesis.
 
 `make signoff` rebuilds both levels from the committed files to GDS, runs the sign-off
 command on each level (writing each level's figures to `runs/signoff.csv`), the
-project's own checks and the hand-off views, checks the integration notes against the
-views (`make integration-check`), and fails at the end if any step failed. It takes
-hours. A change that moves a figure of the views therefore needs the notes written again
-from its hand-off (`make integration-notes`) before its release run. The project's own
+project's own checks and the hand-off views, writes the integration notes with the
+figures of those views into `build/handoff/integration.rst` and checks them
+(`make handoff-notes`), and fails at the end if any step failed. It takes hours. Once a
+run is released, its notes replace `doc/integration.rst`, and `make integration-check`
+then passes on the committed notes. The project's own
 checks are the scan shift simulation through every chain (`make scan-sim`), the
 four-state simulation after reset (`make four-state`), the sky130 netlist against the
 IHP RTL (`make sky130-bench`), flat timing of the hierarchy
@@ -119,7 +120,7 @@ unprotected (`make antenna-strict`).
 | `make antenna-strict` | the kit's antenna deck with every gate counted unprotected, on both levels' GDS |
 | `make formal` | proofs that four surviving mutants change no port of their module, beside seven edits that the proofs must reject |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, stand-alone SDC per mode and corner (checked against the project's SDC), pin tables and the sky130 netlist, with a manifest, in `build/handoff/` |
-| `make integration-notes`, `integration-check`, `integration-check-fails` | the figures read from the views, written into the integration notes from `build/handoff/` and the sign-off runs that its manifest names, their check against the views, and the check on a wrong figure and on a manifest without a line, where it must fail |
+| `make integration-notes`, `integration-check`, `integration-check-fails`, `handoff-notes` | the figures read from the views, written into the integration notes from `build/handoff/` and the sign-off runs that its manifest names, their check against the views, and the check on a wrong figure and on a manifest without a line, where it must fail, and the notes with a run's figures written beside its views |
 
 `build/` holds every generated file and is never committed.
 
