@@ -60,10 +60,18 @@ proc clock_at {pin_name clock} {
 # two offsets that cost hold: the AXI registers early at fast, and late at slow.
 set axi_at [register_arrivals s_axi_aclk]
 set core_at [register_arrivals $::env(TOP_CLOCK_PORT)]
-set first [clock_at s_axi_aclk_delay_13/A s_axi_aclk]
+# the tree stage's chain at the port, its highest index first
+set stages 0
+while {[$block findInst s_axi_aclk_delay_$stages] ne "NULL"} {
+    incr stages
+}
+if {$stages == 0} {
+    utl::error FLW 947 "clock: no delay stages on s_axi_aclk from the tree stage"
+}
+set first [clock_at s_axi_aclk_delay_[expr {$stages - 1}]/A s_axi_aclk]
 set last [clock_at s_axi_aclk_delay_0/X s_axi_aclk]
-set stage_fast [expr {([dict get $last fast] - [dict get $first fast]) / 14.0}]
-set stage_slow [expr {([dict get $last slow] - [dict get $first slow]) / 14.0}]
+set stage_fast [expr {([dict get $last fast] - [dict get $first fast]) / $stages}]
+set stage_slow [expr {([dict get $last slow] - [dict get $first slow]) / $stages}]
 set early_fast [expr {[mean [dict get $core_at fast]] - [mean [dict get $axi_at fast]]}]
 set late_slow [expr {[mean [dict get $axi_at slow]] - [mean [dict get $core_at slow]]}]
 set count 0
