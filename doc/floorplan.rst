@@ -298,6 +298,22 @@ out along with it, and the blockage at the east pins takes 1,300 um2. Port buffe
 fanout repair, mostly on nets past Liberty's fanout limit of 8, bring the placed cells
 six points above the starting 52%.
 
+Spare cells
+-----------
+
+The partition carries 24 spare-cell groups, 4,616 um2 in all (the Tomar-PMR
+specification, section Spare cells). They are placed after global placement and the scan
+chains, each in a free footprint of three rows by 17.28 um, between the macros and in the
+logic bands. They keep out of the macros' 40 um halos, and 40 um clear of the keep-clear
+band at the east pins, since global route puts the east ports' diodes in fixed sites in
+the eight site columns beside the band, up to 40 um above it. Their flip-flops join
+``clk`` before the tree, and so the band branch of their place. On the placed partition
+every point of the free rows lies within 164 um of a group, and the farthest cell 169.6 um
+from one, against the specification's 200 um.
+
+The utilization above counts the function's cells, and the spares are counted apart: on
+the placed partition they add 0.8 of a point (60.8% with them).
+
 Checks
 ------
 
@@ -307,7 +323,8 @@ edge or its orientation, or has its pins facing away from the rows, when a pixel
 not on the west edge or another pin is not in the lower 180 um of the east edge, when a
 signal pin or ``MAX_ROUTING_LAYER`` lies above Metal5, and when a flop outside the
 synchronizer is not a scan flop or the chains are broken, unbalanced, or clocked by
-anything but ``clk``. ``make tap-check-turned`` turns the south coefficient bank to R0 in
+anything but ``clk``. Its utilization is that of the function's cells, and it leaves the
+spare flip-flops out of the chains' count; ``make spare-check`` judges the spares. ``make tap-check-turned`` turns the south coefficient bank to R0 in
 a copy of the placed database and must fail on it.
 
 The flow itself stops after global and after detailed placement when, in either mode,

@@ -561,6 +561,31 @@ functional mode, removes its setup check there (it is timed in shift, at 40 ns) 
 the hold check of the resets, so that placement and repair see the shift paths. The
 sign-off and the delivered SDCs are read without it.
 
+Spare cells
+-----------
+
+Both levels carry spare-cell groups in their base layers for changes by metal and via
+masks alone (the Tomar-PMR specification, section Spare cells): 24 in each partition,
+between the macros and in the logic bands, and 40 in the top's fenced column, none in the
+keep-out or the channels. Each group holds two ``sg13g2_inv_1``, an ``sg13g2_inv_2``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_mux2_1``, an ``sg13g2_a21oi_1``,
+an ``sg13g2_buf_2``, an ``sg13g2_buf_8`` and an ``sg13g2_sdfrbpq_1``, with its inputs on
+three tie cells of its own and its outputs open. Every cell is named
+``spare_<group>_<cell>`` in the netlists and the layout, and every function cell lies
+within 200 um of a group. The spare flip-flops are clocked by ``clk`` on the tree, next
+to the registers around them, and are on no scan chain.
+
+A change by metal only takes the cells of the group nearest the change: each spare input
+that the change uses moves from its tie net to its signal, the spare output drives the new
+load, and the spare flip-flop keeps its clock. Its reset stays on the tie unless the
+change joins it to the domain's reset, and its scan enable stays low, so that it is not
+scanned unless the change also stitches it into a chain. No cell moves, since the groups
+stand fixed. In the layout database the cells and tie nets that change are released from
+dont_touch, and only the touched nets are routed again (incremental global route, the
+touched nets' wires removed, detailed route), before the GDS, the netlist, LVS and the
+timing views are written again as for any routed level. A change inside a partition holds
+for all four copies.
+
 Views
 -----
 

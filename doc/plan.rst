@@ -583,6 +583,133 @@ their grid on Metal5 and TopMetal1. The top routes signals up to TopMetal1 and c
 power on TopMetal2, joined to each partition's TopMetal1 pins. The static IR drop limit of
 3% per rail is shared as 2.0% inside a partition and 1.0% at the top.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a logic change can
+be made by the metal and via masks alone. Each group holds enough to build a few gates of
+logic and a register bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - In a group
+     - Reason
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - 2, 1
+     - inversion, and a stronger one for a longer wire
+   * - ``sg13g2_nand2_1``
+     - 2
+     - with the inverters, any function of two inputs, an AND or an AND-OR
+   * - ``sg13g2_nor2_1``
+     - 2
+     - the OR forms, and a gated enable or clear
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or with the flip-flop a register with a load enable
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - AND-OR-invert in one stage, the partition's most common complex gate
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1, 1
+     - repeating a rerouted net, and driving a long wire or a wide fanout
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register bit: the scan flip-flop with asynchronous reset that the design's own
+       flip-flops use (2,299 of the partition's 2,489), so that a spare register resets
+       and times as any other
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2, 1
+     - hold every input of the group
+
+A group is 15 cells and 192.3 um2 (170.6 um2 of spares and 21.8 um2 of ties), in a
+footprint of 17.28 by 11.34 um, three rows of 36 sites. Every input is tied: the
+flip-flop's data, scan data and scan enable low, so that it never shifts, and its reset
+high, inactive; the gates' inputs to whichever tie of the group has room. A tie drives at
+most 8 pins, Liberty's fanout limit. The outputs are open and the placement fixed. The
+gates, the ties and the tie nets are dont_touch, so that no repair, buffer removal, tie
+fanout repair or ECO of the layout flow changes them. The flip-flop is left free, because
+the tree builder cannot connect a dont_touch sink, and nothing else touches it, since it
+has no timed data path. Every spare cell is named ``spare_<group>_<cell>``.
+
+The spare flip-flop's clock pin joins the level's free-running core clock before the tree
+is built: the partition's ``clk`` net, where it joins the band branch of its place
+(``flow/pmr_tap/clock_branches.tcl``), and at the top the branch of the trunk that feeds
+the top's own ungated registers (``clk_trunk_own_out``), below which the tree stage
+builds their tree. The tree builder then takes it as a sink like the registers around it.
+After the tree stages of this layout the spare flip-flops' clocks arrived at 2.76 to 3.08
+ns in the partition, against a mean of 2.79 ns over its registers, and at 2.89 to 3.38 ns
+at the top, against 3.01 ns, at the slow corner: within the 0.5 ns of the mean that
+sign-off allows a register on a port path, though the latest register of each level is a
+spare. A clock can not be buffered or balanced by metal alone, so a spare flip-flop
+joined to the clock only in a change would miss the tree's arrival by the tree's whole
+latency, and on a gated branch it would be clocked only while that gate is open. No spare
+flip-flop is clocked by ``s_axi_aclk``: a change in the AXI domain uses the spare gates,
+or needs a register of its own.
+
+The spare flip-flops stay out of the scan chains: the groups are made after the chains are
+stitched, and their scan inputs are tied. A spare register that a change puts to use is
+therefore not scanned unless the change also stitches it.
+
+The count of groups is about 1.5% of the level's function cells' area when it is placed.
+Metal-only changes are small, a handful of gates each, and this reserve leaves a group
+within short reach of every row while it adds less than a point to the utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare area (um2)
+     - Function cells, placed (um2)
+     - Share
+   * - ``pmr_tap``
+     - 24
+     - 4,616
+     - 327,695
+     - 1.41%
+   * - ``pmr_top``
+     - 40
+     - 7,693
+     - 502,070
+     - 1.53%
+
+No function cell may lie farther than 200 um from the nearest group, measured in x plus y
+from the cell's centre to the centre of the group, at the top over the cells of the fence.
+A spare gate drives the wire from its group to the cell it serves, and the weakest spares,
+``sg13g2_nor2_1`` and ``sg13g2_a21oi_1``, drive 200 um of Metal3 with 5 fF of pins (43 fF
+in all) with a transition of 0.59 ns at the slow corner from an input transition of
+0.3 ns, inside the limit of 0.87 ns with room for more loads. At 300 um (62 fF) they reach
+0.83 ns. The wire into the spare adds at most as much to a net of the existing logic.
+
+The flow places the groups after global placement (``flow/common/spares.tcl``, used by
+both levels), and the detailed placer then legalizes the other cells around them. The
+positions solve a k-centre problem on the level's free rows, where any cell can stand once
+placement and repair are done: the rows less the macros and their halos, the hard
+placement blockages and fixed cells, and at the top the rows outside the fence. Each group
+takes a footprint of free sites. In the partition the groups stand between the macros and
+in the logic bands, 40 um clear of the keep-clear band at the east pins and of the port
+diodes beside it. At the top they stand in the fenced column of the top's own cells, none
+in the process monitor's keep-out, the channels between the partitions, the trunk lane or
+the input strip. On the placed layouts every point of the free rows lay within 164 um
+(partition) and 126 um (top) of a group, and the farthest function cell 169.6 um and
+132.4 um from one. The top's port buffers in the west input strip are left out of the
+distance, since the strip holds no logic.
+
+The spares are in every netlist, in LVS and in each hand-off view, since they exist in
+the database from placement on. The cell figures and utilization reports count them apart
+from the function's cells: the top's placed report (``own_cells`` and ``spare_cells``),
+the partition's cell count, and the floorplan checks, whose utilization targets hold for
+the function's cells with the spares given beside them. ``make spare-check``, a step of
+``make signoff``, holds the routed databases (or placed ones, given as ``SPARE_TAP_ODB``
+and ``SPARE_TOP_ODB``) to this section: the full mix in every group, its ties, open
+outputs, fixed placement, dont_touch cells and its flip-flop's clock from ``clk`` through
+buffers and off the chains, the count of groups, a share of 1% to 2% of the function
+cells' area, and the distance of 200 um. ``make spare-check-broken`` removes the group
+nearest the middle of the die from a copy of each level's database, and the check must
+fail on both copies.
+
 Cycle budgets
 -------------
 

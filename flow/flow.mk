@@ -27,7 +27,7 @@ $(TAP_RESULTS)/1_synth.odb: $(TAP_RTL) $(TAP_SETUP)
 $(TAP_RESULTS)/2_floorplan.odb: $(TAP_RESULTS)/1_synth.odb $(TAP_FLOORPLAN_TCL)
 	$(TAP_ORFS) do-floorplan
 
-$(TAP_RESULTS)/3_3_place_gp.odb: $(TAP_RESULTS)/2_floorplan.odb flow/pmr_tap/scan_chains.tcl
+$(TAP_RESULTS)/3_3_place_gp.odb: $(TAP_RESULTS)/2_floorplan.odb flow/pmr_tap/scan_chains.tcl flow/common/spares.tcl
 	$(TAP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TAP_RESULTS)/3_place.odb: $(TAP_RESULTS)/3_3_place_gp.odb flow/pmr_tap/place_repair.tcl

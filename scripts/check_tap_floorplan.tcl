@@ -36,9 +36,17 @@ foreach row [$block getRows] {
         }
     }
 }
+# The spare-cell groups (doc/plan.rst, Spare cells) count apart: the target is the
+# function's, and the spares are reported beside it.
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore]} {
+    if {![[$inst getMaster] isCore]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [area [$inst getMaster]]}]
+    } else {
         set cell_area [expr {$cell_area + [area [$inst getMaster]]}]
     }
 }
@@ -48,8 +56,8 @@ set utilization [expr {100.0 * $cell_area / $row_area}]
 # out about 1.4% below the sizing's estimate, since rows that a halo covers in part are
 # cut, and port, fanout and repair buffers then add about five points (58.1% placed at
 # TAPS 4), so the window reaches further above the target than below.
-puts [format "utilization: %.0f um2 of cells in %.0f um2 of free rows, %.1f%% (target %s%%, -2 to +8)" \
-    $cell_area $row_area $utilization $target]
+puts [format "utilization: %.0f um2 of function cells in %.0f um2 of free rows, %.1f%% (target %s%%, -2 to +8); spares %.0f um2 apart, %.1f%% with them" \
+    $cell_area $row_area $utilization $target $spare_area [expr {100.0 * ($cell_area + $spare_area) / $row_area}]]
 # The target is the starting utilization. On a routed database the tree, hold buffers
 # and diodes have joined the cells, and the figure is reported only.
 if {[info exists ::env(CHECK_ROUTED)]} {
@@ -188,12 +196,18 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: $west on the west edge, $east in the lower $pin_band um of the east edge"
 
-# scan: every flop outside the reset synchronizer swapped, the synchronizer's kept plain
+# scan: every flop outside the reset synchronizer swapped, the synchronizer's kept plain.
+# The spare flops stay out of the chains and are counted apart.
 set sync_pattern {u_reset/*}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_*df* $master]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     set sync [string match $sync_pattern [$inst getName]]
@@ -207,7 +221,7 @@ foreach inst [$block getInsts] {
         lappend scan_flops $inst
     }
 }
-puts "scan: [llength $scan_flops] scan flops"
+puts "scan: [llength $scan_flops] scan flops, $spare_flops spare flops apart"
 
 # the net beyond buffers and delay cells
 proc through_buffers {net} {

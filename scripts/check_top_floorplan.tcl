@@ -262,22 +262,33 @@ if {[llength $regions] == 1} {
             set free [expr {$free + max(0.0, $row_area)}]
         }
     }
+    # The spare-cell groups (doc/plan.rst, Spare cells) count apart: the target is the
+    # function's, and the spares are reported beside it.
     set used 0.0
+    set spare_used 0.0
     foreach inst $cells {
         set box [box_um [$inst getBBox]]
+        set inst_area 0.0
         if {[$inst isPlaced]} {
             foreach fence_box $fence_boxes {
-                set used [expr {$used + [area [intersection $box $fence_box]]}]
+                set inst_area [expr {$inst_area + [area [intersection $box $fence_box]]}]
             }
         } elseif {[lsearch -exact $members $inst] >= 0} {
-            set used [expr {$used + [area $box]}]
+            set inst_area [area $box]
+        }
+        if {[string match spare_* [$inst getName]]} {
+            set spare_used [expr {$spare_used + $inst_area}]
+        } else {
+            set used [expr {$used + $inst_area}]
         }
     }
     set utilization [expr {$free > 0 ? $used / $free : 0}]
     # The target is the starting utilization, which the floorplan's database holds. Placed
     # and routed databases add port buffers, repair and the tree, so there the figure is
     # reported only.
-    set utilization_text [format "%.1f%% of %.0f um2 of free rows, target %.0f%%" [expr {100 * $utilization}] $free [expr {100 * $fence_utilization}]]
+    set utilization_text [format "%.1f%% of %.0f um2 of free rows by the function's cells, target %.0f%%; spares %.0f um2 apart, %.1f%% with them" \
+        [expr {100 * $utilization}] $free [expr {100 * $fence_utilization}] $spare_used \
+        [expr {$free > 0 ? 100 * ($used + $spare_used) / $free : 0}]]
     if {[info exists ::env(CHECK_ROUTED)]} {
         puts "INFO fence_utilization: routed, $utilization_text"
     } elseif {[info exists ::env(CHECK_PLACED)]} {

@@ -18,6 +18,9 @@ MAXIMUM_LENGTH = 500
 SYNCHRONIZERS = ("u_reset/*", "u_core_reset/*", "u_axi_reset/*")
 FIRST_STAGE = "*/stage_first*"
 SCAN_DATA_PINS = ("SCD", "SI")
+# The spare-cell groups' flops (doc/plan.rst, Spare cells) are scan flops that stay out
+# of every chain, their scan inputs tied. They are known by their name.
+SPARE_PREFIX = "spare_"
 INVERTED_OUTPUTS = ("Q_N", "QN")
 
 CLOCK_PORTS = ("clk", "s_axi_aclk")
@@ -426,6 +429,8 @@ def trace(design, chains, partition_chains=None):
         if chain.length > MAXIMUM_LENGTH:
             errors.append("chain %d: %d flops, more than %d" % (index, chain.length, MAXIMUM_LENGTH))
         for flop in chain.flops:
+            if flop.startswith(SPARE_PREFIX):
+                errors.append("chain %d: spare flop %s is on the chain" % (index, flop))
             if flop in owner:
                 errors.append("chain %d: flop %s is on chain %d as well" % (index, flop, owner[flop]))
             owner[flop] = index
@@ -441,7 +446,8 @@ def trace(design, chains, partition_chains=None):
                 errors.append("%s chain %d is on no chain of this level" % (partition, lane))
 
     loose = sorted(name for name, cell in design.instances.items()
-                   if design.cells.get(cell) is not None and design.cells[cell].kind == "scan_flop" and name not in owner)
+                   if design.cells.get(cell) is not None and design.cells[cell].kind == "scan_flop" and name not in owner
+                   and not name.startswith(SPARE_PREFIX))
     if loose:
         errors.append("%d scan flops on no chain, first %s" % (len(loose), ", ".join(loose[:10])))
     for name in sorted(design.instances):
@@ -618,9 +624,12 @@ def main():
             ", %d buffers" % chain.buffers if chain.buffers else "",
             ", %d latches" % chain.latches if chain.latches else "",
             ", inverted" if chain.invert else ""))
-    scan_flops = sum(1 for cell in design.instances.values() if cells.get(cell) and cells[cell].kind == "scan_flop")
-    print("%s: %d chains traced, %d own scan flops, %d flops in all" % (
-        args.level, len(chains), scan_flops, sum(chain.length for chain in chains)))
+    scan_flops = sum(1 for name, cell in design.instances.items()
+                     if cells.get(cell) and cells[cell].kind == "scan_flop" and not name.startswith(SPARE_PREFIX))
+    spare_flops = sum(1 for name, cell in design.instances.items()
+                      if cells.get(cell) and cells[cell].kind == "scan_flop" and name.startswith(SPARE_PREFIX))
+    print("%s: %d chains traced, %d own scan flops, %d flops in all; %d spare flops (%s*) left out of the chains" % (
+        args.level, len(chains), scan_flops, sum(chain.length for chain in chains), spare_flops, SPARE_PREFIX))
     if errors:
         raise ScanError("%s:\n  %s" % (args.level, "\n  ".join(errors)))
     if args.trace_only:

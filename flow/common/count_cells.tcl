@@ -1,6 +1,8 @@
 read_db $::env(COUNT_ODB)
 
-set kinds {macro flop clock_gate logic buffer tie}
+# The spare-cell groups (doc/plan.rst, Spare cells) count apart from the function's
+# cells, by their name.
+set kinds {macro flop clock_gate logic buffer tie spare}
 foreach kind $kinds {
     set count($kind) 0
     set area($kind) 0.0
@@ -10,6 +12,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [$master getName]
     if {[$master getType] eq "BLOCK"} {
         set kind macro
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } elseif {[string match sg13g2_buf_* $name]} {
         set kind buffer
     } elseif {$name in {sg13g2_tiehi sg13g2_tielo}} {

@@ -1,5 +1,6 @@
 # Draws a DEF of the top for the run records, with cell outlines, blockages, the fence,
-# the keep-out and the pins. Run by klayout -zz, with def, lefs and out given by -rd.
+# the keep-out, the pins and the spare-cell groups (in red). Run by klayout -zz, with
+# def, lefs and out given by -rd.
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -12,6 +13,7 @@ config.produce_routing = False
 config.produce_special_routing = True
 config.produce_obstructions = False
 config.macro_resolution_mode = 1
+config.instance_property_name = 1
 
 view = pya.LayoutView()
 view.load_layout(globals()['def'], options, True)
@@ -20,6 +22,14 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.clear_layers()
 layout = view.active_cellview().layout()
+
+# the spare-cell groups, found by their instances' names, on a layer of their own
+top = layout.top_cell()
+spares = layout.layer(pya.LayerInfo(999, 0, "SPARES"))
+for instance in top.each_inst():
+    name = instance.property(1)
+    if name is not None and str(name).startswith("spare_"):
+        top.shapes(spares).insert(instance.bbox())
 
 # layer name, frame, fill, dither pattern, width
 styles = [
@@ -30,6 +40,7 @@ styles = [
     ("REGIONS", 0x108020, 0x108020, 1, 3),
     ("Metal2.PIN", 0xe07000, 0xe07000, 0, 2),
     ("Metal3.PIN", 0xe07000, 0xe07000, 0, 2),
+    ("SPARES", 0xd00000, 0xff3030, 0, 3),
 ]
 for name, frame, fill, pattern, width in styles:
     for index in layout.layer_indexes():

@@ -105,6 +105,13 @@ foreach bit $::env(TOP_SCAN_BITS) {
 }
 scan_stitch $scan_ins $scan_outs
 
+# Spare-cell groups in the fence, after the chains so that their flops stay out of
+# them, and before the repairs, which leave them alone. Their flops join the own
+# registers' free-running branch of the trunk, below which the tree stage builds the
+# tree. The count is the specification's (doc/plan.rst, Spare cells).
+source [file join $flow_dir .. common spares.tcl]
+spares::place 40 [$block findNet clk_trunk_own_out] $fence_boxes
+
 # buffer_ports leaves out the ports wired straight to a partition, such as the pixel
 # inputs, and the chains' ends did not exist then. Their buffers start level with the
 # pin, the inputs' in the west strip, and legalization moves them onto the rows.

@@ -22,6 +22,17 @@ proc slack {min_max} {
     return [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]]
 }
 
+# the spare-cell groups count apart from the function's own cells
+set function_cells {}
+set spare_cells {}
+foreach inst [own_cells] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_cells $inst
+    } else {
+        lappend function_cells $inst
+    }
+}
+
 set summary [open $out_dir/timing.rpt w]
 foreach {name value} [list \
         setup_wns_ns [slack max] \
@@ -29,8 +40,10 @@ foreach {name value} [list \
         setup_violations [sta::endpoint_violation_count max] \
         hold_wns_ns [slack min] \
         hold_violations [sta::endpoint_violation_count min] \
-        own_cells [llength [own_cells]] \
-        own_cell_area_um2 [format %.0f [cell_area [own_cells]]]] {
+        own_cells [llength $function_cells] \
+        own_cell_area_um2 [format %.0f [cell_area $function_cells]] \
+        spare_cells [llength $spare_cells] \
+        spare_cell_area_um2 [format %.0f [cell_area $spare_cells]]] {
     puts $summary "$name $value"
     puts "report: $name $value"
 }
