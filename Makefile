@@ -28,6 +28,7 @@ include flow/top.mk
 -include tests/scan.mk
 -include tests/formal.mk
 -include flow/eco.mk
+-include flow/spares.mk
 
 # constraints and taps before routing, on the placed partition and on the top's netlist
 early: early-tap early-top
@@ -54,7 +55,7 @@ ci: model-test function formal ci-flow early sky130-synth
 # The integration notes are written last, since their power figures come from the top's
 # sign-off run, which runs beside the own checks.
 SIGNOFF_BUILD := tap-gds tap-eco tap-eco-install tap-abstract-final top-gds top-eco top-eco-install signoff-tap
-SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets handoff
+SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets spare-check handoff
 RECORD ?= --record
 
 signoff:
