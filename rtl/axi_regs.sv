@@ -286,16 +286,23 @@ module axi_regs (
   end
 
   // register read
+  logic [7:0]  version;
   logic [1:0]  tap_select;
   logic [31:0] tap_line_value;
   logic [31:0] register_value;
+
+  pmr_revision #(
+    .VERSION (BLOCK_ID[7:0])
+  ) u_revision (
+    .version (version)
+  );
 
   assign tap_select = register_index[1:0];
   assign tap_line_value = {4'd0, status_columns[tap_select], 4'd0, status_pixels[tap_select]};
 
   always_comb begin
     case (register_index)
-      INDEX_ID: register_value = BLOCK_ID;
+      INDEX_ID: register_value = {BLOCK_ID[31:8], version};
       INDEX_CTRL: register_value = {29'd0, cfg_pitch_en, cfg_track_en, cfg_run};
       INDEX_STATUS: register_value = {27'd0, &tap_idle, tap_idle};
       INDEX_EVENTS: register_value = {21'd0, events};
