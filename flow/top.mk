@@ -21,6 +21,7 @@ TOP_FLOORPLAN_TCL := flow/pmr_top/setup.tcl flow/pmr_top/layer_rc.tcl flow/pmr_t
 	flow/common/scan.tcl flow/common/tracks.tcl
 TOP_PLACE_TCL := flow/pmr_top/setup.tcl flow/pmr_top/layer_rc.tcl flow/pmr_top/place.tcl flow/pmr_top/report.tcl \
 	flow/common/scan.tcl
+TOP_PLACE_TCL += flow/pmr_top/revision.tcl
 
 .PHONY: sky130-synth top-synth top-floorplan top-place top-check top-picture
 

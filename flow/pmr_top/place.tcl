@@ -104,6 +104,7 @@ foreach bit $::env(TOP_SCAN_BITS) {
     lappend scan_outs "scan_out\[$bit\]"
 }
 scan_stitch $scan_ins $scan_outs
+source $flow_dir/revision.tcl
 
 # buffer_ports leaves out the ports wired straight to a partition, such as the pixel
 # inputs, and the chains' ends did not exist then. Their buffers start level with the

@@ -82,6 +82,43 @@ abc -script $::env(TOP_ABC_SCRIPT) -liberty $liberty {*}$dont_use -D $::env(TOP_
 
 splitnets
 opt_clean -purge
+
+# version bits
+# Each bit gets a tie cell of its own, named after its bit and level, and the layout
+# places the opposite cell beside it. The module has kept its hierarchy, so the read
+# logic sees a net for every bit and folds none of them. Keep stops later passes from
+# sharing the cells.
+splitnets -ports pmr_revision*
+hilomap -hicell {*}$::env(TOP_TIEHI) -locell {*}$::env(TOP_TIELO) pmr_revision*
+opt_clean pmr_revision*
+set revision [string trim [tee -q -s result.string select -list-mod pmr_revision*]]
+if {[llength [split $revision "\n"]] != 1} {
+    error "expected one revision module, found: $revision"
+}
+set high_cells [split [string trim [tee -q -s result.string select -list pmr_revision*/t:[lindex $::env(TOP_TIEHI) 0]]] "\n"]
+set bits 0
+foreach port [split [string trim [tee -q -s result.string select -list pmr_revision*/o:*]] "\n"] {
+    if {![regexp {/version\[(\d+)\]$} $port -> bit]} {
+        error "revision module port $port is not a version bit"
+    }
+    set cells {}
+    foreach name [split [string trim [tee -q -s result.string select -list "pmr_revision*/w:version\\\[$bit\\\]" %x]] "\n"] {
+        if {$name ne $port} {
+            lappend cells $name
+        }
+    }
+    if {[llength $cells] != 1} {
+        error "version bit $bit is driven by [llength $cells] cells, not one tie cell"
+    }
+    set level [expr {[lindex $cells 0] in $high_cells ? "high" : "low"}]
+    yosys cd $revision
+    yosys rename [lindex [split [lindex $cells 0] /] end] revision_bit${bit}_$level
+    yosys cd
+    incr bits
+}
+setattr -set keep 1 pmr_revision*/t:*
+select -assert-count $bits pmr_revision*/t:*
+
 hilomap -singleton -hicell {*}$::env(TOP_TIEHI) -locell {*}$::env(TOP_TIELO)
 insbuf -buf {*}$::env(TOP_MIN_BUFFER)
 
