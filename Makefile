@@ -52,7 +52,7 @@ ci: model-test function formal ci-flow early sky130-synth
 # repair left 44 clock nets with a non-default rule open, which sign-off's routing and
 # LVS checks found and the router had not reported.
 SIGNOFF_BUILD := tap-gds tap-eco tap-eco-install tap-abstract-final top-gds top-eco top-eco-install signoff-tap
-SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets handoff
+SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets handoff revision-check
 RECORD ?= --record
 
 signoff:

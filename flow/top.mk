@@ -63,3 +63,33 @@ top-picture: $(TOP_PLACE_DIR)/placed.odb
 	$(TOP_PIN) klayout -zz -r flow/pmr_top/picture.py -rd def=$(TOP_PLACE_DIR)/placed.def \
 	    -rd "lefs=$(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(abspath $(TAP_LEF))" \
 	    -rd out=$(TOP_PLACE_DIR)/placed.png
+
+# the version that the layout drives, against the RTL's
+REVISION_ODB ?= $(CURDIR)/build/pmr_top/final.odb
+REVISION_DIR := $(CURDIR)/build/revision_check
+REVISION_CHECK = REVISION_ODB=$(1) $(TOP_PIN) openroad -exit -no_init -log $(REVISION_DIR)/$(2).log scripts/check_revision.tcl
+
+.PHONY: revision-check revision-check-broken
+
+revision-check:
+	@test -f $(REVISION_ODB) || { echo "revision-check: no database $(REVISION_ODB)" >&2; exit 1; }
+	@mkdir -p $(REVISION_DIR)
+	@$(call REVISION_CHECK,$(REVISION_ODB),check) > /dev/null || { grep -E "^(bit|version|PASS|FAIL|Error)" $(REVISION_DIR)/check.log; exit 1; }
+	@grep -E '^(bit|PASS)' $(REVISION_DIR)/check.log
+
+# The check must fail on both copies: bit 0 moved to the open cell of its pair, and bit 1
+# without its open cell. Each must fail on its own fault, not on a crash.
+revision-check-broken:
+	@test -f $(REVISION_ODB) || { echo "revision-check-broken: no database $(REVISION_ODB)" >&2; exit 1; }
+	@mkdir -p $(REVISION_DIR)
+	BREAK_FROM=$(REVISION_ODB) BREAK_DIR=$(REVISION_DIR) $(TOP_PIN) openroad -exit -no_init \
+	    -log $(REVISION_DIR)/break.log scripts/break_revision.tcl > /dev/null
+	@grep -E '^(swapped|incomplete):' $(REVISION_DIR)/break.log
+	@for case in swapped incomplete; do \
+	    if $(call REVISION_CHECK,$(REVISION_DIR)/$$case.odb,$$case) > /dev/null; then \
+	        echo "revision-check-broken: the check passed the $$case copy" >&2; exit 1; fi; \
+	    grep '^FAIL' $(REVISION_DIR)/$$case.log; \
+	done
+	@grep -q '^FAIL version' $(REVISION_DIR)/swapped.log && grep -q '^FAIL bit 1: 0 ' $(REVISION_DIR)/incomplete.log \
+	    || { echo "revision-check-broken: a copy failed for another cause" >&2; exit 1; }
+	@echo "revision-check-broken: the check failed on both copies"
