@@ -1,5 +1,5 @@
 # Spare-cell groups of one level against the Tomar-PMR specification, section Spare
-# cells (doc/plan.rst), on a placed or routed database:
+# cells (Tomar-PMR specification), on a placed or routed database:
 #   CHECK_ODB=build/pmr_top/final.odb openroad -exit -no_init scripts/check_spares.tcl
 # The level is the database's block name. Every group must hold the full mix, its
 # inputs on tie cells of its own, its outputs open, its placement fixed, its gates and

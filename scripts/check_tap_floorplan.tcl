@@ -36,7 +36,7 @@ foreach row [$block getRows] {
         }
     }
 }
-# The spare-cell groups (doc/plan.rst, Spare cells) count apart: the target is the
+# The spare-cell groups (Tomar-PMR specification, Spare cells) count apart: the target is the
 # function's, and the spares are reported beside it.
 set cell_area 0.0
 set spare_area 0.0

@@ -262,7 +262,7 @@ if {[llength $regions] == 1} {
             set free [expr {$free + max(0.0, $row_area)}]
         }
     }
-    # The spare-cell groups (doc/plan.rst, Spare cells) count apart: the target is the
+    # The spare-cell groups (Tomar-PMR specification, Spare cells) count apart: the target is the
     # function's, and the spares are reported beside it.
     set used 0.0
     set spare_used 0.0

@@ -18,7 +18,7 @@ MAXIMUM_LENGTH = 500
 SYNCHRONIZERS = ("u_reset/*", "u_core_reset/*", "u_axi_reset/*")
 FIRST_STAGE = "*/stage_first*"
 SCAN_DATA_PINS = ("SCD", "SI")
-# The spare-cell groups' flops (doc/plan.rst, Spare cells) are scan flops that stay out
+# The spare-cell groups' flops (Tomar-PMR specification, Spare cells) are scan flops that stay out
 # of every chain, their scan inputs tied. They are known by their name.
 SPARE_PREFIX = "spare_"
 INVERTED_OUTPUTS = ("Q_N", "QN")

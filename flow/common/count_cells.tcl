@@ -1,6 +1,6 @@
 read_db $::env(COUNT_ODB)
 
-# The spare-cell groups (doc/plan.rst, Spare cells) count apart from the function's
+# The spare-cell groups (Tomar-PMR specification, Spare cells) count apart from the function's
 # cells, by their name.
 set kinds {macro flop clock_gate logic buffer tie spare}
 foreach kind $kinds {

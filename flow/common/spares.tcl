@@ -1,5 +1,5 @@
 # Spare-cell groups for metal-only changes, placed by both levels after global
-# placement (doc/plan.rst, section Spare cells). Each group holds the mix below, its
+# placement (Tomar-PMR specification, Spare cells). Each group holds the mix below, its
 # inputs on tie cells of its own, its outputs open and its placement fixed. The gates,
 # the ties and the tie nets are dont_touch, so that no repair alters them. The flop is
 # left free, since the tree builder cannot take a dont_touch sink, and its clock pin

@@ -104,11 +104,12 @@ foreach bit $::env(TOP_SCAN_BITS) {
     lappend scan_outs "scan_out\[$bit\]"
 }
 scan_stitch $scan_ins $scan_outs
+source $flow_dir/revision.tcl
 
 # Spare-cell groups in the fence, after the chains so that their flops stay out of
 # them, and before the repairs, which leave them alone. Their flops join the own
 # registers' free-running branch of the trunk, below which the tree stage builds the
-# tree. The count is the specification's (doc/plan.rst, Spare cells).
+# tree. The count is the specification's (Tomar-PMR specification, Spare cells).
 source [file join $flow_dir .. common spares.tcl]
 spares::place 40 [$block findNet clk_trunk_own_out] $fence_boxes
 
