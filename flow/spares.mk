@@ -1,4 +1,4 @@
-# Spare-cell groups of both levels against the specification (doc/plan.rst, Spare
+# Spare-cell groups of both levels against the Tomar-PMR specification (Spare
 # cells): the mix of every group, its ties, open outputs, fixed placement and clock, the
 # count, and the greatest distance from a function cell to a group. On the routed
 # databases, or on placed ones given as SPARE_TAP_ODB and SPARE_TOP_ODB.
