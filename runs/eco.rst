@@ -152,3 +152,43 @@ The sign-off command then read the repaired layouts with SIGNOFF PASS at both le
 (top hold +0.060 ns at fast). The top built on the same partition in the working build
 had routed with hold +0.045 ns at fast and needed no repair: the top's detailed route is
 not repeatable from build to build, and its ECO takes up the difference.
+
+Repair to targets
+-----------------
+
+Both ECO stages repaired only violations, so a route that came out a few picoseconds
+different decided whether the stage ran and what it left: hold at fast ended at
++0.0076 ns in release 1.0 and +0.060 ns in release 1.1, and the top's worst transition
+lay 3 to 15 ps under its limit. Each stage now runs when any endpoint has less than
+0.05 ns of hold slack at either corner, or any pin a transition over nine tenths of its
+limit, and repairs to those targets (``ECO_HOLD_TARGET`` and ``ECO_SLEW_TARGET`` in
+flow/eco.mk, read against the limits of the level's constraints). Its table counts the
+endpoints under the hold target and the pins over the transition target beside the
+violations. The sign-off limits stay as they were.
+
+Both stages were run on release 1.1's routed databases before their ECOs (the top's
+``routed.odb`` and the partition's ``6_routed.odb`` of that run), each into a folder of
+its own, with 4 threads::
+
+    top                        before      after
+    hold WNS slow (ns)         -0.040      0.199
+    hold WNS fast (ns)         -0.064      0.059
+    hold below target              51          0
+    slew violations                 3          0
+    slew over target               36          0
+    cells added                                64
+
+    partition                  before      after
+    setup WNS slow (ns)         0.024      0.324
+    hold WNS fast (ns)          0.045      0.085
+    hold below target               1          0
+    slew violations                 6          0
+    slew over target               12          0
+    cells added                                 7
+
+The margins cost 15 cells at the top and 2 in the partition against the release's own
+ECOs (49 and 5), and neither stage left a router violation. At the top the 36 pins over
+target lay on nets that partitions drive, and were mended by 16 buffers at the fence
+(no own driver was over its target). The 51 hold endpoints took 47 buffers as before,
+and one antenna diode followed. The ECOs' extraction is the one that sign-off makes, but
+these two layouts were not taken through sign-off.
