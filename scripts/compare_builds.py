@@ -2,8 +2,10 @@
 """Compare two build folders stage by stage, by content.
 
 Prints each stage's output with its digest in both builds, and the first differing
-line of a text file. Fails when any output differs, or when a required one is
-missing from either build.
+line of a text file. Fails when a netlist, DEF, route guide, GDS or view differs, or
+when a required output is missing from either build. A database (.odb) also holds
+the tools' working state, so one that differs is reported but does not fail the
+comparison by itself: the DEF, netlists and GDS written from the databases decide.
 """
 import argparse
 import hashlib
@@ -72,6 +74,7 @@ def main():
     parser.add_argument("--level", choices=sorted(STAGES), action="append")
     args = parser.parse_args()
     differing = []
+    databases = []
     for level in args.level or ["pmr_tap", "pmr_top"]:
         for path, required in STAGES[level]:
             first = os.path.join(args.first, path)
@@ -92,7 +95,9 @@ def main():
                     found = first_difference(first, second)
                     if found:
                         print("  first at line %d:\n  < %r\n  > %r" % found)
-                differing.append(path)
+                (databases if path.endswith(".odb") else differing).append(path)
+    if databases:
+        print("compare_builds: databases that differ in bytes alone: %s" % " ".join(databases))
     if differing:
         print("compare_builds: %d outputs differ or are missing, first %s" % (len(differing), differing[0]))
         sys.exit(1)
