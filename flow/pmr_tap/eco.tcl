@@ -265,9 +265,9 @@ proc size_drivers {} {
     utl::info FLW 984 "eco: $mended drivers a size stronger, [llength $left] left to buffering"
 }
 
-proc repair_extracted {} {
+proc repair_extracted {{buffering 1}} {
     size_drivers
-    if {[llength [electrical_violators]]} {
+    if {$buffering && [llength [electrical_violators]]} {
         # repair passes over a constant net, so the case on test_mode is lifted
         unset_case_analysis [get_ports test_mode]
         repair_design -cap_margin 10 -max_wire_length 10000
@@ -280,7 +280,9 @@ global_route -start_incremental
 repair_extracted
 repair_timing_helper -setup
 repair_timing_helper -hold
-repair_extracted
+# The hold buffers' nets have no global route yet, and electrical repair stopped on one
+# of them (RSZ-0074), so what is left after hold repair is only sized.
+repair_extracted 0
 
 # only new and resized cells move
 set locked {}

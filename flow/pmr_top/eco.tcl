@@ -263,9 +263,9 @@ proc buffer_partition_outputs {} {
 # fanout limit (sign-off counts a diode as capacitance, not fanout) with sg13g2_buf_1
 # cells that see none of the routed wire: in one run three pins at 0.89 ns behind a
 # partition output became twenty, up to 1.15 ns, after the ECO's route.
-proc repair_extracted {} {
+proc repair_extracted {{buffering 1}} {
     buffer_partition_outputs
-    if {[size_drivers] > 0} {
+    if {[size_drivers] > 0 && $buffering} {
         unset_case_analysis [get_ports test_mode]
         repair_design -match_cell_footprint -cap_margin 10 -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
         set_case_analysis 0 [get_ports test_mode]
@@ -277,7 +277,10 @@ global_route -start_incremental
 repair_extracted
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET)
-repair_extracted
+# The hold buffers' nets have no global route yet, and electrical repair stopped on one
+# of them in the partition's ECO (RSZ-0074), so what is left after hold repair is only
+# sized, or buffered at the fence where a partition drives it.
+repair_extracted 0
 
 # only new and resized cells move
 set locked {}
