@@ -655,3 +655,106 @@ result or a session that does not finish fails the target.
 The clock ports are left out of the comparison. A delay changed by 10 ps in a copy of the
 top's functional slow-corner SDC (the ``-max`` output delay of ``s_axi_rdata[0]``) made the
 check fail on that port's rise and fall setup slack.
+
+Version
+-------
+
+The version in bits 7 to 0 of ``ID`` is set by eight pairs of tie cells, so that a
+revision of the metal and via layers alone can change it. Bit i has the pair
+``u_axi_regs/u_revision/revision_bit<i>_high`` (``sg13g2_tiehi``) and
+``u_axi_regs/u_revision/revision_bit<i>_low`` (``sg13g2_tielo``). The two cells of a pair
+abut in one row, the high cell to the west, and are fixed beside the gate of the read
+multiplexer that takes the bit. One cell of each pair drives the bit's net
+``u_axi_regs/version[i]``, and the output of the other is left open. Both cells are
+connected to ``VDD`` and ``VSS``. The timer sees each bit as a constant.
+
+``make revision-check`` prints, for a layout database, where every cell of the eight pairs
+stands, which cell drives each bit and the gate pin it reaches, and the version that the
+layout gives. It fails when that version differs from the low byte of ``BLOCK_ID`` in
+the RTL, or when a pair has a cell missing, unfixed or without supply, or has both or
+neither cell connected. It reads ``build/pmr_top/final.odb`` unless ``REVISION_ODB``
+names another database. The table gives the pairs as ``make top-place`` placed them at
+commit ``b953321``, where the version is ``0x01``. The clock tree, routing and finishing
+stages of that commit left every pair in place and connected as in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Connected cell
+     - High cell, lower-left corner (um)
+     - Load pin
+   * - 0
+     - 1
+     - ``revision_bit0_high``
+     - 3,163.68, 536.76
+     - ``u_axi_regs/_0846_/A2``
+   * - 1
+     - 0
+     - ``revision_bit1_low``
+     - 3,178.56, 529.20
+     - ``u_axi_regs/_0865_/A2``
+   * - 2
+     - 0
+     - ``revision_bit2_low``
+     - 3,165.12, 510.30
+     - ``u_axi_regs/_0928_/B``
+   * - 3
+     - 0
+     - ``revision_bit3_low``
+     - 3,156.96, 510.30
+     - ``u_axi_regs/_0744_/A2``
+   * - 4
+     - 0
+     - ``revision_bit4_low``
+     - 3,150.72, 521.64
+     - ``u_axi_regs/_1034_/B``
+   * - 5
+     - 0
+     - ``revision_bit5_low``
+     - 3,167.52, 514.08
+     - ``u_axi_regs/_0949_/B1``
+   * - 6
+     - 0
+     - ``revision_bit6_low``
+     - 3,168.48, 544.32
+     - ``u_axi_regs/_0984_/A2``
+   * - 7
+     - 0
+     - ``revision_bit7_low``
+     - 3,153.12, 544.32
+     - ``u_axi_regs/_0714_/B``
+
+The low cell of each pair starts 1.92 um east of the high cell, in the same row.
+
+A new version
+~~~~~~~~~~~~~
+
+Each bit that changes has its net moved from the output of one cell of its pair to the
+other. Both outputs are Metal1 pins about 2 um apart, so the edit redraws only that net's
+wires and vias and leaves every cell and base layer as it is. In the routed block the
+eight nets run on Metal1 to Metal3, with Via1 and Via2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Disconnect
+     - Connect
+   * - 0 to 1
+     - ``L_LO`` of ``revision_bit<i>_low``
+     - ``L_HI`` of ``revision_bit<i>_high``
+   * - 1 to 0
+     - ``L_HI`` of ``revision_bit<i>_high``
+     - ``L_LO`` of ``revision_bit<i>_low``
+
+In the layout database the pairs and their nets are marked dont-touch, which blocks a
+disconnect as well as repair, so the marks are cleared for the edit and set again after
+it. The moved nets then lose their wires and are routed again incrementally
+(``global_route -start_incremental``, the edit, ``global_route -end_incremental``,
+``detailed_route``). The new version also goes into the low byte of ``BLOCK_ID`` in
+``axi_regs``, the reset value of ``ID`` in the interface and the model's identifier,
+with the bench's cases generated again (``make cases``), so that the bench, the model
+and ``make revision-check`` agree with the layout. A full rebuild from that RTL connects
+the other cell of each changed pair from synthesis on.

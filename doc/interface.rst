@@ -219,7 +219,8 @@ Register map
      - ``ID``
      - RO
      - ``0x504D5201``
-     - block identifier and version
+     - bits 31 to 8 block identifier ``0x504D52``, bits 7 to 0 version ``0x01``, which
+       only a metal-only revision changes
    * - ``0x0004``
      - ``CTRL``
      - RW
@@ -330,6 +331,11 @@ domain. A register is read in one cycle, so a read that meets an update returns 
 value from before or after it, never part of each. Registers read in separate transfers
 can come from different closes (``SAD_MINUS``, ``SAD_ZERO`` and ``SAD_PLUS``, or
 ``PHASE`` and ``LINE``), so a consistent set is read in the line gap after the close.
+
+Bits 7 to 0 of ``ID`` hold the version of the block. Only a revision that changes metal
+and via layers alone alters it, so software can tell such revisions of one set of base
+layers apart. Bits 31 to 8 identify the block and never change. The cells that set the
+version are given in the Tomar-PMR integration notes, section Version.
 
 Events
 ~~~~~~
