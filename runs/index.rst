@@ -472,6 +472,15 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 382,869 / 578,939
      - ``release_run.rst``
+   * - ``pmr_top`` with the version bits on tie cell pairs, empty top build at ``b953321``
+     - GDS, sign-off logic classes and LVS of the top
+     - +0.847 (flow)
+     - 0.000
+     - +0.036 (fast)
+     - 0
+     - 0 router
+     - 502,496 placed
+     - ``pmr_top/revision.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

@@ -22,9 +22,11 @@ supply straps. The partition is drawn alone in runs/pmr_tap/routed.png.
 sign-off command gave SIGNOFF PASS for `pmr_tap` and for `pmr_top`, every one of the
 project's own checks passed, and the sign-off command's release runs
 (`signoff run ... --release`) passed at both levels on the same layouts. The figures
-below come from that run. The RTL of both levels is frozen at commit `a990dbb`. It
-passes the self-checking testbench, its coverage, the mutant bars and the project's
-proofs of four surviving mutants (`make function`, `make formal`).
+below come from that run. The RTL of both levels is frozen at commit `a990dbb`, except
+that the version bits of the top's `ID` register have since moved into a module of
+their own (`pmr_revision`), whose tie cells a metal-only revision can swap. It passes
+the self-checking testbench, its coverage, the mutant bars and the project's proofs of
+four surviving mutants (`make function`, `make formal`).
 
 * `pmr_tap`: SIGNOFF PASS, setup +0.321 ns at slow, hold +0.077 ns at fast, no pin over
   a limit (worst transition 0.826 ns against 0.87). Each partition input carries an
@@ -97,8 +99,9 @@ takes hours. The project's own checks are the scan shift simulation through ever
 (`make scan-sim`), the four-state simulation after reset (`make four-state`), the sky130
 netlist against the IHP RTL (`make sky130-bench`), flat timing of the hierarchy
 (`make flat-sta`), the floorplan targets and clock report that the sign-off command does
-not measure (`make targets`), and the kit's antenna deck with every gate counted
-unprotected (`make antenna-strict`).
+not measure (`make targets`), the version that the routed layout drives in the `ID`
+register against the RTL's (`make revision-check`), and the kit's antenna deck with every
+gate counted unprotected (`make antenna-strict`).
 
 | Target | What it does |
 |---|---|
@@ -114,6 +117,7 @@ unprotected (`make antenna-strict`).
 | `make tap-eco`, `top-eco`, `tap-eco-install`, `top-eco-install` | repair of a routed level on its own extraction, and its install in place of the routed database (part of `make signoff`, runs/eco.rst) |
 | `make top-correlation` | setup at global route against sign-off's on sign-off's 20 worst endpoints |
 | `make antenna-strict` | the kit's antenna deck with every gate counted unprotected, on both levels' GDS |
+| `make revision-check`, `revision-check-broken` | the version that the tie cell pairs of a layout database give, against `BLOCK_ID` in the RTL, and the same check on two deliberately broken copies, where it must fail |
 | `make formal` | proofs that four surviving mutants change no port of their module, beside seven edits that the proofs must reject |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, stand-alone SDC per mode and corner (checked against the project's SDC), pin tables and the sky130 netlist, with a manifest, in `build/handoff/` |
 
