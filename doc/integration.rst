@@ -674,8 +674,8 @@ layout gives. It fails when that version differs from the low byte of ``BLOCK_ID
 the RTL, or when a pair has a cell missing, unfixed or without supply, or has both or
 neither cell connected. It reads ``build/pmr_top/final.odb`` unless ``REVISION_ODB``
 names another database. The table gives the pairs as ``make top-place`` placed them at
-commit ``b953321``, where the version is ``0x01``. The clock tree, routing and finishing
-stages of that commit left every pair in place and connected as in the table.
+commit ``b953321``, where the version is ``0x01``. The clock tree, routing, finishing and
+ECO stages of that commit left every pair in place and connected as in the table.
 
 .. list-table::
    :header-rows: 1

@@ -24,8 +24,8 @@ partition, at 4 threads. The placement without this change is from the same step
     [INFO RSZ-0042] Inserted 6 tie sg13g2_tiehi instances.
 
 The tie fanout repair split every other tie net and left the eight version nets alone.
-The check then read the same pairs on the placed, clock tree, global route and final
-databases:
+The check then read the same pairs on the placed, clock tree, global route, final and
+ECO databases:
 
 ::
 
@@ -67,7 +67,10 @@ The worst placed setup path lies in both runs in a pitch estimator accumulator
 each version net as a constant, so no path starts at a tie cell. With the pairs, the
 stages after placement gave setup +0.260 ns and hold +0.031 ns after the tree, +0.190
 and +0.025 ns at global route, and +0.847 and +0.036 ns after detailed routing, with no
-router violation. The eight nets were routed on Metal1 to Metal3.
+router violation. The eight nets were routed on Metal1 to Metal3. On its own extraction
+the ECO stage (``make top-eco``) found hold at -0.005 ns (fast), changed 7 cells, routed 14
+nets again and ended at setup +0.809 ns and hold +0.051 ns with no router violation. The
+check read ``0x01`` on its database as well.
 
 The sky130 netlist changed by 119 cells, although the flat synthesis folds the version
 as before. Its twelve bench runs stay identical to the IHP RTL's, cycle for cycle
