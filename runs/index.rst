@@ -481,6 +481,15 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router
      - 502,496 placed
      - ``pmr_top/revision.rst``
+   * - two top builds from empty at one commit, on release 1.1's partition views
+     - GDS, compared stage by stage (``make repeat-check``)
+     - +0.474 (flow), both
+     - 0.000
+     - -0.032 (fast, flow), both
+     - 0
+     - 0 router
+     - -
+     - ``pmr_top/repeatability.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -
