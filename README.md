@@ -22,11 +22,9 @@ supply straps. The partition is drawn alone in runs/pmr_tap/routed.png.
 sign-off command gave SIGNOFF PASS for `pmr_tap` and for `pmr_top`, every one of the
 project's own checks passed, and the sign-off command's release runs
 (`signoff run ... --release`) passed at both levels on the same layouts. The figures
-below come from that run. The RTL of both levels is frozen at commit `a990dbb`, except
-that the version bits of the top's `ID` register have since moved into a module of
-their own (`pmr_revision`), whose tie cells a metal-only revision can swap. It passes
-the self-checking testbench, its coverage, the mutant bars and the project's proofs of
-four surviving mutants (`make function`, `make formal`).
+below come from that run. The RTL of both levels is frozen at commit `a990dbb`. It
+passes the self-checking testbench, its coverage, the mutant bars and the project's
+proofs of four surviving mutants (`make function`, `make formal`).
 
 * `pmr_tap`: SIGNOFF PASS, setup +0.321 ns at slow, hold +0.077 ns at fast, no pin over
   a limit (worst transition 0.826 ns against 0.87). Each partition input carries an
@@ -51,6 +49,38 @@ levels, but the strict antenna deck found 32 items over 1.1 times their limit on
 top, at gates behind configuration inputs of `u_tap0` and `u_tap1`, whose diodes the
 partition flow had legalized 60 to 120 um from their pins. Release 1.1 places them
 beside the pins and changes nothing else.
+
+### Since release 1.1
+
+Main prepares release 1.2, whose base layers are ready for a metal-only change. It is
+not yet released: its release run has not been made.
+
+* The top builds repeatably. Its synthesis named 78 nets differently from run to run,
+  and the stream writer stamped each GDS with the time of writing; both are fixed, and
+  two top builds from empty at one commit give the same netlist, DEF and GDS
+  (runs/pmr_top/repeatability.rst, `make repeat-check`).
+* Both ECO stages repair to targets inside the sign-off limits: hold slack of 0.05 ns at
+  both corners and transitions within nine tenths of each limit (specification, Clocks
+  and modes; runs/eco.rst).
+* Both levels carry spare-cell groups, 24 in the partition and 40 at the top, each of
+  15 cells with a scan flip-flop on the free-running clock, counted apart from the
+  function's cells and checked by `make spare-check` (specification, Spare cells).
+* The version in bits 7 to 0 of `ID` comes from eight pairs of tie cells beside the read
+  multiplexer, one of each pair connected, so that a metal and via change alone makes
+  a new version. The version module `pmr_revision` is the one change to the frozen
+  RTL (`make revision-check`, runs/pmr_top/revision.rst, the integration notes'
+  Version section).
+* The integration notes carry the figures of release 1.1's views, written by
+  `make integration-notes` from its hand-off, and `make signoff` writes notes with its
+  own views' figures beside them.
+
+A release candidate run at `518bf1d` (runs/candidate_run_518bf1d.rst) built the
+partition with its spares and the top through global route, repeatably against a second
+top build, but the partition's ECO stopped on a net that its hold buffers had changed
+(RSZ-0074). The stage now only sizes what is left after hold repair, and on that
+partition it then routed. The release run of release 1.2 is still to be made from an
+empty build, with its second top build, its `--release` runs and its integration notes;
+until then release 1.1 is the signed-off release.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
