@@ -57,6 +57,12 @@ Two pins stay at 0.80 ns, over the 0.78 ns target and under the 0.87 ns limit, o
 output of ``_186_``, a ``sg13g2_nor3_2`` for which the kit has no stronger size, and at
 the flip-flop input it drives.
 
+The sign-off command, run on this routed partition outside ``make signoff`` (into a
+folder of its own, without recording), gave SIGNOFF PASS over 30 classes: setup
++0.418 ns at slow, hold +0.0499 ns at fast, no router or deck violation, static IR drop
+0.135%, 387,240 um2 of cells with the spares. Its hold at fast lies under the ECO's
+target, which is what the repaired stage would have mended.
+
 Top
 ---
 
@@ -76,7 +82,7 @@ Not reached
 
 When this record was written both top builds were still in detailed routing (its last
 antenna rounds, after 95 minutes), so the top's GDS, its ECO, both levels' sign-off
-runs from ``make signoff``, the own checks (``spare-check`` and ``revision-check`` at the
+runs from ``make signoff`` (the partition's above ran outside it), the own checks (``spare-check`` and ``revision-check`` at the
 top among them), the hand-off and its integration notes, the strict antenna deck and the
 ``--release`` runs had not run. A release run from an empty build at a commit with the
 ECO fix is the next step.

@@ -493,7 +493,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
    * - release candidate run: ``make signoff`` from empty at ``518bf1d``
      - partition GDS (its ECO failed, RSZ-0074), top global route; stopped in the top's
        detailed route for this record
-     - +0.418 partition (extracted), -0.075 top (global route)
+     - +0.418 partition (sign-off, PASS), -0.075 top (global route)
      - 0.000 partition
      - +0.050 partition, -0.143 top (fast, global route)
      - none

@@ -75,8 +75,9 @@ not yet released: its release run has not been made.
   own views' figures beside them.
 
 A release candidate run at `518bf1d` (runs/candidate_run_518bf1d.rst) built the
-partition with its spares and the top through global route, repeatably against a second
-top build, but the partition's ECO stopped on a net that its hold buffers had changed
+partition with its spares (SIGNOFF PASS on it, run apart from `make signoff`) and the
+top through global route, repeatably against a second top build, but the partition's
+ECO stopped on a net that its hold buffers had changed
 (RSZ-0074). The stage now only sizes what is left after hold repair, and on that
 partition it then routed. The release run of release 1.2 is still to be made from an
 empty build, with its second top build, its `--release` runs and its integration notes;
