@@ -68,7 +68,8 @@ Top
 
 The top placed with its 40 spare groups and the eight version pairs beside their loads
 (setup +0.319 ns at placement, 7,693 um2 of spares counted apart from 501,772 um2 of its
-own cells). Global route's full route read setup -0.075 ns at slow and hold -0.143 ns at
+own cells). runs/pmr_top/placed_spares.png is this placement as ``make top-picture``
+draws it, the groups in red in the fenced column. Global route's full route read setup -0.075 ns at slow and hold -0.143 ns at
 fast on estimated wires, against +0.202 and -0.017 ns in release 1.1's run. Detailed
 routing then reached zero violations and went into its antenna rounds.
 
