@@ -77,13 +77,16 @@ The second top build matched this run at every stage compared so far: the netlis
 floorplan, placement, both tree databases, the balanced global route, the global-route
 database and its guides were the same, and only global route's intermediate
 ``repaired.odb`` differed in bytes, as in the twin builds of the repeatability record.
+In detailed routing both builds went through the same counts of violations, iteration by
+iteration (20,358 at the first, zero after the thirteenth, then 2,816 to 35 in the
+first antenna round), as far as the slower build had come.
 
 Not reached
 -----------
 
-When this record was written both top builds were still in detailed routing (its last
-antenna rounds, after 95 minutes), so the top's GDS, its ECO, both levels' sign-off
-runs from ``make signoff`` (the partition's above ran outside it), the own checks (``spare-check`` and ``revision-check`` at the
-top among them), the hand-off and its integration notes, the strict antenna deck and the
-``--release`` runs had not run. A release run from an empty build at a commit with the
-ECO fix is the next step.
+The run was stopped after 2 hours of the top's detailed routing, in its antenna rounds,
+with both top builds sharing the machine. The top's GDS, its ECO, both levels' sign-off
+runs from ``make signoff`` (the partition's above ran outside it), the own checks
+(``spare-check`` and ``revision-check`` at the top among them), the hand-off and its
+integration notes, the strict antenna deck and the ``--release`` runs therefore did not
+run. A release run from an empty build at a commit with the ECO fix is the next step.
