@@ -127,10 +127,10 @@ tap-route: $(TAP_RESULTS)/5_route.odb
 
 tap-gds: $(TAP_RESULTS)/6_final.gds
 
-# picture of the routed partition's metals
+# picture of the routed partition's metals, its spare groups in red
 tap-picture-final: $(TAP_RESULTS)/6_final.gds
 	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TAP_RESULTS)/6_final.gds \
-		-rd picture=$(TAP_REPORTS)/routed.png -rd width=2400
+		-rd picture=$(TAP_REPORTS)/routed.png -rd width=2400 -rd spares=pmr_tap=$(TAP_RESULTS)/6_final.def
 
 # The block's views of the routed partition, one corner a session. The slow view is
 # written last and stands for all three, so that the top's stages, which depend on the

@@ -69,11 +69,13 @@ $(TOP_RESULT_DIR)/final.gds: $(TOP_RESULT_DIR)/final.odb flow/pmr_top/finish.tcl
 	python3 scripts/gds_stamp.py $(TOP_FINAL_DIR)/final.gds
 	cp $(TOP_FINAL_DIR)/final.gds $@
 
-# picture of the routed top's metals, the partitions' included
+# picture of the routed top's metals, the partitions' included, and both levels' spare
+# groups in red
 .PHONY: top-picture-final
 top-picture-final: $(TOP_RESULT_DIR)/final.gds
 	klayout -zz -r flow/common/gds_picture.py -rd gds=$(TOP_RESULT_DIR)/final.gds \
-		-rd picture=$(TOP_FINAL_DIR)/routed.png -rd width=1200
+		-rd picture=$(TOP_FINAL_DIR)/routed.png -rd width=1200 \
+		-rd "spares=pmr_top=$(TOP_FINAL_DIR)/final.def pmr_tap=$(TAP_RESULTS)/6_final.def"
 
 # setup slack at global route against sign-off's, on sign-off's worst endpoints
 TOP_SIGNOFF_FACTS ?= $(CURDIR)/build/signoff/pmr_top/timing/func/slow_1p08V_125C/sta.tsv
