@@ -1,7 +1,5 @@
-# Spare-cell groups of both levels against the Tomar-PMR specification (Spare
-# cells): the mix of every group, its ties, open outputs, fixed placement and clock, the
-# count, and the greatest distance from a function cell to a group. On the routed
-# databases, or on placed ones given as SPARE_TAP_ODB and SPARE_TOP_ODB.
+# spare groups of both levels, on the routed databases unless SPARE_TAP_ODB and
+# SPARE_TOP_ODB name others
 SPARE_DIR ?= $(CURDIR)/build/spare_check
 SPARE_TAP_ODB ?= $(TAP_RESULTS)/6_final.odb
 SPARE_TOP_ODB ?= $(CURDIR)/build/pmr_top/final.odb

@@ -1,14 +1,6 @@
-# Spare-cell groups of one level against the Tomar-PMR specification, section Spare
-# cells (Tomar-PMR specification), on a placed or routed database:
-#   CHECK_ODB=build/pmr_top/final.odb openroad -exit -no_init scripts/check_spares.tcl
-# The level is the database's block name. Every group must hold the full mix, its
-# inputs on tie cells of its own, its outputs open, its placement fixed, its gates and
-# tie nets dont_touch, its flop clocked from the clock port through buffers alone and
-# off the scan chains. The level must hold the specified number of groups, of 1% to 2%
-# of its function cells' area, and no function cell may lie farther from a group than
-# the specified distance. One line a finding, and exit status 1 on any miss.
+# every miss is one FAIL line, and any miss exits with status 1
 
-# the specification
+# Spare cells, as the specification gives them
 set prefix spare_
 set mix {
     sg13g2_inv_1     2

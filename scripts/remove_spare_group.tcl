@@ -1,7 +1,4 @@
-# A copy of a database with one spare-cell group removed, on which scripts/check_spares.tcl
-# must fail (make spare-check-broken):
-#   SPARE_FROM=in.odb SPARE_TO=out.odb openroad -exit -no_init scripts/remove_spare_group.tcl
-# SPARE_GROUP names the group; by default it is the group nearest the middle of the die.
+# SPARE_GROUP names the group, or else the one nearest the middle of the die is taken
 read_db $::env(SPARE_FROM)
 set block [ord::get_db_block]
 
