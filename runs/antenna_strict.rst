@@ -239,7 +239,7 @@ the next release run is what will show the change from empty.
 Release run at ``6f8edb4`` (release 1.1)
 ----------------------------------------
 
-``make signoff`` from an empty build folder at ``6f8edb4`` (runs/release_run.rst)
+``make signoff`` from an empty build folder at ``6f8edb4`` (runs/release_run_6f8edb4.rst)
 rebuilt both levels with the diodes in fixed sites. ``make antenna-strict`` on both
 GDS, after each level's ECO::
 

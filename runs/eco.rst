@@ -135,7 +135,7 @@ The top's ECO on the top built on this partition found nothing to repair (setup
 Both stages repairing in the release run
 ----------------------------------------
 
-In the release run of release 1.1 (runs/release_run.rst, ``make signoff`` from an empty
+In the release run of release 1.1 (runs/release_run_6f8edb4.rst, ``make signoff`` from an empty
 build folder at ``6f8edb4``) both ECO stages repaired and routed:
 
 - the partition's, exactly as above (six pins over the transition limit, two drivers

@@ -471,7 +471,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none
      - 0 router, 0 deck
      - 382,869 / 578,939
-     - ``release_run.rst``
+     - ``release_run_6f8edb4.rst``
    * - ``pmr_top`` with the version bits on tie cell pairs, empty top build at ``b953321``
      - GDS, sign-off logic classes and LVS of the top
      - +0.847 (flow)

@@ -17,7 +17,7 @@ supply straps. The partition is drawn alone in runs/pmr_tap/routed.png.
 
 ## Status
 
-**Release 1.1 is commit `6f8edb4`.** In its release run (runs/release_run.rst), one
+**Release 1.1 is commit `6f8edb4`.** In its release run (runs/release_run_6f8edb4.rst), one
 `make signoff` from a clean checkout of that commit with an empty build folder, the
 sign-off command gave SIGNOFF PASS for `pmr_tap` and for `pmr_top`, every one of the
 project's own checks passed, and the sign-off command's release runs
@@ -36,7 +36,7 @@ proofs of four surviving mutants (`make function`, `make formal`).
   0.166% (VSS) and 0.092% (VDD) against 1.0%. Global route ends with no overflow.
 * Both ECO stages repaired in this run, on their own extraction: the partition's six
   pins over the transition limit, and the top's hold misses (down to -0.064 ns at
-  fast) and three pins at 0.88 ns (runs/release_run.rst, runs/eco.rst). A stage leaves
+  fast) and three pins at 0.88 ns (runs/release_run_6f8edb4.rst, runs/eco.rst). A stage leaves
   its level unchanged when it finds no violation.
 * The project's own checks pass on the release run's layouts: scan shift through all 40
   chains, four-state, the sky130 netlist on the bench, flat timing in both modes, the
