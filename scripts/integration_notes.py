@@ -408,6 +408,11 @@ def count_cells(netlist, test):
     return sum(1 for cell, _, pins in netlist["instances"] if test(cell, pins))
 
 
+def count_scan_flops(netlist, spare):
+    return sum(1 for cell, name, pins in netlist["instances"]
+               if "SCD" in pins and name.startswith("spare_") == spare)
+
+
 # the figures
 
 class Figures:
@@ -631,10 +636,13 @@ class Figures:
             rows.append([str(start) if start == end else f"{start} to {end}", "top", str(length)])
         lines = list_table(["Chains (``scan_in``, ``scan_out`` bits)", "Level", "Length (flip-flops)"], rows)
 
-        tap_flops = count_cells(tap, lambda cell, pins: "SCD" in pins)
-        top_flops = count_cells(top, lambda cell, pins: "SCD" in pins)
+        # spare flip-flops stay off the chains
+        tap_flops = count_scan_flops(tap, spare=False)
+        top_flops = count_scan_flops(top, spare=False)
         if tap_flops != sum(tap_lengths) or top_flops != sum(own):
             raise InputError("a scan flip-flop is on no chain")
+        tap_spares = count_scan_flops(tap, spare=True)
+        top_spares = count_scan_flops(top, spare=True)
         total = self.taps * tap_flops + top_flops
         longest = max(chain["length"] for chain in top_chains)
         periods = {self.sdc[("pmr_top", "shift", corner)]["periods"].get("clk") for corner in CORNERS}
@@ -644,7 +652,8 @@ class Figures:
         load = decimal(longest * period / 1000, 2)
         return lines + paragraph(
             f"The partitions hold {tap_flops:,} scan flip-flops each and the top {top_flops:,}, {total:,} in "
-            f"all. A full load takes {longest} shift cycles, {load} us at {whole(1000 / period)} MHz.")
+            f"all. A full load takes {longest} shift cycles, {load} us at {whole(1000 / period)} MHz. "
+            f"The spare flip-flops ({tap_spares} in each partition, {top_spares} at the top) are on no chain.")
 
     # pins
 
