@@ -14,11 +14,11 @@ Tomar-PMR specification.
 .. begin generated run, written by make integration-notes (scripts/integration_notes.py)
 
 The figures read from the views in these notes are those of ``make handoff`` at commit
-``6f8edb4`` (2026-12-24 19:32 UTC), run in a working tree that differed from the commit
+``f77b58e`` (2026-12-25 08:46 UTC), run in a working tree that differed from the commit
 only in ``runs/signoff.csv``. Its manifest names every view with the run and database that
 it was written from. The views are of the layouts of that build,
 ``build/pmr_tap/final.odb`` and ``build/pmr_top/final.odb``, whose GDS files begin with
-the SHA-256 ``0a6d98577b7e`` and ``7f6c97e6b4e6``, and the power and IR drop figures come
+the SHA-256 ``3ad135c8d5ce`` and ``fa25b190d1cb``, and the power and IR drop figures come
 from the same layouts' sign-off runs.
 
 .. end generated run
@@ -85,22 +85,22 @@ as read by the resolution of the delivered SDC (``make handoff``).
      - Fast (ns)
    * - ``pmr_top``
      - ``clk``
-     - 3.200
-     - 2.017
-     - 1.361
+     - 3.151
+     - 1.970
+     - 1.318
    * - ``pmr_top``
      - ``s_axi_aclk``
-     - 3.389
-     - 2.103
-     - 1.407
+     - 3.398
+     - 2.106
+     - 1.408
    * - ``pmr_tap``
      - ``clk``
-     - 2.423
-     - 1.557
-     - 1.078
+     - 2.617
+     - 1.713
+     - 1.206
 
 At the slow corner the top's register nearest the mean of ``clk`` has its early and late
-arrivals at 3.040 and 3.360 ns, 5.0% below and above the mean of 3.200 ns.
+arrivals at 2.993 and 3.308 ns, 5.0% below and above the mean of 3.151 ns.
 
 .. end generated insertion-delay
 
@@ -170,8 +170,8 @@ gives its arrivals and the mean at that corner.
 .. begin generated sdc-example, written by make integration-notes (scripts/integration_notes.py)
 
 At the slow corner in the functional mode, for example, ``pix_in_*`` has an input delay of
-6.8602 ns (max) and 3.0402 ns (min), and ``pix_out_*`` an output delay of 0.5398 ns (max)
-and -3.0402 ns (min).
+6.8084 ns (max) and 2.9933 ns (min), and ``pix_out_*`` an output delay of 0.5916 ns (max)
+and -2.9933 ns (min).
 
 .. end generated sdc-example
 
@@ -281,7 +281,8 @@ routed databases and shifts patterns through every chain of the gate netlists.
      - 461
 
 The partitions hold 2,489 scan flip-flops each and the top 3,681, 13,637 in all. A full
-load takes 461 shift cycles, 18.44 us at 25 MHz.
+load takes 461 shift cycles, 18.44 us at 25 MHz. The spare flip-flops (24 in each
+partition, 40 at the top) are on no chain.
 
 .. end generated scan-chains
 
@@ -536,19 +537,19 @@ TopMetal1 pins, with each partition drawing the power of its own sign-off run.
      - ``VSS``
      - Run
    * - ``pmr_tap``
-     - 32.17
+     - 32.52
      - 2.0%
-     - 0.136% (1.63 mV)
-     - 0.109% (1.31 mV)
+     - 0.135% (1.62 mV)
+     - 0.102% (1.23 mV)
      - ``make signoff-tap``
    * - ``pmr_top``
-     - 147.3, the four partitions' 128.7 included
+     - 149.8, the four partitions' 130.1 included
      - 1.0%
-     - 0.092% (1.10 mV)
-     - 0.166% (1.99 mV)
+     - 0.116% (1.39 mV)
+     - 0.176% (2.11 mV)
      - ``make signoff-top``
 
-The two levels' worst figures add up to at most 0.23% on ``VDD`` and 0.28% on ``VSS``,
+The two levels' worst figures add up to at most 0.26% on ``VDD`` and 0.28% on ``VSS``,
 against the 3%.
 
 .. end generated ir-drop

@@ -2,33 +2,33 @@ name,figure,value
 pmr_tap,bench_line_loop_cycles,36
 pmr_tap,bench_pixel_latency_cycles,13
 pmr_tap,bench_pixels_in_per_cycle,8
-pmr_tap,cell_area_um2,382869
+pmr_tap,cell_area_um2,387282
 pmr_tap,core_area_um2,1.25194e+06
 pmr_tap,die_area_um2,1.27734e+06
 pmr_tap,excepted_endpoints,6
 pmr_tap,exceptions,6
-pmr_tap,hold_slack_ns,0.077429
+pmr_tap,hold_slack_ns,0.082217
 pmr_tap,max_delays_ns,4.35
 pmr_tap,period_ns,8.695
-pmr_tap,power_mw,32.1734
-pmr_tap,setup_slack_ns,0.321347
+pmr_tap,power_mw,32.5178
+pmr_tap,setup_slack_ns,0.409899
 pmr_tap,synth_cells,17919
 pmr_tap,timed_endpoints,15950
-pmr_tap,wire_length_um,1.54383e+06
+pmr_tap,wire_length_um,1.5526e+06
 pmr_top,bench_line_loop_cycles,36
 pmr_top,bench_pixel_latency_cycles,13
 pmr_top,bench_pixels_in_per_cycle,8
-pmr_top,cell_area_um2,578939
+pmr_top,cell_area_um2,591538
 pmr_top,core_area_um2,7.0419e+06
 pmr_top,die_area_um2,7.0419e+06
 pmr_top,excepted_endpoints,8
 pmr_top,exceptions,7
-pmr_top,hold_slack_ns,0.060411
+pmr_top,hold_slack_ns,0.054418
 pmr_top,max_delays_ns,21.74
 pmr_top,period_ns,8.695
-pmr_top,power_mw,147.313
-pmr_top,setup_slack_ns,0.653466
-pmr_top,synth_cells,29540
+pmr_top,power_mw,149.833
+pmr_top,setup_slack_ns,0.208168
+pmr_top,synth_cells,29519
 pmr_top,throughput_mpixel_s,920.069
 pmr_top,timed_endpoints,24142
-pmr_top,wire_length_um,2.59808e+06
+pmr_top,wire_length_um,2.67524e+06
