@@ -288,15 +288,15 @@ Utilization
      - 288,617
      - 555,033 needed
      - 52.0%
-   * - Detailed placement, with port and repair buffers
-     - 317,914
-     - 547,243
-     - 58.1%
+   * - Detailed placement, with port and repair buffers (release 1.2's run)
+     - 327,695
+     - 546,205
+     - 60.0%
 
-The free rows come out 1.4% below the need, since a row that a halo covers in part is cut
+The free rows come out 1.6% below the need, since a row that a halo covers in part is cut
 out along with it, and the blockage at the east pins takes 1,300 um2. Port buffers and the
 fanout repair, mostly on nets past Liberty's fanout limit of 8, bring the placed cells
-six points above the starting 52%.
+eight points above the starting 52%, the top of the window that the check allows.
 
 Spare cells
 -----------

@@ -192,3 +192,12 @@ target lay on nets that partitions drive, and were mended by 16 buffers at the f
 (no own driver was over its target). The 51 hold endpoints took 47 buffers as before,
 and one antenna diode followed. The ECOs' extraction is the one that sign-off makes, but
 these two layouts were not taken through sign-off.
+
+In release 1.2's run (runs/release_run.rst) both stages repaired to the targets on new
+layouts. The partition's ECO took hold at fast from 0.050 to 0.082 ns with three cells,
+and left two of four pins over the transition target (0.80 ns under a nor3_2 that has
+no stronger size). The top's ECO took setup from -0.134 to +0.208 ns and hold at fast
+from -0.102 to +0.050 ns, 21 endpoints under the target before and one at 0.050 ns
+after, with 25 cells, and left four of nine pins over the transition target: two
+outputs of ``u_tap0`` and the fence buffers they drive, whose slope the top cannot
+change. Sign-off then read hold +0.082 ns and +0.054 ns at fast.

@@ -500,6 +500,26 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, partition
      - 382,624 partition function cells
      - ``candidate_run_518bf1d.rst``
+   * - release run (release 1.2): ``make signoff`` from empty at ``f77b58e``, notes at
+       ``f0c045e``
+     - GDS, ECO (both levels repaired), sign-off (both levels PASS), own checks (all
+       pass, strict antenna included), notes written and checked, ``--release``
+     - +0.410 partition, +0.208 top
+     - 0.000
+     - +0.082 partition, +0.054 top (fast)
+     - none
+     - 0 router, 0 deck
+     - 387,282 / 591,538
+     - ``release_run.rst``
+   * - second top build from empty on release 1.2's partition views
+     - GDS, ECO, compared stage by stage with the release run (``make repeat-check``)
+     - -0.238 (flow), +0.208 after the ECO
+     - 0.000 after the ECO
+     - +0.050 (fast, ECO)
+     - none
+     - 0 router
+     - -
+     - ``release_run.rst``, ``pmr_top/repeatability.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

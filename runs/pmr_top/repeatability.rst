@@ -77,3 +77,14 @@ working build and release 1.1's, with equal routed databases and DEF after it.
 Not covered here: the partition was copied into both clones, so this shows the top
 alone. The partition had repeated between the working build and release 1.1's run at
 the same thread count. A build at another thread count is not expected to repeat.
+
+Release 1.2's two builds
+------------------------
+
+Release 1.2's run (runs/release_run.rst) built the top once more from empty in a second
+clone of its commit, on the run's own partition views, with the same thread counts and
+on overlapping cores, and through the ECO stage and its install this time. ``make
+repeat-check`` found every stage the same, the stamped GDS and the ECO's layout
+included, with ``top_route/repaired.odb`` again the one database that differs in bytes
+alone. The routed GDS before the ECO and both ECO databases were equal as well, and the
+detailed router went through the same violation counts pass by pass in both builds.

@@ -10,55 +10,57 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The routed block of release 1.1 (`6f8edb4`): the four partitions stacked on the
+The routed block of release 1.2 (`f0c045e`): the four partitions stacked on the
 west, the top's fenced logic in the column east of them, and the process monitor's
 keep-out in the north-east corner, crossed only by the top's TopMetal1 and TopMetal2
-supply straps. The partition is drawn alone in runs/pmr_tap/routed.png.
+supply straps. The spare-cell groups are drawn in red, 24 in each partition and 40 in
+the fence. The partition is drawn alone in runs/pmr_tap/routed.png.
 
 ## Status
 
-**Release 1.1 is commit `6f8edb4`.** In its release run (runs/release_run_6f8edb4.rst), one
-`make signoff` from a clean checkout of that commit with an empty build folder, the
+**Release 1.2 is commit `f0c045e`.** Its release run (runs/release_run.rst) was one
+`make signoff` from a clean checkout of `f77b58e` with an empty build folder. The
 sign-off command gave SIGNOFF PASS for `pmr_tap` and for `pmr_top`, every one of the
 project's own checks passed, and the sign-off command's release runs
-(`signoff run ... --release`) passed at both levels on the same layouts. The figures
-below come from that run. The RTL of both levels is frozen at commit `a990dbb`. It
-passes the self-checking testbench, its coverage, the mutant bars and the project's
-proofs of four surviving mutants (`make function`, `make formal`).
+(`signoff run ... --release`) passed at both levels on the same layouts. The run's last
+step, which writes the integration notes, stopped on the spare flip-flops, which its
+generator took for scan flip-flops off the chains. `f0c045e` corrects the generator, and
+otherwise changes only comments and the pictures' script, so that every layout, view
+and check of the run stands for it. Its `make handoff-notes` on the same views wrote
+and checked the notes. A second top build from empty on the same partition
+views gave the same GDS. The figures below come from that run. The RTL of both levels
+is frozen at commit `a990dbb`, with the version module `pmr_revision` the one change
+since. It passes the self-checking testbench, its coverage, the mutant bars and the
+project's proofs of four surviving mutants (`make function`, `make formal`).
 
-* `pmr_tap`: SIGNOFF PASS, setup +0.321 ns at slow, hold +0.077 ns at fast, no pin over
-  a limit (worst transition 0.826 ns against 0.87). Each partition input carries an
-  antenna diode; those of the east inputs stand in fixed sites at most 32.6 um from
-  their pins.
-* `pmr_top`: SIGNOFF PASS (30 classes), setup +0.653 ns at slow, hold +0.060 ns at
+* `pmr_tap`: SIGNOFF PASS, setup +0.410 ns at slow, hold +0.082 ns at fast, no pin over
+  a limit (least transition slack 0.050 ns, at an SRAM data pin against its 0.595 ns
+  limit), 24 spare-cell groups.
+* `pmr_top`: SIGNOFF PASS (30 classes), setup +0.208 ns at slow, hold +0.054 ns at
   fast, no router or deck DRC violation, LVS clean, no pin over a transition,
-  capacitance or fanout limit (worst transition 0.855 ns against 0.87), static IR drop
-  0.166% (VSS) and 0.092% (VDD) against 1.0%. Global route ends with no overflow.
-* Both ECO stages repaired in this run, on their own extraction: the partition's six
-  pins over the transition limit, and the top's hold misses (down to -0.064 ns at
-  fast) and three pins at 0.88 ns (runs/release_run_6f8edb4.rst, runs/eco.rst). A stage leaves
-  its level unchanged when it finds no violation.
+  capacitance or fanout limit (worst transition 0.833 ns against 0.87), static IR drop
+  0.176% (VSS) and 0.116% (VDD) against 1.0%. Global route ends with no overflow.
+* Both ECO stages repaired to the specification's targets in this run. The partition's
+  ECO lifted hold at fast from 0.050 to 0.082 ns with three cells. The top's lifted
+  setup from -0.134 to +0.208 ns and hold at fast from -0.102 to +0.050 ns with 25
+  cells. Four pins stay between the 0.78 ns target and the 0.87 ns limit at the top and
+  two in the partition (runs/release_run.rst).
 * The project's own checks pass on the release run's layouts: scan shift through all 40
   chains, four-state, the sky130 netlist on the bench, flat timing in both modes, the
-  floorplan targets and the clock report, the hand-off views, and the strict antenna
-  deck, which counts every gate as unprotected (no item over 1.1 times its limit,
-  largest ratio 202.6; runs/antenna_strict.rst). `signoff/pending` is empty.
+  floorplan targets and the clock report, the spare-cell groups of both levels, the
+  version that the layout drives, the hand-off views, and the strict antenna deck, which
+  counts every gate as unprotected and found no item. `signoff/pending` is empty.
 
-Release 1.0 (`9d55478`, runs/release_run_9d55478.rst) also gave SIGNOFF PASS at both
-levels, but the strict antenna deck found 32 items over 1.1 times their limit on its
-top, at gates behind configuration inputs of `u_tap0` and `u_tap1`, whose diodes the
-partition flow had legalized 60 to 120 um from their pins. Release 1.1 places them
-beside the pins and changes nothing else.
+### Changes from release 1.1
 
-### Since release 1.1
-
-Main prepares release 1.2, whose base layers are ready for a metal-only change. It is
-not yet released: its release run has not been made.
+Release 1.2 makes the base layers ready for a metal-only change. The outline, the
+clocks and every target of the specification are those of release 1.1 (`6f8edb4`,
+runs/release_run_6f8edb4.rst).
 
 * The top builds repeatably. Its synthesis named 78 nets differently from run to run,
-  and the stream writer stamped each GDS with the time of writing; both are fixed, and
-  two top builds from empty at one commit give the same netlist, DEF and GDS
-  (runs/pmr_top/repeatability.rst, `make repeat-check`).
+  and the stream writer stamped each GDS with the time of writing. Both are fixed, and
+  the release's two top builds from empty gave the same netlist, DEF and GDS
+  (runs/release_run.rst, runs/pmr_top/repeatability.rst, `make repeat-check`).
 * Both ECO stages repair to targets inside the sign-off limits: hold slack of 0.05 ns at
   both corners and transitions within nine tenths of each limit (specification, Clocks
   and modes; runs/eco.rst).
@@ -67,21 +69,24 @@ not yet released: its release run has not been made.
   function's cells and checked by `make spare-check` (specification, Spare cells).
 * The version in bits 7 to 0 of `ID` comes from eight pairs of tie cells beside the read
   multiplexer, one of each pair connected, so that a metal and via change alone makes
-  a new version. The version module `pmr_revision` is the one change to the frozen
-  RTL (`make revision-check`, runs/pmr_top/revision.rst, the integration notes'
-  Version section).
-* The integration notes carry the figures of release 1.1's views, written by
-  `make integration-notes` from its hand-off, and `make signoff` writes notes with its
-  own views' figures beside them.
+  a new version (`make revision-check`, runs/pmr_top/revision.rst, the integration
+  notes' Version section).
+* The integration notes carry the figures of the release's own views, written by
+  `make handoff-notes` and checked against them by `make integration-check`.
 
-A release candidate run at `518bf1d` (runs/candidate_run_518bf1d.rst) built the
-partition with its spares (SIGNOFF PASS on it, run apart from `make signoff`) and the
-top through global route, repeatably against a second top build, but the partition's
-ECO stopped on a net that its hold buffers had changed
-(RSZ-0074). The stage now only sizes what is left after hold repair, and on that
-partition it then routed. The release run of release 1.2 is still to be made from an
-empty build, with its second top build, its `--release` runs and its integration notes;
-until then release 1.1 is the signed-off release.
+### Open
+
+* From the clock tree on, the top's stages read worse than in release 1.1 (routed
+  -0.238 ns of setup on the flow's extraction against +0.679 ns), and its ECO had to
+  repair setup for the first time. The cause was not traced.
+* The top's ECO cannot bring `u_tap0`'s outputs `trk_rpt_sad_plus[0]` and `[3]` under
+  the transition target (0.80 and 0.83 ns against 0.78), since their slope comes from
+  the partition's output drivers and their wire to the fence. In the partition two pins
+  stay at 0.80 ns under a nor3_2 that has no stronger size.
+* The partition's function cells fill 60.0% of its free rows after placement, the top
+  of its window; with the spares counted in, 60.8%.
+* `make signoff` was not run in one piece at `f0c045e` itself: both ECO stages would run
+  again on installed layouts, so a full check of that commit needs another empty build.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,17 +97,17 @@ until then release 1.1 is the signed-off release.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; four more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,822 without buffers and ties (27,233 before the adders left the generic pass) | `make top-synth` at `f338235` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.321 ns | release run, partition sign-off |
-| Hold, every mode and corner, partition | no negative slack | +0.077 ns (fast) | same |
-| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.826 ns | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | +0.653 ns (hold +0.060 ns at fast, +0.199 ns at slow) | release run, top sign-off |
-| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.855 ns at a partition diode; clock 55 ps (typical) | same |
-| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.295 ns (own `clk` registers, slow); delayed trees 0.515 ns at most | release run, `make targets` |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.410 ns | release run, partition sign-off |
+| Hold, every mode and corner, partition | no negative slack | +0.082 ns (fast) | same |
+| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, least slack 0.050 ns (SRAM pin, 0.595 ns limit); clock 121 ps (typical) | same |
+| Core clock, slow corner with OCV, top | 8.695 ns | +0.208 ns (hold +0.054 ns at fast, +0.234 ns at slow) | release run, top sign-off |
+| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.833 ns at a fence buffer; clock 52 ps (typical) | same |
+| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.301 ns (own `clk` registers, slow); delayed tree 0.530 ns | release run, `make targets` |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
-| Partition utilization | 52% of free rows at the start | 52.0% at the floorplan | doc/floorplan.rst, `make targets` |
-| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.8% placed; 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.136% (VDD), 0.109% (VSS); top 0.092% (VDD), 0.166% (VSS) | release run, each level's sign-off |
+| Partition utilization | 52% of free rows at the start, -2 to +8 points once placed | 52.0% at the floorplan; 60.0% placed (60.8% with the spares) in the release run | doc/floorplan.rst, `make targets` |
+| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.7% placed (64.7% with the spares); 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.135% (VDD), 0.102% (VSS); top 0.116% (VDD), 0.176% (VSS) | release run, each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
