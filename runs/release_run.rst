@@ -114,10 +114,18 @@ merged GDS at 07:55. The flow's own estimates at each stage:
      - +0.037
      - -0.056
 
-From the tree on, every stage reads worse than in release 1.1 (routed +0.679, +0.212 and
-+0.014 ns). The cause was not traced. The spare cells are the main change at the top,
-and at sign-off its own ``clk`` registers spread over 0.503 ns at slow against 0.469 ns
-in release 1.1. The detailed router's violations after each pass::
+From the balancing of the gated trees on, every stage reads worse than in release 1.1
+(balanced -0.542 ns, routed +0.679, +0.212 and +0.014 ns). The spare cells are the main change at the top. At sign-off its own
+``clk`` registers spread over 0.503 ns at slow against 0.469 ns in release 1.1, and
+the 40 spare flip-flops arrive at 3.159 ns on average against 3.153 ns for the other
+own registers, so they do not pull the tree's mean. The worst path at the end of global
+route runs from ``u_pitch_est/weight[30]`` to
+``u_pitch_est/g_part[3].u_accumulator/back[37]`` (-0.134 ns). Its launch clock, on the
+pitch estimator's datapath tree, arrives 0.40 ns after its capture clock on the sums
+tree, as on release 1.1's worst path at that stage (``weight_column[3]`` to ``back[36]``,
++0.202 ns). The data path takes 7.98 ns from the clock pin against 7.59 ns then. Why
+the pitch estimator's logic came out 0.39 ns slower was not traced. The
+detailed router's violations after each pass::
 
     14618 9871 9147 410 147 5 5 0
     antenna round 1 (112 nets): 1938 404 305 9 1 1 0
