@@ -78,9 +78,9 @@ runs/release_run_6f8edb4.rst).
 
 * From the balancing of the gated trees on, the top's stages read worse than in
   release 1.1 (routed -0.238 ns of setup on the flow's extraction against +0.679 ns),
-  and its ECO had to repair setup for the first time. At the end of global route the worst path, in the
-  pitch estimator's accumulators, has the same clock skew as in release 1.1 and 0.39 ns
-  more data delay. Why its logic came out slower was not traced.
+  and its ECO had to repair setup for the first time. At the end of global route the worst paths of both
+  releases lie in the pitch estimator's accumulators with the same clock skew, and
+  release 1.2's takes 0.39 ns more data delay. Why was not traced.
 * The top's ECO cannot bring `u_tap0`'s outputs `trk_rpt_sad_plus[0]` and `[3]` under
   the transition target (0.80 and 0.83 ns against 0.78), since their slope comes from
   the partition's output drivers and their wire to the fence. In the partition two pins
