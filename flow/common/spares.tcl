@@ -1,26 +1,11 @@
-# Spare-cell groups for metal-only changes, placed by both levels after global
-# placement (Tomar-PMR specification, Spare cells). Each group holds the mix below, its
-# inputs on tie cells of its own, its outputs open and its placement fixed. The gates,
-# the ties and the tie nets are dont_touch, so that no repair alters them. The flop is
-# left free, since the tree builder cannot take a dont_touch sink, and its clock pin
-# joins the level's free-running core clock net, so that the tree takes it as a sink.
-# Every cell is named spare_<group>_<cell>, and checks and scan tools know them by that
-# prefix.
+# Spare groups for metal-only changes, placed after global placement. Gates, ties and
+# tie nets are dont_touch so that no repair alters them. The flop is left free, since
+# the tree builder cannot take a dont_touch sink, and its clock pin joins the level's
+# free-running clock net so that the tree takes it as a sink.
 #
-# spares::place GROUPS CLOCK_NET ?FENCE_BOXES? ?CLEARANCE_UM? ?HALO_UM?
-#   GROUPS       number of groups
-#   CLOCK_NET    dbNet that the spare flops' clock pins join
-#   FENCE_BOXES  {x0 y0 x1 y1} boxes in database units that the groups must stand in,
-#                and whose cells they serve; empty for the whole core
-#   CLEARANCE_UM distance kept from every hard placement blockage
-#   HALO_UM      halo around a macro that has none of its own in the database
-#
-# The group count comes from the level's script, as the specification gives it. The
-# positions solve a k-centre problem on the free rows, where any cell may stand: the
-# groups stand where the farthest point of the rows is nearest to a group. The free area
-# is found by query of the rows, macros and their halos, hard placement blockages,
-# fixed cells and the fence, and every group takes a footprint of free sites there.
-# The detailed placer then legalizes the other cells around them.
+# Positions solve a k-centre problem on the free rows: the groups stand where the
+# farthest point of the rows is nearest to a group. The detailed placer then legalizes
+# the other cells around them.
 
 namespace eval ::spares {
     variable prefix spare_
