@@ -29,6 +29,7 @@ include flow/top.mk
 -include tests/formal.mk
 -include flow/eco.mk
 -include flow/spares.mk
+-include eco/eco.mk
 
 # constraints and taps before routing, on the placed partition and on the top's netlist
 early: early-tap early-top

@@ -1,0 +1,74 @@
+include = "signoff/pmr_top.limits.toml"
+design = "build/v02/design.json"
+
+# the specification's transition limit on data nets, which the SDC sets
+[timing]
+max_slew_ns = 0.87
+
+[files]
+synth = "build/top_synth/pmr_top.v"
+odb = "build/pmr_top/final.odb"
+gds = "build/pmr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pmr_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmr_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# The flow swaps every flop but the reset synchronizers for a scan flop and stitches the
+# chains by location, so the RTL's scan outputs are tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The register port answers OKAY or SLVERR only, so bit 0 of each response is 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10); EXOKAY and DECERR are never given"
+
+# Both resets enter two-flop synchronizers. In shift mode test_mode bypasses them, and
+# the resets are timed inputs.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_first"]
+modes = ["func"]
+reason = "asynchronous core reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_axi_reset.stage_first"]
+modes = ["func"]
+reason = "asynchronous register-port reset into its reset synchronizer"
+
+# scan ports in functional mode, where the chains are held by scan_en
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+# the partition's views from its routed database, each corner written in a session of its own
+[[macro]]
+name = "pmr_tap"
+lef = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap.lef"
+gds = "build/pmr_tap/final.gds"
+lib = { slow = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_slow.lib", typical = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_typ.lib", fast = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_fast.lib" }
