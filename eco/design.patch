@@ -11,7 +11,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -32,11 +32,11 @@
+@@ -32,30 +32,30 @@
    "bench": {
      "top": "pmr_tb",
      "files": [
@@ -25,7 +25,30 @@
      ],
      "seconds": 40,
      "plusargs": [
-@@ -55,7 +55,7 @@
+-      "+test=workload",
+-      "+test=loop",
+-      "+test=core_reset",
+-      "+test=axi_reset",
+-      "+test=edges",
+-      "+test=profile",
+-      "+test=overlength",
+-      "+test=registers",
+-      "+test=tracking",
+-      "+test=protocol",
+-      "+test=readout_lead",
+-      "+test=spacing"
++      "+test=workload +cases=build/v02/tests/cases/",
++      "+test=loop +cases=build/v02/tests/cases/",
++      "+test=core_reset +cases=build/v02/tests/cases/",
++      "+test=axi_reset +cases=build/v02/tests/cases/",
++      "+test=edges +cases=build/v02/tests/cases/",
++      "+test=profile +cases=build/v02/tests/cases/",
++      "+test=overlength +cases=build/v02/tests/cases/",
++      "+test=registers +cases=build/v02/tests/cases/",
++      "+test=tracking +cases=build/v02/tests/cases/",
++      "+test=protocol +cases=build/v02/tests/cases/",
++      "+test=readout_lead +cases=build/v02/tests/cases/",
++      "+test=spacing +cases=build/v02/tests/cases/"
      ]
    },
    "spec": "doc/plan.rst",
