@@ -5,10 +5,26 @@ design = "build/v02/design.json"
 [timing]
 max_slew_ns = 0.87
 
+# The patched copy's synthesis, and the layout of the metal-only patch on release 1.2's
+# final top database.
+[vars]
+layout = "build/v02/layout"
+
 [files]
-synth = "build/top_synth/pmr_top.v"
-odb = "build/pmr_top/final.odb"
-gds = "build/pmr_top/final.gds"
+synth = "build/v02/build/top_synth/pmr_top.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
+
+[frozen]
+start = "build/pmr_top/final.odb"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "version 0x02 is made by metal and vias alone on release 1.2's top"
+
+# the patch list's own nets: 13 new ones, 11 EVENTS bits, 6 tie nets and 4 nets of the
+# read logic and the version
+[[goal]]
+figure = "nets_rerouted"
+max = 34
 
 [[mode]]
 name = "func"
