@@ -246,3 +246,89 @@ the plan, and the plan and the specification were changed as stated. The test co
        the windows in cycles from the close.
      - bench ``tracking``, ``STEP``, ``LINE_LENGTH``, ``RUN`` and AXI reset seen from 20
        cycles before to 20 after a close (fails on the former rule); model unit cases
+
+Metal-only revision
+-------------------
+
+Version ``0x02`` (``STATUS`` bit 5, ``EVENT_PENDING``) is made on release 1.2's layout
+by the metal and via masks alone. Its plan was reviewed against the RTL, the interface
+document, the flow and the sign-off command's help, and each finding was checked in the
+RTL or the run records before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Routing the patch's nets again with a plain detailed route also moves neighbouring
+       nets and the clock trunks. The top's worst hold endpoint (``s_axi_araddr[5]`` to
+       ``u_axi_regs/transfer_addr[5]``, +0.054 ns at the fast corner) sits in the same
+       area, and a spare group holds no delay cell.
+     - high
+     - Only the changed nets are routed. Every other net is held as special wiring in a
+       scratch session, and the changed nets' wiring is spliced back. The patched top's
+       sign-off configuration limits ``nets_rerouted`` to the patch's own 34 nets.
+     - ``[frozen]`` figures and goal of ``pmr_top_v02``; hold at the fast corner in its
+       sign-off run
+   * - M2
+     - The release run rebuilds release 1.2 and patches that rebuild. If the rebuild
+       routes differently, the ``[frozen]`` check and a GDS comparison both pass, yet
+       the new metal does not fit the base layers that were released.
+     - high
+     - Digests of release 1.2's GDS of each level, and of every base layer of each cell,
+       are kept in the repository. The release run pins release 1.2's thread counts and
+       CPU sets and stops before the patch when the rebuilt base differs.
+     - ``make base-check`` in the release run; ``make base-check-fails``
+   * - M3
+     - ``PITCH_HOLD`` (bit 7) and an estimate's ``STEP_CLAMPED`` are raised together
+       with ``PITCH_DONE`` (bit 9), so a case that raises one of them and expects bit 5
+       to read 0 after one clear fails on a correct design.
+     - medium
+     - Those cases clear both bits in turn and expect 1, then 0. ``STEP_CLAMPED`` is also
+       raised alone by a clamped ``STEP`` write, and ``PITCH_EN`` is cleared before a
+       read that expects 0.
+     - bench ``registers`` of the patched copy, one directed case per event bit
+   * - M4
+     - ``register_index`` is ``transfer_addr[6:2]``, so it also equals the ``STATUS``
+       index for the coefficient words at ``0x8008`` and ``0xC008`` and for the unmapped
+       ``0x0088``. A term ORed in at the D logic of ``s_axi_rdata[5]`` would set bit 5 of
+       coefficient data and of SLVERR data while an event is pending.
+     - high
+     - The term enters the read multiplexer ahead of the error and coefficient choice,
+       at the third input of ``u_axi_regs/_0956_``, and is gated by the ``STATUS``
+       select ``u_axi_regs/_0345_``. The whole cone is counted against the nearest
+       groups.
+     - bench reads of ``0x8008``, ``0xC008`` and ``0x0088`` with an event held;
+       ``equiv`` and ``rtl`` of ``pmr_top_v02``
+   * - M5
+     - The bench reads its vectors from ``tests/cases/``, which expect ``ID``
+       ``0x504D5201`` and ``STATUS`` bit 5 at 0. The patched RTL would fail the register
+       case, and bench, gate simulation, coverage and mutants with it.
+     - high
+     - ``make eco-src`` generates the vectors from the patched model into the patched
+       copy, whose bench reads them.
+     - function checks of ``pmr_top_v02``
+   * - M6
+     - The mutant draw need not land in the new bit's logic.
+     - low
+     - The patched top's configuration plants a fault that drops one event from the OR,
+       which the bench must catch.
+     - ``faults`` check of ``pmr_top_v02``
+   * - M7
+     - The version bits come from ties, and in shift mode ``scan_en`` is held, so those
+       rows have no timed path.
+     - low
+     - The run record gives "no path" there, not a slack.
+     - metal-only ECO run record
+   * - M8
+     - The release run grows by the patch stage, a third top sign-off and a second strict
+       antenna run, about an hour on 3.6 hours.
+     - low
+     - Release 1.2's CPU and thread settings are pinned, and ``patience`` is set so that
+       a time-out does not fail the one release run.
+     - release run record

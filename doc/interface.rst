@@ -218,8 +218,8 @@ Register map
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x504D5201``
-     - bits 31 to 8 block identifier ``0x504D52``, bits 7 to 0 version ``0x01``, which
+     - ``0x504D5202``
+     - bits 31 to 8 block identifier ``0x504D52``, bits 7 to 0 version ``0x02``, which
        only a metal-only revision changes
    * - ``0x0004``
      - ``CTRL``
@@ -230,7 +230,8 @@ Register map
      - ``STATUS``
      - RO
      - 
-     - bits 3 to 0 ``TAP_IDLE``, bit 4 ``ALL_IDLE``
+     - bits 3 to 0 ``TAP_IDLE``, bit 4 ``ALL_IDLE``, bit 5 ``EVENT_PENDING`` (1 while
+       any bit of ``EVENTS`` is set)
    * - ``0x000C``
      - ``EVENTS``
      - RW1C
@@ -337,6 +338,19 @@ and via layers alone alters it, so software can tell such revisions of one set o
 layers apart. Bits 31 to 8 identify the block and never change. The cells that set the
 version are given in the Tomar-PMR integration notes, section Version.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Release
+     - Differs from the one before
+   * - ``0x01``
+     - 1.2
+     - first version with spare cells; ``STATUS`` bit 5 reads 0
+   * - ``0x02``
+     - 1.3, a metal-only revision of 1.2
+     - ``STATUS`` bit 5 ``EVENT_PENDING``
+
 Events
 ~~~~~~
 
@@ -375,6 +389,13 @@ Events
 Writing 1 to a bit clears it, and writing 0 leaves it. An event that is raised in the
 cycle in which its clear arrives stays set. Each event is held in the core domain until
 it is cleared from the AXI side, so none is lost between the two clocks.
+
+``STATUS`` bit 5, ``EVENT_PENDING``, is the OR of the eleven event bits, so software can
+poll ``STATUS`` alone in the line gap and read ``EVENTS`` only when the bit is set. It
+is read in the same cycle as ``EVENTS`` would be, and a read that meets an event being
+raised or cleared returns the value from before or after. It follows ``EVENTS`` through
+both resets: a core reset clears it, and an AXI reset leaves it as ``EVENTS`` is.
+Coefficient words and SLVERR data never carry it. Version ``0x01`` lacks the bit.
 
 Coefficient access
 ~~~~~~~~~~~~~~~~~~
