@@ -23,3 +23,16 @@ $(V02_DIR)/source.done: $(V02_FILES)
 	done
 	cd $(V02_DIR) && $(PYTHON) tests/gen_cases.py > build/cases.log
 	touch $@
+
+.PHONY: v02-synth
+
+# the patched RTL's synthesis, which the patched top's netlist is proved against, and
+# its sky130 reference
+v02-synth: eco-src
+	$(MAKE) --no-print-directory -C $(V02_DIR) top-synth sky130-synth
+
+.PHONY: v02-ci
+
+# in CI: the patched copy's lock, design and bench
+v02-ci: eco-src
+	$(SIGNOFF) run signoff/pmr_top_v02.toml -j $(JOBS) --only lock,design,bench --out build/signoff/v02_ci
