@@ -36,3 +36,28 @@ v02-synth: eco-src
 # in CI: the patched copy's lock, design and bench
 v02-ci: eco-src
 	$(SIGNOFF) run signoff/pmr_top_v02.toml -j $(JOBS) --only lock,design,bench --out build/signoff/v02_ci
+
+# The patch list applied to release 1.2's final top database: the patched database, its
+# DEF and the nets whose connections changed, whose old wiring is removed.
+V02_START ?= $(CURDIR)/build/pmr_top/final.odb
+V02_LAYOUT_DIR ?= $(CURDIR)/$(V02_DIR)/layout
+V02_CPUS ?= 0-3
+V02_THREADS ?= 4
+V02_OPENROAD = taskset -c $(V02_CPUS) openroad -exit -no_init -threads $(V02_THREADS)
+
+.PHONY: v02-patch
+
+v02-patch:
+	@test -f $(V02_START) || { echo "v02-patch: no database $(V02_START)" >&2; exit 1; }
+	rm -rf $(V02_LAYOUT_DIR) && mkdir -p $(V02_LAYOUT_DIR)
+	V02_START=$(V02_START) V02_LAYOUT_DIR=$(V02_LAYOUT_DIR) V02_PATCH=eco/v02_patch.txt \
+	    $(V02_OPENROAD) -log $(V02_LAYOUT_DIR)/patch.log eco/apply_patch.tcl > /dev/null
+	@grep -h 'FLW-098' $(V02_LAYOUT_DIR)/patch.log
+
+.PHONY: v02-picture
+
+# the patched top's metals, both levels' spare groups in red and the used spares in yellow
+v02-picture:
+	klayout -zz -r flow/common/gds_picture.py -rd gds=$(V02_LAYOUT_DIR)/final.gds \
+		-rd picture=$(V02_LAYOUT_DIR)/routed.png -rd width=1200 -rd used=eco/v02_patch.txt \
+		-rd "spares=pmr_top=$(V02_LAYOUT_DIR)/final.def pmr_tap=$(TAP_RESULTS)/6_final.def"

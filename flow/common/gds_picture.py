@@ -9,10 +9,11 @@ metals = [
     ("Metal5", 67, 0xff7f0e), ("TopMetal1", 126, 0x1f77b4), ("TopMetal2", 134, 0x17becf),
 ]
 spare_colour = 0xff0000
+used_colour = 0xffff00
 
 
 def spare_groups(def_path):
-    """Bounding boxes of the spare groups in a DEF, by group, in DEF units."""
+    """Spare cells in a DEF by group, as (instance, master, x, y) in DEF units."""
     units = 1000
     groups = {}
     inside = False
@@ -30,11 +31,11 @@ def spare_groups(def_path):
             statement += line
             if ";" not in line:
                 continue
-            match = re.match(r"\s*-\s+spare_(\d+)_\S+\s+(\S+).*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+            match = re.match(r"\s*-\s+(spare_(\d+)_\S+)\s+(\S+).*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
             statement = ""
             if match:
-                group, master, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
-                groups.setdefault(group, []).append((master, x, y))
+                name, group, master = match.group(1), match.group(2), match.group(3)
+                groups.setdefault(group, []).append((name, master, int(match.group(4)), int(match.group(5))))
     return units, groups
 
 
@@ -46,9 +47,16 @@ index = view.load_layout(gds, False)
 layout = view.cellview(index).layout()
 
 # Spare groups from each level's DEF, drawn into that level's cell, so that a
-# partition's groups show in every placed copy of it. Spares are given as CELL=DEF.
+# partition's groups show in every placed copy of it. Spares are given as CELL=DEF, and
+# the spare cells that a change put to use as a file of instance names (used=FILE).
 marked = 0
 spare_layer = layout.layer(db.LayerInfo(999, 0))
+used_layer = layout.layer(db.LayerInfo(998, 0))
+used_names = set()
+if globals().get("used"):
+    with open(used) as stream:
+        used_names = set(word for line in stream for word in line.split() if word.startswith("spare_"))
+found = set()
 for item in globals().get("spares", "").split():
     cell_name, def_path = item.split("=", 1)
     cell = layout.cell(cell_name)
@@ -60,30 +68,42 @@ for item in globals().get("spares", "").split():
     scale = 1.0 / (units * layout.dbu)
     for cells in groups.values():
         box = db.Box()
-        for master, x, y in cells:
+        for name, master, x, y in cells:
             master_cell = layout.cell(master)
             if master_cell is None:
                 raise SystemExit("picture: no cell %s in %s" % (master, gds))
             size = master_cell.bbox()
             left, bottom = int(round(x * scale)), int(round(y * scale))
             box += db.Box(left, bottom, left + size.width(), bottom + size.height())
+            if name in used_names:
+                # enlarged likewise, over the group's red
+                cell.shapes(used_layer).insert(db.Box(left, bottom, left + size.width(), bottom + size.height())
+                                               .enlarged(int(2.0 / layout.dbu)))
+                found.add(name)
         # enlarged so that a group a few sites wide stays visible at the picture's scale
         cell.shapes(spare_layer).insert(box.enlarged(int(4.0 / layout.dbu)))
     marked += len(groups)
     print("picture: %d spare groups of %s from %s" % (len(groups), cell_name, def_path))
 
+if used_names - found:
+    raise SystemExit("picture: used spares not in any DEF: %s" % " ".join(sorted(used_names - found)))
+if used_names:
+    print("picture: %d used spare cells" % len(found))
+
 view.clear_layers()
 layers = list(metals)
 if marked:
     layers.append(("spares", 999, spare_colour))
+if found:
+    layers.append(("used spares", 998, used_colour))
 for name, number, colour in layers:
     props = lay.LayerPropertiesNode()
     props.source = "%d/0@%d" % (number, index + 1)
     props.name = name
     props.fill_color = colour
     props.frame_color = colour
-    props.dither_pattern = 0 if number == 999 else 1
-    props.transparent = number != 999
+    props.dither_pattern = 0 if number in (998, 999) else 1
+    props.transparent = number not in (998, 999)
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
