@@ -61,3 +61,18 @@ v02-picture:
 	klayout -zz -r flow/common/gds_picture.py -rd gds=$(V02_LAYOUT_DIR)/final.gds \
 		-rd picture=$(V02_LAYOUT_DIR)/routed.png -rd width=1200 -rd used=eco/v02_patch.txt \
 		-rd "spares=pmr_top=$(V02_LAYOUT_DIR)/final.def pmr_tap=$(TAP_RESULTS)/6_final.def"
+
+# Setup and hold of the new paths at both corners, in both modes: the OR of EVENTS to
+# read data bit 5, and the version ties to bits 0 and 1. FLAT_VIEWS names the views.
+V02_PATH_RUNS := func_slow func_fast shift_slow shift_fast
+
+.PHONY: v02-paths
+
+v02-paths:
+	@mkdir -p $(V02_DIR)/checks/paths; status=0; \
+	$(foreach run,$(V02_PATH_RUNS),\
+	    $(call flat_session,eco/new_paths.tcl,pmr_top,$(call run_head,$(run)),$(call run_corner,$(run)),$(V02_DIR)/checks/paths/$(run).tsv) \
+	        > $(V02_DIR)/checks/paths/$(run).log 2>&1 || status=1; \
+	    grep -h '^new_paths' $(V02_DIR)/checks/paths/$(run).log || { echo "v02-paths: $(run) gave no result" >&2; status=1; };) \
+	cat $(foreach run,$(V02_PATH_RUNS),$(V02_DIR)/checks/paths/$(run).tsv) > $(V02_DIR)/checks/paths/summary.tsv 2>/dev/null; \
+	exit $$status
