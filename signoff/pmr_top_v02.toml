@@ -1,6 +1,10 @@
 include = "signoff/pmr_top.limits.toml"
 design = "build/v02/design.json"
 
+# The release run signs off this top beside the own checks of both releases, so every
+# tool's time-out is tripled.
+patience = 3
+
 # the specification's transition limit on data nets, which the SDC sets
 [timing]
 max_slew_ns = 0.87
@@ -20,11 +24,29 @@ start = "build/pmr_top/final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 reason = "version 0x02 is made by metal and vias alone on release 1.2's top"
 
-# the patch list's own nets: 13 new ones, 11 EVENTS bits, 6 tie nets and 4 nets of the
-# read logic and the version
+# The patch list's own nets: 13 new ones, the 11 EVENTS bits, 6 tie nets, and 4 nets of
+# the read logic and the version. No cell moves or changes size. The version's four tie
+# cells count as two added and two removed, since two of them gain their only connection
+# and two lose it.
 [[goal]]
 figure = "nets_rerouted"
 max = 34
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 2
 
 [[mode]]
 name = "func"
