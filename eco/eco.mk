@@ -15,6 +15,7 @@ eco-src: $(V02_DIR)/source.done
 # The vectors come from the patched model, since the committed ones expect version 0x01.
 $(V02_DIR)/source.done: $(V02_FILES)
 	@test -n "$(V02_FILES)" || { echo "eco-src: no file list from git" >&2; exit 1; }
+	mkdir -p $(V02_DIR)
 	find $(V02_DIR) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
 	mkdir -p $(V02_DIR)/build
 	printf '%s\n' $(V02_FILES) | rsync -a --files-from=- . $(V02_DIR)/
