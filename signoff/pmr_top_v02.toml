@@ -72,3 +72,8 @@ name = "pmr_tap"
 lef = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap.lef"
 gds = "build/pmr_tap/final.gds"
 lib = { slow = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_slow.lib", typical = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_typ.lib", fast = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_fast.lib" }
+
+# STATUS bit 5 without EVENTS bit 2, which only the registers run's directed cases hold alone
+[[fault]]
+patch = "eco/faults/drop_event.patch"
+fails = "bench"
