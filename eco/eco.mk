@@ -24,3 +24,14 @@ $(V02_DIR)/source.done: $(V02_FILES)
 	done
 	cd $(V02_DIR) && $(PYTHON) tests/gen_cases.py > build/cases.log
 	touch $@
+
+.PHONY: v02-function v02-rtl-checks
+
+v02-function: eco-src
+	$(SIGNOFF) run signoff/pmr_top_v02.toml -j $(JOBS) --only lock,design,bench,mutants,coverage,faults \
+	    --out build/signoff/v02_function
+
+# The copy has a build folder of its own, so its sky130 netlist is synthesized there first.
+v02-rtl-checks: eco-src
+	$(MAKE) -C $(V02_DIR) formal four-state sky130-bench TOP_CPUS=$(TOP_CPUS) TOP_THREADS=$(TOP_THREADS) \
+	    SIM_CPUS=$(SIM_CPUS) SIM_JOBS=$(SIM_JOBS) FORMAL_CPUS=$(FORMAL_CPUS)
