@@ -114,7 +114,7 @@
              run.drain(CONFIG_GAP)
  
  
-@@ -1997,6 +2003,147 @@
+@@ -1997,6 +2003,154 @@
      run.op(OP_SWEEP)
  
  
@@ -183,15 +183,22 @@
 +    run.lines(image)
 +    run.drain(CONFIG_GAP)
 +    run.write(pmr.REG_STEP, 0x900000)
++    run.wait(CONFIG_GAP)
 +    raised(0x004 | pmr.EVENT_STEP_CLAMPED)
 +    clear(pmr.EVENT_STEP_CLAMPED, 0x004)
 +
-+    # bit 5 stays out of the coefficient window and of an unmapped address with STATUS's index
++    # A clamped STEP write alone, and another for the reads below. The core raises the
++    # event only for a written value that differs from the one before, so the two differ.
 +    run.section(first_section + 4)
 +    run.write(pmr.REG_CTRL, 0)
-+    run.write(pmr.REG_STEP, 0x3FFFFF)
-+    run.wait(CONFIG_GAP)
-+    raised(pmr.EVENT_STEP_CLAMPED)
++    for value in (0x3FFFFF, 0x900000):
++        run.write(pmr.REG_STEP, value)
++        run.wait(CONFIG_GAP)
++        raised(pmr.EVENT_STEP_CLAMPED)
++        if value == 0x3FFFFF:
++            clear(pmr.EVENT_STEP_CLAMPED)
++
++    # bit 5 stays out of the coefficient window and of an unmapped address with STATUS's index
 +    addr = pmr.COEF_ALL_BASE + 8
 +    kept = run.model.tap[0].banks[0][1]
 +    run.write(addr, 0x5A5A5A5A)
