@@ -15,6 +15,7 @@ eco-src: $(V02_DIR)/source.done
 # The vectors come from the patched model, since the committed ones expect version 0x01.
 $(V02_DIR)/source.done: $(V02_FILES)
 	@test -n "$(V02_FILES)" || { echo "eco-src: no file list from git" >&2; exit 1; }
+	mkdir -p $(V02_DIR)
 	find $(V02_DIR) -mindepth 1 -maxdepth 1 ! -name build ! -name layout -exec rm -rf {} +
 	mkdir -p $(V02_DIR)/build
 	printf '%s\n' $(V02_FILES) | rsync -a --files-from=- . $(V02_DIR)/
@@ -76,3 +77,14 @@ v02-paths:
 	    grep -h '^new_paths' $(V02_DIR)/checks/paths/$(run).log || { echo "v02-paths: $(run) gave no result" >&2; status=1; };) \
 	cat $(foreach run,$(V02_PATH_RUNS),$(V02_DIR)/checks/paths/$(run).tsv) > $(V02_DIR)/checks/paths/summary.tsv 2>/dev/null; \
 	exit $$status
+
+.PHONY: v02-function v02-rtl-checks
+
+v02-function: eco-src
+	$(SIGNOFF) run signoff/pmr_top_v02.toml -j $(JOBS) --only lock,design,bench,mutants,coverage,faults \
+	    --out build/signoff/v02_function
+
+# The copy has a build folder of its own, so its sky130 netlist is synthesized there first.
+v02-rtl-checks: eco-src
+	$(MAKE) -C $(V02_DIR) formal four-state sky130-bench TOP_CPUS=$(TOP_CPUS) TOP_THREADS=$(TOP_THREADS) \
+	    SIM_CPUS=$(SIM_CPUS) SIM_JOBS=$(SIM_JOBS) FORMAL_CPUS=$(FORMAL_CPUS)
