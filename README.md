@@ -162,6 +162,8 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `make top-correlation` | setup at global route against sign-off's on sign-off's 20 worst endpoints |
 | `make antenna-strict` | the kit's antenna deck with every gate counted unprotected, on both levels' GDS |
 | `make revision-check`, `revision-check-broken` | the version that the tie cell pairs of a layout database give, against `BLOCK_ID` in the RTL, and the same check on two deliberately broken copies, where it must fail |
+| `make base-check`, `base-check-fails`, `base-digests` | the base layers (every layer of the kit that is not a metal or a via) of both levels' GDS, cell by cell, against release 1.2's digests in `eco/release_1.2.digests`, with the partition's whole file; the same check on a top with one cell moved by 5 nm and on a partition with other dates, where it must fail; and the digests written again |
+| `make mask-compare`, `mask-compare-fails`, `mask-compare-metal` | release 1.2's top against the patched top (`MASK_V02_GDS`) layer by layer, failing on any base-layer change and listing each changed metal and via layer with its XOR area and boxes; the same on a top with a cell moved and on one with an Activ box, where it must fail, and on one with a Metal3 box, which must pass with that box alone |
 | `make formal` | proofs that four surviving mutants change no port of their module, beside seven edits that the proofs must reject |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, stand-alone SDC per mode and corner (checked against the project's SDC), pin tables and the sky130 netlist, with a manifest, in `build/handoff/` |
 | `make integration-notes`, `integration-check`, `integration-check-fails`, `handoff-notes` | the figures read from the views, written into the integration notes from `build/handoff/` and the sign-off runs that its manifest names, their check against the views, and the check on a wrong figure and on a manifest without a line, where it must fail, and the notes with a run's figures written beside its views |
@@ -178,6 +180,6 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `tb/`, `tests/` | the self-checking testbench, the four-state and scan shift benches, the vector generator with the generated cases, and the mutant proofs (`tests/formal/`) |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | the flow library of each level, driven by make |
-| `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare, a partition GDS swap into a routed top for antenna trials, and generators |
+| `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare, a partition GDS swap into a routed top for antenna trials, the base-layer digests and mask comparison, and generators |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `runs/` | run records, layout pictures and report excerpts |
