@@ -4,7 +4,7 @@ MASK_DIGESTS := eco/release_1.2.digests
 MASK_TOP_GDS ?= build/pmr_top/final.gds
 MASK_TAP_GDS ?= build/pmr_tap/final.gds
 MASK_V02_GDS ?= build/v02/layout/final.gds
-MASK_CPUS ?= 14
+MASK_CPUS ?= 12
 MASK_PYTHON = taskset -c $(MASK_CPUS) $(PYTHON)
 
 # The test boxes lie in the keep-out in the north-east corner, where release 1.2's top
@@ -34,15 +34,19 @@ base-digests:
 base-check:
 	$(MASK_PYTHON) scripts/check_base.py $(MASK_DIGESTS) pmr_top=$(MASK_TOP_GDS) pmr_tap=$(MASK_TAP_GDS) --whole pmr_tap
 
-# A standard cell moved by one grid step must fail the top's check. A partition with
-# its dates set to another time has equal shapes and must fail on its whole file.
+# A standard cell moved by one grid step must fail each level's check, the partition's on
+# its whole file too. A partition whose dates alone were set to another time must pass,
+# since the whole file is compared with its dates cleared.
 base-check-fails:
 	@mkdir -p $(MASK_DIR); status=0; \
 	$(MASK_PYTHON) scripts/break_gds.py $(MASK_TOP_GDS) $(MASK_DIR)/top_moved.gds --move || exit 1; \
+	$(MASK_PYTHON) scripts/break_gds.py $(MASK_TAP_GDS) $(MASK_DIR)/tap_moved.gds --move || exit 1; \
 	cp $(MASK_TAP_GDS) $(MASK_DIR)/tap_dated.gds && $(PYTHON) scripts/gds_stamp.py --time 0 $(MASK_DIR)/tap_dated.gds || exit 1; \
 	$(call mask_expect,base-check-moved,1,differs: pmr_top placements,\
 	    $(MASK_PYTHON) scripts/check_base.py $(MASK_DIGESTS) pmr_top=$(MASK_DIR)/top_moved.gds) \
-	$(call mask_expect,base-check-dated,1,differs: whole file,\
+	$(call mask_expect,base-check-tap-moved,1,differs: whole file,\
+	    $(MASK_PYTHON) scripts/check_base.py $(MASK_DIGESTS) pmr_tap=$(MASK_DIR)/tap_moved.gds --whole pmr_tap) \
+	$(call mask_expect,base-check-dated,0,PASS,\
 	    $(MASK_PYTHON) scripts/check_base.py $(MASK_DIGESTS) pmr_tap=$(MASK_DIR)/tap_dated.gds --whole pmr_tap) \
 	exit $$status
 
