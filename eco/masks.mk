@@ -30,9 +30,11 @@ MASK_SOURCE ?= $(MASK_TOP_GDS) and $(MASK_TAP_GDS)
 base-digests:
 	$(MASK_PYTHON) scripts/gds_digests.py $(MASK_TOP_GDS) $(MASK_TAP_GDS) -o $(MASK_DIGESTS) --source "$(MASK_SOURCE)"
 
-# The partition is not touched by the change, so its whole file must be equal too.
+# A rebuild of release 1.2 must give its GDS of both levels, the metals included, since
+# the patch is drawn on that layout. The partition is not touched by the change.
 base-check:
-	$(MASK_PYTHON) scripts/check_base.py $(MASK_DIGESTS) pmr_top=$(MASK_TOP_GDS) pmr_tap=$(MASK_TAP_GDS) --whole pmr_tap
+	$(MASK_PYTHON) scripts/check_base.py $(MASK_DIGESTS) pmr_top=$(MASK_TOP_GDS) pmr_tap=$(MASK_TAP_GDS) \
+	    --whole pmr_top --whole pmr_tap
 
 # A standard cell moved by one grid step must fail each level's check, the partition's on
 # its whole file too. A partition whose dates alone were set to another time must pass,
