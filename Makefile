@@ -30,6 +30,7 @@ include flow/top.mk
 -include flow/eco.mk
 -include flow/spares.mk
 -include eco/eco.mk
+-include eco/route.mk
 
 # constraints and taps before routing, on the placed partition and on the top's netlist
 early: early-tap early-top
