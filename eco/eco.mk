@@ -44,7 +44,7 @@ V02_START ?= $(CURDIR)/build/pmr_top/final.odb
 V02_LAYOUT_DIR ?= $(CURDIR)/$(V02_DIR)/layout
 V02_CPUS ?= 0-3
 V02_THREADS ?= 4
-V02_OPENROAD = taskset -c $(V02_CPUS) openroad -exit -no_init -threads $(V02_THREADS)
+V02_PATCH_OPENROAD = taskset -c $(V02_CPUS) openroad -exit -no_init -threads $(V02_THREADS)
 
 .PHONY: v02-patch
 
@@ -52,7 +52,7 @@ v02-patch:
 	@test -f $(V02_START) || { echo "v02-patch: no database $(V02_START)" >&2; exit 1; }
 	rm -rf $(V02_LAYOUT_DIR) && mkdir -p $(V02_LAYOUT_DIR)
 	V02_START=$(V02_START) V02_LAYOUT_DIR=$(V02_LAYOUT_DIR) V02_PATCH=eco/v02_patch.txt \
-	    $(V02_OPENROAD) -log $(V02_LAYOUT_DIR)/patch.log eco/apply_patch.tcl > /dev/null
+	    $(V02_PATCH_OPENROAD) -log $(V02_LAYOUT_DIR)/patch.log eco/apply_patch.tcl > /dev/null
 	@grep -h 'FLW-098' $(V02_LAYOUT_DIR)/patch.log
 
 .PHONY: v02-picture
