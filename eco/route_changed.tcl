@@ -186,27 +186,21 @@ if {$step eq "route"} {
     }
     utl::info FLW 1013 "route changed: $held nets held as special wiring ($patches patches), [dict size $changed] to route"
 
+    # Antenna repair may only add jumpers, since a diode would be a new cell. Repair
+    # after detailed routing found a violation on a 600 um branch and put no jumper in
+    # three rounds of two minutes each, so it runs on the global route alone.
     source $flow_dir/route_layers.tcl
     global_route -allow_congestion -congestion_report_file $layout_dir/congestion.rpt
+    repair_antennas -jumper_only -iterations 3
     detailed_route -output_drc $layout_dir/drc.rpt -verbose 1
-
-    # jumpers only, since a diode would be a new cell
-    set rounds 0
-    while {[check_antennas] && $rounds < 3} {
-        incr rounds
-        repair_antennas -jumper_only
-        detailed_route -output_drc $layout_dir/drc.rpt -verbose 1
-    }
     if {[llength [$block getInsts]] != $cells} {
         utl::error FLW 1015 "route changed: the cell count went from $cells to [llength [$block getInsts]]"
     }
-    utl::info FLW 1014 "route changed: $rounds rounds of jumper repair"
 
     set out [open $layout_dir/route_summary.txt w]
     puts $out "held_nets $held"
     puts $out "routed_nets [dict size $changed]"
     puts $out "drc [drc_count $layout_dir/drc.rpt]"
-    puts $out "jumper_rounds $rounds"
     puts $out "route_seconds [expr {([clock milliseconds] - $start) / 1000.0}]"
     close $out
     write_def $layout_dir/scratch.def
