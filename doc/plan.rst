@@ -718,9 +718,13 @@ the function's cells with the spares given beside them. ``make spare-check``, a 
 and ``SPARE_TOP_ODB``) to this section: the full mix in every group, its ties, open
 outputs, fixed placement, dont_touch cells and its flip-flop's clock from ``clk`` through
 buffers and off the chains, the count of groups, a share of 1% to 2% of the function
-cells' area, and the distance of 200 um. ``make spare-check-broken`` removes the group
-nearest the middle of the die from a copy of each level's database, and the check must
-fail on both copies.
+cells' area, and the distance of 200 um. A spare that a change has put to use, because
+its output drives a load or an input has left the group's ties, is listed with its group
+and must have every input driven, and the rules of ties, open outputs, dont_touch and the
+chains then hold for the free spares alone. ``make spare-check-broken`` removes the group
+nearest the middle of the die from a copy of each level's database, and in another copy
+puts a free inverter and nand of that group to use with one input of the nand left open.
+The check must fail on all four copies, on the open input alone in the second.
 
 Cycle budgets
 -------------

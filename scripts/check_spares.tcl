@@ -72,6 +72,50 @@ proc driver {net} {
     return ""
 }
 
+# a net that a cell output or an input port drives
+proc driven {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[driver $net] ne ""} {
+        return 1
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# on a tie cell of the group
+proc on_tie {net insts} {
+    set tie [expr {$net eq "NULL" ? "" : [driver $net]}]
+    return [expr {$tie ne "" && [lsearch -exact $insts [$tie getInst]] >= 0 &&
+        [dict exists $::tie_levels [[[$tie getInst] getMaster] getName]]}]
+}
+
+# A change puts a spare to use when its output drives a load or an input leaves the
+# group's ties. The flop's clock joins the tree either way.
+proc in_use {inst insts} {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                return 1
+            }
+        } elseif {!($master eq $::flop_master && [[$iterm getMTerm] getName] eq "CLK") &&
+                $net ne "NULL" && ![on_tie $net $insts]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The port that clocks a pin, through buffers and inverters only: {port gates}, where
 # gates counts the cells with a clock input on the way, clock gates among them.
 proc clock_source {iterm} {
@@ -186,18 +230,30 @@ foreach inst [$block getInsts] {
 # each group
 set centres {}
 set flops_off_chain 0
+set used_groups {}
+set used_count 0
+set free_count 0
 foreach group [lsort -integer [dict keys $members]] {
     set insts [dict get $members $group]
     set label "group $group"
     set counts [dict create]
     set ties {}
+    set used {}
+    set free {}
     set box {}
     foreach inst $insts {
         set master [[$inst getMaster] getName]
+        set busy 0
         if {[dict exists $tie_levels $master]} {
             lappend ties $inst
         } else {
             dict incr counts $master
+            set busy [in_use $inst $insts]
+            if {$busy} {
+                lappend used [$inst getName]
+            } else {
+                lappend free [$inst getName]
+            }
         }
         set cell_box [$inst getBBox]
         set cell [list [$cell_box xMin] [$cell_box yMin] [$cell_box xMax] [$cell_box yMax]]
@@ -224,6 +280,17 @@ foreach group [lsort -integer [dict keys $members]] {
         }
         if {[llength $fence] && ![inside $cell $fence]} {
             fail "$label: [$inst getName] lies outside the fence"
+        }
+
+        # a used spare needs only its inputs driven
+        if {$busy} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && ![driven [$iterm getNet]]} {
+                    set net [$iterm getNet]
+                    fail "$label: used spare [$inst getName] has input [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "open" : "on [$net getName] without a driver"}]"
+                }
+            }
+            continue
         }
 
         # every repair leaves the gates alone; the flop stays free for the tree builder
@@ -288,6 +355,17 @@ foreach group [lsort -integer [dict keys $members]] {
         }
     }
 
+    set used [lsort $used]
+    set free [lsort $free]
+    puts [format "group %s: %d used%s, %d free%s" $group [llength $used] \
+        [expr {[llength $used] ? " ([join $used { }])" : ""}] [llength $free] \
+        [expr {[llength $free] ? " ([join $free { }])" : ""}]]
+    if {[llength $used]} {
+        lappend used_groups $group
+    }
+    incr used_count [llength $used]
+    incr free_count [llength $free]
+
     # the mix, and ties within their fanout
     dict for {master count} $mix {
         set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
@@ -323,6 +401,8 @@ set wanted [dict get $groups_by_level $level]
 set share [expr {$function_area > 0 ? 100.0 * $spare_area / $function_area : 0.0}]
 puts [format "spares: %s, %d groups (specified %d), %.0f um2, %.2f%% of the function cells' %.0f um2 (window %.1f%% to %.1f%%); %d spare flops off the chains" \
     $level $groups $wanted $spare_area $share $function_area {*}$area_window $flops_off_chain]
+puts [format "spares: %s, %s, %d free" $level \
+    [expr {$used_count ? "$used_count cells used in [expr {[llength $used_groups] > 1 ? "groups" : "group"}] [join $used_groups {, }]" : "no cell used"}] $free_count]
 if {$groups != $wanted} {
     fail "$groups groups, the specification has $wanted"
 }

@@ -157,7 +157,7 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `make four-state` | Icarus simulation of the top, four-state, with no control output unknown after reset |
 | `make scan-sim` | traces every scan chain of both levels from the layout and shifts patterns through them in the gate netlists |
 | `make flat-sta`, `clock-report`, `targets` | flat timing of the hierarchy in both modes at slow and fast, register clock arrivals per level, and the floorplan targets on the final databases |
-| `make spare-check`, `spare-check-broken` | the spare-cell groups of both levels against the specification (mix, ties, count, distance) on the final databases, and the same check on copies with one group removed, where it must fail |
+| `make spare-check`, `spare-check-broken` | the spare-cell groups of both levels against the specification (mix, ties, count, distance, and the used and free cells of each group) on the final databases, and the same check on copies with one group removed or a used spare's input left open, where it must fail |
 | `make tap-eco`, `top-eco`, `tap-eco-install`, `top-eco-install` | repair of a routed level on its own extraction, and its install in place of the routed database (part of `make signoff`, runs/eco.rst) |
 | `make top-correlation` | setup at global route against sign-off's on sign-off's 20 worst endpoints |
 | `make antenna-strict` | the kit's antenna deck with every gate counted unprotected, on both levels' GDS |
