@@ -295,7 +295,9 @@ handoff: views
 # The integration notes carry the views' figures in generated blocks, written from
 # build/handoff/ and the sign-off runs that its manifest names.
 NOTES ?= doc/integration.rst
-NOTES_SCRIPT = $(HANDOFF_PIN) $(PYTHON) scripts/integration_notes.py
+# NOTES_SIGNOFF names a level's sign-off run where it is not build/signoff/LEVEL
+NOTES_SIGNOFF ?=
+NOTES_SCRIPT = $(HANDOFF_PIN) $(PYTHON) scripts/integration_notes.py $(foreach run,$(NOTES_SIGNOFF),--signoff $(run))
 NOTES_TRIAL := $(CURDIR)/build/integration_trial
 
 .PHONY: integration-notes integration-check integration-check-fails handoff-notes

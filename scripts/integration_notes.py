@@ -98,9 +98,10 @@ def split_bit(name):
 # hand-off folder and manifest
 
 class Handoff:
-    def __init__(self, folder, root):
+    def __init__(self, folder, root, runs=None):
         self.folder = folder
         self.root = root
+        self.runs = runs or {}
         manifest = folder / "MANIFEST.txt"
         if not manifest.is_file():
             raise InputError(f"no manifest {manifest}")
@@ -153,14 +154,14 @@ class Handoff:
         return path
 
     # The views take the sign-off run's netlist and parasitics only when that run is newer
-    # than the database, so a run that finished later is looked for in its usual folder.
-    # Either way its report must name the delivered GDS.
+    # than the database, so a run that finished later is looked for in its usual folder, or
+    # in the one that --signoff gives. Either way its report must name the delivered GDS.
     def signoff(self, level):
         source = self.row(f"{level}/{level}.v")["source"]
         if match := re.search(r"sign-off run (\S+), from (\S+)$", source):
             folder, database = match.groups()
         elif match := re.search(r"parasitics of (\S+)$", source):
-            folder, database = f"build/signoff/{level}", match.group(1)
+            folder, database = self.runs.get(level, f"build/signoff/{level}"), match.group(1)
         else:
             raise InputError(f"MANIFEST.txt names no database for {level}.v ({source})")
         path = self.root / folder / "report.json"
@@ -1092,6 +1093,8 @@ def main():
     parser.add_argument("notes", type=Path)
     parser.add_argument("--handoff", type=Path, default=Path("build/handoff"))
     parser.add_argument("--root", type=Path, default=Path("."))
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="sign-off run of a level whose views were not taken from one")
     options = parser.parse_args()
     label = "integration-notes" if options.task == "write" else "integration-check"
 
@@ -1100,7 +1103,13 @@ def main():
             raise InputError(f"no notes {options.notes}")
         lines = options.notes.read_text().splitlines()
         blocks = find_blocks(lines, options.notes)
-        handoff = Handoff(options.handoff, options.root)
+        runs = {}
+        for entry in options.signoff:
+            level, _, folder = entry.partition("=")
+            if not level or not folder:
+                raise InputError(f"--signoff {entry} is not LEVEL=FOLDER")
+            runs[level] = folder
+        handoff = Handoff(options.handoff, options.root, runs)
         content = generate(Figures(handoff))
     except InputError as error:
         print(f"{label}: FAIL, {error}")
