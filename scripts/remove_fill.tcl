@@ -20,4 +20,5 @@ foreach inst [$block getInsts] {
 dict for {master count} $removed {
     puts "remove_fill: $count $master"
 }
+puts "remove_fill: copy of $::env(FILL_FROM) written"
 write_db $::env(FILL_TO)
