@@ -25,11 +25,12 @@ $(V02_DIR)/source.done: $(V02_FILES)
 	touch $@
 
 # Own checks on the patched top, each in a folder of its own under build/v02/checks, so
-# that release 1.2's stay. The partition is release 1.2's. The checks run here on the
-# patched layout through make's command line, and the RTL checks in the copy. Views are
-# taken from the patched top's sign-off run once it is newer than the database, and
-# extracted here until then. Every step runs, and the target fails at the end if any
-# step failed.
+# that release 1.2's stay. The partition is release 1.2's. The layout checks run here,
+# redirected on make's command line, and the RTL checks run in the copy. Views are taken
+# from the patched top's sign-off run once it is newer than the database, and extracted
+# here until then. Every step runs, and the target fails at the end if any step failed.
+# A new copy (eco-src) empties build/v02 but for build and layout, and with it these
+# checks.
 V02_CHECKS := $(CURDIR)/$(V02_DIR)/checks
 V02_TOP_ODB := $(CURDIR)/$(V02_DIR)/layout/final.odb
 V02_TOP_GDS := $(CURDIR)/$(V02_DIR)/layout/final.gds
@@ -101,6 +102,8 @@ v02-notes:
 # override that stops short of its script leaves the release's path there instead. The
 # copy's own make resolves the build link, so its paths are matched in full.
 V02_REAL := $(realpath $(V02_DIR))
+V02_ODB_NAME = $(patsubst $(CURDIR)/%,%,$(V02_TOP_ODB))
+V02_GDS_NAME = $(patsubst $(CURDIR)/%,%,$(V02_TOP_GDS))
 v02_comma := ,
 v02_names = if grep -aqF '$(2)' $(V02_CHECKS)/$(1) 2>/dev/null; then \
 	    echo "v02-sources: $(1) names $(2)"; \
@@ -111,18 +114,18 @@ v02_names = if grep -aqF '$(2)' $(V02_CHECKS)/$(1) 2>/dev/null; then \
 v02-sources:
 	@test -n "$(V02_REAL)" || { echo "v02-sources: no $(V02_DIR)" >&2; exit 1; }
 	@status=0; \
-	$(call v02_names,scan_sim/pmr_top/export.tcl,$(V02_DIR)/layout/final.odb) \
+	$(call v02_names,scan_sim/pmr_top/export.tcl,$(V02_ODB_NAME)) \
 	$(call v02_names,sim_checks/four_state/bench.vvp,$(V02_REAL)/rtl/axi_regs.sv) \
 	$(call v02_names,sim_checks/ihp_rtl/Vpmr_tb__verFiles.dat,$(V02_REAL)/rtl/axi_regs.sv) \
 	$(call v02_names,sim_checks/sky130_netlist/Vpmr_tb__verFiles.dat,$(V02_REAL)/build/sky130/pmr_top.v) \
-	$(call v02_names,flat_sta/views/pmr_top.source,$(V02_DIR)/layout/final.odb) \
-	$(call v02_names,flat_sta/targets/pmr_top_fill.log,$(V02_DIR)/layout/final.odb) \
-	$(call v02_names,spare_check/pmr_top.log,$(V02_DIR)/layout/final.odb) \
+	$(call v02_names,flat_sta/views/pmr_top.source,$(V02_ODB_NAME)) \
+	$(call v02_names,flat_sta/targets/pmr_top_fill.log,$(V02_ODB_NAME)) \
+	$(call v02_names,spare_check/pmr_top.log,$(V02_ODB_NAME)) \
 	$(call v02_names,revision_check/check.log,PASS version $(V02_VERSION)$(v02_comma) $(V02_REGISTERS) gives $(V02_VERSION)) \
-	$(call v02_names,antenna/pmr_top.log,$(V02_DIR)/layout/final.gds) \
-	$(call v02_names,handoff/MANIFEST.txt,$(V02_DIR)/layout/final.gds) \
-	$(call v02_names,handoff/MANIFEST.txt,$(V02_DIR)/build/sky130/pmr_top.v) \
-	$(call v02_names,handoff/MANIFEST.txt,$(V02_DIR)/layout/final.odb) \
+	$(call v02_names,antenna/pmr_top.log,$(V02_GDS_NAME)) \
+	$(call v02_names,handoff/MANIFEST.txt,$(V02_GDS_NAME)) \
+	$(call v02_names,handoff/MANIFEST.txt,$(patsubst $(CURDIR)/%,%,$(V02_SKY130))) \
+	$(call v02_names,handoff/MANIFEST.txt,$(V02_ODB_NAME)) \
 	exit $$status
 
 # The check must fail on every item in release 1.2's own folders under build/.
