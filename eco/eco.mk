@@ -16,7 +16,7 @@ eco-src: $(V02_DIR)/source.done
 $(V02_DIR)/source.done: $(V02_FILES)
 	@test -n "$(V02_FILES)" || { echo "eco-src: no file list from git" >&2; exit 1; }
 	mkdir -p $(V02_DIR)
-	find $(V02_DIR) -mindepth 1 -maxdepth 1 ! -name build ! -name layout -exec rm -rf {} +
+	find $(V02_DIR) -mindepth 1 -maxdepth 1 ! -name build ! -name layout ! -name checks -exec rm -rf {} +
 	mkdir -p $(V02_DIR)/build
 	printf '%s\n' $(V02_FILES) | rsync -a --files-from=- . $(V02_DIR)/
 	for patch in $(V02_PATCHES); do \
@@ -88,3 +88,75 @@ v02-function: eco-src
 v02-rtl-checks: eco-src
 	$(MAKE) -C $(V02_DIR) formal four-state sky130-bench TOP_CPUS=$(TOP_CPUS) TOP_THREADS=$(TOP_THREADS) \
 	    SIM_CPUS=$(SIM_CPUS) SIM_JOBS=$(SIM_JOBS) FORMAL_CPUS=$(FORMAL_CPUS)
+
+# Own checks on the patched top, each in a folder of its own under build/v02/checks, so
+# that release 1.2's stay. The partition is release 1.2's. The layout checks run here,
+# redirected on make's command line, and the RTL checks run in the copy. Views are taken
+# from the patched top's sign-off run once it is newer than the database, and extracted
+# here until then. Every step runs, and the target fails at the end if any step failed.
+V02_CHECKS := $(CURDIR)/$(V02_DIR)/checks
+V02_TOP_ODB := $(CURDIR)/$(V02_DIR)/layout/final.odb
+V02_TOP_GDS := $(CURDIR)/$(V02_DIR)/layout/final.gds
+V02_SIGNOFF := build/signoff/pmr_top_v02
+V02_REGISTERS := $(V02_DIR)/rtl/axi_regs.sv
+V02_VERSION := 0x02
+V02_SKY130 := $(CURDIR)/$(V02_DIR)/build/sky130/pmr_top.v
+V02_MAKE = $(MAKE) --no-print-directory
+V02_VIEWS = FLAT_DIR=$(V02_CHECKS)/flat_sta TOP_FINAL_ODB=$(V02_TOP_ODB) TOP_SIGNOFF_OUT=$(CURDIR)/$(V02_SIGNOFF)
+V02_SPARES = SPARE_DIR=$(V02_CHECKS)/spare_check SPARE_TOP_ODB=$(V02_TOP_ODB)
+V02_REVISION = REVISION_ODB=$(V02_TOP_ODB) REVISION_DIR=$(V02_CHECKS)/revision_check REVISION_RTL=$(V02_REGISTERS)
+V02_OWN := v02-scan-sim v02-four-state v02-sky130-bench v02-flat-sta v02-targets v02-spare-check \
+	v02-spare-check-broken v02-revision-check v02-revision-check-broken v02-antenna-strict v02-handoff
+
+.PHONY: v02-own $(V02_OWN) v02-notes
+
+v02-own: eco-src
+	@failed=""; \
+	for step in $(V02_OWN); do \
+	    echo "v02-own: $$step"; \
+	    $(V02_MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "v02-own: failed:$$failed"; exit 1; fi; \
+	echo "v02-own: every step passed"
+
+v02-scan-sim:
+	$(V02_MAKE) scan-sim SCAN_DIR=$(V02_CHECKS)/scan_sim SCAN_TOP_ODB=$(V02_TOP_ODB)
+
+v02-four-state:
+	$(V02_MAKE) -C $(V02_DIR) four-state SIM_DIR=$(V02_CHECKS)/sim_checks
+
+v02-sky130-bench:
+	$(V02_MAKE) -C $(V02_DIR) sky130-bench SIM_DIR=$(V02_CHECKS)/sim_checks
+
+v02-flat-sta:
+	$(V02_MAKE) flat-sta $(V02_VIEWS)
+
+v02-targets:
+	$(V02_MAKE) targets $(V02_VIEWS)
+
+v02-spare-check:
+	$(V02_MAKE) spare-check $(V02_SPARES)
+
+v02-spare-check-broken:
+	$(V02_MAKE) spare-check-broken $(V02_SPARES)
+
+v02-revision-check:
+	$(V02_MAKE) revision-check $(V02_REVISION)
+
+v02-revision-check-broken:
+	$(V02_MAKE) revision-check-broken $(V02_REVISION)
+
+v02-antenna-strict:
+	$(V02_MAKE) antenna-strict ANTENNA_DIR=$(V02_CHECKS)/antenna GDS_pmr_top=$(V02_TOP_GDS)
+
+v02-handoff:
+	$(V02_MAKE) -C $(V02_DIR) sky130-synth
+	$(V02_MAKE) handoff $(V02_VIEWS) HANDOFF_DIR=$(V02_CHECKS)/handoff TOP_FINAL_GDS=$(V02_TOP_GDS) \
+	    SKY130_NETLIST=$(V02_SKY130)
+
+# The notes of the copy, written beside the hand-off. Their power and IR drop figures
+# come from the patched top's sign-off run, so they fail until that run exists.
+v02-notes:
+	$(V02_MAKE) handoff-notes HANDOFF_DIR=$(V02_CHECKS)/handoff NOTES=$(V02_DIR)/doc/integration.rst \
+	    NOTES_SIGNOFF=pmr_top=$(V02_SIGNOFF)
+
