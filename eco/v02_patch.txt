@@ -2,52 +2,55 @@
 # Each line joins INSTANCE/PIN to NET and takes it off the net it was on; "-" leaves the
 # pin unconnected. A net that does not exist is created.
 #
-# The OR of the eleven EVENTS bits is built in spare groups 13 and 11, which stand
-# 150 and 70 um from the EVENTS register. Nets named events_none_* are active low.
+# The OR of the eleven EVENTS bits is built in spare groups 11, 13 and 8, which stand 70,
+# 150 and 210 um from the EVENTS register. Nets named events_none_* are active low. The
+# nand2 outputs of group 13 and the mux2 output of group 11 lie under other nets' Metal2
+# and cannot be reached without moving those nets, so those cells stay free.
 # STATUS bit 5 enters the read multiplexer at the third input of u_axi_regs/_0956_, a
 # nor3 whose inputs are the positive OR terms of read data bit 5 ahead of the error and
 # coefficient choice (u_axi_regs/_0957_). u_axi_regs/_0345_ is the STATUS select,
-# transfer_addr[6:2] == 2. mux2 cells serve as OR gates (A1 and S on one input), and an
-# a21oi with A1 and A2 on one input is a nor2.
+# transfer_addr[6:2] == 2. A mux2 with A0 and S on one input is an AND gate, an a21oi
+# with A1 and A2 on one input is a nor2, and one with B1 left on its low tie is a nand2.
 
-# events 1, 2, 3, 6, 4, 5 and 8, group 13
-spare_13_nor0  A   events[3]
-spare_13_nor0  B   events[6]
-spare_13_nor0  Y   events_none_3_6
-spare_13_nor1  A   events[1]
-spare_13_nor1  B   events[2]
-spare_13_nor1  Y   events_none_1_2
-spare_13_aoi0  A1  events[4]
-spare_13_aoi0  A2  events[4]
-spare_13_aoi0  B1  events[5]
-spare_13_aoi0  Y   events_none_4_5
-spare_13_inv0  A   events[8]
-spare_13_inv0  Y   events_none_8
-spare_13_nand0 A   events_none_3_6
-spare_13_nand0 B   events_none_1_2
-spare_13_nand0 Y   events_any_1_2_3_6
-spare_13_nand1 A   events_none_4_5
-spare_13_nand1 B   events_none_8
-spare_13_nand1 Y   events_any_4_5_8
-spare_13_mux0  A0  events_any_1_2_3_6
-spare_13_mux0  A1  events_any_4_5_8
-spare_13_mux0  S   events_any_4_5_8
-spare_13_mux0  X   events_any_1_to_6_8
+# events 7, 8, 9 and 10, group 8
+spare_8_nor0  A   events[7]
+spare_8_nor0  B   events[9]
+spare_8_nor0  Y   events_none_7_9
+spare_8_nor1  A   events[8]
+spare_8_nor1  B   events[10]
+spare_8_nor1  Y   events_none_8_10
+spare_8_mux0  A0  events_none_8_10
+spare_8_mux0  A1  events_none_7_9
+spare_8_mux0  S   events_none_8_10
+spare_8_mux0  X   events_none_7_to_10
 
-# events 0, 7, 9 and 10, the whole OR and the STATUS term, group 11
-spare_11_nor0  A   events[7]
-spare_11_nor0  B   events[9]
-spare_11_nor0  Y   events_none_7_9
-spare_11_nor1  A   events[0]
-spare_11_nor1  B   events[10]
-spare_11_nor1  Y   events_none_0_10
-spare_11_nand0 A   events_none_7_9
-spare_11_nand0 B   events_none_0_10
-spare_11_nand0 Y   events_any_0_7_9_10
-spare_11_mux0  A0  events_any_0_7_9_10
-spare_11_mux0  A1  events_any_1_to_6_8
-spare_11_mux0  S   events_any_1_to_6_8
-spare_11_mux0  X   event_pending
+# events 0, 1, 3 and 6, group 11
+spare_11_nor0  A   events[0]
+spare_11_nor0  B   events[3]
+spare_11_nor0  Y   events_none_0_3
+spare_11_nor1  A   events[1]
+spare_11_nor1  B   events[6]
+spare_11_nor1  Y   events_none_1_6
+spare_11_nand0 A   events_none_0_3
+spare_11_nand0 B   events_none_1_6
+spare_11_nand0 Y   events_any_0_1_3_6
+
+# events 2, 4 and 5 and the whole OR, group 13
+spare_13_nor0  A   events[2]
+spare_13_nor0  B   events[4]
+spare_13_nor0  Y   events_none_2_4
+spare_13_nor1  A   events[5]
+spare_13_nor1  B   events_any_0_1_3_6
+spare_13_nor1  Y   events_none_0_1_3_5_6
+spare_13_mux0  A0  events_none_0_1_3_5_6
+spare_13_mux0  A1  events_none_2_4
+spare_13_mux0  S   events_none_0_1_3_5_6
+spare_13_mux0  X   events_none_0_to_6
+spare_13_aoi0  A1  events_none_7_to_10
+spare_13_aoi0  A2  events_none_0_to_6
+spare_13_aoi0  Y   event_pending
+
+# the STATUS term into read data bit 5, group 11
 spare_11_aoi0  A1  u_axi_regs/_0345_
 spare_11_aoi0  A2  event_pending
 spare_11_aoi0  B1  u_axi_regs/_0540_
