@@ -24,7 +24,7 @@ start = "build/pmr_top/final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 reason = "version 0x02 is made by metal and vias alone on release 1.2's top"
 
-# The patch list's own nets: 13 new ones, the 11 EVENTS bits, 6 tie nets, and 4 nets of
+# The patch list's own nets: 12 new ones, the 11 EVENTS bits, 7 tie nets, and 4 nets of
 # the read logic and the version. No cell moves or changes size. The version's four tie
 # cells count as two added and two removed, since two of them gain their only connection
 # and two lose it.
