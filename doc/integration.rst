@@ -646,16 +646,41 @@ three tie cells of its own and its outputs open. Every cell is named
 within 200 um of a group. The spare flip-flops are clocked by ``clk`` on the tree, next
 to the registers around them, and are on no scan chain.
 
-A change by metal only takes the cells of the group nearest the change: each spare input
+A change by metal only takes the cells of the groups nearest the change: each spare input
 that the change uses moves from its tie net to its signal, the spare output drives the new
 load, and the spare flip-flop keeps its clock. Its reset stays on the tie unless the
 change joins it to the domain's reset, and its scan enable stays low, so that it is not
 scanned unless the change also stitches it into a chain. No cell moves, since the groups
-stand fixed. In the layout database the cells and tie nets that change are released from
-dont_touch, and only the touched nets are routed again (incremental global route, the
-touched nets' wires removed, detailed route), before the GDS, the netlist, LVS and the
-timing views are written again as for any routed level. A change inside a partition holds
+stand fixed. A spare output that lies under another net's Metal2 cannot be reached
+without moving that net, so such a cell is left free. A change inside a partition holds
 for all four copies.
+
+Version ``0x02`` (release 1.3) is such a change at the top. It uses 12 cells of the top's
+groups 8, 11 and 13, listed in the patch list ``eco/v02_patch.txt`` with every pin and
+net. The other cells of those groups and every other group are free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Used cells
+     - Function
+   * - 8
+     - ``nor0``, ``nor1``, ``mux0``
+     - none of ``EVENTS`` bits 7 to 10
+   * - 11
+     - ``nor0``, ``nor1``, ``nand0``, ``aoi0``, ``inv0``
+     - any of bits 0, 1, 3 and 6, and the ``STATUS`` term into read data bit 5
+   * - 13
+     - ``nor0``, ``nor1``, ``mux0``, ``aoi0``
+     - the OR of all eleven bits (``event_pending``)
+
+In the layout the nets whose connections changed (34 for version ``0x02``) lose their
+wires and are routed again in a session of their own, in which every other net is held
+as special wiring, and their new wiring is spliced into the released layout
+(``make v02-layout``). Every other wire, the clock trunks included, stays as released.
+The GDS, the netlist, LVS and the timing views are then written again as for any routed
+level.
 
 Views
 -----
@@ -774,7 +799,7 @@ layout gives. It fails when that version differs from the low byte of ``BLOCK_ID
 the RTL, or when a pair has a cell missing, unfixed or without supply, or has both or
 neither cell connected. It reads ``build/pmr_top/final.odb`` unless ``REVISION_ODB``
 names another database. The table gives the pairs as ``make top-place`` placed them at
-commit ``b953321``, where the version is ``0x01``. The clock tree, routing, finishing and
+commit ``b953321``, where the version is ``0x01``, the version of release 1.2. The clock tree, routing, finishing and
 ECO stages of that commit left every pair in place and connected as in the table.
 
 .. list-table::
@@ -851,10 +876,15 @@ eight nets run on Metal1 to Metal3, with Via1 and Via2.
 
 In the layout database the pairs and their nets are marked dont-touch, which blocks a
 disconnect as well as repair, so the marks are cleared for the edit and set again after
-it. The moved nets then lose their wires and are routed again incrementally
-(``global_route -start_incremental``, the edit, ``global_route -end_incremental``,
-``detailed_route``). The new version also goes into the low byte of ``BLOCK_ID`` in
-``axi_regs``, the reset value of ``ID`` in the interface and the model's identifier,
-with the bench's cases generated again (``make cases``), so that the bench, the model
-and ``make revision-check`` agree with the layout. A full rebuild from that RTL connects
-the other cell of each changed pair from synthesis on.
+it. The moved nets are then routed again with the rest of the change, every other wire
+held. The new version also goes into the low byte of ``BLOCK_ID`` in ``axi_regs``, the
+reset value of ``ID`` in the interface and the model's identifier, with the bench's cases
+generated again, so that the bench, the model and ``make revision-check`` agree with the
+layout. A full rebuild from that RTL connects the other cell of each changed pair from
+synthesis on.
+
+Version ``0x02`` moved bit 0 to ``revision_bit0_low`` and bit 1 to
+``revision_bit1_high``. Release 1.2's RTL stays at ``0x01``, and the change lives as a
+patch to a copy of the RTL (``eco/rtl.patch``), so ``make revision-check`` reads
+``0x01`` on release 1.2's layout and ``make v02-revision-check`` reads ``0x02`` on the
+patched top against the patched copy.

@@ -726,6 +726,41 @@ nearest the middle of the die from a copy of each level's database, and in anoth
 puts a free inverter and nand of that group to use with one input of the nand left open.
 The check must fail on all four copies, on the open input alone in the second.
 
+Metal-only revisions
+--------------------
+
+A revision that changes metal and vias alone keeps the base layers of a released layout
+and moves its version in ``ID`` (interface document, Register map). Release 1.3 is such
+a revision of release 1.2 at the top, version ``0x02``, which adds ``STATUS`` bit 5
+(``EVENT_PENDING``). The partition is not changed.
+
+Release 1.2's RTL and flow stay as they are, so that the build still makes release 1.2.
+The revision is kept apart in ``eco/``: a patch to a copy of the RTL, the model and the
+bench (``make eco-src``), the patch list of spare pins and nets, the stage that applies
+it to release 1.2's final top database and routes the changed nets, and a sign-off
+configuration of its own, ``signoff/pmr_top_v02.toml``. That configuration compares the
+patched layout's netlist with the patched RTL (``equiv`` and ``rtl``) and holds placement,
+base layers, pins, pin order, outline, ports and the clock tree to release 1.2's final
+database, with at most the patch's own 34 nets routed again.
+
+The new logic is the OR of the eleven ``EVENTS`` bits, ANDed with the ``STATUS`` select of
+the read multiplexer and ORed into read data bit 5 ahead of the error and coefficient
+choice, so that coefficient words and SLVERR data never carry it. It is mapped by hand
+onto 12 spare cells of groups 8, 11 and 13, the nearest to the ``EVENTS`` register that
+have reachable outputs. Version bits 0 and 1 move to the other cell of their tie pairs.
+The path runs from the core domain's ``EVENTS`` register to the AXI domain's read data
+register, as the ``EVENTS`` read does, and is timed in the functional mode.
+
+Only the nets whose connections changed are routed again. A plain detailed route of the
+routed top also moves neighbouring nets and the clock trunks, and the top's worst hold
+endpoint lies in the same area, so the changed nets are routed in a session of their own
+in which every other net is held as special wiring, and the result is spliced into the
+released layout. The proof that only metal changed has three parts: the base check holds
+a rebuild of release 1.2 to the committed digests of its GDS and of every base layer of
+each cell before the patch is drawn (``make base-check``), sign-off's ``[frozen]`` check
+compares the databases, and the mask comparison compares the two GDS layer by layer,
+where every layer below Metal1 must be equal in every cell (``make mask-compare``).
+
 Cycle budgets
 -------------
 
