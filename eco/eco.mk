@@ -64,18 +64,27 @@ v02-picture:
 		-rd "spares=pmr_top=$(V02_LAYOUT_DIR)/final.def pmr_tap=$(TAP_RESULTS)/6_final.def"
 
 # Setup and hold of the new paths at both corners, in both modes: the OR of EVENTS to
-# read data bit 5, and the version ties to bits 0 and 1. FLAT_VIEWS names the views.
+# read data bit 5, and the version ties to bits 0 and 1, with the hold target of the
+# ECO stages on the first and their transition target on every changed net. FLAT_VIEWS
+# names the views.
 V02_PATH_RUNS := func_slow func_fast shift_slow shift_fast
 
 .PHONY: v02-paths
 
+# the specification's transition limit on data nets, as the sign-off configuration gives it
+NEW_PATHS_SLEW_LIMIT := 0.87
+
+V02_PATHS_DIR ?= $(V02_DIR)/checks/paths
+
+v02-paths: FLAT_VIEWS = $(V02_CHECKS)/flat_sta/views
 v02-paths:
-	@mkdir -p $(V02_DIR)/checks/paths; status=0; \
+	@mkdir -p $(V02_PATHS_DIR); status=0; \
 	$(foreach run,$(V02_PATH_RUNS),\
-	    $(call flat_session,eco/new_paths.tcl,pmr_top,$(call run_head,$(run)),$(call run_corner,$(run)),$(V02_DIR)/checks/paths/$(run).tsv) \
-	        > $(V02_DIR)/checks/paths/$(run).log 2>&1 || status=1; \
-	    grep -h '^new_paths' $(V02_DIR)/checks/paths/$(run).log || { echo "v02-paths: $(run) gave no result" >&2; status=1; };) \
-	cat $(foreach run,$(V02_PATH_RUNS),$(V02_DIR)/checks/paths/$(run).tsv) > $(V02_DIR)/checks/paths/summary.tsv 2>/dev/null; \
+	    NEW_PATHS_NETS=$(V02_LAYOUT_DIR)/changed_nets.txt NEW_PATHS_SLEW_LIMIT=$(NEW_PATHS_SLEW_LIMIT) \
+	    $(call flat_session,eco/new_paths.tcl,pmr_top,$(call run_head,$(run)),$(call run_corner,$(run)),$(V02_PATHS_DIR)/$(run).tsv) \
+	        > $(V02_PATHS_DIR)/$(run).log 2>&1 || status=1; \
+	    grep -h '^new_paths' $(V02_PATHS_DIR)/$(run).log || { echo "v02-paths: $(run) gave no result" >&2; status=1; };) \
+	cat $(foreach run,$(V02_PATH_RUNS),$(V02_PATHS_DIR)/$(run).tsv) > $(V02_PATHS_DIR)/summary.tsv 2>/dev/null; \
 	exit $$status
 
 .PHONY: v02-function v02-rtl-checks

@@ -66,9 +66,53 @@ foreach {label from through bit} [list pending $events $pending 5 version_bit0 $
     }
 }
 
+# the patch's nets against the ECO's repair targets: hold slack on the new path and the
+# worst transition at any pin of a changed net
+set misses 0
+set hold_target $::env(ECO_HOLD_TARGET)
+set slew_target [expr {$::env(ECO_SLEW_TARGET) * $::env(NEW_PATHS_SLEW_LIMIT)}]
+foreach row $rows {
+    lassign $row - - label side result
+    if {$label eq "pending" && $side eq "hold" && [string is double -strict [lindex $result 0]] &&
+            [lindex $result 0] < $hold_target} {
+        puts "new_paths: FAIL hold [lindex $result 0] ns under the target $hold_target ns"
+        incr misses
+    }
+}
+set handle [open $::env(NEW_PATHS_NETS)]
+set names [split [string trim [read $handle]] \n]
+close $handle
+foreach name $names {
+    set net [get_nets -quiet [string map {\\ {}} $name]]
+    if {![llength $net]} {
+        error "new_paths: no net $name"
+    }
+    set worst 0.0
+    set where ""
+    foreach pin [get_pins -of_objects $net] {
+        foreach edge {rise fall} {
+            set slew [get_property $pin slew_max_$edge]
+            if {$slew > $worst} {
+                set worst $slew
+                set where [get_full_name $pin]
+            }
+        }
+    }
+    lappend rows [list $mode $corner slew $name [format "%.3f %s" $worst $where]]
+    if {$worst > $slew_target} {
+        puts "new_paths: FAIL transition [format %.3f $worst] ns at $where over the target [format %.3f $slew_target] ns"
+        incr misses
+    }
+}
+
 set handle [open $out w]
 foreach row $rows {
     puts $handle [join $row \t]
     puts "new_paths: [join $row { }]"
 }
 close $handle
+if {$misses} {
+    puts "new_paths: $run: FAIL, $misses misses"
+    exit 1
+}
+puts "new_paths: $run: PASS, hold and transitions within the targets"
