@@ -69,7 +69,7 @@ v02-picture:
 # names the views.
 V02_PATH_RUNS := func_slow func_fast shift_slow shift_fast
 
-.PHONY: v02-paths
+.PHONY: v02-paths v02-paths-fails
 
 # the specification's transition limit on data nets, as the sign-off configuration gives it
 NEW_PATHS_SLEW_LIMIT := 0.87
@@ -169,3 +169,16 @@ v02-notes:
 	$(V02_MAKE) handoff-notes HANDOFF_DIR=$(V02_CHECKS)/handoff NOTES=$(V02_DIR)/doc/integration.rst \
 	    NOTES_SIGNOFF=pmr_top=$(V02_SIGNOFF)
 
+
+# The report must fail at targets that the layout cannot meet: 5 ns of hold and a
+# transition limit of 0.2 ns, in one fast-corner session.
+v02-paths-fails: FLAT_VIEWS = $(V02_CHECKS)/flat_sta/views
+v02-paths-fails:
+	@mkdir -p $(V02_PATHS_DIR)
+	@if ECO_HOLD_TARGET=5 NEW_PATHS_NETS=$(V02_LAYOUT_DIR)/changed_nets.txt NEW_PATHS_SLEW_LIMIT=0.2 \
+	    $(call flat_session,eco/new_paths.tcl,pmr_top,func,fast,$(V02_PATHS_DIR)/tight.tsv) > $(V02_PATHS_DIR)/tight.log 2>&1; then \
+	    echo "v02-paths-fails: the report passed at targets that cannot be met" >&2; exit 1; \
+	fi
+	@grep -q '^new_paths: FAIL hold' $(V02_PATHS_DIR)/tight.log && grep -q '^new_paths: FAIL transition' $(V02_PATHS_DIR)/tight.log \
+	    || { echo "v02-paths-fails: the report failed for another cause" >&2; tail -3 $(V02_PATHS_DIR)/tight.log; exit 1; }
+	@grep -c '^new_paths: FAIL' $(V02_PATHS_DIR)/tight.log | sed 's/^/v02-paths-fails: the report failed, as it must, with misses: /'
