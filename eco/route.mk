@@ -77,12 +77,18 @@ v02-layout-repeat:
 	$(MAKE) --no-print-directory v02-layout V02_LAYOUT_DIR=$(V02_REPEAT_DIR)
 	$(MAKE) --no-print-directory v02-repeat-check
 
+# The GDS is stamped with the commit's time, so its dates are cleared for the comparison.
 v02-repeat-check:
 	@for file in final.def final.v final.gds; do \
 	    test -f $(V02_LAYOUT)/$$file && test -f $(V02_REPEAT_DIR)/$$file \
 	        || { echo "v02-repeat-check: no $$file in both runs" >&2; exit 1; }; \
-	    first=$$(sha256sum < $(V02_LAYOUT)/$$file | cut -d' ' -f1); \
-	    second=$$(sha256sum < $(V02_REPEAT_DIR)/$$file | cut -d' ' -f1); \
+	    if [ $$file = final.gds ]; then \
+	        first=$$($(PYTHON) scripts/gds_digests.py --whole $(V02_LAYOUT)/$$file | cut -d' ' -f1); \
+	        second=$$($(PYTHON) scripts/gds_digests.py --whole $(V02_REPEAT_DIR)/$$file | cut -d' ' -f1); \
+	    else \
+	        first=$$(sha256sum < $(V02_LAYOUT)/$$file | cut -d' ' -f1); \
+	        second=$$(sha256sum < $(V02_REPEAT_DIR)/$$file | cut -d' ' -f1); \
+	    fi; \
 	    echo "$$file $$first $$second"; \
 	    test "$$first" = "$$second" || { echo "v02-repeat-check: $$file differs" >&2; exit 1; }; \
 	done

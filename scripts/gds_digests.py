@@ -208,9 +208,21 @@ def read_digest_file(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds", nargs="+")
-    parser.add_argument("--output", "-o", required=True)
+    parser.add_argument("--output", "-o")
     parser.add_argument("--source", help="what the GDS files are, for the first line")
+    parser.add_argument("--whole", action="store_true",
+                        help="print each file's digest with its dates cleared, and nothing else")
     args = parser.parse_args()
+    if args.whole:
+        try:
+            for path in args.gds:
+                print("%s %s" % (file_digest(path), path))
+        except DigestError as error:
+            print("gds_digests: %s" % error, file=sys.stderr)
+            sys.exit(2)
+        return
+    if not args.output:
+        parser.error("--output is needed")
     try:
         layers = Layers()
         lines = []
