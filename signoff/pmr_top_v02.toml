@@ -115,3 +115,5 @@ lib = { slow = "build/tap_pnr/results/ihp-sg13g2/pmr_tap/base/pmr_tap_slow.lib",
 [[fault]]
 patch = "eco/faults/drop_event.patch"
 fails = "bench"
+# the copied bench's vectors, which a copy of the full build leaves out by size
+needs = ["build/v02/tests/cases/*"]
