@@ -798,9 +798,10 @@ stands, which cell drives each bit and the gate pin it reaches, and the version 
 layout gives. It fails when that version differs from the low byte of ``BLOCK_ID`` in
 the RTL, or when a pair has a cell missing, unfixed or without supply, or has both or
 neither cell connected. It reads ``build/pmr_top/final.odb`` unless ``REVISION_ODB``
-names another database. The table gives the pairs as ``make top-place`` placed them at
-commit ``b953321``, where the version is ``0x01``, the version of release 1.2. The clock tree, routing, finishing and
-ECO stages of that commit left every pair in place and connected as in the table.
+names another database. The table gives the pairs of release 1.3, version ``0x02``, as
+``make v02-revision-check`` printed them on the patched top. Release 1.2 has the same
+cells in the same places, with bit 0 on ``revision_bit0_high`` and bit 1 on
+``revision_bit1_low`` (version ``0x01``).
 
 .. list-table::
    :header-rows: 1
@@ -811,44 +812,44 @@ ECO stages of that commit left every pair in place and connected as in the table
      - High cell, lower-left corner (um)
      - Load pin
    * - 0
-     - 1
-     - ``revision_bit0_high``
-     - 3,163.68, 536.76
+     - 0
+     - ``revision_bit0_low``
+     - 3,141.12, 544.32
      - ``u_axi_regs/_0846_/A2``
    * - 1
-     - 0
-     - ``revision_bit1_low``
-     - 3,178.56, 529.20
+     - 1
+     - ``revision_bit1_high``
+     - 3,159.84, 540.54
      - ``u_axi_regs/_0865_/A2``
    * - 2
      - 0
      - ``revision_bit2_low``
-     - 3,165.12, 510.30
+     - 3,153.12, 525.42
      - ``u_axi_regs/_0928_/B``
    * - 3
      - 0
      - ``revision_bit3_low``
-     - 3,156.96, 510.30
+     - 3,148.32, 521.64
      - ``u_axi_regs/_0744_/A2``
    * - 4
      - 0
      - ``revision_bit4_low``
-     - 3,150.72, 521.64
+     - 3,149.76, 529.20
      - ``u_axi_regs/_1034_/B``
    * - 5
      - 0
      - ``revision_bit5_low``
-     - 3,167.52, 514.08
+     - 3,160.32, 525.42
      - ``u_axi_regs/_0949_/B1``
    * - 6
      - 0
      - ``revision_bit6_low``
-     - 3,168.48, 544.32
+     - 3,159.84, 551.88
      - ``u_axi_regs/_0984_/A2``
    * - 7
      - 0
      - ``revision_bit7_low``
-     - 3,153.12, 544.32
+     - 3,135.84, 551.88
      - ``u_axi_regs/_0714_/B``
 
 The low cell of each pair starts 1.92 um east of the high cell, in the same row.

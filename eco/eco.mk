@@ -18,7 +18,8 @@ $(V02_DIR)/source.done: $(V02_FILES)
 	mkdir -p $(V02_DIR)
 	find $(V02_DIR) -mindepth 1 -maxdepth 1 ! -name build ! -name layout ! -name checks -exec rm -rf {} +
 	mkdir -p $(V02_DIR)/build
-	printf '%s\n' $(V02_FILES) | rsync -a --files-from=- . $(V02_DIR)/
+	@printf '%s\n' $(V02_FILES) > $(V02_DIR)/files.txt
+	rsync -a --files-from=$(V02_DIR)/files.txt . $(V02_DIR)/
 	for patch in $(V02_PATCHES); do \
 	    patch -p1 -s --no-backup-if-mismatch -d $(V02_DIR) < $$patch || exit 1; \
 	done
