@@ -61,7 +61,7 @@ v02-patch:
 # the patched top's metals, both levels' spare groups in red and the used spares in yellow
 v02-picture:
 	klayout -zz -r flow/common/gds_picture.py -rd gds=$(V02_LAYOUT_DIR)/final.gds \
-		-rd picture=$(V02_LAYOUT_DIR)/routed.png -rd width=1200 -rd used=eco/v02_patch.txt \
+		-rd picture=$(V02_LAYOUT_DIR)/routed.png -rd width=1200 -rd used=pmr_top=eco/v02_patch.txt \
 		-rd "spares=pmr_top=$(V02_LAYOUT_DIR)/final.def pmr_tap=$(TAP_RESULTS)/6_final.def"
 
 # Setup and hold of the new paths at both corners, in both modes: the OR of EVENTS to

@@ -32,3 +32,20 @@ pmr_top,synth_cells,29519
 pmr_top,throughput_mpixel_s,920.069
 pmr_top,timed_endpoints,24142
 pmr_top,wire_length_um,2.67524e+06
+pmr_top_v02,bench_line_loop_cycles,36
+pmr_top_v02,bench_pixel_latency_cycles,13
+pmr_top_v02,bench_pixels_in_per_cycle,8
+pmr_top_v02,cell_area_um2,591538
+pmr_top_v02,core_area_um2,7.0419e+06
+pmr_top_v02,die_area_um2,7.0419e+06
+pmr_top_v02,excepted_endpoints,8
+pmr_top_v02,exceptions,7
+pmr_top_v02,hold_slack_ns,0.054417
+pmr_top_v02,max_delays_ns,21.74
+pmr_top_v02,period_ns,8.695
+pmr_top_v02,power_mw,149.834
+pmr_top_v02,setup_slack_ns,0.206497
+pmr_top_v02,synth_cells,29593
+pmr_top_v02,throughput_mpixel_s,920.069
+pmr_top_v02,timed_endpoints,24142
+pmr_top_v02,wire_length_um,2.67758e+06

@@ -48,13 +48,16 @@ layout = view.cellview(index).layout()
 
 # Spare groups from each level's DEF, drawn into that level's cell, so that a
 # partition's groups show in every placed copy of it. Spares are given as CELL=DEF, and
-# the spare cells that a change put to use as a file of instance names (used=FILE).
+# the spare cells that a change put to use as a file of instance names in one level's
+# cell (used=CELL=FILE), since both levels name their groups alike.
 marked = 0
 spare_layer = layout.layer(db.LayerInfo(999, 0))
 used_layer = layout.layer(db.LayerInfo(998, 0))
 used_names = set()
+used_cell = None
 if globals().get("used"):
-    with open(used) as stream:
+    used_cell, used_path = used.split("=", 1)
+    with open(used_path) as stream:
         used_names = set(word for line in stream for word in line.split() if word.startswith("spare_"))
 found = set()
 for item in globals().get("spares", "").split():
@@ -75,7 +78,7 @@ for item in globals().get("spares", "").split():
             size = master_cell.bbox()
             left, bottom = int(round(x * scale)), int(round(y * scale))
             box += db.Box(left, bottom, left + size.width(), bottom + size.height())
-            if name in used_names:
+            if cell_name == used_cell and name in used_names:
                 # enlarged likewise, over the group's red
                 cell.shapes(used_layer).insert(db.Box(left, bottom, left + size.width(), bottom + size.height())
                                                .enlarged(int(2.0 / layout.dbu)))
