@@ -62,7 +62,7 @@ ci: model-test function formal ci-flow early sky130-synth v02-ci
 # their power figures come from its sign-off run.
 SIGNOFF_BUILD := tap-gds tap-eco tap-eco-install tap-abstract-final top-gds top-eco top-eco-install signoff-tap
 SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets spare-check revision-check handoff
-V02_BUILD := base-check eco-src v02-synth v02-layout
+V02_BUILD := base-check eco-src v02-synth v02-patch v02-layout
 RECORD ?= --record
 
 # Release 1.2's thread counts. A layout repeats only at the thread counts that made it,
@@ -82,7 +82,7 @@ signoff:
 	    $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; patched=""; break; }; \
 	done; \
 	if [ -n "$$patched" ]; then \
-	    $(MAKE) --no-print-directory -k -j 2 signoff-top-v02 v02-own || failed="$$failed v02-checks"; \
+	    $(MAKE) --no-print-directory -k -j 2 signoff-top-v02 v02-checks || failed="$$failed v02-checks"; \
 	    echo "signoff: v02-notes"; \
 	    $(MAKE) --no-print-directory v02-notes || failed="$$failed v02-notes"; \
 	else \

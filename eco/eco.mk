@@ -183,3 +183,20 @@ v02-paths-fails:
 	@grep -q '^new_paths: FAIL hold' $(V02_PATHS_DIR)/tight.log && grep -q '^new_paths: FAIL transition' $(V02_PATHS_DIR)/tight.log \
 	    || { echo "v02-paths-fails: the report failed for another cause" >&2; tail -3 $(V02_PATHS_DIR)/tight.log; exit 1; }
 	@grep -c '^new_paths: FAIL' $(V02_PATHS_DIR)/tight.log | sed 's/^/v02-paths-fails: the report failed, as it must, with misses: /'
+
+# What the release run checks on the patched top besides its sign-off: the own checks,
+# the new paths, the masks against release 1.2, the stage's repeatability, and the base
+# and mask checks failing on broken copies. Every step runs, and the target fails at the
+# end if any step failed.
+V02_CHECK_STEPS := v02-own v02-paths v02-paths-fails mask-compare mask-compare-fails base-check-fails v02-layout-repeat
+
+.PHONY: v02-checks
+
+v02-checks:
+	@failed=""; \
+	for step in $(V02_CHECK_STEPS); do \
+	    echo "v02-checks: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "v02-checks: failed:$$failed"; exit 1; fi; \
+	echo "v02-checks: every step passed"
