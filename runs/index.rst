@@ -529,6 +529,16 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - -
      - 770,590
      - ``sky130/synthesis.rst``
+   * - version ``0x02`` on a copy of release 1.2's run folder: patch, metal-only route of
+       the changed nets, ``pmr_top_v02`` sign-off and own checks (``1b013c4``)
+     - patched GDS, sign-off (PASS), own checks (all pass), masks compared
+     - +0.207 top
+     - 0.000
+     - +0.054 top (fast)
+     - none
+     - 0 router (scratch route of 34 nets), 0 deck
+     - 591,538
+     - ``metal_eco.rst``
 
 The function runs are not in this table: ``make function`` runs the sign-off command's
 lock, design, bench and mutant checks, and the bench's figures stand in the README.
