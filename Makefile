@@ -76,22 +76,25 @@ signoff:
 	    $(MAKE) --no-print-directory $$step $(RELEASE_THREADS) || failed="$$failed $$step"; \
 	done; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-own antenna-strict || failed="$$failed checks"; \
-	patched=yes; \
-	for step in $(V02_BUILD); do \
-	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; patched=""; break; }; \
-	done; \
-	if [ -n "$$patched" ]; then \
-	    $(MAKE) --no-print-directory -k -j 2 signoff-top-v02 v02-checks || failed="$$failed v02-checks"; \
-	    echo "signoff: v02-notes"; \
-	    $(MAKE) --no-print-directory v02-notes || failed="$$failed v02-notes"; \
-	else \
-	    echo "signoff: version 0x02 not made, its checks not run"; \
-	fi; \
+	$(MAKE) --no-print-directory signoff-v02 || failed="$$failed signoff-v02"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff-tap signoff-top signoff-top-v02 signoff-own tap-eco-install top-eco-install
+# version 0x02 on the built release 1.2: the base check, the patch and its route, then
+# the patched top's sign-off beside its own checks, and its notes
+signoff-v02:
+	@failed=""; \
+	for step in $(V02_BUILD); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || { echo "signoff: version 0x02 not made, its checks not run"; exit 1; }; \
+	done; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-v02 v02-checks || failed="$$failed v02-checks"; \
+	echo "signoff: v02-notes"; \
+	$(MAKE) --no-print-directory v02-notes || failed="$$failed v02-notes"; \
+	if [ -n "$$failed" ]; then echo "signoff-v02: failed:$$failed"; exit 1; fi; \
+	echo "signoff-v02: every step passed"
+
+.PHONY: signoff-tap signoff-top signoff-top-v02 signoff-v02 signoff-own tap-eco-install top-eco-install
 
 # An ECO that routed takes the place of its level's routed database, which is kept
 # beside it, so that the views, sign-off and hand-off all read the repaired layout.
