@@ -223,6 +223,25 @@ the notes from that hand-off and checked them (14 blocks). ``make base-check`` p
 release 1.2's GDS, and ``make base-check-fails`` and ``make mask-compare-fails`` failed
 as they must.
 
+The whole version ``0x02`` part of the release run, ``make signoff-v02``, then ran in one
+piece at ``908d81d`` on the same copy of release 1.2, from 13:14 to 14:19 UTC::
+
+    signoff: base-check
+    signoff: eco-src
+    signoff: v02-synth
+    signoff: v02-patch
+    [INFO FLW-0981] apply_patch: 43 connections, 12 new nets, 26 spare inputs off their ties, 34 nets changed
+    signoff: v02-layout
+    SIGNOFF PASS pmr_top_v02: 32 passed; not applicable: rebuilt, record
+    v02-own: every step passed
+    compare_masks: PASS, every base layer equal, 11 of 30 metal and via layers differ
+    integration-check: PASS, every figure of 14 blocks equals the views of make handoff at 908d81d
+    signoff-v02: every step passed
+
+Its route took 204 s to the same layout: with the dates cleared, its GDS has the digest
+of the first run's (``c99cbb1ddbfad248``), at another commit, and its figures equal the
+recorded ones.
+
 Not done here
 -------------
 
