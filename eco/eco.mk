@@ -188,9 +188,14 @@ v02-paths-fails:
 # the new paths, the masks against release 1.2, the stage's repeatability, and the base
 # and mask checks failing on broken copies. Every step runs, and the target fails at the
 # end if any step failed.
-V02_CHECK_STEPS := v02-own v02-paths v02-paths-fails mask-compare mask-compare-fails base-check-fails v02-layout-repeat
+V02_CHECK_STEPS := v02-own v02-formal v02-paths v02-paths-fails mask-compare mask-compare-fails base-check-fails \
+	v02-layout-repeat
 
-.PHONY: v02-checks
+.PHONY: v02-checks v02-formal
+
+# the mutant proofs on the patched copy
+v02-formal:
+	$(V02_MAKE) -C $(V02_DIR) formal
 
 v02-checks:
 	@failed=""; \
