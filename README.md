@@ -188,7 +188,7 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `make mask-compare`, `mask-compare-fails`, `mask-compare-metal` | release 1.2's top against the patched top (`MASK_V02_GDS`) layer by layer, failing on any base-layer change and listing each changed metal and via layer with its XOR area and boxes; the same on a top with a cell moved and on one with an Activ box, where it must fail, and on one with a Metal3 box, which must pass with that box alone |
 | `make eco-src`, `v02-synth`, `v02-ci`, `v02-function`, `v02-rtl-checks` | the version `0x02` copy of the project in `build/v02` (the patches in `eco/` applied, its vectors generated from the patched model), its synthesis and sky130 reference, and its sign-off function checks, proofs, four-state simulation and sky130 bench |
 | `make v02-patch`, `v02-layout`, `v02-layout-repeat`, `v02-picture` | the patch list `eco/v02_patch.txt` applied to release 1.2's final top, the changed nets routed with every other net held and spliced into the released layout, the stage run again and compared, and the picture with the used spares in yellow |
-| `make signoff-top-v02`, `v02-checks`, `v02-own`, `v02-paths`, `v02-paths-fails`, `v02-notes` | the patched top's sign-off (`signoff/pmr_top_v02.toml`), every own check on it in `build/v02/checks/`, the new paths' timing and transitions against the ECO targets (and at targets that cannot be met, where it must fail), and its integration notes |
+| `make signoff-v02`, `signoff-top-v02`, `v02-checks`, `v02-own`, `v02-formal`, `v02-paths`, `v02-paths-fails`, `v02-notes` | the version `0x02` part of `make signoff`; the patched top's sign-off (`signoff/pmr_top_v02.toml`); every own check on it in `build/v02/checks/` and the copy's mutant proofs; the new paths' timing and transitions against the ECO targets (and at targets that cannot be met, where it must fail); and its integration notes |
 | `make formal` | proofs that four surviving mutants change no port of their module, beside seven edits that the proofs must reject |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, stand-alone SDC per mode and corner (checked against the project's SDC), pin tables and the sky130 netlist, with a manifest, in `build/handoff/` |
 | `make integration-notes`, `integration-check`, `integration-check-fails`, `handoff-notes` | the figures read from the views, written into the integration notes from `build/handoff/` and the sign-off runs that its manifest names, their check against the views, and the check on a wrong figure and on a manifest without a line, where it must fail, and the notes with a run's figures written beside its views |
