@@ -238,7 +238,9 @@ piece at ``908d81d`` on the same copy of release 1.2, from 13:14 to 14:19 UTC::
     integration-check: PASS, every figure of 14 blocks equals the views of make handoff at 908d81d
     signoff-v02: every step passed
 
-Its route took 204 s to the same layout: with the dates cleared, its GDS has the digest
+``make v02-formal`` (the mutant proofs on the patched copy) was added to those checks
+afterwards and passed on its own at ``1682717`` in 4.6 minutes. Its route took 204 s to
+the same layout: with the dates cleared, its GDS has the digest
 of the first run's (``c99cbb1ddbfad248``), at another commit, and its figures equal the
 recorded ones.
 
