@@ -250,7 +250,11 @@ Not done here
 - The release run: ``make signoff`` from an empty build, which rebuilds release 1.2,
   checks its base against the digests and makes this patch on it. Every figure above
   comes from a copy of release 1.2's run folder, not from a rebuild.
-- The ``--release`` runs of the patched top and of the partition.
+- The ``--release`` runs of the release run. On the working build,
+  ``signoff run signoff/pmr_top_v02.toml --release`` at ``59b7f2a`` gave
+  ``SIGNOFF PASS pmr_top_v02: 33 passed; not applicable: rebuilt``, its figures within
+  the recorded ones (``record``, 19 of 19). The partition's was not run again, since its
+  layout is release 1.2's.
 - No mutant of the drawn set falls in the new bit's logic. The planted fault (EVENTS
   bit 2 left out of the OR) and two hand-made bench builds stand for it: release 1.2's
   ``axi_regs.sv`` failed 36 reads, and an OR into the coefficient and SLVERR data failed

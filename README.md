@@ -28,9 +28,10 @@ at fast, `[frozen]` with 0 changes to placement, base layers, pins, outline, por
 clock tree, 34 nets routed again), every own check passed on the patched top, and the
 mask comparison found every layer below Metal1 equal in every cell, with Metal1 to
 TopMetal1 and their vias changed. The version `0x02` part of the release run,
-`make signoff-v02`, passed in one piece on that copy in 65 minutes. The release run, one `make signoff` from an empty
+`make signoff-v02`, passed in one piece on that copy in 65 minutes, and the patched top's
+`--release` run passed there as well. The release run, one `make signoff` from an empty
 build that rebuilds release 1.2 and checks it against its digests before the patch, has
-not been made, so release 1.3 is not named and no `--release` run was made for it.
+not been made, so release 1.3 is not named.
 
 **Release 1.2 is commit `f0c045e`.** Its release run (runs/release_run.rst) was one
 `make signoff` from a clean checkout of `f77b58e` with an empty build folder. The
