@@ -193,7 +193,7 @@ target lay on nets that partitions drive, and were mended by 16 buffers at the f
 and one antenna diode followed. The ECOs' extraction is the one that sign-off makes, but
 these two layouts were not taken through sign-off.
 
-In release 1.2's run (runs/release_run.rst) both stages repaired to the targets on new
+In release 1.2's run (runs/release_run_f0c045e.rst) both stages repaired to the targets on new
 layouts. The partition's ECO took hold at fast from 0.050 to 0.082 ns with three cells,
 and left two of four pins over the transition target (0.80 ns under a nor3_2 that has
 no stronger size). The top's ECO took setup from -0.134 to +0.208 ns and hold at fast

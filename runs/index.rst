@@ -510,7 +510,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none
      - 0 router, 0 deck
      - 387,282 / 591,538
-     - ``release_run.rst``
+     - ``release_run_f0c045e.rst``
    * - second top build from empty on release 1.2's partition views
      - GDS, ECO, compared stage by stage with the release run (``make repeat-check``)
      - -0.238 (flow), +0.208 after the ECO
@@ -519,7 +519,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none
      - 0 router
      - -
-     - ``release_run.rst``, ``pmr_top/repeatability.rst``
+     - ``release_run_f0c045e.rst``, ``pmr_top/repeatability.rst``
    * - ``pmr_top`` on sky130, flat
      - synthesis
      - -

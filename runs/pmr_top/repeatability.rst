@@ -81,7 +81,7 @@ the same thread count. A build at another thread count is not expected to repeat
 Release 1.2's two builds
 ------------------------
 
-Release 1.2's run (runs/release_run.rst) built the top once more from empty in a second
+Release 1.2's run (runs/release_run_f0c045e.rst) built the top once more from empty in a second
 clone of its commit, on the run's own partition views, with the same thread counts and
 on overlapping cores, and through the ECO stage and its install this time. ``make
 repeat-check`` found every stage the same, the stamped GDS and the ECO's layout

@@ -33,7 +33,7 @@ TopMetal1 and their vias changed. The version `0x02` part of the release run,
 build that rebuilds release 1.2 and checks it against its digests before the patch, has
 not been made, so release 1.3 is not named.
 
-**Release 1.2 is commit `f0c045e`.** Its release run (runs/release_run.rst) was one
+**Release 1.2 is commit `f0c045e`.** Its release run (runs/release_run_f0c045e.rst) was one
 `make signoff` from a clean checkout of `f77b58e` with an empty build folder. The
 sign-off command gave SIGNOFF PASS for `pmr_tap` and for `pmr_top`, every one of the
 project's own checks passed, and the sign-off command's release runs
@@ -59,7 +59,7 @@ project's proofs of four surviving mutants (`make function`, `make formal`).
   ECO lifted hold at fast from 0.050 to 0.082 ns with three cells. The top's lifted
   setup from -0.134 to +0.208 ns and hold at fast from -0.102 to +0.050 ns with 25
   cells. Four pins stay between the 0.78 ns target and the 0.87 ns limit at the top and
-  two in the partition (runs/release_run.rst).
+  two in the partition (runs/release_run_f0c045e.rst).
 * The project's own checks pass on the release run's layouts: scan shift through all 40
   chains, four-state, the sky130 netlist on the bench, flat timing in both modes, the
   floorplan targets and the clock report, the spare-cell groups of both levels, the
@@ -75,7 +75,7 @@ runs/release_run_6f8edb4.rst).
 * The top builds repeatably. Its synthesis named 78 nets differently from run to run,
   and the stream writer stamped each GDS with the time of writing. Both are fixed, and
   the release's two top builds from empty gave the same netlist, DEF and GDS
-  (runs/release_run.rst, runs/pmr_top/repeatability.rst, `make repeat-check`).
+  (runs/release_run_f0c045e.rst, runs/pmr_top/repeatability.rst, `make repeat-check`).
 * Both ECO stages repair to targets inside the sign-off limits: hold slack of 0.05 ns at
   both corners and transitions within nine tenths of each limit (specification, Clocks
   and modes; runs/eco.rst).
