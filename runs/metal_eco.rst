@@ -194,9 +194,28 @@ sign-off run (``make v02-paths``, ``eco/new_paths.tcl``):
        target of 0.783
 
 The worst setup path does not pass through a changed net and lost 1.7 ps. Its nets'
-wiring is release 1.2's, so the change is in their extracted neighbourhood. It was not
-traced further. The ``EVENTS`` path is timed in shift mode as well (setup +35.542 ns,
-hold as in the functional mode), where the version rows read "no path" too. The report
+wiring is release 1.2's; what changed is their neighbours. In sign-off's reports of both
+runs (``timing/func/slow_1p08V_125C/setup.rpt``) the launch side's buffer nets gained
+load, ``net10920`` (``place10921``) 110.02 to 110.35 fF, ``u_track_loop/net10919``
+31.29 to 31.41 fF and ``u_track_loop/net10916`` 45.42 to 45.62 fF, and the data arrived
+2.6 ps later. The capture clock's trunk net ``clknet_0_clk_trunk_own_out`` gained
+1.76 fF and arrived 0.9 ps later. ``scripts/changed_neighbours.py`` measured, in both
+final databases (release 1.2's ``build/pmr_top/final.odb`` and the patched
+``build/v02/layout/final.odb`` of the working build), the changed nets' wire that runs
+beside these nets on the same layer at 0.3 um or less::
+
+    net                          release 1.2 (um)   patched (um)   changed nets beside it
+    net10920                          7.70             12.52       events[1], [9], [10], read_bit5_terms
+    u_track_loop/net10919             7.08              7.82       events[2], read_bit5_terms
+    u_track_loop/net10916             1.88              4.80       events[2], read_bit5_terms
+    clknet_0_clk_trunk_own_out        0.00             28.12       events[0], u_axi_regs/_0345_
+
+Overlapping shapes are each counted, so the lengths are upper estimates. The loss is
+coupling to the new routes of the ``EVENTS`` bits, the read data term and the STATUS
+select, which pass beside these nets.
+
+The ``EVENTS`` path is timed in shift mode as well (setup +35.542 ns, hold as in the
+functional mode), where the version rows read "no path" too. The report
 fails when a hold slack or a transition misses the ECO stages' targets, and
 ``make v02-paths-fails`` shows it failing at targets of 5 ns and 0.2 ns (7 misses).
 
