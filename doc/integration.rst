@@ -14,12 +14,11 @@ Tomar-PMR specification.
 .. begin generated run, written by make integration-notes (scripts/integration_notes.py)
 
 The figures read from the views in these notes are those of ``make handoff`` at commit
-``f77b58e`` (2026-12-25 08:46 UTC), run in a working tree that differed from the commit
-only in ``runs/signoff.csv``. Its manifest names every view with the run and database that
-it was written from. The views are of the layouts of that build,
-``build/pmr_tap/final.odb`` and ``build/pmr_top/final.odb``, whose GDS files begin with
-the SHA-256 ``3ad135c8d5ce`` and ``fa25b190d1cb``, and the power and IR drop figures come
-from the same layouts' sign-off runs.
+``0d1c64e`` (2026-12-25 18:28 UTC), run in a clean working tree. Its manifest names every
+view with the run and database that it was written from. The views are of the layouts of
+that build, ``build/pmr_tap/final.odb`` and ``build/v02/layout/final.odb``, whose GDS
+files begin with the SHA-256 ``e9d8ba817179`` and ``439adb42cf70``, and the power and IR
+drop figures come from the same layouts' sign-off runs.
 
 .. end generated run
 
@@ -85,12 +84,12 @@ as read by the resolution of the delivered SDC (``make handoff``).
      - Fast (ns)
    * - ``pmr_top``
      - ``clk``
-     - 3.151
-     - 1.970
+     - 3.152
+     - 1.971
      - 1.318
    * - ``pmr_top``
      - ``s_axi_aclk``
-     - 3.398
+     - 3.399
      - 2.106
      - 1.408
    * - ``pmr_tap``
@@ -100,7 +99,7 @@ as read by the resolution of the delivered SDC (``make handoff``).
      - 1.206
 
 At the slow corner the top's register nearest the mean of ``clk`` has its early and late
-arrivals at 2.993 and 3.308 ns, 5.0% below and above the mean of 3.151 ns.
+arrivals at 2.994 and 3.310 ns, 5.0% below and above the mean of 3.152 ns.
 
 .. end generated insertion-delay
 
@@ -170,8 +169,8 @@ gives its arrivals and the mean at that corner.
 .. begin generated sdc-example, written by make integration-notes (scripts/integration_notes.py)
 
 At the slow corner in the functional mode, for example, ``pix_in_*`` has an input delay of
-6.8084 ns (max) and 2.9933 ns (min), and ``pix_out_*`` an output delay of 0.5916 ns (max)
-and -2.9933 ns (min).
+6.8095 ns (max) and 2.9943 ns (min), and ``pix_out_*`` an output delay of 0.5905 ns (max)
+and -2.9943 ns (min).
 
 .. end generated sdc-example
 

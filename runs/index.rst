@@ -539,6 +539,18 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router (scratch route of 34 nets), 0 deck
      - 591,538
      - ``metal_eco.rst``
+   * - release run (release 1.3): ``make signoff`` from empty at ``0d1c64e``, release 1.2
+       rebuilt and checked against its digests, version ``0x02`` patched on it
+     - GDS of both levels equal to release 1.2's, sign-off (``pmr_tap``, ``pmr_top`` and
+       ``pmr_top_v02`` PASS), own checks on both tops (all pass), masks compared, notes
+       written and checked, ``--release`` (``pmr_tap``, ``pmr_top_v02``)
+     - +0.410 partition, +0.208 top, +0.207 patched top
+     - 0.000
+     - +0.082 partition, +0.054 both tops (fast)
+     - none
+     - 0 router, 0 deck
+     - 387,282 / 591,538
+     - ``release_run.rst``
 
 The function runs are not in this table: ``make function`` runs the sign-off command's
 lock, design, bench and mutant checks, and the bench's figures stand in the README.

@@ -263,17 +263,23 @@ the same layout: with the dates cleared, its GDS has the digest
 of the first run's (``c99cbb1ddbfad248``), at another commit, and its figures equal the
 recorded ones.
 
+Release run
+-----------
+
+The figures above come from a working build on a copy of release 1.2's run folder.
+Release 1.3's run (runs/release_run.rst), one ``make signoff`` from an empty build at
+``0d1c64e``, rebuilt release 1.2, found its GDS of both levels equal to the digests in
+``eco/release_1.2.digests``, made this patch on the rebuild and repeated every result
+above: the same patched GDS (``c99cbb1ddbfad248`` with the dates cleared), SIGNOFF PASS
+for ``pmr_top_v02`` with the same figures, every own check, and the same mask
+comparison. Its ``--release`` runs passed for ``pmr_tap`` (30 classes) and for
+``pmr_top_v02`` (33 classes, ``record`` 19 of 19). The routed top with the used spares
+in yellow, beside the free groups in red, is runs/pmr_top/routed_v02.png
+(``make v02-picture`` in that run's clone).
+
 Not done here
 -------------
 
-- The release run: ``make signoff`` from an empty build, which rebuilds release 1.2,
-  checks its base against the digests and makes this patch on it. Every figure above
-  comes from a copy of release 1.2's run folder, not from a rebuild.
-- The ``--release`` runs of the release run. On the working build,
-  ``signoff run signoff/pmr_top_v02.toml --release`` at ``59b7f2a`` gave
-  ``SIGNOFF PASS pmr_top_v02: 33 passed; not applicable: rebuilt``, its figures within
-  the recorded ones (``record``, 19 of 19). The partition's was not run again, since its
-  layout is release 1.2's.
 - No mutant of the drawn set falls in the new bit's logic. The planted fault (EVENTS
   bit 2 left out of the OR) and two hand-made bench builds stand for it: release 1.2's
   ``axi_regs.sv`` failed 36 reads, and an OR into the coefficient and SLVERR data failed

@@ -8,30 +8,63 @@ resampling grid locked to the array from line to line. Four identical partitions
 (`pmr_top`), which holds the AXI4-Lite register port, the pitch estimator, the
 phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixel/s).
 
-![pmr_top after detailed routing](runs/pmr_top/routed.png)
+![pmr_top after detailed routing](runs/pmr_top/routed_v02.png)
 
-The routed block of release 1.2 (`f0c045e`): the four partitions stacked on the
-west, the top's fenced logic in the column east of them, and the process monitor's
-keep-out in the north-east corner, crossed only by the top's TopMetal1 and TopMetal2
-supply straps. The spare-cell groups are drawn in red, 24 in each partition and 40 in
-the fence. The partition is drawn alone in runs/pmr_tap/routed.png.
+The routed block of release 1.3 (`0d1c64e`, `make v02-picture` in its release run): the
+four partitions stacked on the west, the top's fenced logic in the column east of them,
+and the process monitor's keep-out in the north-east corner, crossed only by the top's
+TopMetal1 and TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in
+each partition and 40 in the fence, and the 12 spare cells that version `0x02` uses, in
+groups 8, 11 and 13 beside the read multiplexer, in yellow. Release 1.2's top is drawn in
+runs/pmr_top/routed.png and the partition alone in runs/pmr_tap/routed.png.
 
 ## Status
 
-**Release 1.3, in progress: version `0x02`, a metal-only revision of release 1.2.** It
-adds `STATUS` bit 5, `EVENT_PENDING` (interface document, Events), made on release 1.2's
-top by the metal and via masks alone from 12 spare cells, with the partition unchanged
-(specification, Metal-only revisions; runs/metal_eco.rst). In a working build on a copy
-of release 1.2's run folder, the patched top's own sign-off configuration
-(`signoff/pmr_top_v02.toml`) gave SIGNOFF PASS (setup +0.207 ns at slow, hold +0.054 ns
-at fast, `[frozen]` with 0 changes to placement, base layers, pins, outline, ports and the
-clock tree, 34 nets routed again), every own check passed on the patched top, and the
-mask comparison found every layer below Metal1 equal in every cell, with Metal1 to
-TopMetal1 and their vias changed. The version `0x02` part of the release run,
-`make signoff-v02`, passed in one piece on that copy in 65 minutes, and the patched top's
-`--release` run passed there as well. The release run, one `make signoff` from an empty
-build that rebuilds release 1.2 and checks it against its digests before the patch, has
-not been made, so release 1.3 is not named.
+**Release 1.3 is commit `0d1c64e`: version `0x02`, a metal-only revision of release
+1.2.** It adds `STATUS` bit 5, `EVENT_PENDING`, which reads 1 while any bit of `EVENTS`
+is set (interface document, Events), and `ID` reads `0x504D5202`. The change is made on
+release 1.2's top by the metal and via masks alone, from 12 spare cells in three groups
+beside the read multiplexer, with the partition unchanged (specification, Metal-only
+revisions; runs/metal_eco.rst). The masks that change are Metal1, Metal2, Metal3,
+Metal4, Metal5 and TopMetal1, and Via1, Via2, Via3, Via4 and TopVia1; every layer below
+Metal1, Cont included, is release 1.2's in every cell. Release 1.3's run
+(runs/release_run.rst) was one `make signoff` from a clean checkout of `0d1c64e` with an
+empty build folder. It rebuilt release 1.2, whose GDS of both levels equalled release
+1.2's digests, signed it off, made the patch on that rebuild and signed off the
+patched top:
+
+* `pmr_tap`: release 1.2's layout, its GDS equal to release 1.2's with the dates
+  cleared. SIGNOFF PASS, and PASS with `--release`.
+* `pmr_top_v02`, the patched top (`signoff/pmr_top_v02.toml`, the locked `pmr_top`
+  limits with a `[frozen]` table on release 1.2's final top): SIGNOFF PASS, and PASS with
+  `--release`. Setup +0.207 ns at slow, hold +0.054 ns at fast, no cell added, removed,
+  moved or resized beyond the version ties' two, placement, base layers, pins, outline,
+  ports and clock tree unchanged, 34 nets routed again (the patch's own). The new path
+  from `EVENTS` to the read data has setup +4.237 ns at slow and hold +0.580 ns at fast.
+* `pmr_top`, release 1.2's top, which stays buildable: SIGNOFF PASS in the same run,
+  every figure as in release 1.2's.
+* Every own check passes on both release 1.2's layouts and the patched top: scan shift,
+  four-state and the sky130 bench on the patched RTL, flat timing, the floorplan targets,
+  the spare check (12 used, 468 free at the top), the version check (`0x02`), the strict
+  antenna deck, the hand-off views and the integration notes, the new paths against the
+  ECO targets, the mask comparison and the copy's mutant proofs.
+
+The integration notes (`doc/integration.rst`) carry this run's figures from the patched
+top's hand-off. The releases' RTL is frozen at release 1.2's: version `0x02` lives as
+patches in `eco/`, which make applies to a copy in `build/v02`.
+
+### Changes from release 1.2
+
+* `STATUS` bit 5, `EVENT_PENDING`: the OR of the eleven `EVENTS` bits, entered into the
+  read multiplexer at the STATUS select ahead of the error and coefficient choice. The
+  bench checks it on every `STATUS` read, with directed cases for each event, pairs,
+  two events at once, an event raised as its clear arrives, both resets and the reads
+  that share `STATUS`'s index bits.
+* Version `0x02`: bits 0 and 1 of the version move to the other tie of their pairs.
+* Only the top's metal and via masks change. The partition and every base layer are
+  release 1.2's (`make base-check`, `make mask-compare`).
+
+### Release 1.2
 
 **Release 1.2 is commit `f0c045e`.** Its release run (runs/release_run_f0c045e.rst) was one
 `make signoff` from a clean checkout of `f77b58e` with an empty build folder. The
@@ -43,7 +76,7 @@ generator took for scan flip-flops off the chains. `f0c045e` corrects the genera
 otherwise changes only comments and the pictures' script, so that every layout, view
 and check of the run stands for it. Its `make handoff-notes` on the same views wrote
 and checked the notes. A second top build from empty on the same partition
-views gave the same GDS. The figures below come from that run. The RTL of both levels
+views gave the same GDS. The figures in this section come from that run. The RTL of both levels
 is frozen at commit `a990dbb`, with the version module `pmr_revision` the one change
 since. It passes the self-checking testbench, its coverage, the mutant bars and the
 project's proofs of four surviving mutants (`make function`, `make formal`).
@@ -66,7 +99,7 @@ project's proofs of four surviving mutants (`make function`, `make formal`).
   version that the layout drives, the hand-off views, and the strict antenna deck, which
   counts every gate as unprotected and found no item. `signoff/pending` is empty.
 
-### Changes from release 1.1
+#### Changes from release 1.1
 
 Release 1.2 makes the base layers ready for a metal-only change. The outline, the
 clocks and every target of the specification are those of release 1.1 (`6f8edb4`,
@@ -107,8 +140,28 @@ runs/release_run_6f8edb4.rst).
   raise it on every clamped write. The benches never write one clamped value twice, so
   neither release's bench sees it. Found while writing version `0x02`'s cases; not
   changed, since both releases share that RTL.
-* `make signoff` was not run in one piece at `f0c045e` itself: both ECO stages would run
-  again on installed layouts, so a full check of that commit needs another empty build.
+* Release 1.2's own open items stay open in release 1.3, since their fixes need base
+  layers: the top's setup margin lost between releases 1.1 and 1.2 (first item) and the
+  pins over the transition target (second item).
+* Version `0x02`'s new net `event_pending` has the tightest transition of the changed
+  nets, 0.762 ns against the 0.783 ns target at slow, from an a21oi_1 driving 235 um
+  from group 13 to group 11.
+* No mutant of the sign-off command's drawn set falls in the new bit's logic. The planted
+  fault (one event left out of the OR) and two hand-made bench builds stand for it
+  (runs/metal_eco.rst).
+* The patch reroutes whole nets: a net that only gains a sink, such as an `EVENTS` bit,
+  is routed again whole, and its new wire costs the worst setup path 1.7 ps by coupling
+  (runs/metal_eco.rst).
+* Standard cells are written twice into the top's GDS (the kit's library and the
+  partition's GDS both carry them, and the merge joins cells of one name). The shapes
+  coincide, so the masks are unaffected; left as released, since the base layers are
+  frozen.
+* `make signoff` was not run in one piece at `f0c045e` itself. Release 1.3's run rebuilt
+  release 1.2's layouts from `0d1c64e` and they came out equal to release 1.2's.
+
+The figures below come from release 1.3's run (runs/release_run.rst), where release
+1.2's layouts were rebuilt equal to release 1.2's and gave its figures again; "release
+run" means that run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -122,14 +175,14 @@ runs/release_run_6f8edb4.rst).
 | Core clock, slow corner with OCV, partition | 8.695 ns | +0.410 ns | release run, partition sign-off |
 | Hold, every mode and corner, partition | no negative slack | +0.082 ns (fast) | same |
 | Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, least slack 0.050 ns (SRAM pin, 0.595 ns limit); clock 121 ps (typical) | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | +0.208 ns (hold +0.054 ns at fast, +0.234 ns at slow) | release run, top sign-off |
-| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.833 ns at a fence buffer; clock 52 ps (typical) | same |
+| Core clock, slow corner with OCV, top | 8.695 ns | patched top (`0x02`) +0.207 ns, hold +0.054 ns at fast; release 1.2's top +0.208 ns (hold +0.054 ns at fast, +0.234 ns at slow) | release run, both tops' sign-off |
+| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.833 ns at a fence buffer, in both tops; clock 52 ps (typical) | same |
 | Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.301 ns (own `clk` registers, slow); delayed tree 0.530 ns | release run, `make targets` |
 | Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start, -2 to +8 points once placed | 52.0% at the floorplan; 60.0% placed (60.8% with the spares) in the release run | doc/floorplan.rst, `make targets` |
 | Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.7% placed (64.7% with the spares); 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.135% (VDD), 0.102% (VSS); top 0.116% (VDD), 0.176% (VSS) | release run, each level's sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.135% (VDD), 0.102% (VSS); top 0.116% (VDD), 0.176% (VSS), both tops | release run, each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
@@ -206,7 +259,7 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `tb/`, `tests/` | the self-checking testbench, the four-state and scan shift benches, the vector generator with the generated cases, and the mutant proofs (`tests/formal/`) |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | the flow library of each level, driven by make |
-| `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare, a partition GDS swap into a routed top for antenna trials, the base-layer digests and mask comparison, and generators |
+| `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare, a partition GDS swap into a routed top for antenna trials, the base-layer digests and mask comparison, the length of changed-net wire beside a given net, and generators |
 | `eco/` | version `0x02` as a metal-only revision of release 1.2: the patches to a copy of the RTL, model and bench, the planted fault, the spare-cell patch list, its apply and routing stages, and release 1.2's base-layer digests |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `runs/` | run records, layout pictures and report excerpts |
