@@ -11,8 +11,9 @@ The target pins release 1.2's thread counts and CPU sets for the build steps its
 (3 hours 41 minutes) with ``signoff: every step passed``: release 1.2 was rebuilt and gave SIGNOFF
 PASS at both levels with every own check passing, its GDS matched release 1.2's digests,
 version ``0x02`` was made on it by metal alone, and the patched top gave SIGNOFF PASS with
-every own check passing. No step ran outside ``make signoff`` apart from the two
-``--release`` runs below. ``0d1c64e`` is release 1.3.
+every own check passing. No layout, view or check of the release ran outside
+``make signoff``, apart from the two ``--release`` runs below; the README's picture and
+the check of the committed notes were made in the same clone afterwards. ``0d1c64e`` is release 1.3.
 
 Release 1.2 rebuilt
 -------------------
