@@ -79,7 +79,7 @@ COLUMNS = 1024
 MAX_PIXELS = 2048
 MIN_PIXELS = 16
 SAD_MAX = 0xFFFFFF
-BLOCK_ID = 0x504D5201
+BLOCK_ID = 0x504D5203
 
 EVENT_TAP_ERROR = 0x00F
 EVENT_PHASE_LATE = 1 << 4
@@ -522,7 +522,7 @@ class Block:
     @property
     def status(self):
         idle = sum(1 << t for t in range(4) if self.tap_idle(t))
-        return idle | ((idle == 0xF) << 4)
+        return idle | ((idle == 0xF) << 4) | (bool(self.events) << 5)
 
     # register port
 

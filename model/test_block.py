@@ -77,7 +77,7 @@ class Registers(unittest.TestCase):
 
     def test_reset_values(self):
         expected = {
-            ID: 0x504D5201, CTRL: 0, STATUS: 0x1F, EVENTS: 0, STEP: 0x600000,
+            ID: 0x504D5203, CTRL: 0, STATUS: 0x1F, EVENTS: 0, STEP: 0x600000,
             LINE_LENGTH: 0x800, LOOP_GAIN: 0x1040, PITCH_TARGET: 0x8, BIN_BASE: 0x1FC,
             STEP_ACTIVE: 0x600000, PHASE: 0, LINE: 0x100000, SAD_MINUS: 0, SAD_ZERO: 0,
             SAD_PLUS: 0, OFFSET: 0, PITCH: 0,
@@ -146,6 +146,28 @@ class Registers(unittest.TestCase):
         self.assertEqual(value(self.block, EVENTS), STEP_CLAMPED | 0x9)
         self.block.write(EVENTS, 0xFFFFFFFF)
         self.assertEqual(value(self.block, EVENTS), 0)
+
+    def test_event_pending(self):
+        self.block.write(STEP, 0x900000)
+        self.block.write(CTRL, RUN)
+        self.block.run_line([None, {"pixels": [0] * 16}, None, None])
+        self.assertEqual(value(self.block, EVENTS), STEP_CLAMPED | 0xD)
+        self.assertEqual(value(self.block, STATUS), 0x3F)
+
+        # bit 5 stays set until the last event is cleared
+        for bit in (0x1, 0x4, 0x8):
+            self.block.write(EVENTS, bit)
+            self.assertEqual(value(self.block, STATUS), 0x3F)
+        self.block.write(EVENTS, STEP_CLAMPED)
+        self.assertEqual(value(self.block, STATUS), 0x1F)
+
+    def test_event_pending_resets(self):
+        self.block.write(STEP, 0x300000)
+        self.block.axi_reset()
+        self.assertEqual(value(self.block, EVENTS), STEP_CLAMPED)
+        self.assertEqual(value(self.block, STATUS), 0x3F)
+        self.block.core_reset()
+        self.assertEqual(value(self.block, STATUS), 0x1F)
 
 
 class CoefficientWindow(unittest.TestCase):

@@ -68,6 +68,7 @@ module pmr_tb;
   localparam int AF_BY_PROBE = 3;
   localparam int AF_SWEEP = 4;
   localparam int AF_EITHER = 5;
+  localparam int AF_FOLLOW = 6;
 
   // ports
   logic clk;
@@ -238,6 +239,7 @@ module pmr_tb;
   logic [31:0] axi_rdata_seen;
   logic [1:0] axi_rresp_seen;
   logic [1:0] axi_bresp_seen;
+  logic [31:0] events_seen;
 
   // figures
   real figure_pixels;
@@ -743,6 +745,11 @@ module pmr_tb;
       value = other;
       mask = 32'h10;
     end
+    // STATUS after an EVENTS read that the model cannot place on either side of a raise
+    if (flags[AF_FOLLOW]) begin
+      value[5] = events_seen[10:0] != 0;
+      mask[5] = 1'b1;
+    end
     latency = (axi_first_r - axi_accept_r) / 2;
     reset_hit = axi_accept_r <= core_fall + 2 + RESET_MARGIN && axi_first_r >= core_fall + 3;
     if (reset_hit) begin
@@ -766,6 +773,8 @@ module pmr_tb;
       fail($sformatf("read %04h: %s, expected %s%s", addr, hex32(axi_rdata_seen), hex32(value),
                      mask == 32'hFFFFFFFF ? "" : $sformatf(" in bits %08h", mask)));
     end
+    if (addr == 16'h000C && axi_rresp_seen == 2'b00)
+      events_seen = axi_rdata_seen;
     if (latency > (is_coefficient(addr) ? 16 : 4))
       fail($sformatf("read %04h answered %0d AXI cycles after acceptance", addr, latency));
   endtask
@@ -1212,6 +1221,7 @@ module pmr_tb;
     axi_rdata_seen = '0;
     axi_rresp_seen = '0;
     axi_bresp_seen = '0;
+    events_seen = '0;
 
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
@@ -1234,6 +1244,7 @@ module pmr_tb;
   endtask
 
   initial begin
+    string cases;
     string stem;
     initialise();
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1242,7 +1253,9 @@ module pmr_tb;
       $finish;
     end
     tracing = $test$plusargs("trace");
-    stem = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases/";
+    stem = {cases, test_name};
     $readmemh({stem, "_cmd.hex"}, cmd_mem);
     $readmemh({stem, "_line.hex"}, line_mem);
     $readmemh({stem, "_pix.hex"}, pix_mem);
