@@ -84,6 +84,8 @@ module pmr_tap #(parameter int TAPS = 4) (
   logic [7:0]  coef_addr;
   logic [63:0] coef_wdata;
   logic        coef_half;
+  logic        read_half;
+  logic        return_half;
   logic        coef_rvalid;
   logic [63:0] coef_rdata;
 
@@ -177,7 +179,6 @@ module pmr_tap #(parameter int TAPS = 4) (
     .clk_gated   (clk_coefficient)
   );
 
-  // the half select stays with the last request until its read data returns
   always_ff @(posedge clk_coefficient or negedge core_rst_n) begin
     if (!core_rst_n) begin
       coef_write <= 1'b0;
@@ -377,6 +378,17 @@ module pmr_tap #(parameter int TAPS = 4) (
     .pix_out_eol   (pix_out_eol)
   );
 
+  // the half select travels with its read, since a later request reloads coef_half
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_half <= 1'b0;
+      return_half <= 1'b0;
+    end else begin
+      read_half <= coef_half;
+      return_half <= read_half;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_coef_rvalid <= 1'b0;
@@ -385,7 +397,7 @@ module pmr_tap #(parameter int TAPS = 4) (
       cfg_coef_rvalid <= coef_rvalid;
       if (!coef_rvalid) begin
         cfg_coef_rdata <= 32'd0;
-      end else if (coef_half) begin
+      end else if (return_half) begin
         cfg_coef_rdata <= coef_rdata[63:32];
       end else begin
         cfg_coef_rdata <= coef_rdata[31:0];

@@ -150,6 +150,7 @@ module tap_resample #(parameter int TAPS = 6) (
     .pending     (pending)
   );
 
-  assign busy = line_start | line_active | pending;
+  // a start with run clear stops the tap and leaves it idle
+  assign busy = (line_start & next_run) | line_active | pending;
 
 endmodule
