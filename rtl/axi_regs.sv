@@ -36,6 +36,7 @@ module axi_regs (
   // commands, each valid for one AXI cycle
   output logic                 axi_phase,
   output logic                 events_clear_valid,
+  output logic                 step_write_valid,
   output logic [10:0]          events_clear_mask,
   output logic                 coef_request_valid,
   output logic                 coef_write,
@@ -479,10 +480,12 @@ module axi_regs (
     if (!axi_rst_n) begin
       axi_phase <= 1'b0;
       events_clear_valid <= 1'b0;
+      step_write_valid <= 1'b0;
       coef_request_valid <= 1'b0;
     end else begin
       axi_phase <= !axi_phase;
       events_clear_valid <= events_clear;
+      step_write_valid <= step_write;
       coef_request_valid <= coef_issue;
     end
   end

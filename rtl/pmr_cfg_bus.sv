@@ -1,11 +1,13 @@
 module pmr_cfg_bus (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 rst_early_n,
   input  logic                 test_mode,
 
   // commands from the AXI domain
   input  logic                 axi_phase,
   input  logic                 events_clear_valid,
+  input  logic                 step_write_valid,
   input  logic [10:0]          events_clear_mask,
   input  logic                 coef_request_valid,
   input  logic                 coef_write,
@@ -18,6 +20,7 @@ module pmr_cfg_bus (
 
   // state read by the AXI domain
   output logic                 core_ready,
+  output logic                 step_written,
   output logic                 coef_done,
   output logic [31:0]          coef_rdata,
   output logic [10:0]          events,
@@ -58,9 +61,11 @@ module pmr_cfg_bus (
 
   assign axi_first_half = phase_known && axi_phase != phase_last;
   assign clear_strobe = events_clear_valid && axi_first_half;
+  assign step_written = step_write_valid && axi_first_half;
   assign request_strobe = coef_request_valid && axi_first_half;
 
-  // the AXI side waits until the partitions have left reset too
+  // The AXI side waits until the partitions have left reset too, and stops accepting
+  // as soon as the early reset shows that the core is about to enter reset.
   logic [3:0] ready_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -71,7 +76,7 @@ module pmr_cfg_bus (
     end
   end
 
-  assign core_ready = ready_delay[3];
+  assign core_ready = ready_delay[3] & rst_early_n;
 
   // sticky events, a set wins over a clear in the same cycle
   logic [10:0] events_clear;

@@ -44,12 +44,22 @@ module pmr_top (
 );
 
   // resets
+  logic core_rst_early_n;
   logic core_rst_n;
   logic axi_rst_n;
 
   pmr_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_early_n)
+  );
+
+  // The core logic enters reset two edges after the register port sees it coming, so
+  // that the port's readies are low at every AXI edge once the core is in reset.
+  pmr_reset_sync u_core_reset_late (
+    .clk       (clk),
+    .rst_n_in  (core_rst_early_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
@@ -75,6 +85,8 @@ module pmr_top (
   // commands from the AXI domain
   logic        axi_phase;
   logic        events_clear_valid;
+  logic        step_write_valid;
+  logic        step_written;
   logic [10:0] events_clear_mask;
   logic        coef_request_valid;
   logic        coef_write;
@@ -406,6 +418,7 @@ module pmr_top (
     .cfg_pitch_target   (cfg_pitch_target),
     .cfg_bin_base       (cfg_bin_base),
     .axi_phase          (axi_phase),
+    .step_write_valid   (step_write_valid),
     .events_clear_valid (events_clear_valid),
     .events_clear_mask  (events_clear_mask),
     .coef_request_valid (coef_request_valid),
@@ -438,8 +451,10 @@ module pmr_top (
   pmr_cfg_bus u_cfg_bus (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .rst_early_n        (core_rst_early_n),
     .test_mode          (test_mode),
     .axi_phase          (axi_phase),
+    .step_write_valid   (step_write_valid),
     .events_clear_valid (events_clear_valid),
     .events_clear_mask  (events_clear_mask),
     .coef_request_valid (coef_request_valid),
@@ -450,6 +465,7 @@ module pmr_top (
     .coef_addr          (coef_addr),
     .coef_half          (coef_half),
     .coef_wdata         (coef_wdata),
+    .step_written       (step_written),
     .core_ready         (core_ready),
     .coef_done          (coef_done),
     .coef_rdata         (coef_rdata),
@@ -475,6 +491,7 @@ module pmr_top (
     .cfg_run            (cfg_run),
     .cfg_track_en       (cfg_track_en),
     .cfg_step           (cfg_step),
+    .cfg_step_written   (step_written),
     .cfg_line_length    (cfg_line_length),
     .cfg_kp             (cfg_kp),
     .cfg_ki             (cfg_ki),

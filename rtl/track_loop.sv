@@ -7,6 +7,7 @@ module track_loop (
   input  logic                  cfg_run,
   input  logic                  cfg_track_en,
   input  logic [23:0]           cfg_step,
+  input  logic                  cfg_step_written,
   input  logic [11:0]           cfg_line_length,
   input  logic [7:0]            cfg_kp,
   input  logic [7:0]            cfg_ki,
@@ -74,6 +75,7 @@ module track_loop (
   logic        run_q;
   logic        track_en_q;
   logic [23:0] step_cfg_q;
+  logic        step_written_q;
   logic [11:0] length_cfg_q;
   logic [7:0]  kp_q;
   logic [7:0]  ki_q;
@@ -187,6 +189,7 @@ module track_loop (
       run_q <= 1'b0;
       track_en_q <= 1'b0;
       step_cfg_q <= '0;
+      step_written_q <= 1'b0;
       length_cfg_q <= '0;
       kp_q <= '0;
       ki_q <= '0;
@@ -195,6 +198,7 @@ module track_loop (
       run_q <= cfg_run;
       track_en_q <= cfg_track_en;
       step_cfg_q <= cfg_step;
+      step_written_q <= cfg_step_written;
       length_cfg_q <= cfg_line_length;
       kp_q <= cfg_kp;
       ki_q <= cfg_ki;
@@ -206,6 +210,7 @@ module track_loop (
   assign index_expected = (close_stage[18] && close_b1) ? trk_msg_index + 8'd1 : trk_msg_index;
 
   // line close
+  logic        message;
   logic [3:0]  present_q;
   logic [3:0]  reported_q;
   logic [3:0]  reported_now;
@@ -274,7 +279,8 @@ module track_loop (
         close_position <= position_next;
       end else begin
         present_q <= present_now;
-        reported_q <= reported_now;
+        // a message restarts the count, so reports sent before it count for no close
+        reported_q <= message ? 4'd0 : reported_now;
         if (|match && !timer_on) begin
           timer_on <= 1'b1;
           timer <= 4'd1;
@@ -957,7 +963,6 @@ module track_loop (
     end
   end
 
-  logic message;
   logic close_b2;
   logic use_next_b2;
   logic clk_message;
@@ -1130,7 +1135,8 @@ module track_loop (
       loop_events[4] <= |(trk_rpt_valid & trk_rpt_late);
       loop_events[5] <= |(trk_rpt_valid & trk_rpt_overlength);
       loop_events[6] <= close_stage[3] && update_q && !strict_minimum;
-      loop_events[8] <= step_change && (step_cfg_q != step_clamped);
+      // a write of the step already in use changes nothing but still reports its clamp
+      loop_events[8] <= (step_change || step_written_q) && (step_cfg_q != step_clamped);
     end
   end
 

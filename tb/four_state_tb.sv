@@ -4,8 +4,9 @@ module four_state_tb;
 
   localparam real PERIOD_NS = 8.695;
   localparam int POWER_UP_CYCLES = 6;
-  localparam int CORE_RESET_CYCLES = 2;
-  localparam int AXI_RESET_CYCLES = 2;
+  localparam int RESET_HOLD_CYCLES = 2;
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int AXI_RESET_EDGES = 2;
   localparam int SETTLE_CYCLES = 100;
   localparam int LINES = 20;
   localparam int PAIRS = 32;
@@ -169,8 +170,9 @@ module four_state_tb;
   endtask
 
   // Both resets fall together and are held for the shortest time allowed, two cycles of
-  // each clock. Each reset acts two edges of its clock after it falls, and that
-  // domain's outputs are checked from there on, also while the reset is still low.
+  // each clock. The core reset acts four clk edges after it falls and the AXI reset two
+  // s_axi_aclk edges after, and each domain's outputs are checked from there on, also
+  // while the reset is still low.
   task automatic power_up();
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
@@ -181,18 +183,24 @@ module four_state_tb;
     s_axi_aresetn = 1'b0;
     fork
       begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        core_checking = 1'b1;
-        $display("core outputs checked from cycle %0d", cycle + 1);
+        repeat (RESET_HOLD_CYCLES) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
       end
       begin
-        repeat (AXI_RESET_CYCLES) @(posedge s_axi_aclk);
-        axi_checking = 1'b1;
-        $display("AXI outputs checked from cycle %0d", cycle + 1);
+        repeat (CORE_RESET_EDGES) @(posedge clk);
+        core_checking = 1'b1;
+        $display("core outputs checked from cycle %0d", cycle + 1);
+      end
+      begin
+        repeat (RESET_HOLD_CYCLES) @(posedge s_axi_aclk);
         @(negedge clk);
         s_axi_aresetn = 1'b1;
+      end
+      begin
+        repeat (AXI_RESET_EDGES) @(posedge s_axi_aclk);
+        axi_checking = 1'b1;
+        $display("AXI outputs checked from cycle %0d", cycle + 1);
       end
     join
   endtask
