@@ -49,8 +49,7 @@ if {$mode eq "func"} {
 } else {
     # shift: reset synchronizers bypassed, clock gates held open
     set_case_analysis 1 [get_ports test_mode]
-    # scan muxes on the chain inputs
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is left free, so that its paths to the scan flops' enables are timed here
 }
 
 # port electrical

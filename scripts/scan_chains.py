@@ -15,7 +15,7 @@ TESTBENCH = ROOT / "tb" / "scan_shift_tb.sv"
 
 CHAINS_PER_PARTITION = 8
 MAXIMUM_LENGTH = 500
-SYNCHRONIZERS = ("u_reset/*", "u_core_reset/*", "u_axi_reset/*")
+SYNCHRONIZERS = ("u_reset/*", "u_core_reset/*", "u_core_reset_late/*", "u_axi_reset/*")
 FIRST_STAGE = "*/stage_first*"
 SCAN_DATA_PINS = ("SCD", "SI")
 # The spare-cell groups' flops (Tomar-PMR specification, Spare cells) are scan flops that stay out

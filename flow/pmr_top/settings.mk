@@ -75,7 +75,7 @@ export TOP_PLACE_TIMING := 1
 
 # scan: the top's own chains are bits 32 to 39
 TOP_SCAN_ENABLE := scan_en
-TOP_SCAN_KEEP_OUT := u_core_reset/* u_axi_reset/*
+TOP_SCAN_KEEP_OUT := u_core_reset/* u_core_reset_late/* u_axi_reset/*
 TOP_SCAN_BITS := 32 33 34 35 36 37 38 39
 TOP_CLOCK_PORTS := clk s_axi_aclk
 
