@@ -29,9 +29,6 @@ include flow/top.mk
 -include tests/formal.mk
 -include flow/eco.mk
 -include flow/spares.mk
--include eco/eco.mk
--include eco/masks.mk
--include eco/route.mk
 
 # constraints and taps before routing, on the placed partition and on the top's netlist
 early: early-tap early-top
@@ -43,7 +40,7 @@ early-tap:
 early-top: top-synth
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --early build/top_synth/pmr_top.v --out build/signoff/early_pmr_top
 
-ci: model-test function formal ci-flow early sky130-synth v02-ci
+ci: model-test function formal ci-flow early sky130-synth
 	@echo "ci: all steps passed"
 
 # Every level from the committed files to GDS, the sign-off command on each level, the
@@ -55,18 +52,13 @@ ci: model-test function formal ci-flow early sky130-synth v02-ci
 # flow's own extraction finds no violation. In an earlier run a partition ECO that did
 # repair left 44 clock nets with a non-default rule open, which sign-off's routing and
 # LVS checks found and the router had not reported.
-# Version 0x02 is then made on the top by metal alone (eco/eco.mk). Its patch fits only
-# the base layers that were released, so it runs only when both levels' rebuilt GDS
-# equal release 1.2's digests, and it is signed off and checked after release 1.2's
-# layouts. The integration notes are written last, from the patched top's hand-off, since
-# their power figures come from its sign-off run.
+# The integration notes are written last, from the hand-off, since their power figures
+# come from the top's sign-off run.
 SIGNOFF_BUILD := tap-gds tap-eco tap-eco-install tap-abstract-final top-gds top-eco top-eco-install signoff-tap
 SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets spare-check revision-check handoff
-V02_BUILD := base-check eco-src v02-synth v02-patch v02-layout
 RECORD ?= --record
 
-# Release 1.2's thread counts. A layout repeats only at the thread counts that made it,
-# and the patch fits release 1.2's layout alone.
+# A layout repeats only at the thread counts that made it, so the release's are fixed.
 RELEASE_THREADS := TOP_CPUS=0-11 TOP_THREADS=12 TOP_ROUTE_CPUS=0-11 TOP_ROUTE_THREADS=12 FLOW_CORES=10
 
 signoff:
@@ -76,25 +68,12 @@ signoff:
 	    $(MAKE) --no-print-directory $$step $(RELEASE_THREADS) || failed="$$failed $$step"; \
 	done; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-own antenna-strict || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory signoff-v02 || failed="$$failed signoff-v02"; \
+	echo "signoff: handoff-notes"; \
+	$(MAKE) --no-print-directory handoff-notes || failed="$$failed handoff-notes"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# version 0x02 on the built release 1.2: the base check, the patch and its route, then
-# the patched top's sign-off beside its own checks, and its notes
-signoff-v02:
-	@failed=""; \
-	for step in $(V02_BUILD); do \
-	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step || { echo "signoff: version 0x02 not made, its checks not run"; exit 1; }; \
-	done; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-top-v02 v02-checks || failed="$$failed v02-checks"; \
-	echo "signoff: v02-notes"; \
-	$(MAKE) --no-print-directory v02-notes || failed="$$failed v02-notes"; \
-	if [ -n "$$failed" ]; then echo "signoff-v02: failed:$$failed"; exit 1; fi; \
-	echo "signoff-v02: every step passed"
-
-.PHONY: signoff-tap signoff-top signoff-top-v02 signoff-v02 signoff-own tap-eco-install top-eco-install
+.PHONY: signoff-tap signoff-top signoff-own tap-eco-install top-eco-install
 
 # An ECO that routed takes the place of its level's routed database, which is kept
 # beside it, so that the views, sign-off and hand-off all read the repaired layout.
@@ -135,9 +114,6 @@ signoff-tap:
 
 signoff-top:
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) $(RECORD) --out build/signoff/pmr_top
-
-signoff-top-v02: eco-src
-	$(SIGNOFF) run signoff/pmr_top_v02.toml -j $(JOBS) $(RECORD) --out build/signoff/pmr_top_v02
 
 # two builds of one commit, stage by stage by content: REPEAT_WITH is the other build
 # folder, and REPEAT_LEVEL=pmr_top leaves out a partition that both share
