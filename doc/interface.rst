@@ -29,10 +29,12 @@ Clocks and resets
      - AXI reset, active low
 
 Both clocks run while either reset is asserted, and each reset is held low for at least
-two cycles of its clock. Each reset is synchronized in its own domain by two flip-flops,
-for assertion and release. The reset takes effect in the
-domain's logic two of its clock edges after the port falls, and the logic leaves reset
-two edges after the port rises.
+two cycles of its clock. Each reset is synchronized in its own domain, for assertion and
+release. The AXI reset takes effect in its domain's logic two ``s_axi_aclk`` edges after
+``s_axi_aresetn`` falls, and the logic leaves reset two edges after it rises. The core
+reset takes effect in the top's core logic four ``clk`` edges after ``rst_n`` falls and
+leaves it four edges after ``rst_n`` rises, and reaches the partitions' logic two edges
+later.
 
 Reset of the core domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -40,11 +42,14 @@ Reset of the core domain alone
 A core reset clears the four partitions, the pitch estimator, the tracking loop, the
 output merge and the ``EVENTS`` register. The AXI registers keep their values.
 
-- While the core domain is in reset, ``s_axi_awready``, ``s_axi_wready`` and
-  ``s_axi_arready`` are low, from the first AXI edge after the reset takes effect in the
-  core domain until four core cycles after it ends. An access accepted before that, and
-  not yet answered, completes with SLVERR. It has no effect on the registers, but a
-  coefficient write that had already been passed to the bank stays written.
+- The register port stops raising its ready outputs two ``clk`` edges before the reset
+  takes effect in the core logic, so ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` are low at every AXI edge after the reset takes effect, until four
+  core cycles after it ends. A request that the master holds waits and is served after
+  the reset. A transfer accepted up to the edge at which the reset takes effect, and not
+  answered before the port stops raising them, completes with SLVERR. It has no effect on
+  the registers, but a coefficient write that had already been passed to the bank stays
+  written.
 - All pixel output valid, start and end bits are low during the reset. Pixels in flight
   are lost.
 - After the reset the taps ignore their pixel inputs until the first line message, which
@@ -70,8 +75,8 @@ value. ``EVENTS`` is held in the core domain and keeps its bits.
   its inputs. A coefficient write that was already passed to the core completes in the
   bank.
 - The step returns to 1.5 (``0x600000``), which takes effect at the next line start.
-- The core sees the reset values in the core cycle after the reset takes effect in the
-  AXI domain, as it sees a write of each configuration register. A reset that meets a
+- The core sees the reset values in the second core cycle after the reset takes effect in
+  the AXI domain, as it sees a write of each configuration register. A reset that meets a
   line close follows the rules for such writes under Configuration below.
 - The first transfer after the reset is accepted normally.
 
@@ -121,14 +126,17 @@ Pixel input
      - in
      - bit t: the pair is the last of a line, only with valid
 
-The four taps are independent in time. A line holds 16 to 2048 pixels. The following
+The four taps are independent in time, but the loop updates the phase only when their
+lines end within 8 cycles of one another. A line holds 16 to 2048 pixels. The following
 are protocol errors on a running tap: a line start inside a line or within two cycles of
 a line end, a line end or a valid pair outside a line, a line of more than 2048 or fewer
 than 16 pixels, and more than 63 consecutive cycles without valid inside a line. A line
-start inside a line is ignored and the line goes on. Pairs and line ends outside a line
-are ignored. An overlong line keeps its first 2048 pixels. Each error makes the line
-unclean, or, outside a line, is reported with the next line report. Errors set the
-tap's bit in ``EVENTS``.
+start inside a line is ignored and the line goes on. A line start within two cycles of a
+line end is ignored with the rest of its line, and makes the line that ended unclean.
+Pairs and line ends outside a line are ignored. An overlong line keeps its first 2048
+pixels. Each error makes the line unclean, or, outside a line, sets the error flag of a
+line report, as the specification states under line reports and line close. Errors set
+the tap's bit in ``EVENTS``.
 
 Pixel output
 ------------
@@ -188,16 +196,16 @@ The register port is an AXI4-Lite slave on ``s_axi_aclk``, with a 16-bit byte ad
 Transfers
 ~~~~~~~~~
 
-The slave serves one transfer at a time. A write is accepted once both its address and
-its data are valid, and ``s_axi_awready`` and ``s_axi_wready`` rise together for one
-cycle. The slave picks the next transfer in the first AXI cycle in which it is idle and
-sees a request, the read when ``s_axi_arvalid`` is high and the write otherwise. A
-request that arrives later waits for the response of the picked transfer. A read that
-arrives together with a write of the same register therefore returns the value from
-before the write, and a read that arrives one AXI cycle after the write returns the
-written value. A new transfer is accepted only after the previous response has been
-taken. Register accesses answer within 4 AXI cycles of acceptance, and coefficient
-accesses within 16.
+The slave serves one transfer at a time. A write is a request once its address and its
+data are both valid, and it is accepted with ``s_axi_awready`` and ``s_axi_wready``
+rising together for one cycle. The slave picks the next transfer in the first AXI cycle
+in which it is idle and sees a request, the read when ``s_axi_arvalid`` is high and the
+write otherwise. A request that arrives later waits for the response of the picked
+transfer. A read that arrives together with a write of the same register therefore
+returns the value from before the write, and a read that arrives one AXI cycle after the
+write returns the written value. A new transfer is accepted only after the previous
+response has been taken. Register accesses answer within 4 AXI cycles of acceptance, and
+coefficient accesses within 16.
 
 A write with a ``s_axi_wstrb`` other than ``4'b1111`` is answered with SLVERR and has no
 effect. An address with bits 1 and 0 other than 0, or one outside the map, is answered
@@ -218,14 +226,13 @@ Register map
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x504D5202``
-     - bits 31 to 8 block identifier ``0x504D52``, bits 7 to 0 version ``0x02``, which
-       only a metal-only revision changes
+     - ``0x504D5203``
+     - bits 31 to 8 block identifier ``0x504D52``, bits 7 to 0 version ``0x03``
    * - ``0x0004``
      - ``CTRL``
      - RW
      - ``0x0``
-     - bit 0 ``RUN``, bit 1 ``TRACK_EN``, bit 2 ``PITCH_EN``; other bits read 0
+     - bit 0 ``RUN``, bit 1 ``TRACK_EN``, bit 2 ``PITCH_EN``
    * - ``0x0008``
      - ``STATUS``
      - RO
@@ -241,7 +248,8 @@ Register map
      - ``STEP``
      - RW
      - ``0x600000``
-     - bits 23 to 0: the step to use from the next line start, clamped to 1.0 to 2.0
+     - bits 23 to 0: the step to use from the next line start. It reads back as written,
+       and the step in use is clamped to 1.0 to 2.0.
    * - ``0x0014``
      - ``LINE_LENGTH``
      - RW
@@ -256,8 +264,8 @@ Register map
      - ``PITCH_TARGET``
      - RW
      - ``0x8``
-     - bits 4 to 0: target pitch T in whole columns per array cell, 2 to 31 (0 and 1
-       are taken as 2)
+     - bits 4 to 0: target pitch T in whole columns per array cell, 2 to 31. It reads
+       back as written, and 0 and 1 are taken as 2.
    * - ``0x0020``
      - ``BIN_BASE``
      - RW
@@ -267,7 +275,7 @@ Register map
    * - ``0x0024``
      - ``STEP_ACTIVE``
      - RO
-     - ``0x600000``
+     - ``0x0``
      - bits 23 to 0: the step of the last message sent
    * - ``0x0028``
      - ``PHASE``
@@ -283,7 +291,8 @@ Register map
      - ``SAD_MINUS``
      - RO
      - ``0x0``
-     - bits 25 to 0: S(-1) of the last close with four usable reports
+     - bits 25 to 0: S(-1) of the last close whose four reports allow a phase update,
+       with ``TRACK_EN`` set or not
    * - ``0x0034``
      - ``SAD_ZERO``
      - RO
@@ -298,7 +307,7 @@ Register map
      - ``OFFSET``
      - RO
      - ``0x0``
-     - bits 8 to 0: the last error e, signed, in 1/256 column
+     - bits 8 to 0: the error e of the same close, signed, in 1/256 column
    * - ``0x0040``
      - ``PITCH``
      - RO
@@ -310,7 +319,8 @@ Register map
      - ``TAP_LINE[t]``
      - RO
      - ``0x0``
-     - tap t's last report: bits 11 to 0 pixel count, bits 27 to 16 column count
+     - tap t's last report, whatever its index and whether or not it counts for a close:
+       bits 11 to 0 pixel count, bits 27 to 16 column count
    * - ``0x8000`` + ``0x1000`` t + ``0x800`` l + 8p
      - ``COEF``
      - RW
@@ -327,16 +337,17 @@ Register map
      - undefined
      - the same word in all four taps; a read returns tap 0's word
 
-The read-only registers of the core domain reset with the core, not with the AXI
-domain. A register is read in one cycle, so a read that meets an update returns the
-value from before or after it, never part of each. Registers read in separate transfers
-can come from different closes (``SAD_MINUS``, ``SAD_ZERO`` and ``SAD_PLUS``, or
-``PHASE`` and ``LINE``), so a consistent set is read in the line gap after the close.
+Bits not listed read 0. The read-only registers of the core domain reset with the core,
+not with the AXI domain. A register is read in one cycle, so a read that meets an update
+returns the value from before or after it, never part of each. Registers read in separate
+transfers can come from different closes (``SAD_MINUS``, ``SAD_ZERO`` and ``SAD_PLUS``,
+or ``PHASE`` and ``LINE``), so a consistent set is read in the line gap after the close.
 
-Bits 7 to 0 of ``ID`` hold the version of the block. Only a revision that changes metal
-and via layers alone alters it, so software can tell such revisions of one set of base
-layers apart. Bits 31 to 8 identify the block and never change. The cells that set the
-version are given in the Tomar-PMR integration notes, section Version.
+Bits 7 to 0 of ``ID`` hold the version of the block. Each release from 1.2 on has a
+version of its own, and a revision that changes metal and via layers alone can move it by
+those layers, so software can tell revisions of one set of base layers apart. Bits 31 to
+8 identify the block and never change. The cells that set the version are given in the
+Tomar-PMR integration notes, section Version.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +361,14 @@ version are given in the Tomar-PMR integration notes, section Version.
    * - ``0x02``
      - 1.3, a metal-only revision of 1.2
      - ``STATUS`` bit 5 ``EVENT_PENDING``
+   * - ``0x03``
+     - 1.4, a new layout
+     - A line start that a tap ignores with run clear leaves ``TAP_IDLE`` and
+       ``ALL_IDLE`` set. Every clamped ``STEP`` write sets ``STEP_CLAMPED``. Reports sent
+       before a line message count toward no close. The core reset takes effect and ends
+       four ``clk`` edges after ``rst_n`` falls and rises, and the register port's ready
+       outputs are low at every AXI edge while it lasts. A partition's coefficient read
+       returns the half selected with its own request.
 
 Events
 ~~~~~~
@@ -372,13 +391,15 @@ Events
      - a line gave outputs past column 1023
    * - 6
      - ``INTERP_EDGE``
-     - S(0) was not below both neighbours at an update
+     - S(0) was not below both neighbours at a close whose four reports allow a phase
+       update
    * - 7
      - ``PITCH_HOLD``
      - an estimate held the step (edge bin or zero peak)
    * - 8
      - ``STEP_CLAMPED``
-     - an estimate or a ``STEP`` write was clamped to 1.0 or 2.0
+     - an estimate, a ``STEP`` write (a change or not) or the step taken from ``STEP``
+       after a core reset was clamped to 1.0 or 2.0
    * - 9
      - ``PITCH_DONE``
      - an estimate completed, whether or not it changed the step
@@ -408,21 +429,26 @@ and returns that half.
 A coefficient access is accepted only while ``RUN`` is 0 and every tap is idle
 (``ALL_IDLE``). Otherwise it answers SLVERR and has no effect, so the filters never read
 a bank while it is written. A tap is idle when it is not inside a line, its pipeline is
-empty, and its latest message, loaded or not, has run clear. Clearing ``RUN`` therefore
-makes every tap idle as soon as its line in progress has left the pipeline, and a tap
-with no line in progress becomes idle only once the message with run clear has reached
-it, a few cycles after the write. A coefficient access made at once after the write that
-clears ``RUN`` answers SLVERR, so ``STATUS`` is read until ``ALL_IDLE`` is set.
+empty, and its latest message, loaded or not, has run clear. A line start that it ignores
+leaves it idle. After a core reset a tap is idle until a message with run set reaches it.
+Clearing ``RUN`` therefore makes every tap idle as soon as its line in progress has left
+the pipeline, and a tap with no line in progress becomes idle only once the message with
+run clear has reached it, a few cycles after the write. A coefficient access made at once
+after the write that clears ``RUN`` answers SLVERR, so ``STATUS`` is read until
+``ALL_IDLE`` is set.
 
 Configuration
 ~~~~~~~~~~~~~
 
 ``CTRL``, ``STEP``, ``LINE_LENGTH``, ``LOOP_GAIN``, ``PITCH_TARGET`` and ``BIN_BASE`` are
-held in the AXI domain and read by the core, which sees a write in the core cycle after
-``s_axi_bvalid`` rises. A change of ``RUN``, ``STEP`` or ``LINE_LENGTH`` takes effect at
-the next line start in every tap together, through the next line message. Setting
-``RUN`` lets each tap start at its next line start. Clearing it lets each tap finish the
-line in progress and then stop.
+held in the AXI domain and read by the core, which sees a write in the second core cycle
+after ``s_axi_bvalid`` rises, that is, in the second half of the AXI cycle in which it
+rises. A change is a new register value. A new ``STEP`` value is a change even when it
+clamps to the step in use. A change of ``RUN``, ``STEP`` or ``LINE_LENGTH`` takes effect
+at the next line start in every tap together, through the next line message. A ``STEP``
+or ``LINE_LENGTH`` change sets the step to the value of ``STEP``, dropping an estimated
+step. Setting ``RUN`` lets each tap start at its next line start. Clearing it lets each
+tap finish the line in progress and then stop.
 
 A change of ``RUN``, ``STEP`` or ``LINE_LENGTH`` that meets a line close does not enter
 that close's message, apart from the run bit, and follows in a message of its own, as
@@ -485,10 +511,10 @@ Requests that meet
      - SLVERR, no effect
    * - Coefficient access at once after the write that clears ``RUN``
      - SLVERR until ``ALL_IDLE`` is set
-   * - ``STEP`` write while pitch updates are enabled
+   * - ``STEP`` change while pitch updates are enabled
      - the written step is used from the next line; an estimate from a period that saw
-       the write is discarded
-   * - ``STEP`` or ``LINE_LENGTH`` write after an estimate has ended and before the line
+       the change is discarded
+   * - ``STEP`` or ``LINE_LENGTH`` change after an estimate has ended and before the line
        at position 0 closes
      - the estimated step is dropped, while ``PITCH`` and the estimate's events stay
    * - Configuration change during a line
@@ -540,10 +566,11 @@ port is registered at the partition boundary unless noted.
    * - ``cfg_coef_req``, ``cfg_coef_write``, ``cfg_coef_lane``, ``cfg_coef_addr[7:0]``,
        ``cfg_coef_wdata[63:0]``, ``cfg_coef_half``
      - in
-     - one-cycle coefficient access request; ``cfg_coef_half`` selects the read half
+     - one-cycle coefficient access request, which may follow another in the next cycle.
+       ``cfg_coef_half`` selects the half that a read returns.
    * - ``cfg_coef_rvalid``, ``cfg_coef_rdata[31:0]``
      - out
-     - read data, a fixed number of cycles after a read request
+     - read data, the half selected with the read, in the fourth cycle after its request
    * - ``cfg_idle``
      - out
      - the tap is idle

@@ -74,11 +74,14 @@ domain until the AXI side clears it, and every AXI command reaches the core as a
 strobe, qualified by the phase of the AXI clock. A status bit that is raised and cleared
 in one cycle stays set.
 
-Each reset is synchronized in its own domain, for assertion and release, by a
-``pmr_reset_sync`` instance of two flip-flops, and drives the asynchronous reset pins of
-its domain's flip-flops, timed by recovery and removal. Synchronous assertion keeps a
-reset of one domain from disturbing a timed path, or an SRAM's hold window, in the other.
-Each partition registers the top's synchronized core reset in a ``pmr_reset_sync`` of its
+Each reset is synchronized in its own domain, for assertion and release, and drives the
+asynchronous reset pins of its domain's flip-flops, timed by recovery and removal. The
+AXI reset passes one ``pmr_reset_sync`` instance of two flip-flops (``u_axi_reset``), and
+the core reset two in series (``u_core_reset``, then ``u_core_reset_late``). The register
+port takes the output of the first, so that it stops accepting transfers two ``clk``
+edges before the core logic enters reset. Synchronous assertion keeps a reset of one
+domain from disturbing a timed path, or an SRAM's hold window, in the other. Each
+partition registers the top's synchronized core reset in a ``pmr_reset_sync`` of its
 own. ``test_mode`` bypasses every synchronizer and holds every clock gate open, and the
 synchronizer flip-flops are kept out of the scan chains. ``scan_en`` selects shift. The
 effects of a reset of one domain alone are specified in the interface document.
@@ -300,32 +303,33 @@ the tap keeps and loads at its next line start:
      - the tap processes lines
 
 The top sends a message at most 64 cycles after a core reset ends, after each line
-closes, and after a change of ``CTRL``, ``STEP`` or ``LINE_LENGTH`` as the core sees it:
-within 8 cycles for the run bit, and within 24 cycles for the step or the line length,
-whose tap offsets are computed again by division first. A newer message replaces an
-unused one. A tap that starts a line with no unused message reuses the last
-one and flags the line as late. A late line writes its line banks but accumulates no
-profile. Until the first message after a core reset, and whenever the loaded message has
-run clear, a tap ignores its pixel inputs completely and flags nothing.
+closes, and after a change of ``RUN``, ``STEP`` or ``LINE_LENGTH`` as the core sees it. A
+newer message replaces an unused one. A tap that starts a line with no unused message
+reuses the last one and flags the line as late. A late line writes its line banks but
+accumulates no profile. Until the first message after a core reset, and whenever the
+loaded message has run clear, a tap ignores its pixel inputs completely and flags
+nothing.
 
 The top builds the message of a close in the 19 cycles after the line closes. A change
 meets the close when the core sees it in those cycles, or sees it earlier and its own
 message has not been started when the line closes. A change's own message starts 17
-cycles after the core sees a step or line length, once the offsets are divided, and 1
-cycle after it sees the run bit. A change that meets a close does not enter the close's
-message, apart from the run bit. The close's message keeps the step and tap offsets of
-the message before it, its phase is moved by the loop with that step, and its compare
-bit and index are those it would have had without the change. The change follows in a
-message of its own, as soon as its offsets are ready and at the earliest 2 cycles after
-the close's message. It is a message sent between closes, so it has compare clear and
-the close's index, and the next close's message has compare clear too. A line that
-starts between the two messages is taken with the close's message, and the change acts
-from the line after. A run bit that the core sees up to 2 cycles before the close's
-message goes out with that message, with the compare bit it had, and a rising one is
-sent again after it in a message of its own. When the close applies an estimated step, a
-step or line length change that meets it drops the estimated step, unless the core sees
-the change in the last 2 cycles before the close's message, which then carries the
-estimated step.
+cycles after the core sees a step or line length, once the tap offsets are divided, and 1
+cycle after it sees the run bit. Unless the change meets a close or another message, its
+message reaches the taps 19 cycles after the core sees a step or line length and 3 cycles
+after it sees the run bit, and a line that starts in any later cycle takes it. A change
+that meets a close does not enter the close's message, apart from the run bit. The
+close's message keeps the step and tap offsets of the message before it, its phase is
+moved by the loop with that step, and its compare bit and index are those it would have
+had without the change. The change follows in a message of its own, as soon as its
+offsets are ready and at the earliest 2 cycles after the close's message. It is a message
+sent between closes, so it has compare clear and the close's index, and the next close's
+message has compare clear too. A line that starts between the two messages is taken with
+the close's message, and the change acts from the line after. A run bit that the core
+sees up to 2 cycles before the close's message goes out with that message, with the
+compare bit it had, and a rising one is sent again after it in a message of its own. When
+the close applies an estimated step, a step or line length change that meets it drops the
+estimated step, unless the core sees the change in the last 2 cycles before the close's
+message, which then carries the estimated step.
 
 Correlation
 ~~~~~~~~~~~
@@ -342,36 +346,40 @@ over the columns V for which n < C and columns n + d - 1 to n + d + 1 all exist 
 previous line (0 ≤ n + d - 1 and n + d + 1 ≤ C' - 1). Each sum saturates at
 ``0xFFFFFF``.
 
-The line's SAD is usable when the previous line in the line banks was clean, its index
-is one less than the current line's, the current message is not reused and has compare
-set, and the current line is clean. A line is clean when no protocol error was seen
-during it. An unclean line is still written to the line banks and the profile, and an
-error seen outside a line flags the next report without making that line unclean. The previous-line-valid bit is cleared by a core reset and by an unclean line.
+The line's SAD is usable when the previous line in the line banks was clean, its index is
+one less than the current line's, the current message is not reused and has compare set,
+and the current line is clean. A line is clean when no protocol error was seen during it.
+An unclean line is still written to the line banks and the profile, and an error seen
+outside a line sets the error flag of a report (Line reports and line close) without
+making a line unclean. The previous-line-valid bit is cleared by a core reset and by an
+unclean line.
 
 Line reports and line close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Once the line's last SAD term is summed, each tap sends a line report with the line's index, the
-three sums, the usable flag, an error flag, the late and overlength flags, and the
-line's pixel and column counts. The error flag reports protocol errors seen during the
-line and those seen outside a line since the previous report.
+Once the line's last SAD term is summed, 15 cycles after the line's last input pair, each
+tap sends a line report with the line's index, the three sums, the usable flag, an error
+flag, the late and overlength flags, and the line's pixel and column counts. The error
+flag reports protocol errors seen during the line, and errors outside a line that reach
+the pixel input up to 10 cycles after the line's last input pair and are not in an
+earlier report.
 
-A report with the index of the top's last message opens the line, if it is not open
-yet, and starts its 8 cycles. The top closes the line when every tap has sent a report
-since the top sent its last message, whatever its index, or 8 cycles after the line
-opened, whichever comes first. Reports that arrive between a close and the next message
-count for nothing. At the close, a report with another index, or none, counts as
-missing. A report with another index neither opens a line nor starts its 8 cycles, so a
-line whose four reports all carry a reused index is not closed, and the top keeps waiting
-for the expected index. Counting every report toward the close keeps a tap that took an
-older message one line early from falling behind for good: its line closes as soon as
-the other taps have reported, and the next message reaches it in time. The late and
-overlength flags of every report raise their events whatever its index. The loop updates the phase
-only when all four reports are present, carry the expected index, are usable and have no
-error. Otherwise the phase and the integrator are held. A missing report or an error flag
-sets the tap's error bit. A report that is only unusable sets nothing. After every close
-the top advances the index and the position and sends the next message, whether or not
-it updated the phase.
+A report with the index of the top's last message opens the line, if it is not open yet,
+and starts its 8 cycles. The top closes the line when every tap has sent a report,
+whatever its index, since the top sent its last message, that of a close or of a change,
+or 8 cycles after the line opened, whichever comes first. Reports that arrive between a
+close and the next message count for nothing. At the close, a report with another index,
+or none, counts as missing. A report with another index neither opens a line nor starts
+its 8 cycles, so a line whose four reports all carry a reused index is not closed, and
+the top keeps waiting for the expected index. Counting every report toward the close
+keeps a tap that took an older message one line early from falling behind for good: its
+line closes as soon as the other taps have reported, and the next message reaches it in
+time. The late and overlength flags of every report raise their events whatever its
+index. The loop updates the phase only when all four reports are present, carry the
+expected index, are usable and have no error. Otherwise the phase and the integrator are
+held. A missing report or an error flag sets the tap's error bit. A report that is only
+unusable sets nothing. After every close the top advances the index and the position and
+sends the next message, whether or not it updated the phase.
 
 Sub-pixel offset
 ~~~~~~~~~~~~~~~~
@@ -401,8 +409,9 @@ column:
    u = K_p e + I' \qquad
    Δφ = -\left((u \cdot s) \gg 16\right)
 
-with an arithmetic shift, so Δφ is in units of 2^-22 pixel and its magnitude is below s.
-When tracking is disabled, Δφ is zero and I is held.
+with an arithmetic shift, where s is the step of the last message sent (``STEP_ACTIVE``),
+so Δφ is in units of 2^-22 pixel and its magnitude is below s. When tracking is disabled,
+Δφ is zero and I is held.
 
 Every tap's phase moves by the same Δφ and is wrapped into the range 0 to s:
 
@@ -485,7 +494,10 @@ In a readout line the top reads the banks word by word through the profile port,
 words 0 to 511 first, then taps 1 to 3, one word every fourth cycle. Each read clears the
 word behind it. A tap refuses a read outside its readout lines, and the top repeats it.
 A tap accepts reads from the start of a readout line to the start of the next line, its
-gap included. The 2048 words take about 8,280 cycles and the estimate about 250 more. With
+gap included, but refuses them until the accumulating line before it has been added, up
+to 15 cycles after that line's last input pair. A line start that the tap ignores with
+run clear also ends the window. The 2048 words take about 8,280 cycles, counting the
+cycles in which the tap being read accepts reads, and the estimate about 250 more. With
 readout lines of 1024 pixels (512 cycles) and the sensor's 48-cycle gap, 16 readout
 lines give 8,960 cycles, so the readout and the estimate end inside them. Shorter lines
 hold the position at 31 until they end.
@@ -518,20 +530,21 @@ magnitudes at k* - 1, k* and k* + 1,
    δ = \operatorname{sign}(m_+ - m_-)
        \left\lfloor \frac{256\,|m_+ - m_-|}{2\,(2m_0 - m_- - m_+)} \right\rfloor
 
-and the peak lies at F = 256 (b + k*) + δ, in 1/256 bin. The measured pitch is 4096/F
+and the peak lies at F = 256 (b + k*) + δ, in 1/256 bin. The measured pitch is 2^20/F
 columns, and with the target pitch T from ``PITCH_TARGET`` the new step is
 
 .. math::
 
    s' = \left\lfloor \frac{s \cdot 2^{20}}{F \cdot T} \right\rfloor
 
-in units of 2^-22, clamped to 1.0 to 2.0 (the clamp sets a status bit). The estimate
-runs and raises its events whether or not pitch updates are enabled, and with updates
-enabled s' takes effect at the next line at position 0. When that line's close also
-updates the phase, the phase moves with the old step and is then reduced modulo s'. A
-readout whose period saw a step change other than its own update is discarded, as is the
-first readout after a core reset, and a discarded readout raises no event. The step written in the
-``STEP`` register is clamped the same way, and takes effect at the next line start.
+in units of 2^-22, clamped to 1.0 to 2.0 (the clamp sets a status bit). The estimate runs
+and raises its events whether or not pitch updates are enabled, and with updates enabled
+s' takes effect at the next line at position 0. When that line's close also updates the
+phase, the phase moves with the old step and is then reduced modulo s'. An estimate that
+gives the step in use changes nothing, and compare stays set. A readout whose period saw
+a step change other than its own update is discarded, as is the first readout after a
+core reset, and a discarded readout raises no event. The step written in the ``STEP``
+register is clamped the same way, and takes effect at the next line start.
 
 Floorplan
 ---------
@@ -731,35 +744,11 @@ Metal-only revisions
 
 A revision that changes metal and vias alone keeps the base layers of a released layout
 and moves its version in ``ID`` (interface document, Register map). Release 1.3 is such
-a revision of release 1.2 at the top, version ``0x02``, which adds ``STATUS`` bit 5
-(``EVENT_PENDING``). The partition is not changed.
-
-Release 1.2's RTL and flow stay as they are, so that the build still makes release 1.2.
-The revision is kept apart in ``eco/``: a patch to a copy of the RTL, the model and the
-bench (``make eco-src``), the patch list of spare pins and nets, the stage that applies
-it to release 1.2's final top database and routes the changed nets, and a sign-off
-configuration of its own, ``signoff/pmr_top_v02.toml``. That configuration compares the
-patched layout's netlist with the patched RTL (``equiv`` and ``rtl``) and holds placement,
-base layers, pins, pin order, outline, ports and the clock tree to release 1.2's final
-database, with at most the patch's own 34 nets routed again.
-
-The new logic is the OR of the eleven ``EVENTS`` bits, ANDed with the ``STATUS`` select of
-the read multiplexer and ORed into read data bit 5 ahead of the error and coefficient
-choice, so that coefficient words and SLVERR data never carry it. It is mapped by hand
-onto 12 spare cells of groups 8, 11 and 13, the nearest to the ``EVENTS`` register that
-have reachable outputs. Version bits 0 and 1 move to the other cell of their tie pairs.
-The path runs from the core domain's ``EVENTS`` register to the AXI domain's read data
-register, as the ``EVENTS`` read does, and is timed in the functional mode.
-
-Only the nets whose connections changed are routed again. A plain detailed route of the
-routed top also moves neighbouring nets and the clock trunks, and the top's worst hold
-endpoint lies in the same area, so the changed nets are routed in a session of their own
-in which every other net is held as special wiring, and the result is spliced into the
-released layout. The proof that only metal changed has three parts: the base check holds
-a rebuild of release 1.2 to the committed digests of its GDS and of every base layer of
-each cell before the patch is drawn (``make base-check``), sign-off's ``[frozen]`` check
-compares the databases, and the mask comparison compares the two GDS layer by layer,
-where every layer below Metal1 must be equal in every cell (``make mask-compare``).
+a revision of release 1.2's top, version ``0x02``, which adds ``STATUS`` bit 5
+(``EVENT_PENDING``) from 12 spare cells. The bit is in the RTL from release 1.4, a new
+layout at version ``0x03``. Release 1.3's patches, patch list, stages and sign-off
+configuration stay in ``eco/`` and ``signoff/pmr_top_v02.toml``. They apply to release
+1.2's layout and run at the commit of release 1.3 (``0d1c64e``), not in this build.
 
 Cycle budgets
 -------------
