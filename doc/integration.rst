@@ -187,8 +187,8 @@ Resets
    * - ``rst_n``
      - ``clk``
      - low
-     - ``u_core_reset``, two flip-flops, then one more ``pmr_reset_sync`` in each partition
-       (``u_reset``)
+     - ``u_core_reset``, then ``u_core_reset_late``, two flip-flops each, then one more
+       ``pmr_reset_sync`` in each partition (``u_reset``)
    * - ``s_axi_aresetn``
      - ``s_axi_aclk``
      - low
@@ -197,9 +197,11 @@ Resets
 Both resets are asynchronous at the ports. Each is synchronized in its own domain, for
 assertion and release, so either may be driven by the chip without regard to the clocks.
 Both clocks must run while either reset is asserted, and each reset must be held low for
-at least two cycles of its clock. A reset takes effect in its domain's logic two edges of
-its clock after the port falls, and the logic leaves reset two edges after the port rises.
-Either domain may be reset alone.
+at least two cycles of its clock. The AXI reset takes effect in its domain's logic two
+``s_axi_aclk`` edges after the port falls, and the logic leaves reset two edges after the
+port rises. The core reset takes effect in the top's core logic four ``clk`` edges after
+``rst_n`` falls and leaves it four edges after ``rst_n`` rises, and reaches the
+partitions' logic two edges later. Either domain may be reset alone.
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +211,12 @@ Either domain may be reset alone.
      - After the reset
    * - core alone (``rst_n``)
      - ``pix_out_valid``, ``pix_out_sol`` and ``pix_out_eol`` are low and pixels in
-       flight are lost. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low
-       from the first AXI edge after the reset takes effect in the core. An access already
-       accepted completes with SLVERR. The AXI registers keep their values.
+       flight are lost. The register port stops raising its ready outputs two ``clk``
+       edges before the reset takes effect in the core logic, so ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` are low at every AXI edge after it takes
+       effect. A transfer accepted up to the edge at which it takes effect and not yet
+       answered completes with SLVERR, and a request that the master holds is served
+       after the reset. The AXI registers keep their values.
      - The AXI ready outputs stay low for four more core cycles. The taps ignore their
        pixel inputs until the first line message, which comes at most 64 cycles after the
        reset ends, so a line that starts in the first cycle after the reset is ignored
@@ -221,8 +226,8 @@ Either domain may be reset alone.
        in flight is abandoned. ``EVENTS`` is held in the core and keeps its bits. ``RUN``
        returns to 0, so every tap finishes the line in progress and then ignores its
        inputs. A coefficient write already passed to the core completes in the bank. The
-       core sees the reset values one core cycle after the reset takes effect, as it sees
-       a write of each configuration register.
+       core sees the reset values in the second core cycle after the reset takes effect,
+       as it sees a write of each configuration register.
      - The first transfer is accepted normally. The step is 1.5 (``0x600000``) from the
        next line start.
 
@@ -586,26 +591,28 @@ runs.
        declares ``scan_en`` held at 0 for the scan ports that the layout flow inserts.
    * - both
      - ``shift``
-     - ``set_case_analysis 1`` on ``test_mode`` and on ``scan_en``
-     - In scan shift the synchronizers are bypassed, the clock gates held open and the
-       scan multiplexers select the chain inputs.
-     - The tester holds both high while shifting. ``make scan-sim`` shifts every chain of
-       both levels' gate netlists with both high.
+     - ``set_case_analysis 1`` on ``test_mode``
+     - In scan shift the synchronizers are bypassed and the clock gates held open.
+       ``scan_en`` is left free, so its paths to the scan flip-flops' enables are timed at
+       the 40 ns shift period with the shift mode's port budgets.
+     - The tester holds ``test_mode`` and ``scan_en`` high while shifting.
+       ``make scan-sim`` shifts every chain of both levels' gate netlists with both high.
    * - ``pmr_top``
      - ``func``
      - ``set_max_delay 4.35 -ignore_clock_latency -from rst_n``
      - The core reset is asynchronous and enters the two-flop synchronizer
-       ``u_core_reset``. Only its wire to the first stage is bounded, to half the ``clk``
-       period, and the input delay of 0 at the clock's edge counts into the bound.
+       ``u_core_reset``, which ``u_core_reset_late`` follows. Only its wire to the first
+       stage is bounded, to half the ``clk`` period, and the input delay of 0 at the
+       clock's edge counts into the bound.
      - The sign-off's crossing check passes. It finds one crossing from ``rst_n``, into
        ``u_core_reset.stage_first`` with the structure of the reset scheme, and no
        crossing without a listed scheme.
    * - ``pmr_top``
      - ``func``
      - ``set_max_delay 17.39 -ignore_clock_latency -from s_axi_aresetn``
-     - The AXI reset likewise enters ``u_axi_reset``. The bound is half the
-       ``s_axi_aclk`` period, and its input delay of 8.7 ns, which counts from the mean
-       register arrival, lies inside it.
+     - The AXI reset likewise enters ``u_axi_reset``. The bound is the ``s_axi_aclk``
+       period, and its input delay of 8.7 ns, which counts from the mean register arrival,
+       lies inside it.
      - The same check finds one crossing from ``s_axi_aresetn``, into
        ``u_axi_reset.stage_first``.
    * - ``pmr_top``
@@ -629,7 +636,8 @@ runs.
 The layout flow also sets ``PMR_SCAN_EN_FREE``, which leaves ``scan_en`` free in the
 functional mode, removes its setup check there (it is timed in shift, at 40 ns) and keeps
 the hold check of the resets, so that placement and repair see the shift paths. The
-sign-off and the delivered SDCs are read without it.
+sign-off and the delivered SDCs are read without it, so they hold ``scan_en`` at 0 in the
+functional mode.
 
 Spare cells
 -----------
@@ -654,9 +662,10 @@ stand fixed. A spare output that lies under another net's Metal2 cannot be reach
 without moving that net, so such a cell is left free. A change inside a partition holds
 for all four copies.
 
-Version ``0x02`` (release 1.3) is such a change at the top. It uses 12 cells of the top's
-groups 8, 11 and 13, listed in the patch list ``eco/v02_patch.txt`` with every pin and
-net. The other cells of those groups and every other group are free.
+Every spare cell of this layout is free. Version ``0x02`` (release 1.3) is such a change
+of release 1.2's top. It uses 12 cells of that top's groups 8, 11 and 13, listed in the
+patch list ``eco/v02_patch.txt`` with every pin and net, which runs at the commit of
+release 1.3 (``0d1c64e``).
 
 .. list-table::
    :header-rows: 1
@@ -675,11 +684,11 @@ net. The other cells of those groups and every other group are free.
      - the OR of all eleven bits (``event_pending``)
 
 In the layout the nets whose connections changed (34 for version ``0x02``) lose their
-wires and are routed again in a session of their own, in which every other net is held
-as special wiring, and their new wiring is spliced into the released layout
-(``make v02-layout``). Every other wire, the clock trunks included, stays as released.
-The GDS, the netlist, LVS and the timing views are then written again as for any routed
-level.
+wires and are routed again in a session of their own, in which every other net is held as
+special wiring, and their new wiring is spliced into the released layout (``make
+v02-layout`` at that commit). Every other wire, the clock trunks included, stays as
+released. The GDS, the netlist, LVS and the timing views are then written again as for
+any routed level.
 
 Views
 -----
@@ -797,10 +806,9 @@ stands, which cell drives each bit and the gate pin it reaches, and the version 
 layout gives. It fails when that version differs from the low byte of ``BLOCK_ID`` in
 the RTL, or when a pair has a cell missing, unfixed or without supply, or has both or
 neither cell connected. It reads ``build/pmr_top/final.odb`` unless ``REVISION_ODB``
-names another database. The table gives the pairs of release 1.3, version ``0x02``, as
-``make v02-revision-check`` printed them on the patched top. Release 1.2 has the same
-cells in the same places, with bit 0 on ``revision_bit0_high`` and bit 1 on
-``revision_bit1_low`` (version ``0x01``).
+names another database. The table gives the connected cell of each pair for version
+``0x03`` (release 1.4), and ``make revision-check`` gives their positions and load pins
+in the built layout.
 
 .. list-table::
    :header-rows: 1
@@ -808,48 +816,30 @@ cells in the same places, with bit 0 on ``revision_bit0_high`` and bit 1 on
    * - Bit
      - Value
      - Connected cell
-     - High cell, lower-left corner (um)
-     - Load pin
    * - 0
-     - 0
-     - ``revision_bit0_low``
-     - 3,141.12, 544.32
-     - ``u_axi_regs/_0846_/A2``
+     - 1
+     - ``revision_bit0_high``
    * - 1
      - 1
      - ``revision_bit1_high``
-     - 3,159.84, 540.54
-     - ``u_axi_regs/_0865_/A2``
    * - 2
      - 0
      - ``revision_bit2_low``
-     - 3,153.12, 525.42
-     - ``u_axi_regs/_0928_/B``
    * - 3
      - 0
      - ``revision_bit3_low``
-     - 3,148.32, 521.64
-     - ``u_axi_regs/_0744_/A2``
    * - 4
      - 0
      - ``revision_bit4_low``
-     - 3,149.76, 529.20
-     - ``u_axi_regs/_1034_/B``
    * - 5
      - 0
      - ``revision_bit5_low``
-     - 3,160.32, 525.42
-     - ``u_axi_regs/_0949_/B1``
    * - 6
      - 0
      - ``revision_bit6_low``
-     - 3,159.84, 551.88
-     - ``u_axi_regs/_0984_/A2``
    * - 7
      - 0
      - ``revision_bit7_low``
-     - 3,135.84, 551.88
-     - ``u_axi_regs/_0714_/B``
 
 The low cell of each pair starts 1.92 um east of the high cell, in the same row.
 
@@ -883,8 +873,8 @@ generated again, so that the bench, the model and ``make revision-check`` agree 
 layout. A full rebuild from that RTL connects the other cell of each changed pair from
 synthesis on.
 
-Version ``0x02`` moved bit 0 to ``revision_bit0_low`` and bit 1 to
-``revision_bit1_high``. Release 1.2's RTL stays at ``0x01``, and the change lives as a
-patch to a copy of the RTL (``eco/rtl.patch``), so ``make revision-check`` reads
-``0x01`` on release 1.2's layout and ``make v02-revision-check`` reads ``0x02`` on the
-patched top against the patched copy.
+Version ``0x02`` (release 1.3) moves bit 0 to ``revision_bit0_low`` and bit 1 to
+``revision_bit1_high`` on release 1.2's top (version ``0x01``), through a patch to a copy
+of the RTL (``eco/rtl.patch``) that runs at the commit of release 1.3. The RTL holds
+version ``0x03`` from release 1.4, a new layout whose bits 0 and 1 take their high cells
+from synthesis on.
