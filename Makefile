@@ -6,7 +6,7 @@ JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all ci model-test cases function early early-tap early-top signoff repeat-check clean
+.PHONY: all ci model-test cases function tap-function early early-tap early-top signoff repeat-check clean
 
 all: function
 
@@ -18,6 +18,10 @@ cases:
 
 function:
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# the partition's benches: the top's bench where the partition stands, and its own
+tap-function:
+	$(SIGNOFF) run signoff/pmr_tap.toml -j $(JOBS) --only lock,design,bench --out build/signoff/tap_function
 
 include flow/flow.mk
 include flow/top.mk
@@ -40,7 +44,7 @@ early-tap:
 early-top: top-synth
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --early build/top_synth/pmr_top.v --out build/signoff/early_pmr_top
 
-ci: model-test function formal ci-flow early sky130-synth
+ci: model-test function tap-function formal ci-flow early sky130-synth
 	@echo "ci: all steps passed"
 
 # Every level from the committed files to GDS, the sign-off command on each level, the
