@@ -1215,6 +1215,7 @@ def run_registers(taps, rng):
     run.read(pmr.REG_LINE)
     meeting_requests(run, rng, 7)
     event_pending(run, rng, 10)
+    clamped_rewrite(run, rng, 18)
     return run
 
 
@@ -2072,8 +2073,7 @@ def event_pending(run, rng, first_section):
     raised(0x004 | pmr.EVENT_STEP_CLAMPED)
     clear(pmr.EVENT_STEP_CLAMPED, 0x004)
 
-    # A clamped STEP write alone, and another for the reads below. The core raises the
-    # event only for a written value that differs from the one before, so the two differ.
+    # a clamped STEP write alone, and another for the reads below
     run.section(first_section + 4)
     run.write(pmr.REG_CTRL, 0)
     for value in (0x3FFFFF, 0x900000):
@@ -2149,6 +2149,46 @@ def event_pending(run, rng, first_section):
             clear(pmr.EVENT_STEP_CLAMPED, pmr.EVENT_PITCH_DONE)
     run.write(pmr.REG_BIN_BASE, 0x1FC)
     run.write(pmr.REG_PITCH_TARGET, 8)
+
+
+def clamped_rewrite(run, rng, section):
+    """STEP written twice with one clamped value, at both ends of the range.
+
+    Each write raises STEP_CLAMPED. The second holds the step as it was, so it sends no
+    message, and the close of the line after it still updates the phase.
+    """
+    run.section(section)
+    pitch = 9.1
+    position = 0.0
+    run.wait_taps(CONFIG_GAP)
+    run.configure(step=STEP_1_5, line_length=64, gain=0x2060, ctrl=pmr.CTRL_RUN | pmr.CTRL_TRACK_EN)
+    run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+    for value in (0x3FFFFF, 0x800001):
+        run.write(pmr.REG_STEP, value)
+        run.wait(CONFIG_GAP)
+        run.read(pmr.REG_EVENTS)
+        for _ in range(3):
+            position += 0.3
+            run.lines(sensor_line(fitted(run, 64), pitch, position, rng))
+        run.drain(CONFIG_GAP)
+        run.write(pmr.REG_EVENTS, pmr.EVENT_STEP_CLAMPED)
+        run.read(pmr.REG_EVENTS)
+
+        run.write(pmr.REG_STEP, value)
+        run.wait(CONFIG_GAP)
+        if not run.model.events & pmr.EVENT_STEP_CLAMPED:
+            raise ValueError("%s: the second write of %06x was not clamped" % (run.name, value))
+        run.read(pmr.REG_EVENTS)
+        run.read(pmr.REG_STEP, flags=AF_EITHER, other=value)
+        run.read(pmr.REG_STEP_ACTIVE)
+        run.read(pmr.REG_LINE)
+        position += 0.3
+        run.lines(sensor_line(fitted(run, 64), pitch, position, rng))
+        expect_close(run, "rewrite", lambda c: c["updated"] and c["delta_phase"])
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_PHASE, pmr.REG_OFFSET, pmr.REG_EVENTS):
+            run.read(addr)
+        run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
 
 
 def dropped_estimate(run, rng, section):
