@@ -1216,6 +1216,7 @@ def run_registers(taps, rng):
     meeting_requests(run, rng, 7)
     event_pending(run, rng, 10)
     clamped_rewrite(run, rng, 18)
+    ignored_start(run, rng, 19)
     return run
 
 
@@ -2189,6 +2190,47 @@ def clamped_rewrite(run, rng, section):
         for addr in (pmr.REG_PHASE, pmr.REG_OFFSET, pmr.REG_EVENTS):
             run.read(addr)
         run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+
+
+def ignored_start(run, rng, section, leads=range(8)):
+    """A line start that the taps ignore with run clear leaves them idle.
+
+    RUN is cleared inside a line, so its message waits in the taps until the next line
+    start, which they ignore. A STATUS read, and then a coefficient write, is issued
+    0 to 7 cycles ahead of that start. A transfer is taken a few cycles after it is
+    issued, so over the leads it meets each of the first cycles after the start, at
+    both phases of the AXI clock. The word read back shows that the write landed.
+    """
+    run.section(section)
+    run.wait_taps(CONFIG_GAP)
+    run.configure(step=STEP_1_5, line_length=64, ctrl=0)
+    addr = pmr.COEF_ALL_BASE + 8 * 2
+    kept = run.model.tap[0].banks[0][2]
+    run.used.add((0, 2))
+    for write in (False, True):
+        for lead in leads:
+            run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+            run.wait(CONFIG_GAP)
+            run.lines([[rng.randrange(4096) for _ in range(fitted(run, 64))] for _ in range(4)], gap=0)
+            run.write(pmr.REG_CTRL, 0)
+            run.wait_taps(CONFIG_GAP)
+            run.read(pmr.REG_STATUS, mask=0x1F)
+
+            image = [[rng.randrange(4096) for _ in range(64)] for _ in range(4)]
+            run.held = {t: run.descriptor(t, image[t], gap=0) for t in range(4)}
+            word = rng.getrandbits(60)
+            if write:
+                access = lambda word=word: run.write(addr, word & 0xFFFFFFFF, nowait=True)
+            else:
+                access = lambda: run.read(pmr.REG_STATUS, mask=0x1F, nowait=True)
+            post_staggered(run, [lead] * 4, (0, access))
+            run.drain()
+            if write:
+                run.write(addr + 4, word >> 32)
+                run.read(addr)
+                run.read(addr + 4)
+    run.write(addr, kept & 0xFFFFFFFF)
+    run.write(addr + 4, kept >> 32)
 
 
 def dropped_estimate(run, rng, section):
