@@ -44,6 +44,13 @@ as stated here:
 - A report with another index than the expected one does not open a line, so a
   line whose reports all carry a reused index is not closed. Being line-level, the
   model takes every tap that ran a line as reported at its close.
+- The reports of a line that was not closed still count toward the next close until
+  the top sends a message. When they cover every tap, the next line closes at its
+  first report, which the caller marks with the entry key arrival (the report's
+  cycle, 0 by default), and the taps that had not yet reported count as missing.
+- The top sends a message between closes only when the run bit, the step or the line
+  length changes, so a write of CTRL, STEP or LINE_LENGTH that changes none of them
+  sends none.
 - A line start with no unused message reuses the loaded one and is late even
   when the caller does not flag it.
 - A change of CTRL, STEP or LINE_LENGTH that meets a close already under way is
@@ -430,6 +437,8 @@ class Block:
         self.compare_blocked = True
         self.hold_compare = True
         self._run_seen = False
+        self.reported = [None, None, None, None]
+        self._sent = None
 
         self.sad_minus = 0
         self.sad_zero = 0
@@ -468,7 +477,7 @@ class Block:
         self._run_seen = run
         if self.line_length != self.grid_length:
             self._grid_change()
-        self._send()
+        self._send(always=False)
 
     @property
     def phases(self):
@@ -490,7 +499,11 @@ class Block:
             "run": bool(self.ctrl & CTRL_RUN),
         }
 
-    def _send(self):
+    def _send(self, always=True):
+        sent = (self.step, self.grid_length, bool(self.ctrl & CTRL_RUN))
+        if always or sent != self._sent:
+            self.reported = [None, None, None, None]
+        self._sent = sent
         for t, tap in enumerate(self.tap):
             tap.pending = self._build(t)
 
@@ -724,9 +737,11 @@ class Block:
         before the message of the last close reaches it, so it loads the message that
         was unused before that close, and the new one stays pending. An ahead tap
         starts its line after the last close's message and before the message of a
-        change that met that close (meet_close), which stays pending. The result holds
-        (outputs, report) per tap. With readout_done=False a close at position 31
-        finds the readout still running, so the position stays at 31.
+        change that met that close (meet_close), which stays pending. An entry's
+        arrival orders its report against the others' when the order decides the
+        close. The result holds (outputs, report) per tap. With readout_done=False a
+        close at position 31 finds the readout still running, so the position stays
+        at 31.
         """
         if len(lines) != 4:
             raise ValueError("one entry per tap")
@@ -735,12 +750,37 @@ class Block:
 
         results = [([], None) if entry is None else self._process(t, entry)
                    for t, entry in enumerate(lines)]
-        reports = [report for _, report in results]
-        if any(report is not None and report["index"] == self.index for report in reports):
-            self._close(reports, readout_done)
+        counted = self._counted(lines, [report for _, report in results])
+        if counted is not None:
+            self._close(counted, readout_done)
         else:
             self.last_close = None
         return results
+
+    def _counted(self, lines, reports):
+        """The reports that the close counts, or None when no report opens the line.
+
+        The reports arrive in the order of their entries' arrival, and the line closes
+        in the cycle in which every tap has reported since the last message, counting
+        the reports of a line that was not closed.
+        """
+        counted = list(self.reported)
+        arrivals = {t: lines[t].get("arrival", 0) for t in range(4) if reports[t] is not None}
+        opened = None
+        for arrival in sorted(set(arrivals.values())):
+            if opened is not None and arrival - opened >= 8:
+                raise ValueError("the model takes a line's reports within 8 cycles of its opening")
+            group = [t for t in arrivals if arrivals[t] == arrival]
+            for t in group:
+                counted[t] = reports[t]
+            if opened is None and any(reports[t]["index"] == self.index for t in group):
+                opened = arrival
+            if opened is not None and all(report is not None for report in counted):
+                break
+        if opened is None:
+            self.reported = counted
+            return None
+        return counted
 
     def _close(self, reports, readout_done):
         present = [r is not None and r["index"] == self.index for r in reports]

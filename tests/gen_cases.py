@@ -337,10 +337,10 @@ class Run:
         """One line on every tap with an image, closed in the model.
 
         options holds per-tap dicts: error, stray (delay, pair), long_gap
-        (pair, cycles), no_sol, no_eol, continued, late, early, ahead, and skipped for a
-        tap that drives the line while its loaded message has run clear. A probe
-        line or an ambiguous line carries the outputs of a late start as its
-        alternative. The seed of the bubble pattern is shared by the four taps,
+        (pair, cycles), no_sol, no_eol, continued, late, early, ahead, arrival (the
+        cycle of the tap's report, where it decides the close), and skipped for a tap
+        that drives the line while its loaded message has run clear. A probe line or
+        an ambiguous line carries the outputs of a late start as its alternative. The seed of the bubble pattern is shared by the four taps,
         because their reports must reach the top within the 8-cycle close window.
         With post=False the descriptors are left in self.held, by tap, for the
         caller to post.
@@ -362,6 +362,8 @@ class Run:
             for key in ("error", "stray_error", "start_only", "continued", "late", "early", "ahead"):
                 if option.get(key):
                     entry[key] = True
+            if "arrival" in option:
+                entry["arrival"] = option["arrival"]
             entries.append(entry)
 
         alternative = None
@@ -1741,7 +1743,73 @@ def run_protocol(taps, rng):
         run.read(pmr.REG_EVENTS, mask=pmr.EVENT_PHASE_LATE)
     run.core_reset(6)
     run.wait(FIRST_MESSAGE)
+    late_reports(run, rng, 7)
     return run
+
+
+# A line that starts this many cycles after the last pair of the line before starts
+# ahead of that line's close message, which reaches the taps 35 cycles after the pair
+# when the taps end together, so it is late.
+LATE_GAP = 22
+
+
+def late_reports(run, rng, first_section):
+    """The reports of a late line, and the close of the line after it.
+
+    The late line reuses the message before the close's and reports with its index after
+    the close's message, so its reports count toward the next close until the top sends
+    another message. With none between, the next line closes at its first report and the
+    taps that had not reported yet are missing. After two run messages or a step message
+    it closes once all four taps have reported. The taps of that line end 0 to 3 cycles
+    apart.
+    """
+    pitch = 9.9
+    length = 154
+    position = 0.7
+
+    def image():
+        nonlocal position
+        position += 0.15
+        return sensor_line(length, pitch, position, rng)
+
+    def run_messages():
+        run.write(pmr.REG_CTRL, 0)
+        run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+
+    def step_message():
+        run.write(pmr.REG_STEP, 0x5A0000)
+
+    for number, change in enumerate((None, run_messages, step_message)):
+        run.section(first_section + number)
+        run.drain()
+        run.configure(step=STEP_1_5, line_length=length, gain=0x2060, ctrl=pmr.CTRL_RUN)
+        run.core_reset(6)
+        run.wait(FIRST_MESSAGE)
+        for _ in range(4):
+            run.lines(image())
+        run.lines(image(), gap=LATE_GAP, options=[{"late": True} for _ in range(4)])
+        if run.model.last_close is not None:
+            raise ValueError("%s: the late line was closed" % run.name)
+        run.wait_taps(200)
+        if change is not None:
+            change()
+        run.wait(CONFIG_GAP)
+
+        run.lines(image(), options=[{"arrival": t} for t in range(4)], post=False)
+        post_staggered(run, [0, 1, 2, 3])
+        present = [True, False, False, False] if change is None else [True] * 4
+        expect_close(run, "late report", lambda c: c["present"] == present)
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_EVENTS, pmr.REG_LINE, pmr.REG_STEP_ACTIVE):
+            run.read(addr)
+        run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+
+        for _ in range(2):
+            run.lines(image())
+        expect_close(run, "following", lambda c: all(c["present"]))
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_EVENTS, pmr.REG_LINE, pmr.REG_PHASE, pmr.REG_SAD_ZERO):
+            run.read(addr)
 
 
 def fix_merged_descriptor(run):
