@@ -337,10 +337,10 @@ class Run:
         """One line on every tap with an image, closed in the model.
 
         options holds per-tap dicts: error, stray (delay, pair), long_gap
-        (pair, cycles), no_sol, no_eol, continued, late, early, ahead, and skipped for a
-        tap that drives the line while its loaded message has run clear. A probe
-        line or an ambiguous line carries the outputs of a late start as its
-        alternative. The seed of the bubble pattern is shared by the four taps,
+        (pair, cycles), no_sol, no_eol, continued, late, early, ahead, arrival (the
+        cycle of the tap's report, where it decides the close), and skipped for a tap
+        that drives the line while its loaded message has run clear. A probe line or
+        an ambiguous line carries the outputs of a late start as its alternative. The seed of the bubble pattern is shared by the four taps,
         because their reports must reach the top within the 8-cycle close window.
         With post=False the descriptors are left in self.held, by tap, for the
         caller to post.
@@ -362,6 +362,8 @@ class Run:
             for key in ("error", "stray_error", "start_only", "continued", "late", "early", "ahead"):
                 if option.get(key):
                     entry[key] = True
+            if "arrival" in option:
+                entry["arrival"] = option["arrival"]
             entries.append(entry)
 
         alternative = None
@@ -1215,6 +1217,8 @@ def run_registers(taps, rng):
     run.read(pmr.REG_LINE)
     meeting_requests(run, rng, 7)
     event_pending(run, rng, 10)
+    clamped_rewrite(run, rng, 18)
+    ignored_start(run, rng, 19)
     return run
 
 
@@ -1739,7 +1743,73 @@ def run_protocol(taps, rng):
         run.read(pmr.REG_EVENTS, mask=pmr.EVENT_PHASE_LATE)
     run.core_reset(6)
     run.wait(FIRST_MESSAGE)
+    late_reports(run, rng, 7)
     return run
+
+
+# A line that starts this many cycles after the last pair of the line before starts
+# ahead of that line's close message, which reaches the taps 35 cycles after the pair
+# when the taps end together, so it is late.
+LATE_GAP = 22
+
+
+def late_reports(run, rng, first_section):
+    """The reports of a late line, and the close of the line after it.
+
+    The late line reuses the message before the close's and reports with its index after
+    the close's message, so its reports count toward the next close until the top sends
+    another message. With none between, the next line closes at its first report and the
+    taps that had not reported yet are missing. After two run messages or a step message
+    it closes once all four taps have reported. The taps of that line end 0 to 3 cycles
+    apart.
+    """
+    pitch = 9.9
+    length = 154
+    position = 0.7
+
+    def image():
+        nonlocal position
+        position += 0.15
+        return sensor_line(length, pitch, position, rng)
+
+    def run_messages():
+        run.write(pmr.REG_CTRL, 0)
+        run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+
+    def step_message():
+        run.write(pmr.REG_STEP, 0x5A0000)
+
+    for number, change in enumerate((None, run_messages, step_message)):
+        run.section(first_section + number)
+        run.drain()
+        run.configure(step=STEP_1_5, line_length=length, gain=0x2060, ctrl=pmr.CTRL_RUN)
+        run.core_reset(6)
+        run.wait(FIRST_MESSAGE)
+        for _ in range(4):
+            run.lines(image())
+        run.lines(image(), gap=LATE_GAP, options=[{"late": True} for _ in range(4)])
+        if run.model.last_close is not None:
+            raise ValueError("%s: the late line was closed" % run.name)
+        run.wait_taps(200)
+        if change is not None:
+            change()
+        run.wait(CONFIG_GAP)
+
+        run.lines(image(), options=[{"arrival": t} for t in range(4)], post=False)
+        post_staggered(run, [0, 1, 2, 3])
+        present = [True, False, False, False] if change is None else [True] * 4
+        expect_close(run, "late report", lambda c: c["present"] == present)
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_EVENTS, pmr.REG_LINE, pmr.REG_STEP_ACTIVE):
+            run.read(addr)
+        run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+
+        for _ in range(2):
+            run.lines(image())
+        expect_close(run, "following", lambda c: all(c["present"]))
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_EVENTS, pmr.REG_LINE, pmr.REG_PHASE, pmr.REG_SAD_ZERO):
+            run.read(addr)
 
 
 def fix_merged_descriptor(run):
@@ -2072,8 +2142,7 @@ def event_pending(run, rng, first_section):
     raised(0x004 | pmr.EVENT_STEP_CLAMPED)
     clear(pmr.EVENT_STEP_CLAMPED, 0x004)
 
-    # A clamped STEP write alone, and another for the reads below. The core raises the
-    # event only for a written value that differs from the one before, so the two differ.
+    # a clamped STEP write alone, and another for the reads below
     run.section(first_section + 4)
     run.write(pmr.REG_CTRL, 0)
     for value in (0x3FFFFF, 0x900000):
@@ -2149,6 +2218,87 @@ def event_pending(run, rng, first_section):
             clear(pmr.EVENT_STEP_CLAMPED, pmr.EVENT_PITCH_DONE)
     run.write(pmr.REG_BIN_BASE, 0x1FC)
     run.write(pmr.REG_PITCH_TARGET, 8)
+
+
+def clamped_rewrite(run, rng, section):
+    """STEP written twice with one clamped value, at both ends of the range.
+
+    Each write raises STEP_CLAMPED. The second holds the step as it was, so it sends no
+    message, and the close of the line after it still updates the phase.
+    """
+    run.section(section)
+    pitch = 9.1
+    position = 0.0
+    run.wait_taps(CONFIG_GAP)
+    run.configure(step=STEP_1_5, line_length=64, gain=0x2060, ctrl=pmr.CTRL_RUN | pmr.CTRL_TRACK_EN)
+    run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+    for value in (0x3FFFFF, 0x800001):
+        run.write(pmr.REG_STEP, value)
+        run.wait(CONFIG_GAP)
+        run.read(pmr.REG_EVENTS)
+        for _ in range(3):
+            position += 0.3
+            run.lines(sensor_line(fitted(run, 64), pitch, position, rng))
+        run.drain(CONFIG_GAP)
+        run.write(pmr.REG_EVENTS, pmr.EVENT_STEP_CLAMPED)
+        run.read(pmr.REG_EVENTS)
+
+        run.write(pmr.REG_STEP, value)
+        run.wait(CONFIG_GAP)
+        if not run.model.events & pmr.EVENT_STEP_CLAMPED:
+            raise ValueError("%s: the second write of %06x was not clamped" % (run.name, value))
+        run.read(pmr.REG_EVENTS)
+        run.read(pmr.REG_STEP, flags=AF_EITHER, other=value)
+        run.read(pmr.REG_STEP_ACTIVE)
+        run.read(pmr.REG_LINE)
+        position += 0.3
+        run.lines(sensor_line(fitted(run, 64), pitch, position, rng))
+        expect_close(run, "rewrite", lambda c: c["updated"] and c["delta_phase"])
+        run.drain(CONFIG_GAP)
+        for addr in (pmr.REG_PHASE, pmr.REG_OFFSET, pmr.REG_EVENTS):
+            run.read(addr)
+        run.write(pmr.REG_EVENTS, pmr.EVENT_MASK)
+
+
+def ignored_start(run, rng, section, leads=range(8)):
+    """A line start that the taps ignore with run clear leaves them idle.
+
+    RUN is cleared inside a line, so its message waits in the taps until the next line
+    start, which they ignore. A STATUS read, and then a coefficient write, is issued
+    0 to 7 cycles ahead of that start. A transfer is taken a few cycles after it is
+    issued, so over the leads it meets each of the first cycles after the start, at
+    both phases of the AXI clock. The word read back shows that the write landed.
+    """
+    run.section(section)
+    run.wait_taps(CONFIG_GAP)
+    run.configure(step=STEP_1_5, line_length=64, ctrl=0)
+    addr = pmr.COEF_ALL_BASE + 8 * 2
+    kept = run.model.tap[0].banks[0][2]
+    run.used.add((0, 2))
+    for write in (False, True):
+        for lead in leads:
+            run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+            run.wait(CONFIG_GAP)
+            run.lines([[rng.randrange(4096) for _ in range(fitted(run, 64))] for _ in range(4)], gap=0)
+            run.write(pmr.REG_CTRL, 0)
+            run.wait_taps(CONFIG_GAP)
+            run.read(pmr.REG_STATUS, mask=0x1F)
+
+            image = [[rng.randrange(4096) for _ in range(64)] for _ in range(4)]
+            run.held = {t: run.descriptor(t, image[t], gap=0) for t in range(4)}
+            word = rng.getrandbits(60)
+            if write:
+                access = lambda word=word: run.write(addr, word & 0xFFFFFFFF, nowait=True)
+            else:
+                access = lambda: run.read(pmr.REG_STATUS, mask=0x1F, nowait=True)
+            post_staggered(run, [lead] * 4, (0, access))
+            run.drain()
+            if write:
+                run.write(addr + 4, word >> 32)
+                run.read(addr)
+                run.read(addr + 4)
+    run.write(addr, kept & 0xFFFFFFFF)
+    run.write(addr + 4, kept >> 32)
 
 
 def dropped_estimate(run, rng, section):
