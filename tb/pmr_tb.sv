@@ -16,6 +16,7 @@ module pmr_tb;
   localparam int LOOP_LIMIT = 40;
   localparam int AXI_TIMEOUT = 64;
   localparam int RESET_MARGIN = 4;
+  localparam int READY_HOLD = 4;
   localparam int PRINT_LIMIT = 40;
   localparam int ERROR_STOP = 400;
   localparam int PROBES = 256;
@@ -207,6 +208,12 @@ module pmr_tb;
   int max_latency;
   int outputs_seen;
 
+  // core reset effect, as the pixel outputs show it
+  int drv_idle_at [4];
+  int flow_count [4];
+  bit flow_at_fall [4];
+  int reset_seen;
+
   // probes and sweeps
   int probe_gap [PROBES];
   int probe_late [PROBES];
@@ -292,19 +299,24 @@ module pmr_tb;
 
   // reset windows
 
-  // the core domain is in reset after edge fall + 2 up to edge rise + 2, and an
+  // the core domain is in reset after edge fall + 4 up to edge rise + 4, and an
   // output registered on that reset shows one cycle later
   function automatic bit core_in_reset();
+    if (cycle < core_fall + 5)
+      return 1'b0;
     if (core_low)
-      return cycle >= core_fall + 3;
-    return core_rise >= core_fall && cycle <= core_rise + 2;
+      return 1'b1;
+    return core_rise >= core_fall && cycle <= core_rise + 4;
   endfunction
 
-  // sampled at the AXI edge after this cycle, with a margin for the crossing
+  // the reset takes effect at the edge after cycle fall + 3, and the readies are sampled
+  // at the AXI edge after this cycle
   function automatic bit core_ready_blocked();
+    if (cycle < core_fall + 4)
+      return 1'b0;
     if (core_low)
-      return cycle >= core_fall + 2 + RESET_MARGIN;
-    return core_rise >= core_fall + 2 + RESET_MARGIN && cycle <= core_rise + 1;
+      return 1'b1;
+    return core_rise >= core_fall && cycle <= core_rise + 3 + READY_HOLD;
   endfunction
 
   // nothing is defined before the first reset, whose fall is never at cycle 0
@@ -460,6 +472,26 @@ module pmr_tb;
     end
   endtask
 
+  // a tap that has given an output in every cycle, with no gap in its input since well
+  // before rst_n fell, keeps doing so until the reset takes effect. The first cycle
+  // without one is where the outputs show the reset.
+  task automatic watch_reset_effect();
+    bit steady;
+    for (int t = 0; t < 4; t++) begin
+      if (cycle == core_fall + 1)
+        flow_at_fall[t] = flow_count[t] >= LATENCY_LIMIT;
+      steady = flow_at_fall[t] && drv_active[t] && drv_idle_at[t] < core_fall - LATENCY_LIMIT;
+      if (cycle > core_fall && cycle <= core_fall + 5 && reset_seen <= core_fall && steady &&
+          !pix_out_valid[2 * t]) begin
+        reset_seen = cycle;
+        if (cycle < core_fall + 4)
+          fail($sformatf("tap %0d: no output %0d cycles after rst_n fell, before the core reset takes effect",
+                         t, cycle - core_fall));
+      end
+      flow_count[t] = pix_out_valid[2 * t] ? flow_count[t] + 1 : 0;
+    end
+  endtask
+
   task automatic check_outputs();
     logic valid0;
     logic valid1;
@@ -471,13 +503,14 @@ module pmr_tb;
     if (!judging)
       return;
     // a reset of one or two cycles has already risen again when it acts
-    if (cycle == core_fall + 3)
+    if (cycle == core_fall + 5)
       flush_checker();
 
     if ($isunknown(pix_out_valid) || $isunknown(pix_out_sol) || $isunknown(pix_out_eol)) begin
       fail($sformatf("unknown output control: valid %b sol %b eol %b", pix_out_valid, pix_out_sol, pix_out_eol));
       return;
     end
+    watch_reset_effect();
     if (core_in_reset() && (pix_out_valid != 0 || pix_out_sol != 0 || pix_out_eol != 0))
       fail($sformatf("outputs during core reset: valid %b sol %b eol %b", pix_out_valid, pix_out_sol, pix_out_eol));
 
@@ -654,6 +687,9 @@ module pmr_tb;
       end
     end
 
+    for (int t = 0; t < 4; t++)
+      if (!valid[t])
+        drv_idle_at[t] = cycle;
     if (valid != 0)
       valid_cycles++;
     pix_in_data = data;
@@ -711,9 +747,9 @@ module pmr_tb;
     addr = cmd_field(axi_cmd + 1)[15:0];
     want = cmd_field(axi_cmd + 3)[5:4];
     latency = (axi_first_b - axi_accept_w) / 2;
-    reset_hit = axi_accept_w <= core_fall + 2 + RESET_MARGIN && axi_first_b >= core_fall + 3;
+    reset_hit = axi_accept_w <= core_fall + 4 && axi_first_b >= core_fall + 5;
     if (reset_hit) begin
-      if (axi_first_b >= core_fall + 3 + RESET_MARGIN && axi_bresp_seen != 2'b10)
+      if (axi_first_b >= core_fall + 5 + RESET_MARGIN && axi_bresp_seen != 2'b10)
         fail($sformatf("write %04h in flight at core reset answered %0d, expected SLVERR", addr, axi_bresp_seen));
     end else if (axi_bresp_seen !== want) begin
       fail($sformatf("write %04h data %s: bresp %0d, expected %0d", addr, hex32(cmd_field(axi_cmd + 2)),
@@ -751,9 +787,9 @@ module pmr_tb;
       mask[5] = 1'b1;
     end
     latency = (axi_first_r - axi_accept_r) / 2;
-    reset_hit = axi_accept_r <= core_fall + 2 + RESET_MARGIN && axi_first_r >= core_fall + 3;
+    reset_hit = axi_accept_r <= core_fall + 4 && axi_first_r >= core_fall + 5;
     if (reset_hit) begin
-      if (axi_first_r >= core_fall + 3 + RESET_MARGIN && axi_rresp_seen != 2'b10)
+      if (axi_first_r >= core_fall + 5 + RESET_MARGIN && axi_rresp_seen != 2'b10)
         fail($sformatf("read %04h in flight at core reset answered %0d, expected SLVERR", addr, axi_rresp_seen));
       if (axi_rresp_seen != 2'b10 && ((axi_rdata_seen ^ value) & mask) != 0)
         fail($sformatf("read %04h: %s, expected %s", addr, hex32(axi_rdata_seen), hex32(value)));
@@ -1164,6 +1200,7 @@ module pmr_tb;
     matched_pixels = 0;
     max_latency = 0;
     outputs_seen = 0;
+    reset_seen = 0;
     probe_total = 0;
     last_probe_late = 0;
     sweep_total = 0;
@@ -1189,6 +1226,9 @@ module pmr_tb;
       drv_offset[t] = 0;
       drv_stray_at[t] = -1000;
       drv_stray_data[t] = '0;
+      drv_idle_at[t] = 0;
+      flow_count[t] = 0;
+      flow_at_fall[t] = 1'b0;
       for (int s = 0; s < SLOTS; s++)
         driven[t][s] = 0;
       for (int q = 0; q < QUEUE; q++) begin
@@ -1279,7 +1319,7 @@ module pmr_tb;
       @(negedge clk);
       cycle++;
 
-      // the resets stay high for two edges of each clock, so that the synchronized resets fall with an edge
+      // the resets stay high for four clk edges and two AXI edges, so that the synchronized resets fall with an edge
       if (cycle == 5) begin
         rst_n = 1'b0;
         s_axi_aresetn = 1'b0;

@@ -613,12 +613,13 @@ def run_core_reset(taps, rng):
         run.read(addr)
 
     # two-cycle resets swept across the report of a late line: nothing of a line in flight
-    # at a reset reaches EVENTS
+    # at a reset reaches EVENTS. The delays run to the fall of rst_n, whose reset acts at
+    # the fourth clk edge.
     run.section(4)
     run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
     run.core_reset(6)
     run.wait(FIRST_MESSAGE)
-    for delay in range(14, 64, 2):
+    for delay in range(12, 62, 2):
         for offset in (0, 1):
             # the reset starts with the AXI clock high, so that it is released after exactly two cycles
             run.align(1)
