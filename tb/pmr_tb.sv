@@ -70,6 +70,7 @@ module pmr_tb;
   localparam int AF_SWEEP = 4;
   localparam int AF_EITHER = 5;
   localparam int AF_FOLLOW = 6;
+  localparam int AF_BY_WRITE = 7;
 
   // ports
   logic clk;
@@ -317,6 +318,13 @@ module pmr_tb;
     if (core_low)
       return 1'b1;
     return core_rise >= core_fall && cycle <= core_rise + 3 + READY_HOLD;
+  endfunction
+
+  // a handshake at the AXI edge after this cycle comes after the pixel outputs showed the reset
+  function automatic bit after_seen_reset();
+    if (reset_seen <= core_fall || cycle < reset_seen)
+      return 1'b0;
+    return core_low || cycle <= core_rise + 3 + READY_HOLD;
   endfunction
 
   // nothing is defined before the first reset, whose fall is never at cycle 0
@@ -781,6 +789,9 @@ module pmr_tb;
       value = other;
       mask = 32'h10;
     end
+    // a write that a core reset cut has no effect when it answered SLVERR
+    if (flags[AF_BY_WRITE] && axi_bresp_seen != 2'b00)
+      value = other;
     // STATUS after an EVENTS read that the model cannot place on either side of a raise
     if (flags[AF_FOLLOW]) begin
       value[5] = events_seen[10:0] != 0;
@@ -843,6 +854,11 @@ module pmr_tb;
     if (s_axi_arvalid && s_axi_arready) begin
       if (!axi_b_done && axi_aw_done)
         fail("read accepted before the write response was taken");
+      if (core_ready_blocked())
+        fail($sformatf("read %04h accepted during the core reset from cycle %0d", s_axi_araddr, core_fall));
+      else if (after_seen_reset())
+        fail($sformatf("read %04h accepted after the core reset from cycle %0d took effect (no output from cycle %0d)",
+                       s_axi_araddr, core_fall, reset_seen));
       axi_ar_done = 1'b1;
       axi_accept_r = cycle + 1;
     end
@@ -851,6 +867,11 @@ module pmr_tb;
         fail("write address accepted without its data");
       if (!axi_r_done && axi_ar_done)
         fail("write accepted before the read response was taken");
+      if (core_ready_blocked())
+        fail($sformatf("write %04h accepted during the core reset from cycle %0d", s_axi_awaddr, core_fall));
+      else if (after_seen_reset())
+        fail($sformatf("write %04h accepted after the core reset from cycle %0d took effect (no output from cycle %0d)",
+                       s_axi_awaddr, core_fall, reset_seen));
       // the slave picks a transfer at the edge before the handshake, so only a read valid there goes first
       if (axi_arvalid_before && !axi_ar_done)
         fail("write served ahead of a pending read");

@@ -44,6 +44,7 @@ AF_BY_PROBE = 1 << 3
 AF_SWEEP = 1 << 4
 AF_EITHER = 1 << 5
 AF_FOLLOW = 1 << 6
+AF_BY_WRITE = 1 << 7
 
 NO_PROBE = 0xFFFF
 
@@ -58,6 +59,11 @@ FIRST_MESSAGE = 80
 # the estimator reads a profile word every fourth cycle, 8192 cycles for the four banks
 READOUT_PIXELS = 1024
 READOUT_CYCLES = 16 * (READOUT_PIXELS // 2 + LINE_GAP)
+
+# a request held over a core reset raises its valid two AXI cycles after it starts, in
+# the middle of a line
+HELD_VALID_WAIT = 2
+HELD_LINE_LEAD = 120
 
 STEP_1_0 = 0x400000
 STEP_1_2 = 0x4CCCCD
@@ -218,13 +224,13 @@ class Run:
                  strobe=strobe, bresp=resp, bready_wait=bready_wait, w_wait=w_wait)
         return resp
 
-    def read(self, addr, mask=0xFFFFFFFF, nowait=False, rready_wait=0, flags=0, other=0, value=None):
+    def read(self, addr, mask=0xFFFFFFFF, nowait=False, rready_wait=0, flags=0, other=0, value=None, ar_wait=0):
         data, resp = self.model.read(addr)
         self._note_coefficient(addr, resp, write=False)
         if value is not None:
             data = value
         self.axi(AF_READ | (AF_NOWAIT if nowait else 0) | flags, raddr=addr, rdata=data, rresp=resp,
-                 mask=mask, other=other, rready_wait=rready_wait)
+                 mask=mask, other=other, rready_wait=rready_wait, ar_wait=ar_wait)
         return data
 
     def write_and_read(self, waddr, wvalue, raddr):
@@ -659,6 +665,29 @@ def run_core_reset(taps, rng):
         run.read(addr)
         run.read(addr + 4)
     run.read(pmr.REG_EVENTS)
+
+    # a read or write of PITCH_TARGET whose valid is first seen at AXI edge k, and a core
+    # reset that takes effect at edge k, between k and k + 1, at k + 1 or after it, while a
+    # line is in flight so that the outputs show when the reset acts. The first two hold
+    # the request until the reset has ended; the others accept it at or before the reset.
+    run.section(6)
+    run.write(pmr.REG_CTRL, pmr.CTRL_RUN)
+    for delay in range(2, 6):
+        for write in (False, True):
+            value = 0x11 + 2 * delay + write
+            run.wait_taps(FIRST_MESSAGE)
+            run.write(pmr.REG_PITCH_TARGET, value ^ 0x1F)
+            run.lines(sensor_line(512, pitch, position, rng))
+            run.wait(HELD_LINE_LEAD)
+            run.align(1)
+            if write:
+                run.write(pmr.REG_PITCH_TARGET, value, nowait=True, w_wait=HELD_VALID_WAIT)
+            else:
+                run.read(pmr.REG_PITCH_TARGET, nowait=True, ar_wait=HELD_VALID_WAIT)
+            run.wait(delay)
+            run.core_reset(6)
+            run.read(pmr.REG_PITCH_TARGET, flags=AF_BY_WRITE, other=value ^ 0x1F)
+    run.drain()
     return run
 
 
