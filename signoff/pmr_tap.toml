@@ -75,3 +75,9 @@ from = ["rst_n"]
 to = ["u_reset.stage_first"]
 modes = ["func"]
 reason = "asynchronous reset into the partition's reset synchronizer"
+
+# coefficient accesses at the partition's own ports, back to back, which the top never issues
+[[extra_bench]]
+top = "tap_tb"
+files = ["tb/tap_tb.sv"]
+plusargs = ["+test=coefficients"]
