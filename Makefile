@@ -19,9 +19,10 @@ cases:
 function:
 	$(SIGNOFF) run signoff/pmr_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-# the partition's benches: the top's bench where the partition stands, and its own
+# the partition's benches: the top's bench where the partition stands, and its own,
+# which the sign-off command runs under coverage
 tap-function:
-	$(SIGNOFF) run signoff/pmr_tap.toml -j $(JOBS) --only lock,design,bench --out build/signoff/tap_function
+	$(SIGNOFF) run signoff/pmr_tap.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/tap_function
 
 include flow/flow.mk
 include flow/top.mk
