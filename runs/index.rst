@@ -550,7 +550,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none
      - 0 router, 0 deck
      - 387,282 / 591,538
-     - ``release_run.rst``
+     - ``release_run_0d1c64e.rst``
 
 The function runs are not in this table: ``make function`` runs the sign-off command's
 lock, design, bench and mutant checks, and the bench's figures stand in the README.

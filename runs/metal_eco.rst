@@ -267,7 +267,7 @@ Release run
 -----------
 
 The figures above come from a working build on a copy of release 1.2's run folder.
-Release 1.3's run (runs/release_run.rst), one ``make signoff`` from an empty build at
+Release 1.3's run (runs/release_run_0d1c64e.rst), one ``make signoff`` from an empty build at
 ``0d1c64e``, rebuilt release 1.2, found its GDS of both levels equal to the digests in
 ``eco/release_1.2.digests``, made this patch on the rebuild and repeated every result
 above: the same patched GDS (``c99cbb1ddbfad248`` with the dates cleared), SIGNOFF PASS

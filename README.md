@@ -198,21 +198,20 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's unit cases (`make model-test`), the sign-off command's lock, design,
-bench, mutant and coverage checks on the top level (`make function`), the proofs of the
-surviving mutants (`make formal`), the partition's flow through global placement with the
-flow and floorplan checks (`make ci-flow`), the sign-off command's early constraint checks
-on both levels, the sky130 synthesis, and the lock, design and bench checks of the
-version `0x02` copy (`make v02-ci`).
+bench, mutant and coverage checks on the top level (`make function`), the lock, design,
+bench and coverage checks of the partition, whose own bench at its ports the coverage
+check runs (`make tap-function`), the proofs of the surviving mutants (`make formal`),
+the partition's flow through global placement with the flow and floorplan checks (`make
+ci-flow`), the sign-off command's early constraint checks on both levels, and the sky130
+synthesis.
 
-`make signoff` rebuilds both levels from the committed files to GDS at release 1.2's
-thread counts, runs the sign-off command on each level (writing each level's figures to
-`runs/signoff.csv`), the project's own checks and the hand-off views, then checks the
-rebuilt GDS against release 1.2's digests, makes version `0x02` on it by metal alone,
-signs off the patched top and runs the own checks on it, writes the integration notes
-with the figures of its views into `build/v02/checks/handoff/integration.rst` and checks
-them (`make v02-notes`), and fails at the end if any step failed. It takes hours. Once a
-run is released, its notes replace `doc/integration.rst`, and `make integration-check`
-then passes on the committed notes. The project's own
+`make signoff` rebuilds both levels from the committed files to GDS at fixed thread
+counts, runs the sign-off command on each level (writing each level's figures to
+`runs/signoff.csv`), the project's own checks and the hand-off views, writes the
+integration notes with the figures of its views into `build/handoff/integration.rst` and
+checks them (`make handoff-notes`), and fails at the end if any step failed. It takes
+hours. Once a run is released, its notes replace `doc/integration.rst`, and `make
+integration-check` then passes on the committed notes. The project's own
 checks are the scan shift simulation through every chain (`make scan-sim`), the
 four-state simulation after reset (`make four-state`), the sky130 netlist against the
 IHP RTL (`make sky130-bench`), flat timing of the hierarchy
@@ -225,6 +224,7 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates the bench's vectors in `tests/cases/` from the model |
+| `make function`, `tap-function` | the sign-off command's function checks of the top (lock, design, bench, mutants, coverage) and of the partition (lock, design, bench, coverage with the partition's own bench) |
 | `make tap-synth`, `tap-floorplan`, `tap-place`, `tap-check`, `tap-report` | partition flow stages and its floorplan check, each saving its database under `build/` |
 | `make tap-cts`, `tap-groute`, `tap-route`, `tap-gds`, `tap-abstract-final`, `tap-picture-final` | the partition's clock tree, routing, GDS, its timing views (one corner a session) and a picture of its metals |
 | `make top-synth`, `top-floorplan`, `top-check`, `top-place` | the top's synthesis (partitions as black boxes), floorplan, its check and placement |
@@ -238,11 +238,6 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `make top-correlation` | setup at global route against sign-off's on sign-off's 20 worst endpoints |
 | `make antenna-strict` | the kit's antenna deck with every gate counted unprotected, on both levels' GDS |
 | `make revision-check`, `revision-check-broken` | the version that the tie cell pairs of a layout database give, against `BLOCK_ID` in the RTL, and the same check on two deliberately broken copies, where it must fail |
-| `make base-check`, `base-check-fails`, `base-digests` | the base layers (every layer of the kit that is not a metal or a via) of both levels' GDS, cell by cell, against release 1.2's digests in `eco/release_1.2.digests`, with each level's whole file, its dates cleared; the same check on a top and on a partition with one cell moved by 5 nm, where it must fail, and on a partition with other dates, where it must pass; and the digests written again |
-| `make mask-compare`, `mask-compare-fails`, `mask-compare-metal` | release 1.2's top against the patched top (`MASK_V02_GDS`) layer by layer, failing on any base-layer change and listing each changed metal and via layer with its XOR area and boxes; the same on a top with a cell moved and on one with an Activ box, where it must fail, and on one with a Metal3 box, which must pass with that box alone |
-| `make eco-src`, `v02-synth`, `v02-ci`, `v02-function`, `v02-rtl-checks` | the version `0x02` copy of the project in `build/v02` (the patches in `eco/` applied, its vectors generated from the patched model), its synthesis and sky130 reference, and its sign-off function checks, proofs, four-state simulation and sky130 bench |
-| `make v02-patch`, `v02-layout`, `v02-layout-repeat`, `v02-picture` | the patch list `eco/v02_patch.txt` applied to release 1.2's final top, the changed nets routed with every other net held and spliced into the released layout, the stage run again and compared, and the picture with the used spares in yellow |
-| `make signoff-v02`, `signoff-top-v02`, `v02-checks`, `v02-own`, `v02-formal`, `v02-paths`, `v02-paths-fails`, `v02-notes` | the version `0x02` part of `make signoff`; the patched top's sign-off (`signoff/pmr_top_v02.toml`); every own check on it in `build/v02/checks/` and the copy's mutant proofs; the new paths' timing and transitions against the ECO targets (and at targets that cannot be met, where it must fail); and its integration notes |
 | `make formal` | proofs that four surviving mutants change no port of their module, beside seven edits that the proofs must reject |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, stand-alone SDC per mode and corner (checked against the project's SDC), pin tables and the sky130 netlist, with a manifest, in `build/handoff/` |
 | `make integration-notes`, `integration-check`, `integration-check-fails`, `handoff-notes` | the figures read from the views, written into the integration notes from `build/handoff/` and the sign-off runs that its manifest names, their check against the views, and the check on a wrong figure and on a manifest without a line, where it must fail, and the notes with a run's figures written beside its views |
@@ -260,6 +255,6 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | the flow library of each level, driven by make |
 | `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare, a partition GDS swap into a routed top for antenna trials, the base-layer digests and mask comparison, the length of changed-net wire beside a given net, and generators |
-| `eco/` | version `0x02` as a metal-only revision of release 1.2: the patches to a copy of the RTL, model and bench, the planted fault, the spare-cell patch list, its apply and routing stages, and release 1.2's base-layer digests |
+| `eco/` | release 1.3's metal-only revision of release 1.2 (version `0x02`): the patches to a copy of the RTL, model and bench, the planted fault, the spare-cell patch list, its apply and routing stages, the base-layer digests of release 1.2 and the mask comparison, with its sign-off configuration `signoff/pmr_top_v02.toml`. They apply to release 1.2's layout and are outside this build and CI; they run with `make signoff` at release 1.3's commit, `0d1c64e` |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `runs/` | run records, layout pictures and report excerpts |
