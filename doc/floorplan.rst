@@ -30,17 +30,17 @@ The width follows from the synthesized cell area at 52% of the free rows:
    * - Quantity
      - Value
    * - Cells after synthesis, buffers and ties apart
-     - 16,927 cells, 252,365 um2
+     - 16,945 cells, 252,626 um2
    * - The same with scan flops
-     - 288,617 um2
+     - 288,907 um2
    * - Free rows needed at 52%
-     - 555,033 um2
+     - 555,590 um2
    * - Macros and their 40 um halos, clipped at the core
      - 696,564 um2
    * - Core width, at a core height of 453.6 um
-     - 2,759.3 um
-   * - Die, with the margins, on a 4.8 um grid
-     - 2,764.8 by 462.0 um
+     - 2,760.5 um
+   * - Die, with the margins, at the nearest 4.8 um step
+     - 2,764.8 by 462.0 um, a start at 52.02%
 
 The estimate before synthesis was 2,750 um, for 300,000 um2 of cells. At ``TAPS`` 6 the
 cells came to 337,373 um2 with scan flops and the strip to 2,971 um.

@@ -27,10 +27,13 @@ set core_y1 [expr {$core_y0 + floor(($die_height - 2 * $row_height) / $row_heigh
 # the blocked area does not depend on the width once the macros are clear of each other
 set trial [list $margin_x $core_y0 10000.0 $core_y1]
 set blocked [blocked_area $trial [macro_plan $trial]]
+# The width is the 4.8 um step nearest to the target, so that a few cells more or less
+# keep the outline that the die-area goal was set from, at a start within 0.1 point.
 set core_width [expr {($cell_area / $utilization + $blocked) / ($core_y1 - $core_y0)}]
-set width [expr {ceil(($core_width + 2 * $margin_x) / 4.8) * 4.8}]
+set width [expr {round(($core_width + 2 * $margin_x) / 4.8) * 4.8}]
+set start [expr {$cell_area / (($width - 2 * $margin_x) * ($core_y1 - $core_y0) - $blocked)}]
 
 set ::env(DIE_AREA) [list 0.0 0.0 $width $die_height]
 set ::env(CORE_AREA) [list $margin_x $core_y0 [expr {$width - $margin_x}] $core_y1]
-utl::info FLW 903 [format "floorplan: cells %.0f um2 without buffers, macros and halos %.0f um2, %.0f%% of the free rows gives %.2f by %.2f um" \
-    $cell_area $blocked [expr {100 * $utilization}] $width $die_height]
+utl::info FLW 903 [format "floorplan: cells %.0f um2 without buffers, macros and halos %.0f um2, %.0f%% of the free rows gives %.2f by %.2f um, a start at %.2f%%" \
+    $cell_area $blocked [expr {100 * $utilization}] $width $die_height [expr {100 * $start}]]
