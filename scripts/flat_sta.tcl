@@ -117,6 +117,26 @@ foreach side [expr {[llength $partitions] ? $sides : {}}] {
     }
 }
 
+# scan enable in shift: every scan flop's enable is timed from the port
+set scan_enable {}
+if {$mode eq "shift"} {
+    foreach side $sides {
+        set check [dict get {max setup min hold} $side]
+        set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set worst ""
+        foreach end $ends {
+            set value [sta::time_sta_ui [$end slack]]
+            if {$worst eq "" || $value < $worst} {
+                set worst $value
+            }
+        }
+        dict set scan_enable $check [list [llength $ends] $worst]
+        report_checks -from [get_ports scan_en] -path_delay $side -group_path_count 3 \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out_dir/scan_enable_$check.rpt
+    }
+}
+
 # summary line and verdict
 proc figure {value} {
     if {$value eq ""} {
@@ -162,6 +182,14 @@ foreach {name value} [list "setup slack" $setup_wns "hold slack" $hold_wns] {
 if {$unconstrained} {
     lappend failures "$unconstrained unconstrained endpoints"
 }
+dict for {check found} $scan_enable {
+    lassign $found count worst
+    if {!$count} {
+        lappend failures "no timed $check path from scan_en"
+    } elseif {$worst < 0} {
+        lappend failures "scan_en $check slack [figure $worst] ns"
+    }
+}
 if {$unannotated} {
     lappend failures "$unannotated nets without parasitics"
 }
@@ -172,6 +200,10 @@ dict for {check labels} $crossing {
             puts [format "flat_sta: %s: %s %s %s %s ns" $run $check $label $partition [figure $value]]
         }
     }
+}
+dict for {check found} $scan_enable {
+    lassign $found count worst
+    puts [format "flat_sta: %s: scan_en %s %s ns over %d endpoints" $run $check [figure $worst] $count]
 }
 if {[llength $failures]} {
     puts "flat_sta: $run: FAIL, [join $failures {, }]"

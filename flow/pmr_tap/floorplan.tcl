@@ -5,7 +5,7 @@ source $flow_dir/pmr_tap/macro_plan.tcl
 # full scan, ahead of the power grid. The reset synchronizer stays out of the chains.
 scan_swap scan_en {u_reset/*}
 
-# die height from the block's partition stack, width from the cell area
+# die 122 rows high, width from the cell area
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -15,10 +15,10 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {$::env(PMR_UTILIZATION) / 100.0}]
-set die_height 462.0
 set row_height 3.78
+set die_height [expr {122 * $row_height}]
 
-# The core keeps one row from the south edge and 2.4 um from the west and east edges,
+# The core keeps one row from the south and north edges and 2.4 um from the west and east edges,
 # so that no grid shape reaches the die edge and becomes a supply pin there.
 set margin_x 2.4
 set core_y0 $row_height
@@ -27,10 +27,8 @@ set core_y1 [expr {$core_y0 + floor(($die_height - 2 * $row_height) / $row_heigh
 # the blocked area does not depend on the width once the macros are clear of each other
 set trial [list $margin_x $core_y0 10000.0 $core_y1]
 set blocked [blocked_area $trial [macro_plan $trial]]
-# The width is the 4.8 um step nearest to the target, so that a few cells more or less
-# keep the outline that the die-area goal was set from, at a start within 0.1 point.
 set core_width [expr {($cell_area / $utilization + $blocked) / ($core_y1 - $core_y0)}]
-set width [expr {round(($core_width + 2 * $margin_x) / 4.8) * 4.8}]
+set width [expr {ceil(($core_width + 2 * $margin_x) / 4.8) * 4.8}]
 set start [expr {$cell_area / (($width - 2 * $margin_x) * ($core_y1 - $core_y0) - $blocked)}]
 
 set ::env(DIE_AREA) [list 0.0 0.0 $width $die_height]
