@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$::env(PMR_UTILIZATION) / 100.0}]
 set row_height 3.78
-set die_height [expr {122 * $row_height}]
+set die_height 462.0
 
 # The core keeps one row from the south and north edges and 2.4 um from the west and east edges,
 # so that no grid shape reaches the die edge and becomes a supply pin there.
