@@ -39,8 +39,8 @@ The width follows from the synthesized cell area at 52% of the free rows:
      - 696,564 um2
    * - Core width, at a core height of 453.6 um
      - 2,760.5 um
-   * - Die, with the margins, at the nearest 4.8 um step
-     - 2,764.8 by 462.0 um, a start at 52.02%
+   * - Die, with the margins, rounded up to a 4.8 um step
+     - 2,769.6 by 462.0 um, a start at 51.82%
 
 The estimate before synthesis was 2,750 um, for 300,000 um2 of cells. At ``TAPS`` 6 the
 cells came to 337,373 um2 with scan flops and the strip to 2,971 um.

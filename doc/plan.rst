@@ -574,9 +574,10 @@ taps. The main sizes follow from the synthesized areas of the frozen RTL:
      - Derivation
      - Size
    * - Partition
-     - cells with scan flops (288,774 um2) at 52% of the free rows, plus the five
-       macros with 40 um halos (696,564 um2), over 453.6 um of rows
-     - 2,764.8 by 462.0 um
+     - cells with scan flops (288,907 um2) at 52% of the free rows, plus the five
+       macros with 40 um halos (696,564 um2), over 453.6 um of rows, rounded up to a
+       4.8 um step
+     - 2,769.6 by 462.0 um
    * - Top's fence
      - own cells with scan flops (450,753 um2) at 58%
      - 777,161 um2, 476 by 1,633 um
@@ -592,7 +593,12 @@ taps. The main sizes follow from the synthesized areas of the frozen RTL:
 
 The utilization targets hold at the start of placement, so the die-area goal follows
 from the synthesized areas above: 3,356.64 by 2,097.90 um, or 7.042 mm2, with the
-partitions at 52% and the top's fence at 58% of their free rows. Placement, scan
+partitions at 52% and the top's fence at 58% of their free rows. The partition's goal of
+1,277,400 um2 was set at 2,764.8 by 462.0 um. The two flip-flops that carry a
+coefficient read's half select take the width needed at 52% from 2,764.1 to 2,765.3 um,
+so the partition is one step wider and 2,155 um2 over that goal. The outlines that meet
+it, 2,764.8 by 462.0 um and 2,769.6 by 461.16 um, left 339 and 519 overflows in global
+route. Placement, scan
 stitching and repair add about a tenth to both areas. On the layouts of commit
 ``00b1425``, ``make targets`` reads 317,061 um2 of cells in the placed partition's
 546,205 um2 of free rows (58.0%), and 63.9% of the top fence's 777,550 um2 of free rows,
