@@ -597,6 +597,11 @@ runs.
        the 40 ns shift period with the shift mode's port budgets.
      - The tester holds ``test_mode`` and ``scan_en`` high while shifting.
        ``make scan-sim`` shifts every chain of both levels' gate netlists with both high.
+       Flat timing of the hierarchy finds the enables 2.118 ns short of setup at the slow
+       corner, since the top's enable reaches the partitions through a chain of single
+       buffers. Until that is rebuilt, ``scan_en`` must settle within 5.8 ns of the shift
+       clock's edge, not the 8 ns budget, or the shift clock must run at 42.2 ns or
+       slower.
    * - ``pmr_top``
      - ``func``
      - ``set_max_delay 4.35 -ignore_clock_latency -from rst_n``
