@@ -551,6 +551,29 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 387,282 / 591,538
      - ``release_run_0d1c64e.rst``
+   * - release 1.4 starts: partition at 2,769.6 by 462.0 um (``8bd4b78``), at the nearest
+       step 2,764.8 by 462.0 um (``a52f874``), at 2,769.6 by 461.16 um (``8b75848``)
+     - first stopped at the partition's ECO (outline over the die-area goal), the other
+       two at global route
+     - -
+     - -
+     - -
+     - none, 339, 519
+     - -
+     - -
+     - ``release_run.rst``
+   * - release run (release 1.4): ``make signoff`` from empty at ``0eeabae``, moved to
+       ``88358c2`` before sign-off
+     - GDS of both levels, sign-off (``pmr_tap`` OPEN on its die-area goal, ``pmr_top``
+       OPEN on levels), own checks (flat timing in shift at slow and the strict antenna
+       deck fail), notes
+     - +0.210 partition, +0.484 top
+     - 0.000
+     - +0.071 partition, +0.052 top (fast)
+     - none
+     - 0 router, 0 deck
+     - 387,875 / 588,858
+     - ``release_run.rst``
 
 The function runs are not in this table: ``make function`` runs the sign-off command's
 lock, design, bench and mutant checks, and the bench's figures stand in the README.

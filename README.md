@@ -8,61 +8,87 @@ resampling grid locked to the array from line to line. Four identical partitions
 (`pmr_top`), which holds the AXI4-Lite register port, the pitch estimator, the
 phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixel/s).
 
-![pmr_top after detailed routing](runs/pmr_top/routed_v02.png)
+![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The routed block of release 1.3 (`0d1c64e`, `make v02-picture` in its release run): the
-four partitions stacked on the west, the top's fenced logic in the column east of them,
-and the process monitor's keep-out in the north-east corner, crossed only by the top's
-TopMetal1 and TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in
-each partition and 40 in the fence, and the 12 spare cells that version `0x02` uses, in
-groups 8, 11 and 13 beside the read multiplexer, in yellow. Release 1.2's top is drawn in
-runs/pmr_top/routed.png and the partition alone in runs/pmr_tap/routed.png.
+The routed block of release 1.4 (`make top-picture-final` on its release run): the four partitions
+stacked on the west, the top's fenced logic in the column east of them, and the process
+monitor's keep-out in the north-east corner, crossed only by the top's TopMetal1 and
+TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in each partition and
+40 in the fence. The partition alone is drawn in runs/pmr_tap/routed.png.
 
 ## Status
 
+**Release 1.4 is commit `88358c2`: version `0x03`, a new layout of both levels. It is
+not signed off.** Release 1.4 mends five RTL defects at the ports and registers and
+times the scan enable in shift (Changes from release 1.3, below). Three items stay open
+in `signoff/pending`: the partition's outline, 2,769.6 by 462.0 um (1,279,555 um2), is
+one 4.8 um step over its die-area goal of 1,277,400 um2, so both levels' sign-off is
+OPEN on that item alone; the scan enable, now timed, misses its setup in shift by
+2.118 ns in flat timing; and the strict antenna deck finds two gates inside a partition
+at 1.23 and 1.33 times their limit. Every other class of the sign-off command and every
+other own check passes. Its run (runs/release_run.rst) was one `make signoff` from a
+clean checkout of `0eeabae` with an empty build folder; the checkout was moved to
+`88358c2` before the sign-off steps, a commit that changes only the specification, the
+floorplan document and `signoff/pending`.
+
+* `pmr_tap`: SIGNOFF OPEN on its die-area goal alone, every other class passing (28).
+  Setup +0.210 ns at slow and hold +0.071 ns at fast, in both modes; in shift, with
+  `scan_en` timed, setup +13.561 ns. No pin over a limit (least transition slack 0.083
+  ns, at an SRAM data pin against its 0.595 ns limit). Static IR drop 0.122%. Mutants
+  86.7% and 95%, coverage 99.3% of lines and 98.4% of branches.
+* `pmr_top`: SIGNOFF OPEN on `levels` alone, the partition's open goal, every other
+  class passing (29). Setup +0.484 ns at slow, hold +0.052 ns at fast; shift setup
+  +2.862 ns on the partitions' views. No router or deck DRC violation, LVS clean, no pin
+  over a transition, capacitance or fanout limit (worst transition 0.780 ns against
+  0.87). Static IR drop 0.157% (VSS) and 0.078% (VDD). Mutants 90% and 90%, coverage
+  99.2% and 98.4%. Die 3,356.64 by 2,097.90 um, as in release 1.3.
+* Own checks on the run's layouts: scan shift through all 40 chains (69,073 bits),
+  four-state, the sky130 netlist on the bench, the floorplan targets and the clock
+  report, the spare check, the version check (`0x03`) and the hand-off views pass. Flat
+  timing passes in the functional mode at both corners and fails in shift at slow on the
+  scan enable (-2.118 ns). The strict antenna deck fails on 16 items (two gates) over
+  1.1 times their limit.
+
+The integration notes (`doc/integration.rst`) carry this run's figures from its hand-off.
+
+### Changes from release 1.3
+
+* A partition's coefficient read carries its half select with it, so a request that
+  follows within the read's latency no longer gives it the other half. The partition's
+  own bench (`tb/tap_tb.sv`) checks back-to-back reads and writes at its ports.
+* A line start that a tap ignores with run clear leaves the tap idle, so `TAP_IDLE`,
+  `ALL_IDLE` and coefficient accesses are not disturbed by it.
+* Every `STEP` write whose value is clamped sets `STEP_CLAMPED`, also a write of the value
+  already held.
+* The line close counts only reports sent since the top's last message, so a late
+  line's reports no longer close the next line early after a message between closes.
+* The core reset passes a second synchronizer pair (`u_core_reset_late`) and takes
+  effect four `clk` edges after `rst_n` falls, and the register port's readies are low
+  at every AXI edge after the core reset takes effect, so no transfer is accepted into
+  a core in reset (interface document, Reset of the core domain alone).
+* The shift mode times `scan_en`: its case analysis is lifted at both levels and in the
+  delivered SDCs, and `make flat-sta` reports the enable's worst setup and hold in shift
+  and fails if no path from `scan_en` is timed. The partition meets it (shift setup
+  +13.561 ns at slow, hold +0.071 ns at fast). Flat, the block misses it: setup
+  -2.118 ns at slow over 13,647 scan enables (hold +0.084 ns at fast), since the top's
+  enable reaches the partitions through a chain of single buffers (Open, below).
+* `STATUS` bit 5 `EVENT_PENDING`, made by metal alone in release 1.3, is in the RTL, and
+  `ID` reads `0x504D5203`.
+* The partition is 2,769.6 by 462.0 um (release 1.3: 2,764.8 by 462.0 um), since the two
+  flip-flops of the first item take the width needed at 52% over a 4.8 um step. The top
+  keeps its 3,356.64 by 2,097.90 um outline.
+
+Each defect has a case in the bench that fails on the RTL before its mend (commit
+`ae2d2a4`) and passes after it.
+
+### Release 1.3
+
 **Release 1.3 is commit `0d1c64e`: version `0x02`, a metal-only revision of release
-1.2.** It adds `STATUS` bit 5, `EVENT_PENDING`, which reads 1 while any bit of `EVENTS`
-is set (interface document, Events), and `ID` reads `0x504D5202`. The change is made on
-release 1.2's top by the metal and via masks alone, from 12 spare cells in three groups
-beside the read multiplexer, with the partition unchanged (specification, Metal-only
-revisions; runs/metal_eco.rst). The masks that change are Metal1, Metal2, Metal3,
-Metal4, Metal5 and TopMetal1, and Via1, Via2, Via3, Via4 and TopVia1; every layer below
-Metal1, Cont included, is release 1.2's in every cell. Release 1.3's run
-(runs/release_run.rst) was one `make signoff` from a clean checkout of `0d1c64e` with an
-empty build folder. It rebuilt release 1.2, whose GDS of both levels equalled release
-1.2's digests, signed it off, made the patch on that rebuild and signed off the
-patched top:
-
-* `pmr_tap`: release 1.2's layout, its GDS equal to release 1.2's with the dates
-  cleared. SIGNOFF PASS, and PASS with `--release`.
-* `pmr_top_v02`, the patched top (`signoff/pmr_top_v02.toml`, the locked `pmr_top`
-  limits with a `[frozen]` table on release 1.2's final top): SIGNOFF PASS, and PASS with
-  `--release`. Setup +0.207 ns at slow, hold +0.054 ns at fast, no cell added, removed,
-  moved or resized beyond the version ties' two, placement, base layers, pins, outline,
-  ports and clock tree unchanged, 34 nets routed again (the patch's own). The new path
-  from `EVENTS` to the read data has setup +4.237 ns at slow and hold +0.580 ns at fast.
-* `pmr_top`, release 1.2's top, which stays buildable: SIGNOFF PASS in the same run,
-  every figure as in release 1.2's.
-* Every own check passes on both release 1.2's layouts and the patched top: scan shift,
-  four-state and the sky130 bench on the patched RTL, flat timing, the floorplan targets,
-  the spare check (12 used, 468 free at the top), the version check (`0x02`), the strict
-  antenna deck, the hand-off views and the integration notes, the new paths against the
-  ECO targets, the mask comparison and the copy's mutant proofs.
-
-The integration notes (`doc/integration.rst`) carry this run's figures from the patched
-top's hand-off. The releases' RTL is frozen at release 1.2's: version `0x02` lives as
-patches in `eco/`, which make applies to a copy in `build/v02`.
-
-### Changes from release 1.2
-
-* `STATUS` bit 5, `EVENT_PENDING`: the OR of the eleven `EVENTS` bits, entered into the
-  read multiplexer at the STATUS select ahead of the error and coefficient choice. The
-  bench checks it on every `STATUS` read, with directed cases for each event, pairs,
-  two events at once, an event raised as its clear arrives, both resets and the reads
-  that share `STATUS`'s index bits.
-* Version `0x02`: bits 0 and 1 of the version move to the other tie of their pairs.
-* Only the top's metal and via masks change. The partition and every base layer are
-  release 1.2's (`make base-check`, `make mask-compare`).
+1.2** that added `STATUS` bit 5 from 12 spare cells beside the read multiplexer, with
+every base layer of release 1.2 (runs/release_run_0d1c64e.rst, runs/metal_eco.rst). Its
+patches, patch list, stages, base-layer digests and mask comparison stay in `eco/`, with
+its sign-off configuration `signoff/pmr_top_v02.toml`. They apply to release 1.2's layout
+and are outside this build and CI; `make signoff` at `0d1c64e` runs them.
 
 ### Release 1.2
 
@@ -124,66 +150,62 @@ runs/release_run_6f8edb4.rst).
 
 ### Open
 
-* From the balancing of the gated trees on, the top's stages read worse than in
-  release 1.1 (routed -0.238 ns of setup on the flow's extraction against +0.679 ns),
-  and its ECO had to repair setup for the first time. At the end of global route the worst paths of both
-  releases lie in the pitch estimator's accumulators with the same clock skew, and
-  release 1.2's takes 0.39 ns more data delay. Why was not traced.
-* The top's ECO cannot bring `u_tap0`'s outputs `trk_rpt_sad_plus[0]` and `[3]` under
-  the transition target (0.80 and 0.83 ns against 0.78), since their slope comes from
-  the partition's output drivers and their wire to the fence. In the partition two pins
-  stay at 0.80 ns under a nor3_2 that has no stronger size.
-* The partition's function cells fill 60.0% of its free rows after placement, the top
-  of its window; with the spares counted in, 60.8%.
-* The release 1.2 RTL raises `STEP_CLAMPED` on a clamped `STEP` write only when the
-  written value differs from the one before, while the model and the interface document
-  raise it on every clamped write. The benches never write one clamped value twice, so
-  neither release's bench sees it. Found while writing version `0x02`'s cases; not
-  changed, since both releases share that RTL.
-* Release 1.2's own open items stay open in release 1.3, since their fixes need base
-  layers: the top's setup margin lost between releases 1.1 and 1.2 (first item) and the
-  pins over the transition target (second item).
-* Version `0x02`'s new net `event_pending` has the tightest transition of the changed
-  nets, 0.762 ns against the 0.783 ns target at slow, from an a21oi_1 driving 235 um
-  from group 13 to group 11.
-* No mutant of the sign-off command's drawn set falls in the new bit's logic. The planted
-  fault (one event left out of the OR) and two hand-made bench builds stand for it
-  (runs/metal_eco.rst).
-* The patch reroutes whole nets: a net that only gains a sink, such as an `EVENTS` bit,
-  is routed again whole, and its new wire costs the worst setup path 1.7 ps by coupling
-  (runs/metal_eco.rst).
+* The partition's outline is one 4.8 um step over its die-area goal (1,279,555 against
+  1,277,400 um2, `signoff/pending`), so neither level is signed off. The two
+  flip-flops that carry a coefficient read's half select take the width needed at 52%
+  from 2,764.1 to 2,765.3 um. The outlines that meet the goal, 2,764.8 by 462.0 um and
+  2,769.6 by 461.16 um, left 339 and 519 overflows on Metal4 and Metal5 east of the line
+  banks in global route, where this outline left none (runs/release_run.rst). Why global
+  placement lands so differently on outlines this close was not traced.
+* The scan enable misses setup in shift, flat: -2.118 ns at slow over 13,647 scan
+  enables (`make flat-sta`, `signoff/pending`). The top's placement repair buffers
+  `scan_en` as a chain of `sg13g2_buf_1` with 7 or 8 loads each, 64 of them ahead of
+  `u_tap0`, so the enable reaches `u_tap0` 28 ns after the port, 36 ns after the clock
+  edge, against the partitions' 20 ns shift budget. The top's sign-off passes, since the
+  partitions' views carry a hold arc on `scan_en` but no setup arc. Until the tree is
+  rebuilt, the tester must settle `scan_en` within 5.8 ns of the shift clock's edge or
+  shift at 42.2 ns or slower (integration notes, Timing exceptions).
+* The strict antenna deck (`make antenna-strict`) finds 98 items in the top's GDS, 16 of
+  them over 1.1 times their limit: two gates inside `u_tap0` near its east edge, at
+  (2778.2, 1745.9) and (2783.5, 1766.6) um, with ratios of 246.3 and 265.4 against 200
+  from Metal4 to TopMetal2 (`signoff/pending`). Sign-off's antenna and DRC checks pass.
+  The nets were not traced.
+* A configuration change's message sent between the reports of one line makes that line
+  close on the 8-cycle timer, up to 6 cycles after its last report, which can bring the
+  line loop to 42 cycles against the limit of 40 (design review, finding L1). The bench
+  does not measure it.
+* Of the logic that release 1.4 changed, the sign-off command's draws reach only the run
+  condition of a busy line start (partition mutant 92, caught by the idle case). For the
+  rest, each change's bench case, seen failing on the RTL before it, stands in.
 * Standard cells are written twice into the top's GDS (the kit's library and the
   partition's GDS both carry them, and the merge joins cells of one name). The shapes
-  coincide, so the masks are unaffected; left as released, since the base layers are
-  frozen.
-* `make signoff` was not run in one piece at `f0c045e` itself. Release 1.3's run rebuilt
-  release 1.2's layouts from `0d1c64e` and they came out equal to release 1.2's.
+  coincide, so the masks are unaffected.
 
-The figures below come from release 1.3's run (runs/release_run.rst), where release
-1.2's layouts were rebuilt equal to release 1.2's and gave its figures again; "release
-run" means that run.
+The figures below come from release 1.4's run (runs/release_run.rst); "release run"
+means that run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Input throughput | 8 pixels per cycle, 920 Mpixel/s | 8.0 pixels per cycle, 920 Mpixel/s | bench `workload`, `make function` at `41d4072` |
+| Input throughput | 8 pixels per cycle, 920 Mpixel/s | 8.0 pixels per cycle, 920 Mpixel/s | bench `workload`, release run, top's sign-off |
 | Pixel latency | at most 16 cycles | 13 cycles | same |
 | Line loop, last pixel to the next line's phase | at most 40 cycles | 36 cycles | same |
 | Coverage | 90% of lines and branches | 99.2% and 98.4% | same |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 87% and 95% | same and runs/function.rst; four more proved equal (`make formal`) |
-| Partition cells (planned 17,000) | at most 34,000 | 16,942 at `TAPS` 4 | `make tap-synth`, runs/pmr_tap/synthesis.rst |
-| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 27,822 without buffers and ties (27,233 before the adders left the generic pass) | `make top-synth` at `f338235` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.410 ns | release run, partition sign-off |
-| Hold, every mode and corner, partition | no negative slack | +0.082 ns (fast) | same |
-| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, least slack 0.050 ns (SRAM pin, 0.595 ns limit); clock 121 ps (typical) | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | patched top (`0x02`) +0.207 ns, hold +0.054 ns at fast; release 1.2's top +0.208 ns (hold +0.054 ns at fast, +0.234 ns at slow) | release run, both tops' sign-off |
-| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.833 ns at a fence buffer, in both tops; clock 52 ps (typical) | same |
-| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.301 ns (own `clk` registers, slow); delayed tree 0.530 ns | release run, `make targets` |
-| Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 and 1,277,338 um2 | each level's sign-off, runs/outline_goals.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 86.7% and 95% | release run, each level's sign-off, and runs/function.rst; four more proved equal (`make formal`) |
+| Partition cells (planned 17,000) | at most 34,000 | 16,945 at `TAPS` 4 | release run, partition synthesis; runs/pmr_tap/synthesis.rst |
+| Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 28,190 without buffers and ties | release run, `make top-synth` |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.210 ns | release run, partition sign-off |
+| Hold, every mode and corner, partition | no negative slack | +0.071 ns (fast) | same |
+| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, least slack 0.083 ns (SRAM pin, 0.595 ns limit); clock 122 ps (typical) | same |
+| Core clock, slow corner with OCV, top | 8.695 ns | +0.484 ns, hold +0.052 ns at fast and +0.256 ns at slow | release run, top's sign-off |
+| Scan shift, 40 ns, flat across the hierarchy | no negative slack | setup -2.118 ns at slow on the scan enable, **missed**; hold +0.084 ns at fast | release run, `make flat-sta` |
+| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.780 ns at a partition input's diode; clock 73 ps (typical) | release run, top's sign-off |
+| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.298 ns (the partition's registers, slow); delayed tree 0.551 ns | release run, `make targets` |
+| Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 um2 top; partition 1,279,555 um2, **missed** | release run, each level's sign-off |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
-| Partition utilization | 52% of free rows at the start, -2 to +8 points once placed | 52.0% at the floorplan; 60.0% placed (60.8% with the spares) in the release run | doc/floorplan.rst, `make targets` |
+| Partition utilization | 52% of free rows at the start, -2 to +8 points once placed | 51.8% at the floorplan; 59.8% placed (60.6% with the spares) | doc/floorplan.rst; release run, `make targets` |
 | Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.7% placed (64.7% with the spares); 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.135% (VDD), 0.102% (VSS); top 0.116% (VDD), 0.176% (VSS), both tops | release run, each level's sign-off |
-| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 54,875 cells without buffers and ties | `make sky130-synth` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.122%; top 0.078% (VDD), 0.157% (VSS) | release run, each level's sign-off |
+| sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 55,164 cells without buffers and ties | `make sky130-synth` at `88358c2` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
 ## Building and testing
@@ -232,7 +254,7 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `make sky130-synth`, `sky130-bench` | the flat sky130 reference synthesis, and its netlist on the bench against the IHP RTL, cycle for cycle |
 | `make four-state` | Icarus simulation of the top, four-state, with no control output unknown after reset |
 | `make scan-sim` | traces every scan chain of both levels from the layout and shifts patterns through them in the gate netlists |
-| `make flat-sta`, `clock-report`, `targets` | flat timing of the hierarchy in both modes at slow and fast, register clock arrivals per level, and the floorplan targets on the final databases |
+| `make flat-sta`, `clock-report`, `targets` | flat timing of the hierarchy in both modes at slow and fast, with the scan enable's worst setup and hold in shift (failing if no path from `scan_en` is timed), register clock arrivals per level, and the floorplan targets on the final databases |
 | `make spare-check`, `spare-check-broken` | the spare-cell groups of both levels against the specification (mix, ties, count, distance, and the used and free cells of each group) on the final databases, and the same check on copies with one group removed or a used spare's input left open, where it must fail |
 | `make tap-eco`, `top-eco`, `tap-eco-install`, `top-eco-install` | repair of a routed level on its own extraction, and its install in place of the routed database (part of `make signoff`, runs/eco.rst) |
 | `make top-correlation` | setup at global route against sign-off's on sign-off's 20 worst endpoints |
@@ -251,7 +273,7 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the floorplan, the design review and the port table |
 | `rtl/` | shared RTL, one module per file; kit wrappers in `rtl/kit/ihp/` and `rtl/kit/sky130/` |
 | `model/` | the bit-accurate reference model and its unit cases |
-| `tb/`, `tests/` | the self-checking testbench, the four-state and scan shift benches, the vector generator with the generated cases, and the mutant proofs (`tests/formal/`) |
+| `tb/`, `tests/` | the self-checking testbench, the partition's bench at its own ports, the four-state and scan shift benches, the vector generator with the generated cases, and the mutant proofs (`tests/formal/`) |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | the flow library of each level, driven by make |
 | `scripts/` | floorplan target checks, the scan chain tracer, flat timing, the trace compare, a partition GDS swap into a routed top for antenna trials, the base-layer digests and mask comparison, the length of changed-net wire beside a given net, and generators |
