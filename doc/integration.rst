@@ -14,11 +14,12 @@ Tomar-PMR specification.
 .. begin generated run, written by make integration-notes (scripts/integration_notes.py)
 
 The figures read from the views in these notes are those of ``make handoff`` at commit
-``0d1c64e`` (2026-12-25 18:28 UTC), run in a clean working tree. Its manifest names every
-view with the run and database that it was written from. The views are of the layouts of
-that build, ``build/pmr_tap/final.odb`` and ``build/v02/layout/final.odb``, whose GDS
-files begin with the SHA-256 ``e9d8ba817179`` and ``439adb42cf70``, and the power and IR
-drop figures come from the same layouts' sign-off runs.
+``88358c2`` (2026-12-26 06:43 UTC), run in a working tree that differed from the commit
+only in ``runs/signoff.csv``. Its manifest names every view with the run and database that
+it was written from. The views are of the layouts of that build,
+``build/pmr_tap/final.odb`` and ``build/pmr_top/final.odb``, whose GDS files begin with
+the SHA-256 ``148aa019325f`` and ``a1fbe5b53e08``, and the power and IR drop figures come
+from the same layouts' sign-off runs.
 
 .. end generated run
 
@@ -47,8 +48,8 @@ Clocks
 
 .. begin generated clock-pins, written by make integration-notes (scripts/integration_notes.py)
 
-The clock pins are on the south edge, on Metal2, with ``clk`` at x = 3,047.04 um and
-``s_axi_aclk`` at x = 3,049.92 um.
+The clock pins are on the south edge, on Metal2, with ``clk`` at x = 3,049.92 um and
+``s_axi_aclk`` at x = 3,052.32 um.
 
 .. end generated clock-pins
 
@@ -84,22 +85,22 @@ as read by the resolution of the delivered SDC (``make handoff``).
      - Fast (ns)
    * - ``pmr_top``
      - ``clk``
-     - 3.152
-     - 1.971
-     - 1.318
+     - 2.885
+     - 1.816
+     - 1.227
    * - ``pmr_top``
      - ``s_axi_aclk``
-     - 3.399
-     - 2.106
-     - 1.408
+     - 3.065
+     - 1.900
+     - 1.267
    * - ``pmr_tap``
      - ``clk``
-     - 2.617
-     - 1.713
-     - 1.206
+     - 2.264
+     - 1.445
+     - 0.994
 
 At the slow corner the top's register nearest the mean of ``clk`` has its early and late
-arrivals at 2.994 and 3.310 ns, 5.0% below and above the mean of 3.152 ns.
+arrivals at 2.740 and 3.029 ns, 5.0% below and above the mean of 2.885 ns.
 
 .. end generated insertion-delay
 
@@ -169,8 +170,8 @@ gives its arrivals and the mean at that corner.
 .. begin generated sdc-example, written by make integration-notes (scripts/integration_notes.py)
 
 At the slow corner in the functional mode, for example, ``pix_in_*`` has an input delay of
-6.8095 ns (max) and 2.9943 ns (min), and ``pix_out_*`` an output delay of 0.5905 ns (max)
-and -2.9943 ns (min).
+6.5288 ns (max) and 2.7404 ns (min), and ``pix_out_*`` an output delay of 0.8712 ns (max)
+and -2.7404 ns (min).
 
 .. end generated sdc-example
 
@@ -271,20 +272,44 @@ routed databases and shifts patterns through every chain of the gate netlists.
    * - Chains (``scan_in``, ``scan_out`` bits)
      - Level
      - Length (flip-flops)
-   * - 8t to 8t + 6
+   * - 8t to 8t + 1
      - partition t (``u_tap0`` to ``u_tap3``)
+     - 311
+   * - 8t + 2
+     - partition t
+     - 312
+   * - 8t + 3 to 8t + 4
+     - partition t
+     - 311
+   * - 8t + 5
+     - partition t
+     - 312
+   * - 8t + 6
+     - partition t
      - 311
    * - 8t + 7
      - partition t
      - 312
-   * - 32 to 38
+   * - 32 to 33
+     - top
+     - 460
+   * - 34
+     - top
+     - 461
+   * - 35 to 36
+     - top
+     - 460
+   * - 37
+     - top
+     - 461
+   * - 38
      - top
      - 460
    * - 39
      - top
      - 461
 
-The partitions hold 2,489 scan flip-flops each and the top 3,681, 13,637 in all. A full
+The partitions hold 2,491 scan flip-flops each and the top 3,683, 13,647 in all. A full
 load takes 461 shift cycles, 18.44 us at 25 MHz. The spare flip-flops (24 in each
 partition, 40 at the top) are on no chain.
 
@@ -361,32 +386,32 @@ list, with every pin's layer and position, is delivered with the views
    * - ``scan_in[39:0]``
      - south
      - Metal2
-     - x = 2,826.24
-     - 2,929.92
+     - x = 2,831.04
+     - 2,933.76
    * - ``scan_out[39:0]``
      - south
      - Metal2
-     - x = 2,932.80
-     - 3,036.48
+     - x = 2,936.64
+     - 3,039.36
    * - ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``s_axi_aclk``, ``s_axi_aresetn``
      - south
      - Metal2
-     - x = 3,038.88
-     - 3,052.32
+     - x = 3,041.76
+     - 3,055.20
    * - write address and data, ``s_axi_awaddr`` to ``s_axi_wvalid``
      - south
      - Metal2
-     - x = 3,055.20
-     - 3,201.12
+     - x = 3,057.60
+     - 3,202.56
    * - write response, ``s_axi_bready`` to ``s_axi_bvalid``
      - south
      - Metal2
-     - x = 3,204.00
-     - 3,211.68
+     - x = 3,205.44
+     - 3,213.12
    * - read address and data, ``s_axi_araddr`` to ``s_axi_rvalid``
      - south
      - Metal2
-     - x = 3,214.56
+     - x = 3,215.52
      - 3,355.20
 
 The north edge has no pin. The pixel inputs of each tap enter at the height of its
@@ -424,7 +449,7 @@ floorplan document.
 
 The supply pins are vertical TopMetal1 straps, 2.2 um wide and 454.04 to 454.86 um long,
 37 of ``VSS`` from x = 16.00 to 2,737.60 um and 36 of ``VDD`` from x = 53.80 to 2,699.80
-um, every 75.60 um on each net. ``VDD`` also has a shape of 2.2 by 163.39 um at x = 835.94
+um, every 75.60 um on each net. ``VDD`` also has a shape of 2.2 by 163.39 um at x = 838.22
 um.
 
 .. end generated partition-pins
@@ -541,19 +566,19 @@ TopMetal1 pins, with each partition drawing the power of its own sign-off run.
      - ``VSS``
      - Run
    * - ``pmr_tap``
-     - 32.52
+     - 32.26
      - 2.0%
-     - 0.135% (1.62 mV)
-     - 0.102% (1.23 mV)
+     - 0.122% (1.47 mV)
+     - 0.100% (1.20 mV)
      - ``make signoff-tap``
    * - ``pmr_top``
-     - 149.8, the four partitions' 130.1 included
+     - 148.3, the four partitions' 129.0 included
      - 1.0%
-     - 0.116% (1.39 mV)
-     - 0.176% (2.11 mV)
+     - 0.078% (0.94 mV)
+     - 0.157% (1.89 mV)
      - ``make signoff-top``
 
-The two levels' worst figures add up to at most 0.26% on ``VDD`` and 0.28% on ``VSS``,
+The two levels' worst figures add up to at most 0.21% on ``VDD`` and 0.26% on ``VSS``,
 against the 3%.
 
 .. end generated ir-drop
