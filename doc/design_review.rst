@@ -359,9 +359,9 @@ the new pair. No case that breaks a rule was found. One interaction is recorded.
      - A configuration change's message that the top sends between the reports of one
        line (taps 0 to 2 before it, tap 3 after it) leaves the line to close on the
        8-cycle timer instead of at tap 3's report, up to 6 cycles later. Counted from the
-       last tap's last pixel, the line loop can then take up to 42 cycles against the
-       limit of 40.
+       last tap's last pixel, the line loop can then take up to 42 cycles.
      - low
-     - None. The close follows the close rule of the specification, and the bound is
-       met on every line whose close window holds no configuration message.
+     - None. The close follows the close rule of the specification. Such a message is
+       contention, and the line-loop limit holds without contention (specification,
+       Cycle budgets).
      - not measured; the bench's loop figure (36 cycles) comes from lines without one

@@ -455,10 +455,10 @@ that close's message, apart from the run bit, and follows in a message of its ow
 the specification states under line messages. The close's message keeps the former step
 and tap offsets and its phase update, and a line that starts between the two messages
 is taken with it, so the change acts from the line after. When the taps' lines end
-together, the line closes 16 cycles after the last input pair. The close's message is
-sent 19 cycles after the close, and a line that starts in any later cycle takes it. The
-outcome depends on when the core sees the change, counted from the cycle in which the
-line closes:
+together, the line closes 16 cycles after the last input pair with 4 taps per lane. The
+close's message is sent 19 cycles after the close, and a line that starts in any later
+cycle takes it. The outcome depends on when the core sees the change, counted from the
+cycle in which the line closes:
 
 .. list-table::
    :header-rows: 1

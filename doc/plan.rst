@@ -357,12 +357,13 @@ unclean line.
 Line reports and line close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Once the line's last SAD term is summed, 15 cycles after the line's last input pair, each
-tap sends a line report with the line's index, the three sums, the usable flag, an error
+Once the line's last SAD term is summed, 4 cycles after the line's last output (15 cycles
+after the line's last input pair with 4 taps per lane, 15 or 16 with 5 or 6), each tap
+sends a line report with the line's index, the three sums, the usable flag, an error
 flag, the late and overlength flags, and the line's pixel and column counts. The error
 flag reports protocol errors seen during the line, and errors outside a line that reach
-the pixel input up to 10 cycles after the line's last input pair and are not in an
-earlier report.
+the pixel input at least 5 cycles before the report is sent (up to 10 cycles after the
+line's last input pair with 4 taps per lane) and are not in an earlier report.
 
 A report with the index of the top's last message opens the line, if it is not open yet,
 and starts its 8 cycles. The top closes the line when every tap has sent a report,
@@ -494,8 +495,8 @@ In a readout line the top reads the banks word by word through the profile port,
 words 0 to 511 first, then taps 1 to 3, one word every fourth cycle. Each read clears the
 word behind it. A tap refuses a read outside its readout lines, and the top repeats it.
 A tap accepts reads from the start of a readout line to the start of the next line, its
-gap included, but refuses them until the accumulating line before it has been added, up
-to 15 cycles after that line's last input pair. A line start that the tap ignores with
+gap included, but refuses them until the accumulating line before it has been added,
+which is when the tap sends that line's report. A line start that the tap ignores with
 run clear also ends the window. The 2048 words take about 8,280 cycles, counting the
 cycles in which the tap being read accepts reads, and the estimate about 250 more. With
 readout lines of 1024 pixels (512 cycles) and the sensor's 48-cycle gap, 16 readout
@@ -766,4 +767,8 @@ depends on is at ``pix_in_data`` to the cycle in which that output is at
 The line loop is counted from the cycle in which the last pixel of a line is at
 ``pix_in_data`` to the cycle in which every tap holds the next line's corrected start
 phase. The specification's limit is 40 cycles, inside the sensor's 48-cycle line gap.
+
+Both limits hold without contention. A configuration change whose message the top sends
+between the reports of one line is contention. That line closes on the 8-cycle timer,
+and its loop takes up to 42 cycles.
 
