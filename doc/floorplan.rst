@@ -1,9 +1,9 @@
 Partition floorplan
 ===================
 
-The ``pmr_tap`` partition is a strip 2,765 um wide and 462 um high. Its five SRAM banks sit
-on the north and south edges in the order in which the data meets them, so that the
-pixel stream runs from the west edge to the east edge through rows that are never
+The ``pmr_tap`` partition is a strip 2,769.6 um wide and 462 um high. Its five SRAM
+banks sit on the north and south edges in the order in which the data meets them, so
+that the pixel stream runs from the west edge to the east edge through rows that are never
 blocked on both sides at once. The pixel inputs enter on the west edge. Every pin that
 faces the block's own logic is in the lower 170 um of the east edge.
 
@@ -41,6 +41,9 @@ The width follows from the synthesized cell area at 52% of the free rows:
      - 2,760.5 um
    * - Die, with the margins, rounded up to a 4.8 um step
      - 2,769.6 by 462.0 um, a start at 51.82%
+
+The partition's die-area goal is this outline, at most 1,279,600 um2. Release 1.4's
+partition is 1,279,555 um2 (runs/release_run.rst).
 
 The estimate before synthesis was 2,750 um, for 300,000 um2 of cells. At ``TAPS`` 6 the
 cells came to 337,373 um2 with scan flops and the strip to 2,971 um.

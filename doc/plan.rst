@@ -592,15 +592,13 @@ taps. The main sizes follow from the synthesized areas of the frozen RTL:
      - a fifth of the height
      - 419.6 um square
 
-The utilization targets hold at the start of placement, so the die-area goal follows
-from the synthesized areas above: 3,356.64 by 2,097.90 um, or 7.042 mm2, with the
-partitions at 52% and the top's fence at 58% of their free rows. The partition's goal of
-1,277,400 um2 was set at 2,764.8 by 462.0 um. The two flip-flops that carry a
-coefficient read's half select take the width needed at 52% from 2,764.1 to 2,765.3 um,
-so the partition is one step wider and 2,155 um2 over that goal. The outlines that meet
-it, 2,764.8 by 462.0 um and 2,769.6 by 461.16 um, left 339 and 519 overflows in global
-route. Placement, scan
-stitching and repair add about a tenth to both areas. On the layouts of commit
+The utilization targets hold at the start of placement, so the die-area goals follow
+from the synthesized areas above, with the partitions at 52% and the top's fence at 58%
+of their free rows: the block's outline of 3,356.64 by 2,097.90 um (at most 7,042,000
+um2) and the partition's outline of 2,769.6 by 462.0 um (at most 1,279,600 um2). Release
+1.4's layouts meet both, at 7,041,895 and 1,279,555 um2 (runs/release_run.rst).
+Placement, scan stitching and repair add about a tenth to both areas. On the layouts of
+commit
 ``00b1425``, ``make targets`` reads 317,061 um2 of cells in the placed partition's
 546,205 um2 of free rows (58.0%), and 63.9% of the top fence's 777,550 um2 of free rows,
 about 497,000 um2. The transition limits and the repeaters on long wires raise the

@@ -574,6 +574,16 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 387,875 / 588,858
      - ``release_run.rst``
+   * - sign-off of release 1.4's layouts at ``714e95c``, the partition's goal at its
+       outline (1,279,600 um2)
+     - sign-off and ``--release`` (``pmr_tap`` and ``pmr_top`` PASS)
+     - +0.210 partition, +0.484 top
+     - 0.000
+     - +0.071 partition, +0.052 top (fast)
+     - none
+     - 0 router, 0 deck
+     - 387,875 / 588,858
+     - ``release_run.rst``
 
 The function runs are not in this table: ``make function`` runs the sign-off command's
 lock, design, bench and mutant checks, and the bench's figures stand in the README.

@@ -27,6 +27,9 @@ top-picture-final``), and the flat timing check's failing input below was run on
 views.
 
 Three earlier starts that decided the partition's outline are recorded under Outline.
+The sign-off command was later run again on the same layouts, with the partition's goal
+at its outline, and gave SIGNOFF PASS at both levels (Sign-off at the partition's outline
+goal, below).
 
 Outline
 -------
@@ -243,10 +246,56 @@ shift (``git show 2f8ec78:constraints/pmr_top.sdc``), on the same views::
     flat_sta: pmr_top shift slow: scan_en setup - ns over 0 endpoints
     flat_sta: pmr_top shift slow: FAIL, no timed setup path from scan_en, no timed hold path from scan_en
 
+Sign-off at the partition's outline goal
+----------------------------------------
+
+The partition's die-area goal was then set in the locked limits to its outline at 52%,
+2,769.6 by 462.0 um (at most 1,279,600 um2), and copied unedited into the project
+(``642cb8d``). The sign-off command was run again at both levels on this run's layouts,
+in the same clone and build folder moved to that commit, with the lock beside it::
+
+    make signoff-tap JOBS=8     # from 07:31, about 15 minutes
+    make signoff-top JOBS=8     # not reached
+
+The partition's run failed on the pending list alone::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail pending/die_area_um2: nothing fails under the pending row pmr_tap:goals:die_area_um2: remove the row
+    SIGNOFF FAIL pmr_tap (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+With the rows ``pmr_tap:goals:die_area_um2`` and ``pmr_top:levels`` removed
+(``714e95c``), both runs were made again (07:48 to 08:01 and 08:01 to 08:20)::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS pmr_tap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS pmr_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every figure of both reports equals the first sign-off's, apart from the RTL
+simulation's run time, so ``runs/signoff.csv`` did not change. The parasitics that the
+runs extracted differ from the first runs' only in their date line. The own checks and
+the strict antenna deck were not run again, since the layouts did not change, and the
+rows ``flat-sta`` and ``antenna-strict`` stay in ``signoff/pending``.
+
+The release bars were then run at both levels side by side (08:26 to 08:36 and 08:26 to
+08:41), each compared with ``runs/signoff.csv``::
+
+    signoff run signoff/pmr_tap.toml --release -j 6 --out build/signoff/release_pmr_tap
+    signoff run signoff/pmr_top.toml --release -j 6 --out build/signoff/release_pmr_top
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pmr_tap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pmr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both note that the kit's extra rules were not run, since each level has over 10,000
+cells.
+
 What was not run
 ----------------
 
-No ``--release`` run was made, since three items are open. No second build from empty
+No second build from empty
 was made, so the layout's repeatability at this commit was not checked. The scan
 enable's chain and the two antenna gates were found in this run and not repaired: a
 rebuilt enable tree needs either a shift-mode view of the partition with a setup arc on

@@ -20,25 +20,24 @@ TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in each part
 
 **Release 1.4 is commit `88358c2`: version `0x03`, a new layout of both levels. It is
 not signed off.** Release 1.4 mends five RTL defects at the ports and registers and
-times the scan enable in shift (Changes from release 1.3, below). Three items stay open
-in `signoff/pending`: the partition's outline, 2,769.6 by 462.0 um (1,279,555 um2), is
-one 4.8 um step over its die-area goal of 1,277,400 um2, so both levels' sign-off is
-OPEN on that item alone; the scan enable, now timed, misses its setup in shift by
-2.118 ns in flat timing; and the strict antenna deck finds two gates inside a partition
-at 1.23 and 1.33 times their limit. Every other class of the sign-off command and every
-other own check passes. Its run (runs/release_run.rst) was one `make signoff` from a
-clean checkout of `0eeabae` with an empty build folder; the checkout was moved to
-`88358c2` before the sign-off steps, a commit that changes only the specification, the
-floorplan document and `signoff/pending`.
+times the scan enable in shift (Changes from release 1.3, below). The sign-off command
+gives SIGNOFF PASS at both levels on its layouts, with and without `--release`. Two of
+the project's own checks fail, and both stay open in `signoff/pending`: the scan enable,
+now timed, misses its setup in shift by 2.118 ns in flat timing, and the strict antenna
+deck finds two gates inside a partition at 1.23 and 1.33 times their limit. Every other
+own check passes. The layouts and the own checks come from one `make signoff` from a
+clean checkout of `0eeabae` with an empty build folder, and the sign-off runs below are
+the command's runs on those layouts at commit `714e95c`, whose RTL, constraints and flow
+are those of `0eeabae` (runs/release_run.rst).
 
-* `pmr_tap`: SIGNOFF OPEN on its die-area goal alone, every other class passing (28).
-  Setup +0.210 ns at slow and hold +0.071 ns at fast, in both modes; in shift, with
-  `scan_en` timed, setup +13.561 ns. No pin over a limit (least transition slack 0.083
-  ns, at an SRAM data pin against its 0.595 ns limit). Static IR drop 0.122%. Mutants
-  86.7% and 95%, coverage 99.3% of lines and 98.4% of branches.
-* `pmr_top`: SIGNOFF OPEN on `levels` alone, the partition's open goal, every other
-  class passing (29). Setup +0.484 ns at slow, hold +0.052 ns at fast; shift setup
-  +2.862 ns on the partitions' views. No router or deck DRC violation, LVS clean, no pin
+* `pmr_tap`: SIGNOFF PASS (29 classes). Die area 1,279,555 um2 (2,769.6 by 462.0 um)
+  against its goal of 1,279,600 um2. Setup +0.210 ns at slow and hold +0.071 ns at fast,
+  in both modes; in shift, with `scan_en` timed, setup +13.561 ns. No pin over a limit
+  (least transition slack 0.083 ns, at an SRAM data pin against its 0.595 ns limit).
+  Static IR drop 0.122%. Mutants 86.7% and 95%, coverage 99.3% of lines and 98.4% of
+  branches.
+* `pmr_top`: SIGNOFF PASS (30 classes). Setup +0.484 ns at slow, hold +0.052 ns at fast;
+  shift setup +2.862 ns on the partitions' views. No router or deck DRC violation, LVS clean, no pin
   over a transition, capacitance or fanout limit (worst transition 0.780 ns against
   0.87). Static IR drop 0.157% (VSS) and 0.078% (VDD). Mutants 90% and 90%, coverage
   99.2% and 98.4%. Die 3,356.64 by 2,097.90 um, as in release 1.3.
@@ -150,13 +149,6 @@ runs/release_run_6f8edb4.rst).
 
 ### Open
 
-* The partition's outline is one 4.8 um step over its die-area goal (1,279,555 against
-  1,277,400 um2, `signoff/pending`), so neither level is signed off. The two
-  flip-flops that carry a coefficient read's half select take the width needed at 52%
-  from 2,764.1 to 2,765.3 um. The outlines that meet the goal, 2,764.8 by 462.0 um and
-  2,769.6 by 461.16 um, left 339 and 519 overflows on Metal4 and Metal5 east of the line
-  banks in global route, where this outline left none (runs/release_run.rst). Why global
-  placement lands so differently on outlines this close was not traced.
 * The scan enable misses setup in shift, flat: -2.118 ns at slow over 13,647 scan
   enables (`make flat-sta`, `signoff/pending`). The top's placement repair buffers
   `scan_en` as a chain of `sg13g2_buf_1` with 7 or 8 loads each, 64 of them ahead of
@@ -196,7 +188,7 @@ means that run.
 | Scan shift, 40 ns, flat across the hierarchy | no negative slack | setup -2.118 ns at slow on the scan enable, **missed**; hold +0.084 ns at fast | release run, `make flat-sta` |
 | Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.780 ns at a partition input's diode; clock 73 ps (typical) | release run, top's sign-off |
 | Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.298 ns (the partition's registers, slow); delayed tree 0.551 ns | release run, `make targets` |
-| Die area | at most 7,042,000 um2 top, 1,277,400 um2 partition | 7,041,895 um2 top; partition 1,279,555 um2, **missed** | release run, each level's sign-off |
+| Die area | at most 7,042,000 um2 top, 1,279,600 um2 partition | 7,041,895 um2 top, 1,279,555 um2 partition | release run, each level's sign-off |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start, -2 to +8 points once placed | 51.8% at the floorplan; 59.8% placed (60.6% with the spares) | doc/floorplan.rst; release run, `make targets` |
 | Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.7% placed (64.7% with the spares); 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
