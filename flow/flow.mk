@@ -100,7 +100,8 @@ $(TAP_RESULTS)/4_cts.odb: $(TAP_RESULTS)/3_place.checked flow/pmr_tap/route.mk \
 		flow/pmr_tap/clock_branches.tcl flow/pmr_tap/clock.tcl
 	$(TAP_ROUTE_ORFS) do-4_1_cts do-4_cts
 
-$(TAP_RESULTS)/5_1_grt.odb: $(TAP_RESULTS)/4_cts.odb flow/pmr_tap/global_route.tcl flow/pmr_tap/global_route_run.tcl
+$(TAP_RESULTS)/5_1_grt.odb: $(TAP_RESULTS)/4_cts.odb flow/pmr_tap/global_route.tcl flow/pmr_tap/global_route_run.tcl \
+		flow/pmr_tap/gate_diodes.tcl
 	$(TAP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pmr_tap/global_route_run.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(TAP_RESULTS)/5_route.odb: $(TAP_RESULTS)/5_1_grt.odb flow/pmr_tap/detail_route.tcl flow/pmr_tap/antenna.tcl

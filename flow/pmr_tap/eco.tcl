@@ -284,6 +284,10 @@ repair_timing_helper -hold
 # of them (RSZ-0074), so what is left after hold repair is only sized.
 repair_extracted 0
 
+# a hold buffer on a port's net is a new gate there
+source [file dirname [info script]]/gate_diodes.tcl
+gate_diodes eco_gate_diode
+
 # only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {

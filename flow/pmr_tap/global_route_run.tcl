@@ -172,6 +172,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 916 "global route: $delayed SRAM inputs behind a delay cell for hold"
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_sram_hold.rpt
+
+# diodes at the gates, after the last repair that adds a gate to a port's net
+source [file dirname [info script]]/gate_diodes.tcl
+global_route -start_incremental
+gate_diodes gate_diode
+detailed_placement
+if {[gate_diodes gate_diode_moved]} {
+    detailed_placement
+}
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_gate_diodes.rpt
 estimate_parasitics -global_routing
 
 # antennas while the wires are still guides, so that the detailed router routes the
