@@ -177,17 +177,16 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 source [file dirname [info script]]/gate_diodes.tcl
 global_route -start_incremental
 gate_diodes gate_diode
-detailed_placement
-if {[gate_diodes gate_diode_moved]} {
-    detailed_placement
-}
+# the places that the first pass moved gates from are free in the second
+gate_diodes gate_diode_second
+global_connect
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_gate_diodes.rpt
 estimate_parasitics -global_routing
 
 # antennas while the wires are still guides, so that the detailed router routes the
 # diodes in its first pass
-repair_antennas -iterations 5 -ratio_margin 20
+repair_antennas -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
