@@ -43,7 +43,7 @@ The width follows from the synthesized cell area at 52% of the free rows:
      - 2,769.6 by 462.0 um, a start at 51.82%
 
 The partition's die-area goal is this outline, at most 1,279,600 um2. Release 1.4's
-partition is 1,279,555 um2 (runs/release_run.rst).
+partition is 1,279,555 um2 (runs/release_run_88358c2.rst).
 
 The estimate before synthesis was 2,750 um, for 300,000 um2 of cells. At ``TAPS`` 6 the
 cells came to 337,373 um2 with scan flops and the strip to 2,971 um.

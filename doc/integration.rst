@@ -14,11 +14,11 @@ Tomar-PMR specification.
 .. begin generated run, written by make integration-notes (scripts/integration_notes.py)
 
 The figures read from the views in these notes are those of ``make handoff`` at commit
-``88358c2`` (2026-12-26 06:43 UTC), run in a working tree that differed from the commit
+``105fe19`` (2026-12-26 22:42 UTC), run in a working tree that differed from the commit
 only in ``runs/signoff.csv``. Its manifest names every view with the run and database that
 it was written from. The views are of the layouts of that build,
 ``build/pmr_tap/final.odb`` and ``build/pmr_top/final.odb``, whose GDS files begin with
-the SHA-256 ``148aa019325f`` and ``a1fbe5b53e08``, and the power and IR drop figures come
+the SHA-256 ``72b2a77a208f`` and ``d54477b7957c``, and the power and IR drop figures come
 from the same layouts' sign-off runs.
 
 .. end generated run
@@ -86,21 +86,21 @@ as read by the resolution of the delivered SDC (``make handoff``).
    * - ``pmr_top``
      - ``clk``
      - 2.885
-     - 1.816
-     - 1.227
+     - 1.814
+     - 1.225
    * - ``pmr_top``
      - ``s_axi_aclk``
-     - 3.065
-     - 1.900
-     - 1.267
+     - 3.110
+     - 1.925
+     - 1.281
    * - ``pmr_tap``
      - ``clk``
-     - 2.264
-     - 1.445
-     - 0.994
+     - 2.266
+     - 1.449
+     - 0.999
 
 At the slow corner the top's register nearest the mean of ``clk`` has its early and late
-arrivals at 2.740 and 3.029 ns, 5.0% below and above the mean of 2.885 ns.
+arrivals at 2.741 and 3.030 ns, 5.0% below and above the mean of 2.885 ns.
 
 .. end generated insertion-delay
 
@@ -170,8 +170,8 @@ gives its arrivals and the mean at that corner.
 .. begin generated sdc-example, written by make integration-notes (scripts/integration_notes.py)
 
 At the slow corner in the functional mode, for example, ``pix_in_*`` has an input delay of
-6.5288 ns (max) and 2.7404 ns (min), and ``pix_out_*`` an output delay of 0.8712 ns (max)
-and -2.7404 ns (min).
+6.5295 ns (max) and 2.7409 ns (min), and ``pix_out_*`` an output delay of 0.8705 ns (max)
+and -2.7409 ns (min).
 
 .. end generated sdc-example
 
@@ -566,19 +566,19 @@ TopMetal1 pins, with each partition drawing the power of its own sign-off run.
      - ``VSS``
      - Run
    * - ``pmr_tap``
-     - 32.26
+     - 32.27
      - 2.0%
-     - 0.122% (1.47 mV)
+     - 0.123% (1.47 mV)
      - 0.100% (1.20 mV)
      - ``make signoff-tap``
    * - ``pmr_top``
-     - 148.3, the four partitions' 129.0 included
+     - 148.5, the four partitions' 129.1 included
      - 1.0%
-     - 0.078% (0.94 mV)
-     - 0.157% (1.89 mV)
+     - 0.085% (1.02 mV)
+     - 0.172% (2.07 mV)
      - ``make signoff-top``
 
-The two levels' worst figures add up to at most 0.21% on ``VDD`` and 0.26% on ``VSS``,
+The two levels' worst figures add up to at most 0.21% on ``VDD`` and 0.28% on ``VSS``,
 against the 3%.
 
 .. end generated ir-drop
@@ -622,11 +622,9 @@ runs.
        the 40 ns shift period with the shift mode's port budgets.
      - The tester holds ``test_mode`` and ``scan_en`` high while shifting.
        ``make scan-sim`` shifts every chain of both levels' gate netlists with both high.
-       Flat timing of the hierarchy finds the enables 2.118 ns short of setup at the slow
-       corner, since the top's enable reaches the partitions through a chain of single
-       buffers. Until that is rebuilt, ``scan_en`` must settle within 5.8 ns of the shift
-       clock's edge, not the 8 ns budget, or the shift clock must run at 42.2 ns or
-       slower.
+       The partitions' views carry no setup arc on ``scan_en``, so the enable into the
+       partitions is timed only flat (``make flat-sta``), which finds 4.149 ns of setup
+       slack at the slow corner.
    * - ``pmr_top``
      - ``func``
      - ``set_max_delay 4.35 -ignore_clock_latency -from rst_n``

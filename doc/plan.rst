@@ -596,7 +596,7 @@ The utilization targets hold at the start of placement, so the die-area goals fo
 from the synthesized areas above, with the partitions at 52% and the top's fence at 58%
 of their free rows: the block's outline of 3,356.64 by 2,097.90 um (at most 7,042,000
 um2) and the partition's outline of 2,769.6 by 462.0 um (at most 1,279,600 um2). Release
-1.4's layouts meet both, at 7,041,895 and 1,279,555 um2 (runs/release_run.rst).
+1.4's layouts meet both, at 7,041,895 and 1,279,555 um2 (runs/release_run_88358c2.rst).
 Placement, scan stitching and repair add about a tenth to both areas. On the layouts of
 commit
 ``00b1425``, ``make targets`` reads 317,061 um2 of cells in the placed partition's

@@ -253,3 +253,66 @@ are 20 fingers on the same four layers: the gates at 200.6 and 201.0 in each of 
 partitions, the gate at 202.6 in the southern partition only (525.74, 291.65), and one
 gate of the top's own logic at 200.5 (2847.25, 1335.0). All lie between the limit and
 1.1 times it; the largest ratio is 202.6.
+
+Diodes at the ports' gates
+--------------------------
+
+Release 1.4's top GDS had two gates inside ``u_tap0`` over 1.1 times their limit, on the
+nets of ``trk_msg_step[18]`` and ``trk_msg_phase[4]`` (246.3 and 265.4, counted from
+Metal4 to TopMetal2). Both ports feed a hold delay cell, as 180 of the ports' 203 gates do,
+most of them packed behind the east pins, and on the rebuilt partition their port diodes stand 60 and 68 um
+south of those cells (``port_diode_114`` at y = 130.6 um for a gate at y = 198.6 um). A
+diode that far joins the gate only through whatever metal the router chose, and the
+top's wires, which the top's check cannot follow into the abstract, can reach the gate
+first.
+
+The partition flow now puts a diode beside each gate that an input port drives, and
+beside each SRAM input driven by logic (flow/pmr_tap/gate_diodes.tcl), after the last
+repair of global route and again in the ECO. Inputs tied off by a tie cell are left out.
+
+Placement of these diodes was decided on the tree's database of the first start
+(``4_cts.odb`` at ``3591e51``), with the port diodes placed as in the flow and one global
+route at 4 threads, before the repairs of global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the gate diodes
+     - Gates without a diode in reach
+     - Global route
+   * - none (the flow before the change)
+     - all but 14, which have their port diode in reach
+     - no overflow
+   * - at the gate, legalized (the first start)
+     - 113 after one pass, diodes moved up to 121 um
+     - congested, and the antenna repair's route stopped on ``GRT-0232``
+   * - the free gap nearest the gate, fixed
+     - 117 (20 um for a cell, 100 um for an SRAM pin)
+     - no overflow
+   * - as above, and a gate with no gap moves up to 40 um beside its diode
+     - 92
+     - no overflow
+   * - as above with moves up to 60 um, in two passes
+     - 28
+     - 8 overflow edges (Metal2 1, Metal4 7)
+   * - the port diodes' columns by gate instead of by pin, then gaps
+     - 92 to 98
+     - 8 to 10 overflow edges
+
+The flow takes the last but one: gaps first, then moves up to 60 um, in two passes, with
+the antenna repair of global route allowed to go on with congestion. Most gates without
+a gap are hold delay cells packed at 64 to 83% of their rows behind the east pins.
+
+Release 1.5 (runs/release_run.rst) was built with this flow. Global route left 32
+gates without a diode: 20 inputs of the profile bank and 12 hold delay cells behind east
+ports. The top's GDS then had one gate over 1.1 times its limit, one of those 12::
+
+    build/antenna/pmr_tap.lyrdb: 8 items
+    build/antenna/pmr_top.lyrdb: 50 items
+      FAIL   Ant.b_Metal4       ratio    309.5 limit 200.0 at (2770.06,1628.51)
+    antenna-strict: FAIL, 8 items over 1.10 times their limit
+
+It is ``hold4296``, the hold delay cell of ``cfg_coef_wdata[14]`` in ``u_tap0``, whose port
+diode stands 87 um away. The two gates of release 1.4 have diodes 5.7 and 4.4 um from
+their inputs and are no longer items. The other 42 items of the top and the partition's
+eight stand between the limit and 1.1 times it.

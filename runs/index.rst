@@ -561,7 +561,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none, 339, 519
      - -
      - -
-     - ``release_run.rst``
+     - ``release_run_88358c2.rst``
    * - release run (release 1.4): ``make signoff`` from empty at ``0eeabae``, moved to
        ``88358c2`` before sign-off
      - GDS of both levels, sign-off (``pmr_tap`` OPEN on its die-area goal, ``pmr_top``
@@ -573,7 +573,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none
      - 0 router, 0 deck
      - 387,875 / 588,858
-     - ``release_run.rst``
+     - ``release_run_88358c2.rst``
    * - sign-off of release 1.4's layouts at ``714e95c``, the partition's goal at its
        outline (1,279,600 um2)
      - sign-off and ``--release`` (``pmr_tap`` and ``pmr_top`` PASS)
@@ -583,6 +583,36 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none
      - 0 router, 0 deck
      - 387,875 / 588,858
+     - ``release_run_88358c2.rst``
+   * - release 1.5, first start at ``3591e51``: gate diodes legalized at their gates
+     - stopped at the partition's global route (``GRT-0232``)
+     - -
+     - -
+     - -
+     - congested
+     - -
+     - -
+     - ``release_run.rst``
+   * - gate diode placements on the first start's tree database (six trials, one global
+       route each, 4 threads)
+     - partition global route, before its repairs
+     - -
+     - -
+     - -
+     - none to 10 edges
+     - -
+     - -
+     - ``antenna_strict.rst``
+   * - release run (release 1.5): ``make signoff`` at ``105fe19``, the partition's
+       stages to its tree kept from the first start
+     - GDS of both levels, sign-off (``pmr_tap`` and ``pmr_top`` PASS, also with
+       ``--release``), own checks (all pass but the strict antenna deck, one gate), notes
+     - +0.157 partition, +0.235 top
+     - 0.000
+     - +0.081 partition, +0.048 top (fast)
+     - none at the top; the partition's gate diodes left congestion warnings
+     - 0 router, 0 deck
+     - 390,058 / 589,620
      - ``release_run.rst``
 
 The function runs are not in this table: ``make function`` runs the sign-off command's

@@ -10,7 +10,7 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The routed block of release 1.4 (`make top-picture-final` on its release run): the four partitions
+The routed block of release 1.5 (`make top-picture-final` on its release run): the four partitions
 stacked on the west, the top's fenced logic in the column east of them, and the process
 monitor's keep-out in the north-east corner, crossed only by the top's TopMetal1 and
 TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in each partition and
@@ -18,39 +18,58 @@ TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in each part
 
 ## Status
 
-**Release 1.4 is commit `88358c2`: version `0x03`, a new layout of both levels. It is
-not signed off.** Release 1.4 mends five RTL defects at the ports and registers and
-times the scan enable in shift (Changes from release 1.3, below). The sign-off command
-gives SIGNOFF PASS at both levels on its layouts, with and without `--release`. Two of
-the project's own checks fail, and both stay open in `signoff/pending`: the scan enable,
-now timed, misses its setup in shift by 2.118 ns in flat timing, and the strict antenna
-deck finds two gates inside a partition at 1.23 and 1.33 times their limit. Every other
-own check passes. The layouts and the own checks come from one `make signoff` from a
-clean checkout of `0eeabae` with an empty build folder, and the sign-off runs below are
-the command's runs on those layouts at commit `714e95c`, whose RTL, constraints and flow
-are those of `0eeabae` (runs/release_run.rst).
+**Release 1.5 is the layout of both levels that one `make signoff` built at commit
+`105fe19`, from release 1.4's RTL and constraints. It is not signed off.** It puts an
+antenna diode beside each gate that a partition input drives (Changes from release 1.4,
+below). The sign-off command gives SIGNOFF PASS at both levels on its layouts, with and
+without `--release`. Every own check passes but the strict antenna deck, which finds one
+gate inside `u_tap0` at 1.55 times its limit, open in `signoff/pending`. The figures
+below come from that run (runs/release_run.rst). `ID` still reads `0x504D5203`, as in
+release 1.4, since the function did not change, so the register cannot tell the two
+releases apart.
 
 * `pmr_tap`: SIGNOFF PASS (29 classes). Die area 1,279,555 um2 (2,769.6 by 462.0 um)
-  against its goal of 1,279,600 um2. Setup +0.210 ns at slow and hold +0.071 ns at fast,
-  in both modes; in shift, with `scan_en` timed, setup +13.561 ns. No pin over a limit
-  (least transition slack 0.083 ns, at an SRAM data pin against its 0.595 ns limit).
-  Static IR drop 0.122%. Mutants 86.7% and 95%, coverage 99.3% of lines and 98.4% of
-  branches.
-* `pmr_top`: SIGNOFF PASS (30 classes). Setup +0.484 ns at slow, hold +0.052 ns at fast;
-  shift setup +2.862 ns on the partitions' views. No router or deck DRC violation, LVS clean, no pin
-  over a transition, capacitance or fanout limit (worst transition 0.780 ns against
-  0.87). Static IR drop 0.157% (VSS) and 0.078% (VDD). Mutants 90% and 90%, coverage
-  99.2% and 98.4%. Die 3,356.64 by 2,097.90 um, as in release 1.3.
+  against its goal of 1,279,600 um2. Setup +0.157 ns at slow and hold +0.081 ns at fast,
+  in both modes; in shift, with `scan_en` timed, setup +14.275 ns. No pin over a limit
+  (worst transition 0.781 ns against 0.87). Static IR drop 0.123%. Mutants 86.7% and
+  95%, coverage 99.3% of lines and 98.4% of branches.
+* `pmr_top`: SIGNOFF PASS (30 classes). Setup +0.235 ns at slow, hold +0.048 ns at fast;
+  shift setup +6.147 ns on the partitions' views. No router or deck DRC violation, LVS
+  clean, no pin over a transition, capacitance or fanout limit (worst transition 0.780 ns
+  against 0.87). Static IR drop 0.172% (VSS) and 0.085% (VDD). Mutants 90% and 90%,
+  coverage 99.2% and 98.4%. Die 3,356.64 by 2,097.90 um, as in release 1.4.
 * Own checks on the run's layouts: scan shift through all 40 chains (69,073 bits),
-  four-state, the sky130 netlist on the bench, the floorplan targets and the clock
-  report, the spare check, the version check (`0x03`) and the hand-off views pass. Flat
-  timing passes in the functional mode at both corners and fails in shift at slow on the
-  scan enable (-2.118 ns). The strict antenna deck fails on 16 items (two gates) over
-  1.1 times their limit.
+  four-state, the sky130 netlist on the bench, flat timing in both modes at both corners
+  (scan enable setup in shift +4.149 ns at slow), the floorplan targets and the clock
+  report, the spare check, the version check (`0x03`) and the hand-off views pass. The
+  strict antenna deck fails on 8 items (one gate) over 1.1 times their limit.
 
 The integration notes (`doc/integration.rst`) carry this run's figures from its hand-off.
 
-### Changes from release 1.3
+### Changes from release 1.4
+
+* The partition puts a diode beside each gate that an input port drives and beside each
+  SRAM input driven by logic, in the free gap nearest the gate, and moves a gate up to
+  60 um where it has no such gap (runs/antenna_strict.rst). Release 1.4's two gates over
+  the strict deck's allowance, behind `trk_msg_step[18]` and `trk_msg_phase[4]`, now
+  have diodes within 6 um and are no longer items. Global route left 32 gates without a diode,
+  and one of them is the item that fails (Open, below).
+* The partition's setup at slow went from +0.210 to +0.157 ns and the top's from +0.484
+  to +0.235 ns. The top's hold at fast is +0.048 ns, with one endpoint under the ECO's
+  0.05 ns target.
+* Flat timing meets the scan enable's setup in shift, +4.149 ns at slow, where release
+  1.4 missed it by 2.118 ns. Nothing in the enable's own flow changed (Open, below).
+
+### Release 1.4
+
+**Release 1.4 is commit `88358c2`: version `0x03`, a new layout of both levels.** It
+mended five RTL defects at the ports and registers and timed the scan enable in shift
+(runs/release_run_88358c2.rst). The sign-off command gave SIGNOFF PASS at both levels on
+its layouts, with and without `--release`. Two own checks failed: flat timing in shift
+missed the scan enable's setup by 2.118 ns, and the strict antenna deck found two gates
+inside a partition at 1.23 and 1.33 times their limit.
+
+#### Changes from release 1.3
 
 * A partition's coefficient read carries its half select with it, so a request that
   follows within the read's latency no longer gives it the other half. The partition's
@@ -70,7 +89,7 @@ The integration notes (`doc/integration.rst`) carry this run's figures from its 
   and fails if no path from `scan_en` is timed. The partition meets it (shift setup
   +13.561 ns at slow, hold +0.071 ns at fast). Flat, the block misses it: setup
   -2.118 ns at slow over 13,647 scan enables (hold +0.084 ns at fast), since the top's
-  enable reaches the partitions through a chain of single buffers (Open, below).
+  enable reaches the partitions through a chain of single buffers.
 * `STATUS` bit 5 `EVENT_PENDING`, made by metal alone in release 1.3, is in the RTL, and
   `ID` reads `0x504D5203`.
 * The partition is 2,769.6 by 462.0 um (release 1.3: 2,764.8 by 462.0 um), since the two
@@ -149,19 +168,23 @@ runs/release_run_6f8edb4.rst).
 
 ### Open
 
-* The scan enable misses setup in shift, flat: -2.118 ns at slow over 13,647 scan
-  enables (`make flat-sta`, `signoff/pending`). The top's placement repair buffers
-  `scan_en` as a chain of `sg13g2_buf_1` with 7 or 8 loads each, 64 of them ahead of
-  `u_tap0`, so the enable reaches `u_tap0` 28 ns after the port, 36 ns after the clock
-  edge, against the partitions' 20 ns shift budget. The top's sign-off passes, since the
-  partitions' views carry a hold arc on `scan_en` but no setup arc. Until the tree is
-  rebuilt, the tester must settle `scan_en` within 5.8 ns of the shift clock's edge or
-  shift at 42.2 ns or slower (integration notes, Timing exceptions).
-* The strict antenna deck (`make antenna-strict`) finds 98 items in the top's GDS, 16 of
-  them over 1.1 times their limit: two gates inside `u_tap0` near its east edge, at
-  (2778.2, 1745.9) and (2783.5, 1766.6) um, with ratios of 246.3 and 265.4 against 200
-  from Metal4 to TopMetal2 (`signoff/pending`). Sign-off's antenna and DRC checks pass.
-  The nets were not traced.
+* The strict antenna deck (`make antenna-strict`) finds 50 items in the top's GDS, 8 of
+  them over 1.1 times their limit: one gate inside `u_tap0`, the hold delay cell of
+  `cfg_coef_wdata[14]` at (2,750.06, 57.29) um of the partition, with a ratio of 309.5
+  against 200 from Metal4 to TopMetal2 (`signoff/pending`). It is one of 12 hold delay
+  cells behind the east ports that global route left without a diode, since no gap for
+  it and its diode lay within 60 um. Sign-off's antenna and DRC checks pass.
+* The profile bank's 20 address and enable inputs have no diode of their own, since
+  their rows are full within 100 um. The partition's GDS has no item over the allowance
+  there.
+* The scan enable into the partitions is timed only flat, since the partitions' views
+  carry a hold arc on `scan_en` but no setup arc, so the top's flow buffers it without
+  its 20 ns budget. Release 1.5 meets it by 4.149 ns and release 1.4 missed it by
+  2.118 ns, with the same flow.
+* The delivered LEF of `pmr_top` carries no antenna values, and the top's own input ports
+  drive their port buffers with no diode beside them, so the chip's antenna check cannot
+  see the gates behind those ports. The inputs wired straight to the partitions reach
+  gates that have diodes.
 * Of the logic that release 1.4 changed, the sign-off command's draws reach only the run
   condition of a busy line start (partition mutant 92, caught by the idle case). For the
   rest, each change's bench case, seen failing on the RTL before it, stands in.
@@ -169,7 +192,7 @@ runs/release_run_6f8edb4.rst).
   partition's GDS both carry them, and the merge joins cells of one name). The shapes
   coincide, so the masks are unaffected.
 
-The figures below come from release 1.4's run (runs/release_run.rst); "release run"
+The figures below come from release 1.5's run (runs/release_run.rst); "release run"
 means that run.
 
 | Target (specification) | Limit | Measured | Run |
@@ -181,18 +204,18 @@ means that run.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 86.7% and 95% | release run, each level's sign-off, and runs/function.rst; four more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,945 at `TAPS` 4 | release run, partition synthesis; runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 28,190 without buffers and ties | release run, `make top-synth` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.210 ns | release run, partition sign-off |
-| Hold, every mode and corner, partition | no negative slack | +0.071 ns (fast) | same |
-| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, least slack 0.083 ns (SRAM pin, 0.595 ns limit); clock 122 ps (typical) | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | +0.484 ns, hold +0.052 ns at fast and +0.256 ns at slow | release run, top's sign-off |
-| Scan shift, 40 ns, flat across the hierarchy | no negative slack | setup -2.118 ns at slow on the scan enable, **missed**; hold +0.084 ns at fast | release run, `make flat-sta` |
-| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.780 ns at a partition input's diode; clock 73 ps (typical) | release run, top's sign-off |
-| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.298 ns (the partition's registers, slow); delayed tree 0.551 ns | release run, `make targets` |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.157 ns | release run, partition sign-off |
+| Hold, every mode and corner, partition | no negative slack | +0.081 ns (fast) | same |
+| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.781 ns against 0.87 ns; clock 123 ps (typical) | same |
+| Core clock, slow corner with OCV, top | 8.695 ns | +0.235 ns, hold +0.048 ns at fast and +0.201 ns at slow | release run, top's sign-off |
+| Scan shift, 40 ns, flat across the hierarchy | no negative slack | setup +4.149 ns at slow on the scan enable; hold +0.110 ns at fast | release run, `make flat-sta` |
+| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.780 ns at a partition input's diode; clock 62 ps (typical) | release run, top's sign-off |
+| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.291 ns (the partition's registers, slow); delayed tree 0.496 ns | release run, `make targets` |
 | Die area | at most 7,042,000 um2 top, 1,279,600 um2 partition | 7,041,895 um2 top, 1,279,555 um2 partition | release run, each level's sign-off |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start, -2 to +8 points once placed | 51.8% at the floorplan; 59.8% placed (60.6% with the spares) | doc/floorplan.rst; release run, `make targets` |
-| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.7% placed (64.7% with the spares); 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.122%; top 0.078% (VDD), 0.157% (VSS) | release run, each level's sign-off |
+| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.8% placed (64.7% with the spares); 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.123% (VDD), 0.100% (VSS); top 0.085% (VDD), 0.172% (VSS) | release run, each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 55,164 cells without buffers and ties | `make sky130-synth` at `88358c2` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
