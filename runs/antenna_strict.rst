@@ -316,3 +316,33 @@ It is ``hold4296``, the hold delay cell of ``cfg_coef_wdata[14]`` in ``u_tap0``,
 diode stands 87 um away. The two gates of release 1.4 have diodes 5.7 and 4.4 um from
 their inputs and are no longer items. The other 42 items of the top and the partition's
 eight stand between the limit and 1.1 times it.
+
+Gates moved up to 120 um (trial)
+--------------------------------
+
+The flow after release 1.5 lets a gate with no gap in reach move up to 120 um, in place
+of 60. The partition was built with it, as a trial, from release 1.5's tree database in
+a working clone, at 4 threads, through detailed routing and the GDS, without the ECO or
+the timing views::
+
+    [INFO FLW-0936] antenna: 425 gate diodes added, 91 of them beside a gate moved to make room, 17 gates with a diode in reach, 24 with no free site in reach
+    [INFO FLW-0936] antenna: 7 gate diodes added, 0 of them beside a gate moved to make room, 439 gates with a diode in reach, 20 with no free site in reach
+
+Every port gate has a diode, and the 20 gates without one are inputs of the profile bank.
+Global route ended with congestion warnings (31 regions in its report), as in release
+1.5, with setup +0.095 ns and hold +0.032 ns on the flow's estimates at its end, and
+detailed routing ended with no violation after one round of antenna repair.
+``scripts/swap_partition_gds.py`` then put this partition into release 1.5's top GDS at
+its four places, and the strict deck ran on both::
+
+    pmr_tap.lyrdb: 0 items
+    antenna-strict: PASS, no item over 1.10 times its limit
+    pmr_top.lyrdb: 26 items
+      stands Ant.b_TopMetal2    ratio    202.8 limit 200.0 at (3175.34,29.23)
+    antenna-strict: PASS, no item over 1.10 times its limit
+
+The top's 26 items are three gates of its own logic, east of the partitions, at 200.3,
+200.7 and 202.8, which release 1.5's top GDS has too. No item lies inside a partition.
+
+Timing and the top's own routing are not judged this way, and release 1.5's layouts
+stand until a release run builds both levels with this flow.

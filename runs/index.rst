@@ -614,6 +614,16 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router, 0 deck
      - 390,058 / 589,620
      - ``release_run.rst``
+   * - trial: the partition with gates moved up to 120 um, from release 1.5's tree
+       database (4 threads), swapped into release 1.5's top GDS
+     - partition GDS, no ECO or views; strict antenna deck on both GDS (PASS)
+     - +0.095 (flow's estimate at the end of global route)
+     - 0.000
+     - +0.032 (same)
+     - congestion warnings, none after detailed routing
+     - 0 router
+     - -
+     - ``antenna_strict.rst``
 
 The function runs are not in this table: ``make function`` runs the sign-off command's
 lock, design, bench and mutant checks, and the bench's figures stand in the README.

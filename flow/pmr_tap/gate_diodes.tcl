@@ -10,7 +10,7 @@
 # them. Each diode therefore takes the free gap nearest its gate, fixed there, within
 # 20 um of a gate or 100 um of an SRAM pin, whose halo keeps cells 40 um away. The hold
 # delay cells packed behind the east pins have no such gap, so a gate there moves up to
-# 60 um into a gap that holds it and its diode side by side. A gate with neither is
+# 120 um into a gap that holds it and its diode side by side. A gate with neither is
 # reported and left without.
 
 # The free gap of a row nearest (x, y) that holds a width of needed, within reach,
@@ -145,7 +145,7 @@ proc gate_diodes {prefix} {
     set ::gate_diode_rows $rows
     set ::gate_diode_taken $taken
     set ::gate_diode_grid [list $base $height]
-    set move_reach [ord::microns_to_dbu 60.0]
+    set move_reach [ord::microns_to_dbu 120.0]
     set added 0
     set kept 0
     set moves 0

@@ -173,7 +173,11 @@ runs/release_run_6f8edb4.rst).
   `cfg_coef_wdata[14]` at (2,750.06, 57.29) um of the partition, with a ratio of 309.5
   against 200 from Metal4 to TopMetal2 (`signoff/pending`). It is one of 12 hold delay
   cells behind the east ports that global route left without a diode, since no gap for
-  it and its diode lay within 60 um. Sign-off's antenna and DRC checks pass.
+  it and its diode lay within 60 um. Sign-off's antenna and DRC checks pass. The flow
+  after release 1.5 moves such a gate up to 120 um. A partition built with it as a
+  trial gave every port gate a diode, and with it in release 1.5's top GDS the deck
+  found no item over 1.1 times its limit (runs/antenna_strict.rst). No release run has
+  been made with it, so timing and the top's layout with it are not yet known.
 * The profile bank's 20 address and enable inputs have no diode of their own, since
   their rows are full within 100 um. The partition's GDS has no item over the allowance
   there.
