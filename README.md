@@ -178,13 +178,13 @@ runs/release_run_6f8edb4.rst).
   trial gave every port gate a diode, and with it in release 1.5's top GDS the deck
   found no item over 1.1 times its limit (runs/antenna_strict.rst). No release run has
   been made with it, so timing and the top's layout with it are not yet known.
-* The profile bank's 20 address and enable inputs have no diode of their own, since
-  their rows are full within 100 um. The partition's GDS has no item over the allowance
-  there.
+* The profile bank's 20 address and enable inputs have no diode of their own, since no
+  gap lies within 100 um of them. The partition's GDS has one gate over the limit, at
+  203.6, inside the allowance.
 * The scan enable into the partitions is timed only flat, since the partitions' views
   carry a hold arc on `scan_en` but no setup arc, so the top's flow buffers it without
   its 20 ns budget. Release 1.5 meets it by 4.149 ns and release 1.4 missed it by
-  2.118 ns, with the same flow.
+  2.118 ns, with no change to the enable's flow between them.
 * The delivered LEF of `pmr_top` carries no antenna values, and the top's own input ports
   drive their port buffers with no diode beside them, so the chip's antenna check cannot
   see the gates behind those ports. The inputs wired straight to the partitions reach
