@@ -213,11 +213,96 @@ proc size_drivers {} {
     return [llength $left]
 }
 
+# The free site nearest (x, y) for inst, on a row and clear of fixed cells, hard
+# blockages and cells on a partition's nets, where inst is placed FIRM. Other cells
+# there are moved by legalization, up to 100 um in this full stretch of the fence. A
+# register so moved behind a partition output gave 1.02 ns of slew, so cells on the
+# partitions' nets stay.
+proc hold_on_site {inst x y} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    set reach [um 20]
+    set fixed {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set box [$other getBBox]
+        if {[$box xMax] <= $x - $reach || [$box xMin] >= $x + $reach
+                || [$box yMax] <= $y - $reach || [$box yMin] >= $y + $reach} {
+            continue
+        }
+        set stays [$other isFixed]
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$stays || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach pin [$net getITerms] {
+                if {[[[$pin getInst] getMaster] isBlock]} {
+                    set stays 1
+                    break
+                }
+            }
+        }
+        if {$stays} {
+            lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft]} {
+            lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        if {abs($row_y - $y) > $reach || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach} {
+            continue
+        }
+        set origin_x [lindex [$row getOrigin] 0]
+        set site [[$row getSite] getWidth]
+        set first [expr {$origin_x + (($x - $reach - $origin_x) / $site) * $site}]
+        for {set site_x [expr {max($first, [$box xMin])}]} {$site_x + $width <= min($x + $reach, [$box xMax])} {incr site_x $site} {
+            set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
+            if {$best ne {} && $distance >= [lindex $best 0]} {
+                continue
+            }
+            set clear 1
+            foreach shape $fixed {
+                lassign $shape x0 y0 x1 y1
+                if {$site_x < $x1 && $site_x + $width > $x0 && $row_y < $y1 && [$box yMax] > $y0} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                set best [list $distance $site_x $row_y [$row getOrient]]
+            }
+        }
+    }
+    if {$best eq {}} {
+        utl::warn FLW 988 "eco: no free site within 20 um for [$inst getName], left to legalization"
+        return
+    }
+    lassign $best distance site_x row_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus FIRM
+    lappend ::held_buffers $inst
+}
+
 # A pin over its limit on a net that a partition drives cannot be mended at the driver.
 # The net gets a buffer at the fence's edge nearest the partition's pin, which takes
 # every load of the top, its antenna diode included (placed 214 um from the pin in one
 # run), so that the partition drives only the short stretch to the fence. The buffer
-# is of the size that placement gives the partitions' outputs.
+# is of the size that placement gives the partitions' outputs. The fence is full
+# beside the partitions' pins, where the legalizer moved such buffers 75 to 160 um
+# away and left the partition a longer wire than before (0.880 ns against 0.87 in one
+# run). Each buffer is therefore held on the free site nearest its spot, and the cells
+# under it make way.
 proc buffer_partition_outputs {} {
     set fence [lindex [lindex $::fence_regions 0] 2 0]
     lassign $fence fx0 fy0 fx1 fy1
@@ -234,14 +319,28 @@ proc buffer_partition_outputs {} {
             }
         }
     }
+
+    # A net already buffered here keeps its routed parasitics until the route, so it
+    # still reads as a violator, and a second buffer would only lengthen it.
+    foreach name [dict keys $nets] {
+        lassign [dict get $nets $name] net driver
+        foreach load [$net getITerms] {
+            if {[string match eco_partition_buffer_* [[$load getInst] getName]]} {
+                dict unset nets $name
+                break
+            }
+        }
+    }
     set count 0
     dict for {name entry} $nets {
         lassign $entry net driver
         set loads {}
+        set load_iterm {}
         foreach load [$net getITerms] {
             set master [[$load getInst] getMaster]
             if {[$load isInputSignal] && [$master isCore]} {
                 lappend loads [sta::find_pin [$load getName]]
+                set load_iterm $load
             }
         }
         if {![llength $loads]} {
@@ -252,6 +351,11 @@ proc buffer_partition_outputs {} {
         set y [to_um [expr {min(max($y, $fy0 + 4000), $fy1 - 8000)}]]
         insert_buffer -buffer_cell $::env(TOP_PORT_BUFFER) -load_pins $loads -location [list $x $y] \
             -buffer_name eco_partition_buffer_$count -net_name eco_partition_net_$count
+        foreach iterm [[$load_iterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                hold_on_site [$iterm getInst] [um $x] [um $y]
+            }
+        }
         incr count
     }
     utl::info FLW 985 "eco: $count partition outputs buffered at the fence"
@@ -274,6 +378,7 @@ proc repair_extracted {{buffering 1}} {
 
 source $flow_dir/route_layers.tcl
 global_route -start_incremental
+set held_buffers {}
 repair_extracted
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 -sequence $::env(TOP_SETUP_MOVES)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET)
@@ -282,20 +387,33 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET)
 # sized, or buffered at the fence where a partition drives it.
 repair_extracted 0
 
-# only new and resized cells move
+# only new and resized cells move, and the cells under a held buffer
+set held_boxes [lmap inst $held_buffers {$inst getBBox}]
 set locked {}
 foreach inst [own_cells] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]
+            || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set under 0
+    foreach held $held_boxes {
+        if {[$box xMin] < [$held xMax] && [$box xMax] > [$held xMin] && [$box yMin] < [$held yMax] && [$box yMax] > [$held yMin]} {
+            set under 1
+            break
+        }
+    }
+    if {!$under} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 legalize
-foreach inst $locked {
+foreach inst [concat $locked $held_buffers] {
     $inst setPlacementStatus PLACED
 }
+utl::info FLW 989 "eco: [llength $held_buffers] partition output buffers held beside their pins"
 global_connect
 
 # Every net on a new, resized or moved cell, and every net whose pins changed, is routed
@@ -365,7 +483,9 @@ while {[check_antennas] && $round < $::env(TOP_ANTENNA_ROUNDS)} {
             lappend held $net
         }
     }
-    repair_antennas $::env(TOP_DIODE)
+    # The cells that made way for a held buffer can leave a tile over capacity, and
+    # a congested route of the diodes' nets stops the router (DRT-0352).
+    repair_antennas $::env(TOP_DIODE) -allow_congestion
     foreach net $held {
         $net setDoNotTouch 1
     }
