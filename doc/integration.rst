@@ -14,11 +14,11 @@ Tomar-PMR specification.
 .. begin generated run, written by make integration-notes (scripts/integration_notes.py)
 
 The figures read from the views in these notes are those of ``make handoff`` at commit
-``105fe19`` (2026-12-26 22:42 UTC), run in a working tree that differed from the commit
+``4631cc3`` (2026-12-27 03:22 UTC), run in a working tree that differed from the commit
 only in ``runs/signoff.csv``. Its manifest names every view with the run and database that
 it was written from. The views are of the layouts of that build,
 ``build/pmr_tap/final.odb`` and ``build/pmr_top/final.odb``, whose GDS files begin with
-the SHA-256 ``72b2a77a208f`` and ``d54477b7957c``, and the power and IR drop figures come
+the SHA-256 ``816703d866f1`` and ``faf210a35667``, and the power and IR drop figures come
 from the same layouts' sign-off runs.
 
 .. end generated run
@@ -85,22 +85,22 @@ as read by the resolution of the delivered SDC (``make handoff``).
      - Fast (ns)
    * - ``pmr_top``
      - ``clk``
-     - 2.885
-     - 1.814
-     - 1.225
+     - 3.247
+     - 2.024
+     - 1.347
    * - ``pmr_top``
      - ``s_axi_aclk``
-     - 3.110
-     - 1.925
-     - 1.281
+     - 3.666
+     - 2.259
+     - 1.496
    * - ``pmr_tap``
      - ``clk``
-     - 2.266
-     - 1.449
-     - 0.999
+     - 2.506
+     - 1.635
+     - 1.149
 
 At the slow corner the top's register nearest the mean of ``clk`` has its early and late
-arrivals at 2.741 and 3.030 ns, 5.0% below and above the mean of 2.885 ns.
+arrivals at 3.085 and 3.409 ns, 5.0% below and above the mean of 3.247 ns.
 
 .. end generated insertion-delay
 
@@ -170,8 +170,8 @@ gives its arrivals and the mean at that corner.
 .. begin generated sdc-example, written by make integration-notes (scripts/integration_notes.py)
 
 At the slow corner in the functional mode, for example, ``pix_in_*`` has an input delay of
-6.5295 ns (max) and 2.7409 ns (min), and ``pix_out_*`` an output delay of 0.8705 ns (max)
-and -2.7409 ns (min).
+6.9094 ns (max) and 3.0847 ns (min), and ``pix_out_*`` an output delay of 0.4906 ns (max)
+and -3.0847 ns (min).
 
 .. end generated sdc-example
 
@@ -566,7 +566,7 @@ TopMetal1 pins, with each partition drawing the power of its own sign-off run.
      - ``VSS``
      - Run
    * - ``pmr_tap``
-     - 32.27
+     - 32.28
      - 2.0%
      - 0.123% (1.47 mV)
      - 0.100% (1.20 mV)
@@ -574,11 +574,11 @@ TopMetal1 pins, with each partition drawing the power of its own sign-off run.
    * - ``pmr_top``
      - 148.5, the four partitions' 129.1 included
      - 1.0%
-     - 0.085% (1.02 mV)
-     - 0.172% (2.07 mV)
+     - 0.104% (1.25 mV)
+     - 0.173% (2.08 mV)
      - ``make signoff-top``
 
-The two levels' worst figures add up to at most 0.21% on ``VDD`` and 0.28% on ``VSS``,
+The two levels' worst figures add up to at most 0.23% on ``VDD`` and 0.28% on ``VSS``,
 against the 3%.
 
 .. end generated ir-drop
@@ -623,7 +623,7 @@ runs.
      - The tester holds ``test_mode`` and ``scan_en`` high while shifting.
        ``make scan-sim`` shifts every chain of both levels' gate netlists with both high.
        The partitions' views carry no setup arc on ``scan_en``, so the enable into the
-       partitions is timed only flat (``make flat-sta``), which finds 4.149 ns of setup
+       partitions is timed only flat (``make flat-sta``), which finds 1.040 ns of setup
        slack at the slow corner.
    * - ``pmr_top``
      - ``func``

@@ -303,7 +303,7 @@ The flow takes the last but one: gaps first, then moves up to 60 um, in two pass
 the antenna repair of global route allowed to go on with congestion. Most gates without
 a gap are hold delay cells packed at 64 to 83% of their rows behind the east pins.
 
-Release 1.5 (runs/release_run.rst) was built with this flow. Global route left 32
+Release 1.5 (runs/release_run_6e6df95.rst) was built with this flow. Global route left 32
 gates without a diode: 20 inputs of the profile bank and 12 hold delay cells behind east
 ports. The top's GDS then had one gate over 1.1 times its limit, one of those 12::
 
@@ -344,5 +344,21 @@ its four places, and the strict deck ran on both::
 The top's 26 items are three gates of its own logic, east of the partitions, at 200.3,
 200.7 and 202.8, which release 1.5's top GDS has too. No item lies inside a partition.
 
-Timing and the top's own routing are not judged this way, and release 1.5's layouts
-stand until a release run builds both levels with this flow.
+Timing and the top's own routing are not judged this way.
+
+Release 1.6
+-----------
+
+Release 1.6 (runs/release_run.rst) was built with this flow from an empty build folder.
+The partition's gate diodes came out exactly as in the trial (the same two ``FLW-0936``
+lines), so every port gate has a diode and the profile bank's 20 inputs have none. The
+strict deck ran on the layouts of the release, after the top's ECO::
+
+    build/antenna/pmr_tap.lyrdb: 0 items
+    build/antenna/pmr_top.lyrdb: 10 items
+      stands Ant.b_Metal3       ratio    205.8 limit 200.0 at (2852.045,866.265)
+    antenna-strict: PASS, no item over 1.10 times its limit
+
+The top's items are one gate of two fingers on Metal3 to TopMetal2, the input of the
+top's buffer ``place13077`` at the fence's west edge, on the net that carries
+``cfg_coef_wdata[58]`` into ``u_tap2``. No item lies inside a partition.

@@ -201,3 +201,72 @@ from -0.102 to +0.050 ns, 21 endpoints under the target before and one at 0.050 
 after, with 25 cells, and left four of nine pins over the transition target: two
 outputs of ``u_tap0`` and the fence buffers they drive, whose slope the top cannot
 change. Sign-off then read hold +0.082 ns and +0.054 ns at fast.
+
+Fence buffers held beside the partitions' pins
+----------------------------------------------
+
+In release 1.6's run (runs/release_run.rst) the top's ECO buffered six partition
+outputs at the fence, as above, and then three of the same nets again, since a net
+keeps its routed parasitics until it is routed again and still read as a violator. The
+fence is full beside the partitions' east pins, and the legalizer moved the buffers 75
+to 160 um from the spots they were given: ``u_tap2``'s buffer behind
+``trk_rpt_sad_plus[1]`` went 83 um north and 18 um east of its spot, about 165 um from
+the partition's pin. Sign-off then failed on that net alone::
+
+    FAIL  electrical   17 of 19 items passed, 90 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst eco_partition_buffer_015839/A 0.8804 ns (at most 0.87), u_tap2/trk_rpt_sad_plus[1] 0.8804 ns (at most 0.87)
+
+The partition drives that output from an ``sg13g2_buf_1`` that its placement put 292 um
+from the pin, so the top's share of the wire decides the slope. The ECO now places each
+such buffer ``FIRM`` on the free site nearest its spot, within 20 um, and leaves the
+cells under it free to move during legalization, and a net that already has its buffer
+is not buffered again (commit ``4631cc3``). Two trials on the same routed top showed
+what else was needed:
+
+- With every cell free to move, a register of ``u_track_loop`` that takes
+  ``u_tap2``'s ``trk_rpt_sad_zero[16]`` moved 104 um, and that output rose to 1.02 ns.
+  Cells on a net that a partition drives or reads now stay, and a site that only such
+  cells could free is not taken.
+- The cells that made way left one global-route tile over capacity, and the detailed
+  route after the ECO's antenna repair stopped on ``DRT-0352`` (input route guides are
+  congested). The ECO's antenna repair now runs with ``-allow_congestion``, as the
+  routing stage's does.
+
+With both, three of the six buffers were held beside their pins and the three behind
+``u_tap2``'s outputs had no such site and were left to the legalizer. The ECO's own
+figures on the release run's routed top, 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - ECO at ``73966b0``
+     - ECO at ``4631cc3``
+   * - setup, slow (ns)
+     - +0.469
+     - +0.464
+     - +0.464
+   * - hold, fast (ns)
+     - -0.132
+     - +0.048
+     - +0.048
+   * - endpoints under the hold target
+     - 32
+     - 1
+     - 1
+   * - pins over the transition limit
+     - 3
+     - 2
+     - 0
+   * - pins over the transition target
+     - 18
+     - 9
+     - 4
+   * - cells added
+     -
+     - 43
+     - 39
+
+The four pins over the target are ``u_tap2``'s ``trk_rpt_sad_plus[1]`` and
+``trk_rpt_sad_plus[3]`` and their buffers, at 0.83 ns.

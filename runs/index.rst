@@ -592,7 +592,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - congested
      - -
      - -
-     - ``release_run.rst``
+     - ``release_run_6e6df95.rst``
    * - gate diode placements on the first start's tree database (six trials, one global
        route each, 4 threads)
      - partition global route, before its repairs
@@ -613,7 +613,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none at the top; the partition's gate diodes left congestion warnings
      - 0 router, 0 deck
      - 390,058 / 589,620
-     - ``release_run.rst``
+     - ``release_run_6e6df95.rst``
    * - trial: the partition with gates moved up to 120 um, from release 1.5's tree
        database (4 threads), swapped into release 1.5's top GDS
      - partition GDS, no ECO or views; strict antenna deck on both GDS (PASS)
@@ -624,6 +624,38 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - 0 router
      - -
      - ``antenna_strict.rst``
+   * - release run (release 1.6): ``make signoff`` from empty at ``73966b0``, gates moved
+       up to 120 um
+     - GDS of both levels, sign-off (``pmr_tap`` PASS, ``pmr_top`` FAIL on two pins at
+       0.880 ns against 0.87 behind a partition output)
+     - +0.169 partition, +0.464 top
+     - 0.000
+     - +0.073 partition, +0.048 top (fast)
+     - none at the top; congestion warnings in the partition
+     - 0 router, 0 deck
+     - 390,080 / 589,413
+     - ``release_run.rst``
+   * - two trials of the top's ECO with held fence buffers on that run's routed top
+       (6 threads)
+     - ECO route: stopped on ``DRT-0352``; then 1.02 ns behind a moved register
+     - -
+     - -
+     - -
+     - one tile over capacity
+     - -
+     - -
+     - ``eco.rst``
+   * - release 1.6: the top's ECO at ``4631cc3`` on the same routed top, then sign-off,
+       own checks and notes
+     - GDS, sign-off (``pmr_tap`` and ``pmr_top`` PASS, also with ``--release``), every
+       own check passes, the strict antenna deck included
+     - +0.169 partition, +0.464 top
+     - 0.000
+     - +0.073 partition, +0.048 top (fast)
+     - none at the top
+     - 0 router, 0 deck
+     - 390,080 / 589,364
+     - ``release_run.rst``
 
 The function runs are not in this table: ``make function`` runs the sign-off command's
 lock, design, bench and mutant checks, and the bench's figures stand in the README.

@@ -10,7 +10,7 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The routed block of release 1.5 (`make top-picture-final` on its release run): the four partitions
+The routed block of release 1.6 (`make top-picture-final` on its release run): the four partitions
 stacked on the west, the top's fenced logic in the column east of them, and the process
 monitor's keep-out in the north-east corner, crossed only by the top's TopMetal1 and
 TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in each partition and
@@ -18,47 +18,57 @@ TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in each part
 
 ## Status
 
-**Release 1.5 is the layout of both levels that one `make signoff` built at commit
-`105fe19`, from release 1.4's RTL and constraints. It is not signed off.** It puts an
-antenna diode beside each gate that a partition input drives (Changes from release 1.4,
-below). The sign-off command gives SIGNOFF PASS at both levels on its layouts, with and
-without `--release`. Every own check passes but the strict antenna deck, which finds one
-gate inside `u_tap0` at 1.55 times its limit, open in `signoff/pending`. The figures
-below come from that run (runs/release_run.rst). `ID` still reads `0x504D5203`, as in
-release 1.4, since the function did not change, so the register cannot tell the two
+**Release 1.6 is the layout of both levels that `make signoff` built at commit `73966b0`
+from release 1.5's RTL and constraints, with the top's ECO run again at `4631cc3` on the
+same routed top.** The sign-off command gives SIGNOFF PASS at both levels on its
+layouts, with and without `--release`. Every one of the project's own checks passes, the
+strict antenna deck included, and `signoff/pending` is empty. The figures below come
+from that run (runs/release_run.rst). `ID` still reads `0x504D5203`, as in releases 1.4
+and 1.5, since the function did not change, so the register cannot tell the three
 releases apart.
 
 * `pmr_tap`: SIGNOFF PASS (29 classes). Die area 1,279,555 um2 (2,769.6 by 462.0 um)
-  against its goal of 1,279,600 um2. Setup +0.157 ns at slow and hold +0.081 ns at fast,
-  in both modes; in shift, with `scan_en` timed, setup +14.275 ns. No pin over a limit
-  (worst transition 0.781 ns against 0.87). Static IR drop 0.123%. Mutants 86.7% and
+  against its goal of 1,279,600 um2. Setup +0.169 ns at slow and hold +0.073 ns at fast,
+  in both modes; in shift, with `scan_en` timed, setup +14.252 ns. No pin over a limit
+  (worst transition 0.783 ns against 0.87). Static IR drop 0.123%. Mutants 86.7% and
   95%, coverage 99.3% of lines and 98.4% of branches.
-* `pmr_top`: SIGNOFF PASS (30 classes). Setup +0.235 ns at slow, hold +0.048 ns at fast;
-  shift setup +6.147 ns on the partitions' views. No router or deck DRC violation, LVS
-  clean, no pin over a transition, capacitance or fanout limit (worst transition 0.780 ns
-  against 0.87). Static IR drop 0.172% (VSS) and 0.085% (VDD). Mutants 90% and 90%,
+* `pmr_top`: SIGNOFF PASS (30 classes). Setup +0.464 ns at slow, hold +0.048 ns at fast;
+  shift setup +5.621 ns on the partitions' views. No router or deck DRC violation, LVS
+  clean, no pin over a transition, capacitance or fanout limit (worst transition 0.828 ns
+  against 0.87). Static IR drop 0.173% (VSS) and 0.104% (VDD). Mutants 90% and 90%,
   coverage 99.2% and 98.4%. Die 3,356.64 by 2,097.90 um, as in release 1.4.
 * Own checks on the run's layouts: scan shift through all 40 chains (69,073 bits),
   four-state, the sky130 netlist on the bench, flat timing in both modes at both corners
-  (scan enable setup in shift +4.149 ns at slow), the floorplan targets and the clock
-  report, the spare check, the version check (`0x03`) and the hand-off views pass. The
-  strict antenna deck fails on 8 items (one gate) over 1.1 times their limit.
+  (scan enable setup in shift +1.040 ns at slow), the floorplan targets and the clock
+  report, the spare check, the version check (`0x03`), the hand-off views and the strict
+  antenna deck (no item inside a partition, one gate of the top at 205.8 against 200,
+  inside the allowance) pass.
 
 The integration notes (`doc/integration.rst`) carry this run's figures from its hand-off.
 
-### Changes from release 1.4
+### Changes from release 1.5
 
-* The partition puts a diode beside each gate that an input port drives and beside each
-  SRAM input driven by logic, in the free gap nearest the gate, and moves a gate up to
-  60 um where it has no such gap (runs/antenna_strict.rst). Release 1.4's two gates over
-  the strict deck's allowance, behind `trk_msg_step[18]` and `trk_msg_phase[4]`, now
-  have diodes within 6 um and are no longer items. Global route left 32 gates without a diode,
-  and one of them is the item that fails (Open, below).
-* The partition's setup at slow went from +0.210 to +0.157 ns and the top's from +0.484
-  to +0.235 ns. The top's hold at fast is +0.048 ns, with one endpoint under the ECO's
-  0.05 ns target.
-* Flat timing meets the scan enable's setup in shift, +4.149 ns at slow, where release
-  1.4 missed it by 2.118 ns. Nothing in the enable's own flow changed (Open, below).
+* A port gate of the partition with no free site beside it for its diode moves up to
+  120 um, where release 1.5 allowed 60. Every gate that a partition input drives now has
+  a diode of its own, and release 1.5's gate over the strict deck's allowance, behind
+  `cfg_coef_wdata[14]`, is gone (runs/antenna_strict.rst).
+* The top's ECO holds each buffer that it puts behind a partition output on the free
+  site nearest the partition's pin, where the legalizer had moved such buffers up to
+  160 um away, and buffers a net once (runs/eco.rst). On this run's routed top the ECO of
+  release 1.5's flow left two pins at 0.880 ns against their limit of 0.87 ns, and
+  sign-off failed on them.
+* The partition's setup at slow went from +0.157 to +0.169 ns and the top's from +0.235
+  to +0.464 ns. Flat timing meets the scan enable's setup in shift by 1.040 ns, where
+  release 1.5 met it by 4.149 ns (Open, below).
+
+### Release 1.5
+
+**Release 1.5 is commit `6e6df95`, the layout of both levels that `make signoff` built at
+`105fe19`** with a diode beside each gate that a partition input drives
+(runs/release_run_6e6df95.rst). The sign-off command gave SIGNOFF PASS at both levels on
+its layouts, with and without `--release`. The strict antenna deck failed on one gate
+inside `u_tap0`, the hold delay cell of `cfg_coef_wdata[14]`, at 309.5 against 200, one
+of 12 port gates that global route had left without a diode.
 
 ### Release 1.4
 
@@ -168,23 +178,21 @@ runs/release_run_6f8edb4.rst).
 
 ### Open
 
-* The strict antenna deck (`make antenna-strict`) finds 50 items in the top's GDS, 8 of
-  them over 1.1 times their limit: one gate inside `u_tap0`, the hold delay cell of
-  `cfg_coef_wdata[14]` at (2,750.06, 57.29) um of the partition, with a ratio of 309.5
-  against 200 from Metal4 to TopMetal2 (`signoff/pending`). It is one of 12 hold delay
-  cells behind the east ports that global route left without a diode, since no gap for
-  it and its diode lay within 60 um. Sign-off's antenna and DRC checks pass. The flow
-  after release 1.5 moves such a gate up to 120 um. A partition built with it as a
-  trial gave every port gate a diode, and with it in release 1.5's top GDS the deck
-  found no item over 1.1 times its limit (runs/antenna_strict.rst). No release run has
-  been made with it, so timing and the top's layout with it are not yet known.
 * The profile bank's 20 address and enable inputs have no diode of their own, since no
-  gap lies within 100 um of them. The partition's GDS has one gate over the limit, at
-  203.6, inside the allowance.
+  free site lies within 100 um of them. The partition's GDS has no item in the strict
+  antenna deck.
+* The top's ECO found no free site within 20 um of its spot for the three fence buffers
+  behind `u_tap2`'s outputs, and left them to the legalizer. Two of those outputs reach up
+  to 0.828 ns against their limit of 0.87 ns, over the ECO's 0.78 ns target. The partition
+  drives `trk_rpt_sad_plus[1]` from an `sg13g2_buf_1` 292 um from its pin, so the top's
+  wire decides the slope. The partition's output drivers were not changed.
+* The top's ECO at `4631cc3` ran on the routed top of the run at `73966b0`, whose other
+  stages have the same inputs at both commits. No `make signoff` from empty has run at
+  `4631cc3`, and the layout's repeatability at either commit was not checked.
 * The scan enable into the partitions is timed only flat, since the partitions' views
   carry a hold arc on `scan_en` but no setup arc, so the top's flow buffers it without
-  its 20 ns budget. Release 1.5 meets it by 4.149 ns and release 1.4 missed it by
-  2.118 ns, with no change to the enable's flow between them.
+  its 20 ns budget. Release 1.6 meets it by 1.040 ns, release 1.5 by 4.149 ns, and
+  release 1.4 missed it by 2.118 ns, with no change to the enable's flow between them.
 * The delivered LEF of `pmr_top` carries no antenna values, and the top's own input ports
   drive their port buffers with no diode beside them, so the chip's antenna check cannot
   see the gates behind those ports. The inputs wired straight to the partitions reach
@@ -196,7 +204,7 @@ runs/release_run_6f8edb4.rst).
   partition's GDS both carry them, and the merge joins cells of one name). The shapes
   coincide, so the masks are unaffected.
 
-The figures below come from release 1.5's run (runs/release_run.rst); "release run"
+The figures below come from release 1.6's run (runs/release_run.rst); "release run"
 means that run.
 
 | Target (specification) | Limit | Measured | Run |
@@ -208,18 +216,18 @@ means that run.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 86.7% and 95% | release run, each level's sign-off, and runs/function.rst; four more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,945 at `TAPS` 4 | release run, partition synthesis; runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 28,190 without buffers and ties | release run, `make top-synth` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.157 ns | release run, partition sign-off |
-| Hold, every mode and corner, partition | no negative slack | +0.081 ns (fast) | same |
-| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.781 ns against 0.87 ns; clock 123 ps (typical) | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | +0.235 ns, hold +0.048 ns at fast and +0.201 ns at slow | release run, top's sign-off |
-| Scan shift, 40 ns, flat across the hierarchy | no negative slack | setup +4.149 ns at slow on the scan enable; hold +0.110 ns at fast | release run, `make flat-sta` |
-| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.780 ns at a partition input's diode; clock 62 ps (typical) | release run, top's sign-off |
-| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.291 ns (the partition's registers, slow); delayed tree 0.496 ns | release run, `make targets` |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.169 ns | release run, partition sign-off |
+| Hold, every mode and corner, partition | no negative slack | +0.073 ns (fast) | same |
+| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.783 ns against 0.87 ns; clock 122 ps (typical) | same |
+| Core clock, slow corner with OCV, top | 8.695 ns | +0.464 ns, hold +0.048 ns at fast and +0.200 ns at slow | release run, top's sign-off |
+| Scan shift, 40 ns, flat across the hierarchy | no negative slack | setup +1.040 ns at slow on the scan enable; hold +0.071 ns at fast on it | release run, `make flat-sta` |
+| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.828 ns at a fence buffer behind a partition output; clock 47 ps (typical) | release run, top's sign-off |
+| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.292 ns (the partition's registers, slow); delayed tree 0.915 ns | release run, `make targets` |
 | Die area | at most 7,042,000 um2 top, 1,279,600 um2 partition | 7,041,895 um2 top, 1,279,555 um2 partition | release run, each level's sign-off |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start, -2 to +8 points once placed | 51.8% at the floorplan; 59.8% placed (60.6% with the spares) | doc/floorplan.rst; release run, `make targets` |
 | Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.8% placed (64.7% with the spares); 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.123% (VDD), 0.100% (VSS); top 0.085% (VDD), 0.172% (VSS) | release run, each level's sign-off |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.123% (VDD), 0.100% (VSS); top 0.104% (VDD), 0.173% (VSS) | release run, each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 55,164 cells without buffers and ties | `make sky130-synth` at `88358c2` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
