@@ -52,9 +52,10 @@ The integration notes (`doc/integration.rst`) carry this run's figures from its 
   120 um, where release 1.5 allowed 60. Every gate that a partition input drives now has
   a diode of its own, and release 1.5's gate over the strict deck's allowance, behind
   `cfg_coef_wdata[14]`, is gone (runs/antenna_strict.rst).
-* The top's ECO holds each buffer that it puts behind a partition output on the free
-  site nearest the partition's pin, where the legalizer had moved such buffers up to
-  160 um away, and buffers a net once (runs/eco.rst). On this run's routed top the ECO of
+* The top's ECO holds each buffer that it puts behind a partition output within 20 um
+  of its spot at the fence's edge beside the partition's pin, where a site there is free
+  of fixed cells and of cells on the partitions' nets, and buffers a net once
+  (runs/eco.rst). The legalizer had moved such buffers up to 160 um away. On this run's routed top the ECO of
   release 1.5's flow left two pins at 0.880 ns against their limit of 0.87 ns, and
   sign-off failed on them.
 * The partition's setup at slow went from +0.157 to +0.169 ns and the top's from +0.235
