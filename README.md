@@ -186,7 +186,10 @@ runs/release_run_6f8edb4.rst).
   behind `u_tap2`'s outputs, and left them to the legalizer. Two of those outputs reach up
   to 0.828 ns against their limit of 0.87 ns, over the ECO's 0.78 ns target. The partition
   drives `trk_rpt_sad_plus[1]` from an `sg13g2_buf_1` 292 um from its pin, so the top's
-  wire decides the slope. The partition's output drivers were not changed.
+  wire decides the slope. The partition's output drivers were not changed. The cells
+  that made way for the held buffers moved 51 to 74 um, a clock buffer of the tracking
+  loop's report registers among them, since the ECO does not keep clock buffers in
+  place (runs/eco.rst).
 * The top's ECO at `4631cc3` ran on the routed top of the run at `73966b0`, whose other
   stages have the same inputs at both commits. No `make signoff` from empty has run at
   `4631cc3`, and the layout's repeatability at either commit was not checked.
