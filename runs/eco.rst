@@ -273,6 +273,6 @@ The four pins over the target are ``u_tap2``'s ``trk_rpt_sad_plus[1]`` and
 and 160 um from their spots. Four cells made way for the held buffers and moved 51 to
 74 um (from the routed top to the ECO's, by location): three buffers of the top's logic
 and ``clkbuf_4_2__f_u_track_loop/g_report[3].clk_report``, a clock buffer of the
-tracking loop's report registers, 66 um. Clock buffers are not kept out of the way,
-which the ECO does not yet do. Sign-off's clock checks and the clock report of ``make
+tracking loop's report registers, 66 um, since the ECO keeps only cells on a
+partition's nets in place. Sign-off's clock checks and the clock report of ``make
 targets`` pass on the result.
