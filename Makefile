@@ -60,7 +60,7 @@ ci: model-test function tap-function formal ci-flow early sky130-synth
 # The integration notes are written last, from the hand-off, since their power figures
 # come from the top's sign-off run.
 SIGNOFF_BUILD := tap-gds tap-eco tap-eco-install tap-abstract-final top-gds top-eco top-eco-install signoff-tap
-SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta targets spare-check revision-check handoff
+SIGNOFF_OWN := scan-sim four-state sky130-bench flat-sta clock-transition targets spare-check revision-check handoff
 RECORD ?= --record
 
 # A layout repeats only at the thread counts that made it, so the release's are fixed.

@@ -40,7 +40,7 @@ FLAT_LIBERTY_fast := $(TOP_PLATFORM)/lib/sg13g2_stdcell_$(FAST_CORNER).lib \
 FLAT_LIBERTY_typ := $(TOP_PLATFORM)/lib/sg13g2_stdcell_$(TYP_CORNER).lib \
 	$(foreach m,$(TOP_SRAMS),$(TOP_SRAM_DIR)/lib/$(m)_$(TYP_CORNER).lib)
 
-.PHONY: views flat-sta clock-report targets handoff
+.PHONY: views flat-sta clock-report clock-transition targets handoff
 
 # netlist and parasitics of a level: $(call level_views,NAME,DATABASE,SIGNOFF_OUT,PARASITICS)
 # The IHP extraction rules are nominal, and the typical file keeps them. The slow and fast
@@ -139,6 +139,28 @@ clock-report: views
 	{ printf 'level\tregisters\tclock\tcorner\tcount\tmin\tmax\tmean\tspread\tp5\tp95\toffset\tlimit\tverdict\n'; \
 	  cat $(foreach run,$(CLOCK_RUNS),$(FLAT_DIR)/clock/$(run).tsv) 2>/dev/null; } > $(FLAT_DIR)/clock/summary.txt; \
 	column -t -s '	' $(FLAT_DIR)/clock/summary.txt; \
+	exit $$status
+
+# Transition at every clock pin against the SDC's clock-path limit: the partition alone
+# with the SDC's driving cell on its clock port, and the top flat with its partition
+# copies, in both modes at the three corners
+TRANSITION_DIR := $(FLAT_DIR)/clock_transition
+TRANSITION_RUNS := $(foreach level,pmr_tap pmr_top,$(foreach mode,func shift,\
+	$(foreach corner,slow typ fast,$(level)-$(mode)-$(corner))))
+run_part = $(word $(2),$(subst -, ,$(1)))
+
+transition_run = rm -f $(TRANSITION_DIR)/$(1).tsv && \
+	{ $(call flat_session,scripts/clock_transition.tcl,$(call run_part,$(1),1),$(call run_part,$(1),2),$(call run_part,$(1),3),$(TRANSITION_DIR)/$(1).tsv) \
+	    > $(TRANSITION_DIR)/$(1).log 2>&1 || status=1; } && \
+	grep -h '^clock_transition \|^clock_entry \|^$(subst -, ,$(1)):' $(TRANSITION_DIR)/$(1).log; \
+	test -s $(TRANSITION_DIR)/$(1).tsv || { echo "clock-transition: $(1) did not finish" >&2; status=1; };
+
+clock-transition: views
+	@status=0; mkdir -p $(TRANSITION_DIR); \
+	$(foreach run,$(TRANSITION_RUNS),$(call transition_run,$(run))) \
+	{ printf 'level\tmode\tcorner\tclock_pins\tworst_ns\tworst_pin\tlimit_ns\tover\tverdict\n'; \
+	  cat $(foreach run,$(TRANSITION_RUNS),$(TRANSITION_DIR)/$(run).tsv) 2>/dev/null; } > $(TRANSITION_DIR)/summary.txt; \
+	column -t -s '	' $(TRANSITION_DIR)/summary.txt; \
 	exit $$status
 
 # Floorplan and scan targets on the final databases, the top's starting utilization on
