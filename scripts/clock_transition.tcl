@@ -3,7 +3,8 @@
 # alone, with the SDC's driving cell on its clock port; the top is linked flat with its
 # four partition copies, so that each partition's clock entry sees the top's tree.
 # Writes one summary line to FLAT_OUT and fails when a clock pin is over the limit, when
-# the SDC sets no clock-path limit, or when the timer's own slew check disagrees.
+# the SDC sets no clock-path limit, or when the timer's own slew check lists a clock pin
+# over its limit that is not counted here.
 
 # the clock-path limits that the SDC sets, recorded as it is read
 set ::clock_path_limits {}
@@ -67,8 +68,9 @@ foreach row $rows {
     }
 }
 
-# The timer's own check lists every pin over its limit; the clock pins among them must
-# be the ones counted here.
+# The timer's own check lists pins over their limit; a clock pin among them must be
+# counted here too. It does not apply the clock-path limit (on a layout with a clock pin
+# at 0.636 ns it listed none), so it may list fewer.
 set report [file join [file dirname $::env(FLAT_OUT)] [file rootname [file tail $::env(FLAT_OUT)]].violators]
 report_check_types -max_slew -violators > $report
 set channel [open $report]
@@ -86,19 +88,26 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
-if {[lsort $listed] ne [lsort $over]} {
-    puts "$run: the timer lists [llength $listed] clock pins over their limit, this count [llength $over]"
+set missed {}
+foreach name $listed {
+    if {$name ni $over} {
+        lappend missed $name
+    }
+}
+if {[llength $missed]} {
+    puts "$run: the timer lists clock pins over their limit that this count misses: [join [lrange $missed 0 4] {, }]"
     exit 1
 }
 
 # each clock's entry, from its port through single buffers to the first net with several
-# loads, the tree's root among them
+# loads, the tree's root among them; antenna diodes are not counted as loads
 proc leaf_loads {net} {
     set loads {}
     set pins [$net connected_pin_iterator]
     while {[$pins has_next]} {
         set pin [$pins next]
-        if {[$pin is_leaf] && [get_property $pin direction] eq "input"} {
+        if {[$pin is_leaf] && [get_property $pin direction] eq "input"
+                && ![string match -nocase *antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
             lappend loads $pin
         }
     }
@@ -131,7 +140,7 @@ foreach clock [all_clocks] {
 
 lassign [lindex $rows 0] worst worst_pin
 set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
-puts "clock_transition $run: [llength $clock_pins] clock pins, worst [format %.4f $worst] ns at $worst_pin, limit $limit ns, [llength $over] over: $verdict"
+puts "clock_transition $run: [llength $clock_pins] clock pins, worst [format %.4f $worst] ns at $worst_pin, limit $limit ns, [llength $over] over ([llength $listed] in the timer's own check): $verdict"
 foreach row [lrange $rows 0 4] {
     puts "  [format %.4f [lindex $row 0]] [lindex $row 1]"
 }

@@ -283,7 +283,7 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `make sky130-synth`, `sky130-bench` | the flat sky130 reference synthesis, and its netlist on the bench against the IHP RTL, cycle for cycle |
 | `make four-state` | Icarus simulation of the top, four-state, with no control output unknown after reset |
 | `make scan-sim` | traces every scan chain of both levels from the layout and shifts patterns through them in the gate netlists |
-| `make clock-transition` | the transition at every pin of the clock network against the SDC's clock-path limit of 0.43 ns, at each level in both modes at the three corners: the partition alone with the SDC's driving cell on its clock port, the top flat with its partition copies; it lists each clock's entry from its port to the tree's root, and fails on a pin over the limit, on an SDC with no clock-path limit, or where the timer's own list of pins over their limit disagrees |
+| `make clock-transition` | the transition at every pin of the clock network against the SDC's clock-path limit of 0.43 ns, at each level in both modes at the three corners: the partition alone with the SDC's driving cell on its clock port, the top flat with its partition copies; it lists each clock's entry from its port to the tree's root, and fails on a pin over the limit, on an SDC with no clock-path limit, or where OpenSTA's own slew check lists a clock pin over its limit that the count misses (that check does not apply the clock-path limit, and on the layout of commit `3b92b6d` listed no clock pin where this one found two at 0.586 ns) |
 | `make flat-sta`, `clock-report`, `targets` | flat timing of the hierarchy in both modes at slow and fast, with the scan enable's worst setup and hold in shift (failing if no path from `scan_en` is timed), register clock arrivals per level, and the floorplan targets on the final databases |
 | `make spare-check`, `spare-check-broken` | the spare-cell groups of both levels against the specification (mix, ties, count, distance, and the used and free cells of each group) on the final databases, and the same check on copies with one group removed or a used spare's input left open, where it must fail |
 | `make tap-eco`, `top-eco`, `tap-eco-install`, `top-eco-install` | repair of a routed level on its own extraction, and its install in place of the routed database (part of `make signoff`, runs/eco.rst) |
