@@ -187,6 +187,15 @@ vertical layers between them. The first plan put two pins on each track over 90 
 the detailed router stopped with 637 markers and 296 shorts in front of them (the
 partition's first sign-off record). The band now takes 166 um.
 
+The clock pin stands about 1,360 um of wire from the root of the partition's clock tree,
+which lies near the middle of the registers. The port therefore drives an
+``sg13g2_buf_16`` beside its pin, just inside the band kept clear along the east pins,
+and that buffer drives a second one halfway to the root, north of the profile bank's
+halo. The driving cell of the constraints, ``sg13g2_buf_4``, then sees a short net. In
+release 1.7's run the inputs of the two buffers and of the root read 0.056, 0.182 and
+0.096 ns at slow, against the clock transition limit of 0.43 ns (``make
+clock-transition``; runs/release_run.rst, Clock transition).
+
 The band is set by the keep-out in the block's north-east corner, which is 419.58 um
 square (a fifth of the die's 2,097.90 um) and ends 1,678.32 um above the die's south
 edge, 112.3 um east of the partitions' east edges. The stack starts 64.26 um above the

@@ -126,7 +126,10 @@ Every data net is held to a transition of at most 0.87 ns, a tenth of the core p
 and every clock net to 0.43 ns, a twentieth. The cells are characterized for input
 transitions from 0.019 to 2.51 ns, and the tables' last step spans 1.26 to 2.51 ns, so
 both limits lie well inside the characterized range. A slower edge turns into delay and
-setup time that the period cannot absorb. The layout flow repairs to these limits with
+setup time that the period cannot absorb. Timing repair leaves clock nets alone, so the
+clock trees and the partition's clock entry (Partition floorplan, section Pins) are
+built within the clock limit, which ``make clock-transition`` checks at every clock pin
+of both levels. The layout flow repairs data nets to these limits with
 margin, and also puts repeaters on every top-level wire longer than 1 mm, whatever its
 slack. Hold repair in the layout flow keeps 0.1 ns at every output port beyond the hold
 margin of its stage, so that hold at the ports does not hinge on the reference of the
