@@ -14,11 +14,11 @@ Tomar-PMR specification.
 .. begin generated run, written by make integration-notes (scripts/integration_notes.py)
 
 The figures read from the views in these notes are those of ``make handoff`` at commit
-``4631cc3`` (2026-12-27 03:22 UTC), run in a working tree that differed from the commit
+``4d70481`` (2026-12-28 19:26 UTC), run in a working tree that differed from the commit
 only in ``runs/signoff.csv``. Its manifest names every view with the run and database that
 it was written from. The views are of the layouts of that build,
 ``build/pmr_tap/final.odb`` and ``build/pmr_top/final.odb``, whose GDS files begin with
-the SHA-256 ``816703d866f1`` and ``faf210a35667``, and the power and IR drop figures come
+the SHA-256 ``cce2ff40948f`` and ``59c5b192ecda``, and the power and IR drop figures come
 from the same layouts' sign-off runs.
 
 .. end generated run
@@ -85,22 +85,22 @@ as read by the resolution of the delivered SDC (``make handoff``).
      - Fast (ns)
    * - ``pmr_top``
      - ``clk``
-     - 3.247
-     - 2.024
-     - 1.347
+     - 3.080
+     - 1.917
+     - 1.273
    * - ``pmr_top``
      - ``s_axi_aclk``
-     - 3.666
-     - 2.259
-     - 1.496
+     - 3.313
+     - 2.055
+     - 1.373
    * - ``pmr_tap``
      - ``clk``
-     - 2.506
-     - 1.635
-     - 1.149
+     - 2.366
+     - 1.551
+     - 1.094
 
 At the slow corner the top's register nearest the mean of ``clk`` has its early and late
-arrivals at 3.085 and 3.409 ns, 5.0% below and above the mean of 3.247 ns.
+arrivals at 2.926 and 3.234 ns, 5.0% below and above the mean of 3.080 ns.
 
 .. end generated insertion-delay
 
@@ -170,8 +170,8 @@ gives its arrivals and the mean at that corner.
 .. begin generated sdc-example, written by make integration-notes (scripts/integration_notes.py)
 
 At the slow corner in the functional mode, for example, ``pix_in_*`` has an input delay of
-6.9094 ns (max) and 3.0847 ns (min), and ``pix_out_*`` an output delay of 0.4906 ns (max)
-and -3.0847 ns (min).
+6.7338 ns (max) and 2.9258 ns (min), and ``pix_out_*`` an output delay of 0.6662 ns (max)
+and -2.9258 ns (min).
 
 .. end generated sdc-example
 
@@ -566,19 +566,19 @@ TopMetal1 pins, with each partition drawing the power of its own sign-off run.
      - ``VSS``
      - Run
    * - ``pmr_tap``
-     - 32.28
+     - 32.35
      - 2.0%
-     - 0.123% (1.47 mV)
+     - 0.120% (1.44 mV)
      - 0.100% (1.20 mV)
      - ``make signoff-tap``
    * - ``pmr_top``
-     - 148.5, the four partitions' 129.1 included
+     - 148.4, the four partitions' 129.4 included
      - 1.0%
-     - 0.104% (1.25 mV)
-     - 0.173% (2.08 mV)
+     - 0.076% (0.91 mV)
+     - 0.228% (2.73 mV)
      - ``make signoff-top``
 
-The two levels' worst figures add up to at most 0.23% on ``VDD`` and 0.28% on ``VSS``,
+The two levels' worst figures add up to at most 0.20% on ``VDD`` and 0.33% on ``VSS``,
 against the 3%.
 
 .. end generated ir-drop

@@ -349,7 +349,7 @@ Timing and the top's own routing are not judged this way.
 Release 1.6
 -----------
 
-Release 1.6 (runs/release_run.rst) was built with this flow from an empty build folder.
+Release 1.6 (runs/release_run_c50380d.rst) was built with this flow from an empty build folder.
 The partition's gate diodes came out exactly as in the trial (the same two ``FLW-0936``
 lines), so every port gate has a diode and the profile bank's 20 inputs have none. The
 strict deck ran on the layouts of the release, after the top's ECO::

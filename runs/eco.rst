@@ -205,7 +205,7 @@ change. Sign-off then read hold +0.082 ns and +0.054 ns at fast.
 Fence buffers held beside the partitions' pins
 ----------------------------------------------
 
-In release 1.6's run (runs/release_run.rst) the top's ECO buffered six partition
+In release 1.6's run (runs/release_run_c50380d.rst) the top's ECO buffered six partition
 outputs at the fence, as above, and then three of the same nets again, since a net
 keeps its routed parasitics until it is routed again and still read as a violator. The
 fence is full beside the partitions' east pins, and the legalizer moved the buffers 75

@@ -634,7 +634,7 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none at the top; congestion warnings in the partition
      - 0 router, 0 deck
      - 390,080 / 589,413
-     - ``release_run.rst``
+     - ``release_run_c50380d.rst``
    * - two trials of the top's ECO with held fence buffers on that run's routed top
        (6 threads)
      - ECO route: stopped on ``DRT-0352``; then 1.02 ns behind a moved register
@@ -655,6 +655,29 @@ cells' without macros. A dash means that the stage did not produce the figure.
      - none at the top
      - 0 router, 0 deck
      - 390,080 / 589,364
+     - ``release_run_c50380d.rst``
+   * - trial: the partition at ``3b92b6d`` from the placement of release 1.7's run, tree
+       to GDS at 3 threads, no ECO; sign-off's extraction
+     - partition GDS; ``make clock-transition`` on the partition FAIL (clock root's input
+       0.586 ns at slow, 0.444 ns at typical, against 0.43)
+     - -
+     - -
+     - -
+     - congestion warnings
+     - -
+     - -
+     - ``release_run.rst``
+   * - release run (release 1.7): ``make signoff`` from empty at ``4d70481``, the
+       partition's clock entry buffered; ``make clock-transition`` at ``abfb0ac``
+     - GDS of both levels, sign-off (``pmr_tap`` and ``pmr_top`` PASS, also with
+       ``--release``), every own check passes, the clock transition and the strict
+       antenna deck included
+     - +0.025 partition, +0.232 top
+     - 0.000
+     - +0.083 partition, +0.054 top (fast)
+     - none at the top; congestion warnings in the partition
+     - 0 router, 0 deck
+     - 389,682 / 585,061
      - ``release_run.rst``
 
 The function runs are not in this table: ``make function`` runs the sign-off command's

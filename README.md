@@ -10,7 +10,7 @@ phase-tracking loop and the output merge. It takes 8 pixels per cycle (920 Mpixe
 
 ![pmr_top after detailed routing](runs/pmr_top/routed.png)
 
-The routed block of release 1.6 (`make top-picture-final` on its release run): the four partitions
+The routed block of release 1.7 (`make top-picture-final` on its release run): the four partitions
 stacked on the west, the top's fenced logic in the column east of them, and the process
 monitor's keep-out in the north-east corner, crossed only by the top's TopMetal1 and
 TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in each partition and
@@ -18,35 +18,66 @@ TopMetal2 supply straps. The spare-cell groups are drawn in red, 24 in each part
 
 ## Status
 
-**Release 1.6 is the layout of both levels that `make signoff` built at commit `73966b0`
-from release 1.5's RTL and constraints, with the top's ECO run again at `4631cc3` on the
-same routed top.** The sign-off command gives SIGNOFF PASS at both levels on its
-layouts, with and without `--release`. Every one of the project's own checks passes, the
-strict antenna deck included, and `signoff/pending` is empty. The figures below come
-from that run (runs/release_run.rst). `ID` still reads `0x504D5203`, as in releases 1.4
-and 1.5, since the function did not change, so the register cannot tell the three
-releases apart.
+**Release 1.7 is the layout of both levels that `make signoff` built at commit `4d70481`
+from release 1.6's RTL and constraints, with the partition's clock port driving two
+buffers on the way to its tree's root.** The sign-off command gives SIGNOFF PASS at both
+levels on its layouts, with and without `--release`. Every one of the project's own
+checks passes, the strict antenna deck included, and `signoff/pending` is empty. The
+clock transition check, which is newer than `4d70481`, ran on the same layouts at
+`abfb0ac` and passes: no clock pin at either level is over the SDC's clock-path limit
+of 0.43 ns. The figures below come from that run (runs/release_run.rst). `ID` still
+reads `0x504D5203`, as in releases 1.4 to 1.6, since the function did not change, so the
+register cannot tell the four releases apart.
 
 * `pmr_tap`: SIGNOFF PASS (29 classes). Die area 1,279,555 um2 (2,769.6 by 462.0 um)
-  against its goal of 1,279,600 um2. Setup +0.169 ns at slow and hold +0.073 ns at fast,
-  in both modes; in shift, with `scan_en` timed, setup +14.252 ns. No pin over a limit
-  (worst transition 0.783 ns against 0.87). Static IR drop 0.123%. Mutants 86.7% and
-  95%, coverage 99.3% of lines and 98.4% of branches.
-* `pmr_top`: SIGNOFF PASS (30 classes). Setup +0.464 ns at slow, hold +0.048 ns at fast;
-  shift setup +5.621 ns on the partitions' views. No router or deck DRC violation, LVS
-  clean, no pin over a transition, capacitance or fanout limit (worst transition 0.828 ns
-  against 0.87). Static IR drop 0.173% (VSS) and 0.104% (VDD). Mutants 90% and 90%,
-  coverage 99.2% and 98.4%. Die 3,356.64 by 2,097.90 um, as in release 1.4.
+  against its goal of 1,279,600 um2. Setup +0.025 ns at slow and hold +0.083 ns at fast,
+  in both modes; in shift, with `scan_en` timed, setup +13.675 ns. No pin over a limit
+  (worst transition 0.779 ns against 0.87; worst clock pin 0.250 ns against 0.43).
+  Static IR drop 0.120%. Mutants 86.7% and 95%, coverage 99.3% of lines and 98.4% of
+  branches.
+* `pmr_top`: SIGNOFF PASS (30 classes). Setup +0.232 ns at slow, hold +0.054 ns at fast;
+  shift setup +5.753 ns on the partitions' views. No router or deck DRC violation, LVS
+  clean, no pin over a transition, capacitance or fanout limit (worst transition 0.762 ns
+  against 0.87; worst clock pin 0.257 ns against 0.43, flat with the partitions).
+  Static IR drop 0.228% (VSS) and 0.076% (VDD). Mutants 90% and 90%, coverage 99.2% and
+  98.4%. Die 3,356.64 by 2,097.90 um, as in release 1.4.
 * Own checks on the run's layouts: scan shift through all 40 chains (69,073 bits),
   four-state, the sky130 netlist on the bench, flat timing in both modes at both corners
-  (scan enable setup in shift +1.040 ns at slow), the floorplan targets and the clock
-  report, the spare check, the version check (`0x03`), the hand-off views and the strict
-  antenna deck (no item inside a partition, one gate of the top at 205.8 against 200,
-  inside the allowance) pass.
+  (scan enable setup in shift +1.920 ns at slow), the clock transition at every clock
+  pin of both levels, the floorplan targets and the clock report, the spare check, the
+  version check (`0x03`), the hand-off views and the strict antenna deck (one gate of
+  the partition's profile bank at 207.6 against 200, inside the allowance, and no gate
+  of the top's own) pass.
 
 The integration notes (`doc/integration.rst`) carry this run's figures from its hand-off.
 
-### Changes from release 1.5
+### Changes from release 1.6
+
+* The partition's clock port drives an `sg13g2_buf_16` beside its pin, and that buffer a
+  second one halfway to the tree's root, about 1,360 um of wire from the pin (Partition
+  floorplan, section Pins). The inputs of the two buffers and of the root read
+  0.056, 0.182 and 0.096 ns at slow.
+* `make clock-transition` times every clock pin of both levels against the SDC's
+  clock-path limit, which neither the installed sign-off command nor OpenSTA's own slew
+  check applies, and is one of `make signoff`'s own checks.
+* The partition's setup at slow went from +0.169 to +0.025 ns, on a path into the
+  profile bank's data input through three hold delay cells; the top's from +0.464 to
+  +0.232 ns. Flat timing meets the scan enable's setup in shift by 1.920 ns (release
+  1.6: 1.040 ns).
+* The top's ECO buffered no partition output at the fence, since no pin was over its
+  transition limit or the ECO's target after routing.
+
+### Release 1.6
+
+**Release 1.6 is commit `c50380d`, the layout of both levels that `make signoff` built at
+`73966b0`, with the top's ECO run again at `4631cc3` on the same routed top**
+(runs/release_run_c50380d.rst). The sign-off command gave SIGNOFF PASS at both levels on
+its layouts, with and without `--release`, and every own check passed. In its partition
+the clock port's `sg13g2_buf_4` drove the tree's root directly, through about 1,360 um of
+wire; a build of that partition reads 0.586 ns at the root's input at slow, over the
+SDC's clock-path limit of 0.43 ns (runs/release_run.rst, Clock transition).
+
+#### Changes from release 1.5
 
 * A port gate of the partition with no free site beside it for its diode moves up to
   120 um, where release 1.5 allowed 60. Every gate that a partition input drives now has
@@ -179,24 +210,30 @@ runs/release_run_6f8edb4.rst).
 
 ### Open
 
-* The profile bank's 20 address and enable inputs have no diode of their own, since no
-  free site lies within 100 um of them. The partition's GDS has no item in the strict
-  antenna deck.
-* The top's ECO found no free site within 20 um of its spot for the three fence buffers
-  behind `u_tap2`'s outputs, and left them to the legalizer. Two of those outputs reach up
-  to 0.828 ns against their limit of 0.87 ns, over the ECO's 0.78 ns target. The partition
-  drives `trk_rpt_sad_plus[1]` from an `sg13g2_buf_1` 292 um from its pin, so the top's
-  wire decides the slope. The partition's output drivers were not changed. The cells
-  that made way for the held buffers moved 51 to 74 um, a clock buffer of the tracking
-  loop's report registers among them, since the ECO does not keep clock buffers in
-  place (runs/eco.rst).
-* The top's ECO at `4631cc3` ran on the routed top of the run at `73966b0`, whose other
-  stages have the same inputs at both commits. No `make signoff` from empty has run at
-  `4631cc3`, and the layout's repeatability at either commit was not checked.
+* The profile bank's 14 address and enable inputs and five of its data inputs
+  (`A_DIN[17]`, `[18]`, `[20]`, `[21]` and `[23]`) have no diode of their own, since no
+  free site lies within 100 um of them. The strict antenna deck finds one gate of the
+  bank, of two fingers, at 207.6 against 200, inside the allowance; the gate was not
+  traced to its pin.
+* The partition meets setup at slow by 0.025 ns, on a path into the profile bank's data
+  input `A_DIN[15]` through three hold delay cells that global route put there (release
+  1.6: +0.169 ns).
+* The installed sign-off command does not hold clock pins to the SDC's clock-path
+  transition limit, and nor does OpenSTA's own slew check (`report_check_types
+  -max_slew`). `make clock-transition` stands in for both levels (Building and testing,
+  below).
+* The top's ECO holds a fence buffer behind a partition output within 20 um of its spot
+  only where a site is free there, and otherwise leaves it to the legalizer; the cells
+  that make way may move, clock buffers among them (runs/eco.rst). This release's ECO
+  needed no such buffer.
+* No second build from empty was made at `4d70481`, so the layout's repeatability was
+  not checked. The clock transition check ran on the run's layouts at `abfb0ac`, not in
+  a `make signoff` of its own.
 * The scan enable into the partitions is timed only flat, since the partitions' views
   carry a hold arc on `scan_en` but no setup arc, so the top's flow buffers it without
-  its 20 ns budget. Release 1.6 meets it by 1.040 ns, release 1.5 by 4.149 ns, and
-  release 1.4 missed it by 2.118 ns, with no change to the enable's flow between them.
+  its 20 ns budget. Release 1.7 meets it by 1.920 ns, release 1.6 by 1.040 ns, release
+  1.5 by 4.149 ns, and release 1.4 missed it by 2.118 ns, with no change to the enable's
+  flow between them.
 * The delivered LEF of `pmr_top` carries no antenna values, and the top's own input ports
   drive their port buffers with no diode beside them, so the chip's antenna check cannot
   see the gates behind those ports. The inputs wired straight to the partitions reach
@@ -208,7 +245,7 @@ runs/release_run_6f8edb4.rst).
   partition's GDS both carry them, and the merge joins cells of one name). The shapes
   coincide, so the masks are unaffected.
 
-The figures below come from release 1.6's run (runs/release_run.rst); "release run"
+The figures below come from release 1.7's run (runs/release_run.rst); "release run"
 means that run.
 
 | Target (specification) | Limit | Measured | Run |
@@ -220,18 +257,18 @@ means that run.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 90% and 90%, partition 86.7% and 95% | release run, each level's sign-off, and runs/function.rst; four more proved equal (`make formal`) |
 | Partition cells (planned 17,000) | at most 34,000 | 16,945 at `TAPS` 4 | release run, partition synthesis; runs/pmr_tap/synthesis.rst |
 | Top cells of its own (planned 13,000) | at most 26,000 planned, 39,000 synthesized | 28,190 without buffers and ties | release run, `make top-synth` |
-| Core clock, slow corner with OCV, partition | 8.695 ns | +0.169 ns | release run, partition sign-off |
-| Hold, every mode and corner, partition | no negative slack | +0.073 ns (fast) | same |
-| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.783 ns against 0.87 ns; clock 122 ps (typical) | same |
-| Core clock, slow corner with OCV, top | 8.695 ns | +0.464 ns, hold +0.048 ns at fast and +0.200 ns at slow | release run, top's sign-off |
-| Scan shift, 40 ns, flat across the hierarchy | no negative slack | setup +1.040 ns at slow on the scan enable; hold +0.071 ns at fast on it | release run, `make flat-sta` |
-| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.828 ns at a fence buffer behind a partition output; clock 47 ps (typical) | release run, top's sign-off |
-| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.292 ns (the partition's registers, slow); delayed tree 0.915 ns | release run, `make targets` |
+| Core clock, slow corner with OCV, partition | 8.695 ns | +0.025 ns | release run, partition sign-off |
+| Hold, every mode and corner, partition | no negative slack | +0.083 ns (fast) | same |
+| Transition, partition | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.779 ns against 0.87 ns; every clock pin within, worst 0.250 ns at slow | release run, partition sign-off; `make clock-transition` |
+| Core clock, slow corner with OCV, top | 8.695 ns | +0.232 ns, hold +0.054 ns at fast and +0.233 ns at slow | release run, top's sign-off |
+| Scan shift, 40 ns, flat across the hierarchy | no negative slack | setup +1.920 ns at slow on the scan enable; hold +0.285 ns at fast on it | release run, `make flat-sta` |
+| Transition, top | 0.87 ns data, 0.43 ns clock | every pin within, worst 0.762 ns at a diode on a partition input; every clock pin within, worst 0.257 ns at slow, flat with the partitions | release run, top's sign-off; `make clock-transition` |
+| Clock arrival of each register group against the partitions' registers | at most 0.5 ns, 1.0 ns for the deliberately delayed gated trees | worst 0.289 ns (the partition's registers, slow); delayed tree 0.271 ns | release run, `make targets` |
 | Die area | at most 7,042,000 um2 top, 1,279,600 um2 partition | 7,041,895 um2 top, 1,279,555 um2 partition | release run, each level's sign-off |
 | Outline | about 1.6 to 1 | 3,356.64 by 2,097.90 um | `make top-floorplan` |
 | Partition utilization | 52% of free rows at the start, -2 to +8 points once placed | 51.8% at the floorplan; 59.8% placed (60.6% with the spares) | doc/floorplan.rst; release run, `make targets` |
-| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.8% placed (64.7% with the spares); 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.123% (VDD), 0.100% (VSS); top 0.104% (VDD), 0.173% (VSS) | release run, each level's sign-off |
+| Top's fenced logic | 58% of free rows at the start | 58.0% at the floorplan, 63.7% placed (64.7% with the spares); 73.5% after the repairs of global route on a build with the release 1.0 partition | release run, `make targets`; scripts/fence_density.tcl, runs/pmr_top/placement_density.rst |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.120% (VDD), 0.100% (VSS); top 0.076% (VDD), 0.228% (VSS) | release run, each level's sign-off |
 | sky130 reference synthesis | maps clean, at most 162,000 cells | clean, 55,164 cells without buffers and ties | `make sky130-synth` at `88358c2` |
 | sky130 netlist on the top-level bench | output identical to the IHP RTL | all twelve runs identical, cycle for cycle | `make sky130-bench` |
 
@@ -283,7 +320,7 @@ the version that the routed layout drives in the `ID` register against the RTL's
 | `make sky130-synth`, `sky130-bench` | the flat sky130 reference synthesis, and its netlist on the bench against the IHP RTL, cycle for cycle |
 | `make four-state` | Icarus simulation of the top, four-state, with no control output unknown after reset |
 | `make scan-sim` | traces every scan chain of both levels from the layout and shifts patterns through them in the gate netlists |
-| `make clock-transition` | the transition at every pin of the clock network against the SDC's clock-path limit of 0.43 ns, at each level in both modes at the three corners: the partition alone with the SDC's driving cell on its clock port, the top flat with its partition copies; it lists each clock's entry from its port to the tree's root, and fails on a pin over the limit, on an SDC with no clock-path limit, or where OpenSTA's own slew check lists a clock pin over its limit that the count misses (that check does not apply the clock-path limit, and on the layout of commit `3b92b6d` listed no clock pin where this one found two at 0.586 ns) |
+| `make clock-transition` | the transition at every pin of the clock network against the SDC's clock-path limit of 0.43 ns, at each level in both modes at the three corners: the partition alone with the SDC's driving cell on its clock port, the top flat with its partition copies; it lists each clock's entry from its port to the tree's root, and fails on a pin over the limit, on an SDC with no clock-path limit, or where OpenSTA's own slew check lists a clock pin over its limit that the count misses (that check does not apply the clock-path limit, and on a layout of commit `3b92b6d` listed no clock pin where this one found two at 0.586 ns; runs/release_run.rst, Clock transition) |
 | `make flat-sta`, `clock-report`, `targets` | flat timing of the hierarchy in both modes at slow and fast, with the scan enable's worst setup and hold in shift (failing if no path from `scan_en` is timed), register clock arrivals per level, and the floorplan targets on the final databases |
 | `make spare-check`, `spare-check-broken` | the spare-cell groups of both levels against the specification (mix, ties, count, distance, and the used and free cells of each group) on the final databases, and the same check on copies with one group removed or a used spare's input left open, where it must fail |
 | `make tap-eco`, `top-eco`, `tap-eco-install`, `top-eco-install` | repair of a routed level on its own extraction, and its install in place of the routed database (part of `make signoff`, runs/eco.rst) |
